@@ -1,0 +1,279 @@
+Central engine
+==============
+
+The central engine (``fdb_central``) holds the master copy of the slice in the same eleven SRAM
+macros as a replica and makes every change to the table. It works in slot periods of 32 cycles.
+In each period it takes one operation, reads the bucket from the master, decides, and sends one
+update record in the next slot on ``upd_west_o`` and ``upd_east_o``. The master is written with
+that record in the same slot, ways and pointer first and the overflow banks one cycle later, so
+the next operation always reads the updated master. This document states what is seen at the
+ports and registers of the partition. Field positions are those of the Tomball-FDB interface.
+
+Slot timing
+-----------
+
+Cycle n is the cycle after rising edge n of ``clk``, and edge 1 is the first edge at which
+``rst_n`` is sampled high. A slot cycle S is a cycle in which the slot bit (129) of the update
+ports is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - During reset
+     - After reset
+   * - ``slot_o``
+     - 1
+     - 1 in cycles 1 to 284, then exactly in the cycles n with n mod 32 = 28
+   * - slot bit of ``upd_west_o`` and ``upd_east_o``
+     - 1
+     - 1 in cycles 1 to 288, then exactly in the cycles n with n mod 32 = 0
+   * - valid bit (128)
+     - 0
+     - 0 up to cycle 319, then 1 in every slot cycle (first in cycle 320)
+
+``slot_o`` is therefore high exactly four cycles before the slot bit, in every cycle. The hold
+covers the sweep, which writes zero to addresses 0 to 255 of all eleven macros in cycles 0 to
+255, and a margin of 32 cycles that lets every replica finish its own sweep. The two update ports
+carry the same value in every cycle. Outside a slot, bits 127:0 keep the last record sent.
+
+Each period is laid out as below, with S the slot cycle that starts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - S
+     - record on the update ports; master ways and pointer written
+   * - S+1
+     - master overflow bank written
+   * - S+2
+     - next operation selected; a learn request is taken from its queue
+   * - S+3
+     - ``lrn_credit_o`` bit of the taken request high
+   * - S+13
+     - response to a READ_POS, a FIND_KEY, or a command that ends without a record
+   * - S+32
+     - record of the operation selected in S+2
+   * - S+42
+     - response to a WRITE_KEY or DELETE_KEY whose record went out in S+32
+
+A learn request on ``lrnN_i`` in cycle t, and a CMD write on ``rb_req_i`` in cycle t, can be
+selected in S+2 when t <= S. At most one ``lrn_credit_o`` bit is high in a period.
+
+Operations
+----------
+
+In S+2 the engine selects, in this order:
+
+1. a pending ring command (READ_POS, WRITE_KEY, DELETE_KEY, FIND_KEY);
+2. a flush step, when the walk is active and either it is the flush's turn or no learn request
+   waits;
+3. a learn request, taken from the four queues round robin, starting after the link served last;
+4. a refresh.
+
+While the walk is active, flush steps and learns alternate: a learn gives the next turn to the
+flush, and a flush step gives it to the learns. Commands do not change the turn. When the selected
+operation ends without a record, a refresh follows in the same period, so every slot after the
+start-up hold carries a record.
+
+Each learn link has a four-entry queue. A request that arrives while its queue is full breaks the
+credit rule and is dropped without a credit.
+
+Learns
+~~~~~~
+
+A way or a hop entry matches a key when its word has good parity, is valid, and holds the key's
+residual. A hop entry is read only when the pointer word has good parity and the hop is valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, in order
+     - Record
+     - Counter
+   * - key in flight
+     - none
+     - LEARN_IN_FLIGHT
+   * - key present, static or with the same destination
+     - none
+     - LEARN_SAME
+   * - key present with another destination
+     - modify of that way or overflow entry (the pointer is not written)
+     - MODIFIES
+   * - a free way (good parity, valid 0)
+     - insert into the lowest free way
+     - INSERTS
+   * - hop 0, else hop 1, invalid in a good pointer word, and its bank has a free entry
+     - spill into the lowest free entry of that bank, pointer written with the hop set
+     - SPILLS
+   * - otherwise
+     - none
+     - LEARN_FULL
+
+Every learn taken counts in LEARN_TAKEN. A learned entry is non-static with the request's
+destination.
+
+A key is in flight from the cycle its request or command is taken until cycle S+8, where S is
+the slot that carries its record. By then the east replicas, which apply a record two cycles later
+than the west ones, have written their overflow banks. Because the engine works one operation per
+period, a learn taken in S+2 is rejected exactly when the record sent in slot S was made by a
+learn, WRITE_KEY or DELETE_KEY for the same key. Refresh, flush and promote records put no key in
+flight.
+
+Ring commands
+~~~~~~~~~~~~~
+
+KEY, ENTRY and POS are read when the command is selected. The bucket of KEY is its hash, bits 7:0.
+A place is 0 to 7 for a way, 8 for hop 0 and 9 for hop 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Outcome, in order of the cases
+     - Error response
+   * - READ_POS
+     - reads the word at POS. ENTRY gets valid, static and destination, and KEY gets the key
+       rebuilt from the residual and the bucket through the inverse hash. For an invalid hop,
+       ENTRY is 0 and KEY is the key of residual 0 in that bucket.
+     - the word, or the pointer word for a hop place, has bad parity, or the place is above 9.
+       ENTRY and KEY are then unchanged.
+   * - WRITE_KEY
+     - modify of the matching entry (static and destination from ENTRY, even when unchanged);
+       else rewrite of the lowest bad way, or of a bad hop entry, with the new entry; else, with a
+       bad pointer word, a record that rewrites the pointer with both hops invalid and inserts
+       into the lowest free way if there is one; else insert; else spill
+     - no record could place the key (bucket full), including the bad-pointer case without a
+       free way, whose pointer rewrite is still sent
+   * - DELETE_KEY
+     - the matching entry, else the lowest bad way, else a bad hop entry, else a bad pointer word
+       is cleared. A way cleared in a bucket with a valid hop entry of good parity is refilled in
+       the same record by a promote of hop 0, else hop 1, whose overflow entry is cleared and whose
+       hop is cleared in the pointer. A bad pointer word is rewritten with both hops invalid.
+     - nothing matched and the bucket has no bad word
+   * - FLUSH
+     - starts the walk at bucket 0 and is answered at once; while a walk runs it has no effect
+     -
+   * - FIND_KEY
+     - ENTRY gets valid 1, static and destination, and POS the bucket and place of the matching
+       entry; when the key is absent ENTRY gets 0 and POS is unchanged
+     -
+
+A CMD write with a code other than 1 to 5 is answered at once with the error bit. A command that
+sends a record is answered in S+10 after the slot S that carries the record, when every replica
+has applied it. The CMD write and the write-only CMD register answer with read data 0.
+
+Overflow entries named by a bad pointer word stay allocated in the free lists after the pointer is
+rewritten, until the next core reset.
+
+Promote and delete records
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A promote record writes the overflow entry's word (its own parity included) into the freed way,
+clears the overflow entry and writes the pointer with that hop invalid and index 0. A delete of a
+hop entry clears the overflow entry and the hop. Cleared hops are written as nine zero bits. A
+promote counts in PROMOTES only, a delete in DELETES.
+
+Flush walk
+~~~~~~~~~~
+
+The walk visits buckets 0 to 255 in order, one flush step per selected period. A step reads the
+current bucket and sends a flush record that clears the lowest valid non-static way of good parity
+and the lowest valid non-static hop entry of good parity (hop 0 first, with its pointer hop
+cleared), each if present. The walk moves to the next bucket after a step whose read showed
+nothing else to clear, and ends after bucket 255. A step that finds nothing sends no record, and
+the slot carries a refresh. The first step of a walk always sends a record, with bit 113 set, even
+when it clears nothing, so every learn filter is cleared at the start of the walk. Flush records
+count in FLUSH_RECORDS and DELETES.
+
+A flush therefore needs at most 2,048 records and takes at least 256 selected periods. The
+meeting of the walk and a learn in one bucket is decided by STATUS bits 15:8 (the walk's current
+bucket) at the time the learn is selected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Learned bucket
+     - Outcome
+   * - below the walk's bucket
+     - the entry stays
+   * - equal to or above the walk's bucket
+     - the walk removes the entry, since it stays on a bucket until a read shows no non-static
+       entry left
+
+Static entries, words with bad parity and static hop entries are left in place. The walk does not
+promote.
+
+Refresh
+~~~~~~~
+
+Refreshes step through the master words in the order address 0 to 255, and for each address way 0
+to 7, the pointer word, overflow bank 0 and overflow bank 1. A refresh record rewrites the word
+at its address (kind 6, way write for a way, overflow write without clear for a bank entry) and
+writes the pointer word of the bucket with the same address. For the pointer step only the pointer
+is written. Every master word is therefore rewritten in every replica within 2,816 refresh records,
+which is 2,816 slot periods when no other operation runs.
+
+Master parity
+-------------
+
+Every word that an operation reads is checked for even parity. A pointer word is also bad when
+bits 30:18 are not zero. A learn, command or flush step treats a bad way as occupied and matching
+nothing, a bad hop entry as an occupied hop matching nothing, and a bad pointer word as two
+occupied hops. A refresh sends no write of a bad word: its write enable in the record is 0, and
+the record still goes out with the other writes. WRITE_KEY and DELETE_KEY rewrite bad words as
+shown above, so a master upset never reaches a replica.
+
+MASTER_PARITY counts operations whose read found at least one bad word. For a refresh only the
+words it would rewrite count. MASTER_ERR then holds the place of the first bad word, in the order
+ways 0 to 7, pointer, hop 0, hop 1 (for a refresh, the refreshed word before the pointer).
+
+Error injection
+---------------
+
+ERR_INJ with bit 2 set arms an injection for the pipe in bits 1:0. The next record that writes an
+entry word (way write enable, or overflow write enable without clear) carries bit 110 and the pipe
+in bits 112:111, and bit 2 clears when that record is built. The master is written without the
+injection. Refresh records count as entry writes, so the injection normally goes out within one
+or two periods.
+
+Registers
+---------
+
+The registers are those of the Tomball-FDB interface, target 8. Reads and writes other than CMD
+are answered two cycles after the request is on ``rb_req_i``. These points are specific to the
+engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Detail
+   * - STATUS
+     - bit 0 is 1 once the sweep has ended (cycle 256), bit 1 from a table command's CMD write to
+       its response, bit 2 while the walk is active
+   * - ENTRY
+     - bits 10:0 are writable; WRITE_KEY ignores bit 10
+   * - MASTER_ERR
+     - 11:8 place (0 to 7 way, 8 and 9 overflow bank 0 and 1, 10 pointer word), 7:0 the SRAM
+       address of the word (the bucket for a way or the pointer, the overflow index for a bank
+       entry); the last error is kept until the next core reset
+   * - DELETES
+     - delete and flush records, not promotes
+   * - MASTER_PARITY
+     - once per operation, as above
+   * - OVF0_FREE, OVF1_FREE
+     - 256 after reset
+
+A read of CMD, a read of an unused offset and a write to a read-only register are answered with
+the error bit.
+
+Reset
+-----
+
+A core reset clears the queues, the pending command, the walk, the in-flight key, the registers
+and the counters, and sets both free lists to all free. Requests on ``lrnN_i`` and ``rb_req_i``
+are not taken while ``rst_n`` is low. Table commands written during the sweep wait for the first
+period after the start-up hold.
