@@ -1,0 +1,130 @@
+Tomball-FDB integration notes
+=============================
+
+Tomball-FDB is one slice of the switch's MAC address table, delivered as the hardened block
+``fdb_top`` of about 470 x 292 um in ASAP7. It holds four copies of the hardened replica
+(``fdb_replica``) and one central engine (``fdb_central``). The chip carries 16 slices, eight for
+each half of the switch. Keys enter on the west edge, results leave on the east edge, the register
+ring and its resets are on the north edge, and the core clock and the scan ports are on the south
+edge. Ports, fields, registers and ring frames are defined in doc/interface.rst, and the design is
+explained in doc/spec.rst.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - middle of the south edge
+     - 1.25 GHz
+     - 100 MHz
+   * - ``ring_clk``
+     - north
+     - 200 MHz, asynchronous to ``clk``
+     - 100 MHz
+
+The key, result and ``lk_hold`` ports are timed against an I/O clock, which is ``clk`` with a latency
+equal to the mean clock arrival at the block's key and result port registers. That latency is the
+block's insertion target, at most 595 ps. The chip must launch keys and capture results and
+``lk_hold`` on a clock with this latency. Its measured value at SS and FF is in the specification
+(Top ports and the I/O clock). The ring ports are timed against ``ring_clk`` at the mean arrival at
+the ring node's registers.
+
+Port budgets
+------------
+
+The budgets are in doc/interface.rst (Port timing). They leave the chip 360 ps outside the block for a
+key, and 320 ps for a result or ``lk_hold``, after the I/O clock edge.
+
+``lk_hold`` high in cycle c means that keys presented in cycle c+2 are not looked up. The key source
+should register ``lk_hold`` and skip that cycle. A key presented in a held cycle anyway is answered
+with the error bit. Every result comes exactly 9 cycles after its key, on every pipe.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low. Each must be held for at
+least 12 ``ring_clk`` periods (60 ns), alone or together, with both clocks running, because every
+flop except the reset synchronizers has a synchronous reset. Either reset can be used alone. A core
+reset empties the table and leaves the ring answering with core-in-reset responses. A ring reset
+leaves the table and the lookups running. After ``rst_n`` is released the block sweeps its memories
+for 256 cycles and holds lookups for a further 32, so ``lk_hold`` falls about 290 cycles after the
+release. Keys presented while ``rst_n`` is low get no result, and keys presented before ``lk_hold``
+falls get error results.
+
+Straps and static inputs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value
+   * - ``half``
+     - 0 or 1 for the half of the switch that the slice serves. It forms the top bit of every
+       learned destination and the low bit of the ring node address, and no reset clears it. Tie
+       it, or hold it stable from power-up.
+   * - ``test_mode``
+     - 0 in functional mode, 1 in scan shift. It is the test enable of every clock gate.
+
+Scan
+----
+
+Scan is full scan with muxed flops. ``scan_en``, ``test_mode``, ``scan_in[5:0]`` and
+``scan_out[5:0]`` are on the south edge and run on ``clk`` in shift, with both clocks at 100 MHz.
+Chains 0 to 3 thread the four replicas and the central engine, chain 4 holds the top's ``clk``
+registers and chain 5 its ``ring_clk`` registers. Chains never mix clocks. The reset synchronizers
+are not on a chain.
+
+Ring node address
+-----------------
+
+The node answers the address ``{0x28, half}``, so all eight slices of one half answer the same
+address. Until this is extended, a ring must pass through at most one slice of each half, because on
+a longer ring the first slice of a half takes every command for that half. This is open in
+doc/design_review.rst (R5).
+
+Power
+-----
+
+The block is fed on M9 at bumps at most 50 um apart per rail, each a 16 um pad-sized source. M8 and
+M9 carry power only, and the block routes signals up to M7. Of the specification's 3% static drop
+per rail, measured from the bump, 2% is the top's share and 1% each partition's. The macros count
+3 mW per 256x64 and 2 mW per 256x32, 160 mW in all, and the block draws about 1.5 W/mm2 (an
+estimate).
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the assembled block, and each partition
+   * - LEF
+     - the block's abstract, and each partition's
+   * - Liberty
+     - one file per corner, SS (0.63 V, 100 C) and FF
+   * - netlist
+     - the final Verilog netlist of each level
+   * - SPEF
+     - one file per corner for each level
+   * - SDC
+     - the constraints of each level for the functional and scan shift modes, with the port
+       budgets and the I/O clock latency
+
+The Makefile builds every view from a clean checkout.
+
+Estimates
+---------
+
+The SRAM macros have a typical-only view, derated by 10% at SS and FF. Their timing, the stage
+margins that rest on it, the power density, the IR figures before the IR runs, and the cell counts
+are estimates. The I/O clock latency is stated once it has been measured on the final layout.
