@@ -93,7 +93,7 @@ residual. A hop entry is read only when the pointer word has good parity and the
    * - Case, in order
      - Record
      - Counter
-   * - key in flight
+   * - key in flight, or key in the bucket under the flush walk
      - none
      - LEARN_IN_FLIGHT
    * - key present, static or with the same destination
@@ -188,7 +188,12 @@ the slot carries a refresh. The first step of a walk always sends a record, with
 when it clears nothing, so every learn filter is cleared at the start of the walk. Flush records
 count in FLUSH_RECORDS and DELETES.
 
-A flush therefore needs at most 2,048 records and takes at least 256 selected periods. The
+A flush therefore needs at most 2,048 records and takes at least 256 selected periods. The bound
+holds because no learn can enter the bucket under the walk. Without that rule, learns of one key
+from two pipes can refill the bucket behind each flush record. The message model shows one such
+refill with the rule off (see the model notes). Ring commands are not held, so a CPU that keeps
+writing non-static keys into the bucket under the walk can still hold the walk there. The bound
+assumes it does not. The
 meeting of the walk and a learn in one bucket is decided by STATUS bits 15:8 (the walk's current
 bucket) at the time the learn is selected:
 
@@ -199,9 +204,10 @@ bucket) at the time the learn is selected:
      - Outcome
    * - below the walk's bucket
      - the entry stays
-   * - equal to or above the walk's bucket
-     - the walk removes the entry, since it stays on a bucket until a read shows no non-static
-       entry left
+   * - equal to the walk's bucket
+     - the learn is rejected as in flight and counted in LEARN_IN_FLIGHT
+   * - above the walk's bucket
+     - the entry is inserted and the walk removes it when it gets there
 
 Static entries, words with bad parity and static hop entries are left in place. The walk does not
 promote.

@@ -752,7 +752,10 @@ module fdb_central_engine
         S_HASH: begin
           state_q     <= S_READ;
           residual_q  <= hashed[59:8];
-          in_flight_q <= (op_q == OP_LEARN) && flight_valid_q && (key_q == flight_key_q);
+          // A learn into the bucket under the flush walk is rejected like a key in flight. Without
+          // this, learns of one key from several pipes can hold the walk on a bucket indefinitely.
+          in_flight_q <= (op_q == OP_LEARN) && ((flight_valid_q && (key_q == flight_key_q))
+                                                || (flush_active_q && (hashed[7:0] == flush_bucket_q)));
           case (op_q)
             OP_READ:    bucket_q <= bucket_q;
             OP_FLUSH:   bucket_q <= flush_bucket_q;

@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model; run with python3 model/test_model.py."""
+import random
+
+from fdb_hash import hash_key, unhash
+from fdb_model import (Engine, Record, RecordError, Table, KIND_FLUSH, KIND_INSERT, KIND_PROMOTE, KIND_REFRESH,
+                       entry_word, parity, pointer_hops)
+
+rng = random.Random(5)
+
+
+def bucket_keys(bucket, count):
+    return [unhash(bucket, rng.getrandbits(52)) for _ in range(count)]
+
+
+def replicas_follow(engine, records, copies):
+    for record in records:
+        if record is None:
+            continue
+        decoded = Record.decode(record.encode())
+        assert decoded == record
+        for pipe, copy in enumerate(copies):
+            copy.apply(decoded, pipe)
+    for copy in copies:
+        assert copy == engine.table
+
+
+def test_words():
+    word = entry_word(True, 0x1A5, (1 << 52) - 1)
+    assert parity(word) == 0
+    for key in (0, 1, (1 << 60) - 1, 0x0123456789ABCDE):
+        assert unhash(*hash_key(key)) == key
+
+
+def test_record_bits():
+    record = Record(entry=entry_word(False, 3, 77), pointer=(1 << 17) | (5 << 9), bucket=0xA5, overflow_index=0x3C,
+                    way=6, way_write=True, overflow_bank=1, overflow_write=True, overflow_clear=True,
+                    pointer_write=True, kind=KIND_PROMOTE, inject=True, inject_pipe=2, filter_clear=True)
+    bits = record.encode()
+    assert (bits >> 83) & 0xFF == 0xA5
+    assert (bits >> 91) & 0xFF == 0x3C
+    assert (bits >> 99) & 7 == 6
+    assert (bits >> 107) & 7 == KIND_PROMOTE
+    assert (bits >> 111) & 3 == 2
+    assert (bits >> 113) & 1 == 1
+    assert (bits >> 114) & 0x3F == 0
+    assert Record.decode(bits) == record
+    for bit in range(128):
+        try:
+            Record.decode(bits ^ (1 << bit))
+        except RecordError:
+            continue
+        raise AssertionError(f"flip of record bit {bit} not detected")
+
+
+def test_fill_spill_full():
+    engine = Engine()
+    keys = bucket_keys(0x2A, 11)
+    outcomes = [engine.write_key(key, False, index)[0] for index, key in enumerate(keys)]
+    assert outcomes == ["insert"] * 8 + ["spill", "spill", "full"]
+    assert pointer_hops(engine.table.pointers[0x2A]) == [(True, 0), (True, 0)]
+    for index, key in enumerate(keys[:10]):
+        result = engine.table.lookup(key)
+        assert result.hit and not result.error and result.dest == index
+    assert not engine.table.lookup(keys[10]).hit
+
+    # one residual bit away
+    bucket, residual = hash_key(keys[8])
+    assert not engine.table.lookup(unhash(bucket, residual ^ (1 << 51))).hit
+
+    # second bucket spills at the next free index
+    other = bucket_keys(0x91, 9)
+    assert [engine.learn(key, 7)[0] for key in other][-1] == "spill"
+    assert pointer_hops(engine.table.pointers[0x91])[0] == (True, 1)
+
+
+def test_learn_decisions():
+    engine = Engine()
+    key = bucket_keys(3, 1)[0]
+    assert engine.learn(key, 5)[0] == "insert"
+    assert engine.learn(key, 5)[0] == "same"
+    assert engine.learn(key, 6)[0] == "modify"
+    assert engine.write_key(key, True, 9)[0] == "modify"
+    assert engine.learn(key, 1)[0] == "same"
+    result = engine.table.lookup(key)
+    assert result.hit and result.static and result.dest == 9
+
+
+def test_delete_promote():
+    engine = Engine()
+    copies = [Table() for _ in range(4)]
+    keys = bucket_keys(0x40, 10)
+    records = [engine.write_key(key, False, 1)[1] for key in keys]
+    outcome, record = engine.delete_key(keys[3])
+    assert outcome == "promote" and record.way == 3 and record.overflow_bank == 0 and record.overflow_clear
+    records.append(record)
+    assert engine.free[0] == set(range(256))
+    assert not engine.table.lookup(keys[3]).hit
+    assert engine.table.lookup(keys[8]).hit
+    assert engine.table.find(keys[8]) == ("way", 3)
+    assert engine.delete_key(keys[3])[0] == "absent"
+
+    outcome, record = engine.delete_key(keys[9])
+    assert outcome == "delete" and record.overflow_write and not record.way_write
+    records.append(record)
+    outcome, record = engine.delete_key(keys[0])
+    assert outcome == "delete" and record.way_write and record.entry == 0
+    records.append(record)
+    replicas_follow(engine, records, copies)
+
+
+def test_lookup_errors():
+    table = Table()
+    key = bucket_keys(9, 1)[0]
+    bucket, residual = hash_key(key)
+    table.ways[bucket][2] = entry_word(False, 4, residual)
+    table.ways[bucket][5] = entry_word(False, 4, residual)
+    assert table.lookup(key).error
+    table.ways[bucket][5] = 0
+    assert table.lookup(key).hit
+    table.ways[bucket][7] ^= 1 << 63
+    result = table.lookup(key)
+    assert result.error and not result.hit and result.dest == 0
+
+
+def test_injection():
+    engine = Engine()
+    copies = [Table() for _ in range(4)]
+    key = bucket_keys(11, 1)[0]
+    engine.arm_injection(2)
+    record = engine.write_key(key, False, 3)[1]
+    for pipe, copy in enumerate(copies):
+        copy.apply(Record.decode(record.encode()), pipe)
+    assert [copy.lookup(key).error for copy in copies] == [False, False, True, False]
+
+    # the refresh of way 0 at address 11 repairs the copy
+    for _ in range(11 * 11 + 1):
+        repair = engine.refresh_record()
+        for pipe, copy in enumerate(copies):
+            copy.apply(repair, pipe)
+    assert copies[2].lookup(key).hit
+
+
+def test_refresh_order():
+    engine = Engine()
+    key = bucket_keys(3, 1)[0]
+    engine.write_key(key, False, 4)
+    engine.table.ways[5][2] ^= 1 << 63
+    engine.table.pointers[7] |= 1 << 20
+    records = [engine.refresh_record() for _ in range(2816)]
+    assert (engine.refresh_address, engine.refresh_step) == (0, 0)
+    assert all(record.kind == KIND_REFRESH for record in records)
+    steps = [(r.bucket, r.way_write and r.way, r.overflow_write and (r.overflow_bank, r.overflow_index))
+             for r in records[33:44]]
+    assert steps == [(3, way, False) for way in range(8)] + [(3, False, False), (3, False, (0, 3)), (3, False, (1, 3))]
+    assert records[33].entry == engine.table.ways[3][0] and records[33].pointer_write
+
+    # bad words are not written
+    assert not records[5 * 11 + 2].way_write
+    assert all(not record.pointer_write for record in records[77:88])
+    assert all(record.pointer_write for record in records[66:77])
+
+
+def test_bad_words():
+    engine = Engine()
+    keys = bucket_keys(0x30, 3)
+    engine.table.ways[0x30][0] ^= 1 << 63
+    assert engine.learn(keys[0], 1)[1].way == 1
+    outcome, record = engine.write_key(keys[1], False, 2)
+    assert outcome == "insert" and record.way == 0
+    assert engine.table.lookup(keys[1]).hit
+
+    # absent key with a bad way clears it
+    engine.table.ways[0x30][3] = entry_word(False, 1, 5) ^ (1 << 63)
+    outcome, record = engine.delete_key(keys[2])
+    assert outcome == "delete" and record.way == 3 and engine.table.ways[0x30][3] == 0
+    assert engine.delete_key(keys[2])[0] == "absent"
+
+    # bad pointer: rewritten empty, with an insert when a way is free
+    engine.table.pointers[0x30] ^= 1 << 31
+    outcome, record = engine.write_key(keys[2], False, 3)
+    assert outcome == "insert" and record.pointer_write and record.pointer == 0 and record.kind == KIND_INSERT
+
+
+def test_flush():
+    engine = Engine()
+    copies = [Table() for _ in range(2)]
+    records = []
+    busy = bucket_keys(0x10, 10)
+    for index, key in enumerate(busy):
+        records.append(engine.write_key(key, index in (1, 9), 2)[1])
+    pair = bucket_keys(0x20, 10)
+    for index, key in enumerate(pair):
+        records.append(engine.write_key(key, index < 8, 2)[1])
+    upset = bucket_keys(0x05, 1)[0]
+    records.append(engine.write_key(upset, False, 2)[1])
+    replicas_follow(engine, records, copies)
+    engine.table.ways[0x05][0] ^= 1 << 63
+    for copy in copies:
+        copy.ways[0x05][0] ^= 1 << 63
+
+    # first record clears the filters even in an empty bucket
+    engine.start_flush()
+    walk = [engine.flush_step()]
+    assert walk[0].filter_clear and walk[0].bucket == 0
+    assert not (walk[0].way_write or walk[0].overflow_write or walk[0].pointer_write)
+    while engine.flush_bucket < 0x10:
+        assert engine.flush_step() is None
+
+    # way 0 and hop 0 go in one record
+    walk.append(engine.flush_step())
+    assert walk[-1].way_write and walk[-1].way == 0 and walk[-1].overflow_clear and walk[-1].overflow_bank == 0
+    assert not walk[-1].filter_clear and engine.flush_bucket == 0x10
+
+    # learns into the walk's bucket are rejected, commands are not held
+    assert engine.learn(unhash(0x10, 1), 3)[0] == "in_flight"
+    outcome, record = engine.write_key(unhash(0x10, 1), False, 3)
+    assert outcome == "insert" and record.way == 0
+    records = walk + [record]
+    outcome, record = engine.learn(unhash(0x11, 1), 3)
+    assert outcome == "insert"
+    records.append(record)
+
+    while engine.flush_active:
+        record = engine.flush_step()
+        if record is not None:
+            assert record.kind == KIND_FLUSH and not record.filter_clear
+            walk.append(record)
+            records.append(record)
+    assert engine.flush_step() is None
+
+    # ways 2 to 7 and the written key, one record each
+    assert [record.way for record in walk if record.bucket == 0x10] == [0, 0, 2, 3, 4, 5, 6, 7]
+    # both non-static hops of 0x20, one record each
+    assert [(record.way_write, record.overflow_bank) for record in walk if record.bucket == 0x20] == [(False, 0), (False, 1)]
+    assert engine.table.find(unhash(0x11, 1)) is None
+    assert len(walk) == 1 + 8 + 2 + 1
+
+    # static entries and the bad word stay, the static hop is not promoted
+    assert {(key, static) for key, static, _, _ in engine.table.keys()} == {
+        (busy[1], True), (busy[9], True), (upset, False)} | {(key, True) for key in pair[:8]}
+    assert engine.table.find(busy[9]) == ("hop", 1)
+    assert pointer_hops(engine.table.pointers[0x10])[0] == (False, 0)
+    replicas_follow(engine, records, copies)
+
+
+def test_random_against_dictionary():
+    engine = Engine()
+    copy = Table()
+    expected = {}
+    buckets = [0x01, 0x02]
+    pool = [key for bucket in buckets for key in bucket_keys(bucket, 12)]
+    for _ in range(3000):
+        key = rng.choice(pool)
+        bucket = hash_key(key)[0]
+        if rng.random() < 0.6:
+            dest = rng.randrange(512)
+            outcome, record = engine.learn(key, dest)
+            count = sum(1 for other in expected if hash_key(other)[0] == bucket)
+            if key in expected:
+                if expected[key] != dest:
+                    expected[key] = dest
+            elif count < 10:
+                expected[key] = dest
+            else:
+                assert outcome == "full"
+        else:
+            outcome, record = engine.delete_key(key)
+            assert (outcome == "absent") == (key not in expected)
+            expected.pop(key, None)
+        if record is not None:
+            copy.apply(Record.decode(record.encode()), 0)
+        for bucket_number in buckets:
+            hops = pointer_hops(engine.table.pointers[bucket_number])
+            ways_full = all(word >> 62 & 1 for word in engine.table.ways[bucket_number])
+            assert ways_full or not any(valid for valid, _ in hops)
+    assert copy == engine.table
+    assert {key: dest for key, _, dest, _ in engine.table.keys()} == expected
+    for key in pool:
+        result = copy.lookup(key)
+        assert result.hit == (key in expected) and not result.error
+        if result.hit:
+            assert result.dest == expected[key]
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+    print(f"{len(tests)} passed, 0 failed")
