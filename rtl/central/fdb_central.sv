@@ -24,6 +24,13 @@ module fdb_central
   output logic [3:0]   scan_out
 );
 
+  // reset port register; it drives the partition's synchronous reset tree
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // slot counter phases
   localparam logic [4:0] PHASE_SLOT_AHEAD = 5'd27;
   localparam logic [4:0] PHASE_WAY_WRITE  = 5'd0;
@@ -34,7 +41,7 @@ module fdb_central
   logic [49:0]      req_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       learn_port_q <= '0;
       req_q        <= '0;
     end else begin
@@ -55,7 +62,7 @@ module fdb_central
   assign sweeping = !sweep_count_q[8];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       phase_q       <= '0;
       sweep_count_q <= '0;
       starting_q    <= 1'b1;
@@ -74,7 +81,7 @@ module fdb_central
   logic [2:0] slot_delay_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slot_o       <= 1'b1;
       slot_delay_q <= '1;
     end else begin
@@ -91,7 +98,7 @@ module fdb_central
   for (genvar i = 0; i < 4; i++) begin : g_queue
     fdb_central_queue u_queue (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .push       (learn_port_q[i][LR_VALID]),
       .push_data  (learn_port_q[i][68:0]),
       .pop        (learn_take[i]),
@@ -166,7 +173,7 @@ module fdb_central
 
   fdb_central_engine u_engine (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .phase            (phase_q),
     .run              (!starting_q),
     .learn_valid      (learn_valid),
@@ -269,7 +276,7 @@ module fdb_central
   for (genvar k = 0; k < 2; k++) begin : g_free
     fdb_central_free_map u_free_map (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .take       (ovf_take[k]),
       .take_index (record[RC_OVF_IDX +: 8]),
       .give       (ovf_give[k]),
@@ -285,7 +292,7 @@ module fdb_central
 
   fdb_central_regs u_regs (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .req              (req_q),
     .rsp              (rsp),
     .cmd_pending      (cmd_pending),
@@ -323,7 +330,7 @@ module fdb_central
   assign update = {slot_delay_q[2], slot_delay_q[2] && record_valid, record};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       upd_west_o   <= {1'b1, 129'b0};
       upd_east_o   <= {1'b1, 129'b0};
       lrn_credit_o <= '0;

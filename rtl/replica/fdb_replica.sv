@@ -23,6 +23,13 @@ module fdb_replica #(
   output logic [3:0]   scan_out
 );
 
+  // reset port register; it drives the partition's synchronous reset tree
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   import fdb_pkg::*;
   import fdb_hash_pkg::*;
 
@@ -135,7 +142,7 @@ module fdb_replica #(
 
   // Input ports
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       key_q[KP_VALID] <= 1'b0;
       upd_q[UP_SLOT] <= 1'b0;
       upd_q[UP_VALID] <= 1'b0;
@@ -160,7 +167,7 @@ module fdb_replica #(
 
   // Initialization sweep
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sweep_done <= 1'b0;
       sweep_addr <= 8'd0;
     end else if (!sweep_done) begin
@@ -184,7 +191,7 @@ module fdb_replica #(
   // The overflow write lands one cycle after the way and pointer writes, in the held key's
   // overflow read, so the record's fields are carried for that cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       overflow_slot_q <= 1'b0;
       overflow_write_q <= 2'b00;
     end else begin
@@ -302,7 +309,7 @@ module fdb_replica #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= key_q[KP_VALID];
@@ -365,7 +372,7 @@ module fdb_replica #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s3_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
@@ -422,7 +429,7 @@ module fdb_replica #(
   assign hop_static = hop_hit[0] ? overflow_rdata[0][EN_STATIC] : overflow_rdata[1][EN_STATIC];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s4_valid <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
@@ -447,7 +454,7 @@ module fdb_replica #(
   assign result = {1'b1, error, s4_sa, s4_tag, hit, hit & s4_static, hit ? s4_dest : 9'd0};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       res_q <= '0;
     end else begin
       res_q <= s4_valid ? result : 20'd0;
@@ -462,7 +469,7 @@ module fdb_replica #(
     .ENTRIES (LEARN_FILTER_ENTRIES)
   ) u_filter (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .test_mode       (test_mode),
     .candidate_valid (candidate),
     .candidate       ({own_dest, s4_key}),
@@ -476,7 +483,7 @@ module fdb_replica #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lrn_q <= '0;
     end else begin
       lrn_q <= learn_send ? {1'b1, learn_request} : 70'd0;
@@ -497,7 +504,7 @@ module fdb_replica #(
 
   fdb_replica_regs u_regs (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .request    (rb_req_q),
     .pipe       (pipe_q),
     .sweep_done (sweep_done),
@@ -507,7 +514,7 @@ module fdb_replica #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rb_rsp_q <= '0;
     end else begin
       rb_rsp_q <= rb_response;
