@@ -1,0 +1,28 @@
+# Tomball-FDB build and check entry points. Results go to build/, which is not committed.
+
+NUM_CORES ?= 4
+
+.PHONY: test model place early cases clean
+
+# the landing checks, as CI runs them
+test:
+	bash scripts/ci.sh
+
+# Murphi models of the update protocol (outside CI)
+model:
+	$(MAKE) -C model model
+
+# test vectors from the reference model
+cases:
+	timeout 5m python3 model/gen_cases.py
+
+# both partitions, then the top, through placement
+place:
+	$(MAKE) -C flow replica-place central-place NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow top-place NUM_CORES=$(NUM_CORES)
+
+early:
+	$(MAKE) -C flow replica-early central-early top-early NUM_CORES=$(NUM_CORES)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,47 @@
+# Settings shared by the partitions, by stage of the flow
+
+# design
+export VERILOG_FILES      = $(sort $(wildcard $(FDB_RTL_FILES)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FDB_FLOW)/$(DESIGN_NAME)/func.sdc
+export FDB_SDC_FILE       = $(SDC_FILE)
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# every stage reads the mode's SDC again, derates included
+export LAYER_PARASITICS_FILE = $(FDB_FLOW)/common/stage_setup.tcl
+
+# synthesis: slow corner, LVT first for flops and clock buffers, no adder map
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE        :=
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 800
+
+# timing: repair at both corners, SRAM views in each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_UTILIZATION     = 52
+export CORE_MARGIN          = 1
+export PRE_FLOORPLAN_TCL    = $(FDB_FLOW)/common/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FDB_FLOW)/common/clock_gates.tcl
+export MACRO_PLACEMENT_TCL  = $(FDB_FLOW)/common/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FDB_FLOW)/common/keepouts.tcl
+export KEEPOUT_UM           = 4
+export TAPCELL_TCL          = $(FDB_FLOW)/common/tapcell.tcl
+export PDN_TCL              = $(FDB_FLOW)/common/pdn.tcl
+export MAX_ROUTING_LAYER    = M6
+
+# placement
+export IO_PLACER_H           = M6
+export IO_PLACER_V           = M5
+export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL  = $(FDB_FLOW)/common/pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FDB_FLOW)/common/scan_stitch.tcl
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FDB_FLOW)/common/connect_supplies.tcl
+export POST_RESIZE_TCL       = $(FDB_FLOW)/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FDB_FLOW)/common/place_repair.tcl

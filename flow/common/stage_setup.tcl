@@ -1,0 +1,8 @@
+# Wire parasitics and the mode's own constraints at every stage
+
+# ORFS hands each stage the SDC that write_sdc produced, which has lost every set_timing_derate.
+# This file is the one hook inside every load_design (LAYER_PARASITICS_FILE), so it reads the
+# mode's own SDC again after the platform's layer RC.
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(FDB_SDC_FILE)

@@ -1,0 +1,41 @@
+# fdb_central, scan shift mode (times in ps, loads in fF)
+
+# shift clock, 100 MHz on the core clock port
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 24 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAMs have only a typical view, so they are derated twice as far as the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# test pins
+# Shift holds every flop on its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode opens every clock gate in shift, but it is left free here: OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1, which would leave the registers behind the gates untimed.
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2.0 [all_outputs]
+
+# port budgets: 400 ps outside, -60 ps for hold, from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# scan chains and the gate enable
+set_input_delay {*}$outside -max 400 [get_ports {scan_in* test_mode}]
+set_input_delay {*}$outside -min -60 [get_ports {scan_in* test_mode}]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min -60 [get_ports scan_out*]
+
+# functional ports, which still reach flops through their D pins and the SRAMs
+set_input_delay {*}$outside -max 400 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i* rb_req_i* rst_n}]
+set_input_delay {*}$outside -min -60 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i* rb_req_i* rst_n}]
+set_output_delay {*}$outside -max 400 [get_ports {lrn_credit_o* upd_west_o* upd_east_o* slot_o rb_rsp_o*}]
+set_output_delay {*}$outside -min -60 [get_ports {lrn_credit_o* upd_west_o* upd_east_o* slot_o rb_rsp_o*}]

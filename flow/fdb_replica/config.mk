@@ -1,0 +1,22 @@
+# fdb_replica: synthesis to placement
+
+export DESIGN_NAME     = fdb_replica
+export DESIGN_NICKNAME = fdb_replica
+export PLATFORM        = asap7
+
+FDB_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FDB_ROOT
+export FDB_FLOW = $(FDB_ROOT)/flow
+FDB_RTL_FILES ?= $(FDB_ROOT)/rtl/common/*.sv $(FDB_ROOT)/rtl/replica/*.sv
+
+include $(FDB_ROOT)/flow/common/partition.mk
+
+# floorplan
+export CORE_HEIGHT_UM    = 128.5
+export MACRO_STYLE       = band
+export MACRO_CHANNEL_UM  = 6.0
+
+# pins
+export PINS_WEST          = key_i*
+export PINS_EAST          = res_o*
+export PINS_SOUTH_SPAN_UM = 80

@@ -1,0 +1,63 @@
+# fdb_top: four replicas and the central engine as hardened blocks, with the top's stations and ring node
+
+FDB_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FDB_ROOT := $(abspath $(FDB_TOP_DIR)/../..)
+
+export DESIGN_NAME = fdb_top
+export DESIGN_NICKNAME = fdb_top
+export PLATFORM = asap7
+
+# Partition views
+PARTITION_VIEWS ?= $(FDB_ROOT)/build
+REPLICA_DIR ?= $(PARTITION_VIEWS)/fdb_replica
+CENTRAL_DIR ?= $(PARTITION_VIEWS)/fdb_central
+export ADDITIONAL_LEFS = $(REPLICA_DIR)/fdb_replica.lef $(CENTRAL_DIR)/fdb_central.lef
+export ADDITIONAL_LIBS = $(REPLICA_DIR)/fdb_replica_ss.lib $(CENTRAL_DIR)/fdb_central_ss.lib
+
+# Synthesis at the slow corner; the partitions are black boxes by their Liberty
+FDB_RTL_FILES ?= $(addprefix $(FDB_ROOT)/rtl/common/,fdb_pkg.sv fdb_sync.sv fdb_reset_sync.sv fdb_clock_gate.sv) \
+                 $(FDB_ROOT)/rtl/top/*.sv
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(wildcard $(FDB_RTL_FILES))
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SDC_FILE = $(FDB_TOP_DIR)/func.sdc
+export FDB_TOP_SDC = $(FDB_TOP_DIR)/func.sdc
+
+# Repair at both corners, with each partition's view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REPLICA_DIR)/fdb_replica_ss.lib $(CENTRAL_DIR)/fdb_central_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REPLICA_DIR)/fdb_replica_ff.lib $(CENTRAL_DIR)/fdb_central_ff.lib
+
+# Floorplan
+# The die follows the partitions: four 12 um channels across, three up the replica columns.
+CHANNEL_UM = 12
+REPLICA_SIZE := $(shell awk '/^MACRO fdb_replica/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(REPLICA_DIR)/fdb_replica.lef 2>/dev/null)
+CENTRAL_SIZE := $(shell awk '/^MACRO fdb_central/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(CENTRAL_DIR)/fdb_central.lef 2>/dev/null)
+DIE_SIZE := $(shell echo $(REPLICA_SIZE) $(CENTRAL_SIZE) $(CHANNEL_UM) | awk '{w = 2 * $$1 + $$3 + 4 * $$5; h = 2 * $$2 + 3 * $$5; if ($$4 + 2 * $$5 > h) h = $$4 + 2 * $$5; printf "%.3f %.3f", int(w / 0.054 + 0.999) * 0.054, int(h / 0.27 + 0.999) * 0.27}')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+# Rows stop two rows short of the die edge, so the edge rails keep their vias.
+export CORE_AREA = 0.54 0.54 $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
+export FDB_CHANNEL_UM = $(CHANNEL_UM)
+export IO_CONSTRAINTS = $(FDB_TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FDB_TOP_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FDB_TOP_DIR)/stations.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FDB_TOP_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FDB_TOP_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Routing: M1 to M7 for signals, M8 and M9 for the supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(FDB_TOP_DIR)/layer_rc.tcl
