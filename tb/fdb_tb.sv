@@ -1,0 +1,2787 @@
+// Self-checking top-level testbench of Tomball-FDB
+`timescale 1ns/1ps
+
+module fdb_tb;
+
+  import fdb_pkg::*;
+  import fdb_hash_pkg::*;
+  import fdb_tb_pkg::*;
+
+  localparam int LATENCY = 9;
+  localparam int SLOT_PERIOD = 32;
+  localparam real RING_PERIOD_NS = 5.0;
+  localparam real RESET_NS = 60.0;
+  localparam int FILTER_LIFE = 1024;
+  localparam int REFRESH_ROUND = 2816;
+
+  // A reset release passes a two-register synchronizer and the top's reset distribution, so a key in
+  // the first cycles after rst_n rises may find the key station still in reset. Such keys may get no
+  // result or an error result.
+  localparam int RELEASE_WINDOW = 4;
+  localparam int RING_RELEASE_WINDOW = 3;
+
+  // lk_hold is registered behind the core reset synchronizer and distribution
+  localparam int HOLD_RESET_DELAY = 3;
+
+  // register map
+  localparam logic [15:0] TOP_ID = 16'h0000;
+  localparam logic [15:0] TOP_STATUS = 16'h0004;
+  localparam logic [11:0] REP_ID = 12'h000;
+  localparam logic [11:0] REP_STATUS = 12'h004;
+  localparam logic [11:0] REP_LOOKUPS = 12'h008;
+  localparam logic [11:0] REP_HITS = 12'h00C;
+  localparam logic [11:0] REP_ERRORS = 12'h010;
+  localparam logic [11:0] REP_HELD = 12'h014;
+  localparam logic [11:0] REP_LEARN_SENT = 12'h018;
+  localparam logic [11:0] REP_LEARN_FILTERED = 12'h01C;
+  localparam logic [11:0] REP_LEARN_NO_CREDIT = 12'h020;
+  localparam logic [11:0] REP_PARITY_ERRORS = 12'h024;
+  localparam logic [11:0] REP_RECORD_ERRORS = 12'h028;
+  localparam logic [11:0] REP_RECORDS = 12'h02C;
+  localparam logic [15:0] C_ID = 16'h8000;
+  localparam logic [15:0] C_STATUS = 16'h8004;
+  localparam logic [15:0] C_KEY_LO = 16'h8008;
+  localparam logic [15:0] C_KEY_HI = 16'h800C;
+  localparam logic [15:0] C_ENTRY = 16'h8010;
+  localparam logic [15:0] C_POS = 16'h8014;
+  localparam logic [15:0] C_CMD = 16'h8018;
+  localparam logic [15:0] C_ERR_INJ = 16'h801C;
+  localparam logic [15:0] C_MASTER_ERR = 16'h8020;
+  localparam logic [15:0] C_LEARN_TAKEN = 16'h8040;
+  localparam logic [15:0] C_INSERTS = 16'h8044;
+  localparam logic [15:0] C_SPILLS = 16'h8048;
+  localparam logic [15:0] C_PROMOTES = 16'h804C;
+  localparam logic [15:0] C_MODIFIES = 16'h8050;
+  localparam logic [15:0] C_DELETES = 16'h8054;
+  localparam logic [15:0] C_LEARN_FULL = 16'h8058;
+  localparam logic [15:0] C_LEARN_IN_FLIGHT = 16'h805C;
+  localparam logic [15:0] C_LEARN_SAME = 16'h8060;
+  localparam logic [15:0] C_MASTER_PARITY = 16'h8064;
+  localparam logic [15:0] C_REFRESHES = 16'h8068;
+  localparam logic [15:0] C_FLUSH_RECORDS = 16'h806C;
+  localparam logic [15:0] C_OVF0_FREE = 16'h8070;
+  localparam logic [15:0] C_OVF1_FREE = 16'h8074;
+  localparam logic [15:0] N_STATUS = 16'hF000;
+  localparam logic [15:0] N_FCS_ERRORS = 16'hF004;
+  localparam logic [15:0] N_RESET_ERRORS = 16'hF008;
+  localparam logic [15:0] N_BUSY_DROPS = 16'hF00C;
+
+  localparam int CMD_READ_POS = 1;
+  localparam int CMD_WRITE_KEY = 2;
+  localparam int CMD_DELETE_KEY = 3;
+  localparam int CMD_FLUSH = 4;
+  localparam int CMD_FIND_KEY = 5;
+
+  // ports
+  real        period_ns = 0.8;
+  logic       clk = 1'b0;
+  logic       ring_clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       ring_rst_n = 1'b0;
+  logic       half = 1'b0;
+  logic [67:0] key_port [4];
+  logic [19:0] res_port [4];
+  logic       lk_hold;
+  logic [80:0] ring_i = '0;
+  logic [80:0] ring_o;
+  logic [5:0] scan_out;
+
+  fdb_top dut (
+    .clk        (clk),
+    .ring_clk   (ring_clk),
+    .rst_n      (rst_n),
+    .ring_rst_n (ring_rst_n),
+    .key0       (key_port[0]),
+    .key1       (key_port[1]),
+    .key2       (key_port[2]),
+    .key3       (key_port[3]),
+    .half       (half),
+    .lk_hold    (lk_hold),
+    .res0       (res_port[0]),
+    .res1       (res_port[1]),
+    .res2       (res_port[2]),
+    .res3       (res_port[3]),
+    .ring_i     (ring_i),
+    .ring_o     (ring_o),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (6'b0),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  int     failures = 0;
+  longint watchdog_cycles = 200000;
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(1.37);
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL [cycle %0d, %s] %s", cycle, test_name, message);
+    if (failures >= 8) begin
+      $display("BENCH FAIL %0d failures, stopping", failures);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [7:0] node_address();
+    return {NODE_ADDR_BASE, half};
+  endfunction
+
+  function automatic logic [8:0] dest_of(int pipe, logic [5:0] tag);
+    return {half, pipe[1:0], tag};
+  endfunction
+
+  function automatic logic [15:0] rep_reg(int pipe, logic [11:0] offset);
+    return {pipe[3:0] + 4'd1, offset};
+  endfunction
+
+  function automatic key_t random_key();
+    return {$urandom(), $urandom()} & {60{1'b1}};
+  endfunction
+
+  function automatic logic [51:0] random_residual();
+    return {$urandom(), $urandom()} & {52{1'b1}};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Reference table
+
+  table_entry tab[key_t];
+  longint cycle = 0;
+
+  function automatic table_entry ref_get(key_t key);
+    if (!tab.exists(key)) begin
+      tab[key] = new(11'b0);
+    end
+    return tab[key];
+  endfunction
+
+  function automatic void ref_expect(key_t key, value_t value);
+    table_entry entry;
+    entry = ref_get(key);
+    entry.final_from = -1;
+    if (entry.last() != value) begin
+      entry.versions.push_back(value);
+    end
+  endfunction
+
+  function automatic void ref_settle(key_t key);
+    table_entry entry;
+    entry = ref_get(key);
+    entry.final_from = cycle + 1;
+    entry.loose = 0;
+  endfunction
+
+  // the table now holds value, whatever was seen before
+  function automatic void ref_force(key_t key, value_t value);
+    table_entry entry;
+    entry = ref_get(key);
+    entry.versions.delete();
+    entry.versions.push_back(value);
+    entry.floor_index = 0;
+    entry.floor_cycle = -1;
+    entry.final_from = cycle + 1;
+    entry.loose = 0;
+  endfunction
+
+  // any version, in any order, until the key is forced or settled
+  function automatic void ref_loose(key_t key);
+    table_entry entry;
+    entry = ref_get(key);
+    entry.loose = 1;
+  endfunction
+
+  function automatic void ref_clear_all();
+    foreach (tab[key]) begin
+      ref_force(key, 11'b0);
+    end
+  endfunction
+
+  function automatic bit ref_seen_last(key_t key);
+    if (!tab.exists(key)) begin
+      return 1;
+    end
+    return tab[key].seen_last();
+  endfunction
+
+  function automatic value_t ref_last(key_t key);
+    if (!tab.exists(key)) begin
+      return 11'b0;
+    end
+    return tab[key].last();
+  endfunction
+
+  // a learn that was expected but never happened
+  function automatic void ref_drop_pending(key_t key);
+    table_entry entry;
+    entry = ref_get(key);
+    if (entry.floor_index < entry.versions.size() - 1) begin
+      void'(entry.versions.pop_back());
+    end
+  endfunction
+
+  function automatic string versions_text(table_entry entry);
+    string text;
+    text = "";
+    foreach (entry.versions[i]) begin
+      text = {text, " [", value_text(entry.versions[i]), "]"};
+    end
+    return text;
+  endfunction
+
+  task automatic ref_check(key_t key, longint key_cycle, value_t value, int pipe);
+    table_entry entry;
+    int count;
+    int index;
+    if (!tab.exists(key)) begin
+      if (value != 0) begin
+        fail($sformatf("pipe %0d key %015h (cycle %0d) never written, got %s", pipe, key, key_cycle,
+                       value_text(value)));
+      end
+      return;
+    end
+    entry = tab[key];
+    entry.last_seen = value;
+    entry.last_seen_cycle = key_cycle;
+    count = entry.versions.size();
+    if (entry.loose) begin
+      foreach (entry.versions[i]) begin
+        if (entry.versions[i] == value) begin
+          return;
+        end
+      end
+      fail($sformatf("pipe %0d key %015h (cycle %0d): %s, expected one of%s", pipe, key, key_cycle,
+                     value_text(value), versions_text(entry)));
+      return;
+    end
+    if (entry.final_from >= 0 && key_cycle >= entry.final_from) begin
+      if (value != entry.last()) begin
+        fail($sformatf("pipe %0d key %015h (cycle %0d): %s, expected %s", pipe, key, key_cycle,
+                       value_text(value), value_text(entry.last())));
+        return;
+      end
+      if (count > 1) begin
+        entry.versions.delete();
+        entry.versions.push_back(value);
+      end
+      entry.floor_index = 0;
+      entry.floor_cycle = key_cycle;
+      return;
+    end
+    if (key_cycle == entry.floor_cycle) begin
+      if (value != entry.versions[entry.floor_index]) begin
+        fail($sformatf("pipe %0d key %015h (cycle %0d): %s, another pipe saw %s in the same cycle",
+                       pipe, key, key_cycle, value_text(value),
+                       value_text(entry.versions[entry.floor_index])));
+      end
+      return;
+    end
+    index = entry.floor_index;
+    while (index < count && entry.versions[index] != value) begin
+      index++;
+    end
+    if (index == count) begin
+      fail($sformatf("pipe %0d key %015h (cycle %0d): %s, expected from version %0d of%s", pipe, key,
+                     key_cycle, value_text(value), entry.floor_index, versions_text(entry)));
+      return;
+    end
+    entry.floor_index = index;
+    entry.floor_cycle = key_cycle;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Key sources
+
+  lookup_t  key_queue [4][$];
+  bit       obey_hold [4] = '{1, 1, 1, 1};
+  bit       background = 0;
+  int       absent_percent = 20;
+  int       own_sa_percent = 0;
+  key_t     watch[$];
+  int       watch_position [4] = '{0, 1, 2, 3};
+  bit       probe_mode = 0;
+  key_t     probe_key [256];
+  int       probe_index [4];
+
+  // learning pump: each pipe learns its own list at a paced rate, and spare cycles look up keys
+  // whose learn has not been seen yet
+  bit       pump_on = 0;
+  int       pump_gap = 128;
+  key_t     pump_keys [4][$];
+  key_t     pump_all[$];
+  int       pump_index [4];
+  longint   pump_previous [4];
+  longint   pump_last_sa [key_t];
+  logic [5:0] pump_tag [key_t];
+  int       pump_confirm = 0;
+
+  bit       hold_history [64];
+  bit       reset_seen = 0;
+  longint   release_cycle = -1000;
+  bit       rst_at_posedge = 0;
+  int       reset_low_cycles = 0;
+  bit       started = 0;
+  bit       hold_normal = 0;
+  bit       hold_phase_known = 0;
+  longint   hold_last_high = -1;
+
+  pending_t expected_results [4][$];
+  longint   presented_at [4];
+
+  // statistics since the last core reset
+  int       looked_up [4];
+  int       hits [4];
+  int       held [4];
+  int       errors_seen [4];
+  longint   latency_min = 1000;
+  longint   latency_max = -1;
+  longint   results_total = 0;
+
+  // workload window
+  longint   window_start = -1;
+  longint   window_end = -1;
+  int       answered [4];
+
+  // parity injection
+  int       parity_pipe = -1;
+  longint   parity_first = -1;
+  longint   parity_last = -1;
+  int       parity_count = 0;
+  logic [7:0] parity_bucket;
+  bit       parity_bucket_valid = 0;
+
+  function automatic lookup_t bubble();
+    lookup_t lookup;
+    lookup.key = random_key();
+    lookup.valid = 1'b0;
+    lookup.sa = $urandom_range(1);
+    lookup.tag = $urandom_range(63);
+    lookup.checked = 1'b0;
+    lookup.file_value = '0;
+    return lookup;
+  endfunction
+
+  function automatic lookup_t make_lookup(key_t key, logic sa, logic [5:0] tag);
+    lookup_t lookup;
+    lookup.key = key;
+    lookup.valid = 1'b1;
+    lookup.sa = sa;
+    lookup.tag = tag;
+    lookup.checked = 1'b0;
+    lookup.file_value = '0;
+    return lookup;
+  endfunction
+
+  function automatic lookup_t background_lookup(int pipe);
+    key_t key;
+    value_t value;
+    if (probe_mode) begin
+      if (parity_bucket_valid && pipe == parity_pipe) begin
+        return make_lookup(probe_key[parity_bucket], 1'b0, $urandom_range(63));
+      end
+      key = probe_key[probe_index[pipe]];
+      probe_index[pipe] = (probe_index[pipe] + 1) % 256;
+      return make_lookup(key, 1'b0, $urandom_range(63));
+    end
+    if (watch.size() == 0 || $urandom_range(99) < absent_percent) begin
+      key = random_key();
+      if (tab.exists(key)) begin
+        return bubble();
+      end
+      return make_lookup(key, 1'b0, $urandom_range(63));
+    end
+    // each pipe walks the whole list from its own place
+    key = watch[watch_position[pipe] % watch.size()];
+    watch_position[pipe] = watch_position[pipe] + 1 + pipe;
+    value = ref_last(key);
+    // source lookups that are no learn candidate: static entries, or the pipe's own destination
+    if ($urandom_range(99) < own_sa_percent && ref_seen_last(key) && value[10]) begin
+      if (value[9]) begin
+        return make_lookup(key, 1'b1, $urandom_range(63));
+      end
+      if (value[8] == half && value[7:6] == pipe[1:0]) begin
+        return make_lookup(key, 1'b1, value[5:0]);
+      end
+    end
+    return make_lookup(key, 1'b0, $urandom_range(63));
+  endfunction
+
+  function automatic lookup_t pump_lookup(int pipe, output bit found);
+    key_t key;
+    int size;
+    found = 0;
+    size = pump_keys[pipe].size();
+    if (size > 0 && cycle - pump_previous[pipe] >= pump_gap) begin
+      for (int tries = 0; tries < size; tries++) begin
+        key = pump_keys[pipe][pump_index[pipe]];
+        pump_index[pipe] = (pump_index[pipe] + 1) % size;
+        if (!ref_seen_last(key) && cycle - pump_last_sa[key] > FILTER_LIFE + 80) begin
+          pump_previous[pipe] = cycle;
+          pump_last_sa[key] = cycle;
+          found = 1;
+          return make_lookup(key, 1'b1, pump_tag[key]);
+        end
+      end
+    end
+    size = pump_all.size();
+    for (int tries = 0; tries < 8 && size > 0; tries++) begin
+      key = pump_all[pump_confirm % size];
+      pump_confirm++;
+      if (!ref_seen_last(key)) begin
+        found = 1;
+        return make_lookup(key, 1'b0, $urandom_range(63));
+      end
+    end
+    return bubble();
+  endfunction
+
+  function automatic lookup_t next_lookup(int pipe, bit held_cycle);
+    bit found;
+    lookup_t lookup;
+    if (held_cycle && obey_hold[pipe]) begin
+      return bubble();
+    end
+    if (key_queue[pipe].size() > 0 && !held_cycle) begin
+      return key_queue[pipe].pop_front();
+    end
+    if (pump_on) begin
+      lookup = pump_lookup(pipe, found);
+      if (found) begin
+        return lookup;
+      end
+    end
+    if (background) begin
+      return background_lookup(pipe);
+    end
+    return bubble();
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Result checks
+
+  task automatic check_result(int pipe, longint now);
+    logic [19:0] result;
+    pending_t entry;
+    value_t value;
+    longint latency;
+    result = res_port[pipe];
+    while (expected_results[pipe].size() > 0 && expected_results[pipe][0].mode >= EXPECT_MAYBE &&
+           now - expected_results[pipe][0].cycle > LATENCY) begin
+      void'(expected_results[pipe].pop_front());
+    end
+    if ($isunknown(result[RS_VALID])) begin
+      if (started) begin
+        fail($sformatf("res%0d valid is unknown", pipe));
+      end
+      return;
+    end
+    if (!result[RS_VALID]) begin
+      if (expected_results[pipe].size() > 0 && expected_results[pipe][0].mode < EXPECT_MAYBE &&
+          now - expected_results[pipe][0].cycle > LATENCY + 4) begin
+        entry = expected_results[pipe].pop_front();
+        fail($sformatf("pipe %0d key %015h of cycle %0d got no result", pipe, entry.key, entry.cycle));
+      end
+      return;
+    end
+    if (expected_results[pipe].size() == 0) begin
+      fail($sformatf("pipe %0d result %05h without a key", pipe, result));
+      return;
+    end
+    entry = expected_results[pipe].pop_front();
+    latency = now - entry.cycle;
+    results_total++;
+    if (latency < latency_min) begin
+      latency_min = latency;
+    end
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (latency != LATENCY) begin
+      fail($sformatf("pipe %0d latency %0d for key of cycle %0d", pipe, latency, entry.cycle));
+    end
+    if ($isunknown(result)) begin
+      fail($sformatf("pipe %0d result %05h has unknown bits", pipe, result));
+      return;
+    end
+    if (result[RS_SA] != entry.sa || result[RS_TAG_LSB +: 6] != entry.tag) begin
+      fail($sformatf("pipe %0d result sa/tag %0d/%0d, key had %0d/%0d", pipe, result[RS_SA],
+                     result[RS_TAG_LSB +: 6], entry.sa, entry.tag));
+    end
+    if (result[RS_ERROR]) begin
+      if (result[10:0] != 0) begin
+        fail($sformatf("pipe %0d error result with hit/static/dest %03h", pipe, result[10:0]));
+      end
+      case (entry.mode)
+        EXPECT_LOOKUP: begin
+          if (parity_pipe == pipe) begin
+            parity_count++;
+            if (parity_first < 0) begin
+              parity_first = now;
+            end
+            parity_last = now;
+            if (parity_bucket_valid && parity_bucket != bucket_of(entry.key)) begin
+              fail($sformatf("parity errors in buckets %0d and %0d", parity_bucket, bucket_of(entry.key)));
+            end
+            parity_bucket = bucket_of(entry.key);
+            parity_bucket_valid = 1;
+            looked_up[pipe]++;
+            errors_seen[pipe]++;
+          end else begin
+            fail($sformatf("pipe %0d key %015h of cycle %0d: unexpected error result", pipe, entry.key,
+                           entry.cycle));
+          end
+        end
+        EXPECT_ERROR, EXPECT_MAYBE: begin
+          held[pipe]++;
+        end
+        default: begin
+        end
+      endcase
+      return;
+    end
+    case (entry.mode)
+      EXPECT_ERROR: begin
+        fail($sformatf("pipe %0d key of held cycle %0d got no error bit", pipe, entry.cycle));
+        return;
+      end
+      EXPECT_MAYBE: begin
+        fail($sformatf("pipe %0d key of cycle %0d, right after a reset, was looked up", pipe, entry.cycle));
+        return;
+      end
+      EXPECT_FLIGHT: begin
+        return;
+      end
+      default: begin
+      end
+    endcase
+    looked_up[pipe]++;
+    value = result[RS_HIT] ? {1'b1, result[RS_STATIC], result[8:0]} : 11'b0;
+    if (result[RS_HIT]) begin
+      hits[pipe]++;
+    end
+    if (entry.cycle >= window_start && entry.cycle < window_end) begin
+      answered[pipe]++;
+    end
+    if (entry.checked && value != entry.file_value) begin
+      fail($sformatf("pipe %0d key %015h: %s, the case file expects %s", pipe, entry.key,
+                     value_text(value), value_text(entry.file_value)));
+    end
+    ref_check(entry.key, entry.cycle, value, pipe);
+  endtask
+
+  // file expectations of the next lookups pushed by the table_ops run
+  bit     file_check_next = 0;
+  value_t file_value_next;
+
+  function automatic void present_key(int pipe, lookup_t lookup, longint now);
+    pending_t entry;
+    key_port[pipe] = {lookup.valid, lookup.sa, lookup.tag, lookup.key};
+    if (!lookup.valid) begin
+      return;
+    end
+    presented_at[pipe] = now;
+    entry.cycle = now;
+    entry.key = lookup.key;
+    entry.sa = lookup.sa;
+    entry.tag = lookup.tag;
+    entry.checked = lookup.checked;
+    entry.file_value = lookup.file_value;
+    if (!rst_n || reset_seen) begin
+      return;
+    end
+    if (now - release_cycle <= RELEASE_WINDOW) begin
+      entry.mode = EXPECT_MAYBE;
+    end else if (now >= 2 && hold_history[(now - 2) % 64]) begin
+      entry.mode = EXPECT_ERROR;
+    end else begin
+      entry.mode = EXPECT_LOOKUP;
+    end
+    expected_results[pipe].push_back(entry);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_at_posedge <= rst_n;
+    reset_low_cycles <= rst_n ? 0 : reset_low_cycles + 1;
+  end
+
+  always @(negedge rst_n) begin
+    reset_seen = 1;
+    hold_normal = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      foreach (expected_results[pipe][i]) begin
+        expected_results[pipe][i].mode = EXPECT_FLIGHT;
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    release_cycle = cycle;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      looked_up[pipe] = 0;
+      hits[pipe] = 0;
+      held[pipe] = 0;
+      errors_seen[pipe] = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    longint now;
+    bit held_cycle;
+    lookup_t lookup;
+    now = cycle;
+
+    // lk_hold
+    if (started && $isunknown(lk_hold)) begin
+      fail("lk_hold is unknown");
+    end
+    hold_history[now % 64] = (lk_hold === 1'b1);
+    if (started && !rst_n && reset_low_cycles > HOLD_RESET_DELAY && lk_hold !== 1'b1) begin
+      fail($sformatf("lk_hold low during core reset (%0d cycles low, released at %0d)", reset_low_cycles, release_cycle));
+    end
+    if (rst_n && !reset_seen) begin
+      if (lk_hold === 1'b1) begin
+        if (hold_normal) begin
+          if (hold_phase_known && now - hold_last_high != SLOT_PERIOD) begin
+            fail($sformatf("lk_hold high %0d cycles after the previous held cycle", now - hold_last_high));
+          end
+          hold_phase_known = 1;
+        end
+        hold_last_high = now;
+      end else if (lk_hold === 1'b0) begin
+        if (!hold_normal) begin
+          if (now - release_cycle < 256) begin
+            fail($sformatf("lk_hold fell %0d cycles after reset, before a sweep could end", now - release_cycle));
+          end
+          hold_normal = 1;
+          hold_phase_known = 0;
+        end else if (hold_phase_known && now - hold_last_high > SLOT_PERIOD) begin
+          fail("lk_hold missed a held cycle");
+        end
+      end
+    end
+
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      check_result(pipe, now);
+    end
+
+    held_cycle = now >= 2 && hold_history[(now - 2) % 64];
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      lookup = next_lookup(pipe, held_cycle);
+      present_key(pipe, lookup, now);
+    end
+    reset_seen = 0;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Register ring
+
+  logic [80:0] ring_tx_queue[$];
+  logic [80:0] ring_responses[$];
+  logic [80:0] ring_last_in = '0;
+  longint      ring_cycle = 0;
+  int          ring_noise_percent = 0;
+  bit          ring_idle_noise = 0;
+  int          ring_outstanding = 0;
+  bit          ring_lenient = 0;
+  bit          ring_reset_seen = 0;
+  longint      ring_release = -1000;
+  bit          ring_rst_at_posedge = 0;
+  longint      ring_response_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_rst_at_posedge <= ring_rst_n;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_seen = 1;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_release = ring_cycle;
+  end
+
+  function automatic logic [80:0] noise_frame();
+    logic [63:0] body;
+    body = {$urandom(), $urandom()};
+    if ($urandom_range(3) == 0) begin
+      body[63:56] = {NODE_ADDR_BASE, ~half};
+    end else begin
+      while (body[63:57] == NODE_ADDR_BASE) begin
+        body[63:56] = $urandom_range(255);
+      end
+    end
+    if ($urandom_range(1) == 0) begin
+      return {1'b1, body, frame_fcs(body)};
+    end
+    return {1'b1, body, 16'($urandom())};
+  endfunction
+
+  task automatic check_ring_out(logic [80:0] out_frame, logic [80:0] in_frame);
+    if ($isunknown(out_frame[80])) begin
+      fail("ring_o valid is unknown");
+      return;
+    end
+    if (in_frame[80] && in_frame[79:72] != node_address()) begin
+      if (out_frame !== in_frame) begin
+        fail($sformatf("frame %021h for another node left as %021h", in_frame, out_frame));
+      end
+      return;
+    end
+    if (in_frame[80]) begin
+      if (out_frame[80]) begin
+        fail($sformatf("command %021h for this node was not taken off the ring (out %021h)", in_frame,
+                       out_frame));
+      end
+      return;
+    end
+    if (!out_frame[80]) begin
+      return;
+    end
+    if (out_frame[79:72] != node_address() || !frame_fcs_good(out_frame) ||
+        !(out_frame[71:64] inside {CTL_READ_RSP, CTL_WRITE_RSP, CTL_ERR_RESET, CTL_ERR_REG})) begin
+      fail($sformatf("bad response frame %021h", out_frame));
+      return;
+    end
+    if (ring_outstanding == 0 && !ring_lenient) begin
+      fail($sformatf("response %021h with no command outstanding", out_frame));
+    end
+    ring_outstanding = 0;
+    ring_responses.push_back(out_frame);
+    ring_response_cycle = cycle;
+  endtask
+
+  always @(negedge ring_clk) begin
+    logic [80:0] out_frame;
+    logic [80:0] next;
+    out_frame = ring_o;
+    ring_cycle++;
+    if (ring_reset_seen || !ring_rst_n || ring_cycle - ring_release <= RING_RELEASE_WINDOW) begin
+      if (!ring_rst_n && !ring_rst_at_posedge && out_frame[80] !== 1'b0) begin
+        fail("ring_o not idle during ring reset");
+      end
+    end else if (started) begin
+      check_ring_out(out_frame, ring_last_in);
+    end
+    ring_reset_seen = 0;
+    next = '0;
+    if (ring_idle_noise) begin
+      next[79:0] = {$urandom(), $urandom(), 16'($urandom())};
+    end
+    if (ring_tx_queue.size() > 0) begin
+      next = ring_tx_queue.pop_front();
+    end else if (ring_noise_percent > 0 && $urandom_range(99) < ring_noise_percent) begin
+      next = noise_frame();
+    end
+    ring_i = next;
+    ring_last_in = next;
+  end
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_send(logic [80:0] frame);
+    ring_tx_queue.push_back(frame);
+    if (frame[79:72] == node_address() && frame_fcs_good(frame)) begin
+      ring_outstanding = 1;
+    end
+  endtask
+
+  task automatic ring_wait(int timeout, output bit got, output logic [80:0] response);
+    got = 0;
+    response = '0;
+    for (int count = 0; count < timeout; count++) begin
+      if (ring_responses.size() > 0) begin
+        response = ring_responses.pop_front();
+        got = 1;
+        return;
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // One process serves every register access, so each call site keeps only a short wait.
+  typedef enum int {
+    CHECK_NONE,
+    CHECK_OK,
+    CHECK_VALUE,
+    CHECK_ERROR
+  } check_t;
+
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    check_t      check;
+    logic [31:0] value;
+    logic [31:0] mask;
+  } access_t;
+
+  access_t     access_queue[$];
+  int          access_issued = 0;
+  int          access_done = 0;
+  logic [7:0]  access_control;
+  logic [31:0] access_data;
+
+  task automatic ring_access(bit write, logic [15:0] address, logic [31:0] data,
+                             output logic [7:0] control, output logic [31:0] read_data,
+                             input check_t check = CHECK_NONE, input logic [31:0] value = '0,
+                             input logic [31:0] mask = '1);
+    access_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.check = check;
+    request.value = value;
+    request.mask = mask;
+    access_queue.push_back(request);
+    access_issued++;
+    ticket = access_issued;
+    while (access_done < ticket) begin
+      @(posedge ring_clk);
+    end
+    control = access_control;
+    read_data = access_data;
+  endtask
+
+  initial begin : access_server
+    access_t request;
+    logic [80:0] response;
+    bit got;
+    forever begin
+      while (access_queue.size() == 0) begin
+        @(posedge ring_clk);
+      end
+      request = access_queue.pop_front();
+      ring_send(make_frame(node_address(), request.write ? CTL_WRITE : CTL_READ, request.address,
+                           request.data));
+      ring_wait(4000, got, response);
+      access_control = 8'h00;
+      access_data = '0;
+      if (!got) begin
+        fail($sformatf("no response to %s of register %04h", request.write ? "write" : "read",
+                       request.address));
+      end else begin
+        access_control = response[71:64];
+        access_data = response[47:16];
+        if (response[63:48] != request.address) begin
+          fail($sformatf("response for register %04h to a request for %04h", response[63:48],
+                         request.address));
+        end
+        if ((access_control == CTL_READ_RSP && request.write) ||
+            (access_control == CTL_WRITE_RSP && !request.write)) begin
+          fail($sformatf("response control %02h to a %s", access_control,
+                         request.write ? "write" : "read"));
+        end
+        if (access_control == CTL_WRITE_RSP && access_data != request.data) begin
+          fail($sformatf("write response of %04h carries %08h, not %08h", request.address,
+                         access_data, request.data));
+        end
+        case (request.check)
+          CHECK_OK, CHECK_VALUE: begin
+            if (access_control != (request.write ? CTL_WRITE_RSP : CTL_READ_RSP)) begin
+              fail($sformatf("%s of %04h answered %02h", request.write ? "write" : "read",
+                             request.address, access_control));
+            end else if (request.check == CHECK_VALUE &&
+                         (access_data & request.mask) != (request.value & request.mask)) begin
+              fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", request.address,
+                             access_data, request.value, request.mask));
+            end
+          end
+          CHECK_ERROR: begin
+            if (access_control != CTL_ERR_REG) begin
+              fail($sformatf("%s of %04h answered %02h, expected a register error",
+                             request.write ? "write" : "read", request.address, access_control));
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+      access_done++;
+    end
+  end
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    logic [7:0] control;
+    ring_access(0, address, '0, control, data, CHECK_OK);
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [7:0] control;
+    logic [31:0] echo;
+    ring_access(1, address, data, control, echo, CHECK_OK);
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    logic [7:0] control;
+    logic [31:0] data;
+    ring_access(0, address, '0, control, data, CHECK_VALUE, value, mask);
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [15:0] address);
+    logic [7:0] control;
+    logic [31:0] data;
+    ring_access(write, address, 32'h5A5A_0000 | address, control, data, CHECK_ERROR);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Central engine commands
+
+  task automatic do_set_key(key_t key);
+    reg_write(C_KEY_LO, key[31:0]);
+    reg_write(C_KEY_HI, {4'b0, key[59:32]});
+  endtask
+
+  task automatic central_command(int code, output logic [7:0] control);
+    logic [31:0] echo;
+    ring_access(1, C_CMD, code, control, echo);
+  endtask
+
+  task automatic do_write_key(key_t key, bit static_entry, logic [8:0] dest, bit expect_error = 0);
+    logic [7:0] control;
+    do_set_key(key);
+    reg_write(C_ENTRY, {22'b0, static_entry, dest});
+    if (!expect_error) begin
+      ref_expect(key, {1'b1, static_entry, dest});
+    end
+    central_command(CMD_WRITE_KEY, control);
+    if (expect_error) begin
+      if (control != CTL_ERR_REG) begin
+        fail($sformatf("WRITE_KEY %015h answered %02h, expected an error (bucket full)", key, control));
+      end
+    end else begin
+      if (control != CTL_WRITE_RSP) begin
+        fail($sformatf("WRITE_KEY %015h answered %02h", key, control));
+      end
+      ref_settle(key);
+    end
+  endtask
+
+  task automatic do_delete_key(key_t key, bit expect_error = 0);
+    logic [7:0] control;
+    do_set_key(key);
+    if (!expect_error) begin
+      ref_expect(key, 11'b0);
+    end
+    central_command(CMD_DELETE_KEY, control);
+    if (expect_error) begin
+      if (control != CTL_ERR_REG) begin
+        fail($sformatf("DELETE_KEY %015h answered %02h, expected an error (absent)", key, control));
+      end
+    end else begin
+      if (control != CTL_WRITE_RSP) begin
+        fail($sformatf("DELETE_KEY %015h answered %02h", key, control));
+      end
+      ref_settle(key);
+    end
+  endtask
+
+  task automatic do_find_key(key_t key, output logic [31:0] entry, output logic [31:0] position);
+    logic [7:0] control;
+    do_set_key(key);
+    central_command(CMD_FIND_KEY, control);
+    if (control != CTL_WRITE_RSP) begin
+      fail($sformatf("FIND_KEY answered %02h", control));
+    end
+    reg_read(C_ENTRY, entry);
+    reg_read(C_POS, position);
+  endtask
+
+  task automatic do_read_position(logic [7:0] bucket, logic [3:0] place, output key_t key,
+                               output logic [31:0] entry, output logic [7:0] control);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(C_POS, {20'b0, place, bucket});
+    central_command(CMD_READ_POS, control);
+    reg_read(C_ENTRY, entry);
+    reg_read(C_KEY_LO, low);
+    reg_read(C_KEY_HI, high);
+    key = {high[27:0], low};
+  endtask
+
+  // the key is where the reference says, and reads back through its position
+  task automatic do_check_stored(key_t key, output logic [3:0] place);
+    logic [31:0] entry;
+    logic [31:0] position;
+    logic [31:0] entry_back;
+    logic [7:0] control;
+    key_t key_back;
+    value_t value;
+    value = ref_last(key);
+    do_find_key(key, entry, position);
+    place = position[11:8];
+    if (entry[10] != value[10] || (value[10] && entry[9:0] != value[9:0])) begin
+      fail($sformatf("FIND_KEY %015h: entry %03h, expected %s", key, entry[10:0], value_text(value)));
+      return;
+    end
+    if (!value[10]) begin
+      return;
+    end
+    if (position[7:0] != bucket_of(key) || position[11:8] > 9) begin
+      fail($sformatf("FIND_KEY %015h: position %03h, bucket should be %02h", key, position[11:0],
+                     bucket_of(key)));
+      return;
+    end
+    do_read_position(position[7:0], position[11:8], key_back, entry_back, control);
+    if (control != CTL_WRITE_RSP || key_back != key || entry_back[10:0] != {1'b1, value[9:0]}) begin
+      fail($sformatf("READ_POS %03h: %02h key %015h entry %03h, expected %015h %s", position[11:0],
+                     control, key_back, entry_back[10:0], key, value_text(value)));
+    end
+  endtask
+
+  // One process serves the table commands, so each call site keeps only a short wait.
+  typedef enum int {
+    OP_SET_KEY,
+    OP_WRITE_KEY,
+    OP_DELETE_KEY,
+    OP_FIND_KEY,
+    OP_READ_POS,
+    OP_CHECK_STORED
+  } operation_kind_t;
+
+  typedef struct {
+    operation_kind_t kind;
+    key_t            key;
+    bit              static_entry;
+    logic [8:0]      dest;
+    bit              expect_error;
+    logic [7:0]      bucket;
+    logic [3:0]      place;
+  } operation_t;
+
+  operation_t  operation_queue[$];
+  int          operations_issued = 0;
+  int          operations_done = 0;
+  logic [31:0] operation_entry;
+  logic [31:0] operation_position;
+  key_t        operation_key;
+  logic [7:0]  operation_control;
+  logic [3:0]  operation_place;
+
+  task automatic run_operation(operation_t operation);
+    int ticket;
+    operation_queue.push_back(operation);
+    operations_issued++;
+    ticket = operations_issued;
+    while (operations_done < ticket) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  function automatic operation_t new_operation(operation_kind_t kind, key_t key);
+    operation_t operation;
+    operation.kind = kind;
+    operation.key = key;
+    operation.static_entry = 0;
+    operation.dest = '0;
+    operation.expect_error = 0;
+    operation.bucket = '0;
+    operation.place = '0;
+    return operation;
+  endfunction
+
+  task automatic set_key(key_t key);
+    run_operation(new_operation(OP_SET_KEY, key));
+  endtask
+
+  task automatic write_key(key_t key, bit static_entry, logic [8:0] dest, bit expect_error = 0);
+    operation_t operation;
+    operation = new_operation(OP_WRITE_KEY, key);
+    operation.static_entry = static_entry;
+    operation.dest = dest;
+    operation.expect_error = expect_error;
+    run_operation(operation);
+  endtask
+
+  task automatic delete_key(key_t key, bit expect_error = 0);
+    operation_t operation;
+    operation = new_operation(OP_DELETE_KEY, key);
+    operation.expect_error = expect_error;
+    run_operation(operation);
+  endtask
+
+  task automatic find_key(key_t key, output logic [31:0] entry, output logic [31:0] position);
+    run_operation(new_operation(OP_FIND_KEY, key));
+    entry = operation_entry;
+    position = operation_position;
+  endtask
+
+  task automatic read_position(logic [7:0] bucket, logic [3:0] place, output key_t key,
+                               output logic [31:0] entry, output logic [7:0] control);
+    operation_t operation;
+    operation = new_operation(OP_READ_POS, '0);
+    operation.bucket = bucket;
+    operation.place = place;
+    run_operation(operation);
+    key = operation_key;
+    entry = operation_entry;
+    control = operation_control;
+  endtask
+
+  task automatic check_stored(key_t key, output logic [3:0] place);
+    run_operation(new_operation(OP_CHECK_STORED, key));
+    place = operation_place;
+  endtask
+
+  initial begin : operation_server
+    operation_t operation;
+    forever begin
+      while (operation_queue.size() == 0) begin
+        @(posedge ring_clk);
+      end
+      operation = operation_queue.pop_front();
+      case (operation.kind)
+        OP_SET_KEY: do_set_key(operation.key);
+        OP_WRITE_KEY: do_write_key(operation.key, operation.static_entry, operation.dest,
+                                   operation.expect_error);
+        OP_DELETE_KEY: do_delete_key(operation.key, operation.expect_error);
+        OP_FIND_KEY: do_find_key(operation.key, operation_entry, operation_position);
+        OP_READ_POS: do_read_position(operation.bucket, operation.place, operation_key, operation_entry,
+                                      operation_control);
+        OP_CHECK_STORED: do_check_stored(operation.key, operation_place);
+        default: begin
+        end
+      endcase
+      operations_done++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Sequencing tasks
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sweep(int timeout = 3000);
+    int count;
+    count = 0;
+    while (!(rst_n && lk_hold === 1'b0 && hold_normal)) begin
+      @(posedge clk);
+      count++;
+      if (count > timeout) begin
+        fail("lk_hold never fell after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      key_port[pipe] = '0;
+    end
+    #(100.0);
+    started = 1;
+    rst_n = 1'b1;
+    #(1.7);
+    ring_rst_n = 1'b1;
+    wait_sweep();
+    ring_cycles(4);
+  endtask
+
+  task automatic lookup(int pipe, key_t key, logic sa = 0, logic [5:0] tag = 0);
+    key_queue[pipe].push_back(make_lookup(key, sa, tag));
+  endtask
+
+  // presents a source lookup in the given cycle, or the next one if that is held
+  task automatic present_at(int pipe, key_t key, logic [5:0] tag, longint target,
+                            output longint presented);
+    longint previous;
+    while (cycle < target - 1) begin
+      @(posedge clk);
+    end
+    previous = presented_at[pipe];
+    lookup(pipe, key, 1'b1, tag);
+    while (presented_at[pipe] == previous) begin
+      @(posedge clk);
+    end
+    presented = presented_at[pipe];
+    if (presented > target + 1) begin
+      fail($sformatf("source lookup meant for cycle %0d presented in cycle %0d", target, presented));
+    end
+  endtask
+
+  task automatic learn(int pipe, key_t key, logic [5:0] tag);
+    ref_expect(key, {1'b1, 1'b0, dest_of(pipe, tag)});
+    lookup(pipe, key, 1'b1, tag);
+  endtask
+
+  task automatic watch_key(key_t key);
+    foreach (watch[i]) begin
+      if (watch[i] == key) begin
+        return;
+      end
+    end
+    watch.push_back(key);
+  endtask
+
+  // waits until a lookup has seen the key's last version, then holds the key to it
+  task automatic wait_seen(key_t key, int timeout = 3000);
+    int count;
+    watch_key(key);
+    count = 0;
+    while (!ref_seen_last(key)) begin
+      @(posedge clk);
+      count++;
+      if (count > timeout) begin
+        fail($sformatf("key %015h never showed %s", key, value_text(ref_last(key))));
+        ref_drop_pending(key);
+        return;
+      end
+    end
+    ref_settle(key);
+  endtask
+
+  // stops every key source and waits for the last results
+  task automatic drain();
+    background = 0;
+    pump_on = 0;
+    for (int count = 0; count < 2000; count++) begin
+      if (key_queue[0].size() == 0 && key_queue[1].size() == 0 && key_queue[2].size() == 0 &&
+          key_queue[3].size() == 0) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    cycles(LATENCY + 8);
+  endtask
+
+  // A write one byte past a counter must leave the counter alone, whatever its answer.
+  task automatic misaligned_writes(int pipe, logic [11:0] offsets[$]);
+    logic [7:0] control;
+    logic [31:0] echo;
+    foreach (offsets[i]) begin
+      ring_access(1, rep_reg(pipe, offsets[i] | 12'h1), '0, control, echo);
+    end
+  endtask
+
+  task automatic replica_counters_check(int pipe);
+    misaligned_writes(pipe, '{REP_LOOKUPS, REP_HITS, REP_HELD, REP_ERRORS, REP_PARITY_ERRORS});
+    reg_expect(rep_reg(pipe, REP_LOOKUPS), looked_up[pipe]);
+    reg_expect(rep_reg(pipe, REP_HITS), hits[pipe]);
+    reg_expect(rep_reg(pipe, REP_HELD), held[pipe]);
+    reg_expect(rep_reg(pipe, REP_ERRORS), errors_seen[pipe]);
+    reg_expect(rep_reg(pipe, REP_PARITY_ERRORS), errors_seen[pipe]);
+    reg_expect(rep_reg(pipe, REP_RECORD_ERRORS), 0);
+  endtask
+
+  task automatic read_counter(logic [15:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = data;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+
+  // common pieces of the runs
+
+  task automatic pump_add(int pipe, key_t key, logic [5:0] tag);
+    pump_keys[pipe].push_back(key);
+    pump_all.push_back(key);
+    pump_tag[key] = tag;
+    pump_last_sa[key] = -100000;
+    ref_expect(key, {1'b1, 1'b0, dest_of(pipe, tag)});
+  endtask
+
+  task automatic pump_clear();
+    pump_on = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      pump_keys[pipe].delete();
+      pump_index[pipe] = 0;
+    end
+    pump_all.delete();
+  endtask
+
+  // learns every pump key, then holds each to its learned value
+  task automatic pump_run(int timeout);
+    int remaining;
+    longint start;
+    start = cycle;
+    pump_on = 1;
+    forever begin
+      cycles(256);
+      remaining = 0;
+      foreach (pump_all[i]) begin
+        if (!ref_seen_last(pump_all[i])) begin
+          remaining++;
+        end
+      end
+      if (remaining == 0) begin
+        break;
+      end
+      if (cycle - start > timeout) begin
+        fail($sformatf("%0d of %0d learns not applied after %0d cycles", remaining, pump_all.size(),
+                       timeout));
+        break;
+      end
+    end
+    pump_on = 0;
+    foreach (pump_all[i]) begin
+      if (ref_seen_last(pump_all[i])) begin
+        ref_settle(pump_all[i]);
+      end
+    end
+    $display("learned %0d keys in %0d cycles", pump_all.size(), cycle - start);
+  endtask
+
+  // a read that may still meet the core in reset
+  task automatic reg_expect_settled(logic [15:0] address, logic [31:0] value);
+    logic [7:0] control;
+    logic [31:0] data;
+    for (int tries = 0; tries < 40; tries++) begin
+      ring_access(0, address, '0, control, data);
+      if (control != CTL_ERR_RESET) begin
+        break;
+      end
+      ring_cycles(10);
+    end
+    if (control != CTL_READ_RSP || data != value) begin
+      fail($sformatf("read of %04h after a reset answered %02h %08h", address, control, data));
+    end
+  endtask
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    ref_clear_all();
+    pump_clear();
+    #(RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    ring_outstanding = 0;
+    ring_tx_queue.delete();
+    #(RESET_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_outstanding = 0;
+    ring_tx_queue.delete();
+    ref_clear_all();
+    pump_clear();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // a few learned keys on every pipe and two static keys from the ring
+  task automatic populate(int per_pipe);
+    key_t key;
+    for (int i = 0; i < per_pipe; i++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        key = random_key();
+        pump_add(pipe, key, $urandom_range(63));
+        watch_key(key);
+      end
+    end
+    pump_gap = 64;
+    pump_run(20000);
+    pump_clear();
+    for (int i = 0; i < 2; i++) begin
+      key = random_key();
+      write_key(key, 1'b1, $urandom_range(511));
+      watch_key(key);
+    end
+  endtask
+
+  // a learn on each pipe stores {half, pipe, tag} and reads back through its position
+  task automatic learn_each_pipe();
+    key_t key;
+    logic [3:0] place;
+    logic [5:0] tag;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      key = random_key();
+      tag = $urandom_range(63);
+      learn(pipe, key, tag);
+      wait_seen(key);
+      check_stored(key, place);
+    end
+  endtask
+
+  // answer to a command that may meet a reset: a normal response with the right data, or an error
+  // frame for a core in reset
+  task automatic check_reset_response(logic [15:0] address, logic [31:0] value, bit allow_none,
+                                      output logic [7:0] control);
+    logic [80:0] response;
+    bit got;
+    control = 8'h00;
+    ring_wait(3000, got, response);
+    if (!got) begin
+      if (!allow_none) begin
+        fail($sformatf("no response to the read of %04h across a reset", address));
+      end
+      ring_outstanding = 0;
+      return;
+    end
+    control = response[71:64];
+    if (response[63:48] != address) begin
+      fail($sformatf("response %021h carries register %04h, the request was %04h", response,
+                     response[63:48], address));
+    end else if (control == CTL_READ_RSP) begin
+      if (response[47:16] != value) begin
+        fail($sformatf("read of %04h across a reset gave %08h, expected %08h", address, response[47:16],
+                       value));
+      end
+    end else if (control != CTL_ERR_RESET) begin
+      fail($sformatf("read of %04h across a reset answered %02h", address, control));
+    end
+  endtask
+
+  // ring cycles from a read request to its response
+  task automatic measure_transfer(logic [15:0] address, output int length);
+    logic [80:0] response;
+    bit got;
+    longint start;
+    start = ring_cycle;
+    ring_send(make_frame(node_address(), CTL_READ, address, '0));
+    ring_wait(3000, got, response);
+    length = ring_cycle - start;
+    if (!got) begin
+      fail("no response while measuring a transfer");
+    end
+    $display("read of %04h answered after %0d ring cycles", address, length);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // D2 (workload run): the key sources register lk_hold, present a key in every cycle that is not
+  // held, and no lookup is lost. The lookup rate, the latency and its spread are printed.
+
+  task automatic run_workload();
+    key_t key;
+    key_t fresh[$];
+    logic [5:0] tag;
+    real rate;
+    real rate_min;
+    int length;
+    watchdog_cycles = 60000;
+    start_up();
+    background = 1;
+    absent_percent = 20;
+    for (int i = 0; i < 16; i++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        key = random_key();
+        pump_add(pipe, key, $urandom_range(63));
+        watch_key(key);
+      end
+    end
+    pump_gap = 128;
+    pump_run(20000);
+    pump_clear();
+    for (int i = 0; i < 4; i++) begin
+      key = random_key();
+      write_key(key, 1'b1, $urandom_range(511));
+      watch_key(key);
+    end
+
+    // measured window
+    own_sa_percent = 10;
+    ring_noise_percent = 10;
+    length = 4096;
+    cycles(2);
+    window_start = cycle + 1;
+    window_end = window_start + length;
+    for (int step = 0; step < 8; step++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        key = random_key();
+        tag = $urandom_range(63);
+        learn(pipe, key, tag);
+        watch_key(key);
+        fresh.push_back(key);
+        cycles(length / 32);
+      end
+    end
+    while (cycle < window_end + 2) begin
+      cycles(1);
+    end
+    own_sa_percent = 0;
+    foreach (fresh[i]) begin
+      wait_seen(fresh[i]);
+    end
+    drain();
+    background = 0;
+
+    rate_min = 1.0e9;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      rate = answered[pipe] * 1000.0 / (length * period_ns);
+      $display("pipe %0d answered %0d lookups in %0d cycles, %0.1f M/s", pipe, answered[pipe], length, rate);
+      if (rate < rate_min) begin
+        rate_min = rate;
+      end
+    end
+    $display("FIGURE lookup_rate_mlps %0.1f", rate_min);
+    if (rate_min < 1190.0) begin
+      fail($sformatf("lookup rate %0.1f M/s is below 1190 M/s", rate_min));
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+      reg_expect(rep_reg(pipe, REP_LEARN_NO_CREDIT), 0);
+      reg_expect(rep_reg(pipe, REP_STATUS), 32'h9, 32'hF);
+    end
+    reg_expect(C_LEARN_FULL, 0);
+    reg_expect(C_INSERTS, 64 + 4 + fresh.size());
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // D1 and D3 (learn run, half strap 1)
+
+  task automatic run_learn();
+    key_t first [4];
+    logic [5:0] first_tag [4];
+    longint learned_at [4];
+    int sent [4];
+    int filtered [4];
+    int modifies;
+    key_t key;
+    logic [5:0] tag;
+    logic [5:0] tags [4];
+    logic [3:0] place;
+    logic [31:0] entry;
+    logic [31:0] position;
+    longint duplicate_at;
+    int winner;
+    int loser;
+    watchdog_cycles = 40000;
+    start_up();
+    background = 1;
+    absent_percent = 10;
+    ring_noise_percent = 10;
+    modifies = 0;
+
+    // D3 (learn run): a learn on each pipe stores {half, pipe, tag}
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      first[pipe] = random_key();
+      first_tag[pipe] = $urandom_range(63);
+      learned_at[pipe] = cycle;
+      learn(pipe, first[pipe], first_tag[pipe]);
+      sent[pipe] = 1;
+      filtered[pipe] = 0;
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      wait_seen(first[pipe]);
+    end
+
+    // D1 (learn run): the key moves to pipe 1 and back to pipe 0
+    key = first[0];
+    tag = $urandom_range(63);
+    learn(1, key, tag);
+    sent[1]++;
+    modifies++;
+    wait_seen(key);
+
+    // still inside the filter life of pipe 0's entry: dropped as filtered, the key stays on pipe 1
+    if (cycle - learned_at[0] > FILTER_LIFE - 300) begin
+      fail("move-back case started too late to test the filter");
+    end
+    lookup(0, key, 1'b1, first_tag[0]);
+    filtered[0]++;
+    cycles(200);
+    check_stored(key, place);
+    reg_expect(C_MODIFIES, modifies);
+    reg_expect(rep_reg(0, REP_LEARN_FILTERED), filtered[0]);
+
+    // D3 (learn run): the stored destinations read back through FIND_KEY and READ_POS
+    for (int pipe = 1; pipe < 4; pipe++) begin
+      check_stored(first[pipe], place);
+    end
+    reg_expect(C_INSERTS, 4);
+
+    // after the filter life the move back is learned
+    while (cycle < learned_at[0] + FILTER_LIFE + 100) begin
+      cycles(16);
+    end
+    learn(0, key, first_tag[0]);
+    sent[0]++;
+    modifies++;
+    wait_seen(key);
+    check_stored(key, place);
+    reg_expect(C_MODIFIES, modifies);
+
+    // D1 (learn run): delete then relearn from the same pipe
+    key = first[1];
+    delete_key(key);
+    check_stored(key, place);
+    while (cycle < learned_at[1] + FILTER_LIFE + 100) begin
+      cycles(16);
+    end
+    learn(1, key, first_tag[1]);
+    sent[1]++;
+    wait_seen(key);
+    check_stored(key, place);
+
+    // D1 (learn run): pipes 2 and 3 learn one key in the same cycle; one request is rejected in flight
+    key = random_key();
+    tags[2] = $urandom_range(63);
+    tags[3] = $urandom_range(63);
+    ref_expect(key, {1'b1, 1'b0, dest_of(2, tags[2])});
+    ref_expect(key, {1'b1, 1'b0, dest_of(3, tags[3])});
+    ref_loose(key);
+    watch_key(key);
+    @(posedge clk);
+    lookup(2, key, 1'b1, tags[2]);
+    lookup(3, key, 1'b1, tags[3]);
+    duplicate_at = cycle;
+    sent[2]++;
+    sent[3]++;
+    cycles(400);
+    find_key(key, entry, position);
+    if (entry[10:0] == {2'b10, dest_of(2, tags[2])}) begin
+      winner = 2;
+    end else if (entry[10:0] == {2'b10, dest_of(3, tags[3])}) begin
+      winner = 3;
+    end else begin
+      fail($sformatf("duplicate learn stored entry %03h", entry[10:0]));
+      winner = 2;
+    end
+    loser = 5 - winner;
+    ref_force(key, {2'b10, dest_of(winner, tags[winner])});
+    reg_expect(C_LEARN_IN_FLIGHT, 1);
+    reg_expect(C_INSERTS, 6);
+
+    // the loser's own filter entry holds it back until it expires
+    lookup(loser, key, 1'b1, tags[loser]);
+    filtered[loser]++;
+    cycles(200);
+    while (cycle < duplicate_at + FILTER_LIFE + 100) begin
+      cycles(16);
+    end
+    learn(loser, key, tags[loser]);
+    sent[loser]++;
+    modifies++;
+    wait_seen(key);
+    check_stored(key, place);
+    reg_expect(C_MODIFIES, modifies);
+
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      misaligned_writes(pipe, '{REP_LEARN_SENT, REP_LEARN_FILTERED});
+      reg_expect(rep_reg(pipe, REP_LEARN_SENT), sent[pipe]);
+      reg_expect(rep_reg(pipe, REP_LEARN_FILTERED), filtered[pipe]);
+      reg_expect(rep_reg(pipe, REP_LEARN_NO_CREDIT), 0);
+      replica_counters_check(pipe);
+    end
+    reg_expect(C_LEARN_TAKEN, sent[0] + sent[1] + sent[2] + sent[3]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Spill and promote under lookups of every key of the bucket on all four pipes
+
+  task automatic expect_free(int bank0, int bank1);
+    reg_expect(C_OVF0_FREE, bank0);
+    reg_expect(C_OVF1_FREE, bank1);
+  endtask
+
+  task automatic run_spill();
+    key_t keys [12];
+    logic [7:0] bucket;
+    logic [3:0] place;
+    logic [3:0] hop_place [2];
+    bit used [10];
+    int free [2];
+    int inserts;
+    int spills;
+    int promotes;
+    int modifies;
+    int deletes;
+    int value;
+    logic [5:0] tag;
+    watchdog_cycles = 80000;
+    start_up();
+    background = 1;
+    absent_percent = 0;
+    bucket = $urandom_range(255);
+    for (int i = 0; i < 12; i++) begin
+      keys[i] = key_in_bucket(bucket, random_residual());
+      watch_key(keys[i]);
+    end
+    free[0] = 256;
+    free[1] = 256;
+    inserts = 0;
+    spills = 0;
+    promotes = 0;
+    modifies = 0;
+    deletes = 0;
+
+    // eight ways
+    for (int i = 0; i < 10; i++) begin
+      used[i] = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      write_key(keys[i], i == 3, $urandom_range(511));
+      inserts++;
+    end
+    for (int i = 0; i < 8; i++) begin
+      check_stored(keys[i], place);
+      if (place > 7 || used[place]) begin
+        fail($sformatf("way key %0d stored at place %0d", i, place));
+      end else begin
+        used[place] = 1;
+      end
+    end
+    expect_free(256, 256);
+
+    // every way holds a static entry for a while
+    for (int i = 0; i < 8; i++) begin
+      write_key(keys[i], 1'b1, $urandom_range(511));
+      modifies++;
+    end
+    cycles(200);
+    for (int i = 0; i < 8; i++) begin
+      write_key(keys[i], i == 3, $urandom_range(511));
+      modifies++;
+    end
+
+    // both hops: one from the ring, one learned
+    write_key(keys[8], 1'b0, $urandom_range(511));
+    spills++;
+    check_stored(keys[8], hop_place[0]);
+    tag = $urandom_range(63);
+    learn(2, keys[9], tag);
+    wait_seen(keys[9]);
+    spills++;
+    check_stored(keys[9], hop_place[1]);
+    if (!((hop_place[0] == 8 && hop_place[1] == 9) || (hop_place[0] == 9 && hop_place[1] == 8))) begin
+      fail($sformatf("spilled keys at places %0d and %0d", hop_place[0], hop_place[1]));
+    end
+    expect_free(255, 255);
+    reg_expect(C_SPILLS, spills);
+
+    // a full bucket refuses a write and drops a learn
+    write_key(keys[10], 1'b0, 9'h055, 1'b1);
+    lookup(1, keys[11], 1'b1, 6'd9);
+    cycles(400);
+    reg_expect(C_LEARN_FULL, 1);
+
+    // overflow entries change in place: a ring write and a station move
+    write_key(keys[8], 1'b0, $urandom_range(511));
+    modifies++;
+    learn(0, keys[9], tag ^ 6'h21);
+    wait_seen(keys[9]);
+    modifies++;
+    reg_expect(C_MODIFIES, modifies);
+    check_stored(keys[8], place);
+    check_stored(keys[9], place);
+
+    // deletes of way entries promote the hop entries
+    for (int i = 0; i < 2; i++) begin
+      delete_key(keys[i]);
+      deletes++;
+      promotes++;
+      check_stored(keys[8], hop_place[0]);
+      check_stored(keys[9], hop_place[1]);
+      if ((hop_place[0] > 7) + (hop_place[1] > 7) != 1 - i) begin
+        fail($sformatf("after %0d deletes, hop keys at places %0d and %0d", i + 1, hop_place[0],
+                       hop_place[1]));
+      end
+    end
+    expect_free(256, 256);
+    reg_expect(C_PROMOTES, promotes);
+
+    // a delete with no hop entry left promotes nothing
+    delete_key(keys[2]);
+    deletes++;
+    reg_expect(C_PROMOTES, promotes);
+
+    // refill the way, spill twice more, and delete the hop entries themselves
+    write_key(keys[10], 1'b0, $urandom_range(511));
+    write_key(keys[0], 1'b0, $urandom_range(511));
+    write_key(keys[1], 1'b1, $urandom_range(511));
+    inserts++;
+    spills += 2;
+    check_stored(keys[10], place);
+    if (place > 7) begin
+      fail($sformatf("a write into the free way went to place %0d", place));
+    end
+    check_stored(keys[0], hop_place[0]);
+    check_stored(keys[1], hop_place[1]);
+    if (hop_place[0] < 8 || hop_place[1] < 8) begin
+      fail($sformatf("writes into a bucket with full ways went to places %0d and %0d", hop_place[0],
+                     hop_place[1]));
+    end
+    delete_key(keys[1]);
+    deletes++;
+    check_stored(keys[0], place);
+    delete_key(keys[0]);
+    deletes++;
+    expect_free(256, 256);
+    delete_key(keys[1], 1'b1);
+    delete_key(keys[11], 1'b1);
+
+    drain();
+    reg_expect(C_INSERTS, inserts);
+    reg_expect(C_SPILLS, spills);
+    reg_expect(C_MODIFIES, modifies);
+    read_counter(C_DELETES, value);
+    if (value != deletes && value != deletes - promotes) begin
+      fail($sformatf("DELETES %0d after %0d deletes, %0d of them promotes", value, deletes, promotes));
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // The model's table operations, played through the ring with lookups on all four pipes
+
+  task automatic run_table_ops();
+    int file;
+    int count;
+    string line;
+    logic [127:0] word;
+    key_t key;
+    lookup_t lookup;
+    int operations;
+    watchdog_cycles = 150000;
+    start_up();
+    background = 1;
+    absent_percent = 0;
+    file = $fopen("tests/cases/table_ops.memh", "r");
+    if (file == 0) begin
+      fail("cannot open tests/cases/table_ops.memh");
+      return;
+    end
+    operations = 0;
+    while (!$feof(file)) begin
+      count = $fgets(line, file);
+      if (count <= 0) begin
+        break;
+      end
+      if (line.len() == 0 || line[0] == "/" || line[0] == "#" || line[0] == "@" || line[0] == "\n") begin
+        continue;
+      end
+      if ($sscanf(line, "%h", word) != 1) begin
+        continue;
+      end
+      key = word[59:0];
+      operations++;
+      case (word[127:124])
+        4'd0: break;
+        4'd1: begin
+          watch_key(key);
+          write_key(key, word[69], word[68:60], word[70]);
+        end
+        4'd2: begin
+          watch_key(key);
+          for (int pipe = 0; pipe < 4; pipe++) begin
+            lookup = make_lookup(key, 1'b0, $urandom_range(63));
+            lookup.checked = 1'b1;
+            lookup.file_value = word[60] ? {1'b1, word[61], word[70:62]} : 11'b0;
+            key_queue[pipe].push_back(lookup);
+          end
+          cycles(2);
+        end
+        4'd3: begin
+          delete_key(key, word[60]);
+        end
+        default: begin
+          fail($sformatf("unknown operation in table_ops.memh: %032h", word));
+        end
+      endcase
+    end
+    $fclose(file);
+    $display("played %0d table operations", operations);
+    if (operations == 0) begin
+      fail("tests/cases/table_ops.memh holds no operation");
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Credit exhaustion, a full table with empty free lists, and the learn filter's life
+
+  task automatic run_full();
+    key_t key;
+    key_t extra;
+    logic [5:0] tag;
+    int sent_before [4];
+    int no_credit_before [4];
+    int sent_after [4];
+    int no_credit_after [4];
+    int value;
+    int total_dropped;
+    int full_before;
+    longint first_sa;
+    longint other_sa;
+    longint presented;
+    key_t extra_other;
+    int filtered_before [4];
+    logic [3:0] place;
+    key_t bucket_keys [10];
+    logic [31:0] entry;
+    logic [31:0] position;
+    int way_key;
+    watchdog_cycles = 160000;
+    start_up();
+    absent_percent = 0;
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      for (int i = 0; i < 10; i++) begin
+        key = key_in_bucket(bucket, random_residual());
+        pump_add((bucket * 10 + i) % 4, key, $urandom_range(63));
+        if (bucket == 7) begin
+          bucket_keys[i] = key;
+        end
+      end
+    end
+
+    // more candidates than credits: 16 source misses on every pipe in 16 cycles
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      reg_expect(rep_reg(pipe, REP_STATUS), 32'h9, 32'hF);
+    end
+    @(posedge clk);
+    for (int i = 0; i < 16; i++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        key = pump_keys[pipe][i];
+        lookup(pipe, key, 1'b1, pump_tag[key]);
+        pump_last_sa[key] = cycle;
+      end
+    end
+    cycles(2500);
+    total_dropped = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      read_counter(rep_reg(pipe, REP_LEARN_SENT), sent_after[pipe]);
+      read_counter(rep_reg(pipe, REP_LEARN_NO_CREDIT), no_credit_after[pipe]);
+      $display("pipe %0d: %0d sent, %0d dropped for lack of credit", pipe, sent_after[pipe],
+               no_credit_after[pipe]);
+      if (sent_after[pipe] + no_credit_after[pipe] != 16 || sent_after[pipe] < 4) begin
+        fail($sformatf("pipe %0d: 16 candidates gave %0d sent and %0d without credit", pipe,
+                       sent_after[pipe], no_credit_after[pipe]));
+      end
+      total_dropped += no_credit_after[pipe];
+      reg_expect(rep_reg(pipe, REP_STATUS), 32'h9, 32'hF);
+    end
+    if (total_dropped == 0) begin
+      fail("64 candidates in 16 cycles found a credit every time");
+    end
+    reg_expect(C_LEARN_TAKEN, 64 - total_dropped);
+    read_counter(C_INSERTS, value);
+    read_counter(C_SPILLS, full_before);
+    if (value + full_before != 64 - total_dropped) begin
+      fail($sformatf("%0d requests sent gave %0d inserts and %0d spills", 64 - total_dropped, value,
+                     full_before));
+    end
+    foreach (pump_all[i]) begin
+      if (!ref_seen_last(pump_all[i]) && pump_last_sa[pump_all[i]] > 0) begin
+        pump_last_sa[pump_all[i]] = -100000;
+      end
+    end
+
+    // fill every bucket: eight ways and both hops
+    pump_gap = 112;
+    pump_run(120000);
+    expect_free(0, 0);
+    reg_expect(C_INSERTS, 2048);
+    reg_expect(C_SPILLS, 512);
+    reg_expect(C_LEARN_FULL, 0);
+
+    // A learn into a full bucket is dropped and counted, and the filter holds it for its life. Pipe 1
+    // repeats its candidate just inside the life, pipe 2 just after it.
+    extra = key_in_bucket(8'd7, random_residual());
+    extra_other = key_in_bucket(8'd9, random_residual());
+    tag = $urandom_range(63);
+    read_counter(rep_reg(1, REP_LEARN_SENT), sent_before[1]);
+    read_counter(rep_reg(2, REP_LEARN_SENT), sent_before[2]);
+    read_counter(rep_reg(1, REP_LEARN_FILTERED), filtered_before[1]);
+    read_counter(rep_reg(2, REP_LEARN_FILTERED), filtered_before[2]);
+    present_at(1, extra, tag, cycle + 4, first_sa);
+    present_at(2, extra_other, tag, first_sa + 2, other_sa);
+    present_at(1, extra, tag, first_sa + FILTER_LIFE - 4, presented);
+    present_at(2, extra_other, tag, other_sa + FILTER_LIFE + 4, presented);
+    present_at(2, extra_other, tag, other_sa + FILTER_LIFE + 16, presented);
+    cycles(400);
+    misaligned_writes(1, '{REP_LEARN_SENT, REP_LEARN_FILTERED, REP_LEARN_NO_CREDIT});
+    misaligned_writes(2, '{REP_LEARN_SENT, REP_LEARN_FILTERED, REP_LEARN_NO_CREDIT});
+    reg_expect(rep_reg(1, REP_LEARN_SENT), sent_before[1] + 1);
+    reg_expect(rep_reg(1, REP_LEARN_FILTERED), filtered_before[1] + 1);
+    reg_expect(rep_reg(2, REP_LEARN_SENT), sent_before[2] + 2);
+    reg_expect(rep_reg(2, REP_LEARN_FILTERED), filtered_before[2] + 1);
+    reg_expect(C_LEARN_FULL, 3);
+    write_key(extra, 1'b0, 9'h123, 1'b1);
+
+    // a delete promotes a hop entry and frees its overflow entry, which the next learn takes
+    way_key = -1;
+    for (int i = 0; i < 10 && way_key < 0; i++) begin
+      find_key(bucket_keys[i], entry, position);
+      if (entry[10] && position[11:8] < 8) begin
+        way_key = i;
+      end
+    end
+    if (way_key < 0) begin
+      fail("no key of bucket 7 in a way");
+      return;
+    end
+    delete_key(bucket_keys[way_key]);
+    reg_expect(C_PROMOTES, 1);
+    read_counter(C_OVF0_FREE, value);
+    read_counter(C_OVF1_FREE, full_before);
+    if (value + full_before != 1) begin
+      fail($sformatf("after a promote the free lists hold %0d and %0d", value, full_before));
+    end
+    write_key(extra, 1'b0, 9'h0AB);
+    check_stored(extra, place);
+    expect_free(0, 0);
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Every ring command and register
+
+  task automatic run_ring();
+    logic [31:0] data;
+    logic [7:0] control;
+    logic [80:0] frame;
+    logic [80:0] response;
+    bit got;
+    int count_before;
+    key_t key;
+    key_t key_back;
+    logic [31:0] entry;
+    logic [31:0] position;
+    logic [3:0] place;
+    watchdog_cycles = 60000;
+    start_up();
+    background = 1;
+    absent_percent = 50;
+    ring_noise_percent = 30;
+    ring_idle_noise = 1;
+
+    // identification and status
+    reg_expect(TOP_ID, 32'hFDB0_0000);
+    reg_expect(TOP_STATUS, {30'b0, half, 1'b0}, 32'hFFFF_FFFE);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      reg_expect(rep_reg(pipe, REP_ID), 32'hFDB1_0000 + pipe);
+      reg_expect(rep_reg(pipe, REP_STATUS), 32'h9, 32'hF);
+    end
+    reg_expect(C_ID, 32'hFDBC_0000);
+    reg_expect(C_STATUS, 32'h1, 32'h7);
+    reg_expect(C_MASTER_ERR, 32'h0, 32'h8000_0000);
+    reg_expect(N_STATUS, 32'h0, 32'h1);
+    reg_expect(C_OVF0_FREE, 256);
+    reg_expect(C_OVF1_FREE, 256);
+
+    // read-write registers
+    reg_write(C_KEY_LO, 32'hA5C3_0F96);
+    reg_expect(C_KEY_LO, 32'hA5C3_0F96);
+    reg_write(C_KEY_HI, 32'hFFFF_FFFF);
+    reg_expect(C_KEY_HI, 32'h0FFF_FFFF, 32'h0FFF_FFFF);
+    reg_write(C_KEY_HI, 32'h0123_4567);
+    reg_expect(C_KEY_HI, 32'h0123_4567, 32'h0FFF_FFFF);
+    reg_write(C_ENTRY, 32'h0000_02A5);
+    reg_expect(C_ENTRY, 32'h0000_02A5, 32'h0000_03FF);
+    reg_write(C_POS, 32'h0000_09C4);
+    reg_expect(C_POS, 32'h0000_09C4, 32'h0000_0FFF);
+    reg_write(C_ERR_INJ, 32'h0);
+    reg_expect(C_ERR_INJ, 32'h0, 32'h7);
+
+    // counters clear on any write
+    background = 0;
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int offset = 'h08; offset <= 'h2C; offset += 4) begin
+        if (offset != 'h2C) begin
+          reg_write(rep_reg(pipe, offset), $urandom());
+          reg_expect(rep_reg(pipe, offset), 0);
+        end
+      end
+      looked_up[pipe] = 0;
+      hits[pipe] = 0;
+      held[pipe] = 0;
+      errors_seen[pipe] = 0;
+    end
+    for (int offset = 'h40; offset <= 'h6C; offset += 4) begin
+      if (offset != 'h68) begin
+        reg_write({4'h8, offset[11:0]}, $urandom());
+        reg_expect({4'h8, offset[11:0]}, 0);
+      end
+    end
+    for (int offset = 'h4; offset <= 'hC; offset += 4) begin
+      reg_write({4'hF, offset[11:0]}, $urandom());
+      reg_expect({4'hF, offset[11:0]}, 0);
+    end
+    background = 1;
+
+    // read-only registers, unused addresses and targets
+    reg_expect_error(1, TOP_ID);
+    reg_expect_error(1, TOP_STATUS);
+    reg_expect_error(0, 16'h0008);
+    reg_expect_error(1, rep_reg(2, REP_ID));
+    reg_expect_error(1, rep_reg(1, REP_STATUS));
+    reg_expect_error(0, rep_reg(3, 12'h030));
+    reg_expect_error(1, C_ID);
+    reg_expect_error(1, C_STATUS);
+    reg_expect_error(1, C_MASTER_ERR);
+    reg_expect_error(1, C_OVF0_FREE);
+    reg_expect_error(1, C_OVF1_FREE);
+    reg_expect_error(0, 16'h8078);
+    reg_expect_error(0, 16'h80FC);
+    reg_expect_error(1, N_STATUS);
+    reg_expect_error(0, 16'hF010);
+    for (int target = 5; target < 15; target++) begin
+      if (target != 8) begin
+        reg_expect_error(target[0], {target[3:0], 12'h000});
+      end
+    end
+
+    // the commands
+    key = random_key();
+    watch_key(key);
+    write_key(key, 1'b0, 9'h1C7);
+    check_stored(key, place);
+    write_key(key, 1'b1, 9'h0E2);
+    check_stored(key, place);
+    find_key(key, entry, position);
+    read_position(position[7:0], position[11:8], key_back, entry, control);
+    if (control != CTL_WRITE_RSP || key_back != key) begin
+      fail("READ_POS of a stored key");
+    end
+    read_position(bucket_of(key), position[11:8] == 0 ? 4'd1 : 4'd0, key_back, entry, control);
+    if (control != CTL_WRITE_RSP || entry[10]) begin
+      fail($sformatf("READ_POS of a free way: %02h entry %03h", control, entry[10:0]));
+    end
+    delete_key(key);
+    find_key(key, entry, position);
+    if (entry[10]) begin
+      fail("FIND_KEY finds a deleted key");
+    end
+    delete_key(key, 1'b1);
+    central_command(CMD_FLUSH, control);
+    if (control != CTL_WRITE_RSP) begin
+      fail($sformatf("FLUSH answered %02h", control));
+    end
+    for (int count = 0; count < 400; count++) begin
+      reg_read(C_STATUS, data);
+      if (!data[2]) begin
+        break;
+      end
+    end
+    if (data[2]) begin
+      fail("flush of an empty table never ended");
+    end
+
+    // a response waits for an idle frame
+    ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
+    for (int i = 0; i < 40; i++) begin
+      ring_tx_queue.push_back(noise_frame());
+    end
+    ring_wait(3000, got, response);
+    if (!got || response[47:16] != 32'hFDBC_0000) begin
+      fail("read behind a train of frames for other nodes");
+    end
+
+    // a bad FCS is dropped and counted
+    read_counter(N_FCS_ERRORS, count_before);
+    frame = make_frame(node_address(), CTL_READ, TOP_ID, '0);
+    frame[3] = ~frame[3];
+    ring_send(frame);
+    ring_cycles(300);
+    if (ring_responses.size() != 0) begin
+      fail("a command with a bad FCS was answered");
+      ring_responses.delete();
+    end
+    reg_expect(N_FCS_ERRORS, count_before + 1);
+
+    // a command while one is outstanding is dropped and counted
+    read_counter(N_BUSY_DROPS, count_before);
+    ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
+    ring_send(make_frame(node_address(), CTL_READ, TOP_ID, '0));
+    ring_wait(3000, got, response);
+    if (!got || response[63:48] != C_ID || response[47:16] != 32'hFDBC_0000) begin
+      fail($sformatf("first of two back-to-back commands answered %021h", response));
+    end
+    ring_cycles(300);
+    if (ring_responses.size() != 0) begin
+      fail("the second of two back-to-back commands was answered");
+      ring_responses.delete();
+    end
+    reg_expect(N_BUSY_DROPS, count_before + 1);
+    reg_expect(N_RESET_ERRORS, 0);
+
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // D4 (flush run): learns during the flush walk, into buckets it has passed and buckets ahead of it
+
+  task automatic run_flush();
+    key_t key;
+    key_t statics[$];
+    key_t behind;
+    key_t ahead;
+    logic [31:0] status;
+    logic [7:0] control;
+    logic [3:0] place;
+    int walk;
+    int records;
+    int deletes;
+    int removed;
+    int sent_before;
+    int filtered_before;
+    key_t filter_key;
+    longint filter_at;
+    longint start;
+    watchdog_cycles = 120000;
+    start_up();
+    background = 1;
+    absent_percent = 0;
+
+    // one learned entry in every bucket, and buckets 200 and 201 full with overflow entries
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      key = key_in_bucket(bucket, random_residual());
+      pump_add(bucket % 4, key, $urandom_range(63));
+      watch_key(key);
+    end
+    for (int bucket = 200; bucket < 202; bucket++) begin
+      for (int i = 0; i < 9; i++) begin
+        key = key_in_bucket(bucket, random_residual());
+        pump_add(i % 4, key, $urandom_range(63));
+        watch_key(key);
+      end
+    end
+    pump_gap = 112;
+    pump_run(40000);
+    removed = pump_all.size();
+    for (int i = 0; i < 4; i++) begin
+      key = key_in_bucket(8'(3 + 80 * i), random_residual());
+      write_key(key, 1'b1, $urandom_range(511));
+      watch_key(key);
+      statics.push_back(key);
+    end
+    expect_free(254, 254);
+
+    // every learned key goes, the static ones stay
+    foreach (pump_all[i]) begin
+      ref_expect(pump_all[i], 11'b0);
+    end
+    // a candidate into a full bucket enters pipe 1's filter just before the flush
+    filter_key = key_in_bucket(8'd200, random_residual());
+    read_counter(rep_reg(1, REP_LEARN_SENT), sent_before);
+    read_counter(rep_reg(1, REP_LEARN_FILTERED), filtered_before);
+    lookup(1, filter_key, 1'b1, 6'd5);
+    filter_at = cycle;
+
+    start = cycle;
+    central_command(CMD_FLUSH, control);
+    if (control != CTL_WRITE_RSP) begin
+      fail($sformatf("FLUSH answered %02h", control));
+    end
+    reg_read(C_STATUS, status);
+    if (!status[2]) begin
+      fail("flush not active right after the command");
+    end
+
+    // the walk's first record has cleared every filter, so the candidate is sent again
+    cycles(100);
+    if (cycle - filter_at > FILTER_LIFE - 100) begin
+      fail("filter clear case started too late");
+    end
+    lookup(1, filter_key, 1'b1, 6'd5);
+    cycles(100);
+    reg_expect(rep_reg(1, REP_LEARN_SENT), sent_before + 2);
+    reg_expect(rep_reg(1, REP_LEARN_FILTERED), filtered_before);
+
+    // wait for the walk to pass bucket 48
+    walk = 0;
+    while (walk < 48) begin
+      reg_read(C_STATUS, status);
+      walk = status[15:8];
+      if (!status[2] || cycle - start > 40000) begin
+        fail($sformatf("flush walk ended or stalled at bucket %0d", walk));
+        return;
+      end
+    end
+    behind = key_in_bucket(8'(walk - 24), random_residual());
+    ahead = key_in_bucket(8'd240, random_residual());
+    watch_key(behind);
+    watch_key(ahead);
+    learn(0, behind, 6'd17);
+    learn(3, ahead, 6'd42);
+    wait_seen(behind);
+    wait_seen(ahead);
+    reg_read(C_STATUS, status);
+    if (!status[2] || status[15:8] > 230) begin
+      fail($sformatf("walk at bucket %0d once the learn ahead of it was applied", status[15:8]));
+    end
+    ref_expect(ahead, 11'b0);
+    removed++;
+
+    // the walk ends
+    while (status[2]) begin
+      reg_read(C_STATUS, status);
+      if (cycle - start > 90000) begin
+        fail("flush walk never ended");
+        return;
+      end
+    end
+    $display("flush walk took %0d cycles", cycle - start);
+    foreach (pump_all[i]) begin
+      ref_settle(pump_all[i]);
+    end
+    ref_settle(ahead);
+    ref_settle(behind);
+    cycles(800);
+    check_stored(behind, place);
+    check_stored(ahead, place);
+    check_stored(statics[0], place);
+    expect_free(256, 256);
+    read_counter(C_FLUSH_RECORDS, records);
+    read_counter(C_DELETES, deletes);
+    $display("flush sent %0d records for %0d entries", records, removed);
+    if (records < 1 || records > 2048 || deletes < records) begin
+      fail($sformatf("FLUSH_RECORDS %0d, DELETES %0d for %0d removed entries", records, deletes, removed));
+    end
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // D7 (parity run): a parity error injected into one replica, seen on its pipe only, and repaired
+  // by the refresh within 2,816 slot periods
+
+  task automatic run_parity();
+    logic [31:0] data;
+    longint armed_at;
+    longint sent_at;
+    longint repair;
+    int attempts;
+    watchdog_cycles = REFRESH_ROUND * SLOT_PERIOD + 30000;
+    start_up();
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      probe_key[bucket] = key_in_bucket(bucket, random_residual());
+    end
+    probe_mode = 1;
+    background = 1;
+    parity_pipe = $urandom_range(3);
+    $display("injecting into the replica of pipe %0d", parity_pipe);
+
+    // a record that rewrites a free overflow entry leaves no visible error, so arm again until one shows
+    attempts = 0;
+    sent_at = 0;
+    while (parity_first < 0 && attempts < 6) begin
+      attempts++;
+      armed_at = cycle;
+      reg_write(C_ERR_INJ, 32'h4 | parity_pipe);
+      data = 32'h4;
+      while (data[2]) begin
+        reg_read(C_ERR_INJ, data);
+        if (cycle - armed_at > 3000) begin
+          fail("ERR_INJ never cleared");
+          return;
+        end
+      end
+      sent_at = cycle;
+      cycles(1200);
+    end
+    if (parity_first < 0) begin
+      fail("no parity error seen after six injections");
+      return;
+    end
+    $display("first error result %0d cycles after the injection was armed", parity_first - armed_at);
+
+    // repaired once the bucket reads clean for three probe rounds
+    while (cycle - parity_last < 3 * 256 + LATENCY) begin
+      cycles(64);
+      if (cycle - sent_at > REFRESH_ROUND * SLOT_PERIOD + 2000) begin
+        fail("parity error not repaired within the refresh bound");
+        break;
+      end
+    end
+    repair = (parity_last - LATENCY - armed_at + SLOT_PERIOD - 1) / SLOT_PERIOD;
+    $display("bucket %0d on pipe %0d repaired about %0d slot periods after injection, %0d error results",
+             parity_bucket, parity_pipe, repair, parity_count);
+    $display("FIGURE parity_repair_slots %0d", repair);
+    if (repair > REFRESH_ROUND + 8) begin
+      fail($sformatf("repair took %0d slot periods, bound %0d", repair, REFRESH_ROUND));
+    end
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+    reg_expect(C_MASTER_PARITY, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // D6 (held run): keys in reset get no result, keys in the sweep and in held cycles get error
+  // results at the fixed latency. Pipes 0 and 1 ignore lk_hold.
+
+  task automatic run_held();
+    key_t key;
+    watchdog_cycles = 20000;
+    obey_hold[0] = 0;
+    obey_hold[1] = 0;
+    background = 1;
+    absent_percent = 30;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(30.0);
+    started = 1;
+    #(70.0);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_sweep();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      key = random_key();
+      learn(pipe, key, $urandom_range(63));
+      wait_seen(key);
+    end
+    cycles(1000);
+
+    // a core reset in mid-traffic
+    core_reset_pulse();
+    wait_sweep();
+    cycles(500);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      key = random_key();
+      learn(pipe, key, $urandom_range(63));
+      watch_key(key);
+      wait_seen(key);
+    end
+    cycles(500);
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      $display("pipe %0d: %0d looked up, %0d held", pipe, looked_up[pipe], held[pipe]);
+      replica_counters_check(pipe);
+    end
+    if (held[0] < 300 || held[1] < 300) begin
+      fail("too few held keys seen");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets. Each is held for the minimum length, 12 ring clock periods.
+
+  // D3 and D6 (reset_core run), D5 (reset_core run: a core reset in each cycle of a ring transfer)
+  task automatic run_reset_core();
+    logic [7:0] control;
+    int length;
+    int reset_errors;
+    logic [15:0] address;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    start_up();
+    background = 1;
+    absent_percent = 20;
+    own_sa_percent = 10;
+    ring_noise_percent = 20;
+    populate(3);
+
+    // a core reset alone in mid-traffic from a random start, with accesses in the first cycle after it
+    cycles($urandom_range(300));
+    #($urandom_range(799) / 1000.0);
+    reset_errors = 0;
+    ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
+    ring_cycles($urandom_range(4));
+    core_reset_pulse();
+    check_reset_response(C_ID, 32'hFDBC_0000, 0, control);
+    reset_errors += control == CTL_ERR_RESET;
+    @(negedge clk);
+    ring_send(make_frame(node_address(), CTL_READ, rep_reg(2, REP_ID), '0));
+    check_reset_response(rep_reg(2, REP_ID), 32'hFDB1_0002, 0, control);
+    reset_errors += control == CTL_ERR_RESET;
+    wait_sweep();
+    reg_expect(N_STATUS, 0, 1);
+
+    // the table is empty, and learning stores the half and pipe again
+    cycles(300);
+    learn_each_pipe();
+
+    // a core reset in each ring cycle of a transfer, reads and writes
+    measure_transfer(C_ID, length);
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      address = (offset % 2) ? C_ID : rep_reg(offset % 4, REP_ID);
+      value = (offset % 2) ? 32'hFDBC_0000 : 32'hFDB1_0000 + (offset % 4);
+      ring_send(make_frame(node_address(), CTL_READ, address, '0));
+      ring_cycles(offset);
+      #($urandom_range(4999) / 1000.0);
+      core_reset_pulse();
+      check_reset_response(address, value, 0, control);
+      reset_errors += control == CTL_ERR_RESET;
+      if (offset % 3 == 0) begin
+        wait_sweep();
+      end else begin
+        cycles($urandom_range(200));
+      end
+    end
+    wait_sweep();
+    reg_expect(N_RESET_ERRORS, reset_errors);
+    $display("%0d of %0d commands met the core in reset", reset_errors, length + 5);
+    learn_each_pipe();
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+  endtask
+
+  // D5 (reset_ring run): a ring reset in each cycle of a transfer; a table write taken by the core,
+  // a ring reset, then a read whose response must carry the read's data
+  task automatic run_reset_ring();
+    logic [7:0] control;
+    logic [31:0] data;
+    logic [31:0] entry;
+    logic [31:0] position;
+    logic [80:0] response;
+    bit got;
+    int length;
+    int completed;
+    key_t key;
+    logic [8:0] dest;
+    watchdog_cycles = 80000;
+    start_up();
+    background = 1;
+    absent_percent = 20;
+    ring_noise_percent = 20;
+    populate(3);
+
+    // a ring reset alone in mid-traffic; lookups carry on untouched
+    cycles($urandom_range(300));
+    #($urandom_range(4999) / 1000.0);
+    ring_send(make_frame(node_address(), CTL_READ, TOP_ID, '0));
+    ring_cycles($urandom_range(6));
+    ring_reset_pulse();
+    ring_send(make_frame(node_address(), CTL_READ, TOP_ID, '0));
+    ring_wait(400, got, response);
+    if (got && (response[71:64] != CTL_READ_RSP || response[47:16] != 32'hFDB0_0000)) begin
+      fail($sformatf("command in the first ring cycle after a ring reset answered %021h", response));
+    end
+    if (!got) begin
+      $display("the command in the first ring cycle after the ring reset was not taken");
+      ring_outstanding = 0;
+    end
+    reg_expect(TOP_ID, 32'hFDB0_0000);
+    reg_expect(N_FCS_ERRORS, 0);
+
+    // a ring reset in each ring cycle of a transfer
+    measure_transfer(rep_reg(1, REP_ID), length);
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      ring_send(make_frame(node_address(), CTL_READ, rep_reg(1, REP_ID), '0));
+      ring_cycles(offset);
+      #($urandom_range(4999) / 1000.0);
+      ring_reset_pulse();
+      while (ring_responses.size() > 0) begin
+        response = ring_responses.pop_front();
+        if (response[71:64] != CTL_READ_RSP || response[63:48] != rep_reg(1, REP_ID) ||
+            response[47:16] != 32'hFDB1_0001) begin
+          fail($sformatf("response %021h before a ring reset", response));
+        end
+      end
+      ring_cycles(RING_RELEASE_WINDOW + 1);
+      reg_expect(TOP_ID, 32'hFDB0_0000);
+      reg_expect(rep_reg(2, REP_ID), 32'hFDB1_0002);
+    end
+
+    // a table write waits in the engine across a ring reset; the next read gets its own data
+    completed = 0;
+    measure_transfer(C_CMD, length);
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      key = random_key();
+      dest = $urandom_range(511);
+      watch_key(key);
+      set_key(key);
+      reg_write(C_ENTRY, {23'b0, dest});
+      ref_expect(key, {2'b10, dest});
+      ref_loose(key);
+      ring_send(make_frame(node_address(), CTL_WRITE, C_CMD, CMD_WRITE_KEY));
+      ring_cycles(offset);
+      #($urandom_range(4999) / 1000.0);
+      ring_reset_pulse();
+      ring_cycles(RING_RELEASE_WINDOW + 1);
+      ring_responses.delete();
+      reg_expect(TOP_ID, 32'hFDB0_0000);
+      reg_expect(rep_reg(0, REP_ID), 32'hFDB1_0000);
+      find_key(key, entry, position);
+      if (entry[10]) begin
+        completed++;
+        if (entry[9:0] != {1'b0, dest}) begin
+          fail($sformatf("write across a ring reset stored %03h", entry[10:0]));
+        end
+        ref_force(key, {2'b10, dest});
+      end else begin
+        ref_force(key, 11'b0);
+      end
+    end
+    $display("%0d of %0d table writes were taken before the ring reset", completed, length + 3);
+    if (completed == 0) begin
+      fail("no table write was completed across a ring reset");
+    end
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+  endtask
+
+  // both resets together, from random starts and in each ring cycle of a transfer
+  task automatic run_reset_both();
+    logic [7:0] control;
+    logic [80:0] response;
+    bit got;
+    int length;
+    watchdog_cycles = 80000;
+    start_up();
+    background = 1;
+    absent_percent = 20;
+    ring_noise_percent = 20;
+    populate(2);
+
+    for (int round = 0; round < 3; round++) begin
+      cycles($urandom_range(400));
+      #($urandom_range(4999) / 1000.0);
+      ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
+      ring_cycles($urandom_range(8));
+      both_reset_pulse();
+      ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
+      ring_wait(3000, got, response);
+      if (got && !(response[71:64] == CTL_ERR_RESET ||
+                   (response[71:64] == CTL_READ_RSP && response[47:16] == 32'hFDBC_0000))) begin
+        fail($sformatf("command in the first cycle after both resets answered %021h", response));
+      end
+      if (!got) begin
+        ring_outstanding = 0;
+      end
+      wait_sweep();
+      reg_expect_settled(C_ID, 32'hFDBC_0000);
+      reg_expect(N_STATUS, 0, 1);
+      populate(1);
+    end
+
+    measure_transfer(C_ID, length);
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
+      ring_cycles(offset);
+      #($urandom_range(4999) / 1000.0);
+      ring_responses.delete();
+      both_reset_pulse();
+      ring_cycles(RING_RELEASE_WINDOW + 1);
+      reg_expect_settled(TOP_ID, 32'hFDB0_0000);
+      if (offset % 4 == 0) begin
+        wait_sweep();
+      end
+    end
+    wait_sweep();
+    reg_expect(C_ID, 32'hFDBC_0000);
+    learn_each_pipe();
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      replica_counters_check(pipe);
+    end
+  endtask
+
+  int  run_selected = 0;
+  bit  run_finished = 0;
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("half=%d", half)) begin
+    end
+    void'($urandom(seed));
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      key_port[pipe] = '0;
+      answered[pipe] = 0;
+      probe_index[pipe] = pipe * 64;
+      pump_index[pipe] = 0;
+      pump_previous[pipe] = 0;
+    end
+    case (test_name)
+      "workload": run_selected = 1;
+      "learn": run_selected = 2;
+      "spill": run_selected = 3;
+      "table_ops": run_selected = 4;
+      "full": run_selected = 5;
+      "ring": run_selected = 6;
+      "flush": run_selected = 7;
+      "parity": run_selected = 8;
+      "held": run_selected = 9;
+      "reset_core": run_selected = 10;
+      "reset_ring": run_selected = 11;
+      "reset_both": run_selected = 12;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        run_finished = 1;
+      end
+    endcase
+  end
+
+  // each run is its own process
+  initial begin wait (run_selected == 1); run_workload(); run_finished = 1; end
+  initial begin wait (run_selected == 2); run_learn(); run_finished = 1; end
+  initial begin wait (run_selected == 3); run_spill(); run_finished = 1; end
+  initial begin wait (run_selected == 4); run_table_ops(); run_finished = 1; end
+  initial begin wait (run_selected == 5); run_full(); run_finished = 1; end
+  initial begin wait (run_selected == 6); run_ring(); run_finished = 1; end
+  initial begin wait (run_selected == 7); run_flush(); run_finished = 1; end
+  initial begin wait (run_selected == 8); run_parity(); run_finished = 1; end
+  initial begin wait (run_selected == 9); run_held(); run_finished = 1; end
+  initial begin wait (run_selected == 10); run_reset_core(); run_finished = 1; end
+  initial begin wait (run_selected == 11); run_reset_ring(); run_finished = 1; end
+  initial begin wait (run_selected == 12); run_reset_both(); run_finished = 1; end
+
+  initial begin
+    wait (run_finished);
+    drain();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      foreach (expected_results[pipe][i]) begin
+        if (expected_results[pipe][i].mode < EXPECT_MAYBE) begin
+          fail($sformatf("pipe %0d key of cycle %0d still has no result", pipe,
+                         expected_results[pipe][i].cycle));
+        end
+      end
+    end
+    if (results_total > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) begin
+      $display("%0d lookups checked in %0d cycles", results_total, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    if ($value$plusargs("watchdog=%d", watchdog_cycles)) begin
+    end
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
