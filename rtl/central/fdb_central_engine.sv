@@ -244,6 +244,7 @@ module fdb_central_engine
 
   // link choice, round robin after the last served link
   logic [1:0]  pick;
+  logic [68:0] pick_data;
   logic        any_learn;
 
   always_comb begin
@@ -255,6 +256,7 @@ module fdb_central_engine
     end
   end
 
+  assign pick_data = learn_data[pick];
   assign any_learn = |learn_valid;
 
   logic start;
@@ -297,27 +299,39 @@ module fdb_central_engine
   assign hashed = fdb_hash(key_q);
 
   // flags of the bucket words
-  logic [7:0] way_ok;
-  logic [7:0] way_valid;
-  logic [7:0] way_match;
-  logic [7:0] way_same;
-  logic       ptr_ok;
-  logic [1:0] hop_ok;
-  logic [1:0] hop_match;
-  logic [1:0] hop_same;
+  logic [7:0]  way_ok;
+  logic [7:0]  way_valid;
+  logic [7:0]  way_static;
+  logic [7:0]  way_match;
+  logic [7:0]  way_same;
+  logic        ptr_ok;
+  logic [1:0]  hop_ok;
+  logic [1:0]  hop_entry;
+  logic [1:0]  hop_static;
+  logic [1:0]  hop_match;
+  logic [1:0]  hop_same;
+  logic [63:0] way_word;
+  logic [63:0] ovf_word;
 
+  // Each word is copied out before its fields are taken, because Icarus rejects a constant
+  // select after a variable index.
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      way_ok[w]    = !(^way_word_q[w]);
-      way_valid[w] = way_word_q[w][EN_VALID];
-      way_match[w] = (way_word_q[w][51:0] == residual_q);
-      way_same[w]  = (way_word_q[w][60:52] == dest_q);
+      way_word      = way_word_q[w];
+      way_ok[w]     = !(^way_word);
+      way_valid[w]  = way_word[EN_VALID];
+      way_static[w] = way_word[EN_STATIC];
+      way_match[w]  = (way_word[51:0] == residual_q);
+      way_same[w]   = (way_word[60:52] == dest_q);
     end
     ptr_ok = !(^ptr_word_q) && (ptr_word_q[30:18] == '0);
     for (int k = 0; k < 2; k++) begin
-      hop_ok[k]    = !(^ovf_word_q[k]);
-      hop_match[k] = (ovf_word_q[k][51:0] == residual_q);
-      hop_same[k]  = (ovf_word_q[k][60:52] == dest_q);
+      ovf_word      = ovf_word_q[k];
+      hop_ok[k]     = !(^ovf_word);
+      hop_entry[k]  = ovf_word[EN_VALID];
+      hop_static[k] = ovf_word[EN_STATIC];
+      hop_match[k]  = (ovf_word[51:0] == residual_q);
+      hop_same[k]   = (ovf_word[60:52] == dest_q);
     end
   end
 
@@ -349,6 +363,11 @@ module fdb_central_engine
   logic        read_place_hop;
   logic [63:0] read_word;
   logic        read_bad;
+  logic [63:0] found_way_word;
+  logic [63:0] found_hop_word;
+  logic [63:0] live_hop_word;
+  logic [63:0] step_way_word;
+  logic [63:0] step_hop_word;
 
   always_comb begin
     way_free  = way_ok_q & ~way_valid_q;
@@ -375,6 +394,11 @@ module fdb_central_engine
     hops      = ptr_word_q[17:0];
     step_way  = refresh_step_q[2:0];
     step_bank = (refresh_step_q == 4'd10);
+    found_way_word = way_word_q[found_way];
+    found_hop_word = ovf_word_q[found_hop];
+    live_hop_word  = ovf_word_q[live_hop];
+    step_way_word  = way_word_q[step_way];
+    step_hop_word  = ovf_word_q[step_bank];
     read_place_hop = place_q[3];
     if (read_place_hop) begin
       read_word = hop_valid_q[place_q[0]] ? ovf_word_q[place_q[0]] : '0;
@@ -550,7 +574,7 @@ module fdb_central_engine
           dec_way    = way_found ? found_way : bad_way;
           if (|hop_live) begin
             dec_kind             = KIND_PROMOTE;
-            dec_entry            = ovf_word_q[live_hop][62:0];
+            dec_entry            = live_hop_word[62:0];
             dec_ovf_we           = 1'b1;
             dec_ovf_clear        = 1'b1;
             dec_bank             = live_hop;
@@ -598,11 +622,11 @@ module fdb_central_engine
         dec_cmd_now  = 1'b1;
         dec_entry_we = 1'b1;
         if (way_found) begin
-          dec_entry_wdata = {1'b1, way_word_q[found_way][61:52]};
+          dec_entry_wdata = {1'b1, found_way_word[61:52]};
           dec_pos_we      = 1'b1;
           dec_pos_wdata   = {1'b0, found_way, bucket_q};
         end else if (hop_found) begin
-          dec_entry_wdata = {1'b1, ovf_word_q[found_hop][61:52]};
+          dec_entry_wdata = {1'b1, found_hop_word[61:52]};
           dec_pos_we      = 1'b1;
           dec_pos_wdata   = {PLACE_HOP0 + 4'(found_hop), bucket_q};
         end
@@ -635,12 +659,12 @@ module fdb_central_engine
         if (refresh_step_q < 4'd8) begin
           dec_way_we = way_ok_q[step_way];
           dec_way    = step_way;
-          dec_entry  = way_word_q[step_way][62:0];
+          dec_entry  = step_way_word[62:0];
         end else if (refresh_step_q > 4'd8) begin
           dec_ovf_we    = hop_ok_q[step_bank];
           dec_bank      = step_bank;
           dec_ovf_index = bucket_q;
-          dec_entry     = ovf_word_q[step_bank][62:0];
+          dec_entry     = step_hop_word[62:0];
         end
       end
     endcase
@@ -736,8 +760,8 @@ module fdb_central_engine
               flush_turn_q <= 1'b0;
             end else if (choose_learn) begin
               op_q                 <= OP_LEARN;
-              key_q                <= learn_data[pick][59:0];
-              dest_q               <= learn_data[pick][68:60];
+              key_q                <= pick_data[59:0];
+              dest_q               <= pick_data[68:60];
               static_q             <= 1'b0;
               last_link_q          <= pick;
               flush_turn_q         <= 1'b1;
@@ -780,9 +804,7 @@ module fdb_central_engine
           way_match_q  <= way_ok & way_match & way_valid;
           way_same_q   <= way_same;
           way_valid_q  <= way_valid;
-          for (int w = 0; w < 8; w++) begin
-            way_static_q[w] <= way_word_q[w][EN_STATIC];
-          end
+          way_static_q <= way_static;
           ptr_ok_q       <= ptr_ok;
           hop_valid_q[0] <= ptr_ok && ptr_word_q[PT_HOP0_V];
           hop_valid_q[1] <= ptr_ok && ptr_word_q[PT_HOP1_V];
@@ -794,14 +816,12 @@ module fdb_central_engine
         end
 
         S_HOP_FLAGS: begin
-          state_q     <= S_DECIDE;
-          hop_ok_q    <= hop_ok;
-          hop_same_q  <= hop_same;
-          for (int k = 0; k < 2; k++) begin
-            hop_entry_q[k]  <= ovf_word_q[k][EN_VALID];
-            hop_static_q[k] <= ovf_word_q[k][EN_STATIC];
-            hop_match_q[k]  <= hop_valid_q[k] && hop_ok[k] && ovf_word_q[k][EN_VALID] && hop_match[k];
-          end
+          state_q      <= S_DECIDE;
+          hop_ok_q     <= hop_ok;
+          hop_same_q   <= hop_same;
+          hop_entry_q  <= hop_entry;
+          hop_static_q <= hop_static;
+          hop_match_q  <= hop_valid_q & hop_ok & hop_entry & hop_match;
         end
 
         S_DECIDE: begin

@@ -117,18 +117,20 @@ module fdb_reg_master
   end
 
   // response merge
-  logic        merged_valid;
-  logic        merged_error;
-  logic [31:0] merged_data;
+  logic             merged_valid;
+  logic             merged_error;
+  logic [31:0]      merged_data;
+  logic [RBS_W-1:0] response;
 
   always_comb begin
     merged_valid = local_valid_q;
     merged_error = local_valid_q && local_error_q;
     merged_data  = local_valid_q ? local_data_q : 32'h0;
     for (int i = 0; i < 5; i++) begin
-      merged_valid = merged_valid | rb_rsp_i[i][RS_RVALID];
-      merged_error = merged_error | (rb_rsp_i[i][RS_RVALID] & rb_rsp_i[i][RS_RERR]);
-      merged_data  = merged_data | (rb_rsp_i[i][31:0] & {32{rb_rsp_i[i][RS_RVALID]}});
+      response     = rb_rsp_i[i];
+      merged_valid = merged_valid | response[RS_RVALID];
+      merged_error = merged_error | (response[RS_RVALID] & response[RS_RERR]);
+      merged_data  = merged_data | (response[31:0] & {32{response[RS_RVALID]}});
     end
   end
 
@@ -211,7 +213,11 @@ module fdb_reg_master
         end
         COMMAND: begin
           if (finish) begin
-            state_q <= (discard_q || !ring_running) ? IDLE : RESPOND;
+            if (discard_q || !ring_running) begin
+              state_q <= IDLE;
+            end else begin
+              state_q <= RESPOND;
+            end
           end
         end
         RESPOND: begin

@@ -220,7 +220,11 @@ module fdb_ring_node
       case (state_q)
         IDLE: begin
           if (accept) begin
-            state_q <= local_target ? LOCAL : PENDING;
+            if (local_target) begin
+              state_q <= LOCAL;
+            end else begin
+              state_q <= PENDING;
+            end
           end
         end
         LOCAL: begin
