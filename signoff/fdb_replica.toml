@@ -2,9 +2,29 @@ include = "signoff/fdb_replica.limits.toml"
 design = "designs/fdb_replica.json"
 
 [files]
-synth = "build/fdb_replica/synth.v"
-odb = "build/fdb_replica/final.odb"
-gds = "build/fdb_replica/final.gds"
+synth = "build/fdb_replica/results/asap7/fdb_replica/base/1_2_yosys.v"
+odb = "build/fdb_replica/results/asap7/fdb_replica/base/6_final.odb"
+gds = "build/fdb_replica/results/asap7/fdb_replica/base/6_final.gds"
+
+# Functional mode holds scan_en and test_mode at 0; shift mode runs both clocks at 10 ns.
+[[mode]]
+name = "func"
+sdc = ["flow/fdb_replica/func.sdc"]
+vars = { FDB_TEST_PINS_HELD = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fdb_replica/shift.sdc"]
+
+# Partition budgets (Tomball-FDB architecture, Budgets): 400 ps outside, -60 ps for hold, against the
+# mean clock arrival at the port registers.
+[[timing.port]]
+name = ["*"]
+input_ns = [-0.06, 0.4]
+output_ns = [-0.06, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+against = "mean"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -13,3 +33,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis; test_mode only enables the clock gates in test"

@@ -2,9 +2,34 @@ include = "signoff/fdb_top.limits.toml"
 design = "designs/fdb_top.json"
 
 [files]
-synth = "build/fdb_top/synth.v"
-odb = "build/fdb_top/final.odb"
-gds = "build/fdb_top/final.gds"
+synth = "build/fdb_top/results/asap7/fdb_top/base/1_2_yosys.v"
+odb = "build/fdb_top/results/asap7/fdb_top/base/6_final.odb"
+gds = "build/fdb_top/results/asap7/fdb_top/base/6_final.gds"
+
+# Functional mode holds scan_en and test_mode at 0; shift mode runs both clocks at 10 ns.
+[[mode]]
+name = "func"
+sdc = ["flow/fdb_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fdb_top/shift.sdc"]
+
+# lk_hold has the result ports' budget, half the key ports' (Tomball-FDB architecture, Top ports)
+[[timing.port]]
+name = ["lk_hold"]
+modes = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["half"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x64"
@@ -25,3 +50,9 @@ name = "fdb_central"
 lef = "build/fdb_central/fdb_central.lef"
 gds = "build/fdb_central/final.gds"
 lib = { slow = "build/fdb_central/fdb_central_ss.lib", fast = "build/fdb_central/fdb_central_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis; test_mode only enables the clock gates in test"

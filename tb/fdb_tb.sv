@@ -360,12 +360,15 @@ module fdb_tb;
   int       answered [4];
 
   // parity injection
-  int       parity_pipe = -1;
-  longint   parity_first = -1;
-  longint   parity_last = -1;
-  int       parity_count = 0;
-  logic [7:0] parity_bucket;
-  bit       parity_bucket_valid = 0;
+  bit       parity_pipe [4] = '{0, 0, 0, 0};
+  longint   parity_first [4] = '{-1, -1, -1, -1};
+  longint   parity_last [4] = '{-1, -1, -1, -1};
+  int       parity_count [4] = '{0, 0, 0, 0};
+  logic [7:0] parity_bucket [4];
+  bit       parity_bucket_valid [4] = '{0, 0, 0, 0};
+
+  // keys placed in given cycles, by cycle * 4 + pipe
+  lookup_t  scheduled [longint];
 
   function automatic lookup_t bubble();
     lookup_t lookup;
@@ -393,8 +396,8 @@ module fdb_tb;
     key_t key;
     value_t value;
     if (probe_mode) begin
-      if (parity_bucket_valid && pipe == parity_pipe) begin
-        return make_lookup(probe_key[parity_bucket], 1'b0, $urandom_range(63));
+      if (parity_bucket_valid[pipe]) begin
+        return make_lookup(probe_key[parity_bucket[pipe]], 1'b0, $urandom_range(63));
       end
       key = probe_key[probe_index[pipe]];
       probe_index[pipe] = (probe_index[pipe] + 1) % 256;
@@ -409,7 +412,7 @@ module fdb_tb;
     end
     // each pipe walks the whole list from its own place
     key = watch[watch_position[pipe] % watch.size()];
-    watch_position[pipe] = watch_position[pipe] + 1 + pipe;
+    watch_position[pipe] = watch_position[pipe] + 1;
     value = ref_last(key);
     // source lookups that are no learn candidate: static entries, or the pipe's own destination
     if ($urandom_range(99) < own_sa_percent && ref_seen_last(key) && value[10]) begin
@@ -455,6 +458,11 @@ module fdb_tb;
   function automatic lookup_t next_lookup(int pipe, bit held_cycle);
     bit found;
     lookup_t lookup;
+    if (scheduled.exists(cycle * 4 + pipe)) begin
+      lookup = scheduled[cycle * 4 + pipe];
+      scheduled.delete(cycle * 4 + pipe);
+      return lookup;
+    end
     if (held_cycle && obey_hold[pipe]) begin
       return bubble();
     end
@@ -530,17 +538,18 @@ module fdb_tb;
       end
       case (entry.mode)
         EXPECT_LOOKUP: begin
-          if (parity_pipe == pipe) begin
-            parity_count++;
-            if (parity_first < 0) begin
-              parity_first = now;
+          if (parity_pipe[pipe]) begin
+            parity_count[pipe]++;
+            if (parity_first[pipe] < 0) begin
+              parity_first[pipe] = now;
             end
-            parity_last = now;
-            if (parity_bucket_valid && parity_bucket != bucket_of(entry.key)) begin
-              fail($sformatf("parity errors in buckets %0d and %0d", parity_bucket, bucket_of(entry.key)));
+            parity_last[pipe] = now;
+            if (parity_bucket_valid[pipe] && parity_bucket[pipe] != bucket_of(entry.key)) begin
+              fail($sformatf("pipe %0d parity errors in buckets %0d and %0d", pipe, parity_bucket[pipe],
+                             bucket_of(entry.key)));
             end
-            parity_bucket = bucket_of(entry.key);
-            parity_bucket_valid = 1;
+            parity_bucket[pipe] = bucket_of(entry.key);
+            parity_bucket_valid[pipe] = 1;
             looked_up[pipe]++;
             errors_seen[pipe]++;
           end else begin
@@ -684,6 +693,9 @@ module fdb_tb;
 
     held_cycle = now >= 2 && hold_history[(now - 2) % 64];
     for (int pipe = 0; pipe < 4; pipe++) begin
+      if (held_cycle && scheduled.exists(now * 4 + pipe)) begin
+        fail($sformatf("pipe %0d key scheduled in held cycle %0d", pipe, now));
+      end
       lookup = next_lookup(pipe, held_cycle);
       present_key(pipe, lookup, now);
     end
@@ -1761,6 +1773,13 @@ module fdb_tb;
     write_key(keys[8], 1'b0, $urandom_range(511));
     spills++;
     check_stored(keys[8], hop_place[0]);
+    write_key(keys[8], 1'b0, $urandom_range(511));
+    modifies++;
+    if (hop_place[0] == 8) begin
+      expect_free(255, 256);
+    end else begin
+      expect_free(256, 255);
+    end
     tag = $urandom_range(63);
     learn(2, keys[9], tag);
     wait_seen(keys[9]);
@@ -1913,6 +1932,105 @@ module fdb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Learn filter order and life on one pipe. Every bucket must be full, so that no request is
+  // learned and each key stays a candidate.
+
+  localparam int FILTER_KEYS = 34;
+
+  task automatic schedule_key(int pipe, longint when, key_t key, logic [5:0] tag);
+    if (when <= cycle + 1 || scheduled.exists(when * 4 + pipe)) begin
+      fail($sformatf("pipe %0d cannot take a key in cycle %0d", pipe, when));
+      return;
+    end
+    scheduled[when * 4 + pipe] = make_lookup(key, 1'b1, tag);
+  endtask
+
+  // The engine takes one request per slot period, so after the first four credits one key is sent
+  // per period, each as a burst of two. Its credit comes back in S+3 and the key is placed in S+4
+  // (five cycles after the held one). Thirty-four sends in 1,000 cycles replace the first two
+  // entries while the rest are still live, and each key is then tried in the last cycle of its
+  // life and in the first one after it.
+  task automatic filter_order(int pipe, output int sends);
+    key_t keys [FILTER_KEYS];
+    logic [5:0] tags [FILTER_KEYS];
+    longint first [FILTER_KEYS];
+    longint last_high;
+    longint held;
+    longint at;
+    int sent [2];
+    int filtered [2];
+    int no_credit [2];
+    int refreshes [2];
+    longint refresh_read [2];
+    longint periods;
+    for (int j = 0; j < FILTER_KEYS; j++) begin
+      keys[j] = random_key();
+      tags[j] = $urandom_range(63);
+    end
+    read_counter(rep_reg(pipe, REP_LEARN_SENT), sent[0]);
+    read_counter(rep_reg(pipe, REP_LEARN_FILTERED), filtered[0]);
+    read_counter(rep_reg(pipe, REP_LEARN_NO_CREDIT), no_credit[0]);
+    read_counter(C_REFRESHES, refreshes[0]);
+    refresh_read[0] = cycle;
+
+    last_high = hold_last_high;
+    while (hold_last_high == last_high) begin
+      @(posedge clk);
+    end
+    held = hold_last_high + 2;
+
+    // bursts: the first is sent, the second filtered as the candidate ahead
+    for (int j = 0; j < FILTER_KEYS; j++) begin
+      first[j] = (j < 4) ? held + 5 + 2 * j : held + SLOT_PERIOD * (j - 3) + 5;
+      schedule_key(pipe, first[j], keys[j], tags[j]);
+      schedule_key(pipe, first[j] + 1, keys[j], tags[j]);
+    end
+
+    // Keys 0 and 1 were replaced by 32 and 33 and find no credit; the others are still filtered.
+    at = first[FILTER_KEYS - 1] + 6;
+    for (int j = 0; j < FILTER_KEYS; j++) begin
+      while ((at - held) % SLOT_PERIOD == 0) begin
+        at++;
+      end
+      schedule_key(pipe, at, keys[j], tags[j]);
+      at++;
+    end
+
+    // last live cycle and first cycle after the life
+    for (int j = 2; j < FILTER_KEYS; j++) begin
+      schedule_key(pipe, first[j] + FILTER_LIFE, keys[j], tags[j]);
+      schedule_key(pipe, first[j] + FILTER_LIFE + 1, keys[j], tags[j]);
+    end
+
+    while (cycle < first[FILTER_KEYS - 1] + FILTER_LIFE + 200) begin
+      cycles(16);
+    end
+
+    // every learn here finds its bucket full and makes no record, so a refresh fills every slot
+    read_counter(C_REFRESHES, refreshes[1]);
+    refresh_read[1] = cycle;
+    periods = (refresh_read[1] - refresh_read[0]) / SLOT_PERIOD;
+    if (refreshes[1] - refreshes[0] < periods - 2 || refreshes[1] - refreshes[0] > periods + 2) begin
+      fail($sformatf("%0d refresh records in %0d slot periods of full-bucket learns", refreshes[1] - refreshes[0],
+                     periods));
+    end
+    misaligned_writes(pipe, '{REP_LEARN_SENT, REP_LEARN_FILTERED, REP_LEARN_NO_CREDIT});
+    read_counter(rep_reg(pipe, REP_LEARN_SENT), sent[1]);
+    read_counter(rep_reg(pipe, REP_LEARN_FILTERED), filtered[1]);
+    read_counter(rep_reg(pipe, REP_LEARN_NO_CREDIT), no_credit[1]);
+    $display("pipe %0d filter: %0d sent, %0d filtered, %0d without credit", pipe, sent[1] - sent[0],
+             filtered[1] - filtered[0], no_credit[1] - no_credit[0]);
+    if (filtered[1] - filtered[0] != 3 * FILTER_KEYS - 4 ||
+        sent[1] - sent[0] + no_credit[1] - no_credit[0] != 2 * FILTER_KEYS ||
+        sent[1] - sent[0] < FILTER_KEYS || no_credit[1] - no_credit[0] < 2) begin
+      fail($sformatf("pipe %0d filter order: %0d sent, %0d filtered, %0d without credit, expected %0d filtered and %0d others",
+                     pipe, sent[1] - sent[0], filtered[1] - filtered[0], no_credit[1] - no_credit[0],
+                     3 * FILTER_KEYS - 4, 2 * FILTER_KEYS));
+    end
+    sends = sent[1] - sent[0];
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Credit exhaustion, a full table with empty free lists, and the learn filter's life
 
   task automatic run_full();
@@ -1936,6 +2054,7 @@ module fdb_tb;
     logic [31:0] entry;
     logic [31:0] position;
     int way_key;
+    logic [7:0] control;
     watchdog_cycles = 160000;
     start_up();
     absent_percent = 0;
@@ -2023,6 +2142,14 @@ module fdb_tb;
     reg_expect(C_LEARN_FULL, 3);
     write_key(extra, 1'b0, 9'h123, 1'b1);
 
+    // learn filter order and life on every pipe, one at a time
+    total_dropped = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      filter_order(pipe, value);
+      total_dropped += value;
+    end
+    reg_expect(C_LEARN_FULL, 3 + total_dropped);
+
     // a delete promotes a hop entry and frees its overflow entry, which the next learn takes
     way_key = -1;
     for (int i = 0; i < 10 && way_key < 0; i++) begin
@@ -2045,7 +2172,31 @@ module fdb_tb;
     write_key(extra, 1'b0, 9'h0AB);
     check_stored(extra, place);
     expect_free(0, 0);
+
+    // a delete of the hop 1 entry frees its bank 1 entry, which the next write takes
+    read_position(8'd7, 4'd9, key, entry, control);
+    if (control != CTL_WRITE_RSP || !entry[10]) begin
+      fail($sformatf("READ_POS of hop 1 in bucket 7 answered %02h entry %03h", control, entry[10:0]));
+      return;
+    end
+    delete_key(key);
+    expect_free(0, 1);
+    extra = key_in_bucket(8'd7, random_residual());
+    write_key(extra, 1'b0, 9'h15C);
+    check_stored(extra, place);
+    if (place != 9) begin
+      fail($sformatf("write into bucket 7 with hop 1 free went to place %0d", place));
+    end
+    expect_free(0, 0);
+
+    // every request sent was taken
     drain();
+    value = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      read_counter(rep_reg(pipe, REP_LEARN_SENT), full_before);
+      value += full_before;
+    end
+    reg_expect(C_LEARN_TAKEN, value);
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
     end
@@ -2098,8 +2249,10 @@ module fdb_tb;
     reg_expect(C_ENTRY, 32'h0000_02A5, 32'h0000_03FF);
     reg_write(C_POS, 32'h0000_09C4);
     reg_expect(C_POS, 32'h0000_09C4, 32'h0000_0FFF);
+    reg_write(C_ERR_INJ, 32'h9);
+    reg_expect(C_ERR_INJ, 32'h9, 32'hF);
     reg_write(C_ERR_INJ, 32'h0);
-    reg_expect(C_ERR_INJ, 32'h0, 32'h7);
+    reg_expect(C_ERR_INJ, 32'h0, 32'hF);
 
     // counters clear on any write
     background = 0;
@@ -2167,9 +2320,13 @@ module fdb_tb;
       fail($sformatf("READ_POS of a free way: %02h entry %03h", control, entry[10:0]));
     end
     delete_key(key);
+    reg_write(C_POS, 32'h0000_05A3);
     find_key(key, entry, position);
-    if (entry[10]) begin
-      fail("FIND_KEY finds a deleted key");
+    if (entry[10:0] != 0) begin
+      fail($sformatf("FIND_KEY of a deleted key gives entry %03h", entry[10:0]));
+    end
+    if (position[11:0] != 12'h5A3) begin
+      fail($sformatf("FIND_KEY of a deleted key changed POS from 5a3 to %03h", position[11:0]));
     end
     delete_key(key, 1'b1);
     central_command(CMD_FLUSH, control);
@@ -2367,69 +2524,134 @@ module fdb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // D7 (parity run): a parity error injected into one replica, seen on its pipe only, and repaired
-  // by the refresh within 2,816 slot periods
+  // D7 (parity run): a parity error injected into each replica in turn, seen on its own pipe only,
+  // and repaired by the refresh within 2,816 slot periods
 
   task automatic run_parity();
     logic [31:0] data;
-    longint armed_at;
-    longint sent_at;
+    longint armed_at [4];
+    longint sent_at [4];
     longint repair;
+    longint repair_max;
+    longint master_armed;
     int attempts;
-    watchdog_cycles = REFRESH_ROUND * SLOT_PERIOD + 30000;
+    key_t key_back;
+    logic [31:0] entry;
+    logic [7:0] control;
+    int order[$];
+    int pipe;
+    bit waiting;
+    watchdog_cycles = REFRESH_ROUND * SLOT_PERIOD + 40000;
     start_up();
     for (int bucket = 0; bucket < 256; bucket++) begin
       probe_key[bucket] = key_in_bucket(bucket, random_residual());
     end
     probe_mode = 1;
     background = 1;
-    parity_pipe = $urandom_range(3);
-    $display("injecting into the replica of pipe %0d", parity_pipe);
+    order = '{0, 1, 2, 3};
+    order.shuffle();
 
     // a record that rewrites a free overflow entry leaves no visible error, so arm again until one shows
-    attempts = 0;
-    sent_at = 0;
-    while (parity_first < 0 && attempts < 6) begin
-      attempts++;
-      armed_at = cycle;
-      reg_write(C_ERR_INJ, 32'h4 | parity_pipe);
-      data = 32'h4;
-      while (data[2]) begin
-        reg_read(C_ERR_INJ, data);
-        if (cycle - armed_at > 3000) begin
-          fail("ERR_INJ never cleared");
-          return;
+    foreach (order[i]) begin
+      pipe = order[i];
+      parity_pipe[pipe] = 1;
+      $display("injecting into the replica of pipe %0d", pipe);
+      attempts = 0;
+      sent_at[pipe] = 0;
+      while (parity_first[pipe] < 0 && attempts < 6) begin
+        attempts++;
+        armed_at[pipe] = cycle;
+        reg_write(C_ERR_INJ, 32'h4 | pipe);
+        data = 32'h4;
+        while (data[2]) begin
+          reg_read(C_ERR_INJ, data);
+          if (cycle - armed_at[pipe] > 3000) begin
+            fail("ERR_INJ never cleared");
+            return;
+          end
+        end
+        sent_at[pipe] = cycle;
+        while (parity_first[pipe] < 0 && cycle - sent_at[pipe] < 1200) begin
+          cycles(16);
         end
       end
-      sent_at = cycle;
-      cycles(1200);
+      if (parity_first[pipe] < 0) begin
+        fail($sformatf("no parity error seen on pipe %0d after six injections", pipe));
+        return;
+      end
+      $display("pipe %0d: first error result %0d cycles after the injection was armed", pipe,
+               parity_first[pipe] - armed_at[pipe]);
     end
-    if (parity_first < 0) begin
-      fail("no parity error seen after six injections");
-      return;
-    end
-    $display("first error result %0d cycles after the injection was armed", parity_first - armed_at);
 
-    // repaired once the bucket reads clean for three probe rounds
-    while (cycle - parity_last < 3 * 256 + LATENCY) begin
-      cycles(64);
-      if (cycle - sent_at > REFRESH_ROUND * SLOT_PERIOD + 2000) begin
-        fail("parity error not repaired within the refresh bound");
-        break;
+    // An injection into the master copy alone goes to no replica. The refresh reads the word again
+    // only one round later, and finds it bad.
+    master_armed = cycle;
+    reg_write(C_ERR_INJ, 32'hC);
+    data = 32'h4;
+    while (data[2]) begin
+      reg_read(C_ERR_INJ, data);
+      if (cycle - master_armed > 3000) begin
+        fail("ERR_INJ never cleared");
+        return;
       end
     end
-    repair = (parity_last - LATENCY - armed_at + SLOT_PERIOD - 1) / SLOT_PERIOD;
-    $display("bucket %0d on pipe %0d repaired about %0d slot periods after injection, %0d error results",
-             parity_bucket, parity_pipe, repair, parity_count);
-    $display("FIGURE parity_repair_slots %0d", repair);
-    if (repair > REFRESH_ROUND + 8) begin
-      fail($sformatf("repair took %0d slot periods, bound %0d", repair, REFRESH_ROUND));
+    if (data[3:0] != 4'h8) begin
+      fail($sformatf("ERR_INJ reads %01h after the master injection was sent", data[3:0]));
+    end
+    reg_write(C_ERR_INJ, 32'h0);
+    cycles(800);
+    reg_expect(C_MASTER_PARITY, 0);
+    reg_expect(C_MASTER_ERR, 0);
+
+    // repaired once each bucket reads clean for three probe rounds
+    waiting = 1;
+    while (waiting) begin
+      cycles(64);
+      waiting = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (cycle - parity_last[p] < 3 * 256 + LATENCY) begin
+          waiting = 1;
+          if (cycle - sent_at[p] > REFRESH_ROUND * SLOT_PERIOD + 2000) begin
+            fail($sformatf("parity error on pipe %0d not repaired within the refresh bound", p));
+            waiting = 0;
+          end
+        end
+      end
+    end
+    repair_max = 0;
+    for (int p = 0; p < 4; p++) begin
+      repair = (parity_last[p] - LATENCY - armed_at[p] + SLOT_PERIOD - 1) / SLOT_PERIOD;
+      $display("bucket %0d on pipe %0d repaired about %0d slot periods after injection, %0d error results",
+               parity_bucket[p], p, repair, parity_count[p]);
+      if (repair > REFRESH_ROUND + 8 || repair < REFRESH_ROUND - 1) begin
+        fail($sformatf("pipe %0d repair took %0d slot periods, one refresh round is %0d", p, repair,
+                       REFRESH_ROUND));
+      end
+      if (repair > repair_max) begin
+        repair_max = repair;
+      end
+    end
+    $display("FIGURE parity_repair_slots %0d", repair_max);
+
+    // the master word is reported once, and a way word reads back as bad
+    while (cycle < master_armed + REFRESH_ROUND * SLOT_PERIOD + 400) begin
+      cycles(64);
+    end
+    reg_expect(C_MASTER_PARITY, 1);
+    reg_read(C_MASTER_ERR, data);
+    $display("master parity error at place %0d, address %0d", data[11:8], data[7:0]);
+    if (!data[31] || data[11:8] > 9) begin
+      fail($sformatf("MASTER_ERR %08h after a master injection", data));
+    end else if (data[11:8] < 8) begin
+      read_position(data[7:0], data[11:8], key_back, entry, control);
+      if (control != CTL_ERR_REG) begin
+        fail($sformatf("READ_POS of the word in MASTER_ERR %08h answered %02h", data, control));
+      end
     end
     drain();
-    for (int pipe = 0; pipe < 4; pipe++) begin
-      replica_counters_check(pipe);
+    for (int p = 0; p < 4; p++) begin
+      replica_counters_check(p);
     end
-    reg_expect(C_MASTER_PARITY, 0);
   endtask
 
   // ---------------------------------------------------------------------------------------------
