@@ -52,10 +52,11 @@ Resets
 least 12 ``ring_clk`` periods (60 ns), alone or together, with both clocks running, because every
 flop except the reset synchronizers has a synchronous reset. Either reset can be used alone. A core
 reset empties the table and leaves the ring answering with core-in-reset responses. A ring reset
-leaves the table and the lookups running. After ``rst_n`` is released the block sweeps its memories
-for 256 cycles and holds lookups for a further 32, so ``lk_hold`` falls about 290 cycles after the
-release. Keys presented while ``rst_n`` is low get no result, and keys presented before ``lk_hold``
-falls get error results.
+leaves the table and the lookups running. After ``rst_n`` rises the block leaves reset at the fourth
+``clk`` edge, sweeps its memories for 256 cycles and holds lookups until ``lk_hold`` falls at the
+290th edge (one edge later when the rise falls in the synchronizer's capture window). Keys presented
+while ``rst_n`` is low, or sampled at the first four edges after it rises, get no result. Later
+keys presented before ``lk_hold`` falls, or in the two cycles after, get error results.
 
 Straps and static inputs
 ------------------------
@@ -94,9 +95,10 @@ Power
 
 The block is fed on M9 at bumps at most 50 um apart per rail, each a 16 um pad-sized source. M8 and
 M9 carry power only, and the block routes signals up to M7. Of the specification's 3% static drop
-per rail, measured from the bump, 2% is the top's share and 1% each partition's. The macros count
-3 mW per 256x64 and 2 mW per 256x32, 160 mW in all, and the block draws about 1.5 W/mm2 (an
-estimate).
+per rail, measured from the bump, 2% is the top's share and 1% each partition's. Sign-off checks
+3% at each level, and the split is held by the project's own summing script, which is not written
+yet. The macros count 3 mW per 256x64 and 2 mW per 256x32, 160 mW in all, and the block draws about
+1.5 W/mm2 (an estimate).
 
 Hand-off views
 --------------

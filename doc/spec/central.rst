@@ -13,7 +13,8 @@ Slot timing
 -----------
 
 Cycle n is the cycle after rising edge n of ``clk``, and edge 1 is the first edge at which
-``rst_n`` is sampled high. A slot cycle S is a cycle in which the slot bit (129) of the update
+``rst_n`` is sampled high. That edge loads the reset port register (``reset_n``), so the engine's
+logic first runs at edge 2. A slot cycle S is a cycle in which the slot bit (129) of the update
 ports is high.
 
 .. list-table::
@@ -24,17 +25,17 @@ ports is high.
      - After reset
    * - ``slot_o``
      - 1
-     - 1 in cycles 1 to 284, then exactly in the cycles n with n mod 32 = 28
+     - 1 in cycles 1 to 285, then exactly in the cycles n with n mod 32 = 29
    * - slot bit of ``upd_west_o`` and ``upd_east_o``
      - 1
-     - 1 in cycles 1 to 288, then exactly in the cycles n with n mod 32 = 0
+     - 1 in cycles 1 to 289, then exactly in the cycles n with n mod 32 = 1
    * - valid bit (128)
      - 0
-     - 0 up to cycle 319, then 1 in every slot cycle (first in cycle 320)
+     - 0 up to cycle 320, then 1 in every slot cycle (first in cycle 321)
 
 ``slot_o`` is therefore high exactly four cycles before the slot bit, in every cycle. The hold
-covers the sweep, which writes zero to addresses 0 to 255 of all eleven macros in cycles 0 to
-255, and a margin of 32 cycles that lets every replica finish its own sweep. The two update ports
+covers the sweep, which writes zero to addresses 0 to 255 of all eleven macros in cycles 1 to
+256, and a margin of 32 cycles that lets every replica finish its own sweep. The two update ports
 carry the same value in every cycle. Outside a slot, bits 127:0 keep the last record sent.
 
 Each period is laid out as below, with S the slot cycle that starts it.
@@ -239,11 +240,17 @@ ways 0 to 7, pointer, hop 0, hop 1 (for a refresh, the refreshed word before the
 Error injection
 ---------------
 
-ERR_INJ with bit 2 set arms an injection for the pipe in bits 1:0. The next record that writes an
-entry word (way write enable, or overflow write enable without clear) carries bit 110 and the pipe
-in bits 112:111, and bit 2 clears when that record is built. The master is written without the
-injection. Refresh records count as entry writes, so the injection normally goes out within one
-or two periods.
+ERR_INJ with bit 2 set and bit 3 clear arms an injection for the pipe in bits 1:0. The next
+record that writes an entry word (way write enable, or overflow write enable without clear)
+carries bit 110 and the pipe in bits 112:111, and bit 2 clears when that record is built. The
+master is written without the injection. Refresh records count as entry writes, so the injection
+normally goes out within one or two periods.
+
+With bit 3 also set, the injection goes into the master copy alone. That record goes out with bits
+112:110 at zero and a good entry word, and the master writes the word with bit 63 inverted. No
+replica sees an error. The next operation that reads the word finds it bad (Master parity). On a
+quiet table that is the refresh, within one pass, and the refresh does not copy the bad word into
+the replicas. Bit 3 keeps its value when bit 2 clears.
 
 Registers
 ---------
@@ -258,7 +265,7 @@ engine:
    * - Register
      - Detail
    * - STATUS
-     - bit 0 is 1 once the sweep has ended (cycle 256), bit 1 from a table command's CMD write to
+     - bit 0 is 1 once the sweep has ended (cycle 257), bit 1 from a table command's CMD write to
        its response, bit 2 while the walk is active
    * - ENTRY
      - bits 10:0 are writable; WRITE_KEY ignores bit 10
@@ -281,5 +288,5 @@ Reset
 
 A core reset clears the queues, the pending command, the walk, the in-flight key, the registers
 and the counters, and sets both free lists to all free. Requests on ``lrnN_i`` and ``rb_req_i``
-are not taken while ``rst_n`` is low. Table commands written during the sweep wait for the first
-period after the start-up hold.
+are taken from cycle 1 on, and earlier ones are dropped. Table commands written during the sweep
+wait for the first period after the start-up hold.

@@ -30,7 +30,7 @@ Ports and parameter
    * - ``rst_n``
      - 1
      - in
-     - synchronous reset, active low
+     - synchronous reset, active low, registered at the port (``reset_n``)
    * - ``key_i``
      - 68
      - in
@@ -226,22 +226,23 @@ valid bit and the record are ignored.
 Initialization sweep
 --------------------
 
-Let cycle 0 be the first cycle whose ending edge samples ``rst_n`` high. Word i of all eleven SRAMs
-is written with zero at the edge ending cycle i, for i from 0 to 255, so the table is empty after
-every reset. STATUS bit 0 reads 1 from cycle 256.
+Let cycle 0 be the first cycle whose ending edge samples ``rst_n`` high. That edge loads the reset
+port register, so the replica's logic first runs at the edge ending cycle 1. Word i of all eleven
+SRAMs is written with zero at the edge ending cycle i+1, for i from 0 to 255, so the table is empty
+after every reset. STATUS bit 0 reads 1 from cycle 257.
 
 .. list-table::
    :header-rows: 1
 
    * - Input in cycle
      - Outcome
-   * - key in any cycle that ends in reset
+   * - key in cycle 0 or earlier
      - dropped, no result
-   * - key in cycle 0 to 254
+   * - key in cycle 1 to 255
      - error result at the normal latency, counted in HELD
-   * - key in cycle 255 or later
+   * - key in cycle 256 or later
      - looked up (unless held by a slot)
-   * - record in a slot of cycle 0 to 254
+   * - record in a slot of cycle 1 to 255
      - not written, counted in RECORD_ERRORS
 
 The central engine holds the slot bit high through the same sweep, so no key is looked up early in a

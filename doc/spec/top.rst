@@ -191,9 +191,12 @@ domain. Everything else uses synchronous resets.
    * - Reset
      - Path
      - Released, counted from the input's rising edge
-   * - partitions' ``rst_n``
+   * - partitions' ``rst_n`` pins
      - ``u_core_reset_sync``, then one station per partition (``partition_rst_n_q``)
      - 3 ``clk`` edges, the same cycle for all five
+   * - partition logic
+     - the pin, then the partition's own reset port register (``reset_n``)
+     - 4 ``clk`` edges
    * - top core logic (``core_rst_n``)
      - ``u_core_reset_sync``, ``top_rst_station_n_q``, then one more register
      - 4 ``clk`` edges
@@ -207,11 +210,35 @@ domain. Everything else uses synchronous resets.
      - ``ring_reset_n`` through ``fdb_sync`` on ``clk``
      - 2 to 3 ``clk`` edges after ``ring_reset_n``
 
-One more edge is needed whenever a reset input changes inside a synchronizer's capture window. The
-top's core logic is released one cycle after the partitions' ``rst_n`` pins. A key that the west
-station takes in its first cycle therefore reaches a replica whose port register left reset one
-cycle before. Keys presented before the top's core logic is released get no result. Frames
-presented to the ring node before its release are lost, and ``ring_o`` is idle.
+Edge 1 is the first ``clk`` edge after ``rst_n`` rises, and one more edge is needed whenever a
+reset input changes inside a synchronizer's capture window. Each partition registers its ``rst_n``
+pin once more at the port, to drive its own reset tree, so the partitions' logic and the top's core
+logic leave reset together at edge 4 and first run at edge 5. A key that the west station takes at
+edge 5 reaches the key port register of rep0 or rep1 at edge 6, and of rep2 or rep3 at edge 8,
+after those registers have left reset. Keys sampled while ``rst_n`` is low or at edges 1 to 4 get
+no result. Frames presented to the ring node before its release are lost, and ``ring_o`` is idle.
+
+After the release the table and the slot counter start as below, with edges counted the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` edge
+   * - every partition writes word 0 to 255 of its macros
+     - 5 to 260
+   * - ``slot_o`` falls
+     - 289
+   * - ``lk_hold`` falls
+     - 290
+   * - first key looked up, sampled by its west station
+     - 293
+   * - first ``lk_hold`` of a held cycle rises
+     - 321
+   * - first record on ``upd_west_o``
+     - 324
+
+Keys sampled at edges 5 to 292 get error results at the normal latency.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

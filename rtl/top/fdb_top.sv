@@ -40,9 +40,9 @@ module fdb_top
     .rst_n  (core_sync_rst_n)
   );
 
-  // Partition reset stations, one placed at each partition, all loaded in the same cycle. The top's
-  // own logic is released one cycle after the partitions' rst_n pins, so a key that the west
-  // station accepts never reaches a replica port register that is still in reset.
+  // Partition reset stations, one placed at each partition, all loaded in the same cycle. Each
+  // partition registers rst_n again at its port, so its logic and the top's own leave reset at the
+  // same edge, and a key that the west station accepts never reaches a replica still in reset.
   logic [PARTITIONS-1:0] partition_rst_n_q;
   logic                  top_rst_station_n_q;
   logic                  core_rst_n;
