@@ -21,7 +21,7 @@ check_placed = cd $(ROOT) && FDB_VARS=$(call objects,$(1))/vars.tcl FDB_DB=$(cal
 	FDB_SDC=flow/$(1)/$(2).sdc $(3) $(openroad) flow/check_placed.tcl
 
 .PHONY: all
-all: replica-place central-place
+all: top-bumps
 
 %-synth:
 	$(call orfs,fdb_$*,synth)
@@ -43,9 +43,82 @@ all: replica-place central-place
 	cd $(ROOT) && FDB_VARS=$(call objects,fdb_$*)/vars.tcl FDB_FLOORPLAN=$(call results,fdb_$*)/2_floorplan.odb \
 	  FDB_DB=$(call results,fdb_$*)/3_3_place_gp.odb $(openroad) flow/check_floorplan.tcl
 
+# Partition abstracts from the placed database, one openroad session for each corner. The slow
+# Liberty stands for all three views in make's eyes, since one recipe writes them.
+abstract = cd $(ROOT) && FDB_VARS=$(call objects,$(1))/vars.tcl FDB_DB=$(call results,$(1))/3_place.odb \
+	FDB_SDC=flow/$(1)/func.sdc FDB_CORNER=$(2) FDB_LIBS='$(3)' FDB_OUT=$(BUILD)/$(1) \
+	$(openroad) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$(2).log
+
+define abstract_views
+$(BUILD)/fdb_$(1)/fdb_$(1)_ss.lib: $(call results,fdb_$(1))/3_place.odb $(ROOT)/flow/common/abstract.tcl
+	$$(call orfs,fdb_$(1),vars)
+	$$(call abstract,fdb_$(1),ss,SLOW_LIB_FILES)
+	$$(call abstract,fdb_$(1),ff,FAST_LIB_FILES)
+	$$(call abstract,fdb_$(1),tt,TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
+endef
+$(foreach partition,replica central,$(eval $(call abstract_views,$(partition))))
+
+# Keeps make from deleting the stage names that it chains through.
+.SECONDARY:
+
+%-abstract: %-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BUILD)/fdb_$*/fdb_$*_ss.lib
+
+# The top reads the partitions through their abstracts.
+top-place: replica-abstract central-abstract
+	$(call orfs,fdb_top,place)
+
+# Bump feed points for the top's IR analysis, from its power grid
+top-bumps: top-place
+	cd $(ROOT) && FDB_DB=$(call results,fdb_top)/2_floorplan.odb FDB_POWER_SOURCES=flow/fdb_top/power_sources.toml \
+	  $(openroad) flow/fdb_top/bumps.tcl
+
+# Placement picture for the run records
+%-picture:
+	cd $(ROOT) && FDB_DB=$(call results,fdb_$*)/3_place.odb FDB_BOXES=$(BUILD)/fdb_$*/placed_boxes.txt \
+	  $(openroad) flow/picture.tcl
+	cd $(ROOT) && timeout 5m klayout -zz -r flow/picture.py -rd boxes=$(BUILD)/fdb_$*/placed_boxes.txt \
+	  -rd out=runs/fdb_$*_place.png -rd width=1000
+
 %-early:
 	cd $(ROOT) && timeout 30m signoff run signoff/fdb_$*.toml -j $(NUM_CORES) \
 	  --early $(call results,fdb_$*)/3_place.odb --out build/signoff-early/fdb_$*
+
+# CI's early sign-off: the replica on its global placement, the central engine and the top on their
+# synthesized netlists. The top is synthesized against port-only modules of the partitions, since CI
+# builds no partition views.
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_EARLY = $(BUILD)/fdb_top_early
+STUB_LIBS = $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(PLATFORM_LIBS)/fakeram_256x64.lib \
+	$(PLATFORM_LIBS)/fakeram7_256x32.lib
+
+$(TOP_EARLY)/partition_stubs.v: $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/flow/fdb_top/partition_stubs.py
+	mkdir -p $(TOP_EARLY)
+	cd $(ROOT) && for partition in replica central; do \
+	  timeout 10m yosys -q -p "read_liberty -lib $(STUB_LIBS); read_slang --top fdb_$$partition rtl/common/*.sv \
+	    rtl/$$partition/*.sv; write_json $(TOP_EARLY)/fdb_$$partition.json" || exit 1; done
+	python3 $(ROOT)/flow/fdb_top/partition_stubs.py $@ $(TOP_EARLY)/fdb_replica.json $(TOP_EARLY)/fdb_central.json
+
+top-early-synth: $(TOP_EARLY)/partition_stubs.v
+	timeout 30m $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=$(ROOT)/flow/fdb_top/config.mk WORK_HOME=$(TOP_EARLY) NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS='$(DONT_USE)' ADDITIONAL_LIBS=$(PLATFORM_LIBS)/fakeram_256x64.lib ADDITIONAL_LEFS= \
+	  SLOW_LIB_FILES= FAST_LIB_FILES= SYNTH_BLACKBOXES='fdb_replica fdb_central' \
+	  FDB_RTL_FILES='$(addprefix $(ROOT)/rtl/common/,fdb_pkg.sv fdb_sync.sv fdb_reset_sync.sv fdb_clock_gate.sv) \
+	    $(ROOT)/rtl/top/*.sv $(TOP_EARLY)/partition_stubs.v' \
+	  $(TOP_EARLY)/results/asap7/fdb_top/base/1_2_yosys.v
+
+ci-early-replica:
+	cd $(ROOT) && timeout 30m signoff run signoff/fdb_replica.toml -j $(NUM_CORES) \
+	  --early $(call results,fdb_replica)/3_3_place_gp.odb --out build/signoff-early/fdb_replica
+
+ci-early-central: central-synth
+	cd $(ROOT) && timeout 30m signoff run signoff/fdb_central.toml -j $(NUM_CORES) \
+	  --early $(call results,fdb_central)/1_2_yosys.v --out build/signoff-early/fdb_central
+
+ci-early-top: top-early-synth
+	cd $(ROOT) && timeout 30m signoff run signoff/fdb_top.toml -j $(NUM_CORES) \
+	  --early $(TOP_EARLY)/results/asap7/fdb_top/base/1_2_yosys.v --out build/signoff-early/fdb_top
 
 .PHONY: clean-replica clean-central
 clean-%:

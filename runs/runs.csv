@@ -7,3 +7,11 @@ fdb_replica_place_noderate,fdb_replica,3_place,0.0163,0,,,,,runs/fdb_partitions_
 fdb_replica_place,fdb_replica,3_place,0.0155,0,-0.0621,,,2728,runs/fdb_partitions_place.rst,be48553
 fdb_central_place,fdb_central,3_place,-0.0322,-2.496,-0.0499,,,4103,runs/fdb_partitions_place.rst,be48553
 fdb_central_place_2,fdb_central,3_place,-0.0020,-0.0148,-0.0496,,,4074,runs/fdb_partitions_place.rst,1d136d4
+fdb_replica_place_port_reset,fdb_replica,3_place,0.0301,0,-0.0497,,,2690,runs/fdb_partitions_place_abstract.rst,9076b15
+fdb_central_place_port_reset,fdb_central,3_place,-0.0017,-0.0612,-0.0227,,,3964,runs/fdb_partitions_place_abstract.rst,9076b15
+fdb_replica_place_scan_en,fdb_replica,3_place,0.0374,0,-0.0497,,,2681,runs/fdb_partitions_place_abstract.rst,9076b15
+fdb_central_place_scan_en,fdb_central,3_place,0.1160,0,-0.0239,,,3937,runs/fdb_partitions_place_abstract.rst,9076b15
+fdb_top_place_abstracts,fdb_top,3_place,0.0665,0,0.0002,,,874,runs/fdb_top_place.rst,9076b15
+fdb_replica_early,fdb_replica,early,,,,,,,runs/fdb_signoff_early.rst,9076b15
+fdb_central_early,fdb_central,early,,,,,,,runs/fdb_signoff_early.rst,9076b15
+fdb_top_early,fdb_top,early,,,,,,,runs/fdb_signoff_early.rst,9076b15

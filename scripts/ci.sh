@@ -54,7 +54,7 @@ collect() {
 }
 
 levels="fdb_replica fdb_central fdb_top"
-only=${CI_SIGNOFF_CHECKS:-lock,design,bench}
+only=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
 
 # the partition flow runs beside the benches
 rm -f "$log"/*.rc
@@ -68,7 +68,7 @@ step x_check timeout 10m make -C tests/x_check
 collect flow_replica_gp
 
 for level in $levels; do
-  step "early_${level}" make -C flow "${level#fdb_}-early" NUM_CORES="$jobs"
+  step "early_${level}" make -C flow "ci-early-${level#fdb_}" NUM_CORES="$jobs"
 done
 
 echo

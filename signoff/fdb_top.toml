@@ -1,4 +1,4 @@
-include = "signoff/fdb_top.limits.toml"
+include = ["signoff/fdb_top.limits.toml", "flow/fdb_top/power_sources.toml"]
 design = "designs/fdb_top.json"
 
 [files]
@@ -43,16 +43,37 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fdb_replica"
 lef = "build/fdb_replica/fdb_replica.lef"
 gds = "build/fdb_replica/final.gds"
-lib = { slow = "build/fdb_replica/fdb_replica_ss.lib", fast = "build/fdb_replica/fdb_replica_ff.lib" }
+lib = { slow = "build/fdb_replica/fdb_replica_ss.lib", typical = "build/fdb_replica/fdb_replica_tt.lib", fast = "build/fdb_replica/fdb_replica_ff.lib" }
 
 [[macro]]
 name = "fdb_central"
 lef = "build/fdb_central/fdb_central.lef"
 gds = "build/fdb_central/final.gds"
-lib = { slow = "build/fdb_central/fdb_central_ss.lib", fast = "build/fdb_central/fdb_central_ff.lib" }
+lib = { slow = "build/fdb_central/fdb_central_ss.lib", typical = "build/fdb_central/fdb_central_tt.lib", fast = "build/fdb_central/fdb_central_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis; test_mode only enables the clock gates in test"
+
+# Shift mode keeps the functional port delays against its 10 ns clocks
+[[timing.port]]
+name = ["key*", "half"]
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["res*", "lk_hold"]
+modes = ["shift"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["ring_i*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["ring_o*"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]

@@ -19,6 +19,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # functional period. Sign-off sets FDB_TEST_PINS_HELD and holds them at their functional value.
 if {[info exists ::env(FDB_TEST_PINS_HELD)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {![info exists ::env(FDB_ABSTRACT)]} {
+  # scan_en only changes in shift mode, at 10 ns, and sign-off holds it at 0 here. Its setup at
+  # 800 ps would only grow the buffer tree to every scan flop, so the flow checks its hold alone.
+  # The abstract keeps the setup arc for the top's shift mode.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # drive and load

@@ -1,6 +1,7 @@
 # Bump feed points for sign-off's IR analysis, one bump grid per rail on M9.
 # Each bump is a 16 um pad, so every strap of its net under the pad gets feed points.
 
+read_db $env(FDB_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -24,6 +24,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SDC_FILE = $(FDB_TOP_DIR)/func.sdc
 export FDB_TOP_SDC = $(FDB_TOP_DIR)/func.sdc
 
+# Every stage reads the mode's own SDC again, derates included
+export FDB_SDC_FILE = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FDB_ROOT)/flow/common/stage_setup.tcl
+
 # Repair at both corners, with each partition's view of that corner
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REPLICA_DIR)/fdb_replica_ss.lib $(CENTRAL_DIR)/fdb_central_ss.lib
@@ -49,6 +53,11 @@ export PDN_TCL = $(FDB_TOP_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+# With the station fences, the timing and routability inflation made global placement diverge
+# (GPL-0307). The channels hold 4% of cells, so neither is needed.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(FDB_ROOT)/flow/common/place_repair.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -44,15 +44,18 @@ proc along {channel from to} {
   return [list [expr {max($x0, $from)}] $y0 [expr {min($x1, $to)}] $y1]
 }
 
-# Regions: stations (instance name patterns) and the channel pieces that hold them
+# Regions: stations (instance name patterns) and the channel pieces that hold them. The register
+# bus stations share the channel that their partition's south-edge pins face, and the ring node
+# and register master take the north channel west of the central strip, below the ring pins.
 set rep1_middle [expr {($rep1_x0 + $rep1_x1) / 2}]
 set rep2_middle [expr {($rep2_x0 + $rep2_x1) / 2}]
+set west_middle [list $rep1_x0 $rep1_y1 $rep0_x1 $rep0_y0]
 set regions [list \
   key_west_north {g_pipe.0..u_key_west} \
     [list [beside $west $rep0_y0 $rep0_y1]] \
   key_west_south {g_pipe.[123]..u_key_west} \
     [list [beside $west $rep1_y0 $rep1_y1] [along $south 0 $rep1_middle]] \
-  key_cross_south {g_pipe.[23]..g_east_pipe.u_key_cross_a} \
+  key_cross_south {g_pipe.[23]..g_east_pipe.u_key_cross_a|g_bus.4..u_(request|response)} \
     [list [along $south $rep1_middle $central_x1]] \
   key_cross_east {g_pipe.[23]..g_east_pipe.u_key_cross_b} \
     [list $central_east] \
@@ -62,13 +65,17 @@ set regions [list \
     [list [along $north $central_x0 $rep2_middle]] \
   result_east {g_pipe.[0-3]..u_result_east} \
     [list $east] \
-  update_east {u_update_east_[ab]} \
-    [list $east_middle]]
+  update_east {u_update_east_[ab]|g_bus.[23]..u_(request|response)} \
+    [list $east_middle] \
+  bus_west {g_bus.[01]..u_(request|response)} \
+    [list $west_middle] \
+  ring {u_ring_node|u_reg_master} \
+    [list [along $north $rep1_middle $central_x0]]]
 
 foreach {name pattern pieces} $regions {
   set members {}
   foreach inst [$block getInsts] {
-    if {[regexp "^${pattern}\[./\]" [string map {\\ {}} [$inst getName]]]} {
+    if {[regexp "^(?:${pattern})\[./\]" [string map {\\ {}} [$inst getName]]]} {
       lappend members $inst
     }
   }
@@ -76,13 +83,15 @@ foreach {name pattern pieces} $regions {
     error "region $name: no cells match $pattern"
   }
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   foreach piece $pieces {
     lassign $piece x0 y0 x1 y1
     odb::dbBox_create $region [expr {$x0 + $margin}] [expr {$y0 + $margin}] [expr {$x1 - $margin}] [expr {$y1 - $margin}]
   }
+  # The placers read a fence through its group, not through the region's own instance list.
+  set group [odb::dbGroup_create $region $name]
   foreach inst $members {
-    $region addInst $inst
+    $group addInst $inst
   }
   puts [format "%-20s %5d cells in %d pieces" $name [llength $members] [llength $pieces]]
 }

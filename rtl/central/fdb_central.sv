@@ -329,15 +329,24 @@ module fdb_central
 
   assign update = {slot_delay_q[2], slot_delay_q[2] && record_valid, record};
 
+  // The update ports keep a register on every bit, the always-zero ones too, so that each output
+  // pin of the partition's timing model has a clock-to-output arc.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      upd_west_o   <= {1'b1, 129'b0};
-      upd_east_o   <= {1'b1, 129'b0};
+      upd_west_o <= {1'b1, 129'b0};
+      upd_east_o <= {1'b1, 129'b0};
+    end else begin
+      upd_west_o <= update;
+      upd_east_o <= update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       lrn_credit_o <= '0;
       rb_rsp_o     <= '0;
     end else begin
-      upd_west_o   <= update;
-      upd_east_o   <= update;
       lrn_credit_o <= learn_take;
       rb_rsp_o     <= rsp;
     end
