@@ -94,3 +94,56 @@ x1 with slack to spare.
 
 Not run: working fences, clock tree and H-tree, hold repair, routing, flat timing against the
 partitions' own netlists, the top's scan insertion.
+
+Placement without fences, on the new central abstract
+-----------------------------------------------------
+
+A second fenced run with INCLUSIVE regions and groups failed the same way: repair inserted 3,035
+buffers in 1,242 nets (RSZ-0038) and detailed placement stopped with DPL-0036 on the ``wire*``
+buffers. The fences are now off by default (``FDB_STATION_FENCES ?= 0`` in flow/fdb_top/config.mk)
+and the stations are placed freely by the global placer, which puts them in the channels next to
+the pins that they join (picture ``runs/fdb_top_place.png``). The run used a4c754c with the central
+engine's new abstract (a register on every update-port bit), ``make -C flow top-place NUM_CORES=8``::
+
+  [INFO RSZ-0038] Inserted 205 buffers in 118 nets.
+  worst slack max 12.15
+  tns max 0.00
+
+============================ ==================
+Figure                       fdb_top, a4c754c
+============================ ==================
+Worst setup slack (SS)       -69.0 ps before the setup repair after detailed placement, +12.2 ps after
+Setup TNS (SS)               0 after repair
+Hold (FF, ideal clock)       -6.9 ps, 169 endpoints, not repaired before the clock tree
+Cells (taps not counted)     5,930, 11.6% SLVT
+Utilization                  80.1% with the partitions, 4.3% of the channels by standard cells
+============================ ==================
+
+Not checked in this run: the worst paths after repair (the flow's log gives only the figure),
+global routing and congestion in the channels, and whether the station placement meets the plan's
+channel assignment. These figures rest on placed-partition abstracts with ideal clocks and are
+estimates.
+
+Reserved record bits tied in the top
+------------------------------------
+
+The early sign-off of the placement above still failed ``constrained`` on ``upd_i[119:114]`` of
+rep0 and rep1 and the east station (runs/fdb_central_place_keep.rst). The top now ties those bits
+(``RESERVED_BITS`` in rtl/top/fdb_top.sv), and the top was synthesized and placed again the same
+way, with fences off::
+
+  [INFO RSZ-0038] Inserted 223 buffers in 121 nets.
+  worst slack max 9.80
+  tns max 0.00
+
+============================ ==================
+Figure                       fdb_top, tied bits
+============================ ==================
+Worst setup slack (SS)       +10.8 ps after detailed placement, +9.8 ps after the setup repair
+Setup TNS (SS)               0
+Hold (FF, ideal clock)       -6.7 ps, not repaired before the clock tree
+Cells (taps not counted)     5,944, 10.8% SLVT
+Utilization                  80.1% with the partitions
+============================ ==================
+
+The same items as above were not checked.

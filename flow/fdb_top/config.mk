@@ -45,7 +45,12 @@ export CORE_AREA = 0.54 0.54 $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f"
 export FDB_CHANNEL_UM = $(CHANNEL_UM)
 export IO_CONSTRAINTS = $(FDB_TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FDB_TOP_DIR)/macros.tcl
+# Station fences are off by default: with them, repair put about 3,000 buffers on the stretched
+# station nets and detailed placement failed (DPL-0036), see the top placement run records.
+FDB_STATION_FENCES ?= 0
+ifeq ($(FDB_STATION_FENCES),1)
 export POST_MACRO_PLACE_TCL = $(FDB_TOP_DIR)/stations.tcl
+endif
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54

@@ -329,9 +329,6 @@ module fdb_central
 
   assign update = {slot_delay_q[2], slot_delay_q[2] && record_valid, record};
 
-  // The update ports keep a register on every bit, the always-zero ones too, so that each output
-  // pin of the partition's timing model has a clock-to-output arc.
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       upd_west_o <= {1'b1, 129'b0};

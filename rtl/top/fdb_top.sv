@@ -143,10 +143,20 @@ module fdb_top
   end
 
   // update ports
+  logic [UPD_W-1:0] engine_west;
+  logic [UPD_W-1:0] engine_east;
   logic [UPD_W-1:0] update_west;
   logic [UPD_W-1:0] update_east;
   logic [UPD_W-1:0] update_east_a;
   logic [UPD_W-1:0] update_east_b;
+
+  // Record bits 119 to 114 are zero by definition, and synthesis drives them from a constant in the
+  // engine, whose timing model then has no arc on them. The top ties them here, so that no replica
+  // pin or station register is timed from those outputs.
+  localparam logic [UPD_W-1:0] RESERVED_BITS = {{(UPD_W - 120){1'b0}}, 6'b111111, 114'b0};
+
+  assign update_west = engine_west & ~RESERVED_BITS;
+  assign update_east = engine_east & ~RESERVED_BITS;
 
   fdb_station #(.WIDTH(UPD_W), .CONTROL_W(2)) u_update_east_a (
     .clk   (clk),
@@ -331,8 +341,8 @@ module fdb_top
     .lrn2_i       (learn[2]),
     .lrn3_i       (learn[3]),
     .lrn_credit_o (learn_credit),
-    .upd_west_o   (update_west),
-    .upd_east_o   (update_east),
+    .upd_west_o   (engine_west),
+    .upd_east_o   (engine_east),
     .slot_o       (slot),
     .rb_req_i     (partition_request[CENTRAL]),
     .rb_rsp_o     (partition_response[CENTRAL]),
