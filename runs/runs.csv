@@ -17,4 +17,4 @@ fdb_central_early,fdb_central,early,,,,,,,runs/fdb_signoff_early.rst,9076b15
 fdb_top_early,fdb_top,early,,,,,,,runs/fdb_signoff_early.rst,9076b15
 fdb_central_place_keep,fdb_central,3_place,0.0743,0,-0.0488,,,,runs/fdb_central_place_keep.rst,a4c754c
 fdb_top_place_nofence,fdb_top,3_place,0.0122,0,-0.0069,,,,runs/fdb_top_place.rst,a4c754c
-fdb_top_place_tied,fdb_top,3_place,0.0098,0,-0.0067,,,,runs/fdb_top_place.rst,landing
+fdb_top_place_tied,fdb_top,3_place,0.0098,0,-0.0067,,,,runs/fdb_top_place.rst,0a2191c
