@@ -367,6 +367,11 @@ module fdb_tb;
   logic [7:0] parity_bucket [4];
   bit       parity_bucket_valid [4] = '{0, 0, 0, 0};
 
+  // input cycle of the first hit of each key, and a bucket that must never give an error result
+  longint   first_hit [key_t];
+  bit       clean_bucket_valid = 0;
+  logic [7:0] clean_bucket;
+
   // keys placed in given cycles, by cycle * 4 + pipe
   lookup_t  scheduled [longint];
 
@@ -538,7 +543,10 @@ module fdb_tb;
       end
       case (entry.mode)
         EXPECT_LOOKUP: begin
-          if (parity_pipe[pipe]) begin
+          if (clean_bucket_valid && bucket_of(entry.key) == clean_bucket) begin
+            fail($sformatf("pipe %0d key %015h of cycle %0d in bucket %0d: error result", pipe, entry.key,
+                           entry.cycle, clean_bucket));
+          end else if (parity_pipe[pipe]) begin
             parity_count[pipe]++;
             if (parity_first[pipe] < 0) begin
               parity_first[pipe] = now;
@@ -591,6 +599,9 @@ module fdb_tb;
     if (entry.checked && value != entry.file_value) begin
       fail($sformatf("pipe %0d key %015h: %s, the case file expects %s", pipe, entry.key,
                      value_text(value), value_text(entry.file_value)));
+    end
+    if (value[10] && !first_hit.exists(entry.key)) begin
+      first_hit[entry.key] = entry.cycle;
     end
     ref_check(entry.key, entry.cycle, value, pipe);
   endtask
@@ -1561,6 +1572,164 @@ module fdb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Queued learn requests
+
+  key_t       burst_keys [4][4];
+  logic [5:0] burst_tags [4][4];
+
+  // Source lookups of burst_keys[pipe][0 to 3] on every pipe in four consecutive cycles, four
+  // cycles after a held cycle. The engine selects in the third cycle after the held one, and all
+  // sixteen requests reach its queues before its next selection.
+  task automatic learn_burst(output longint placed);
+    longint last_high;
+    longint held;
+    last_high = hold_last_high;
+    while (hold_last_high == last_high) begin
+      @(posedge clk);
+    end
+    held = hold_last_high + 2;
+    placed = held + 4;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 4; j++) begin
+        schedule_key(pipe, placed + j, burst_keys[pipe][j], burst_tags[pipe][j]);
+      end
+    end
+  endtask
+
+  // Four requests waiting on every link are taken one per slot period, round robin from the link
+  // after the one served last, so the records come in link order 2, 3, 0, 1 after a learn on pipe 1.
+  // While they wait, the ring writes the last key of link 0 as a static entry and the last key of
+  // link 1 with that request's own destination, so these two learns find nothing to do. Only the
+  // burst keys are looked up, and their first hits give the order of the records.
+  task automatic learn_order();
+    key_t key;
+    key_t static_key;
+    key_t same_key;
+    logic [8:0] static_dest;
+    logic [8:0] same_dest;
+    key_t saved_watch[$];
+    key_t expected[$];
+    key_t order[$];
+    int saved_absent;
+    logic [7:0] control;
+    longint placed;
+    logic [15:0] counters [4];
+    int start_count [4];
+    int end_count [4];
+    int change [4];
+    int position;
+    counters = '{C_LEARN_TAKEN, C_INSERTS, C_LEARN_SAME, C_LEARN_IN_FLIGHT};
+
+    // link 1 served last
+    key = random_key();
+    learn(1, key, $urandom_range(63));
+    wait_seen(key);
+
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 4; j++) begin
+        burst_keys[pipe][j] = random_key();
+        burst_tags[pipe][j] = $urandom_range(63);
+      end
+    end
+    static_key = burst_keys[0][3];
+    same_key = burst_keys[1][3];
+    static_dest = $urandom_range(511);
+    same_dest = dest_of(1, burst_tags[1][3]);
+    foreach (counters[i]) begin
+      read_counter(counters[i], start_count[i]);
+    end
+
+    saved_watch = watch;
+    saved_absent = absent_percent;
+    watch.delete();
+    absent_percent = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 4; j++) begin
+        key = burst_keys[pipe][j];
+        watch.push_back(key);
+        if (key != static_key && key != same_key) begin
+          ref_expect(key, {2'b10, dest_of(pipe, burst_tags[pipe][j])});
+        end
+      end
+    end
+
+    // the static write is on its way as the requests arrive, the other one follows it
+    set_key(static_key);
+    reg_write(C_ENTRY, {22'b0, 1'b1, static_dest});
+    learn_burst(placed);
+    while (cycle < placed) begin
+      @(posedge clk);
+    end
+    ref_expect(static_key, {2'b11, static_dest});
+    central_command(CMD_WRITE_KEY, control);
+    if (control != CTL_WRITE_RSP) begin
+      fail($sformatf("WRITE_KEY %015h answered %02h", static_key, control));
+    end
+    ref_settle(static_key);
+    set_key(same_key);
+    reg_write(C_ENTRY, {23'b0, same_dest});
+    ref_expect(same_key, {2'b10, same_dest});
+    central_command(CMD_WRITE_KEY, control);
+    if (control != CTL_WRITE_RSP) begin
+      fail($sformatf("WRITE_KEY %015h answered %02h", same_key, control));
+    end
+    ref_settle(same_key);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 4; j++) begin
+        wait_seen(burst_keys[pipe][j]);
+      end
+    end
+    while (cycle < placed + 20 * SLOT_PERIOD) begin
+      cycles(16);
+    end
+    foreach (counters[i]) begin
+      read_counter(counters[i], end_count[i]);
+    end
+    foreach (counters[i]) begin
+      change[i] = end_count[i] - start_count[i];
+    end
+    $display("16 queued learns: %0d taken, %0d inserts with the two ring writes, %0d same, %0d in flight",
+             change[0], change[1], change[2], change[3]);
+    if (change[0] != 16 || change[1] != 16 || change[2] != 2 || change[3] != 0) begin
+      fail("queued learns: expected 16 taken, 16 inserts, 2 same and none in flight");
+    end
+
+    // records in round robin order
+    for (int k = 0; k < 16; k++) begin
+      key = burst_keys[(2 + k) % 4][k / 4];
+      if (key != static_key && key != same_key) begin
+        expected.push_back(key);
+      end
+    end
+    foreach (expected[i]) begin
+      if (!first_hit.exists(expected[i])) begin
+        fail($sformatf("learned key %015h never hit", expected[i]));
+        return;
+      end
+      position = 0;
+      while (position < order.size() && first_hit[order[position]] <= first_hit[expected[i]]) begin
+        position++;
+      end
+      order.insert(position, expected[i]);
+    end
+    foreach (expected[i]) begin
+      if (order[i] != expected[i]) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int j = 0; j < 4; j++) begin
+            $display("link %0d request %0d: key %015h first hit in cycle %0d", k, j, burst_keys[k][j],
+                     first_hit.exists(burst_keys[k][j]) ? first_hit[burst_keys[k][j]] : -1);
+          end
+        end
+        fail($sformatf("learn record %0d is key %015h, round robin gives %015h", i, order[i],
+                       expected[i]));
+        break;
+      end
+    end
+    watch = saved_watch;
+    absent_percent = saved_absent;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // D1 and D3 (learn run, half strap 1)
 
   task automatic run_learn();
@@ -1690,6 +1859,12 @@ module fdb_tb;
     check_stored(key, place);
     reg_expect(C_MODIFIES, modifies);
 
+    learn_order();
+    sent[1]++;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      sent[pipe] += 4;
+    end
+
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       misaligned_writes(pipe, '{REP_LEARN_SENT, REP_LEARN_FILTERED});
@@ -1723,7 +1898,9 @@ module fdb_tb;
     int deletes;
     int value;
     logic [5:0] tag;
+    logic [15:0] counters [6];
     watchdog_cycles = 80000;
+    counters = '{C_INSERTS, C_SPILLS, C_PROMOTES, C_MODIFIES, C_DELETES, C_LEARN_FULL};
     start_up();
     background = 1;
     absent_percent = 0;
@@ -1856,12 +2033,19 @@ module fdb_tb;
     reg_expect(C_INSERTS, inserts);
     reg_expect(C_SPILLS, spills);
     reg_expect(C_MODIFIES, modifies);
+    reg_expect(C_PROMOTES, promotes);
     read_counter(C_DELETES, value);
-    if (value != deletes && value != deletes - promotes) begin
+    if (value != deletes - promotes) begin
       fail($sformatf("DELETES %0d after %0d deletes, %0d of them promotes", value, deletes, promotes));
     end
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
+    end
+
+    // counters clear on any write, here from values above zero
+    foreach (counters[i]) begin
+      reg_write(counters[i], $urandom());
+      reg_expect(counters[i], 0);
     end
   endtask
 
@@ -2285,9 +2469,15 @@ module fdb_tb;
     reg_expect_error(1, TOP_ID);
     reg_expect_error(1, TOP_STATUS);
     reg_expect_error(0, 16'h0008);
-    reg_expect_error(1, rep_reg(2, REP_ID));
-    reg_expect_error(1, rep_reg(1, REP_STATUS));
-    reg_expect_error(0, rep_reg(3, 12'h030));
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      reg_expect_error(1, rep_reg(pipe, REP_ID));
+      reg_expect_error(1, rep_reg(pipe, REP_STATUS));
+      reg_expect_error(0, rep_reg(pipe, 12'h030));
+      reg_expect_error(0, rep_reg(pipe, REP_HITS | 12'h2));
+    end
+    reg_expect_error(0, C_CMD);
+    reg_expect_error(1, C_CMD);
+    ring_access(1, C_CMD, 32'h7, control, data, CHECK_ERROR);
     reg_expect_error(1, C_ID);
     reg_expect_error(1, C_STATUS);
     reg_expect_error(1, C_MASTER_ERR);
@@ -2407,6 +2597,11 @@ module fdb_tb;
     key_t filter_key;
     longint filter_at;
     longint start;
+    key_t locked;
+    int locked_bucket;
+    int in_flight;
+    int inserts;
+    int value;
     watchdog_cycles = 120000;
     start_up();
     background = 1;
@@ -2492,6 +2687,45 @@ module fdb_tb;
     ref_expect(ahead, 11'b0);
     removed++;
 
+    // D4 (flush run): a learn into the bucket under the walk is rejected as in flight. Buckets 200
+    // and 201 hold ten entries each, so the walk stays on them for eight steps.
+    read_counter(C_LEARN_IN_FLIGHT, in_flight);
+    read_counter(C_INSERTS, inserts);
+    while (walk < 200) begin
+      reg_read(C_STATUS, status);
+      walk = status[15:8];
+      if (!status[2] || cycle - start > 60000) begin
+        fail($sformatf("flush walk ended or stalled at bucket %0d", walk));
+        return;
+      end
+    end
+    if (walk > 201) begin
+      fail($sformatf("walk seen first at bucket %0d, past the full buckets", walk));
+      return;
+    end
+    locked = key_in_bucket(8'(walk), random_residual());
+    watch_key(locked);
+    lookup(2, locked, 1'b1, 6'd33);
+    locked_bucket = walk;
+    while (walk == locked_bucket) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        lookup(pipe, locked);
+      end
+      reg_read(C_STATUS, status);
+      walk = status[15:8];
+      if (cycle - start > 60000) begin
+        fail($sformatf("flush walk stalled at bucket %0d", walk));
+        return;
+      end
+    end
+    read_counter(C_LEARN_IN_FLIGHT, value);
+    read_counter(C_INSERTS, records);
+    $display("learn into bucket %0d under the walk: LEARN_IN_FLIGHT %0d to %0d, INSERTS %0d to %0d",
+             locked_bucket, in_flight, value, inserts, records);
+    if (value != in_flight + 1 || records != inserts) begin
+      fail($sformatf("a learn into bucket %0d under the walk was not rejected as in flight", locked_bucket));
+    end
+
     // the walk ends
     while (status[2]) begin
       reg_read(C_STATUS, status);
@@ -2509,6 +2743,7 @@ module fdb_tb;
     cycles(800);
     check_stored(behind, place);
     check_stored(ahead, place);
+    check_stored(locked, place);
     check_stored(statics[0], place);
     expect_free(256, 256);
     read_counter(C_FLUSH_RECORDS, records);
@@ -2524,8 +2759,136 @@ module fdb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // A bad overflow word in the master. Bucket HOP_BUCKET gets eight way entries and then one spill
+  // into each bank, at index 0 of both (the first spills since reset). Its two hop keys then move
+  // with sixteen queued learns from the other pipes, taken round robin, so the keys alternate and
+  // every slot of that stretch carries a modify of an overflow entry. ERR_INJ bit 3 is armed
+  // meanwhile, and the next of these words goes into the master with bad parity while every replica
+  // gets it good. The master no longer finds that key, so its later learns count as full.
+
+  localparam logic [7:0] HOP_BUCKET = 8'd128;
+
+  task automatic master_hop_error(output key_t bad_key, output logic [3:0] bad_place,
+                                  output logic [31:0] error_word, output int refreshes);
+    key_t key;
+    key_t hop_keys [2];
+    logic [5:0] tag;
+    logic [31:0] data;
+    logic [31:0] entry [2];
+    logic [31:0] position [2];
+    int good;
+    int parity;
+    logic [15:0] counters [4];
+    int start_count [4];
+    int end_count [4];
+    int change [4];
+    longint placed;
+    longint armed;
+    counters = '{C_LEARN_TAKEN, C_MODIFIES, C_LEARN_FULL, C_LEARN_IN_FLIGHT};
+    background = 1;
+    absent_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      key = key_in_bucket(HOP_BUCKET, random_residual());
+      pump_add(i % 4, key, $urandom_range(63));
+      watch_key(key);
+    end
+    pump_gap = 64;
+    pump_run(20000);
+    pump_clear();
+
+    // hop 0 learned on pipe 1 and hop 1 on pipe 0, which is then the link served last
+    for (int k = 0; k < 2; k++) begin
+      hop_keys[k] = key_in_bucket(HOP_BUCKET, random_residual());
+      watch_key(hop_keys[k]);
+      learn(1 - k, hop_keys[k], $urandom_range(63));
+      wait_seen(hop_keys[k]);
+    end
+
+    // pipes 0 and 2 move hop key 0 and pipes 1 and 3 hop key 1, each with four tags
+    foreach (counters[i]) begin
+      read_counter(counters[i], start_count[i]);
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      tag = $urandom_range(63);
+      for (int j = 0; j < 4; j++) begin
+        burst_keys[pipe][j] = hop_keys[pipe % 2];
+        burst_tags[pipe][j] = tag + 6'(j);
+        ref_expect(hop_keys[pipe % 2], {2'b10, dest_of(pipe, burst_tags[pipe][j])});
+      end
+    end
+    ref_loose(hop_keys[0]);
+    ref_loose(hop_keys[1]);
+    clean_bucket = HOP_BUCKET;
+    clean_bucket_valid = 1;
+    learn_burst(placed);
+    while (cycle < placed) begin
+      @(posedge clk);
+    end
+    armed = cycle;
+    reg_write(C_ERR_INJ, 32'hC);
+    data = 32'h4;
+    while (data[2]) begin
+      reg_read(C_ERR_INJ, data);
+      if (cycle - armed > 3000) begin
+        fail("ERR_INJ never cleared");
+        return;
+      end
+    end
+    read_counter(C_REFRESHES, refreshes);
+    reg_write(C_ERR_INJ, 32'h0);
+    while (cycle < placed + 20 * SLOT_PERIOD) begin
+      cycles(16);
+    end
+    foreach (counters[i]) begin
+      read_counter(counters[i], end_count[i]);
+      change[i] = end_count[i] - start_count[i];
+    end
+    $display("16 queued station moves: %0d taken, %0d modifies, %0d full, %0d in flight", change[0],
+             change[1], change[2], change[3]);
+    if (change[0] != 16 || change[1] + change[2] != 16 || change[2] == 0 || change[3] != 0) begin
+      fail("queued station moves: expected 16 taken, modifies until the injection, then full learns");
+    end
+
+    // the master finds the other hop key only, where it was spilled
+    for (int k = 0; k < 2; k++) begin
+      find_key(hop_keys[k], entry[k], position[k]);
+    end
+    if (entry[0][10] == entry[1][10]) begin
+      fail($sformatf("FIND_KEY of the hop keys gives entries %03h and %03h, one should be lost",
+                     entry[0][10:0], entry[1][10:0]));
+      return;
+    end
+    good = entry[0][10] ? 0 : 1;
+    bad_key = hop_keys[1 - good];
+    bad_place = 4'(9 - good);
+    if (position[good][11:0] != {4'(8 + good), HOP_BUCKET} || entry[good][9]) begin
+      fail($sformatf("FIND_KEY of hop key %0d: position %03h entry %03h", good, position[good][11:0],
+                     entry[good][10:0]));
+    end
+    error_word = {1'b1, 19'b0, bad_place, 8'h00};
+    reg_expect(C_MASTER_ERR, error_word);
+    read_counter(C_MASTER_PARITY, parity);
+    if (parity < change[2]) begin
+      fail($sformatf("MASTER_PARITY %0d after %0d learns that read the bad word", parity, change[2]));
+    end
+
+    // the replicas keep the last word sent for each key
+    ref_force(hop_keys[good], {2'b10, entry[good][8:0]});
+    ref_force(bad_key, tab[bad_key].last_seen);
+    $display("hop %0d of bucket %0d bad in the master after %0d modifies, replicas hold %s",
+             bad_place - 8, HOP_BUCKET, change[1], value_text(tab[bad_key].last_seen));
+    if (!tab[bad_key].last_seen[10]) begin
+      fail("the lost hop key was not seen in the replicas");
+    end
+    reg_write(C_MASTER_PARITY, 0);
+    reg_expect(C_MASTER_PARITY, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // D7 (parity run): a parity error injected into each replica in turn, seen on its own pipe only,
-  // and repaired by the refresh within 2,816 slot periods
+  // and repaired by the refresh within 2,816 slot periods. R1 and R7 (parity run): a bad overflow
+  // word and a bad way word in the master are counted, never reach a replica, and are rewritten by
+  // WRITE_KEY and DELETE_KEY.
 
   task automatic run_parity();
     logic [31:0] data;
@@ -2541,11 +2904,22 @@ module fdb_tb;
     int order[$];
     int pipe;
     bit waiting;
+    key_t hop_key;
+    logic [3:0] hop_place;
+    logic [31:0] hop_error;
+    int injected;
+    int refreshes;
+    int target;
+    logic [3:0] place;
+    key_t key;
+    logic [7:0] bucket;
     watchdog_cycles = REFRESH_ROUND * SLOT_PERIOD + 40000;
     start_up();
+    master_hop_error(hop_key, hop_place, hop_error, injected);
     for (int bucket = 0; bucket < 256; bucket++) begin
       probe_key[bucket] = key_in_bucket(bucket, random_residual());
     end
+    probe_key[HOP_BUCKET] = hop_key;
     probe_mode = 1;
     background = 1;
     order = '{0, 1, 2, 3};
@@ -2584,7 +2958,14 @@ module fdb_tb;
     end
 
     // An injection into the master copy alone goes to no replica. The refresh reads the word again
-    // only one round later, and finds it bad.
+    // only one round later, and finds it bad. Refreshes take the words of an address in the order
+    // way 0 to 7, pointer, bank 0, bank 1, and the write reaches the engine one to four refreshes
+    // after the count is read, so arming after a count of 10, 0 or 1 (mod 11) lands on a way.
+    read_counter(C_REFRESHES, refreshes);
+    while (!((refreshes % 11) inside {10, 0, 1})) begin
+      cycles(((21 - refreshes % 11) % 11) * SLOT_PERIOD);
+      read_counter(C_REFRESHES, refreshes);
+    end
     master_armed = cycle;
     reg_write(C_ERR_INJ, 32'hC);
     data = 32'h4;
@@ -2601,7 +2982,21 @@ module fdb_tb;
     reg_write(C_ERR_INJ, 32'h0);
     cycles(800);
     reg_expect(C_MASTER_PARITY, 0);
-    reg_expect(C_MASTER_ERR, 0);
+    reg_expect(C_MASTER_ERR, hop_error);
+
+    // The refresh reaches the bad overflow word at its next pass over address 0 (steps 9 and 10 of a
+    // round), counts it once and leaves the replicas' good word alone.
+    target = REFRESH_ROUND * ((injected + REFRESH_ROUND - 11) / REFRESH_ROUND) + 11;
+    read_counter(C_REFRESHES, refreshes);
+    while (refreshes < target) begin
+      cycles((target - refreshes) * SLOT_PERIOD / 2 + 64);
+      read_counter(C_REFRESHES, refreshes);
+    end
+    reg_expect(C_MASTER_PARITY, 1);
+    reg_expect(C_MASTER_ERR, hop_error);
+    for (int p = 0; p < 4; p++) begin
+      lookup(p, hop_key);
+    end
 
     // repaired once each bucket reads clean for three probe rounds
     waiting = 1;
@@ -2637,16 +3032,69 @@ module fdb_tb;
     while (cycle < master_armed + REFRESH_ROUND * SLOT_PERIOD + 400) begin
       cycles(64);
     end
-    reg_expect(C_MASTER_PARITY, 1);
+    reg_expect(C_MASTER_PARITY, 2);
     reg_read(C_MASTER_ERR, data);
     $display("master parity error at place %0d, address %0d", data[11:8], data[7:0]);
-    if (!data[31] || data[11:8] > 9) begin
-      fail($sformatf("MASTER_ERR %08h after a master injection", data));
-    end else if (data[11:8] < 8) begin
+    if (!data[31] || data[11:8] > 7) begin
+      fail($sformatf("MASTER_ERR %08h after a master injection timed for a way", data));
+    end else begin
       read_position(data[7:0], data[11:8], key_back, entry, control);
       if (control != CTL_ERR_REG) begin
         fail($sformatf("READ_POS of the word in MASTER_ERR %08h answered %02h", data, control));
       end
+
+      // DELETE_KEY of an absent key clears the bad way of its bucket, so it is answered without error
+      key = key_in_bucket(data[7:0], random_residual());
+      delete_key(key);
+      read_position(data[7:0], data[11:8], key_back, entry, control);
+      if (control != CTL_WRITE_RSP || entry[10]) begin
+        fail($sformatf("READ_POS of the cleared way answered %02h entry %03h", control, entry[10:0]));
+      end
+    end
+
+    // The refresh sent no write of the bad overflow word, so the master still holds it bad. The
+    // injection flips only the parity bit and a record carries its own parity, so a refresh that
+    // copied the word would have repaired the master and given the replicas the same data.
+    read_position(HOP_BUCKET, hop_place, key_back, entry, control);
+    if (control != CTL_ERR_REG) begin
+      fail($sformatf("READ_POS of the bad hop %0d after its refresh answered %02h", hop_place - 8, control));
+    end
+
+    // WRITE_KEY of the lost hop key rewrites its bad overflow entry in place
+    write_key(hop_key, 1'b0, $urandom_range(511));
+    check_stored(hop_key, place);
+    if (place != hop_place) begin
+      fail($sformatf("WRITE_KEY over the bad hop %0d went to place %0d", hop_place - 8, place));
+    end
+
+    // WRITE_KEY into an empty bucket with a bad way takes that way, not the lowest free one. The
+    // injection is timed for a way as above, so it lands in the address after a count of 10 (mod 11)
+    // or in the same address after 0 or 1.
+    read_counter(C_REFRESHES, refreshes);
+    while (!((refreshes % 11) inside {10, 0, 1})) begin
+      cycles(((21 - refreshes % 11) % 11) * SLOT_PERIOD);
+      read_counter(C_REFRESHES, refreshes);
+    end
+    bucket = 8'((refreshes + 1) / 11);
+    master_armed = cycle;
+    reg_write(C_ERR_INJ, 32'hC);
+    data = 32'h4;
+    while (data[2]) begin
+      reg_read(C_ERR_INJ, data);
+      if (cycle - master_armed > 3000) begin
+        fail("ERR_INJ never cleared");
+        return;
+      end
+    end
+    reg_write(C_ERR_INJ, 32'h0);
+    key = key_in_bucket(bucket, random_residual());
+    write_key(key, 1'b0, $urandom_range(511));
+    reg_read(C_MASTER_ERR, data);
+    check_stored(key, place);
+    $display("WRITE_KEY into bucket %0d went to place %0d, MASTER_ERR %08h", bucket, place, data);
+    if (!data[31] || data[7:0] != bucket || data[11:8] > 7 || place != data[11:8]) begin
+      fail($sformatf("WRITE_KEY into bucket %0d with a bad way went to place %0d, MASTER_ERR %08h", bucket,
+                     place, data));
     end
     drain();
     for (int p = 0; p < 4; p++) begin
@@ -2779,6 +3227,8 @@ module fdb_tb;
     int completed;
     key_t key;
     logic [8:0] dest;
+    logic [15:0] address;
+    logic [31:0] value;
     watchdog_cycles = 80000;
     start_up();
     background = 1;
@@ -2803,6 +3253,31 @@ module fdb_tb;
     end
     reg_expect(TOP_ID, 32'hFDB0_0000);
     reg_expect(N_FCS_ERRORS, 0);
+
+    // a node register and a core register read in each of the first ring cycles after a ring reset;
+    // a frame that comes before the node's release is lost
+    for (int delay = 0; delay < 6; delay++) begin
+      for (int target = 0; target < 2; target++) begin
+        address = target ? TOP_ID : N_STATUS;
+        value = target ? 32'hFDB0_0000 : 32'h0;
+        #(0.5 + $urandom_range(3999) / 1000.0);
+        ring_reset_pulse();
+        ring_cycles(delay);
+        ring_send(make_frame(node_address(), CTL_READ, address, '0));
+        ring_wait(400, got, response);
+        if (!got) begin
+          ring_outstanding = 0;
+          if (delay >= 4) begin
+            fail($sformatf("read of %04h %0d ring cycles after a ring reset was not answered", address,
+                           delay));
+          end
+        end else if (response[71:64] != CTL_READ_RSP || response[63:48] != address ||
+                     response[47:16] != value) begin
+          fail($sformatf("read of %04h %0d ring cycles after a ring reset answered %021h", address, delay,
+                         response));
+        end
+      end
+    end
 
     // a ring reset in each ring cycle of a transfer
     measure_transfer(rep_reg(1, REP_ID), length);

@@ -261,6 +261,9 @@ module fdb_top
   logic [3:0][LRN_W-1:0] learn;
   logic [3:0]            learn_credit;
 
+  // scan chains 0 to 3 run through rep0, rep1, rep2, rep3 and the central engine in that order
+  logic [4:0][3:0] partition_scan_out;
+
   fdb_replica u_rep0 (
     .clk          (clk),
     .rst_n        (partition_rst_n_q[0]),
@@ -275,8 +278,8 @@ module fdb_top
     .pipe_i       (2'd0),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'h0),
-    .scan_out     ()
+    .scan_in      (scan_in[3:0]),
+    .scan_out     (partition_scan_out[0])
   );
 
   fdb_replica u_rep1 (
@@ -293,8 +296,8 @@ module fdb_top
     .pipe_i       (2'd1),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'h0),
-    .scan_out     ()
+    .scan_in      (partition_scan_out[0]),
+    .scan_out     (partition_scan_out[1])
   );
 
   fdb_replica u_rep2 (
@@ -311,8 +314,8 @@ module fdb_top
     .pipe_i       (2'd2),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'h0),
-    .scan_out     ()
+    .scan_in      (partition_scan_out[1]),
+    .scan_out     (partition_scan_out[2])
   );
 
   fdb_replica u_rep3 (
@@ -329,8 +332,8 @@ module fdb_top
     .pipe_i       (2'd3),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'h0),
-    .scan_out     ()
+    .scan_in      (partition_scan_out[2]),
+    .scan_out     (partition_scan_out[3])
   );
 
   fdb_central u_central (
@@ -348,11 +351,12 @@ module fdb_top
     .rb_rsp_o     (partition_response[CENTRAL]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'h0),
-    .scan_out     ()
+    .scan_in      (partition_scan_out[3]),
+    .scan_out     (partition_scan_out[4])
   );
 
-  // scan chains are stitched at insertion
-  assign scan_out = 6'h00;
+  // The top's own chains (4 on clk, 5 on ring_clk) are stitched at insertion.
+  assign scan_out[3:0] = partition_scan_out[4];
+  assign scan_out[5:4] = 2'b00;
 
 endmodule
