@@ -2,7 +2,7 @@
 
 NUM_CORES ?= 4
 
-.PHONY: test model place early cases clean
+.PHONY: test model place early cases signoff views clean
 
 # the landing checks, as CI runs them
 test:
@@ -20,6 +20,15 @@ cases:
 place:
 	$(MAKE) -C flow replica-place central-place NUM_CORES=$(NUM_CORES)
 	$(MAKE) -C flow top-place NUM_CORES=$(NUM_CORES)
+
+# every level from a clean checkout to GDS and the hand-off views, then the signoff command and
+# the project's own checks (hours; outside CI)
+views:
+	$(MAKE) -C flow -j2 replica-views central-views NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow top-views NUM_CORES=$(NUM_CORES)
+
+signoff: views
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 early:
 	$(MAKE) -C flow replica-early central-early top-early NUM_CORES=$(NUM_CORES)

@@ -80,7 +80,13 @@ Scan is full scan with muxed flops. ``scan_en``, ``test_mode``, ``scan_in[5:0]``
 ``scan_out[5:0]`` are on the south edge and run on ``clk`` in shift, with both clocks at 100 MHz.
 Chains 0 to 3 thread the four replicas and the central engine, chain 4 holds the top's ``clk``
 registers and chain 5 its ``ring_clk`` registers. Chains never mix clocks. The reset synchronizers
-are not on a chain.
+are not on a chain. Within a level the flops are stitched in a snake over 10 um bands, and a
+synchronizer's second stage always follows its first, so that no chain ends on a first stage.
+
+Each chain's order is recorded from the placed database right after stitching, and the scan shift
+simulation (``make -C tests/scan_shift``) shifts a random pattern through every chain of the final
+netlists. It checks the ``scan_out`` stream and, after each shift from the chain length on, the
+state of every flop against the record, so a cut or reordered chain fails.
 
 Ring node address
 -----------------

@@ -9,9 +9,15 @@ TIMEOUT   ?= 3h
 # The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# From the clock tree on, hold repair may use the HB delay cells, which the platform's *xp*
+# pattern bars. Scan links and the port budgets' -60 ps need about 4,000 hold fixes a replica.
+CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+SMALL_CELLS := $(shell awk '$$1 == "MACRO" && $$2 ~ /x1?p[0-9]/ && $$2 !~ /^HB/ {sub(/_L$$/, "*", $$2); print $$2}' $(CELL_LEF))
+DONT_USE_LATE = $(SMALL_CELLS) SDF* ICG* DFFHQx4_ASAP7*
+
 orfs = timeout $(TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(if $(3),$(DONT_USE_LATE),$(DONT_USE))' \
 	$(if $(FDB_RTL_FILES),FDB_RTL_FILES='$(FDB_RTL_FILES)') $(2)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -35,6 +41,18 @@ all: top-bumps
 %-place:
 	$(call orfs,fdb_$*,place)
 
+%-cts:
+	$(call orfs,fdb_$*,cts,late)
+
+%-grt:
+	$(call orfs,fdb_$*,grt,late)
+
+%-route:
+	$(call orfs,fdb_$*,route,late)
+
+%-final:
+	$(call orfs,fdb_$*,finish,late)
+
 # CI: through global placement, then both checks in each mode
 %-check:
 	$(call orfs,fdb_$*,3_3_place_gp vars)
@@ -43,14 +61,14 @@ all: top-bumps
 	cd $(ROOT) && FDB_VARS=$(call objects,fdb_$*)/vars.tcl FDB_FLOORPLAN=$(call results,fdb_$*)/2_floorplan.odb \
 	  FDB_DB=$(call results,fdb_$*)/3_3_place_gp.odb $(openroad) flow/check_floorplan.tcl
 
-# Partition abstracts from the placed database, one openroad session for each corner. The slow
-# Liberty stands for all three views in make's eyes, since one recipe writes them.
-abstract = cd $(ROOT) && FDB_VARS=$(call objects,$(1))/vars.tcl FDB_DB=$(call results,$(1))/3_place.odb \
-	FDB_SDC=flow/$(1)/func.sdc FDB_CORNER=$(2) FDB_LIBS='$(3)' FDB_OUT=$(BUILD)/$(1) \
-	$(openroad) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$(2).log
+# Partition abstracts from the routed database and its parasitics, one openroad session for each
+# corner. The slow Liberty stands for all three views in make's eyes, since one recipe writes them.
+abstract = cd $(ROOT) && FDB_VARS=$(call objects,$(1))/vars.tcl FDB_DB=$(call results,$(1))/6_final.odb \
+	FDB_SPEF=$(call results,$(1))/6_final.spef FDB_SDC=flow/$(1)/func.sdc FDB_CORNER=$(2) FDB_LIBS='$(3)' \
+	FDB_OUT=$(BUILD)/$(1) $(openroad) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$(2).log
 
 define abstract_views
-$(BUILD)/fdb_$(1)/fdb_$(1)_ss.lib: $(call results,fdb_$(1))/3_place.odb $(ROOT)/flow/common/abstract.tcl
+$(BUILD)/fdb_$(1)/fdb_$(1)_ss.lib: $(call results,fdb_$(1))/6_final.odb $(ROOT)/flow/common/abstract.tcl
 	$$(call orfs,fdb_$(1),vars)
 	$$(call abstract,fdb_$(1),ss,SLOW_LIB_FILES)
 	$$(call abstract,fdb_$(1),ff,FAST_LIB_FILES)
@@ -61,12 +79,38 @@ $(foreach partition,replica central,$(eval $(call abstract_views,$(partition))))
 # Keeps make from deleting the stage names that it chains through.
 .SECONDARY:
 
-%-abstract: %-place
+%-abstract: %-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(BUILD)/fdb_$*/fdb_$*_ss.lib
 
+# Hand-off views of a partition: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC. The
+# top merges the GDS copy next to the abstracts.
+VIEWS = $(BUILD)/views
+
+%-views: %-abstract
+	mkdir -p $(VIEWS)/fdb_$*
+	cp $(call results,fdb_$*)/6_final.gds $(BUILD)/fdb_$*/final.gds
+	cp $(call results,fdb_$*)/6_final.gds $(VIEWS)/fdb_$*/fdb_$*.gds
+	cp $(call results,fdb_$*)/6_final.v $(VIEWS)/fdb_$*/fdb_$*.v
+	cp $(call results,fdb_$*)/6_final.spef $(VIEWS)/fdb_$*/fdb_$*.spef
+	cp $(BUILD)/fdb_$*/fdb_$*.lef $(BUILD)/fdb_$*/fdb_$*_ss.lib $(BUILD)/fdb_$*/fdb_$*_tt.lib \
+	  $(BUILD)/fdb_$*/fdb_$*_ff.lib $(VIEWS)/fdb_$*/
+	cp $(ROOT)/flow/fdb_$*/func.sdc $(VIEWS)/fdb_$*/fdb_$*_func.sdc
+	cp $(ROOT)/flow/fdb_$*/shift.sdc $(VIEWS)/fdb_$*/fdb_$*_shift.sdc
+
 # The top reads the partitions through their abstracts.
-top-place: replica-abstract central-abstract
+top-place: replica-views central-views
 	$(call orfs,fdb_top,place)
+
+top-final: top-place
+	$(call orfs,fdb_top,finish,late)
+
+top-views: top-final
+	mkdir -p $(VIEWS)/fdb_top
+	cp $(call results,fdb_top)/6_final.gds $(VIEWS)/fdb_top/fdb_top.gds
+	cp $(call results,fdb_top)/6_final.v $(VIEWS)/fdb_top/fdb_top.v
+	cp $(call results,fdb_top)/6_final.spef $(VIEWS)/fdb_top/fdb_top.spef
+	cp $(ROOT)/flow/fdb_top/func.sdc $(VIEWS)/fdb_top/fdb_top_func.sdc
+	cp $(ROOT)/flow/fdb_top/shift.sdc $(VIEWS)/fdb_top/fdb_top_shift.sdc
 
 # Bump feed points for the top's IR analysis, from its power grid
 top-bumps: top-place

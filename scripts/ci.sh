@@ -54,18 +54,20 @@ collect() {
 }
 
 levels="fdb_replica fdb_central fdb_top"
-only=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
+only=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
 
-# the partition flow runs beside the benches
+# the partition flow and the three levels' benches run side by side
 rm -f "$log"/*.rc
-background flow_replica_gp make -C flow replica-check NUM_CORES=8
-
+background flow_replica_gp make -C flow replica-check NUM_CORES="$jobs"
 for level in $levels; do
-  step "signoff_${level}" verdict "build/signoff-ci/$level" "signoff/$level.toml" --only "$only"
+  background "signoff_${level}" verdict "build/signoff-ci/$level" "signoff/$level.toml" --only "$only"
 done
 step model_selftest timeout 5m python3 model/test_model.py
 step x_check timeout 10m make -C tests/x_check
 collect flow_replica_gp
+for level in $levels; do
+  collect "signoff_${level}"
+done
 
 for level in $levels; do
   step "early_${level}" make -C flow "ci-early-${level#fdb_}" NUM_CORES="$jobs"

@@ -10,6 +10,7 @@ gds = "build/fdb_top/results/asap7/fdb_top/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/fdb_top/func.sdc"]
+vars = { FDB_TEST_PINS_HELD = "1" }
 
 [[mode]]
 name = "shift"

@@ -1,4 +1,4 @@
-# Partition abstract at one corner (FDB_VARS, FDB_DB, FDB_SDC, FDB_CORNER, FDB_LIBS, FDB_OUT)
+# Partition abstract at one corner (FDB_VARS, FDB_DB, FDB_SPEF, FDB_SDC, FDB_CORNER, FDB_LIBS, FDB_OUT)
 
 source $env(FDB_VARS)
 source $env(PLATFORM_TCL)
@@ -20,10 +20,29 @@ set file [open $sdc w]
 puts -nonewline $file $constraints
 close $file
 set env(FDB_ABSTRACT) 1
+if {[odb::dbBoolProperty_find [ord::get_db_block] fdb_clock_tree_built] ne "NULL"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
 source $env(SET_RC_TCL)
-estimate_parasitics -placement
+if {[info exists env(FDB_SPEF)]} {
+  read_spef $env(FDB_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Mean insertion delay over the register and SRAM clock pins, which the top's station trees
+# are built to
+set total 0.0
+set count 0
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk]] {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set file [open [file join $env(FDB_OUT) ${design}_insertion_$env(FDB_CORNER).txt] w]
+puts $file [format "%.1f %d" [expr {$total / $count}] $count]
+close $file
 
 # The model would otherwise carry the clock's source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -45,3 +45,19 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FDB_FLOW)/common/connect_supplies.tcl
 export POST_RESIZE_TCL       = $(FDB_FLOW)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FDB_FLOW)/common/place_repair.tcl
+
+# clock tree: SRAM clock pins detached, one insertion target, repair after the tree
+export PRE_CTS_TCL            = $(FDB_FLOW)/common/cts_pre.tcl
+export POST_CTS_TCL           = $(FDB_FLOW)/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export FDB_INSERTION_BUFFER   = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+
+# routing: M2 to M6
+export MIN_ROUTING_LAYER = M2
+export SKIP_REPORT_METRICS    = 1
+
+# Detailed routing: the central engine's last seven violations stayed from the 5th to the 49th
+# iteration at three minutes each, so the router stops at the 20th.
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -2,21 +2,58 @@
 
 # This runs before port buffering, so that scan_in and scan_out get buffers like the other ports.
 # Flops are taken in a snake over horizontal bands, and SDFH has only QN, so every link inverts.
+# FDB_SCAN_CLOCKS gives each chain a clock of its own (bit:clock pairs). Without it the flops are
+# shared out over every scan_in bit.
 set block [ord::get_db_block]
 set band [expr {[info exists ::env(SCAN_BAND_UM)] ? $::env(SCAN_BAND_UM) : 10.0}]
 set dbu [$block getDbUnitsPerMicron]
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+proc snake {block band dbu instances} {
+  set flops {}
+  foreach inst $instances {
     lassign [$inst getLocation] x y
     set row [expr {int($y / ($band * $dbu))}]
     set key [expr {$row % 2 ? -$x : $x}]
     lappend flops [list $row $key [$inst getName] $inst]
   }
+  set flops [lsort -integer -index 1 [lsort -dictionary -index 2 $flops]]
+  return [lsort -integer -index 0 $flops]
 }
-set flops [lsort -integer -index 1 [lsort -dictionary -index 2 $flops]]
-set flops [lsort -integer -index 0 $flops]
+
+# A synchronizer's second stage follows its first, so that no chain ends on a first stage and
+# the first stage feeds nothing outside its synchronizer.
+proc keep_synchronizers {flops} {
+  set firsts {}
+  set seconds {}
+  foreach entry $flops {
+    set name [lindex $entry 2]
+    if {[regexp {^(.*)\.stage1} $name -> prefix]} {
+      dict set firsts $prefix 1
+    }
+    if {[regexp {^(.*)\.stage2} $name -> prefix]} {
+      dict set seconds $prefix $entry
+    }
+  }
+  set ordered {}
+  foreach entry $flops {
+    set name [lindex $entry 2]
+    if {[regexp {^(.*)\.stage2} $name -> prefix] && [dict exists $firsts $prefix]} {
+      continue
+    }
+    lappend ordered $entry
+    if {[regexp {^(.*)\.stage1} $name -> prefix] && [dict exists $seconds $prefix]} {
+      lappend ordered [dict get $seconds $prefix]
+    }
+  }
+  return $ordered
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
 
 set inputs {}
 foreach bterm [$block getBTerms] {
@@ -24,9 +61,40 @@ foreach bterm [$block getBTerms] {
     lappend inputs $bit
   }
 }
-set chains [llength $inputs]
-if {$chains == 0 || [llength $flops] == 0} {
-  utl::error FLW 902 "Scan stitch: [llength $flops] flops, $chains scan_in bits."
+set inputs [lsort -integer $inputs]
+if {[llength $inputs] == 0 || [llength $scan_flops] == 0} {
+  utl::error FLW 902 "Scan stitch: [llength $scan_flops] flops, [llength $inputs] scan_in bits."
+}
+
+# chains as {bit flops} pairs
+set chains {}
+if {[info exists ::env(FDB_SCAN_CLOCKS)]} {
+  set claimed 0
+  foreach pair $::env(FDB_SCAN_CLOCKS) {
+    lassign [split $pair :] bit clock
+    set members {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend members $inst
+      }
+    }
+    incr claimed [llength $members]
+    lappend chains [list $bit [keep_synchronizers [snake $block $band $dbu $members]]]
+  }
+  if {$claimed != [llength $scan_flops]} {
+    utl::error FLW 903 "Scan stitch: $claimed of [llength $scan_flops] scan flops are on a listed clock."
+  }
+} else {
+  set flops [keep_synchronizers [snake $block $band $dbu $scan_flops]]
+  set total [llength $flops]
+  set start 0
+  set count [llength $inputs]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set stop [expr {($chain + 1) * $total / $count}]
+    lappend chains [list [lindex $inputs $chain] [lrange $flops $start [expr {$stop - 1}]]]
+    set start $stop
+  }
 }
 
 proc port_net {block name} {
@@ -49,12 +117,10 @@ proc output_net {block inst} {
   return $net
 }
 
-set total [llength $flops]
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set stop [expr {($chain + 1) * $total / $chains}]
+foreach pair $chains {
+  lassign $pair chain flops
   set previous [port_net $block "scan_in\[$chain\]"]
-  foreach entry [lrange $flops $start [expr {$stop - 1}]] {
+  foreach entry $flops {
     set inst [lindex $entry 3]
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -85,6 +151,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   $bterm connect $previous
-  puts "Scan chain $chain: [expr {$stop - $start}] flops"
-  set start $stop
+  puts "Scan chain $chain: [llength $flops] flops"
 }

@@ -5,4 +5,10 @@
 # mode's own SDC again after the platform's layer RC.
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Once the tree is built, the port budgets count from its mean arrival.
+if {[odb::dbBoolProperty_find [ord::get_db_block] fdb_clock_tree_built] ne "NULL"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FDB_SDC_FILE)

@@ -13,6 +13,7 @@ REPLICA_DIR ?= $(PARTITION_VIEWS)/fdb_replica
 CENTRAL_DIR ?= $(PARTITION_VIEWS)/fdb_central
 export ADDITIONAL_LEFS = $(REPLICA_DIR)/fdb_replica.lef $(CENTRAL_DIR)/fdb_central.lef
 export ADDITIONAL_LIBS = $(REPLICA_DIR)/fdb_replica_ss.lib $(CENTRAL_DIR)/fdb_central_ss.lib
+export ADDITIONAL_GDS = $(REPLICA_DIR)/final.gds $(CENTRAL_DIR)/final.gds
 
 # Synthesis at the slow corner; the partitions are black boxes by their Liberty
 FDB_RTL_FILES ?= $(addprefix $(FDB_ROOT)/rtl/common/,fdb_pkg.sv fdb_sync.sv fdb_reset_sync.sv fdb_clock_gate.sv) \
@@ -56,22 +57,37 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FDB_TOP_DIR)/pdn.tcl
 
+# Scan: flops swapped before the floorplan, chain 4 on clk and chain 5 on ring_clk
+export PRE_FLOORPLAN_TCL = $(FDB_ROOT)/flow/common/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FDB_ROOT)/flow/common/scan_stitch.tcl
+export FDB_SCAN_CLOCKS = 4:clk 5:ring_clk
+
 # Placement
 export PLACE_DENSITY = 0.55
+export SKIP_REPORT_METRICS = 1
 # With the station fences, the timing and routability inflation made global placement diverge
 # (GPL-0307). The channels hold 4% of cells, so neither is needed.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(FDB_ROOT)/flow/common/place_repair.tcl
 
-# Clock tree
+# Clock tree: own H-tree to the partition taps, station trees below the taps
+export PRE_CTS_TCL = $(FDB_TOP_DIR)/clock_tree.tcl
+export FDB_HTREE_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export FDB_INSERTION_BUFFER = BUFx4_ASAP7_75t_L
+export FDB_REPLICA_INSERTION_FILE = $(REPLICA_DIR)/fdb_replica_insertion_ss.txt
+export FDB_CENTRAL_INSERTION_FILE = $(CENTRAL_DIR)/fdb_central_insertion_ss.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FDB_TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# The H-tree and the station trees route on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Routing: M1 to M7 for signals, M8 and M9 for the supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FDB_TOP_DIR)/layer_rc.tcl

@@ -7,9 +7,16 @@ set_clock_uncertainty -setup 24 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test controls
-# Scan shift and the clock gates' test enable are off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan shift and the clock gates' test enable are off in functional mode. The flow leaves them
+# free, so that the shift paths get hold repair at the functional period, and sign-off sets
+# FDB_TEST_PINS_HELD to hold them at 0.
+if {[info exists ::env(FDB_TEST_PINS_HELD)]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # scan_en only changes in shift mode, at 10 ns. Its setup at 800 ps would only grow a buffer
+  # tree to every scan flop, so the flow checks its hold alone.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Board
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,6 +1,59 @@
-# Port budgets follow the built tree: read the constraints again, then repair.
+# After the tree: station trees to the partitions' insertion, port budgets, repair
+
+set block [ord::get_db_block]
+odb::dbBoolProperty_create $block fdb_clock_tree_built 1
 set ::clock_tree_built 1
 read_sdc $::env(FDB_TOP_SDC)
 estimate_parasitics -placement
+
+# A station tree must reach its registers when the partition's own tree reaches the port
+# registers behind the tap, within 20 ps. Buffers go in at each station root until the stations'
+# mean arrival is within 5 ps of the tap's arrival plus the partition's mean insertion at SS.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3} {
+  set insertion_file($name) $::env(FDB_REPLICA_INSERTION_FILE)
+}
+set insertion_file(u_central) $::env(FDB_CENTRAL_INSERTION_FILE)
+
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  if {![dict exists $::fdb_station_sinks $name]} {
+    continue
+  }
+  set file [open $insertion_file($name)]
+  set inside [lindex [read $file] 0]
+  close $file
+  set pins {}
+  foreach inst_name [dict get $::fdb_station_sinks $name] {
+    # odb keeps the netlist's escapes, which are also the pattern escapes of get_pins
+    lappend pins [get_pins $inst_name/CLK]
+  }
+  set target [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside}]
+  set mean [mean_arrival $pins]
+  set root_net [get_nets clk_station_$name]
+  set added 0
+  while {$mean < $target - 5.0 && $added < 30} {
+    set root [[$block findInst station_root_$name] getLocation]
+    insert_buffer -net $root_net -buffer_cell $::env(FDB_INSERTION_BUFFER) \
+      -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
+      -buffer_name station_delay_${name}_$added
+    incr added
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+  }
+  puts [format "Stations on the %s tap: %d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
+    $name [llength $pins] $mean $target $added]
+}
+
+# repair against the built tree
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,112 @@
+# After the tree: SRAM clock pins, insertion target, port budgets and repair
+
+# SRAM clock pins join the nearest leaf net of the register tree.
+set block [ord::get_db_block]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0 && [string match "BUF*" [[$driver getMaster] getName]]} {
+    lappend leaves [list $net {*}[$driver getLocation]]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "fdb: no leaf net of the register tree found"
+}
+foreach pin $::fdb_sram_clock_pins {
+  lassign $pin inst_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "fdb: %s clk joins %s at %.1f um" $inst_name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Later stages read the port budgets against the built tree.
+odb::dbBoolProperty_create $block fdb_clock_tree_built 1
+set ::clock_tree_built 1
+read_sdc $::env(FDB_SDC_FILE)
+estimate_parasitics -placement
+
+# Insertion target: every partition is built to the same mean insertion delay at SS. Buffers go in
+# at the root until the mean register and SRAM clock arrival reaches the target.
+proc fdb_mean_insertion {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set mean [fdb_mean_insertion]
+puts [format "fdb: mean insertion %.1f ps before padding" $mean]
+if {[info exists ::env(FDB_INSERTION_TARGET_PS)]} {
+  set port [[ord::get_db_block] findBTerm clk]
+  lassign [[lindex [$port getBPins] 0] getBBox] found
+  set root_net [get_nets [[$port getNet] getName]]
+  set padded 0
+  while {$mean < $::env(FDB_INSERTION_TARGET_PS) && $padded < 12} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0 + 2.0}]
+    set name fdb_insertion_$padded
+    insert_buffer -net $root_net -buffer_cell $::env(FDB_INSERTION_BUFFER) -location [list $x $y] \
+      -buffer_name $name
+    estimate_parasitics -placement
+    set before $mean
+    set mean [fdb_mean_insertion]
+
+    # A buffer that overshoots by more than the shortfall it closes comes out again.
+    if {$mean - $::env(FDB_INSERTION_TARGET_PS) > $::env(FDB_INSERTION_TARGET_PS) - $before} {
+      # The new buffer is the only load left on the port's net.
+      foreach iterm [[$port getNet] getITerms] {
+        set buffer [$iterm getInst]
+      }
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      set mean [fdb_mean_insertion]
+      break
+    }
+    incr padded
+  }
+  puts [format "fdb: mean insertion %.1f ps after %d root buffers, target %s ps" $mean $padded \
+    $::env(FDB_INSERTION_TARGET_PS)]
+}
+
+# repair against the built tree, hold with margin
+repair_timing_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,155 @@
+# Top clock: H-tree from the clk port to one tap per partition, station trees from the taps
+
+# The H-tree runs up from the port into the south channel, west and east in that channel, up the
+# channels beside the central strip and into the middle channels to the replica pins. The central
+# engine's branch goes up the west channel and back down to its pin, so that every branch has
+# three buffers and about the same wire length. Waypoints are in um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [micron $x] [micron $y]]
+}
+
+proc add_buffer {name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [[ord::get_db] findMaster $::env(FDB_HTREE_BUFFER)]
+  set inst [odb::dbInst_create $block $buffer $name]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_net {name driver} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  return $net
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [micron [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+# channels from the partitions' outlines
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  set inst [$block findInst $name]
+  set box($name) [$inst getBBox]
+  set tap_pin($name) [$inst findITerm clk]
+  set pin($name) [pin_xy $tap_pin($name)]
+}
+set west_channel_x [micron [expr {([$box(u_rep0) xMax] + [$box(u_central) xMin]) / 2}]]
+set east_channel_x [micron [expr {([$box(u_central) xMax] + [$box(u_rep2) xMin]) / 2}]]
+set middle_y [micron [expr {([$box(u_rep1) yMax] + [$box(u_rep0) yMin]) / 2}]]
+set south_y [expr {[micron [$box(u_rep1) yMin]] / 2.0}]
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# root and the west branch set the length that the others match
+set root [list $port_x $south_y]
+set west [list $west_channel_x $middle_y]
+set east [list $east_channel_x $middle_y]
+set tap_offset 2.5
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3} {
+  set side [expr {[lindex $pin($name) 1] > $middle_y ? 1 : -1}]
+  set tap_y($name) [expr {$middle_y + $side * $tap_offset}]
+}
+set west_length [expr {[distance $root $west] + [distance $west [list [lindex $pin(u_rep0) 0] $tap_y(u_rep0)]] \
+  + [distance [list [lindex $pin(u_rep0) 0] $tap_y(u_rep0)] $pin(u_rep0)]}]
+
+# East replica pins sit near the east channel, so their taps move east along the middle channel
+# until the branch is as long as the west one.
+set east_pin_x [lindex $pin(u_rep2) 0]
+set east_fixed [expr {[distance $root $east] + 2 * ($tap_offset + 1.0)}]
+set east_tap_x [expr {($west_length - $east_fixed + $east_channel_x + $east_pin_x) / 2.0}]
+if {$east_tap_x < $east_pin_x} {
+  set east_tap_x $east_pin_x
+}
+
+# The central branch climbs the west channel to the height that gives the same length.
+set central_tap [list [lindex $pin(u_central) 0] [expr {[micron [$box(u_central) yMin]] / 2.0}]]
+set central_rest [expr {[distance $central_tap $pin(u_central)] + abs($west_channel_x - [lindex $central_tap 0]) \
+  + abs($west_channel_x - [lindex $root 0])}]
+set central_y [expr {($west_length - $central_rest + [lindex $root 1] + [lindex $central_tap 1]) / 2.0}]
+set central [list $west_channel_x $central_y]
+
+# buffers and nets
+set root_buffer [add_buffer htree_root {*}$root]
+[$root_buffer findITerm A] connect $clk_net
+set root_net [add_net htree_root $root_buffer]
+set branch(west) [add_buffer htree_west {*}$west]
+set branch(east) [add_buffer htree_east {*}$east]
+set branch(central) [add_buffer htree_central {*}$central]
+foreach side {west east central} {
+  [$branch($side) findITerm A] connect $root_net
+  set branch_net($side) [add_net htree_$side $branch($side)]
+}
+set feeds [dict create u_rep0 west u_rep1 west u_rep2 east u_rep3 east u_central central]
+set tap_xy(u_rep0) [list [lindex $pin(u_rep0) 0] $tap_y(u_rep0)]
+set tap_xy(u_rep1) [list [lindex $pin(u_rep1) 0] $tap_y(u_rep1)]
+set tap_xy(u_rep2) [list $east_tap_x $tap_y(u_rep2)]
+set tap_xy(u_rep3) [list $east_tap_x $tap_y(u_rep3)]
+set tap_xy(u_central) $central_tap
+
+# Each tap drives its partition's clk pin and a root buffer for the stations that hang from it.
+set ::fdb_station_nets {}
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  set tap [add_buffer htree_tap_$name {*}$tap_xy($name)]
+  [$tap findITerm A] connect $branch_net([dict get $feeds $name])
+  set tap_net($name) [add_net clk_tap_$name $tap]
+  $tap_pin($name) disconnect
+  $tap_pin($name) connect $tap_net($name)
+  set station [add_buffer station_root_$name {*}$tap_xy($name)]
+  [$station findITerm A] connect $tap_net($name)
+  set station_net($name) [add_net clk_station_$name $station]
+  lappend ::fdb_station_nets [$station_net($name) getName]
+  puts [format "H-tree tap %-9s at (%.1f, %.1f), pin at (%.1f, %.1f)" $name {*}$tap_xy($name) {*}$pin($name)]
+}
+puts [format "H-tree: root (%.1f, %.1f), west (%.1f, %.1f), east (%.1f, %.1f), central (%.1f, %.1f)" \
+  {*}$root {*}$west {*}$east {*}$central]
+foreach name {u_rep0 u_rep2 u_central} {
+  set via [dict get [dict create u_rep0 $west u_rep2 $east u_central $central] $name]
+  set length [expr {[distance $root $via] + [distance $via $tap_xy($name)] + [distance $tap_xy($name) $pin($name)]}]
+  puts [format "H-tree branch to %-9s %.1f um" $name $length]
+}
+
+# Every other clk sink hangs from the nearest tap. A station next to a partition thus hangs from
+# the tap of the partition that it feeds.
+set ::fdb_station_sinks [dict create]
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $root_buffer} {
+    continue
+  }
+  set xy [pin_xy $iterm]
+  set best ""
+  set best_distance 1e9
+  foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+    set d [distance $xy $tap_xy($name)]
+    if {$d < $best_distance} {
+      set best $name
+      set best_distance $d
+    }
+  }
+  $iterm disconnect
+  $iterm connect $station_net($best)
+  dict lappend ::fdb_station_sinks $best [$inst getName]
+}
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  set count [expr {[dict exists $::fdb_station_sinks $name] ? [llength [dict get $::fdb_station_sinks $name]] : 0}]
+  puts "Station sinks on the $name tap: $count"
+}
+global_connect
+
+# The tree builder works below the station roots and on ring_clk only, and leaves the H-tree as it is.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [concat $::fdb_station_nets [list [$ring_net getName]]]]

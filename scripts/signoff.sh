@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# make signoff: the signoff command at every level, then the project's own checks on the same layouts
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${NUM_CORES:-4}
+out=build/signoff
+mkdir -p "$out"
+summary=$out/summary.txt
+: >"$summary"
+failed=0
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$summary"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), see $out/$name.log" | tee -a "$summary"
+    tail -n 8 "$out/$name.log" | sed 's/^/    /' | tee -a "$summary"
+  fi
+}
+
+# A signoff run exits 0 on PASS and OPEN (every miss listed in signoff/pending), and 1 on FAIL.
+verdict() {
+  local level=$1
+  timeout 4h signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level"
+}
+
+# the command, partitions side by side, then the top
+check signoff_fdb_replica verdict fdb_replica &
+check signoff_fdb_central verdict fdb_central &
+wait
+check signoff_fdb_top verdict fdb_top
+
+# flat timing and the clock tree across both levels
+check flat_timing make --no-print-directory -f scripts/timing.mk flat-timing
+check clock_report make --no-print-directory -f scripts/timing.mk clock-report
+
+# targets that the command does not measure
+for level in fdb_replica fdb_central fdb_top; do
+  check "targets_$level" env ODB="build/$level/results/asap7/$level/base/6_final.odb" \
+    timeout 10m openroad -no_init -exit -threads 1 scripts/check_targets.tcl
+done
+check ir_sum python3 scripts/ir_sum.py "$out/fdb_top" u_rep0,u_rep1,u_rep2,u_rep3="$out/fdb_replica" \
+  u_central="$out/fdb_central"
+
+# scan shift through every chain of the final netlists
+check scan_shift make --no-print-directory -C tests/scan_shift all JOBS="$jobs"
+
+echo
+grep -c '^PASS' "$summary" | xargs -I{} echo "{} passed, $failed failed" | tee -a "$summary"
+[ "$failed" -eq 0 ]
