@@ -1,0 +1,114 @@
+# Flat timing and clock reports of fdb_top across both levels (make -f scripts/timing.mk TARGET)
+
+TIMING_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+FDB_ROOT ?= $(abspath $(dir $(TIMING_MK))..)
+FLAT_DIR ?= $(FDB_ROOT)/build/flat
+STA ?= sta
+FLAT_THREADS ?= 2
+FLAT_TIMEOUT ?= 30m
+FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
+flat_sta = timeout $(FLAT_TIMEOUT) $(STA) -no_init -no_splash -exit -threads $(FLAT_THREADS)
+
+.PHONY: flat-timing clock-report flat-timing-fails clock-report-fails
+
+# Flat timing
+# One sta session per mode and corner, four at a time. The script itself exits 0 on slack misses,
+# so the target reads each session's verdict and fails unless all four say PASS.
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -f $(TIMING_MK) -k -j4 $(FLAT_SESSIONS:%=flat-session-%); status=$$?; \
+	for session in $(FLAT_SESSIONS); do \
+	  awk -v session=$$session -F' = ' '{value[$$1] = $$2} END {printf "%-9s %-6s setup %s ps (%s), hold %s ps (%s), crossing setup %s ps (%s), hold %s ps (%s)\n", \
+	    session, value["verdict"] ? value["verdict"] : "ERROR", value["setup_worst_slack_ps"], value["setup_violating_endpoints"], \
+	    value["hold_worst_slack_ps"], value["hold_violating_endpoints"], value["setup_crossing_worst_slack_ps"], \
+	    value["setup_crossing_violating_endpoints"], value["hold_crossing_worst_slack_ps"], value["hold_crossing_violating_endpoints"]}' \
+	    $(FLAT_DIR)/$$session/summary.txt 2>/dev/null || echo "$$session ERROR, see $(FLAT_DIR)/$$session.log"; \
+	done | tee $(FLAT_DIR)/summary.txt; \
+	for session in $(FLAT_SESSIONS); do grep -qs '^verdict = PASS' $(FLAT_DIR)/$$session/summary.txt || status=1; done; \
+	exit $$status
+
+flat-session-%:
+	@mkdir -p $(FLAT_DIR)/$*
+	@rm -f $(FLAT_DIR)/$*/summary.txt
+	FDB_FLAT_MODE=$(word 1,$(subst _, ,$*)) FDB_FLAT_CORNER=$(word 2,$(subst _, ,$*)) FDB_FLAT_OUT=$(FLAT_DIR)/$* \
+	  $(flat_sta) $(FDB_ROOT)/scripts/flat_timing.tcl >$(FLAT_DIR)/$*.log 2>&1
+
+# Clock arrival, insertion and skew, SS and FF in sessions of their own
+clock-report:
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -f $(TIMING_MK) -k -j2 clock-session-ss clock-session-ff; status=$$?; \
+	for corner in ss ff; do \
+	  echo "clock $$corner: $$(grep -h '^verdict\|^failed' $(FLAT_DIR)/clock_$$corner/summary.txt 2>/dev/null | tr '\n' ' ')"; \
+	done; exit $$status
+
+clock-session-%:
+	@mkdir -p $(FLAT_DIR)/clock_$*
+	@rm -f $(FLAT_DIR)/clock_$*/summary.txt
+	FDB_FLAT_CORNER=$* FDB_CLOCK_OUT=$(FLAT_DIR)/clock_$* \
+	  $(flat_sta) $(FDB_ROOT)/scripts/clock_report.tcl >$(FLAT_DIR)/clock_$*.log 2>&1
+
+# Failing cases
+# Each target succeeds only if the script refuses its input: a SPEF that is not there, the
+# central engine's SPEF read into the replicas, a netlist set that leaves a partition as a black
+# box, one H-tree tap delayed, and a target tightened to 1 ps.
+FAIL_DIR = $(FLAT_DIR)/fails
+TOP_SPEF = $(or $(FDB_TOP_SPEF),$(FDB_ROOT)/build/fdb_top/results/asap7/fdb_top/base/6_final.spef)
+REPLICA_NETLIST = $(or $(FDB_REPLICA_NETLIST),$(FDB_ROOT)/build/fdb_replica/results/asap7/fdb_replica/base/6_final.v)
+CENTRAL_SPEF = $(or $(FDB_CENTRAL_SPEF),$(FDB_ROOT)/build/fdb_central/results/asap7/fdb_central/base/6_final.spef)
+DELAYED_TAP = u_rep2
+DELAY_FACTOR = 2000
+
+flat-timing-fails:
+	@mkdir -p $(FAIL_DIR)
+	@if FDB_FLAT_ALLOW_NO_SPEF= FDB_TOP_SPEF=$(FAIL_DIR)/absent.spef FDB_FLAT_OUT=$(FAIL_DIR)/no_spef \
+	  $(flat_sta) $(FDB_ROOT)/scripts/flat_timing.tcl >$(FAIL_DIR)/no_spef.log 2>&1; then \
+	  echo "flat_timing.tcl ran without the top SPEF"; exit 1; fi
+	@grep -q '^missing = $(FAIL_DIR)/absent.spef' $(FAIL_DIR)/no_spef.log
+	@grep '^missing\|^verdict' $(FAIL_DIR)/no_spef.log
+	@if FDB_REPLICA_SPEF=$(CENTRAL_SPEF) FDB_FLAT_OUT=$(FAIL_DIR)/wrong_spef \
+	  $(flat_sta) $(FDB_ROOT)/scripts/flat_timing.tcl >$(FAIL_DIR)/wrong_spef.log 2>&1; then \
+	  echo "flat_timing.tcl ran with the replicas' parasitics taken from the central engine"; exit 1; fi
+	@grep -q '^more than .* drivers without parasitics' $(FAIL_DIR)/wrong_spef.log
+	@grep '^unannotated_drivers\|^partially_unannotated_drivers\|^more than\|^verdict' $(FAIL_DIR)/wrong_spef.log
+	@if FDB_CENTRAL_NETLIST=$(REPLICA_NETLIST) FDB_FLAT_OUT=$(FAIL_DIR)/black_box \
+	  $(flat_sta) $(FDB_ROOT)/scripts/flat_timing.tcl >$(FAIL_DIR)/black_box.log 2>&1; then \
+	  echo "flat_timing.tcl ran with fdb_central as a black box"; exit 1; fi
+	@grep -q '^black_boxes = [1-9]' $(FAIL_DIR)/black_box.log
+	@grep '^black box\|^black_boxes\|^verdict' $(FAIL_DIR)/black_box.log
+
+# The copy of the top SPEF multiplies the resistance of every segment that ends on the tap's pin,
+# which delays that partition's clock and nothing else. The name map is followed where there is one.
+# A run on the layout as built shows that the tap moved by more than the spread limit.
+clock-report-fails:
+	@mkdir -p $(FAIL_DIR)
+	@awk -v instance=$(DELAYED_TAP) -v factor=$(DELAY_FACTOR) ' \
+	  /^\*NAME_MAP/ { in_map = 1 } \
+	  in_map && $$2 == instance { alias = $$1 } \
+	  /^\*(PORTS|POWER_NETS|GROUND_NETS|D_NET)/ { in_map = 0 } \
+	  /^\*D_NET/ { in_net = 1; count = 0; tap = 0 } \
+	  in_net { lines[++count] = $$0; if ($$1 == "*I" && ($$2 == instance ":clk" || (alias != "" && $$2 == alias ":clk"))) tap = $$2; \
+	    if ($$1 != "*END") next; in_net = 0; section = ""; \
+	    for (i = 1; i <= count; i++) { split(lines[i], field, " "); \
+	      if (field[1] ~ /^\*/) section = field[1]; \
+	      else if (tap != "" && section == "*RES" && (field[2] == tap || field[3] == tap)) { lines[i] = field[1] " " field[2] " " field[3] " " field[4] * factor; changed++ } \
+	      print lines[i] } \
+	    next } \
+	  { print } \
+	  END { if (!changed) { print "no segment ends on " instance ":clk" > "/dev/stderr"; exit 1 } \
+	    printf "%d segments into %s:clk scaled by %d\n", changed, instance, factor > "/dev/stderr" }' \
+	  $(TOP_SPEF) >$(FAIL_DIR)/delayed_tap.spef
+	@FDB_CLOCK_OUT=$(FAIL_DIR)/baseline \
+	  $(flat_sta) $(FDB_ROOT)/scripts/clock_report.tcl >$(FAIL_DIR)/baseline.log 2>&1 & baseline_job=$$!; \
+	FDB_TOP_SPEF=$(FAIL_DIR)/delayed_tap.spef FDB_CLOCK_OUT=$(FAIL_DIR)/delayed_tap \
+	  $(flat_sta) $(FDB_ROOT)/scripts/clock_report.tcl >$(FAIL_DIR)/delayed_tap.log 2>&1 & delayed_job=$$!; \
+	FDB_CLOCK_MAX_SKEW_PS=1 FDB_CLOCK_OUT=$(FAIL_DIR)/tight_skew \
+	  $(flat_sta) $(FDB_ROOT)/scripts/clock_report.tcl >$(FAIL_DIR)/tight_skew.log 2>&1 & tight_job=$$!; \
+	wait $$baseline_job; wait $$delayed_job; delayed=$$?; wait $$tight_job; tight=$$?; \
+	grep '^tap_\|^failed\|^verdict' $(FAIL_DIR)/delayed_tap.log; \
+	grep '^clk_skew\|^failed\|^verdict' $(FAIL_DIR)/tight_skew.log; \
+	if [ $$delayed = 0 ] || [ $$tight = 0 ]; then echo "clock_report.tcl passed a failing case"; exit 1; fi; \
+	grep -q '^failed = .*tap_spread' $(FAIL_DIR)/delayed_tap.log && grep -q '^failed = .*clk_skew' $(FAIL_DIR)/tight_skew.log || exit 1; \
+	before=$$(sed -n 's/^tap_$(DELAYED_TAP)_ps = //p' $(FAIL_DIR)/baseline/summary.txt); \
+	after=$$(sed -n 's/^tap_$(DELAYED_TAP)_ps = //p' $(FAIL_DIR)/delayed_tap/summary.txt); \
+	echo "tap $(DELAYED_TAP): $$before ps as built, $$after ps delayed"; \
+	awk -v before="$$before" -v after="$$after" 'BEGIN { exit !(before != "" && after - before > 20) }'
