@@ -39,3 +39,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis; test_mode only enables the clock gates in test"
+
+# Record bits 119:114 are reserved and always 0 (Tomball-FDB interface, Words and records).
+[[allow]]
+what = "constant_output"
+names = ["upd_west_o[114]", "upd_east_o[114]", "upd_west_o[115]", "upd_east_o[115]", "upd_west_o[116]", "upd_east_o[116]", "upd_west_o[117]", "upd_east_o[117]", "upd_west_o[118]", "upd_east_o[118]", "upd_west_o[119]", "upd_east_o[119]"]
+reason = "reserved bits of the update record are constant by the record format"
+
+# The engine has no clock gate, so nothing reads the clock gates' test enable.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the central engine has no clock gate; the port stays for a uniform partition interface"

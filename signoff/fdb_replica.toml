@@ -39,3 +39,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis; test_mode only enables the clock gates in test"
+
+# A replica's registers are read-only or cleared by any write, so the write data is never read.
+[[allow]]
+what = "unread_input"
+names = ["rb_req_i[0]", "rb_req_i[1]", "rb_req_i[2]", "rb_req_i[3]", "rb_req_i[4]", "rb_req_i[5]", "rb_req_i[6]", "rb_req_i[7]", "rb_req_i[8]", "rb_req_i[9]", "rb_req_i[10]", "rb_req_i[11]", "rb_req_i[12]", "rb_req_i[13]", "rb_req_i[14]", "rb_req_i[15]", "rb_req_i[16]", "rb_req_i[17]", "rb_req_i[18]", "rb_req_i[19]", "rb_req_i[20]", "rb_req_i[21]", "rb_req_i[22]", "rb_req_i[23]", "rb_req_i[24]", "rb_req_i[25]", "rb_req_i[26]", "rb_req_i[27]", "rb_req_i[28]", "rb_req_i[29]", "rb_req_i[30]", "rb_req_i[31]"]
+reason = "write data of the register bus: a replica's registers are read-only or cleared by any write"

@@ -20,8 +20,9 @@ module fdb_tb;
   localparam int RELEASE_WINDOW = 4;
   localparam int RING_RELEASE_WINDOW = 3;
 
-  // lk_hold is registered behind the core reset synchronizer and distribution
-  localparam int HOLD_RESET_DELAY = 3;
+  // lk_hold and the result stations reset on the top's core reset, which follows rst_n low by up to
+  // three edges, so until then they may still show their start state
+  localparam int RESET_REACH = 3;
 
   // register map
   localparam logic [15:0] TOP_ID = 16'h0000;
@@ -673,7 +674,7 @@ module fdb_tb;
       fail("lk_hold is unknown");
     end
     hold_history[now % 64] = (lk_hold === 1'b1);
-    if (started && !rst_n && reset_low_cycles > HOLD_RESET_DELAY && lk_hold !== 1'b1) begin
+    if (started && !rst_n && reset_low_cycles > RESET_REACH && lk_hold !== 1'b1) begin
       fail($sformatf("lk_hold low during core reset (%0d cycles low, released at %0d)", reset_low_cycles, release_cycle));
     end
     if (rst_n && !reset_seen) begin
@@ -698,8 +699,10 @@ module fdb_tb;
       end
     end
 
-    for (int pipe = 0; pipe < 4; pipe++) begin
-      check_result(pipe, now);
+    if (rst_n || reset_low_cycles > RESET_REACH) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        check_result(pipe, now);
+      end
     end
 
     held_cycle = now >= 2 && hold_history[(now - 2) % 64];
