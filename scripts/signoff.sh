@@ -26,7 +26,7 @@ check() {
 # A signoff run exits 0 on PASS and OPEN (every miss listed in signoff/pending), and 1 on FAIL.
 verdict() {
   local level=$1
-  timeout 4h signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level"
+  timeout 4h signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" --record
 }
 
 # the command, partitions side by side, then the top

@@ -1319,6 +1319,23 @@ module fdb_tb;
     value = data;
   endtask
 
+  // Arms ERR_INJ for the master copy and the replicas and waits until the engine has sent it.
+  task automatic inject_and_wait(output logic [31:0] data, output bit sent);
+    int armed;
+    armed = cycle;
+    reg_write(C_ERR_INJ, 32'hC);
+    data = 32'h4;
+    sent = 1'b1;
+    while (data[2]) begin
+      reg_read(C_ERR_INJ, data);
+      if (cycle - armed > 3000) begin
+        fail("ERR_INJ never cleared");
+        sent = 1'b0;
+        return;
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Runs
 
@@ -2773,6 +2790,7 @@ module fdb_tb;
 
   task automatic master_hop_error(output key_t bad_key, output logic [3:0] bad_place,
                                   output logic [31:0] error_word, output int refreshes);
+    bit sent;
     key_t key;
     key_t hop_keys [2];
     logic [5:0] tag;
@@ -2786,7 +2804,6 @@ module fdb_tb;
     int end_count [4];
     int change [4];
     longint placed;
-    longint armed;
     counters = '{C_LEARN_TAKEN, C_MODIFIES, C_LEARN_FULL, C_LEARN_IN_FLIGHT};
     background = 1;
     absent_percent = 0;
@@ -2827,15 +2844,9 @@ module fdb_tb;
     while (cycle < placed) begin
       @(posedge clk);
     end
-    armed = cycle;
-    reg_write(C_ERR_INJ, 32'hC);
-    data = 32'h4;
-    while (data[2]) begin
-      reg_read(C_ERR_INJ, data);
-      if (cycle - armed > 3000) begin
-        fail("ERR_INJ never cleared");
-        return;
-      end
+    inject_and_wait(data, sent);
+    if (!sent) begin
+      return;
     end
     read_counter(C_REFRESHES, refreshes);
     reg_write(C_ERR_INJ, 32'h0);
@@ -2894,6 +2905,7 @@ module fdb_tb;
   // WRITE_KEY and DELETE_KEY.
 
   task automatic run_parity();
+    bit sent;
     logic [31:0] data;
     longint armed_at [4];
     longint sent_at [4];
@@ -2970,14 +2982,9 @@ module fdb_tb;
       read_counter(C_REFRESHES, refreshes);
     end
     master_armed = cycle;
-    reg_write(C_ERR_INJ, 32'hC);
-    data = 32'h4;
-    while (data[2]) begin
-      reg_read(C_ERR_INJ, data);
-      if (cycle - master_armed > 3000) begin
-        fail("ERR_INJ never cleared");
-        return;
-      end
+    inject_and_wait(data, sent);
+    if (!sent) begin
+      return;
     end
     if (data[3:0] != 4'h8) begin
       fail($sformatf("ERR_INJ reads %01h after the master injection was sent", data[3:0]));
@@ -3079,15 +3086,9 @@ module fdb_tb;
       read_counter(C_REFRESHES, refreshes);
     end
     bucket = 8'((refreshes + 1) / 11);
-    master_armed = cycle;
-    reg_write(C_ERR_INJ, 32'hC);
-    data = 32'h4;
-    while (data[2]) begin
-      reg_read(C_ERR_INJ, data);
-      if (cycle - master_armed > 3000) begin
-        fail("ERR_INJ never cleared");
-        return;
-      end
+    inject_and_wait(data, sent);
+    if (!sent) begin
+      return;
     end
     reg_write(C_ERR_INJ, 32'h0);
     key = key_in_bucket(bucket, random_residual());

@@ -88,6 +88,10 @@ export MIN_CLK_ROUTING_LAYER = M6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 20
+export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
+# The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
+# must go round the central strip, so the top keeps the repair done after the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FDB_TOP_DIR)/layer_rc.tcl

@@ -1,0 +1,15 @@
+# Layout picture of a GDS (klayout -zz -r flow/gds_picture.py -rd gds=... -rd out=... -rd width=...)
+import pya
+
+view = pya.LayoutView()
+view.load_layout(gds, 0)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+layout = view.cellview(0).layout()
+box = layout.top_cell().dbbox()
+view.zoom_box(box)
+pixels = int(width)
+height = max(1, int(pixels * box.height() / box.width()))
+view.save_image(out, pixels, height)
