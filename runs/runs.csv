@@ -18,3 +18,5 @@ fdb_top_early,fdb_top,early,,,,,,,runs/fdb_signoff_early.rst,9076b15
 fdb_central_place_keep,fdb_central,3_place,0.0743,0,-0.0488,,,,runs/fdb_central_place_keep.rst,a4c754c
 fdb_top_place_nofence,fdb_top,3_place,0.0122,0,-0.0069,,,,runs/fdb_top_place.rst,a4c754c
 fdb_top_place_tied,fdb_top,3_place,0.0098,0,-0.0067,,,,runs/fdb_top_place.rst,0a2191c
+fdb_replica_routed,fdb_replica,6_final,-0.0008,-0.0008,-0.0176,0,0,3166,runs/fdb_partitions_routed.rst,357a0fc
+fdb_central_routed,fdb_central,6_final,-0.0139,-0.0139,-0.0147,0,7,4345,runs/fdb_partitions_routed.rst,357a0fc
