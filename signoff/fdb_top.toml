@@ -78,3 +78,36 @@ input_ns = [0.0, 2.5]
 name = ["ring_o*"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# Scan ports, as the SDCs give them: 400 ps outside in functional mode, where scan_en keeps them
+# out of use, and 2 ns of the 10 ns shift period. Chain 5 runs on ring_clk and has the ring ports'
+# 2.5 ns in functional mode.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in[5]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_out[5]"]
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
