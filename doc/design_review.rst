@@ -5,8 +5,9 @@ The plan was read against the specification by working concrete cases through it
 that a case could show is listed here with its fix. Rows D1 to D11 came from the first reading and
 R1 to R7 from a second one. Rows marked open have no fix decided yet. A test is a run of
 ``tb/fdb_tb.sv`` with the named plusarg. All twelve runs pass at commit 54840f6, at the top, replica
-and central engine levels (Results, below). The scripts and layout runs named in the table do not
-exist yet, because nothing has been routed, so they are still planned.
+and central engine levels (Results, below), and again at 5ef53a9 with the tests added since. The
+scripts named in the table exist, and the layout runs are the first routed pass of every level
+(runs/fdb_partitions_routed.rst, runs/fdb_top_routed.rst).
 
 These cases were worked and held: the write wavefront for spill, promote, delete and modify, edge
 by edge, the two-cycle delay of the east update branch against the key skew, 9 cycles of latency on
@@ -56,8 +57,9 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        a learn into the bucket under the walk after the walk has started (model notes). With four
        pipes such a learn can follow every flush record, so the walk need not leave the bucket and
        the bound of 2,048 records fails.
-     - test=flush passes at 54840f6, with learns behind and ahead of the walk. A learn into the
-       bucket under the walk is not in the testbench yet (planned).
+     - test=flush passes at 54840f6, with learns behind and ahead of the walk, and at 5ef53a9
+       with a learn into the bucket under the walk, which is counted as in flight. The same test
+       fails on a copy of the engine without the lock.
    * - D5
      - A core reset after the ring side has sampled the core's response request clears the
        response data, and the ring wraps reset data in a frame with a good FCS. A core reset after
@@ -87,7 +89,7 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        share.
      - high
      - Bumps at most 50 um apart per rail on M9, each a 16 um pad-sized source.
-     - IR summing script (planned, not written)
+     - IR summing script (scripts/ir_sum.py)
    * - D9
      - A key station hung from the H-tree riser sees the clock at about 160 ps and rep2's port
        flop at about 330 ps. That is 170 ps of skew and a hold miss of about 95 ps at SS on some
@@ -96,21 +98,22 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
      - One insertion target for every sink. A station's tree hangs from the tap of the partition
        that it feeds, within 20 ps of the target. Partition means agree within 15 ps, and
        partition ports take -60 ps hold budgets with hold cells at their own port flops.
-     - flat timing script, clock insertion and skew script (both planned, not written)
+     - flat timing script and clock insertion and skew script (scripts/flat_timing.tcl,
+       scripts/clock_report.tcl, runs/fdb_top_routed.rst)
    * - D10
      - M6 and M8 are both horizontal, and the partitions' M6 straps fall at different phases in
        rep0, the flipped rep1 and the engine, so no M8 pattern lands on VDD in all of them.
      - medium
      - Vertical M7 straps over the partitions and channels join M8 to each partition's M6.
-     - signoff grid and ir at the top, and the IR summing script (planned)
+     - signoff grid and ir at the top, and the IR summing script (runs/fdb_top_routed.rst)
    * - D11
      - With a single update port the east branch runs 372 um round the strip through the south
        channel beside the keys and the clock root, or through the engine as an undeclared
        feedthrough.
      - medium
      - ``upd_west_o`` and ``upd_east_o``, each with its own port register.
-     - top global route with no signal across the strip (planned, the top has only been placed
-       with stand-in partition views)
+     - top global route, which has no horizontal capacity over the strip and ends without
+       overflow (runs/fdb_top_routed.rst)
    * - R1
      - A master word upset in the field is copied into all four replicas by the next refresh, so
        one upset errors that bucket on every pipe.
@@ -124,7 +127,7 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
      - medium
      - The I/O clock is ``clk`` with a latency equal to the mean insertion delay at the top's port
        registers, stated at SS and FF. It is in the constraints and in doc/interface.rst.
-     - flat timing script against the I/O clock (planned, not written)
+     - flat timing script against the I/O clock (scripts/flat_timing.tcl)
    * - R3
      - After a ring reset alone, the response of a command that the core had already taken
        crosses to the new ring half and answers the next request with old data and a good FCS.
@@ -139,8 +142,8 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        ``signoff`` refuses a second ``ir_drop_pct`` in the project's own configuration
        ("limits.ir_drop_pct is already set, to another value, by an included file"), so every level
        signs off against the locked 3.0. Only the project's script that sums the two levels' drops
-       per rail can hold the split, and it is not written yet because nothing is routed.
-     - IR summing script (planned)
+       per rail can hold the split (scripts/ir_sum.py).
+     - IR summing script (runs/fdb_top_routed.rst)
    * - R5
      - The node address is ``{0x28, half}``, so the eight slices of a half share one address. On
        a ring through several slices of a half, the first one takes every command, and the others
@@ -191,7 +194,7 @@ mutant bars of sign-off are 85% of 30 mutants over all modules and 70% of 20 in 
      - 28 of 30
      - 17 of 20
 
-The parity run measured the repair at 2,819 slot periods, counted from the ring write that arms
+The parity run measured the repair at 2,819 slot periods (2,818 with the tests added at 5ef53a9), counted from the ring write that arms
 ERR_INJ to the last error result. The bound of 2,816 counts from the record that carries the bad
 word, so the measurement also contains the write's trip through the ring node, the crossing and
 the register bus, and the wait for the next record that writes an entry word. The testbench

@@ -20,3 +20,4 @@ fdb_top_place_nofence,fdb_top,3_place,0.0122,0,-0.0069,,,,runs/fdb_top_place.rst
 fdb_top_place_tied,fdb_top,3_place,0.0098,0,-0.0067,,,,runs/fdb_top_place.rst,0a2191c
 fdb_replica_routed,fdb_replica,6_final,-0.0008,-0.0008,-0.0176,0,0,3166,runs/fdb_partitions_routed.rst,357a0fc
 fdb_central_routed,fdb_central,6_final,-0.0139,-0.0139,-0.0147,0,7,4345,runs/fdb_partitions_routed.rst,357a0fc
+fdb_top_grt,fdb_top,5_1_grt,-0.4882,,0.0051,0,,,runs/fdb_top_routed.rst,dc1cc31

@@ -84,13 +84,13 @@ set central [list $west_channel_x $central_y]
 # buffers and nets
 set root_buffer [add_buffer htree_root {*}$root]
 [$root_buffer findITerm A] connect $clk_net
-set root_net [add_net htree_root $root_buffer]
+set root_net [add_net clk_htree_root $root_buffer]
 set branch(west) [add_buffer htree_west {*}$west]
 set branch(east) [add_buffer htree_east {*}$east]
 set branch(central) [add_buffer htree_central {*}$central]
 foreach side {west east central} {
   [$branch($side) findITerm A] connect $root_net
-  set branch_net($side) [add_net htree_$side $branch($side)]
+  set branch_net($side) [add_net clk_htree_$side $branch($side)]
 }
 set feeds [dict create u_rep0 west u_rep1 west u_rep2 east u_rep3 east u_central central]
 set tap_xy(u_rep0) [list [lindex $pin(u_rep0) 0] $tap_y(u_rep0)]
