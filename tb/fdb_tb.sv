@@ -1319,6 +1319,15 @@ module fdb_tb;
     value = data;
   endtask
 
+  // Waits for a REFRESHES count of 10, 0 or 1 (mod 11), after which an injection lands on a way.
+  task automatic wait_way_refresh(output int refreshes);
+    read_counter(C_REFRESHES, refreshes);
+    while (!((refreshes % 11) inside {10, 0, 1})) begin
+      cycles(((21 - refreshes % 11) % 11) * SLOT_PERIOD);
+      read_counter(C_REFRESHES, refreshes);
+    end
+  endtask
+
   // Arms ERR_INJ for the master copy and the replicas and waits until the engine has sent it.
   task automatic inject_and_wait(output logic [31:0] data, output bit sent);
     int armed;
@@ -2976,11 +2985,7 @@ module fdb_tb;
     // only one round later, and finds it bad. Refreshes take the words of an address in the order
     // way 0 to 7, pointer, bank 0, bank 1, and the write reaches the engine one to four refreshes
     // after the count is read, so arming after a count of 10, 0 or 1 (mod 11) lands on a way.
-    read_counter(C_REFRESHES, refreshes);
-    while (!((refreshes % 11) inside {10, 0, 1})) begin
-      cycles(((21 - refreshes % 11) % 11) * SLOT_PERIOD);
-      read_counter(C_REFRESHES, refreshes);
-    end
+    wait_way_refresh(refreshes);
     master_armed = cycle;
     inject_and_wait(data, sent);
     if (!sent) begin
@@ -3080,11 +3085,7 @@ module fdb_tb;
     // WRITE_KEY into an empty bucket with a bad way takes that way, not the lowest free one. The
     // injection is timed for a way as above, so it lands in the address after a count of 10 (mod 11)
     // or in the same address after 0 or 1.
-    read_counter(C_REFRESHES, refreshes);
-    while (!((refreshes % 11) inside {10, 0, 1})) begin
-      cycles(((21 - refreshes % 11) % 11) * SLOT_PERIOD);
-      read_counter(C_REFRESHES, refreshes);
-    end
+    wait_way_refresh(refreshes);
     bucket = 8'((refreshes + 1) / 11);
     inject_and_wait(data, sent);
     if (!sent) begin
