@@ -81,6 +81,9 @@ Open, with their causes in the run records:
   the top's run;
 - the top's station fences, which make detailed placement fail, so the stations are placed freely;
 - the ring node address (doc/design_review.rst, R5) and the refresh bound under a flush (R6).
+- two behaviours that the documents leave open and no test covers: whether an engine counter event
+  in the same cycle as a clearing write is kept (the engine drops it, the replica and ring node keep
+  it), and which of two bad hop entries WRITE_KEY or DELETE_KEY rewrites.
 
 RTL freeze: the RTL is frozen at d700caf, the last RTL change (the top threads scan chains 0 to 3
 through the partitions). From then on an RTL change needs a reason from a report, a review or a
