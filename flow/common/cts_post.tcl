@@ -1,6 +1,9 @@
 # After the tree: SRAM clock pins, insertion target, port budgets and repair
 
-# SRAM clock pins join the nearest leaf net of the register tree.
+# Each SRAM clock pin gets a leaf buffer of its own, fed from the net that feeds the nearest
+# register leaf buffer, so that it is clocked with that leaf's registers without loading the leaf.
+# Joined on the leaf net itself, as in the first routed pass, the SRAM pin came up to 100 ps late
+# and those leaves had clock slews of 82 to 88 ps at TT against 60.
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -17,12 +20,14 @@ foreach net [$block getNets] {
     }
   }
   if {$driver ne "" && $registers > 0 && [string match "BUF*" [[$driver getMaster] getName]]} {
-    lappend leaves [list $net {*}[$driver getLocation]]
+    lappend leaves [list $driver {*}[$driver getLocation]]
   }
 }
 if {[llength $leaves] == 0} {
   error "fdb: no leaf net of the register tree found"
 }
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach pin $::fdb_sram_clock_pins {
   lassign $pin inst_name net_name
   set inst [$block findInst $inst_name]
@@ -31,16 +36,34 @@ foreach pin $::fdb_sram_clock_pins {
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
-    lassign $leaf net lx ly
+    lassign $leaf driver lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "fdb: %s clk joins %s at %.1f um" $inst_name [$best getName] [expr {$best_distance / 1000.0}]]
+  set parent [[$best findITerm A] getNet]
+  # The buffer stands a micron outside the SRAM's pin edge; detailed placement legalizes it.
+  set box [$inst getBBox]
+  if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+    set bx [expr {[$box xMax] + $dbu}]
+  } else {
+    set bx [expr {[$box xMin] - 2 * $dbu}]
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] fdb_sram_clkbuf_$index]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set leaf_net [odb::dbNet_create $block fdb_sram_clk_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  puts [format "fdb: %s clk on its own %s from %s, beside the leaf %s %.1f um away" $inst_name \
+    [[$best getMaster] getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+global_connect
 
 # Later stages read the port budgets against the built tree.
 odb::dbBoolProperty_create $block fdb_clock_tree_built 1
@@ -48,8 +71,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FDB_SDC_FILE)
 estimate_parasitics -placement
 
-# Insertion target: every partition is built to the same mean insertion delay at SS. Buffers go in
-# at the root until the mean register and SRAM clock arrival reaches the target.
+# Optional insertion target (FDB_INSERTION_TARGET_PS): buffers go in at the root until the mean
+# register and SRAM clock arrival reaches it. No partition sets it now: the placement estimate was
+# 30 to 72 ps longer than the extracted insertion, so the top matches the partitions by the extracted
+# figures instead.
 proc fdb_mean_insertion {} {
   set total 0.0
   set count 0

@@ -140,10 +140,11 @@ switch $::env(MACRO_STYLE) {
     set east_top [list [lindex $ways 4] [lindex $ways 5] [lindex $banks 1]]
     set east_bottom [list [lindex $ways 6] [lindex $ways 7]]
 
-    place_stack $west_top west [expr {$core_x0 + $wide_w}] $core_y1 down 0.0 1
-    place_stack $west_bottom west [expr {$core_x0 + $wide_w}] $core_y0 up 0.0 1
-    place_stack $east_top east [expr {$core_x1 - $wide_w}] $core_y1 down 0.0 1
-    place_stack $east_bottom east [expr {$core_x1 - $wide_w}] $core_y0 up 0.0 1
+    set gap [expr {[info exists ::env(MACRO_STACK_GAP_UM)] ? $::env(MACRO_STACK_GAP_UM) : 0.0}]
+    place_stack $west_top west [expr {$core_x0 + $wide_w}] $core_y1 down $gap 1
+    place_stack $west_bottom west [expr {$core_x0 + $wide_w}] $core_y0 up $gap 1
+    place_stack $east_top east [expr {$core_x1 - $wide_w}] $core_y1 down $gap 1
+    place_stack $east_bottom east [expr {$core_x1 - $wide_w}] $core_y0 up $gap 1
   }
   default {
     utl::error FLW 912 "Unknown MACRO_STYLE $::env(MACRO_STYLE)."

@@ -53,6 +53,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export FDB_INSERTION_BUFFER   = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
+# Repair keeps slews 10% inside the limit: the engine's first routed pass had 11 pins at 0.3226 ns
+# against 0.32 ns at FF after extraction.
+export SLEW_MARGIN = 10
 
 # routing: M2 to M6
 export MIN_ROUTING_LAYER = M2

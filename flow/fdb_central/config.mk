@@ -15,6 +15,9 @@ include $(FDB_ROOT)/flow/common/partition.mk
 export CORE_HEIGHT_UM    = 268
 export MACRO_STYLE       = spine
 export MACRO_CHANNEL_UM  = 0
+# Stacked SRAMs stand two rows apart: abutted, the lowest rdata pin of each met the macro below
+# (seven M4 spacing violations in the first routed pass). The rows in the gap are cut.
+export MACRO_STACK_GAP_UM = 0.54
 
 # pins
 export PINS_WEST          = lrn0_i* lrn1_i* upd_west_o* lrn_credit_o[0] lrn_credit_o[1]

@@ -20,4 +20,3 @@ export MACRO_CHANNEL_UM  = 6.0
 export PINS_WEST          = key_i*
 export PINS_EAST          = res_o*
 export PINS_SOUTH_SPAN_UM = 80
-export FDB_INSERTION_TARGET_PS = 295

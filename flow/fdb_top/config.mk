@@ -90,8 +90,10 @@ export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
-# must go round the central strip, so the top keeps the repair done after the clock tree.
+# must go round the central strip, so the top repairs on a first global route of its own
+# (global_route.tcl) and skips the flow's incremental one.
 export SKIP_INCREMENTAL_REPAIR = 1
+export FDB_GRT_REPAIR = 1
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FDB_TOP_DIR)/layer_rc.tcl

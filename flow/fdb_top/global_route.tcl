@@ -1,6 +1,31 @@
-# Global routing resources
+# Global routing resources, and repair against a first global route
 
 # The top's signals run in 12 um channels, and a net from the west to the east channels must go
 # round the central strip through the north or south channel. With the platform's 25% reduction
 # on every layer, one register bus bit found no way round (GRT-0101 for 60 iterations).
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# Placement estimates draw those nets straight across the strip, so repair after the clock tree
+# left them unbuffered: in the first pass a scan link from rep3 into the engine took 789 ps of wire
+# after global routing. The flow's own repair after global routing reroutes incrementally, which
+# stopped on congestion (GRT-0232). So a first global route here gives the parasitics for repair,
+# and the flow's global route after this hook routes the repaired design from the start.
+if {[info exists ::env(FDB_GRT_REPAIR)] && $::env(FDB_GRT_REPAIR)} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  repair_design_helper
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  global_connect
+  puts "fdb: repaired against the first global route"
+  report_worst_slack -max
+  report_worst_slack -min
+}

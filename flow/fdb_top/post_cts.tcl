@@ -22,19 +22,46 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3} {
 }
 set insertion_file(u_central) $::env(FDB_CENTRAL_INSERTION_FILE)
 
+# The partitions' own trees differ in length (extracted mean insertion at SS, from their views).
+# A partition whose registers would be clocked more than 5 ps before the latest partition's gets
+# delay buffers in front of its clock pin, so that every partition's registers see the clock
+# together.
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  set file [open $insertion_file($name)]
+  set inside($name) [lindex [read $file] 0]
+  close $file
+  set reach($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
+}
+set latest 0.0
+foreach name [array names reach] {
+  set latest [expr {max($latest, $reach($name))}]
+}
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  set added 0
+  while {$reach($name) < $latest - 5.0 && $added < 12} {
+    set pin [get_pins $name/clk]
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found px py
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_INSERTION_BUFFER) \
+      -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0 - 3.0}]] -buffer_name partition_delay_${name}_$added \
+      -net_name clk_partition_delay_${name}_$added
+    incr added
+    estimate_parasitics -placement
+    set reach($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
+  }
+  puts [format "Partition %s: clock pin plus insertion %.1f ps against the latest %.1f ps, %d delay buffers" \
+    $name $reach($name) $latest $added]
+}
+
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   if {![dict exists $::fdb_station_sinks $name]} {
     continue
   }
-  set file [open $insertion_file($name)]
-  set inside [lindex [read $file] 0]
-  close $file
   set pins {}
   foreach inst_name [dict get $::fdb_station_sinks $name] {
     # odb keeps the netlist's escapes, which are also the pattern escapes of get_pins
     lappend pins [get_pins $inst_name/CLK]
   }
-  set target [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside}]
+  set target [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
   set mean [mean_arrival $pins]
   set root_net [get_nets clk_station_$name]
   set added 0
