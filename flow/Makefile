@@ -15,7 +15,9 @@ CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 SMALL_CELLS := $(shell awk '$$1 == "MACRO" && $$2 ~ /x1?p[0-9]/ && $$2 !~ /^HB/ {sub(/_L$$/, "*", $$2); print $$2}' $(CELL_LEF))
 DONT_USE_LATE = $(SMALL_CELLS) SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = timeout $(TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs serially (-j1): under a parallel parent, finish from an empty folder
+# asked for 2_1_floorplan.sdc before the floorplan step that writes it ("No rule to make target").
+orfs = timeout $(TIMEOUT) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(if $(3),$(DONT_USE_LATE),$(DONT_USE))' \
 	$(if $(FDB_RTL_FILES),FDB_RTL_FILES='$(FDB_RTL_FILES)') $(2)
