@@ -47,6 +47,9 @@ done
 check ir_sum python3 scripts/ir_sum.py "$out/fdb_top" u_rep0,u_rep1,u_rep2,u_rep3="$out/fdb_replica" \
   u_central="$out/fdb_central"
 
+# proof obligations of the top's setup exception on the scan links, and its two refused bad inputs
+check scan_links make --no-print-directory -C tests/scan_links all
+
 # scan shift through every chain of the final netlists
 check scan_shift make --no-print-directory -C tests/scan_shift all JOBS="$jobs"
 

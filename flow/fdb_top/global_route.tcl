@@ -11,7 +11,9 @@ set_global_routing_layer_adjustment M2-M7 0.10
 # stopped on congestion (GRT-0232). So a first global route here gives the parasitics for repair,
 # and the flow's global route after this hook routes the repaired design from the start.
 if {[info exists ::env(FDB_GRT_REPAIR)] && $::env(FDB_GRT_REPAIR)} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  # Repair reroutes the nets it changes incrementally; without -allow_congestion that stopped on
+  # the detours round the strip (GRT-0232) as in the flow's own repair.
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
