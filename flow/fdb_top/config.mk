@@ -90,10 +90,12 @@ export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
-# must go round the central strip, so the top repairs on a first global route of its own
-# (global_route.tcl) and skips the flow's incremental one.
+# must go round the central strip, so the top skips it. The repair on a first global route of its
+# own (global_route.tcl, FDB_GRT_REPAIR = 1) is off: its incremental reroutes need -allow_congestion,
+# which let the new buffers' nets cross the strip, and after the final route the core reset net
+# still came to -937 ps at SS (-982 ps without it), for 50 minutes more (runs/fdb_top_routed.rst).
 export SKIP_INCREMENTAL_REPAIR = 1
-export FDB_GRT_REPAIR = 1
+export FDB_GRT_REPAIR = 0
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FDB_TOP_DIR)/layer_rc.tcl
