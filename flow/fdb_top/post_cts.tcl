@@ -1,6 +1,18 @@
 # After the tree: station trees to the partitions' insertion, port budgets, repair
 
 set block [ord::get_db_block]
+
+# The tree builder moves the driver of each net that it builds to the centre of its sinks: in the
+# first pass the rep2 station root went 66 um into the partition, and legalizing left it 143 um from
+# its tap, which put 390 ps of wire on the tap net. Each station root goes back beside its tap; the
+# legalization below puts it on a site.
+foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  set root [$block findInst station_root_$name]
+  lassign [[$block findInst htree_tap_$name] getLocation] x y
+  $root setLocation $x $y
+  puts [format "Station root of %s back at its tap (%.1f, %.1f)" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 odb::dbBoolProperty_create $block fdb_clock_tree_built 1
 set ::clock_tree_built 1
 read_sdc $::env(FDB_TOP_SDC)
@@ -15,6 +27,35 @@ proc mean_arrival {pins} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# The driver of an odb net (insert_buffer appends a number to the names that it is given, so a new
+# buffer is found as the driver of the net that it now drives)
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "fdb: net [$net getName] has no driver"
+}
+
+# Takes out a buffer that insert_buffer put in, joining its loads back to its input net.
+proc remove_inserted {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }
 
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3} {
@@ -44,9 +85,17 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_INSERTION_BUFFER) \
       -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0 - 3.0}]] -buffer_name partition_delay_${name}_$added \
       -net_name clk_partition_delay_${name}_$added
-    incr added
+    set before $reach($name)
     estimate_parasitics -placement
     set reach($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
+    # A buffer that overshoots by more than the shortfall it closes comes out again.
+    if {$reach($name) - $latest > $latest - $before} {
+      remove_inserted [net_driver [[[$block findInst $name] findITerm clk] getNet]]
+      estimate_parasitics -placement
+      set reach($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
+      break
+    }
+    incr added
   }
   puts [format "Partition %s: clock pin plus insertion %.1f ps against the latest %.1f ps, %d delay buffers" \
     $name $reach($name) $latest $added]
@@ -69,10 +118,17 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
     set root [[$block findInst station_root_$name] getLocation]
     insert_buffer -net $root_net -buffer_cell $::env(FDB_INSERTION_BUFFER) \
       -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
-      -buffer_name station_delay_${name}_$added
-    incr added
+      -buffer_name station_delay_${name}_$added -net_name clk_station_delay_${name}_$added
+    set before $mean
     estimate_parasitics -placement
     set mean [mean_arrival $pins]
+    if {$mean - $target > $target - $before} {
+      remove_inserted [net_driver [$block findNet clk_station_$name]]
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins]
+      break
+    }
+    incr added
   }
   puts [format "Stations on the %s tap: %d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
     $name [llength $pins] $mean $target $added]
