@@ -111,3 +111,47 @@ input_ns = [0.0, 2.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# Clock-domain crossings between clk and ring_clk (Tomball-FDB top specification, Crossing; interface,
+# Resets). Entries follow the drafts of the first full sign-off run of the top.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_master.ack_o", "u_reg_master.rsp_req_o", "u_ring_node.req_o", "u_ring_node.rsp_ack_o"]
+reason = "the four-phase handshakes of the ring-to-core crossing: command request and acknowledge, response request and acknowledge, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address_o", "u_ring_node.data_o", "u_ring_node.write_o"]
+to = ["u_reg_master.bus_address_q", "u_reg_master.bus_data_q", "u_reg_master.bus_write_q"]
+reason = "command words held by the ring node from its request until the acknowledge; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_master.rsp_data_o", "u_reg_master.rsp_error_o"]
+to = ["u_ring_node.data_o", "u_ring_node.error_register_q"]
+reason = "response words held by the core from its response request until the acknowledge; the ring node takes them on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.rst_n", "u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.rst_n", "u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through its two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_ring_reset_sync.rst_n"]
+modes = ["func"]
+reason = "each domain's synchronized reset is synchronized again into the other domain (interface, Resets)"
+
+[[crossing]]
+scheme = "static"
+from = ["half"]
+reason = "the half strap never changes while the clocks run (interface, Top-level ports); the ring node compares it with the frame address"

@@ -4,6 +4,31 @@
 # register leaf buffer, so that it is clocked with that leaf's registers without loading the leaf.
 # Joined on the leaf net itself, as in the first routed pass, the SRAM pin came up to 100 ps late
 # and those leaves had clock slews of 82 to 88 ps at TT against 60.
+# True if a clock buffer's input comes from the clk port through buffers only. A leaf behind a clock
+# gate must not clock an SRAM: in the second pass one replica SRAM was hung from the parent of a
+# gated leaf, and sign-off's equivalence check found its clock input changed.
+proc fdb_ungated {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -19,7 +44,8 @@ foreach net [$block getNets] {
       incr registers
     }
   }
-  if {$driver ne "" && $registers > 0 && [string match "BUF*" [[$driver getMaster] getName]]} {
+  if {$driver ne "" && $registers > 0 && [string match "BUF*" [[$driver getMaster] getName]] &&
+      [fdb_ungated $driver]} {
     lappend leaves [list $driver {*}[$driver getLocation]]
   }
 }
