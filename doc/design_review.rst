@@ -89,7 +89,8 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        share.
      - high
      - Bumps at most 50 um apart per rail on M9, each a 16 um pad-sized source.
-     - IR summing script (scripts/ir_sum.py)
+     - IR summing script (scripts/ir_sum.py); on the first routed top 4.43% (VDD) and 4.44%
+       (VSS) end to end, the top's share 3.95% and 4.00%: open (runs/fdb_top_routed.rst)
    * - D9
      - A key station hung from the H-tree riser sees the clock at about 160 ps and rep2's port
        flop at about 330 ps. That is 170 ps of skew and a hold miss of about 95 ps at SS on some
@@ -99,7 +100,8 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        that it feeds, within 20 ps of the target. Partition means agree within 15 ps, and
        partition ports take -60 ps hold budgets with hold cells at their own port flops.
      - flat timing script and clock insertion and skew script (scripts/flat_timing.tcl,
-       scripts/clock_report.tcl, runs/fdb_top_routed.rst)
+       scripts/clock_report.tcl, runs/fdb_top_routed.rst); on the first routed top the stations
+       stand up to 438.6 ps off, since the tree builder moved their roots from the taps: open
    * - D10
      - M6 and M8 are both horizontal, and the partitions' M6 straps fall at different phases in
        rep0, the flipped rep1 and the engine, so no M8 pattern lands on VDD in all of them.

@@ -143,3 +143,84 @@ Both sign-off runs end in SIGNOFF OPEN: every failed item is listed in signoff/p
 partitions' static IR drop is 0.47% (VDD) and 0.44% (VSS) in the replica and 0.39% and 0.44% in the
 engine, inside the partition's 1% share. Sign-off's power estimate is 81.7 mW a replica and
 84.5 mW for the engine.
+
+Second pass (flow of 12827e8, clean clone)
+------------------------------------------
+
+Both partitions were rebuilt from an empty build folder in a fresh clone by ``make signoff`` at
+12827e8 (4 threads a partition; the partitions' files did not change up to d359d30), with the
+changes that the first pass asked for:
+
+- each SRAM clock pin on a leaf buffer of its own, fed from the net above the nearest register
+  leaf, instead of on the leaf net itself;
+- no root padding in the replica (the top now matches the partitions by their extracted insertion);
+- the engine's stacked SRAMs two rows apart (the rows between them are cut);
+- repair with a 10% slew margin.
+
+Two further changes were tried on the placed engine and dropped before this run: a flow-only hold
+margin of 20 to 30 ps on the input ports, and a script that puts one delay cell a round before
+each input-port endpoint. Both showed that the port hold misses are not repair falling short: the
+worst port register, ``learn_port_q[74]``, is clocked 26 ps after the budget's reference register
+at FF and 30 ps before it at SS, so its 123 ps of setup slack at SS cannot pay the 117 ps that
+one HB4 cell costs there, and no delay cell fits the window.
+
+Detailed routing took 2 h 14 min (replica, 0 violations) and 1 h 7 min (engine, 0 violations).
+Sign-off ran in the clean clone (``signoff run``, no record, -j 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fdb_replica
+     - fdb_central
+   * - verdict
+     - SIGNOFF FAIL: gatesim, equiv, rtl (see below), clocks (stale pending rows); open: slack
+     - SIGNOFF FAIL: slack, electrical, clocks and routing (stale pending rows), record
+   * - setup, SS
+     - -1.5 ps, upd_i[11] to entry_word[11], 2 of 8,544 endpoints
+     - -12.2 ps, lrn1_i[22] to learn_port_q[92], 2 of 9,641 endpoints
+   * - hold, FF
+     - -17.1 ps, upd_i[129] to slot, 57 input-port endpoints
+     - -12.9 ps, lrn3_i[59] to learn_port_q[269], 98 input-port endpoints
+   * - output hold, FF
+     - met
+     - -1.0 ps, u_engine.entry_wdata[9] to scan_out[2], 1 endpoint
+   * - clock slew at TT (limit 60 ps)
+     - met (25 pins over in the first pass)
+     - met (21 pins over in the first pass)
+   * - data slew
+     - met
+     - 95 pins over at SS, worst 0.3867 ns (0.4038 ns at FF) against 0.32 ns, on the 95 loads of one
+       BUFx10 (net5276); the first pass had 11 pins at 0.3226 ns
+   * - M4 spacing at the stacked SRAMs
+     - none
+     - none (7 in the first pass)
+   * - extracted mean insertion SS / TT / FF
+     - 221.7 / 167.3 / 135.9 ps
+     - 200.3 / 156.7 / 131.4 ps
+   * - IR drop, bench, coverage, mutants, DRC, LVS, crossings
+     - pass
+     - pass
+   * - hold buffers (scripts/check_targets.tcl)
+     - 11.03% of cell area, over 10%
+     - 5.24%
+   * - SLVT (scripts/check_targets.tcl)
+     - 8.34% of cells
+     - 11.00%
+   * - cells after routing
+     - 18,266
+     - 30,353
+   * - power (sign-off)
+     - 78.4 mW
+     - 84.0 mW
+
+The replica of this pass is not valid: one SRAM clock pin (``u_way6.u_mem``) was hung from the
+parent of a clock-gated leaf (a learn filter entry's gated clock), so the SRAM was clocked only when
+that entry was written. Sign-off's equivalence and RTL checks found the changed clock input and
+gate-level simulation failed 7 of its 24 runs. The flow now accepts only leaves that reach the
+clk port through buffers alone (053a34b); on the same placed replica the SRAM then hangs from
+``clknet_4_5_0_clk_regs``. The engine's SRAMs all hung from the ungated tree, and its checks pass.
+
+The two partitions' extracted mean insertion now differs by 21 ps at SS and 4.5 ps at FF, against
+48 and 16 ps in the first pass. The engine's slew misses come from one high-fanout net that the
+flow leaves with 95 loads; the SDC sets no fanout limit.

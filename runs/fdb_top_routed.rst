@@ -1,13 +1,15 @@
-fdb_top: scan, H-tree, global routing and flat timing (first pass)
-===================================================================
+fdb_top: first routed pass, sign-off run, flat timing and clock report
+=====================================================================
 
-The top was synthesized with the scan threading of d700caf, floorplanned and placed on the routed
-partitions' abstracts, given its clock tree and global routed with the flow of dc1cc31
-(``make -C flow top-views``, 8 and then 10 threads). Detailed routing did not finish in this
-session: after the 5th iteration 200 violations were left, at 8 to 10 minutes an iteration, so the
-top has no final database, GDS or full ``signoff run`` yet. The figures below come from the global
-routed database ``5_1_grt.odb`` with placement-estimated parasitics for the top's own nets and the
-partitions' extracted SPEF, so they are estimates.
+The top was synthesized with the scan threading of d700caf, floorplanned and placed on the first
+pass's routed partition views (runs/fdb_partitions_routed.rst), given its clock tree and global
+routed with the flow of dc1cc31 and 6e81983. Its H-tree branch nets were renamed in the database
+to the ``clk_htree_*`` names that clock_tree.tcl now gives them (a SPEF name clash, see below), and
+the detailed route, fill, GDS merge and final report then ran with the flow of cf9505c
+(``make finish`` on 6 threads). The sign-off run, flat timing, clock report, target script and
+scan shift simulation read that final database; the SDC was that of d359d30, which adds the
+scan-link exception described under Flat timing. Layout picture: runs/fdb_top_routed.png (metal
+layers M3 to M7; the top's M8 and M9 mesh and the cell layers are left out).
 
 Scan
 ----
@@ -15,27 +17,105 @@ Scan
 The top's 1,724 flops were swapped to SDFH before the floorplan and stitched into chain 4 (1,483
 ``clk`` flops) and chain 5 (241 ``ring_clk`` flops), with each synchronizer's second stage right
 after its first. The four reset synchronizer flops with asynchronous resets stay off the chains.
-Chains 0 to 3 run through the partitions (RTL wiring), 5,016 to 5,020 flops each. The chain record
-traced from the placed top (``tests/scan_shift``) is::
+Chains 0 to 3 run through the partitions (RTL wiring), 5,016 to 5,020 flops each.
 
-  scan_chains: fdb_top chains of 5016, 5016, 5016, 5020, 1483, 241 flops, 1724 own scan flops
+The shift simulation (``make -C tests/scan_shift top``) on the final netlists of the top and both
+partitions passes::
 
-The shift simulation of the top needs its final netlist and was not run. Both partitions' final
-netlists pass it.
+  fdb_top: 21792 scan flops on chains 0: 5016, 1: 5016, 2: 5016, 3: 5020, 4: 1483, 5: 241; 5052 shifts, seed 1
+  SCAN_SHIFT PASS shifts 5052 checks 727662 mismatches 0
 
-Clock tree
-----------
+Routing
+-------
 
-The H-tree script placed three buffers on every branch::
+Global routing: the first attempt kept looping in overflow recovery (GRT-0101) on nets that cross
+between the west and east channels. 324 top nets have pins on both sides of the central strip, and
+317 of them have every pin between the north and south channels, so each must go round the strip
+through the north or south channel; nothing can cross it, since the engine blocks M1 to M6 and M7
+runs north-south. With a 10% resource reduction (``flow/fdb_top/global_route.tcl``) the route is
+clean, 12.4% usage and no overflow. The flow's incremental reroute after repair then stopped on
+one pipe 2 key station net (GRT-0232), so the top skips the repair at global route.
 
-  H-tree: root (216.0, 6.0), west (168.9, 148.6), east (264.2, 148.6), central (168.9, 124.1)
-  H-tree branch to u_rep0    317.1 um
-  H-tree branch to u_rep2    316.1 um
-  H-tree branch to u_central 317.1 um
+Detailed routing took 2 h 32 min on 6 threads and stopped at the cap of 20 iterations with three
+``Recheck`` markers (two on M2, one on M3), down from 5,394 after the first iteration. Wire length
+341,679 um. Sign-off's routing check passes (6 of 6 items).
 
-The station trees hang from the nearest tap, 195, 301, 402, 421 and 166 registers on the rep0 to
-central taps, with 2 to 4 delay buffers at each station root. The clock report
-(``scripts/clock_report.tcl``, flat, func mode, late arrivals with the 5% derate) gives:
+Sign-off run
+------------
+
+``signoff run signoff/fdb_top.toml --record`` (all checks, both modes, every corner) ended in
+SIGNOFF FAIL. Passed: lock, size, structure, design, parasitics, corners, grid, constrained, equiv,
+exceptions, sdc, placement, power, macros, bench, coverage, routing, gatesim, rtl, lvs (traced
+metal, no device extraction on asap7), DRC_RESULT and MUTANTS_RESULT. Failed:
+
+- crossings: the top's configuration had no ``[[crossing]]`` entries (257 crossings unlisted). The
+  entries are now in signoff/fdb_top.toml (handshake synchronizers, the held command and response
+  words as qualified data, the resets, the static half strap), and
+  ``signoff run --only crossings`` on the same layout passes (9 of 9 items).
+- slack: setup -923.3 ps at SS (821 of 4,637 endpoints), the worst from the register bus master to
+  a register bus request station; hold -359.5 ps at SS and -368.8 ps at TT (297 and 325
+  endpoints), from the engine's update port into the east update station; output setup -318.5 ps
+  (result port 0), output hold -23 ps (scan_out[1]); pulse width -117.7 ps at 33 station clock
+  pins.
+- clocks: clock slew 491.1 ps at TT (119 of 1,728 pins, limit 60 ps); port-register skew 489.1 ps
+  at SS (306 of 356 port registers beyond 40 ps of the mean).
+- electrical: 918 pins over the slew limit at SS (worst 2.415 ns) and 129 over the capacitance
+  limit, on top nets that go round the central strip.
+- ir: 3.95% on VDD and 4.00% on VSS against 3% (27.7 mV at u_rep0, 28.0 mV at u_rep2), with the
+  552 bump feed points per rail of flow/fdb_top/power_sources.toml.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on the final netlists of both levels with every level's extracted
+SPEF (``make -f scripts/timing.mk flat-timing``, one sta session per mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+   * - func, SS
+     - -1,524.0 ps, 937 endpoints
+     - -375.0 ps, 309 endpoints
+   * - func, FF
+     - -836.8 ps, 332 endpoints
+     - -387.3 ps, 363 endpoints
+   * - shift, SS
+     - +192.7 ps
+     - -375.0 ps, 309 endpoints
+   * - shift, FF
+     - +394.9 ps
+     - -387.3 ps, 363 endpoints
+
+The scan links between partitions now carry a setup-only false path in func mode
+(flow/fdb_top/func.sdc). At 800 ps they had been the worst paths of the global-route estimate
+(-488 ps) and of repair on a global route (-518 ps into u_rep2/scan_in[2]), since each goes round
+the central strip. The exception rests on two facts, which ``make -C tests/scan_links`` checks on
+the partitions' final netlists and the flop's Liberty: each partition's ``scan_in[k]`` reaches only
+the SI pin of one scan flop, whose SE pin ``scan_en`` reaches through buffers, and that flop's next
+state ``(!D * !SE) + (!D * !SI) + (SE * !SI)`` does not depend on SI while SE is 0. The check
+refuses a netlist with two chains cross-wired and a flop model that follows SI with SE at 0. Hold
+on the links stays checked.
+
+The flat session does not apply that exception: its ``-through`` hierarchical partition pins (and,
+tried on the second pass's global route, the nets on them) match no path in the flat netlist,
+while sign-off, which reads the partitions as cells, excepts 788 endpoints with it. So the flat
+setup figures above still include the scan links (the worst flat setup paths end on SI pins in
+u_rep2 and u_central); the flat hold figures are not affected.
+
+The worst remaining hold path shows the main cause::
+
+  htree_tap_u_rep2/Y          360.8 ps
+  station_root_u_rep2/Y       751.0 ps   (390.2 ps)
+  ...u_update_east_a.payload_q[122]/CLK   965.4 ps
+  slack -375.0 ps (launch u_central/upd_east_o[122] at 385.1 ps)
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` on the same data:
 
 .. list-table::
    :header-rows: 1
@@ -46,102 +126,117 @@ central taps, with 2 to 4 delay buffers at each station root. The clock report
      - FF
    * - tap arrival spread
      - 20 ps
-     - 26.2 ps (rep0 and rep1 234.0, rep3 238.3, central 251.3, rep2 260.2)
-     - 25.9 ps
+     - 146.3 ps (rep0 and rep1 222.8, central 230.5, rep3 361.4, rep2 369.0)
+     - 126.5 ps
    * - insertion delay, largest
      - 595 ps
-     - 686.1 ps
-     - 500.1 ps
+     - 1,179.1 ps (mean 546.9)
+     - 928.0 ps
    * - skew over 21,608 register and SRAM clock pins
      - 100 ps
-     - 254.3 ps
-     - 213.5 ps
+     - 764.8 ps
+     - 659.1 ps
    * - partitions' mean insertion, spread
      - 15 ps
-     - 87.0 ps (central 462.0, rep2 548.9)
-     - 53.8 ps
+     - 203.6 ps
+     - 152.2 ps
    * - stations against the partition that they feed
      - 20 ps
-     - up to 90.4 ps (central)
-     - failed
+     - up to 438.6 ps (rep2)
+     - up to 431.3 ps
    * - ring_clk skew (243 pins)
      - none
-     - 41.8 ps
-     - 24.0 ps
+     - 48.8 ps
+     - 27.7 ps
 
-Every clock figure misses. The causes, in order of size: the replica's tree is 48 ps longer than the
-engine's after extraction, although it was padded to match the engine's placement estimate
-(runs/fdb_partitions_routed.rst); the SRAM clock pins sit up to 100 ps after the registers of their
-partition because they hang on far leaves; the rep2 tap is 26 ps late, since its tap buffer drives
-the station root with 402 registers behind it from 39 um east of the pin; and the station roots
-were padded against the partitions' estimated mean, and one buffer step overshoots by up to 20 ps.
+Causes found
+------------
 
-The H-tree's branch nets were named like their buffers (``htree_west``), which the SPEF reader
-takes for instance pins (Warning 1652), so the first flat run left them without parasitics. The
-script now names them ``clk_htree_*``, and the flat runs here renamed them in a copy.
+- The tree builder moves the driver of each net that it builds to the centre of that net's sinks.
+  The station roots are such drivers: the rep2 root went from its tap at (344.6, 151.1) to
+  (320.2, 217.2), inside the partition, and legalizing left it at (268.5, 217.3), 143 um from the
+  tap; the engine's root moved 77 um. The tap net then carries 390 ps at SS. Found by printing the
+  roots' places before and after ``clock_tree_synthesis`` on the placed top. Post-CTS now puts each
+  root back beside its tap (flow/fdb_top/post_cts.tcl); on the placed top the station means then
+  come within 5 to 22 ps of their targets at the estimate.
+- The east H-tree branch buffer shows 190 ps at SS against 48 ps on the west branch, although the
+  two branch nets carry 18.5 and 28.8 fF and about 2.2 and 1.9 kOhm. Not yet explained.
+- The partitions' mean insertion differed by 48 ps at SS (runs/fdb_partitions_routed.rst). The
+  top now pads the earlier partition's clock pin to the latest one by the extracted figures in the
+  views, taking out a buffer that overshoots by more than it closes.
+- The core reset synchronizer's output fans out to every top station. After global routing it
+  reached the pipe 2 key station at 2,116 ps (-982 ps at SS by the global-route estimate), through
+  a 533 ps wire segment that goes round the strip.
+- Placement-based repair draws the nets that must go round the central strip straight across it,
+  so they come out of global routing unbuffered (slew up to 2.4 ns).
 
-Global routing
---------------
+Repair on a first global route (tried, switched off)
+----------------------------------------------------
 
-The first global route kept looping in overflow recovery (GRT-0101) on nets that cross between the
-west and east channels. 324 top nets have pins on both sides of the central strip, and 317 of them
-have every pin between the north and south channels, so each must go round the strip; nothing can
-cross it, since the engine blocks M1 to M6 and M7 runs north-south::
+``flow/fdb_top/global_route.tcl`` can route once, repair with the global-route parasitics and leave
+the flow's own global route to route the repaired design from the start (``FDB_GRT_REPAIR``).
+Without ``-allow_congestion`` the repair's incremental reroutes stopped with GRT-0232, as the
+flow's own repair had. With it, repair_design inserted 1,076 buffers on 401 nets and repair_timing
+and hold repair ran (381 hold buffers), but the new nets had been routed straight across the strip
+in overflow, and after the final route the core reset path still missed by 937 ps by the
+global-route estimate (982 ps without the hook), for 50 minutes more at the global-route stage.
+It is off (``FDB_GRT_REPAIR = 0``).
 
-  violation type: Horizontal congestion
-    srcs: net:net695
-    comment: capacity:0 usage:1 overflow:1
-    bbox = (184.1100, 113.4300) - (184.6800, 114.0000) on Layer -
+Second pass of the top, to global route (estimates)
+---------------------------------------------------
 
-With the platform's 25% resource reduction it ended with one such net left. With 10%
-(``flow/fdb_top/global_route.tcl``) the route was clean, 12.4% usage and no overflow. The reroute
-after repair then stopped on one pipe 2 key station net (GRT-0232), so the top now skips the repair
-at global route (``SKIP_INCREMENTAL_REPAIR``) and keeps the repair after the clock tree.
+``make signoff`` in the clean clone went on to the top on the second pass's partition views (whose
+replica is the invalid one, see runs/fdb_partitions_routed.rst; its timing views are not affected
+by the SRAM's clock source), with the flow of 75c2628: station roots back at their taps,
+partition padding by the extracted insertion, repair on the first global route off. After the
+tree the flow's placement estimate gave::
 
-Flat timing
------------
+  Partition u_rep0: clock pin plus insertion 459.7 ps against the latest 474.1 ps, 0 delay buffers
+  Partition u_central: clock pin plus insertion 470.3 ps against the latest 474.1 ps, 1 delay buffers
+  Stations on the u_rep2 tap: 399 registers, mean arrival 467.0 ps, target 474.0 ps, 1 delay buffers
 
-``scripts/flat_timing.tcl`` (both levels, partition SPEF with ``-path``, one corner and mode a
-session):
+``scripts/estimate_top.tcl`` wrote the top's netlist and a placement-estimated SPEF, and the clock
+report and flat timing read them with both partitions' extracted SPEF:
 
 .. list-table::
    :header-rows: 1
 
-   * - Session
-     - Setup
-     - Hold
-   * - func, SS
-     - -488.2 ps, 133 endpoints
-     - +22.4 ps
-   * - func, FF
-     - -28.1 ps, 3 endpoints
-     - +5.1 ps
-   * - shift, SS
-     - +368.3 ps
-     - +16.1 ps
-   * - shift, FF
-     - +565.0 ps
-     - +5.1 ps
+   * - Figure
+     - after the tree, SS
+     - after the tree, FF
+   * - tap arrival spread (20 ps)
+     - 37.0 ps
+     - 19.2 ps
+   * - insertion, largest (595 ps)
+     - 527.8 ps
+     - 370.5 ps
+   * - skew (100 ps)
+     - 115.7 ps
+     - 97.3 ps
+   * - partitions' mean insertion, spread (15 ps)
+     - 25.3 ps
+     - 21.5 ps
+   * - stations against their partition (20 ps)
+     - up to 64.9 ps (rep2)
+     - up to 56.3 ps
 
-Hold is met flat in every session, so the partitions' input-port hold misses (about -15 ps each
-alone) are covered by the real arrival of their neighbours. Of the 20 worst setup paths at SS, 11
-end on a scan flop's SI pin, on the chain links that pass between partitions: case analysis on
-``scan_en`` does not remove them. The rest are functional crossings, and most follow from the
-insertion mismatch: 47 learn-link endpoints from rep0 into the engine miss by up to 75.3 ps, with
-the engine clocked 43 ps before the replicas. Paths from the top into rep0 and rep2 (ports and
-stations) miss by up to 256 ps, and the four misses from rep1 into rep2 are chain links.
+Flat timing on the global-routed database with the same estimate: func setup -805.7 ps at SS
+(289 endpoints) and -232.2 ps at FF (6), worst on the rep3 to engine scan link that the flat
+session does not except; hold met (+30.9 and +12.2 ps); shift met. The session ended in this top's
+detailed route, so there is no extracted figure for it.
 
 Other figures
 -------------
 
-Early sign-off on ``5_1_grt.odb``: lock, placement, constrained, exceptions and sdc pass
-(SIGNOFF PARTIAL). Hold buffers are 7.09% of the top's standard-cell area and SLVT 9.78% of its
-7,621 cells (``scripts/check_targets.tcl``). The end-to-end IR drop could not be summed without
-the top's sign-off run.
+Hold buffers are 7.09% of the top's standard-cell area (1,035 cells, 105.6 of 1,490.0 um2) and
+SLVT 9.78% of its 7,621 cells (``scripts/check_targets.tcl`` on 6_final.odb). The end-to-end IR sum
+is in the README's table of targets.
 
 Next
 ----
 
-Finish the top's detailed route and its sign-off run. Match the partitions' extracted insertion
-and give the SRAM clock pins leaves of their own before the next top run, then rebalance the taps
-with the measured figures.
+Build the top on the second pass's partitions with the station roots kept at their taps and the
+partitions padded to one insertion; buffer the nets that go round the strip with their routed
+length (a repair after the final global route, or buffers placed by script in the channels); give
+the core reset a tree of its own or a register stage per station group; find the east branch's
+extra delay; and look at the IR drop into the partitions through the M7 straps.
