@@ -44,9 +44,11 @@ Sign-off run
 ------------
 
 ``signoff run signoff/fdb_top.toml --record`` (all checks, both modes, every corner) ended in
-SIGNOFF FAIL. Passed: lock, size, structure, design, parasitics, corners, grid, constrained, equiv,
-exceptions, sdc, placement, power, macros, bench, coverage, routing, gatesim, rtl, lvs (traced
-metal, no device extraction on asap7), DRC_RESULT and MUTANTS_RESULT. Failed:
+SIGNOFF FAIL (1 h 23 min on 5 jobs, most of it DRC on 264 of the die's 1,320 windows). Passed:
+lock, size, structure, design, parasitics, corners, grid, constrained, equiv, exceptions, sdc,
+placement, power (421.7 mW), macros, bench, coverage, routing, gatesim, rtl, lvs (traced metal, no
+device extraction on asap7), mutants and goals; levels is open on the partitions' own open items.
+Failed:
 
 - crossings: the top's configuration had no ``[[crossing]]`` entries (257 crossings unlisted). The
   entries are now in signoff/fdb_top.toml (handshake synchronizers, the held command and response
@@ -63,6 +65,9 @@ metal, no device extraction on asap7), DRC_RESULT and MUTANTS_RESULT. Failed:
   limit, on top nets that go round the central strip.
 - ir: 3.95% on VDD and 4.00% on VSS against 3% (27.7 mV at u_rep0, 28.0 mV at u_rep2), with the
   552 bump feed points per rail of flow/fdb_top/power_sources.toml.
+- drc: 21,528 V6 spacing markers (45 nm) in the top grid's M2 to M7 via stacks, whose
+  ``add_pdn_connect`` has no ``-cut_pitch``; the partitions' M6 to M7 connections have one and are
+  clean.
 
 Flat timing
 -----------
@@ -222,7 +227,7 @@ report and flat timing read them with both partitions' extracted SPEF:
 
 Flat timing on the global-routed database with the same estimate: func setup -805.7 ps at SS
 (289 endpoints) and -232.2 ps at FF (6), worst on the rep3 to engine scan link that the flat
-session does not except; hold met (+30.9 and +12.2 ps); shift met. The session ended in this top's
+session does not except; hold met (+30.9 and +12.2 ps); shift met. The run was stopped in this top's
 detailed route, so there is no extracted figure for it.
 
 Other figures

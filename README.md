@@ -82,7 +82,7 @@ modes and all corners:
 Flat timing, the clock report, the IR sum, the hold-buffer and SLVT script and the scan shift
 simulation ran on the routed top (runs/fdb_top_routed.rst). The scan links between partitions have
 a setup-only false path in functional mode, proved by tests/scan_links. `make signoff` ran from a
-clean clone through both partitions; the session ended in the top's detailed route, so it has no
+clean clone through both partitions; it was stopped in the top's detailed route, so it has no
 result yet.
 
 Open, with their causes in the run records:
