@@ -94,6 +94,8 @@ Open, with their causes in the run records:
 - input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 11.03% of its cell area, and the engine's one net of 95 loads;
+- scripts/flat_timing.tcl does not apply the scan-link exception (its -through partition pins match
+  no path in the flat netlist), so the flat func setup figures still include the scan links;
 - the top's IR drop (3.95% and 4.00% against its 2% share) and the V6 spacing in its via stacks;
 - the IR-drop shares: sign-off cannot tighten the locked 3% per level (pending ir_shares);
 - the top's station fences, which make detailed placement fail, so the stations are placed freely;
