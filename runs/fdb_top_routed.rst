@@ -82,10 +82,10 @@ SPEF (``make -f scripts/timing.mk flat-timing``, one sta session per mode and co
      - Setup
      - Hold
    * - func, SS
-     - -1,524.0 ps, 937 endpoints
+     - -1,085.7 ps, 929 endpoints
      - -375.0 ps, 309 endpoints
    * - func, FF
-     - -836.8 ps, 332 endpoints
+     - -674.1 ps, 324 endpoints
      - -387.3 ps, 363 endpoints
    * - shift, SS
      - +192.7 ps
@@ -104,11 +104,14 @@ state ``(!D * !SE) + (!D * !SI) + (SE * !SI)`` does not depend on SI while SE is
 refuses a netlist with two chains cross-wired and a flop model that follows SI with SE at 0. Hold
 on the links stays checked.
 
-The flat session does not apply that exception: its ``-through`` hierarchical partition pins (and,
-tried on the second pass's global route, the nets on them) match no path in the flat netlist,
-while sign-off, which reads the partitions as cells, excepts 788 endpoints with it. So the flat
-setup figures above still include the scan links (the worst flat setup paths end on SI pins in
-u_rep2 and u_central); the flat hold figures are not affected.
+The exception first named both ends of each link, ``-through`` the sending partition's scan_out
+pins and then the receiving one's scan_in pins. Sign-off, which reads the partitions as cells,
+excepted 788 endpoints with it, but the flat session matched no path with two hierarchical pins
+(func setup -1,524.0 ps at SS and -836.8 ps at FF, worst on SI pins in u_rep2 and u_central). It
+now names only the receiving scan_in pins, which the sending scan_out alone drives; sign-off's
+slack, exceptions, sdc and constrained checks give the same figures with it (788 excepted
+endpoints), and the flat figures above are with it. The worst flat setup path now ends on
+``u_rep1/entry_word[3]`` (the engine's update port into rep1).
 
 The worst remaining hold path shows the main cause::
 
@@ -225,9 +228,11 @@ report and flat timing read them with both partitions' extracted SPEF:
      - up to 64.9 ps (rep2)
      - up to 56.3 ps
 
-Flat timing on the global-routed database with the same estimate: func setup -805.7 ps at SS
-(289 endpoints) and -232.2 ps at FF (6), worst on the rep3 to engine scan link that the flat
-session does not except; hold met (+30.9 and +12.2 ps); shift met. The run was stopped in this top's
+Flat timing on the global-routed database with the same estimate and the scan-link exception on
+the receiving pins: func setup -262.7 ps at SS (281 endpoints) and -58.8 ps at FF (3), worst into
+the engine's learn port (``u_central/learn_port_q[10]``); hold met (+30.9 and +12.2 ps at SS and FF); shift met. With the
+two-pin form, which the flat session did not match, it had read -805.7 ps on the rep3 to engine
+scan link. The run was stopped in this top's
 detailed route, so there is no extracted figure for it.
 
 Other figures

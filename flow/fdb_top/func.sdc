@@ -25,14 +25,16 @@ if {[info exists ::env(FDB_TEST_PINS_HELD)]} {
 # depend on SI while SE is 0. So no value on these wires is captured here; shift mode times them at
 # 10 ns. tests/scan_links checks those facts on the partitions' final netlists and the flop's
 # Liberty. Their hold stays checked, as shift needs it. In the first pass, timed at 800 ps, they
-# were the worst flat setup paths (-488 ps), as the wires go round the central strip.
-set_false_path -setup -through [get_pins {u_rep0/scan_out[*]}] -through [get_pins {u_rep1/scan_in[*]}]
+# were the worst flat setup paths (-488 ps), as the wires go round the central strip. The exception
+# names only the receiving partition's scan_in pins, which the previous partition's scan_out alone
+# drives: a second -through on the scan_out pins matched nothing in the flat netlist.
+set_false_path -setup -through [get_pins {u_rep1/scan_in[*]}]
 # (scan link rep1 to rep2, as above)
-set_false_path -setup -through [get_pins {u_rep1/scan_out[*]}] -through [get_pins {u_rep2/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_rep2/scan_in[*]}]
 # (scan link rep2 to rep3, as above)
-set_false_path -setup -through [get_pins {u_rep2/scan_out[*]}] -through [get_pins {u_rep3/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_rep3/scan_in[*]}]
 # (scan link rep3 to the central engine, as above)
-set_false_path -setup -through [get_pins {u_rep3/scan_out[*]}] -through [get_pins {u_central/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_central/scan_in[*]}]
 
 # Board
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

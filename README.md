@@ -34,7 +34,7 @@ gated clock, since fixed), so its first-pass figures stand beside the second.
 | Setup, every mode, SS, fdb_central | slack at least 0 | -12.2 ps, 2 endpoints (second pass) | runs/fdb_partitions_routed.rst |
 | Hold, every mode, FF, fdb_central | slack at least 0 | -12.9 ps, 98 input ports; output hold -1.0 ps (second pass) | runs/fdb_partitions_routed.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -923.3 ps at SS, hold -378.1 ps at FF | runs/fdb_top_routed.rst |
-| Setup and hold, flat across both levels | slack at least 0 | func setup -1,524.0 ps at SS and -836.8 ps at FF; hold -375.0 and -387.3 ps; shift setup met | runs/fdb_top_routed.rst |
+| Setup and hold, flat across both levels | slack at least 0 | func setup -1,085.7 ps at SS and -674.1 ps at FF; hold -375.0 and -387.3 ps; shift setup met (-262.7 and -58.8 ps func setup at SS and FF, hold met, estimated on the second pass's global route) | runs/fdb_top_routed.rst |
 | H-tree tap arrival spread | at most 20 ps at SS and FF | 146.3 ps at SS, 126.5 ps at FF (37.0 and 19.2 ps estimated after the second pass's tree) | runs/fdb_top_routed.rst |
 | Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 1,179.1 and 764.8 ps at SS, 928.0 and 659.1 ps at FF (527.8 and 115.7 ps at SS estimated after the second pass's tree) | runs/fdb_top_routed.rst |
 | Partitions' mean insertion | within 15 ps | 21 ps apart at SS, 4.5 ps at FF (second pass: replica 221.7 and 135.9 ps, engine 200.3 and 131.4 ps) | runs/fdb_partitions_routed.rst |
@@ -94,8 +94,6 @@ Open, with their causes in the run records:
 - input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 11.03% of its cell area, and the engine's one net of 95 loads;
-- scripts/flat_timing.tcl does not apply the scan-link exception (its -through partition pins match
-  no path in the flat netlist), so the flat func setup figures still include the scan links;
 - the top's IR drop (3.95% and 4.00% against its 2% share) and the V6 spacing in its via stacks;
 - the IR-drop shares: sign-off cannot tighten the locked 3% per level (pending ir_shares);
 - the top's station fences, which make detailed placement fail, so the stations are placed freely;
