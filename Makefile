@@ -2,7 +2,7 @@
 
 NUM_CORES ?= 4
 
-.PHONY: test model place early cases signoff views clean
+.PHONY: test model place early cases signoff views partition-views clean
 
 # the landing checks, as CI runs them
 test:
@@ -23,11 +23,17 @@ place:
 
 # every level from a clean checkout to GDS and the hand-off views, then the signoff command and
 # the project's own checks (hours; outside CI)
-views:
-	$(MAKE) -C flow -j2 replica-views central-views NUM_CORES=$(NUM_CORES)
+# The partitions build side by side, each on half the cores.
+PARTITION_CORES ?= $(shell expr \( $(NUM_CORES) + 1 \) / 2)
+
+partition-views:
+	$(MAKE) -C flow -j2 replica-views central-views NUM_CORES=$(PARTITION_CORES)
+
+views: partition-views
 	$(MAKE) -C flow top-views NUM_CORES=$(NUM_CORES)
 
-signoff: views
+# The partitions' sign-off runs go beside the top's build (scripts/signoff.sh).
+signoff: partition-views
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 early:

@@ -25,15 +25,18 @@ check() {
 
 # A signoff run exits 0 on PASS and OPEN (every miss listed in signoff/pending), and 1 on FAIL.
 verdict() {
-  local level=$1
-  timeout 4h signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" --record
+  local level=$1 threads=$2
+  timeout 4h signoff run "signoff/$level.toml" -j "$threads" --out "$out/$level" --record
 }
 
-# the command, partitions side by side, then the top
-check signoff_fdb_replica verdict fdb_replica &
-check signoff_fdb_central verdict fdb_central &
+# The partitions' views are built (make partition-views). Their runs of the command go side by
+# side with the top's build, a quarter of the cores each, then the top's run.
+quarter=$(( (jobs + 3) / 4 ))
+check signoff_fdb_replica verdict fdb_replica "$quarter" &
+check signoff_fdb_central verdict fdb_central "$quarter" &
+check top_views make --no-print-directory -C flow top-views NUM_CORES="$jobs"
 wait
-check signoff_fdb_top verdict fdb_top
+check signoff_fdb_top verdict fdb_top "$jobs"
 
 # flat timing and the clock tree across both levels
 check flat_timing make --no-print-directory -f scripts/timing.mk flat-timing

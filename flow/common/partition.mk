@@ -56,6 +56,8 @@ export HOLD_SLACK_MARGIN      = 15
 # Repair keeps slews 10% inside the limit: the engine's first routed pass had 11 pins at 0.3226 ns
 # against 0.32 ns at FF after extraction.
 export SLEW_MARGIN = 10
+# and splits nets of more than 40 loads (flow/common/stage_setup.tcl)
+export FDB_MAX_FANOUT = 40
 
 # routing: M2 to M6
 export MIN_ROUTING_LAYER = M2

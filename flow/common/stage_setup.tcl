@@ -12,3 +12,10 @@ if {[odb::dbBoolProperty_find [ord::get_db_block] fdb_clock_tree_built] ne "NULL
   set ::clock_tree_built 1
 }
 read_sdc $::env(FDB_SDC_FILE)
+
+# Repair splits nets with more loads than FDB_MAX_FANOUT. This is the flow's own limit: the modes'
+# SDC sets none. The engine's second routed pass had one placement buffer driving 95 loads, which
+# broke the slew limit at every corner once routed (0.404 ns against 0.32 ns at FF).
+if {[info exists ::env(FDB_MAX_FANOUT)]} {
+  set_max_fanout $::env(FDB_MAX_FANOUT) [current_design]
+}
