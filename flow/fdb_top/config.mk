@@ -2,6 +2,7 @@
 
 FDB_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FDB_ROOT := $(abspath $(FDB_TOP_DIR)/../..)
+export FDB_ROOT
 
 export DESIGN_NAME = fdb_top
 export DESIGN_NICKNAME = fdb_top
@@ -69,7 +70,14 @@ export SKIP_REPORT_METRICS = 1
 # (GPL-0307). The channels hold 4% of cells, so neither is needed.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_DETAIL_PLACE_TCL = $(FDB_ROOT)/flow/common/place_repair.tcl
+# Nets between the west and east halves go round the central strip: a buffer at the far mouth of
+# the channel that each is to take, then repair (flow/fdb_top/channel_repeaters.tcl, which ends
+# with flow/common/place_repair.tcl).
+export POST_DETAIL_PLACE_TCL = $(FDB_TOP_DIR)/channel_repeaters.tcl
+# Timing repair keeps those buffers: its buffer removal took 24 of 317 out in a trial, and the nets
+# that it joined again went straight across the strip, where global routing overflowed (GRT-0116).
+export SKIP_BUFFER_REMOVAL = 1
+export FDB_CHANNEL_BUFFER = BUFx4_ASAP7_75t_L
 
 # Clock tree: own H-tree to the partition taps, station trees below the taps
 export PRE_CTS_TCL = $(FDB_TOP_DIR)/clock_tree.tcl

@@ -12,7 +12,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.4
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# V6 cuts in the M2 to M7 stacks at the default 34 nm spacing break the deck's 45 nm rule (the first
+# routed top had 21,528 such markers).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # V8 cuts at the default pitch break the GDS wire check.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
