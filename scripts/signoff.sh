@@ -47,6 +47,10 @@ for level in fdb_replica fdb_central fdb_top; do
   check "targets_$level" env ODB="build/$level/results/asap7/$level/base/6_final.odb" \
     timeout 10m openroad -no_init -exit -threads 1 scripts/check_targets.tcl
 done
+# the top's own drop, bumps to partition pins, standing in for the command's top-level IR figure,
+# and its refused bad input (one bump)
+check ir_top make --no-print-directory -f scripts/timing.mk ir-top
+check ir_top_fails make --no-print-directory -f scripts/timing.mk ir-top-fails
 check ir_sum python3 scripts/ir_sum.py "$out/fdb_top" u_rep0,u_rep1,u_rep2,u_rep3="$out/fdb_replica" \
   u_central="$out/fdb_central"
 

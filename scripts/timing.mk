@@ -1,4 +1,5 @@
-# Flat timing and clock reports of fdb_top across both levels (make -f scripts/timing.mk TARGET)
+# Flat timing and clock reports of fdb_top across both levels, and the top's own IR drop
+# (make -f scripts/timing.mk TARGET)
 
 TIMING_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 FDB_ROOT ?= $(abspath $(dir $(TIMING_MK))..)
@@ -9,7 +10,7 @@ FLAT_TIMEOUT ?= 30m
 FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
 flat_sta = timeout $(FLAT_TIMEOUT) $(STA) -no_init -no_splash -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing clock-report flat-timing-fails clock-report-fails
+.PHONY: flat-timing clock-report flat-timing-fails clock-report-fails ir-top ir-top-fails
 
 # Flat timing
 # One sta session per mode and corner, four at a time. The script itself exits 0 on slack misses,
@@ -112,3 +113,33 @@ clock-report-fails:
 	after=$$(sed -n 's/^tap_$(DELAYED_TAP)_ps = //p' $(FAIL_DIR)/delayed_tap/summary.txt); \
 	echo "tap $(DELAYED_TAP): $$before ps as built, $$after ps delayed"; \
 	awk -v before="$$before" -v after="$$after" 'BEGIN { exit !(before != "" && after - before > 20) }'
+
+# The top's own IR drop, bumps to partition pins, on each rail (scripts/ir_top.tcl, which stands in
+# for the sign-off command's top-level figure; see the script's head)
+IR_DIR = $(FDB_ROOT)/build/ir_top
+IR_DB = $(or $(FDB_TOP_DB),$(FDB_ROOT)/build/fdb_top/results/asap7/fdb_top/base/6_final.odb)
+IR_POWER = $(or $(FDB_IR_POWER),$(FDB_ROOT)/runs/signoff.csv)
+ir_top = FDB_IR_DB=$(IR_DB) FDB_IR_POWER=$(IR_POWER) timeout 30m openroad -no_init -exit -threads 1 \
+	$(FDB_ROOT)/scripts/ir_top.tcl
+
+ir-top:
+	@mkdir -p $(IR_DIR)
+	@status=0; for net in VDD VSS; do \
+	  FDB_IR_NET=$$net FDB_IR_SOURCES=$(FDB_ROOT)/flow/fdb_top/power_sources.toml FDB_IR_OUT=$(IR_DIR) \
+	    $(ir_top) >$(IR_DIR)/$$net.log 2>&1 || status=1; \
+	  echo "$$net: $$(grep -h '^worst_drop_pct\|^worst_at\|^error\|^verdict' $(IR_DIR)/$$net.log | tr '\n' ' ')"; \
+	  grep -qs '^verdict = PASS' $(IR_DIR)/$$net.log || status=1; \
+	done; exit $$status
+
+# Failing case: the feed points of the first bump alone must break the limit.
+ir-top-fails:
+	@mkdir -p $(IR_DIR)/fails
+	@awk '/^sources\.VDD = \[/ { print; count = 0; inside = 1; next } \
+	  inside && /^\]/ { print; inside = 0; next } \
+	  inside { if (++count <= 12) { sub(/,$$/, ""); line = (count == 1 ? "" : ",\n") $$0; printf "%s", line } if (count == 12) print ""; next } \
+	  { print }' $(FDB_ROOT)/flow/fdb_top/power_sources.toml >$(IR_DIR)/fails/one_bump.toml
+	@if FDB_IR_NET=VDD FDB_IR_SOURCES=$(IR_DIR)/fails/one_bump.toml FDB_IR_OUT=$(IR_DIR)/fails \
+	  $(ir_top) >$(IR_DIR)/fails/one_bump.log 2>&1; then \
+	  echo "ir_top.tcl passed with one bump"; exit 1; fi
+	@grep '^feed_points\|^worst_drop_pct\|^verdict' $(IR_DIR)/fails/one_bump.log
+	@grep -q '^verdict = FAIL' $(IR_DIR)/fails/one_bump.log && grep -q '^worst_drop_pct' $(IR_DIR)/fails/one_bump.log

@@ -3,7 +3,14 @@
 # The H-tree runs up from the port into the south channel, west and east in that channel, up the
 # channels beside the central strip and into the middle channels to the replica pins. The central
 # engine's branch goes up the west channel and back down to its pin, so that every branch has
-# three buffers and about the same wire length. Waypoints are in um.
+# four buffers and about the same wire length. Waypoints are in um.
+#
+# A buffer stands at each corner where the tree turns from the south channel into a column channel
+# (the mouths), and the tree's nets down to the branch buffers are dont_touch (the tap nets stay
+# free for the partitions' delay buffers after the tree). Without them the tree builder's clock-net repair
+# put one repeater on the root net in the west channel and drove the east branch from it, a net
+# that must go round the strip: the east taps came 139 to 146 ps late after extraction in the first
+# routed pass, and on the third pass's partitions global routing could not fit that net (GRT-0116).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -85,12 +92,19 @@ set central [list $west_channel_x $central_y]
 set root_buffer [add_buffer htree_root {*}$root]
 [$root_buffer findITerm A] connect $clk_net
 set root_net [add_net clk_htree_root $root_buffer]
+foreach side {west east} {
+  set mouth($side) [add_buffer htree_mouth_$side [set ${side}_channel_x] $south_y]
+  [$mouth($side) findITerm A] connect $root_net
+  set mouth_net($side) [add_net clk_htree_mouth_$side $mouth($side)]
+}
 set branch(west) [add_buffer htree_west {*}$west]
 set branch(east) [add_buffer htree_east {*}$east]
 set branch(central) [add_buffer htree_central {*}$central]
+set tree_nets [list $root_net $mouth_net(west) $mouth_net(east)]
 foreach side {west east central} {
-  [$branch($side) findITerm A] connect $root_net
+  [$branch($side) findITerm A] connect $mouth_net([expr {$side eq "east" ? "east" : "west"}])
   set branch_net($side) [add_net clk_htree_$side $branch($side)]
+  lappend tree_nets $branch_net($side)
 }
 set feeds [dict create u_rep0 west u_rep1 west u_rep2 east u_rep3 east u_central central]
 set tap_xy(u_rep0) [list [lindex $pin(u_rep0) 0] $tap_y(u_rep0)]
@@ -148,6 +162,11 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   puts "Station sinks on the $name tap: $count"
 }
 global_connect
+
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+puts "H-tree: [llength $tree_nets] nets set dont_touch"
 
 # The tree builder works below the station roots and on ring_clk only, and leaves the H-tree as it is.
 set ring_net [[$block findBTerm ring_clk] getNet]
