@@ -7,8 +7,8 @@
 # pass repair left them unbuffered, the core reset reached the pipe 2 key station through a 533 ps
 # wire, and 918 pins broke the slew limit (runs: top, first routed pass). Each crossing net here gets
 # a buffer at the far mouth of the channel that it is to take, which drives the loads on the far
-# side. A Manhattan estimate from the driver to that mouth is the length of the way round, so the
-# estimate of each piece follows the route, and repair sizes and buffers them like any net.
+# side, and one at the near mouth, which drives the far one along the channel. The estimate of each
+# piece then follows the route, and repair sizes and buffers them like any net.
 #
 # The step runs on legal positions: before detailed placement, global placement had left some
 # cells over the strip, whose nets it then missed (a first trial ahead of repair_design: 240 nets,
@@ -119,28 +119,39 @@ foreach net [$block getNets] {
   lappend crossing [list $net $driver_side [dict get $sides $far] [expr {$ysum / $count}]]
 }
 
-# The buffers of one mouth stand on a 5 x 5 grid of 2 um around it; legalizing spreads the rest.
+# Each crossing net gets a near buffer at the mouth on its driver's side and a far buffer at the
+# other mouth: the piece between them runs straight along the channel, and every other piece stays
+# on one side of the strip. With the far buffer alone, repair put long-wire repeaters on the
+# driver's piece at the corner of an L that ran across the strip (a trial on the third pass's
+# partitions: global routing overflowed, GRT-0116). The buffers of one mouth stand on a 5 x 5 grid
+# of 2 um around it, inside the channels; legalizing spreads the rest.
 set added 0
 foreach item $crossing {
   lassign $item net near loads y
   set far [expr {$near eq "west" ? "east" : "west"}]
   set way [expr {$y > $middle_y ? "north" : "south"}]
-  set slot [incr used($far,$way)]
-  set x [expr {$mouth_x($far) + (($slot % 5) - 2) * 2 * $dbu}]
-  set y [expr {$mouth_y($way) + ((($slot / 5) % 5) - 2) * 2 * $dbu}]
-  set buffer [place_buffer channel_far_$added $x $y]
+  foreach side [list $far $near] {
+    set slot [incr used($side,$way)]
+    set at_x($side) [expr {$mouth_x($side) + (($slot % 5) - 2) * 2 * $dbu}]
+    set at_y($side) [expr {$mouth_y($way) + ((($slot / 5) % 5) - 2) * 2 * $dbu}]
+  }
+  set far_buffer [place_buffer channel_far_$added $at_x($far) $at_y($far)]
   set far_net [odb::dbNet_create $block channel_far_net_$added]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $far_net
   }
-  [$buffer findITerm Y] connect $far_net
-  [$buffer findITerm A] connect $net
+  [$far_buffer findITerm Y] connect $far_net
+  set near_buffer [place_buffer channel_near_$added $at_x($near) $at_y($near)]
+  set along_net [odb::dbNet_create $block channel_along_net_$added]
+  [$near_buffer findITerm A] connect $net
+  [$near_buffer findITerm Y] connect $along_net
+  [$far_buffer findITerm A] connect $along_net
   incr added
 }
 global_connect
-puts [format "Channel repeaters: %d crossing nets, one buffer each (%d clock nets and %d nets with far ports left out)" \
-  $added $skipped_clock $skipped_port]
+puts [format "Channel repeaters: %d crossing nets, %d buffers (%d clock nets and %d nets with far ports left out)" \
+  $added [expr {2 * $added}] $skipped_clock $skipped_port]
 
 # Slew and capacitance on the new pieces, then the flow's setup repair after detailed placement
 estimate_parasitics -placement
