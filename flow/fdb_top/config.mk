@@ -89,8 +89,10 @@ export FDB_CENTRAL_INSERTION_FILE = $(CENTRAL_DIR)/fdb_central_insertion_ss.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FDB_TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-# The H-tree and the station trees route on M6 and M7.
-export MIN_CLK_ROUTING_LAYER = M6
+# The H-tree and the station trees route on M4 to M7. On M6 and M7 alone, the station trees that
+# cross the central strip through the south channel had only M6 there, and global routing
+# overflowed (GRT-0116, third pass, with the channel repeaters in that channel).
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Routing: M1 to M7 for signals, M8 and M9 for the supply
 export MIN_ROUTING_LAYER = M2
