@@ -224,3 +224,62 @@ clk port through buffers alone (053a34b); on the same placed replica the SRAM th
 The two partitions' extracted mean insertion now differs by 21 ps at SS and 4.5 ps at FF, against
 48 and 16 ps in the first pass. The engine's slew misses come from one high-fanout net that the
 flow leaves with 95 loads; the SDC sets no fanout limit.
+
+Third pass (make signoff at 0a75146, clean clone)
+-------------------------------------------------
+
+``make signoff NUM_CORES=14`` rebuilt both partitions from an empty build folder in a fresh clone
+of 0a75146, seven threads a partition (``PARTITION_CORES``), with two changes since the second
+pass: SRAM clock pins only on leaves of the ungated tree (053a34b), and repair splitting nets of
+more than 40 loads (``FDB_MAX_FANOUT``, a flow-only limit in flow/common/stage_setup.tcl; the modes'
+SDC sets none). The replica took 1 h 24 min to its views (detailed routing 1 h 8 min) and the engine
+1 h 4 min (routing 42 min), both with 0 violations. The partitions' files did not change after
+0a75146 (the later commits of this pass touch the top, the scripts and the records). The first
+start of the partitions' sign-off runs stopped at once on files that an interrupted start had left
+in their folders; they ran again in a second ``make signoff`` at 470751f, with ``--record``
+(runs/signoff.csv), 4 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fdb_replica
+     - fdb_central
+   * - verdict
+     - SIGNOFF OPEN: every miss pending (slack), 25 checks pass
+     - SIGNOFF FAIL: slack and electrical, on eight pending rows that no longer fail (the slew on
+       the net of 95 loads and the output hold of scan_out[2], gone); those rows are now removed
+   * - setup, SS
+     - -3.6 ps, upd_i[58] to entry_word[58], 4 of 8,544 endpoints
+     - -7.4 ps, scan_in[3] to the SI pin of u_regs.pos[0], 1 of 9,641 endpoints
+   * - hold, FF
+     - -17.5 ps, key_i[58] to key_q[58], 43 input-port endpoints
+     - -11.8 ps, lrn3_i[45] to learn_port_q[255], 97 input-port endpoints
+   * - output hold, FF
+     - met
+     - met
+   * - data slew and capacitance
+     - met
+     - met (95 pins over in the second pass)
+   * - equivalence, RTL, gate-level simulation
+     - pass (the second pass's gated SRAM clock is gone)
+     - pass
+   * - clock slew, IR drop, bench, coverage, mutants, DRC, LVS, crossings
+     - pass
+     - pass
+   * - extracted mean insertion SS / TT / FF
+     - 219.8 / 165.8 / 134.5 ps
+     - 199.3 / 155.0 / 129.3 ps
+   * - hold buffers (scripts/check_targets.tcl)
+     - 10.88% of cell area (3,456 cells), over 10%
+     - 5.15%
+   * - SLVT (scripts/check_targets.tcl)
+     - 8.45% of 18,243 cells
+     - 11.03% of 30,465 cells
+   * - power (sign-off)
+     - 81.7 mW
+     - 84.0 mW
+
+The partitions' mean insertion differs by 20.5 ps at SS and 5.2 ps at FF. The input-port hold
+misses keep the cause found in the second pass. The pictures runs/fdb_replica_routed.png and
+runs/fdb_central_routed.png are of this pass's GDS.

@@ -4,35 +4,35 @@ fdb_central,bench_latency_cycles,9
 fdb_central,bench_latency_spread_cycles,0
 fdb_central,bench_lookup_rate_mlps,1210.9
 fdb_central,bench_parity_repair_slots,2818
-fdb_central,cell_area_um2,4345.07
-fdb_central,core_area_um2,21752.9
-fdb_central,die_area_um2,22488.9
+fdb_central,cell_area_um2,4263.31
+fdb_central,core_area_um2,21608.3
+fdb_central,die_area_um2,22343.3
 fdb_central,excepted_endpoints,0
 fdb_central,exceptions,2
-fdb_central,hold_slack_ns,-0.014723
+fdb_central,hold_slack_ns,-0.011766
 fdb_central,period_ns,0.8
-fdb_central,power_mw,84.4632
-fdb_central,setup_slack_ns,-0.013875
-fdb_central,synth_cells,27935
-fdb_central,timed_endpoints,20360
-fdb_central,wire_length_um,274151
+fdb_central,power_mw,83.9964
+fdb_central,setup_slack_ns,-0.007426
+fdb_central,synth_cells,27799
+fdb_central,timed_endpoints,19864
+fdb_central,wire_length_um,270419
 fdb_replica,bench_cycles,12365
 fdb_replica,bench_latency_cycles,9
 fdb_replica,bench_latency_spread_cycles,0
 fdb_replica,bench_lookup_rate_mlps,1210.9
 fdb_replica,bench_parity_repair_slots,2818
-fdb_replica,cell_area_um2,3166
-fdb_replica,core_area_um2,19086.7
-fdb_replica,die_area_um2,19686.8
+fdb_replica,cell_area_um2,3152.28
+fdb_replica,core_area_um2,19072.8
+fdb_replica,die_area_um2,19675.2
 fdb_replica,excepted_endpoints,0
 fdb_replica,exceptions,2
-fdb_replica,hold_slack_ns,-0.017583
+fdb_replica,hold_slack_ns,-0.017517
 fdb_replica,period_ns,0.8
-fdb_replica,power_mw,81.7248
-fdb_replica,setup_slack_ns,-0.000792
+fdb_replica,power_mw,81.7308
+fdb_replica,setup_slack_ns,-0.003648
 fdb_replica,synth_cells,13181
 fdb_replica,timed_endpoints,17376
-fdb_replica,wire_length_um,186167
+fdb_replica,wire_length_um,185223
 fdb_top,bench_cycles,12365
 fdb_top,bench_latency_cycles,9
 fdb_top,bench_latency_spread_cycles,0
