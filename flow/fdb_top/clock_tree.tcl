@@ -135,8 +135,12 @@ foreach name {u_rep0 u_rep2 u_central} {
   puts [format "H-tree branch to %-9s %.1f um" $name $length]
 }
 
-# Every other clk sink hangs from the nearest tap. A station next to a partition thus hangs from
-# the tap of the partition that it feeds.
+# Every other clk sink hangs from the nearest tap on its side of the central strip. A station next
+# to a partition thus hangs from the tap of the partition that it feeds. The engine's tap stands in
+# the south channel under the strip: east of the strip it served the pipe 3 key stations too, and
+# their leaf nets, driven from the west, could not be routed round the strip (GRT-0116, third pass).
+set strip_west [micron [$box(u_central) xMin]]
+set strip_east [micron [$box(u_central) xMax]]
 set ::fdb_station_sinks [dict create]
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
@@ -144,9 +148,16 @@ foreach iterm [$clk_net getITerms] {
     continue
   }
   set xy [pin_xy $iterm]
+  if {[lindex $xy 0] > $strip_east} {
+    set candidates {u_rep2 u_rep3}
+  } elseif {[lindex $xy 0] < $strip_west} {
+    set candidates {u_rep0 u_rep1 u_central}
+  } else {
+    set candidates {u_rep0 u_rep1 u_rep2 u_rep3 u_central}
+  }
   set best ""
   set best_distance 1e9
-  foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
+  foreach name $candidates {
     set d [distance $xy $tap_xy($name)]
     if {$d < $best_distance} {
       set best $name
