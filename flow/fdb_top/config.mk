@@ -73,7 +73,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Nets between the west and east halves go round the central strip: a buffer at the far mouth of
 # the channel that each is to take, then repair (flow/fdb_top/channel_repeaters.tcl, which ends
 # with flow/common/place_repair.tcl).
+FDB_CHANNEL_REPEATERS ?= 1
+ifeq ($(FDB_CHANNEL_REPEATERS),1)
 export POST_DETAIL_PLACE_TCL = $(FDB_TOP_DIR)/channel_repeaters.tcl
+else
+export POST_DETAIL_PLACE_TCL = $(FDB_ROOT)/flow/common/place_repair.tcl
+endif
 # Timing repair keeps those buffers: its buffer removal took 24 of 317 out in a trial, and the nets
 # that it joined again went straight across the strip, where global routing overflowed (GRT-0116).
 export SKIP_BUFFER_REMOVAL = 1
