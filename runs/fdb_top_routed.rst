@@ -235,6 +235,42 @@ two-pin form, which the flat session did not match, it had read -805.7 ps on the
 scan link. The run was stopped in this top's
 detailed route, so there is no extracted figure for it.
 
+Third pass of the top, on the third pass's partitions (to global route)
+-----------------------------------------------------------------------
+
+The top was built in the clean clone of the partitions' third pass (runs/fdb_partitions_routed.rst)
+with ``make -C flow top-views NUM_CORES=14``, after each change below, from the stage that the
+change touched. Findings and changes, in order:
+
+- V6 spacing in the top grid: the M2 to M7 stacks used a V6 array with 34 nm spacing
+  (``via6_7_544_36_1_8_66_66``). ``add_pdn_connect -cut_pitch 0.078`` gives 46 nm
+  (``via6_7_544_36_1_7_78_78``), read back from the vias that pdngen made on the top floorplan.
+  Sign-off's DRC has not run on it yet.
+- The east taps' extra delay: the tree builder's clock-net repair (``-repair_clock_nets``) put one
+  repeater on the H-tree's root net in the west column channel (``wire1003`` in the second pass,
+  ``wire1567`` in the third) and drove the east branch buffer from it, a net that must go round the
+  strip. That explains the east taps' 139 to 146 ps after extraction in the first routed pass, and
+  on the third pass's partitions global routing could not fit it (GRT-0116, 13,247 M6 overflow).
+  The tree now has a buffer at each mouth of the south channel (``htree_mouth_west`` and
+  ``htree_mouth_east``) and its nets down to the branch buffers are dont_touch
+  (flow/fdb_top/clock_tree.tcl).
+- Station sinks east of the strip took the engine's tap, which stands in the south channel under
+  the strip; their leaf nets were driven from the west and could not be routed round it (six
+  ``clknet_*_clk_station_u_central`` nets over the strip, found by a global route with
+  ``-allow_congestion`` and the nets' guides). East sinks now hang only from the east taps.
+- Clock nets route on M4 to M7 (M6 and M7 before).
+- Channel repeaters (flow/fdb_top/channel_repeaters.tcl, ``FDB_CHANNEL_REPEATERS``): every net from
+  one half to the other gets a buffer at each mouth of the channel that it is to take, so that the
+  placement estimate follows the way round the strip (317 nets). Repair now sees the detours: the
+  worst setup slack after the tree read -355 to -389 ps against -165 ps without the buffers, the
+  worst paths being the static ``half`` input into rep2 and rep3 (-382 ps) and the core reset into
+  the key and result stations (-223 to -302 ps). Three trials on the way: inserted ahead of
+  repair_design they missed the cells that global placement had left over the strip; timing
+  repair's buffer removal took 16 to 24 of them out and the nets it joined ran straight across the
+  strip (now ``SKIP_BUFFER_REMOVAL = 1``); with a far buffer alone repair put long-wire repeaters at
+  the corner of an L across the strip. With all of the above, global routing still ended with
+  overflow (GRT-0116, about 18,000 on M6), with no net left over the strip; its cause is not found.
+
 Other figures
 -------------
 

@@ -20,31 +20,31 @@ doc/design_review.rst and the integration notes doc/integration.rst.
 
 Figures name their run record in runs/, which names the commit. Timing figures are sign-off's, at
 SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and nets and 10% on the
-SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. The top is in its
-first routed pass, built on the partitions' first pass; the partitions' figures are from their
-second pass where it is valid (the engine), and the replica's second pass is invalid (an SRAM on a
-gated clock, since fixed), so its first-pass figures stand beside the second.
+SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. The partitions'
+figures are from their third pass (``make signoff`` in a clean clone at 0a75146); the top's are
+from its first routed pass, built on the partitions' first pass, since the top on the third pass's
+partitions has not passed global routing yet (runs/fdb_top_routed.rst).
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload |
 | Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run |
-| Setup, every mode, SS, fdb_replica | slack at least 0 | -0.8 ps, 1 endpoint (first pass); -1.5 ps, 2 endpoints (second) | runs/fdb_partitions_routed.rst |
-| Hold, every mode, FF, fdb_replica | slack at least 0 | -17.6 ps, 77 input ports (first pass); -17.1 ps, 57 (second) | runs/fdb_partitions_routed.rst |
-| Setup, every mode, SS, fdb_central | slack at least 0 | -12.2 ps, 2 endpoints (second pass) | runs/fdb_partitions_routed.rst |
-| Hold, every mode, FF, fdb_central | slack at least 0 | -12.9 ps, 98 input ports; output hold -1.0 ps (second pass) | runs/fdb_partitions_routed.rst |
+| Setup, every mode, SS, fdb_replica | slack at least 0 | -3.6 ps, 4 endpoints (third pass) | runs/fdb_partitions_routed.rst |
+| Hold, every mode, FF, fdb_replica | slack at least 0 | -17.5 ps, 43 input ports (third pass) | runs/fdb_partitions_routed.rst |
+| Setup, every mode, SS, fdb_central | slack at least 0 | -7.4 ps, 1 endpoint (third pass) | runs/fdb_partitions_routed.rst |
+| Hold, every mode, FF, fdb_central | slack at least 0 | -11.8 ps, 97 input ports; output hold met (third pass) | runs/fdb_partitions_routed.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -923.3 ps at SS, hold -378.1 ps at FF | runs/fdb_top_routed.rst |
 | Setup and hold, flat across both levels | slack at least 0 | func setup -1,085.7 ps at SS and -674.1 ps at FF; hold -375.0 and -387.3 ps; shift setup met (-262.7 and -58.8 ps func setup at SS and FF, hold met, estimated on the second pass's global route) | runs/fdb_top_routed.rst |
-| H-tree tap arrival spread | at most 20 ps at SS and FF | 146.3 ps at SS, 126.5 ps at FF (37.0 and 19.2 ps estimated after the second pass's tree) | runs/fdb_top_routed.rst |
+| H-tree tap arrival spread | at most 20 ps at SS and FF | 146.3 ps at SS, 126.5 ps at FF (37.0 and 19.2 ps estimated after the second pass's tree); the east taps' extra delay came from a repeater that the tree builder put on the root net, now prevented (not yet routed) | runs/fdb_top_routed.rst |
 | Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 1,179.1 and 764.8 ps at SS, 928.0 and 659.1 ps at FF (527.8 and 115.7 ps at SS estimated after the second pass's tree) | runs/fdb_top_routed.rst |
-| Partitions' mean insertion | within 15 ps | 21 ps apart at SS, 4.5 ps at FF (second pass: replica 221.7 and 135.9 ps, engine 200.3 and 131.4 ps) | runs/fdb_partitions_routed.rst |
-| Hold buffers | under 10% of standard-cell area | replica 11.03% (10.62% first pass), central 5.24%, top 7.09% | scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | replica 8.34%, central 11.00%, top 9.78% | scripts/check_targets.tcl |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | VDD 4.43% (top 3.95% + replica 0.47%), VSS 4.44% (top 4.00% + replica 0.45%) | scripts/ir_sum.py |
-| Clock slew at TT | at most 60 ps | partitions met (second pass); top 491.1 ps at 119 station clock pins | runs/fdb_top_routed.rst |
-| Data slew and capacitance | Liberty's limits | engine 95 pins over (one net of 95 loads); top 918 pins over slew, 129 over capacitance | runs/fdb_top_routed.rst |
-| DRC and LVS | clean | partitions pass; the top passes LVS and fails DRC on V6 spacing in its grid's via stacks (21,528) | sign-off |
-| Bench, gate-level simulation, equivalence, crossings | pass | pass at the engine and the top (crossings after listing them), and at the replica's first pass | sign-off |
+| Partitions' mean insertion | within 15 ps | 20.5 ps apart at SS, 5.2 ps at FF (third pass: replica 219.8 and 134.5 ps, engine 199.3 and 129.3 ps) | runs/fdb_partitions_routed.rst |
+| Hold buffers | under 10% of standard-cell area | replica 10.88% (third pass), central 5.15% (third pass), top 7.09% (first pass) | scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | replica 8.45%, central 11.03% (third pass), top 9.78% (first pass) | scripts/check_targets.tcl |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | VDD 4.43% (sign-off's top 3.95% + replica 0.47%), VSS 4.44% (top 4.00% + replica 0.45%); with the stand-in for the top's figure (scripts/ir_top.tcl, see Status) 1.66% and 1.40% (top 1.18% and 0.95%) | scripts/ir_sum.py, scripts/ir_top.tcl, first routed top |
+| Clock slew at TT | at most 60 ps | partitions met (third pass); top 491.1 ps at 119 station clock pins (first pass) | runs/fdb_top_routed.rst |
+| Data slew and capacitance | Liberty's limits | partitions met (third pass; the engine's net of 95 loads is split); top 918 pins over slew, 129 over capacitance (first pass) | runs/fdb_top_routed.rst |
+| DRC and LVS | clean | partitions pass (third pass); the top passes LVS and fails DRC on V6 spacing in its grid's via stacks (21,528, first pass; the stacks now have a 78 nm cut pitch, not yet checked by sign-off) | sign-off |
+| Bench, gate-level simulation, equivalence, crossings | pass | pass at both partitions (third pass) and at the top (crossings after listing them) | sign-off |
 | Coverage | 90% of lines and branches | replica 100 and 100%, central 97.0 and 97.2%, top 97.7 and 98.1% | sign-off coverage |
 | Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level | sign-off and CI |
 | Scan shift through every chain | passes | top (chains of 5,016 to 5,020, 1,483 and 241 flops), replica and central pass | tests/scan_shift |
@@ -53,8 +53,8 @@ Cell counts against the plan (taps, fill and decap not counted):
 
 | Level | Planned | First synthesis | Routed |
 | --- | --- | --- | --- |
-| fdb_replica (x4) | 21,000 | 13,065 | 18,356 (first pass), 18,266 (second) |
-| fdb_central | 23,000 | 28,117 | 30,857 (first pass), 30,353 (second) |
+| fdb_replica (x4) | 21,000 | 13,065 | 18,356 (first pass), 18,243 (third) |
+| fdb_central | 23,000 | 28,117 | 30,857 (first pass), 30,465 (third) |
 | fdb_top (own cells) | 10,000 | 5,176 | 7,621 |
 | all | 117,000 | 85,553 | 111,902 (first pass) |
 
@@ -68,33 +68,45 @@ than planned; no logic was added to reach a size.
 Not signed off. Every level is routed to GDS, and `signoff run` has run at every level in both
 modes and all corners:
 
-- fdb_replica: first pass SIGNOFF OPEN (every miss pending). Its second pass is invalid: one SRAM
-  clock pin hung from a clock-gated leaf, which sign-off's equivalence, RTL and gate-level checks
-  caught; the flow now takes only ungated leaves (053a34b), and the replica has not been rebuilt.
-- fdb_central: second pass SIGNOFF FAIL against the first pass's pending rows and record. Its
-  misses are input-port slack (setup -12.2 ps, hold -12.9 ps), one output hold of -1.0 ps and the
-  slew on one net of 95 loads, now pending; the first pass's clock slew and M4 spacing misses are
-  gone.
+- fdb_replica: third pass SIGNOFF OPEN: every miss is pending (input-port hold -17.5 ps, setup
+  -3.6 ps); 25 checks pass, equivalence and gate-level simulation among them.
+- fdb_central: third pass SIGNOFF FAIL only on eight pending rows that no longer failed (the slew
+  of the net of 95 loads and one output hold, both gone; the rows are now removed). Its misses are
+  input-port hold (-11.8 ps) and setup (-7.4 ps on one endpoint).
 - fdb_top: first pass SIGNOFF FAIL: slack, clocks, electrical, IR and DRC (V6 spacing in its own
   grid); its crossings were unlisted in that run and pass since (--only crossings). LVS, routing,
-  bench, gate-level simulation, equivalence, coverage and mutants pass.
+  bench, gate-level simulation, equivalence, coverage and mutants pass. The top on the third pass's
+  partitions has not passed global routing yet (runs/fdb_top_routed.rst).
+
+`make signoff` ran in a clean clone at 0a75146 and built both partitions to GDS and views (16:01 to
+17:25, seven threads a partition); the top's build stopped at global routing, and the flow's top
+changes since are trials towards it. So the command has not run to the end from a clean checkout
+(pending make_signoff).
+
+The command's top-level IR figure counts the partitions as one current sink on their M6 supply
+pins, led along those 0.288 um pins to one node on each; with the pins given no resistance the same
+analysis reads 0.31% in place of 3.93%. Its two rows are pending with a reason that starts with
+"tool:", and scripts/ir_top.tcl stands in: the top's grid from the bumps to the partition pins,
+each partition drawing its own run's power, the pins without resistance. It reads 1.18% (VDD) and
+0.95% (VSS) on the first routed top against the top's 2% share, and fails with one bump's feed
+points alone (41.9%; `make -f scripts/timing.mk ir-top ir-top-fails`).
 
 Flat timing, the clock report, the IR sum, the hold-buffer and SLVT script and the scan shift
-simulation ran on the routed top (runs/fdb_top_routed.rst). The scan links between partitions have
-a setup-only false path in functional mode, proved by tests/scan_links. `make signoff` ran from a
-clean clone through both partitions; it was stopped in the top's detailed route, so it has no
-result yet.
+simulation ran on the first routed top (runs/fdb_top_routed.rst). The scan links between partitions
+have a setup-only false path in functional mode, proved by tests/scan_links.
 
 Open, with their causes in the run records:
-- the top's clock: the tree builder had moved the station roots away from their taps (fixed in
-  post_cts.tcl, not yet routed), the east taps arrive 139 to 146 ps after the west ones after
-  extraction (cause not found), and station skew follows from both;
-- nets that must go round the central strip come out of global routing unbuffered, and the core
-  reset's fanout reaches the far stations late; repair on a first global route did not help;
+- the top on the third pass's partitions ends global routing with overflow on M6 with the channel
+  repeaters (cause not found); a run without them is the comparison;
+- the top's setup: the core reset's fanout reaches the far stations late, and the static ``half``
+  input reaches the east replicas late, once the estimates follow the way round the strip;
+- the top's clock: the east taps' 139 to 146 ps came from a repeater that the tree builder put on
+  the H-tree's root net (now prevented), not yet routed;
 - input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
   reference register, so no delay cell fits between the hold and setup limits;
-- the replica's hold buffers at 11.03% of its cell area, and the engine's one net of 95 loads;
-- the top's IR drop (3.95% and 4.00% against its 2% share) and the V6 spacing in its via stacks;
+- the replica's hold buffers at 10.88% of its cell area;
+- the V6 spacing in the top grid's via stacks (now at a 78 nm cut pitch, not yet checked by
+  sign-off);
 - the IR-drop shares: sign-off cannot tighten the locked 3% per level (pending ir_shares);
 - the top's station fences, which make detailed placement fail, so the stations are placed freely;
 - the ring node address (doc/design_review.rst, R5) and the refresh bound under a flush (R6);
@@ -118,7 +130,7 @@ rumur. Nothing else is fetched.
 | Command | What it does |
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff lock, design, bench, mutants and coverage at every level, the flow through global placement of fdb_replica with its checks, early sign-off at every level, the model's self-test and the four-state check |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views in build/views/, then `signoff run` at every level, flat timing, the clock report, the target scripts, the scan-link proof and the scan shift simulation (hours; build/signoff/summary.txt) |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views in build/views/, then `signoff run` at every level (the partitions' beside the top's build), flat timing, the clock report, the target scripts, the top's IR stand-in, the scan-link proof and the scan shift simulation (hours; build/signoff/summary.txt; `NUM_CORES=14` gives each partition seven) |
 | `make views` | the same layouts and hand-off views without the checks |
 | `make place` | both partitions, their abstracts and the top through placement |
 | `make model` | the two Murphi models of the update protocol (about ten minutes, mostly C compilation) |
