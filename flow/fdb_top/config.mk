@@ -70,10 +70,12 @@ export SKIP_REPORT_METRICS = 1
 # (GPL-0307). The channels hold 4% of cells, so neither is needed.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-# Nets between the west and east halves go round the central strip: a buffer at the far mouth of
-# the channel that each is to take, then repair (flow/fdb_top/channel_repeaters.tcl, which ends
-# with flow/common/place_repair.tcl).
-FDB_CHANNEL_REPEATERS ?= 1
+# Nets between the west and east halves go round the central strip: with FDB_CHANNEL_REPEATERS = 1
+# each gets a buffer at both mouths of the channel that it is to take, then repair
+# (flow/fdb_top/channel_repeaters.tcl, which ends with flow/common/place_repair.tcl). It is off:
+# on the third pass's partitions global routing then ended with about 18,000 overflow on M6, and
+# without it with none (runs/fdb_top_routed.rst).
+FDB_CHANNEL_REPEATERS ?= 0
 ifeq ($(FDB_CHANNEL_REPEATERS),1)
 export POST_DETAIL_PLACE_TCL = $(FDB_TOP_DIR)/channel_repeaters.tcl
 else
