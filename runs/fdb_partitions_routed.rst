@@ -280,6 +280,10 @@ in their folders; they ran again in a second ``make signoff`` at 470751f, with `
      - 81.7 mW
      - 84.0 mW
 
+With the pending rows brought up to date (4589a34), the engine's sign-off ran again on the same
+layout (``--out build/signoff/fdb_central_open``, ``--record``, 4 threads, 20 min): SIGNOFF OPEN,
+25 checks pass, open: slack (the same figures).
+
 The partitions' mean insertion differs by 20.5 ps at SS and 5.2 ps at FF. The input-port hold
 misses keep the cause found in the second pass. The pictures runs/fdb_replica_routed.png and
 runs/fdb_central_routed.png are of this pass's GDS.

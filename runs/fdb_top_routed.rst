@@ -271,6 +271,20 @@ change touched. Findings and changes, in order:
   the corner of an L across the strip. With all of the above, global routing still ended with
   overflow (GRT-0116, about 18,000 on M6), with no net left over the strip; its cause is not found.
 
+Without the channel repeaters (``FDB_CHANNEL_REPEATERS = 0``, now the default) and with the other
+changes, global routing of the third pass converged with no overflow after 26 extra iterations
+(8 min 47 s), and detailed routing started at 19:36 on 14 threads. Its first iteration took 19 min (5,431 violations); it was stopped at 19:56, since the first pass's router had needed 2 h 30 min and the result could not be signed off in the session. The placement estimate after
+the tree read -173.0 ps (worst setup); a timing session on 5_1_grt.odb with global-route
+parasitics (the flow's layer settings, ``estimate_parasitics -global_routing``) read the detours:
+
+- setup -1,321.3 ps at SS into ``g_pipe[1].g_west_pipe.u_result_cross_a.control_q``, then the other
+  stations' reset-loaded control registers (-843 to -1,014 ps), the ``lk_hold`` output (-991 ps),
+  the register bus responses (-785 to -833 ps) and the engine's update port into rep0 and rep1
+  (-775 ps); total -116.6 ns;
+- hold -62.8 ps.
+
+The core reset, as in the first pass, is the worst path once the routes go round the strip.
+
 Other figures
 -------------
 
@@ -281,8 +295,8 @@ is in the README's table of targets.
 Next
 ----
 
-Build the top on the second pass's partitions with the station roots kept at their taps and the
-partitions padded to one insertion; buffer the nets that go round the strip with their routed
-length (a repair after the final global route, or buffers placed by script in the channels); give
-the core reset a tree of its own or a register stage per station group; find the east branch's
-extra delay; and look at the IR drop into the partitions through the M7 straps.
+Find the M6 overflow that the channel repeaters bring (global route with ``-allow_congestion`` and
+the nets' guides, as for the station clock nets), or buffer the detours at global route; give the
+core reset a register stage per station group and look at the static ``half`` input's budget
+(both RTL or SDC changes that need a report's reason); route the top on the third pass's
+partitions and run sign-off, flat timing and the clock report on it.

@@ -70,9 +70,10 @@ modes and all corners:
 
 - fdb_replica: third pass SIGNOFF OPEN: every miss is pending (input-port hold -17.5 ps, setup
   -3.6 ps); 25 checks pass, equivalence and gate-level simulation among them.
-- fdb_central: third pass SIGNOFF FAIL only on eight pending rows that no longer failed (the slew
-  of the net of 95 loads and one output hold, both gone; the rows are now removed). Its misses are
-  input-port hold (-11.8 ps) and setup (-7.4 ps on one endpoint).
+- fdb_central: third pass SIGNOFF OPEN: every miss is pending (input-port hold -11.8 ps, setup
+  -7.4 ps on one endpoint); the slew of the net of 95 loads and the output hold are gone. The run
+  in make signoff read FAIL on the eight pending rows of those two, which were then removed, and the
+  run again on the same layout read OPEN.
 - fdb_top: first pass SIGNOFF FAIL: slack, clocks, electrical, IR and DRC (V6 spacing in its own
   grid); its crossings were unlisted in that run and pass since (--only crossings). LVS, routing,
   bench, gate-level simulation, equivalence, coverage and mutants pass. The top on the third pass's
@@ -80,8 +81,9 @@ modes and all corners:
 
 `make signoff` ran in a clean clone at 0a75146 and built both partitions to GDS and views (16:01 to
 17:25, seven threads a partition); the top's build stopped at global routing, and the flow's top
-changes since are trials towards it. So the command has not run to the end from a clean checkout
-(pending make_signoff).
+changes since are trials towards it. Without the channel repeaters the top passed global routing
+and was stopped in detailed routing, which would not have ended in this session. So the command
+has not run to the end from a clean checkout (pending make_signoff).
 
 The command's top-level IR figure counts the partitions as one current sink on their M6 supply
 pins, led along those 0.288 um pins to one node on each; with the pins given no resistance the same
