@@ -269,7 +269,13 @@ change touched. Findings and changes, in order:
   repair's buffer removal took 16 to 24 of them out and the nets it joined ran straight across the
   strip (now ``SKIP_BUFFER_REMOVAL = 1``); with a far buffer alone repair put long-wire repeaters at
   the corner of an L across the strip. With all of the above, global routing still ended with
-  overflow (GRT-0116, about 18,000 on M6), with no net left over the strip; its cause is not found.
+  overflow (GRT-0116, about 18,000 on M6 in its table), with no net left over the strip. A rerun of
+  that case in a scratch folder (flow of 225d998 with ``FDB_CHANNEL_REPEATERS=1``) ended the same (18,179),
+  and its final congestion report names six gcells, each one track over, all in the west middle
+  channel at x = 78 um: the engine's west update bus, the learn bus, the register bus and the rep0
+  and rep1 station clocks cross there, and with the repeaters repair put 96 long-wire buffers in
+  that channel against 66 without. The router also took the non-default rule off the rep1 station
+  root net to make room. Why the table counts about 18,000 for those six gcells is not known.
 
 Without the channel repeaters (``FDB_CHANNEL_REPEATERS = 0``, now the default) and with the other
 changes, global routing of the third pass converged with no overflow after 26 extra iterations
