@@ -291,6 +291,15 @@ parasitics (the flow's layer settings, ``estimate_parasitics -global_routing``) 
 
 The core reset, as in the first pass, is the worst path once the routes go round the strip.
 
+A last trial put the repeaters back with a global-route layer adjustment of 0.05 in place of 0.10
+(``FDB_GRT_ADJUSTMENT=0.05 FDB_CHANNEL_REPEATERS=1``, scratch folder, from the tree of the same
+placement with repeaters): global routing converged with no overflow after 23 extra iterations.
+The same timing session with global-route parasitics read setup -393.3 ps at SS (the static ``half``
+input into rep2 and rep3; the core reset into the stations -288 to -317 ps), total -15.0 ns against
+-116.6 ns without the repeaters, and hold -142.8 ps against -62.8 ps. Whether detailed routing
+closes with the smaller adjustment is not known; the default stays at 0.10 with the repeaters off
+until a routed run shows it.
+
 Other figures
 -------------
 
@@ -301,8 +310,8 @@ is in the README's table of targets.
 Next
 ----
 
-Find the M6 overflow that the channel repeaters bring (global route with ``-allow_congestion`` and
-the nets' guides, as for the station clock nets), or buffer the detours at global route; give the
+Route the top with the channel repeaters and the 0.05 adjustment, or widen the west middle channel
+where they overflowed at 0.10; give the
 core reset a register stage per station group and look at the static ``half`` input's budget
 (both RTL or SDC changes that need a report's reason); route the top on the third pass's
 partitions and run sign-off, flat timing and the clock report on it.

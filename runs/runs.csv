@@ -27,3 +27,4 @@ fdb_central_routed2,fdb_central,6_final,-0.0122,-0.0137,-0.0129,0,0,4264.5,runs/
 fdb_replica_routed3,fdb_replica,6_final,-0.0036,-0.0067,-0.0175,0,0,3152.3,runs/fdb_partitions_routed.rst,0a75146
 fdb_central_routed3,fdb_central,6_final,-0.0074,-0.0074,-0.0118,0,0,4263.3,runs/fdb_partitions_routed.rst,0a75146
 fdb_top_grt3,fdb_top,5_1_grt,-1.3213,-116.6,-0.0628,0,,,runs/fdb_top_routed.rst,225d998
+fdb_top_grt3_repeaters,fdb_top,5_1_grt,-0.3933,-14.96,-0.1428,0,,,runs/fdb_top_routed.rst,4448540

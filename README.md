@@ -100,8 +100,9 @@ have a setup-only false path in functional mode, proved by tests/scan_links.
 Open, with their causes in the run records:
 - the top on the third pass's partitions ends global routing with overflow with the channel
   repeaters (six gcells of the west middle channel, one track over each), so they are off, and
-  without them the estimates hide the detours round the strip; the top has not been routed on the
-  new partitions;
+  without them the estimates hide the detours round the strip (setup -1,321 ps at global route).
+  With the repeaters and a layer adjustment of 0.05, global routing converged and read -393 ps
+  (hold -142.8 ps); the top has not been routed on the new partitions;
 - the top's setup: the core reset's fanout reaches the far stations late, and the static ``half``
   input reaches the east replicas late, once the estimates follow the way round the strip;
 - the top's clock: the east taps' 139 to 146 ps came from a repeater that the tree builder put on
