@@ -50,7 +50,14 @@ result port. Pipes 2 and 3 cross the block on the key side, pipes 0 and 1 on the
 
 The stations are ``g_pipe[p].u_key_west`` and so on, one register bank per pipe and place, so the
 floorplan can find them by name. Only the valid bit of a key or result station is reset. The other
-fields follow the valid bit and are don't-care while it is low.
+fields follow the valid bit and are don't-care while it is low. Each station takes the core reset
+through a register of its own (``reset_n_q``), placed with the station, so that the reset net that
+spans the die ends at one register in each station.
+
+The ``half`` strap reaches the partitions through two registers without reset: ``half_west_q``
+beside the port feeds rep0, rep1 and the register master, and ``half_east_q`` feeds rep2 and rep3.
+The strap is static, so the two cycles are never seen at a port, and each leg of the wire round the
+central strip gets a cycle. The ring node reads the port itself.
 
 The east update port passes ``u_update_east_a`` and ``u_update_east_b`` before ``upd_i`` of rep2 and
 rep3, and ``upd_west_o`` goes straight to rep0 and rep1. Slot and valid (bits 129 and 128) of these
@@ -199,6 +206,9 @@ domain. Everything else uses synchronous resets.
      - 4 ``clk`` edges
    * - top core logic (``core_rst_n``)
      - ``u_core_reset_sync``, ``top_rst_station_n_q``, then one more register
+     - 4 ``clk`` edges
+   * - pipeline and bus stations
+     - ``u_core_reset_sync``, ``top_rst_station_n_q``, then each station's own ``reset_n_q``
      - 4 ``clk`` edges
    * - ring node (``ring_reset_n``)
      - ``u_ring_reset_sync``

@@ -18,16 +18,20 @@ if {[info exists ::env(FDB_TEST_PINS_HELD)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# Scan links between partitions, setup only
-# Chains 0 to 3 pass from rep0 through rep1, rep2 and rep3 to the central engine on plain top wires.
+# Scan links into and between partitions, setup only
+# Chains 0 to 3 enter rep0 from the scan_in ports and pass through rep1, rep2 and rep3 to the central
+# engine on plain top wires.
 # In this mode scan_en is 0, each partition's scan_in[k] reaches only the SI pin of its chain's
 # first scan flop, whose SE pin scan_en reaches through buffers, and that flop's next state does not
 # depend on SI while SE is 0. So no value on these wires is captured here; shift mode times them at
 # 10 ns. tests/scan_links checks those facts on the partitions' final netlists and the flop's
 # Liberty. Their hold stays checked, as shift needs it. In the first pass, timed at 800 ps, they
 # were the worst flat setup paths (-488 ps), as the wires go round the central strip. The exception
-# names only the receiving partition's scan_in pins, which the previous partition's scan_out alone
-# drives: a second -through on the scan_out pins matched nothing in the flat netlist.
+# names only the receiving partition's scan_in pins, which the previous partition's scan_out (for
+# rep0, the scan_in port) alone drives: a second -through on the scan_out pins matched nothing in the
+# flat netlist.
+set_false_path -setup -through [get_pins {u_rep0/scan_in[*]}]
+# (scan link rep0 to rep1, as above)
 set_false_path -setup -through [get_pins {u_rep1/scan_in[*]}]
 # (scan link rep1 to rep2, as above)
 set_false_path -setup -through [get_pins {u_rep2/scan_in[*]}]

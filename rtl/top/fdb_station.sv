@@ -10,12 +10,20 @@ module fdb_station #(
   output logic [WIDTH-1:0] q
 );
 
+  logic                       reset_n_q;
   logic [CONTROL_W-1:0]       control_q;
   logic [WIDTH-CONTROL_W-1:0] payload_q;
 
+  // The station takes the reset through a register of its own, so the reset net that spans the
+  // die ends at one flop beside each station and not at every control bit.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n_q <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
       control_q <= '0;
     end else begin
       control_q <= d[WIDTH-1 -: CONTROL_W];

@@ -41,8 +41,9 @@ module fdb_top
   );
 
   // Partition reset stations, one placed at each partition, all loaded in the same cycle. Each
-  // partition registers rst_n again at its port, so its logic and the top's own leave reset at the
-  // same edge, and a key that the west station accepts never reaches a replica still in reset.
+  // partition registers rst_n again at its port, and each pipeline station its station reset, so
+  // the partitions' logic, the stations and the top's own logic leave reset at the same edge, and a
+  // key that the west station accepts never reaches a replica still in reset.
   logic [PARTITIONS-1:0] partition_rst_n_q;
   logic                  top_rst_station_n_q;
   logic                  core_rst_n;
@@ -72,6 +73,22 @@ module fdb_top
     .rst_n  (ring_reset_n)
   );
 
+  // half strap stations
+  // The strap is static, so the two registers on its way to the east replicas change nothing that
+  // a port shows, and each leg of the wire round the central strip gets a cycle of its own.
+  logic half_west_q;
+  logic half_east_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    half_west_q <= half;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    half_east_q <= half_west_q;
+  end
+
   // key and result ports by pipe
   logic [3:0][KEYPORT_W-1:0] key_port;
   logic [3:0][KEYPORT_W-1:0] replica_key;
@@ -91,7 +108,7 @@ module fdb_top
 
     fdb_station #(.WIDTH(KEYPORT_W), .CONTROL_W(1)) u_key_west (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (top_rst_station_n_q),
       .d     (key_port[p]),
       .q     (key_west)
     );
@@ -101,14 +118,14 @@ module fdb_top
 
       fdb_station #(.WIDTH(KEYPORT_W), .CONTROL_W(1)) u_key_cross_a (
         .clk   (clk),
-        .rst_n (core_rst_n),
+        .rst_n (top_rst_station_n_q),
         .d     (key_west),
         .q     (key_cross_a)
       );
 
       fdb_station #(.WIDTH(KEYPORT_W), .CONTROL_W(1)) u_key_cross_b (
         .clk   (clk),
-        .rst_n (core_rst_n),
+        .rst_n (top_rst_station_n_q),
         .d     (key_cross_a),
         .q     (replica_key[p])
       );
@@ -121,14 +138,14 @@ module fdb_top
 
       fdb_station #(.WIDTH(RES_W), .CONTROL_W(1)) u_result_cross_a (
         .clk   (clk),
-        .rst_n (core_rst_n),
+        .rst_n (top_rst_station_n_q),
         .d     (replica_result[p]),
         .q     (result_cross_a)
       );
 
       fdb_station #(.WIDTH(RES_W), .CONTROL_W(1)) u_result_cross_b (
         .clk   (clk),
-        .rst_n (core_rst_n),
+        .rst_n (top_rst_station_n_q),
         .d     (result_cross_a),
         .q     (result_east_d)
       );
@@ -136,7 +153,7 @@ module fdb_top
 
     fdb_station #(.WIDTH(RES_W), .CONTROL_W(1)) u_result_east (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (top_rst_station_n_q),
       .d     (result_east_d),
       .q     (result_port[p])
     );
@@ -160,14 +177,14 @@ module fdb_top
 
   fdb_station #(.WIDTH(UPD_W), .CONTROL_W(2)) u_update_east_a (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (top_rst_station_n_q),
     .d     (update_east),
     .q     (update_east_a)
   );
 
   fdb_station #(.WIDTH(UPD_W), .CONTROL_W(2)) u_update_east_b (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (top_rst_station_n_q),
     .d     (update_east_a),
     .q     (update_east_b)
   );
@@ -224,7 +241,7 @@ module fdb_top
   fdb_reg_master u_reg_master (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .half        (half),
+    .half        (half_west_q),
     .lk_hold     (lk_hold_q),
     .ring_rst_n  (ring_reset_n),
     .req_i       (cross_req),
@@ -244,14 +261,14 @@ module fdb_top
   for (genvar i = 0; i < PARTITIONS; i++) begin : g_bus
     fdb_station #(.WIDTH(RBQ_W), .CONTROL_W(1)) u_request (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (top_rst_station_n_q),
       .d     (bus_request),
       .q     (partition_request[i])
     );
 
     fdb_station #(.WIDTH(RBS_W), .CONTROL_W(1)) u_response (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (top_rst_station_n_q),
       .d     (partition_response[i]),
       .q     (station_response[i])
     );
@@ -274,7 +291,7 @@ module fdb_top
     .lrn_credit_i (learn_credit[0]),
     .rb_req_i     (partition_request[0]),
     .rb_rsp_o     (partition_response[0]),
-    .half_i       (half),
+    .half_i       (half_west_q),
     .pipe_i       (2'd0),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -292,7 +309,7 @@ module fdb_top
     .lrn_credit_i (learn_credit[1]),
     .rb_req_i     (partition_request[1]),
     .rb_rsp_o     (partition_response[1]),
-    .half_i       (half),
+    .half_i       (half_west_q),
     .pipe_i       (2'd1),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -310,7 +327,7 @@ module fdb_top
     .lrn_credit_i (learn_credit[2]),
     .rb_req_i     (partition_request[2]),
     .rb_rsp_o     (partition_response[2]),
-    .half_i       (half),
+    .half_i       (half_east_q),
     .pipe_i       (2'd2),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -328,7 +345,7 @@ module fdb_top
     .lrn_credit_i (learn_credit[3]),
     .rb_req_i     (partition_request[3]),
     .rb_rsp_o     (partition_response[3]),
-    .half_i       (half),
+    .half_i       (half_east_q),
     .pipe_i       (2'd3),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
