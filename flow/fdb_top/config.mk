@@ -72,14 +72,17 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # Nets between the west and east halves go round the central strip: with FDB_CHANNEL_REPEATERS = 1
 # each gets a buffer at both mouths of the channel that it is to take, then repair
-# (flow/fdb_top/channel_repeaters.tcl, which ends with flow/common/place_repair.tcl). It is off:
-# on the third pass's partitions global routing then ended with about 18,000 overflow on M6, and
-# without it with none (runs/fdb_top_routed.rst).
-FDB_CHANNEL_REPEATERS ?= 0
+# (flow/fdb_top/channel_repeaters.tcl, which ends with flow/common/place_repair.tcl). Without them
+# the estimates hid the detours (setup -1,321 ps at global route in the third pass, -393 ps with
+# them). With them global routing needs a layer adjustment of 0.05 (global_route.tcl): at 0.10 it
+# overflowed six gcells of the west middle channel by a track each (runs/fdb_top_routed.rst).
+FDB_CHANNEL_REPEATERS ?= 1
 ifeq ($(FDB_CHANNEL_REPEATERS),1)
 export POST_DETAIL_PLACE_TCL = $(FDB_TOP_DIR)/channel_repeaters.tcl
+export FDB_GRT_ADJUSTMENT ?= 0.05
 else
 export POST_DETAIL_PLACE_TCL = $(FDB_ROOT)/flow/common/place_repair.tcl
+export FDB_GRT_ADJUSTMENT ?= 0.10
 endif
 # Timing repair keeps those buffers: its buffer removal took 24 of 317 out in a trial, and the nets
 # that it joined again went straight across the strip, where global routing overflowed (GRT-0116).

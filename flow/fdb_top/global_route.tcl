@@ -2,10 +2,9 @@
 
 # The top's signals run in 12 um channels, and a net from the west to the east channels must go
 # round the central strip through the north or south channel. With the platform's 25% reduction
-# on every layer, one register bus bit found no way round (GRT-0101 for 60 iterations).
-# FDB_GRT_ADJUSTMENT overrides the 0.10 for trials.
-set adjustment [expr {[info exists ::env(FDB_GRT_ADJUSTMENT)] ? $::env(FDB_GRT_ADJUSTMENT) : 0.10}]
-set_global_routing_layer_adjustment M2-M7 $adjustment
+# on every layer, one register bus bit found no way round (GRT-0101 for 60 iterations). The top's
+# config sets FDB_GRT_ADJUSTMENT (0.10 without the channel repeaters, 0.05 with them).
+set_global_routing_layer_adjustment M2-M7 $::env(FDB_GRT_ADJUSTMENT)
 
 # Placement estimates draw those nets straight across the strip, so repair after the clock tree
 # left them unbuffered: in the first pass a scan link from rep3 into the engine took 789 ps of wire
