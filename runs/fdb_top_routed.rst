@@ -300,6 +300,104 @@ input into rep2 and rep3; the core reset into the stations -288 to -317 ps), tot
 closes with the smaller adjustment is not known; the default stays at 0.10 with the repeaters off
 until a routed run shows it.
 
+Detailed route of the third pass with the channel repeaters
+-----------------------------------------------------------
+
+The global-routed database of that last trial (flow of df1b97c with ``FDB_CHANNEL_REPEATERS=1
+FDB_GRT_ADJUSTMENT=0.05``) went on to detailed routing on 10 threads at 21:17. The router's
+violation count fell slowly, and from the fifth iteration on it ran on one or two threads, with
+single worker boxes taking up to 18 minutes. It was stopped at 01:04 in its fifteenth iteration,
+since the RTL below had changed and the route could not end in the session:
+
+========= ========== =============
+Iteration Violations Report written
+========= ========== =============
+0         6,283
+3         841
+5         675        22:05
+10        428        22:50
+13        299
+14        307
+========= ========== =============
+
+The iteration-10 report places 424 of its 428 markers (shorts, end-of-line keep-outs, spacing) in
+two spots: the west middle channel at x = 70 to 80 um, y = 140 to 150 um, inside the span where
+rep0 and rep1 face each other with their south-edge pins (update, learn, register bus: about 300
+pins in 41 um of the 151 um edge), and the mouth of the east middle channel at x = 280 to 300 um,
+where the engine's east update port and the learn links of rep2 and rep3 turn into it.
+
+Top timing at global route, and two RTL changes
+-----------------------------------------------
+
+A timing session on that global route (SS, global-route parasitics) showed three kinds of paths:
+
+- the core reset, from the one ``core_rst_n`` register to every station's control bits, crossed
+  the central strip three times on its way (three ``channel_near``/``channel_far`` pairs on one
+  path) and ended at -317 ps in ``g_pipe[0].u_key_west``; all stations took it from one register;
+- the static ``half`` input reached ``u_rep2/half_i`` at -393 ps, timed as a key input (360 ps
+  outside) with the wire round the strip;
+- stations that wirelength put on the wrong side of the strip: the pipe 2 and 3 key stations
+  (``u_key_west``, -280 ps, key pins on the west edge) east of it, and the pipe 0 result station
+  (``res0`` -202 ps) west of it. Hold was -142.8 ps into ``g_pipe[3].u_result_east``, whose leaf
+  clock net is long once routed (718 ps of latency against 494 ps in the placement estimate).
+
+These reports ask for two RTL changes after the freeze, both in the top:
+
+- each station takes the core reset through a register of its own (``reset_n_q`` in
+  ``fdb_station``), fed from ``top_rst_station_n_q``, so the reset net ends at one register beside
+  each station; the release edge is unchanged (edge 4, doc/spec/top.rst, Resets);
+- ``half`` passes ``half_west_q`` (rep0, rep1, the register master) and ``half_east_q`` (rep2,
+  rep3), registers without reset; the strap is static, so no port sees the two cycles.
+
+The func SDC also gives rep0's ``scan_in`` pins the same setup-only exception as the other scan
+links (tests/scan_links proves it on the replica's netlist, the same for every copy): the top's
+``scan_in[1]`` port to ``u_rep0/scan_in[1]`` was at -143 ps.
+
+The bench passes on the new RTL (16 of 16), and so do mutants and coverage at the top
+(``signoff run --only lock,design,bench,mutants,coverage``). The flow of df1b97c with the same two
+settings, on the new RTL from synthesis to global route (scratch build), reads at global route:
+
+=========================== ================== ===================
+Figure (SS, global route)   df1b97c RTL        reset and half
+=========================== ================== ===================
+Worst setup slack           -393.3 ps          -253.0 ps
+Total negative slack        -15.0 ns           -9.4 ns
+Worst hold slack            -142.8 ps          +33.3 ps
+Layer usage                 13.7% (23 extra)   10.9% (10 extra)
+Overflow                    0                  0
+=========================== ================== ===================
+
+The worst paths left are the pipe 2 and 3 key stations east of the strip (key3[49] to
+``g_pipe[3].u_key_west``, -253 ps, with 301 ps on the port's own net) and the learn ports into the
+engine (-122 ps).
+
+Station placement trials
+------------------------
+
+Four ways of holding the stations in their channels were tried on the new RTL, judged at global
+route; none is kept.
+
+- Moving every station's registers into its channel piece after global placement, before
+  legalization (the channel pieces of the old fence script): global route clean at 13.7% usage,
+  but setup -247.5 ps, total -26.4 ns, hold -72.3 ps. The inverter behind each register's QN and
+  the scan links stayed where global placement had put them, so ``half_west_q`` crossed the strip
+  twice on its way to rep1, and the stations' mean clock arrival rose to 627 ps against 480 ps.
+- The same, taking the QN inverters and buffers along: setup -696.4 ps, total -48.3 ns, hold
+  -230.0 ps.
+- Holding the registers in place (FIRM) through global placement, with the chains stitched after
+  them: with every station held, global routing was still in its third round of 30 extra
+  iterations after 25 minutes and was stopped. With only the west key and east result stations
+  held, it ended with overflow (GRT-0116, 12,763, 11,298 of it on M6, in the channel east of the
+  strip beside rep2).
+- The same with each register held beside its own port (the key pin or the result pin): stopped in
+  its second round of extra iterations.
+
+A fifth trial kept cells out of the replicas' pin fields in the middle channels (soft placement
+blockages over the 47 um where their south-edge pins face each other) to ease the detailed router
+there. Global routing converged (29 extra iterations, 12.2% usage), but setup fell to -888.4 ps
+(total -80.4 ns): the learn links into the engine and the update bus into rep0 and rep1 lost the
+places of their repeaters. It was stopped, and the blockages are not kept.
+
 Other figures
 -------------
 
