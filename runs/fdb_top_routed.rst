@@ -398,6 +398,47 @@ there. Global routing converged (29 extra iterations, 12.2% usage), but setup fe
 (total -80.4 ns): the learn links into the engine and the update bus into rep0 and rep1 lost the
 places of their repeaters. It was stopped, and the blockages are not kept.
 
+Replica pins over 140 um (trial)
+--------------------------------
+
+To thin the pin field, the replica was rebuilt in a scratch folder with its south-edge pins spread
+over 140 um of the edge in place of 80 (``make -C flow replica-views PINS_SOUTH_SPAN_UM=140``, flow
+of df1b97c). It routed clean (0 violations, detailed route 1 h 3 min against 1 h 8 min). The same
+sta session on both replicas' final netlists and SPEF (func SDC, test pins held) reads:
+
+=========================== ============== ===============
+Figure                      80 um (third)  140 um (trial)
+=========================== ============== ===============
+Worst setup slack, SS       -2.3 ps        -1.8 ps
+Total negative slack, SS    -3.5 ps        -1.8 ps
+Worst hold slack, FF        -18.1 ps       -17.2 ps
+=========================== ============== ===============
+
+The top on that replica and the third pass's engine, with the RTL and flow of a68472e (scratch
+build), passes global routing with 10 extra iterations and 10.8% usage, and reads setup -265.6 ps,
+total -9.5 ns and hold -36.9 ps at global route (-253.0 ps, -9.4 ns and +33.3 ps with the 80 um
+replica). Its detailed route (6 threads) had fewer markers in its first iterations, 5,095 and 1,263
+against 5,848 and 1,858; it was still running when these records were written, so whether the
+middle channels route faster is not known yet. The replica's pins stay at 80 um until a whole run
+shows it.
+
+Detailed route with the reset and half changes
+----------------------------------------------
+
+The global-routed database of a68472e's flow and RTL (the ``fdb_top_grt4`` row) started detailed
+routing on 8 threads at 00:18. It converged faster than the third pass's route but had not ended
+when these records were written (02:15); its markers stood in the same two places at iteration 5:
+
+========= ========================= =========================
+Iteration Third pass (df1b97c RTL)  reset and half (a68472e)
+========= ========================= =========================
+0         6,283                     5,848
+3         841                       758
+5         675                       546
+10        428                       318
+12        324                       192
+========= ========================= =========================
+
 Other figures
 -------------
 
@@ -408,8 +449,10 @@ is in the README's table of targets.
 Next
 ----
 
-Route the top with the channel repeaters and the 0.05 adjustment, or widen the west middle channel
-where they overflowed at 0.10; give the
-core reset a register stage per station group and look at the static ``half`` input's budget
-(both RTL or SDC changes that need a report's reason); route the top on the third pass's
-partitions and run sign-off, flat timing and the clock report on it.
+Route the top on the reset and half changes to the end, then run sign-off, flat timing and the
+clock report on it. ``make signoff`` must fit in one session: the partitions take 1 h 25 min, the
+top's detailed route more than 2 h without ending, and sign-off about 1 h 30 min. So the middle
+channels must route faster first: spread the replica's south-edge pins (the 140 um trial above), and take the east update
+stations and the register bus stations out of the middle channels' pin fields and mouths. Hold the
+pipe 2 and 3 key stations near their key pins without moving their QN inverters and scan links
+away from them.

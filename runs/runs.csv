@@ -28,3 +28,10 @@ fdb_replica_routed3,fdb_replica,6_final,-0.0036,-0.0067,-0.0175,0,0,3152.3,runs/
 fdb_central_routed3,fdb_central,6_final,-0.0074,-0.0074,-0.0118,0,0,4263.3,runs/fdb_partitions_routed.rst,0a75146
 fdb_top_grt3,fdb_top,5_1_grt,-1.3213,-116.6,-0.0628,0,,,runs/fdb_top_routed.rst,225d998
 fdb_top_grt3_repeaters,fdb_top,5_1_grt,-0.3933,-14.96,-0.1428,0,,,runs/fdb_top_routed.rst,4448540
+fdb_top_route3_repeaters,fdb_top,5_2_route,,,,0,307,,runs/fdb_top_routed.rst,df1b97c
+fdb_top_grt4,fdb_top,5_1_grt,-0.2530,-9.386,0.0333,0,,,runs/fdb_top_routed.rst,a68472e
+fdb_top_grt4_stations_moved,fdb_top,5_1_grt,-0.2475,-26.42,-0.0723,0,,,runs/fdb_top_routed.rst,f9f48ec
+fdb_top_grt4_stations_held,fdb_top,5_1_grt,,,,12763,,,runs/fdb_top_routed.rst,f9f48ec
+fdb_top_grt4_pin_fields,fdb_top,5_1_grt,-0.8884,-80.41,-0.0160,0,,,runs/fdb_top_routed.rst,f9f48ec
+fdb_top_route4,fdb_top,5_2_route,,,,0,192,,runs/fdb_top_routed.rst,a68472e
+fdb_top_grt4_replica_pins140,fdb_top,5_1_grt,-0.2656,-9.457,-0.0369,0,,,runs/fdb_top_routed.rst,a68472e

@@ -23,7 +23,7 @@ SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and net
 SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. The partitions'
 figures are from their third pass (``make signoff`` in a clean clone at 0a75146); the top's are
 from its first routed pass, built on the partitions' first pass, since the top on the third pass's
-partitions has not passed global routing yet (runs/fdb_top_routed.rst).
+partitions has not finished detailed routing yet (runs/fdb_top_routed.rst).
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -77,13 +77,15 @@ modes and all corners:
 - fdb_top: first pass SIGNOFF FAIL: slack, clocks, electrical, IR and DRC (V6 spacing in its own
   grid); its crossings were unlisted in that run and pass since (--only crossings). LVS, routing,
   bench, gate-level simulation, equivalence, coverage and mutants pass. The top on the third pass's
-  partitions has not passed global routing yet (runs/fdb_top_routed.rst).
+  partitions passes global routing with the channel repeaters (now the default) and a layer
+  adjustment of 0.05; its detailed route was stopped at the fourteenth iteration with 307 markers in
+  the middle channels, after 3 h 45 min (runs/fdb_top_routed.rst).
 
 `make signoff` ran in a clean clone at 0a75146 and built both partitions to GDS and views (16:01 to
 17:25, seven threads a partition); the top's build stopped at global routing, and the flow's top
-changes since are trials towards it. Without the channel repeaters the top passed global routing
-and was stopped in detailed routing, which would not have ended in this session. So the command
-has not run to the end from a clean checkout (pending make_signoff).
+changes since are trials towards it. The top's detailed route has since taken more than 3 h 45 min
+without ending (single worker boxes in the middle channels ran up to 18 minutes an iteration), so
+the command has not run to the end from a clean checkout (pending make_signoff).
 
 The command's top-level IR figure counts the partitions as one current sink on their M6 supply
 pins, led along those 0.288 um pins to one node on each; with the pins given no resistance the same
@@ -98,13 +100,14 @@ simulation ran on the first routed top (runs/fdb_top_routed.rst). The scan links
 have a setup-only false path in functional mode, proved by tests/scan_links.
 
 Open, with their causes in the run records:
-- the top on the third pass's partitions ends global routing with overflow with the channel
-  repeaters (six gcells of the west middle channel, one track over each), so they are off, and
-  without them the estimates hide the detours round the strip (setup -1,321 ps at global route).
-  With the repeaters and a layer adjustment of 0.05, global routing converged and read -393 ps
-  (hold -142.8 ps); the top has not been routed on the new partitions;
-- the top's setup: the core reset's fanout reaches the far stations late, and the static ``half``
-  input reaches the east replicas late, once the estimates follow the way round the strip;
+- the top's detailed route on the third pass's partitions converges slowly in the middle channels,
+  where about 300 pins of each replica face the other replica's within 41 um and the engine's
+  update and learn links turn in; it has not ended yet (a replica with its pins over 140 um of the
+  edge meets timing as before and gave the router fewer markers in its first iterations, a trial);
+- the top's setup at global route: -253 ps (total -9.4 ns, hold met) after the two RTL changes
+  below; the worst paths are the pipe 2 and 3 key stations, which wirelength places east of the
+  strip, far from their key pins, and the learn links into the engine. Four ways of holding the
+  stations in their channels were tried and none is kept (runs/fdb_top_routed.rst);
 - the top's clock: the east taps' 139 to 146 ps came from a repeater that the tree builder put on
   the H-tree's root net (now prevented), not yet routed;
 - input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
@@ -113,7 +116,6 @@ Open, with their causes in the run records:
 - the V6 spacing in the top grid's via stacks (now at a 78 nm cut pitch, not yet checked by
   sign-off);
 - the IR-drop shares: sign-off cannot tighten the locked 3% per level (pending ir_shares);
-- the top's station fences, which make detailed placement fail, so the stations are placed freely;
 - the ring node address (doc/design_review.rst, R5) and the refresh bound under a flush (R6);
 - two behaviours that the documents leave open and no test covers: whether an engine counter event
   in the same cycle as a clearing write is kept (the engine drops it, the replica and ring node keep
@@ -121,7 +123,10 @@ Open, with their causes in the run records:
 
 RTL freeze: the RTL is frozen at d700caf, the last RTL change (the top threads scan chains 0 to 3
 through the partitions). From then on an RTL change needs a reason from a report, a review or a
-failing test, recorded in runs/. Coverage is part of CI from the freeze.
+failing test, recorded in runs/. Coverage is part of CI from the freeze. One change since, at
+f9f48ec, on the top's global-route timing report (runs/fdb_top_routed.rst): each station takes the
+core reset through a register of its own, and the ``half`` strap reaches the partitions through two
+registers.
 
 ## Tools
 
