@@ -323,8 +323,9 @@ Iteration Violations Report written
 The iteration-10 report places 424 of its 428 markers (shorts, end-of-line keep-outs, spacing) in
 two spots: the west middle channel at x = 70 to 80 um, y = 140 to 150 um, inside the span where
 rep0 and rep1 face each other with their south-edge pins (update, learn, register bus: about 300
-pins in 41 um of the 151 um edge), and the mouth of the east middle channel at x = 280 to 300 um,
-where the engine's east update port and the learn links of rep2 and rep3 turn into it.
+pins in 41 um of the 151 um edge), and the west end of the east middle channel at x = 280 to
+310 um, next to its mouth, where the engine's east update port and the learn links of rep2 and
+rep3 turn in.
 
 Top timing at global route, and two RTL changes
 -----------------------------------------------
