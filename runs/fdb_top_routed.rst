@@ -418,10 +418,21 @@ Worst hold slack, FF        -18.1 ps       -17.2 ps
 The top on that replica and the third pass's engine, with the RTL and flow of a68472e (scratch
 build), passes global routing with 10 extra iterations and 10.8% usage, and reads setup -265.6 ps,
 total -9.5 ns and hold -36.9 ps at global route (-253.0 ps, -9.4 ns and +33.3 ps with the 80 um
-replica). Its detailed route (6 threads) had fewer markers in its first iterations, 5,095 and 1,263
-against 5,848 and 1,858; it was still running when these records were written, so whether the
-middle channels route faster is not known yet. The replica's pins stay at 80 um until a whole run
-shows it.
+replica). Its detailed route (6 threads, from 01:43) converged much faster in its first
+iterations:
+
+========= =============== ===============
+Iteration 80 um replica   140 um replica
+========= =============== ===============
+0         5,848           5,095
+1         1,858           1,263
+2         1,809           963
+3         758             269
+========= =============== ===============
+
+It was still running when these records were written. The replica's south-edge span is now 140 um
+(flow/fdb_replica/config.mk); the partitions' recorded figures are still those of the third pass at
+80 um, and the top's hold at global route (-36.9 ps) has not been looked at yet.
 
 Detailed route with the reset and half changes
 ----------------------------------------------
@@ -453,7 +464,7 @@ Next
 Route the top on the reset and half changes to the end, then run sign-off, flat timing and the
 clock report on it. ``make signoff`` must fit in one session: the partitions take 1 h 25 min, the
 top's detailed route more than 2 h without ending, and sign-off about 1 h 30 min. So the middle
-channels must route faster first: spread the replica's south-edge pins (the 140 um trial above), and take the east update
+channels must route faster first: the replica's south-edge pins now spread over 140 um (the trial above); next, take the east update
 stations and the register bus stations out of the middle channels' pin fields and mouths. Hold the
 pipe 2 and 3 key stations near their key pins without moving their QN inverters and scan links
 away from them.

@@ -19,4 +19,7 @@ export MACRO_CHANNEL_UM  = 6.0
 # pins
 export PINS_WEST          = key_i*
 export PINS_EAST          = res_o*
-export PINS_SOUTH_SPAN_UM = 80
+# The south-edge pins take 140 um of the 151 um edge. At 80 um the top's detailed router had
+# hundreds of markers left after twelve iterations where rep0 and rep1 face each other; at 140 um it
+# had 269 after three, against 758 (runs/fdb_top_routed.rst).
+export PINS_SOUTH_SPAN_UM = 140

@@ -102,8 +102,9 @@ have a setup-only false path in functional mode, proved by tests/scan_links.
 Open, with their causes in the run records:
 - the top's detailed route on the third pass's partitions converges slowly in the middle channels,
   where about 300 pins of each replica face the other replica's within 41 um and the engine's
-  update and learn links turn in; it has not ended yet (a replica with its pins over 140 um of the
-  edge meets timing as before and gave the router fewer markers in its first iterations, a trial);
+  update and learn links turn in; it has not ended yet. The replica's south-edge pins now spread
+  over 140 um of the edge in place of 80: in a trial the replica met timing as before, and the top's
+  router had 269 markers after three iterations against 758 (not yet in a whole run);
 - the top's setup at global route: -253 ps (total -9.4 ns, hold met) after the two RTL changes
   below; the worst paths are the pipe 2 and 3 key stations, which wirelength places east of the
   strip, far from their key pins, and the learn links into the engine. Four ways of holding the
