@@ -23,7 +23,8 @@ SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and net
 SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. The partitions'
 figures are from their third pass (``make signoff`` in a clean clone at 0a75146); the top's are
 from its first routed pass, built on the partitions' first pass, since the top on the third pass's
-partitions has not finished detailed routing yet (runs/fdb_top_routed.rst).
+partitions has not finished detailed routing yet (runs/fdb_top_routed.rst). The replica's flow
+has since spread its south-edge pins over 140 um, which its third pass did not have.
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
