@@ -428,9 +428,12 @@ Iteration 80 um replica   140 um replica
 1         1,858           1,263
 2         1,809           963
 3         758             269
+4         671             131
+5         546             102
+6         502             88
 ========= =============== ===============
 
-It was still running when these records were written. The replica's south-edge span is now 140 um
+It was still running when these records were written (02:37). The replica's south-edge span is now 140 um
 (flow/fdb_replica/config.mk); the partitions' recorded figures are still those of the third pass at
 80 um, and the top's hold at global route (-36.9 ps) has not been looked at yet.
 
