@@ -431,9 +431,11 @@ Iteration 80 um replica   140 um replica
 4         671             131
 5         546             102
 6         502             88
+7         386             76
 ========= =============== ===============
 
-It was still running when these records were written (02:37). The replica's south-edge span is now 140 um
+It was still running when these records were written (02:50, 46 markers a third of the way
+through iteration 8). The replica's south-edge span is now 140 um
 (flow/fdb_replica/config.mk); the partitions' recorded figures are still those of the third pass at
 80 um, and the top's hold at global route (-36.9 ps) has not been looked at yet.
 

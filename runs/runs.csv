@@ -35,4 +35,4 @@ fdb_top_grt4_stations_held,fdb_top,5_1_grt,,,,12763,,,runs/fdb_top_routed.rst,f9
 fdb_top_grt4_pin_fields,fdb_top,5_1_grt,-0.8884,-80.41,-0.0160,0,,,runs/fdb_top_routed.rst,f9f48ec
 fdb_top_route4,fdb_top,5_2_route,,,,0,192,,runs/fdb_top_routed.rst,a68472e
 fdb_top_grt4_replica_pins140,fdb_top,5_1_grt,-0.2656,-9.457,-0.0369,0,,,runs/fdb_top_routed.rst,a68472e
-fdb_top_route4_replica_pins140,fdb_top,5_2_route,,,,0,269,,runs/fdb_top_routed.rst,a68472e
+fdb_top_route4_replica_pins140,fdb_top,5_2_route,,,,0,76,,runs/fdb_top_routed.rst,a68472e
