@@ -9,7 +9,8 @@ the detailed route, fill, GDS merge and final report then ran with the flow of c
 (``make finish`` on 6 threads). The sign-off run, flat timing, clock report, target script and
 scan shift simulation read that final database; the SDC was that of d359d30, which adds the
 scan-link exception described under Flat timing. Layout picture: runs/fdb_top_routed.png (metal
-layers M3 to M7; the top's M8 and M9 mesh and the cell layers are left out).
+layers M3 to M7; the top's M8 and M9 mesh and the cell layers are left out), now of the second
+routed top (make signoff at bcf1c36, below).
 
 Scan
 ----
@@ -463,13 +464,144 @@ Hold buffers are 7.09% of the top's standard-cell area (1,035 cells, 105.6 of 1,
 SLVT 9.78% of its 7,621 cells (``scripts/check_targets.tcl`` on 6_final.odb). The end-to-end IR sum
 is in the README's table of targets.
 
+Second routed top: make signoff at bcf1c36
+------------------------------------------
+
+``make signoff NUM_CORES=14`` ran in a clean clone of bcf1c36 (replica pins over 140 um, the
+stations' reset registers and the half registers of f9f48ec, channel repeaters, a 0.05 layer
+adjustment), from 03:04 to 06:49, 3 h 46 min, and ran every step to its end (build/signoff/summary.txt:
+9 steps pass, 5 fail). The picture runs/fdb_top_routed.png is now of this run's GDS (M3 to M7).
+
+=============================== ============ =================================================
+Step                            Time         Result
+=============================== ============ =================================================
+partitions to views (7 threads) 1 h 12 min   routed clean; runs/fdb_partitions_routed.rst
+top, synthesis to global route  11 min       converged, no overflow left
+top, detailed route             1 h 28 min   20 iterations, 5 markers left (below)
+top, fill, GDS, report, views   5 min
+sign-off fdb_replica, central   21, 28 min   SIGNOFF OPEN, OPEN (beside the top's build)
+sign-off fdb_top (14 threads)   33 min       SIGNOFF FAIL (below)
+flat timing, clock report       4 min        FAIL, FAIL (below)
+hold-buffer and SLVT script     4 s          replica FAIL (10.93%), central and top PASS
+top IR stand-in and bad input   4 min        PASS (1.35% VDD, 0.89% VSS), PASS (refused)
+IR sum                          1 s          FAIL (from the command's top figures)
+scan-link proof, scan shift     6 min        PASS, PASS
+=============================== ============ =================================================
+
+Detailed route markers by iteration (the first eight as in the 140 um trial above, since the run
+repeats exactly)::
+
+  0: 5095  1: 1263  2: 963  3: 269  4: 131  5: 102  6: 88  7: 76  8: 39  9: 39  10: 37
+  11: 37  12: 9  13: 8  14: 8  15: 8  16: 12  17: 12  18: 5  19: 5  20: 5
+
+The five left are four shorts on M3 to the grid's VDD and VSS via stacks in the west middle
+channel's pin field (x 84 to 90 um, y 144 to 146 um: nets _0146_, learn[89], net597 and
+clknet_leaf_26_clk_station_u_rep1) and one M3 spacing marker at (262.3, 141.5) um.
+
+Sign-off (``build/signoff/signoff_fdb_top.log``), against the first routed pass:
+
+=================================== ======================= ===================================
+Figure                              First routed pass       make signoff at bcf1c36
+=================================== ======================= ===================================
+verdict                             FAIL                    FAIL (see below)
+setup, SS                           -923.3 ps, 821 ends     -294.9 ps, 319 ends (total -19.6 ns)
+setup, TT / FF                      -769.2 / -674.1 ps      -227.5 / -184.4 ps
+hold, SS / TT / FF                  -359.5 / -368.8 / -378.1 met / -8.1 / -27.2 ps (11 ends)
+output setup, SS                    -318.5 ps               -131.9 ps (lk_hold)
+output hold                         -68.7 ps at FF          met
+minimum pulse width                 -117.7 ps               met
+port skew, SS                       489.1 ps                107.0 ps (limit 40)
+clock slew, TT                      491.1 ps, 119 pins      220.3 ps, 2 pins (limit 60)
+data slew, SS                       918 pins, 2.415 ns      172 pins, 1.049 ns
+capacitance                         129 pins                met
+DRC                                 21,528 V6 spacing       pass (264 of 1,320 windows)
+LVS                                 pass                    4 shorts (the router's markers)
+routing                             pass                    4 shorts, 1 spacing
+crossings                           listed since            2 items (below)
+IR, VDD / VSS (command, tool:)      3.95 / 4.00%            3.94 / 4.15%
+bench, gate-level, equivalence,     pass                    pass
+coverage, mutants, power, SDC
+=================================== ======================= ===================================
+
+Excerpts from the run (key, then the command's text):
+
+- ``slack setup/func/SS``: -0.29491 ns, key2[66] to g_pipe[2].u_key_west.payload_q[66]/D; 319 of
+  4691 endpoints miss, by 19.55 ns in all. The worst paths are the key ports of pipes 2 and 3 into
+  their west key stations, which placement put far from the ports (the port net of key2[66] has
+  a 331 ps wire at TT).
+- ``slack setup/shift/SS``: -0.020674 ns, u_ring_reset_sync.rst_n to
+  u_reg_master.u_ring_rst_sync.stage1/D, a max-delay path that goes round the central strip.
+- ``slack hold/func/FF``: -0.027193 ns, u_rep3/res_o[18] to
+  g_pipe[3].u_result_east.payload_q[18]/D; 11 of 4711 endpoints.
+- ``clocks port_skew/func/SS/clk``: 0.10704 ns (at most 0.04), g_pipe[3].u_result_east
+  payload_q[9]/CLK at 0.5151, mean 0.4081; 51 of 355 port registers over.
+- ``electrical slew/func/SS``: 172 pins over; worst g_pipe[3].u_key_west.payload_q[61]/D
+  1.049 ns.
+- ``crossings unlisted/func``: g_bus[0].u_request.reset_n_q (clk) to
+  u_ring_node.u_core_rst_sync.stage1 (ring_clk).
+
+The verdict was FAIL on three counts besides the misses: pending rows that nothing fails under any
+more (the capacitance, output-hold, minimum-pulse-width, SS-hold and V6-spacing rows of the first
+pass), the crossing, and the shorts, which had no rows. The pending rows now describe this run.
+
+The crossing: synthesis merged ``core_rst_n`` (a register without ``keep``) into the stations'
+reset registers, which f9f48ec added with the same input. The merged register
+``g_bus[0].u_request.reset_n_q`` then fed the ring node's reset synchronizer, which the crossing
+entry names by ``core_rst_n``, and it also drove a station, lk_hold and the register bus master
+across the die. RTL change after freeze, on this report: ``core_rst_n``'s register carries
+``(* keep *)``. The top's synthesis through ``make -C flow top-early-synth`` then keeps
+``core_rst_n$_DFF_P_`` beside the 28 stations' ``reset_n_q`` registers. Not yet rebuilt or run
+through sign-off's crossings check, which needs a routed top.
+
+Flat timing (scripts/flat_timing.tcl, both partitions' final netlists and SPEF):
+
+========= ========================= ========================= ========================
+Mode      setup SS                  setup FF                  hold SS / FF
+========= ========================= ========================= ========================
+func      -389.1 ps (567 ends)      -188.5 ps (34)            6.2 / -29.5 ps (10)
+shift     -20.7 ps (1)              275.9 ps                  6.0 / -29.5 ps (10)
+========= ========================= ========================= ========================
+
+Across partitions at SS, the learn links from each replica into the engine miss by up to
+389.1 ps (rep1, all 70 endpoints) and the update bus from the engine into rep0 and rep1 by up to
+288.8 ps (67 and 70 of 125 endpoints); these links have no top station.
+
+Clock report (scripts/clock_report.tcl; limits in brackets):
+
+============================== ============= ============= ==========
+Figure                         SS            FF            Limit
+============================== ============= ============= ==========
+tap spread                     26.6 ps       12.1 ps       20
+insertion, max                 547.7 ps      378.4 ps      595
+skew across the hierarchy      156.0 ps      120.7 ps      100
+partitions' mean insertion     14.7 ps apart 14.3 ps apart 15
+stations off their partition   55.2 ps       39.0 ps       20
+ring_clk skew                  15.4 ps       12.1 ps
+============================== ============= ============= ==========
+
+The taps now stand 213.8 to 240.4 ps at SS (the east taps' extra 139 to 146 ps of the first pass
+are gone); the engine's tap is the latest.
+
+Targets: hold buffers 5.11% of the top's cell area (796 cells), SLVT 11.68% of 8,274 cells. The
+top's IR stand-in reads 1.35% (VDD) and 0.89% (VSS); the IR sum from the command's figures reads
+4.56% and 5.12% end to end, 1.97% and 1.86% with the stand-in's. Scan shift through every chain of
+the final netlists passes, and the scan-link proof passes with its two refused bad inputs.
+
+With the pending rows brought up to date, the top's sign-off ran again on the same layout in the
+same clone (``--out build/signoff/fdb_top_open``, 11 threads): see the next section.
+
 Next
 ----
 
-Route the top on the reset and half changes to the end, then run sign-off, flat timing and the
-clock report on it. ``make signoff`` must fit in one session: the partitions take 1 h 25 min, the
-top's detailed route more than 2 h without ending, and sign-off about 1 h 30 min. So the middle
-channels must route faster first: the replica's south-edge pins now spread over 140 um (the trial above); next, take the east update
-stations and the register bus stations out of the middle channels' pin fields and mouths. Hold the
-pipe 2 and 3 key stations near their key pins without moving their QN inverters and scan links
-away from them.
+``make signoff`` now runs to its end in one session (3 h 46 min). In order of what it showed:
+
+- the four shorts and one spacing marker that the detailed router leaves in the west middle
+  channel's pin field: a route ECO that ends clean, or more room for the rep0 and rep1 pins there;
+- the pipe 2 and 3 key stations: hold them beside their key ports (timing-driven global placement
+  put pipe 2's station beside its port but left one port net unbuffered, -700 ps at global route,
+  fdb_top_grt4_gpl_timing_driven in runs/runs.csv);
+- the learn links and the update bus between the partitions, which have no top station and miss
+  in flat timing by up to 389 ps;
+- the stations' clocks: up to 55 ps from their partition's mean against 20, and the pipe 3 east
+  result station's hold and port skew;
+- rebuild with ``core_rst_n`` kept apart, and run the crossings check on it.

@@ -60,6 +60,10 @@ module fdb_top
     top_rst_station_n_q <= core_sync_rst_n;
   end
 
+  // Kept apart from the stations' reset registers, which take the same input: merged with one of
+  // them, this register left the ring node's reset crossing without its name, and the merged flop
+  // drove a station as well as the ring node, lk_hold and the register bus master.
+  (* keep *)
   always_ff @(posedge clk) begin
     core_rst_n <= top_rst_station_n_q;
   end

@@ -128,7 +128,9 @@ through the partitions). From then on an RTL change needs a reason from a report
 failing test, recorded in runs/. Coverage is part of CI from the freeze. One change since, at
 f9f48ec, on the top's global-route timing report (runs/fdb_top_routed.rst): each station takes the
 core reset through a register of its own, and the ``half`` strap reaches the partitions through two
-registers.
+registers. A second on the top's sign-off crossings report of make signoff at bcf1c36: the
+``core_rst_n`` register is kept (``keep``), since synthesis had merged it into the stations' reset
+registers and the ring node's reset crossing had lost its name (not yet rebuilt).
 
 ## Tools
 
