@@ -287,3 +287,54 @@ layout (``--out build/signoff/fdb_central_open``, ``--record``, 4 threads, 20 mi
 The partitions' mean insertion differs by 20.5 ps at SS and 5.2 ps at FF. The input-port hold
 misses keep the cause found in the second pass. The pictures runs/fdb_replica_routed.png and
 runs/fdb_central_routed.png are of this pass's GDS.
+
+Fourth pass (make signoff at bcf1c36, clean clone)
+--------------------------------------------------
+
+``make signoff NUM_CORES=14`` in a clean clone of bcf1c36 built both partitions side by side on
+seven threads each (03:04 to 04:16; detailed route 57 min for the replica and 34 min for the
+engine, 0 violations each) and ran their sign-off beside the top's build, 4 threads each
+(runs/signoff.csv, written by that run). The replica's south-edge pins now spread over 140 um
+(515a9af); the engine's flow and RTL are unchanged since the third pass, and its final netlist is
+the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fdb_replica
+     - fdb_central
+   * - verdict
+     - SIGNOFF OPEN: every miss pending (slack), 25 checks pass
+     - SIGNOFF OPEN: every miss pending (slack), 25 checks pass
+   * - setup, SS
+     - -3.1 ps, upd_i[20] to entry_word[20], 1 of 8,544 endpoints
+     - -7.4 ps, scan_in[3] to the SI pin of u_regs.pos[0], 1 of 9,641 endpoints
+   * - hold, FF
+     - -17.7 ps, upd_i[129] to slot, 56 input-port endpoints
+     - -11.8 ps, lrn3_i[45] to learn_port_q[255], 97 input-port endpoints
+   * - equivalence, RTL, gate-level simulation, clock slew, IR drop, bench, coverage, mutants,
+       DRC, LVS, crossings, electrical
+     - pass
+     - pass
+   * - extracted mean insertion SS / TT / FF
+     - 223.4 / 169.2 / 137.6 ps
+     - 199.3 / 155.0 / 129.3 ps
+   * - hold buffers (scripts/check_targets.tcl)
+     - 10.93% of cell area (3,480 cells, 350.1 of 3,203.2 um2), over 10%
+     - 5.15%
+   * - SLVT (scripts/check_targets.tcl)
+     - 8.31% of 18,288 cells
+     - 11.03% of 30,465 cells
+   * - power (sign-off)
+     - 81.8 mW
+     - 84.0 mW
+   * - own IR drop (scripts/ir_sum.py)
+     - VDD 0.622%, VSS 0.970% (limit 1%)
+     - VDD 0.385%, VSS 0.367%
+
+The replica's input-port hold misses keep their cause (the port registers' clocks against the
+budget's reference register). Its views' mean insertion at SS is 24.1 ps from the engine's (the
+third pass: 20.5 ps); across the hierarchy, with the top's tree, the clock report reads 14.7 ps
+(runs/fdb_top_routed.rst). The pictures runs/fdb_replica_routed.png and runs/fdb_central_routed.png
+are of this run's GDS (M3 to M6).

@@ -588,7 +588,32 @@ top's IR stand-in reads 1.35% (VDD) and 0.89% (VSS); the IR sum from the command
 the final netlists passes, and the scan-link proof passes with its two refused bad inputs.
 
 With the pending rows brought up to date, the top's sign-off ran again on the same layout in the
-same clone (``--out build/signoff/fdb_top_open``, 11 threads): see the next section.
+same clone (``--out build/signoff/fdb_top_open``, ``--record``, 11 threads, 41 min): SIGNOFF OPEN,
+20 checks pass; open: crossings, routing, IR, LVS, slack, clocks, electrical and levels, each with
+the figures above. DRC passed again (264 of 1,320 windows).
+
+Timing-driven global placement (trial)
+--------------------------------------
+
+The flow of bcf1c36 with ``GPL_TIMING_DRIVEN=1``, from global placement onwards, on the 140 um
+replica trial's views (scratch build). Global placement ran two timing-driven rounds (repair_design
++8.6% and +1.5% of the movable area), and global routing converged. The same side session at SS as
+for the 140 um trial (global route again at 0.05, SS views only):
+
+========================== ================== ==================
+Figure                     default (trial)    timing-driven
+========================== ================== ==================
+worst setup slack          -265.6 ps          -700.1 ps
+total negative slack       -9.46 ns           -7.13 ns
+violating endpoints        186                215
+worst hold slack at SS     -36.9 ps           -15.2 ps
+pipe 2 key station, x      median 37 um       median 10 um
+pipe 3 key station, x      median 172 um      median 166 um
+========================== ================== ==================
+
+Timing-driven placement put pipe 2's west key station beside its port, but the worst path then
+was key2[67] into that station's control bit through one input buffer driving 610 ps of wire
+(1.82 ns slew); pipe 3's station stayed by the strip. Not kept.
 
 Next
 ----

@@ -36,3 +36,8 @@ fdb_top_grt4_pin_fields,fdb_top,5_1_grt,-0.8884,-80.41,-0.0160,0,,,runs/fdb_top_
 fdb_top_route4,fdb_top,5_2_route,,,,0,192,,runs/fdb_top_routed.rst,a68472e
 fdb_top_grt4_replica_pins140,fdb_top,5_1_grt,-0.2656,-9.457,-0.0369,0,,,runs/fdb_top_routed.rst,a68472e
 fdb_top_route4_replica_pins140,fdb_top,5_2_route,,,,0,76,,runs/fdb_top_routed.rst,a68472e
+fdb_top_grt4_gpl_timing_driven,fdb_top,5_1_grt,-0.7001,-7.130,-0.0152,0,,,runs/fdb_top_routed.rst,bcf1c36
+fdb_replica_routed4,fdb_replica,6_final,-0.0031,-0.0031,-0.0177,0,0,3159.3,runs/fdb_partitions_routed.rst,bcf1c36
+fdb_central_routed4,fdb_central,6_final,-0.0074,-0.0074,-0.0118,0,0,4263.3,runs/fdb_partitions_routed.rst,bcf1c36
+fdb_top_route5,fdb_top,5_2_route,,,,0,5,,runs/fdb_top_routed.rst,bcf1c36
+fdb_top_routed2,fdb_top,6_final,-0.2949,-19.55,-0.0272,0,5,1324.9,runs/fdb_top_routed.rst,bcf1c36

@@ -21,33 +21,33 @@ fdb_replica,bench_latency_cycles,9
 fdb_replica,bench_latency_spread_cycles,0
 fdb_replica,bench_lookup_rate_mlps,1210.9
 fdb_replica,bench_parity_repair_slots,2818
-fdb_replica,cell_area_um2,3152.28
+fdb_replica,cell_area_um2,3159.27
 fdb_replica,core_area_um2,19072.8
 fdb_replica,die_area_um2,19675.2
 fdb_replica,excepted_endpoints,0
 fdb_replica,exceptions,2
-fdb_replica,hold_slack_ns,-0.017517
+fdb_replica,hold_slack_ns,-0.017724
 fdb_replica,period_ns,0.8
-fdb_replica,power_mw,81.7308
-fdb_replica,setup_slack_ns,-0.003648
+fdb_replica,power_mw,81.7933
+fdb_replica,setup_slack_ns,-0.003091
 fdb_replica,synth_cells,13181
 fdb_replica,timed_endpoints,17376
-fdb_replica,wire_length_um,185223
+fdb_replica,wire_length_um,185576
 fdb_top,bench_cycles,12365
 fdb_top,bench_latency_cycles,9
 fdb_top,bench_latency_spread_cycles,0
 fdb_top,bench_lookup_rate_mlps,1210.9
 fdb_top,bench_parity_repair_slots,2818
-fdb_top,cell_area_um2,1224.68
-fdb_top,core_area_um2,127821
-fdb_top,die_area_um2,128609
-fdb_top,excepted_endpoints,788
-fdb_top,exceptions,23
-fdb_top,hold_slack_ns,-0.378074
+fdb_top,cell_area_um2,1324.86
+fdb_top,core_area_um2,127614
+fdb_top,die_area_um2,128400
+fdb_top,excepted_endpoints,792
+fdb_top,exceptions,24
+fdb_top,hold_slack_ns,-0.027193
 fdb_top,max_delays_ns,5.8
 fdb_top,period_ns,0.8
-fdb_top,power_mw,421.659
-fdb_top,setup_slack_ns,-0.923271
-fdb_top,synth_cells,5137
-fdb_top,timed_endpoints,9634
-fdb_top,wire_length_um,341679
+fdb_top,power_mw,422.165
+fdb_top,setup_slack_ns,-0.294915
+fdb_top,synth_cells,5132
+fdb_top,timed_endpoints,9746
+fdb_top,wire_length_um,315571

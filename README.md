@@ -8,7 +8,7 @@ overflow entries, in eleven SRAMs per partition (55 in all). The top (`fdb_top`)
 result stations, the register ring node and the ring-to-core crossing. The design is hierarchical in
 ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![fdb_top routed (first pass): four replicas in two columns, the central engine in the strip between them, metal M3 to M7](runs/fdb_top_routed.png)
+![fdb_top routed (make signoff at bcf1c36): four replicas in two columns, the central engine in the strip between them, metal M3 to M7](runs/fdb_top_routed.png)
 
 The routed replica is in runs/fdb_replica_routed.png, the routed engine in runs/fdb_central_routed.png
 and the placed top in runs/fdb_top_place.png.
@@ -20,44 +20,44 @@ doc/design_review.rst and the integration notes doc/integration.rst.
 
 Figures name their run record in runs/, which names the commit. Timing figures are sign-off's, at
 SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and nets and 10% on the
-SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. The partitions'
-figures are from their third pass (``make signoff`` in a clean clone at 0a75146); the top's are
-from its first routed pass, built on the partitions' first pass, since the top on the third pass's
-partitions has not finished detailed routing yet (runs/fdb_top_routed.rst). The replica's flow
-has since spread its south-edge pins over 140 um, which its third pass did not have.
+SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. Every figure in
+the table comes from one `make signoff` in a clean clone at bcf1c36 (2026-12-26, 3 h 46 min,
+runs/fdb_partitions_routed.rst "Fourth pass" and runs/fdb_top_routed.rst "Second routed top"),
+unless it names another run.
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload |
 | Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run |
-| Setup, every mode, SS, fdb_replica | slack at least 0 | -3.6 ps, 4 endpoints (third pass) | runs/fdb_partitions_routed.rst |
-| Hold, every mode, FF, fdb_replica | slack at least 0 | -17.5 ps, 43 input ports (third pass) | runs/fdb_partitions_routed.rst |
-| Setup, every mode, SS, fdb_central | slack at least 0 | -7.4 ps, 1 endpoint (third pass) | runs/fdb_partitions_routed.rst |
-| Hold, every mode, FF, fdb_central | slack at least 0 | -11.8 ps, 97 input ports; output hold met (third pass) | runs/fdb_partitions_routed.rst |
-| Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -923.3 ps at SS, hold -378.1 ps at FF | runs/fdb_top_routed.rst |
-| Setup and hold, flat across both levels | slack at least 0 | func setup -1,085.7 ps at SS and -674.1 ps at FF; hold -375.0 and -387.3 ps; shift setup met (-262.7 and -58.8 ps func setup at SS and FF, hold met, estimated on the second pass's global route) | runs/fdb_top_routed.rst |
-| H-tree tap arrival spread | at most 20 ps at SS and FF | 146.3 ps at SS, 126.5 ps at FF (37.0 and 19.2 ps estimated after the second pass's tree); the east taps' extra delay came from a repeater that the tree builder put on the root net, now prevented (not yet routed) | runs/fdb_top_routed.rst |
-| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 1,179.1 and 764.8 ps at SS, 928.0 and 659.1 ps at FF (527.8 and 115.7 ps at SS estimated after the second pass's tree) | runs/fdb_top_routed.rst |
-| Partitions' mean insertion | within 15 ps | 20.5 ps apart at SS, 5.2 ps at FF (third pass: replica 219.8 and 134.5 ps, engine 199.3 and 129.3 ps) | runs/fdb_partitions_routed.rst |
-| Hold buffers | under 10% of standard-cell area | replica 10.88% (third pass), central 5.15% (third pass), top 7.09% (first pass) | scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | replica 8.45%, central 11.03% (third pass), top 9.78% (first pass) | scripts/check_targets.tcl |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | VDD 4.43% (sign-off's top 3.95% + replica 0.47%), VSS 4.44% (top 4.00% + replica 0.45%); with the stand-in for the top's figure (scripts/ir_top.tcl, see Status) 1.66% and 1.40% (top 1.18% and 0.95%) | scripts/ir_sum.py, scripts/ir_top.tcl, first routed top |
-| Clock slew at TT | at most 60 ps | partitions met (third pass); top 491.1 ps at 119 station clock pins (first pass) | runs/fdb_top_routed.rst |
-| Data slew and capacitance | Liberty's limits | partitions met (third pass; the engine's net of 95 loads is split); top 918 pins over slew, 129 over capacitance (first pass) | runs/fdb_top_routed.rst |
-| DRC and LVS | clean | partitions pass (third pass); the top passes LVS and fails DRC on V6 spacing in its grid's via stacks (21,528, first pass; the stacks now have a 78 nm cut pitch, not yet checked by sign-off) | sign-off |
-| Bench, gate-level simulation, equivalence, crossings | pass | pass at both partitions (third pass) and at the top (crossings after listing them) | sign-off |
-| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.0 and 97.2%, top 97.7 and 98.1% | sign-off coverage |
+| Setup, every mode, SS, fdb_replica | slack at least 0 | -3.1 ps, 1 endpoint | runs/fdb_partitions_routed.rst |
+| Hold, every mode, FF, fdb_replica | slack at least 0 | -17.7 ps, 56 input ports | runs/fdb_partitions_routed.rst |
+| Setup, every mode, SS, fdb_central | slack at least 0 | -7.4 ps, 1 endpoint | runs/fdb_partitions_routed.rst |
+| Hold, every mode, FF, fdb_central | slack at least 0 | -11.8 ps, 97 input ports; output hold met | runs/fdb_partitions_routed.rst |
+| Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -294.9 ps at SS (319 endpoints, the pipe 2 and 3 key stations), hold -27.2 ps at FF (11 endpoints); output setup -131.9 ps (lk_hold); shift setup -20.7 ps (a max-delay path) | runs/fdb_top_routed.rst |
+| Setup and hold, flat across both levels | slack at least 0 | func setup -389.1 ps at SS (567 endpoints; learn links into the engine and the update bus into rep0 and rep1) and -188.5 ps at FF; hold met at SS, -29.5 ps at FF; shift setup -20.7 ps at SS | runs/fdb_top_routed.rst |
+| H-tree tap arrival spread | at most 20 ps at SS and FF | 26.6 ps at SS, 12.1 ps at FF | runs/fdb_top_routed.rst |
+| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 547.7 and 156.0 ps at SS, 378.4 and 120.7 ps at FF | runs/fdb_top_routed.rst |
+| Partitions' mean insertion (architecture's clock plan) | within 15 ps | 14.7 ps apart at SS, 14.3 ps at FF with the top's tree (views alone: replica 223.4 and 137.6 ps, engine 199.3 and 129.3 ps) | runs/fdb_top_routed.rst |
+| Station trees against their partition (architecture's clock plan) | within 20 ps | up to 55.2 ps at SS, 39.0 ps at FF | runs/fdb_top_routed.rst |
+| Hold buffers | under 10% of standard-cell area | replica 10.93%, central 5.15%, top 5.11% | scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | replica 8.31%, central 11.03%, top 11.68% | scripts/check_targets.tcl |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | VDD 4.56% (sign-off's top 3.94% + replica 0.62%), VSS 5.12% (top 4.15% + replica 0.97%); with the stand-in for the top's figure (scripts/ir_top.tcl, see Status) 1.97% and 1.86% (top 1.35% and 0.89%) | scripts/ir_sum.py, scripts/ir_top.tcl |
+| Clock slew at TT | at most 60 ps | partitions met; top 220.3 ps at 2 clock pins of the pipe 0 west result crossing station | runs/fdb_top_routed.rst |
+| Data slew and capacitance | Liberty's limits | partitions met; top: 172 pins over slew at SS (worst 1.049 ns, the pipe 3 key station's port nets), capacitance met | runs/fdb_top_routed.rst |
+| DRC and LVS | clean | partitions pass; top DRC passes (the V6 spacing is gone); top LVS and routing fail on 4 shorts and 1 spacing marker that the detailed router left in the west middle channel's pin field | sign-off |
+| Bench, gate-level simulation, equivalence, crossings | pass | pass at every level, but the top's crossings: the ring node's reset crossing lost its name when synthesis merged core_rst_n into the stations' reset registers (RTL kept apart at fec92d7, not yet rebuilt) | sign-off |
+| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.0 and 97.2%, top 97.8 and 98.1% | sign-off coverage |
 | Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level | sign-off and CI |
-| Scan shift through every chain | passes | top (chains of 5,016 to 5,020, 1,483 and 241 flops), replica and central pass | tests/scan_shift |
+| Scan shift through every chain | passes | top (chains of 4,985 to 4,989, 1,512 and 241 flops), replica and central pass | tests/scan_shift |
 
 Cell counts against the plan (taps, fill and decap not counted):
 
 | Level | Planned | First synthesis | Routed |
 | --- | --- | --- | --- |
-| fdb_replica (x4) | 21,000 | 13,065 | 18,356 (first pass), 18,243 (third) |
-| fdb_central | 23,000 | 28,117 | 30,857 (first pass), 30,465 (third) |
-| fdb_top (own cells) | 10,000 | 5,176 | 7,621 |
-| all | 117,000 | 85,553 | 111,902 (first pass) |
+| fdb_replica (x4) | 21,000 | 13,065 | 18,356 (first pass), 18,288 (fourth) |
+| fdb_central | 23,000 | 28,117 | 30,857 (first pass), 30,465 (third and fourth) |
+| fdb_top (own cells) | 10,000 | 5,176 | 7,621 (first pass), 8,274 (second) |
+| all | 117,000 | 85,553 | 111,902 (first pass), 111,891 (make signoff at bcf1c36) |
 
 LEARN_FILTER_ENTRIES is 32, the largest accepted value, since it comes nearest 21,000 cells a
 replica: a generic Yosys synthesis of the replica gives 15,992 cells at 32 entries and 11,578 at 16.
@@ -66,57 +66,52 @@ than planned; no logic was added to reach a size.
 
 ## Status
 
-Not signed off. Every level is routed to GDS, and `signoff run` has run at every level in both
-modes and all corners:
+Not signed off. `make signoff` ran to its end in a clean clone at bcf1c36 in 3 h 46 min on 14
+threads (2026-12-26; build/signoff/summary.txt: 9 steps pass, 5 fail, each fail listed below). Every
+level is routed to GDS, and `signoff run` has run at every level in both modes and all corners:
 
-- fdb_replica: third pass SIGNOFF OPEN: every miss is pending (input-port hold -17.5 ps, setup
-  -3.6 ps); 25 checks pass, equivalence and gate-level simulation among them.
-- fdb_central: third pass SIGNOFF OPEN: every miss is pending (input-port hold -11.8 ps, setup
-  -7.4 ps on one endpoint); the slew of the net of 95 loads and the output hold are gone. The run
-  in make signoff read FAIL on the eight pending rows of those two, which were then removed, and the
-  run again on the same layout read OPEN.
-- fdb_top: first pass SIGNOFF FAIL: slack, clocks, electrical, IR and DRC (V6 spacing in its own
-  grid); its crossings were unlisted in that run and pass since (--only crossings). LVS, routing,
-  bench, gate-level simulation, equivalence, coverage and mutants pass. The top on the third pass's
-  partitions passes global routing with the channel repeaters (now the default) and a layer
-  adjustment of 0.05; its detailed route was stopped at the fourteenth iteration with 307 markers in
-  the middle channels, after 3 h 45 min (runs/fdb_top_routed.rst).
-
-`make signoff` ran in a clean clone at 0a75146 and built both partitions to GDS and views (16:01 to
-17:25, seven threads a partition); the top's build stopped at global routing, and the flow's top
-changes since are trials towards it. The top's detailed route has since taken more than 3 h 45 min
-without ending (single worker boxes in the middle channels ran up to 18 minutes an iteration), so
-the command has not run to the end from a clean checkout (pending make_signoff).
+- fdb_replica: SIGNOFF OPEN: every miss is pending (input-port hold -17.7 ps, setup -3.1 ps on one
+  endpoint); 25 checks pass, equivalence and gate-level simulation among them.
+- fdb_central: SIGNOFF OPEN: every miss is pending (input-port hold -11.8 ps, setup -7.4 ps on one
+  endpoint); 25 checks pass.
+- fdb_top: SIGNOFF FAIL in make signoff, on misses with no pending row (the crossing and the
+  shorts below) and on first-pass rows under which nothing fails any more (capacitance, output hold,
+  pulse width, SS hold, V6 spacing). With the pending rows brought up to date, the run again on the
+  same layout reads SIGNOFF OPEN (20 checks pass). Open: slack, electrical (data slew), clocks
+  (port skew, clock slew), routing and LVS (4 shorts), crossings, IR ('tool:'), levels. DRC, bench,
+  gate-level simulation, equivalence, coverage, mutants, power and SDC pass.
 
 The command's top-level IR figure counts the partitions as one current sink on their M6 supply
 pins, led along those 0.288 um pins to one node on each; with the pins given no resistance the same
-analysis reads 0.31% in place of 3.93%. Its two rows are pending with a reason that starts with
-"tool:", and scripts/ir_top.tcl stands in: the top's grid from the bumps to the partition pins,
-each partition drawing its own run's power, the pins without resistance. It reads 1.18% (VDD) and
-0.95% (VSS) on the first routed top against the top's 2% share, and fails with one bump's feed
-points alone (41.9%; `make -f scripts/timing.mk ir-top ir-top-fails`).
+analysis reads 0.31% in place of 3.93% (second pass's floorplan). Its two rows are pending with a
+reason that starts with "tool:", and scripts/ir_top.tcl stands in: the top's grid from the bumps to
+the partition pins, each partition drawing its own run's power, the pins without resistance. It
+reads 1.35% (VDD) and 0.89% (VSS) in make signoff at bcf1c36, against the top's 2% share, and fails
+with one bump's feed points alone (`make -f scripts/timing.mk ir-top ir-top-fails`, both in make
+signoff).
 
-Flat timing, the clock report, the IR sum, the hold-buffer and SLVT script and the scan shift
-simulation ran on the first routed top (runs/fdb_top_routed.rst). The scan links between partitions
-have a setup-only false path in functional mode, proved by tests/scan_links.
+Flat timing, the clock report, the IR sum, the hold-buffer and SLVT script, the scan-link proof and
+the scan shift simulation ran in the same make signoff. The scan links between partitions have a
+setup-only false path in functional mode, proved by tests/scan_links.
 
 Open, with their causes in the run records:
-- the top's detailed route on the third pass's partitions converges slowly in the middle channels,
-  where about 300 pins of each replica face the other replica's within 41 um and the engine's
-  update and learn links turn in; it has not ended yet. The replica's south-edge pins now spread
-  over 140 um of the edge in place of 80: in a trial the replica met timing as before, and the top's
-  router had 269 markers after three iterations against 758 (not yet in a whole run);
-- the top's setup at global route: -253 ps (total -9.4 ns, hold met) after the two RTL changes
-  below; the worst paths are the pipe 2 and 3 key stations, which wirelength places east of the
-  strip, far from their key pins, and the learn links into the engine. Four ways of holding the
-  stations in their channels were tried and none is kept (runs/fdb_top_routed.rst);
-- the top's clock: the east taps' 139 to 146 ps came from a repeater that the tree builder put on
-  the H-tree's root net (now prevented), not yet routed;
+- the top's routing: the detailed router ends its 20 iterations with 4 shorts to the grid's via
+  stacks and 1 spacing marker, in the west middle channel's pin field where rep0's and rep1's
+  south-edge pins face each other (1 h 28 min on 14 threads; 307 markers after 3 h 45 min before
+  the replica's pins spread over 140 um);
+- the top's setup: -294.9 ps at SS, the key ports of pipes 2 and 3 into their west key stations,
+  which placement puts far from the ports; the same nets give the 172 slew misses. Five ways of
+  placing the stations were tried, none is kept (runs/fdb_top_routed.rst);
+- flat timing: the learn links from the replicas into the engine (-389.1 ps) and the update bus
+  into rep0 and rep1 (-288.8 ps), which have no top station;
+- the top's clock: skew 156.0 ps against 100, tap spread 26.6 ps against 20 at SS, the station
+  trees up to 55.2 ps from their partition's mean, and the pipe 3 east result station's port skew
+  and hold (-27.2 ps at FF);
+- the top's crossings: the ring node's reset crossing, fixed in the RTL at fec92d7 and not yet
+  rebuilt;
 - input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
   reference register, so no delay cell fits between the hold and setup limits;
-- the replica's hold buffers at 10.88% of its cell area;
-- the V6 spacing in the top grid's via stacks (now at a 78 nm cut pitch, not yet checked by
-  sign-off);
+- the replica's hold buffers at 10.93% of its cell area;
 - the IR-drop shares: sign-off cannot tighten the locked 3% per level (pending ir_shares);
 - the ring node address (doc/design_review.rst, R5) and the refresh bound under a flush (R6);
 - two behaviours that the documents leave open and no test covers: whether an engine counter event
