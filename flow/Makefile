@@ -114,6 +114,16 @@ top-views: top-final
 	cp $(ROOT)/flow/fdb_top/func.sdc $(VIEWS)/fdb_top/fdb_top_func.sdc
 	cp $(ROOT)/flow/fdb_top/shift.sdc $(VIEWS)/fdb_top/fdb_top_shift.sdc
 
+# Route ECO on the routed top (not yet a stage of the flow): reroutes the nets of the detailed
+# router's last markers and writes 5_2_route_eco.odb beside the routed database.
+top-route-eco:
+	cd $(ROOT) && FDB_DB=$(call results,fdb_top)/5_2_route.odb \
+	  FDB_REPORT=$(BUILD)/fdb_top/reports/asap7/fdb_top/base/5_route_drc.rpt \
+	  FDB_ECO_REPORT=$(BUILD)/fdb_top/reports/asap7/fdb_top/base/5_route_eco_drc.rpt FDB_ECO_ROUNDS=2 \
+	  FDB_ECO_DB=$(call results,fdb_top)/5_2_route_eco.odb FLOW_HOME=$(FLOW_HOME) \
+	  timeout 3h openroad -exit -no_init -threads $(NUM_CORES) flow/fdb_top/route_eco_run.tcl \
+	  > $(BUILD)/fdb_top/route_eco.log
+
 # Bump feed points for the top's IR analysis, from its power grid
 top-bumps: top-place
 	cd $(ROOT) && FDB_DB=$(call results,fdb_top)/2_floorplan.odb FDB_POWER_SOURCES=flow/fdb_top/power_sources.toml \

@@ -592,6 +592,37 @@ same clone (``--out build/signoff/fdb_top_open``, ``--record``, 11 threads, 41 m
 20 checks pass; open: crossings, routing, IR, LVS, slack, clocks, electrical and levels, each with
 the figures above. DRC passed again (264 of 1,320 windows).
 
+Crossings on the kept core_rst_n
+--------------------------------
+
+To check fec92d7's RTL change without a second detailed route, the top was built in a clean clone
+of 446d939 on make signoff's partition views through global routing and the final stages with
+``SKIP_DETAILED_ROUTE=1`` (6 threads, 16 min), and sign-off's crossings check alone ran on it
+(``signoff run signoff/fdb_top.toml --only crossings``, a PARTIAL run, so no sign-off). All nine
+crossing items pass: the reset entry finds ``core_rst_n`` again and nothing is unlisted. The check
+failed only on the two pending rows of make signoff at bcf1c36, under which nothing fails on this
+build; the rows stay, since they describe the layout that the README's figures come from.
+
+Route ECO trial
+---------------
+
+flow/fdb_top/route_eco.tcl takes the signal nets that the detailed router's marker report names,
+removes their wires and routes them again from the guides, with the detailed route stage's
+arguments; every other net keeps its wires. It ran on make signoff's routed top (5_2_route.odb)
+from a scratch driver on 5 threads, with the same steps as flow/fdb_top/route_eco_run.tcl
+(``make -C flow top-route-eco``, which has not itself run on a routed top; its plumbing was run
+with no rounds, and refuses a missing marker report). Markers by iteration of the first round::
+
+  0: 169  1: 83  2: 80  3: 8  4: 8  5: 13  6: 2  7: 2  8: 2  (9 skipped)  10: 2
+
+Three of the five markers are gone. The two left are shorts at the same places as before:
+``_0146_`` at (84.10, 146.07) um, where the pin of rebuffer1232 (driven by pipe 2's second key
+crossing station, which placement put in the west middle channel) lies on the top grid's VDD via
+stack, and ``clknet_leaf_26_clk_station_u_rep1`` at (89.68, 145.26) um, where the pin of clkload83
+lies on a VSS stack. Rerouting cannot move a pin: the cells must keep off the stacks' columns in
+the channels. The trial was still running its later iterations when these records were written,
+and it is not part of the flow.
+
 Timing-driven global placement (trial)
 --------------------------------------
 
@@ -621,7 +652,8 @@ Next
 ``make signoff`` now runs to its end in one session (3 h 46 min). In order of what it showed:
 
 - the four shorts and one spacing marker that the detailed router leaves in the west middle
-  channel's pin field: a route ECO that ends clean, or more room for the rep0 and rep1 pins there;
+  channel's pin field: the route ECO clears three; the two left are cell pins on the grid's via
+  stacks, so keep cells off the stacks' columns in the channels (placement blockages or padding);
 - the pipe 2 and 3 key stations: hold them beside their key ports (timing-driven global placement
   put pipe 2's station beside its port but left one port net unbuffered, -700 ps at global route,
   fdb_top_grt4_gpl_timing_driven in runs/runs.csv);

@@ -1,0 +1,70 @@
+# Route ECO after detailed routing: the router's last markers sit in the middle channels' pin
+# fields, where it stops with a few shorts to the grid's via stacks. Each round takes the signal
+# nets that the marker report names, removes their wires, and routes them again from the global
+# route's guides; every other net keeps its wires. The rounds stop when the report is empty or after
+# a number of rounds. A report that cannot be read, or a net that it names and the database lacks,
+# stops the run.
+#
+# Not yet a stage of the flow: flow/fdb_top/route_eco_run.tcl (make -C flow top-route-eco) runs it
+# on the routed top with the detailed route stage's own arguments and writes 5_2_route_eco.odb
+# (runs/fdb_top_routed.rst, Route ECO trial). As a POST_DETAIL_ROUTE_TCL hook it would call
+# fdb_route_eco with that stage's $::all_args.
+
+proc fdb_eco_marker_nets {report} {
+  if {![file exists $report]} {
+    error "route_eco.tcl: no marker report $report"
+  }
+  set file [open $report]
+  set nets {}
+  set markers 0
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # split on blanks, not as a Tcl list: the report escapes bus brackets as the database
+      # names them, and list parsing would drop those backslashes
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $file
+  return [list $markers [lsort -unique $nets]]
+}
+
+proc fdb_route_eco {report arguments rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [fdb_eco_marker_nets $report] markers names
+    puts "route_eco: round $round, $markers markers before it"
+    if {$markers == 0} {
+      return 0
+    }
+    set torn 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "route_eco.tcl: net $name of the marker report is not in the database"
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr torn
+      }
+    }
+    puts "route_eco: round $round, wires of $torn signal nets removed: [join $names { }]"
+    if {$torn == 0} {
+      puts "route_eco: no signal net to route again; the markers stay"
+      return $markers
+    }
+    detailed_route {*}$arguments
+  }
+  lassign [fdb_eco_marker_nets $report] markers names
+  puts "route_eco: $markers markers after $rounds rounds"
+  return $markers
+}

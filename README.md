@@ -98,7 +98,8 @@ Open, with their causes in the run records:
 - the top's routing: the detailed router ends its 20 iterations with 4 shorts to the grid's via
   stacks and 1 spacing marker, in the west middle channel's pin field where rep0's and rep1's
   south-edge pins face each other (1 h 28 min on 14 threads; 307 markers after 3 h 45 min before
-  the replica's pins spread over 140 um);
+  the replica's pins spread over 140 um). A route ECO trial (flow/fdb_top/route_eco.tcl, not in
+  the flow) clears three; the two left are cell pins on the grid's via stacks;
 - the top's setup: -294.9 ps at SS, the key ports of pipes 2 and 3 into their west key stations,
   which placement puts far from the ports; the same nets give the 172 slew misses. Five ways of
   placing the stations were tried, none is kept (runs/fdb_top_routed.rst);
@@ -107,8 +108,8 @@ Open, with their causes in the run records:
 - the top's clock: skew 156.0 ps against 100, tap spread 26.6 ps against 20 at SS, the station
   trees up to 55.2 ps from their partition's mean, and the pipe 3 east result station's port skew
   and hold (-27.2 ps at FF);
-- the top's crossings: the ring node's reset crossing, fixed in the RTL at fec92d7 and not yet
-  rebuilt;
+- the top's crossings: the ring node's reset crossing, fixed in the RTL at fec92d7; the crossings
+  check passes on a top built with it without detailed routing, not yet on a routed one;
 - input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 10.93% of its cell area;
