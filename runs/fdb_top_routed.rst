@@ -611,17 +611,20 @@ removes their wires and routes them again from the guides, with the detailed rou
 arguments; every other net keeps its wires. It ran on make signoff's routed top (5_2_route.odb)
 from a scratch driver on 5 threads, with the same steps as flow/fdb_top/route_eco_run.tcl
 (``make -C flow top-route-eco``, which has not itself run on a routed top; its plumbing was run
-with no rounds, and refuses a missing marker report). Markers by iteration of the first round::
+with no rounds, and refuses a missing marker report). Markers by iteration of the first round
+(06:52 to 08:15)::
 
-  0: 169  1: 83  2: 80  3: 8  4: 8  5: 13  6: 2  7: 2  8: 2  (9 skipped)  10: 2
+  0: 169  1: 83  2: 80  3: 8  4: 8  5: 13  6: 2  7: 2  8: 2  (9 skipped)  10: 2  11: 2
+  (12 to 14 skipped)  15: 2  16: 1  17: 1  18: 1  19: 1  20: 1
 
-Three of the five markers are gone. The two left are shorts at the same places as before:
-``_0146_`` at (84.10, 146.07) um, where the pin of rebuffer1232 (driven by pipe 2's second key
-crossing station, which placement put in the west middle channel) lies on the top grid's VDD via
-stack, and ``clknet_leaf_26_clk_station_u_rep1`` at (89.68, 145.26) um, where the pin of clkload83
-lies on a VSS stack. Rerouting cannot move a pin: the cells must keep off the stacks' columns in
-the channels. The trial was still running its later iterations when these records were written,
-and it is not part of the flow.
+Four of the five markers are gone. The one left is a short at the same place as before:
+``clknet_leaf_26_clk_station_u_rep1`` at (89.68, 145.26) um, where the pin of clkload83 lies on
+the top grid's VSS via stack. ``_0146_``, the other stubborn short, at (84.10, 146.07) um (the pin
+of rebuffer1232, driven by pipe 2's second key crossing station, which placement put in the west
+middle channel, on a VDD stack), cleared at iteration 16. The second round, on that clock net
+alone, was stopped in its first iteration. Rerouting cannot move a pin: the cells must keep off
+the stacks' columns in the channels. The routed database of the trial is not carried further (no
+fill, GDS or sign-off), and the ECO is not part of the flow.
 
 Timing-driven global placement (trial)
 --------------------------------------
@@ -652,8 +655,8 @@ Next
 ``make signoff`` now runs to its end in one session (3 h 46 min). In order of what it showed:
 
 - the four shorts and one spacing marker that the detailed router leaves in the west middle
-  channel's pin field: the route ECO clears three; the two left are cell pins on the grid's via
-  stacks, so keep cells off the stacks' columns in the channels (placement blockages or padding);
+  channel's pin field: the route ECO clears four; the one left is a cell pin on the grid's via
+  stack, so keep cells off the stacks' columns in the channels (placement blockages or padding);
 - the pipe 2 and 3 key stations: hold them beside their key ports (timing-driven global placement
   put pipe 2's station beside its port but left one port net unbuffered, -700 ps at global route,
   fdb_top_grt4_gpl_timing_driven in runs/runs.csv);

@@ -99,7 +99,7 @@ Open, with their causes in the run records:
   stacks and 1 spacing marker, in the west middle channel's pin field where rep0's and rep1's
   south-edge pins face each other (1 h 28 min on 14 threads; 307 markers after 3 h 45 min before
   the replica's pins spread over 140 um). A route ECO trial (flow/fdb_top/route_eco.tcl, not in
-  the flow) clears three; the two left are cell pins on the grid's via stacks;
+  the flow) clears four in 20 iterations; the one left is a clock buffer's pin on a VSS via stack;
 - the top's setup: -294.9 ps at SS, the key ports of pipes 2 and 3 into their west key stations,
   which placement puts far from the ports; the same nets give the 172 slew misses. Five ways of
   placing the stations were tried, none is kept (runs/fdb_top_routed.rst);
