@@ -140,11 +140,9 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
    * - R4
      - Limits of 3% at each level let a cell see 3% + 3% = 6% end to end.
      - high
-     - Open. The split is 2% for the top and 1% for a partition, but sign-off cannot check it.
-       ``signoff`` refuses a second ``ir_drop_pct`` in the project's own configuration
-       ("limits.ir_drop_pct is already set, to another value, by an included file"), so every level
-       signs off against the locked 3.0. Only the project's script that sums the two levels' drops
-       per rail can hold the split (scripts/ir_sum.py).
+     - Closed. The locked limits hold the split: ``ir_drop_pct`` is 2.0 for fdb_top and 1.0 for
+       fdb_replica and fdb_central, so each level signs off against its own share, and
+       scripts/ir_sum.py sums the two levels' drops per rail against 3%.
      - IR summing script (runs/fdb_top_routed.rst)
    * - R5
      - The node address is ``{0x28, half}``, so the eight slices of a half share one address. On

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 42000                      # ceiling: twice the planned 21,000 cells
 
 [limits]
-ir_drop_pct = 3.0                  # static drop per rail
+ir_drop_pct = 1.0                  # the partition's share of the 3% static drop per rail
 
 [routing]
 top_layer = "M6"                   # partitions route M1 to M6
@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.024]
+
+# Outline at RTL freeze: 52% starting utilization (19,675 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 20000

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 20000                      # ceiling: twice the planned 10,000 top-level cells
 
 [limits]
-ir_drop_pct = 3.0                  # static drop per rail
+ir_drop_pct = 2.0                  # the top's share of the 3% static drop per rail
 
 [routing]
 top_layer = "M7"                   # the top routes M1 to M7
@@ -59,12 +59,17 @@ output_ns = [0.0, 2.5]
 figure = "bench_lookup_rate_mlps"
 min = 1190
 
-# Key-to-result latency, largest over every run and pipe
+# Key-to-result latency, largest over every run and pipe (FIGURE latency_cycles)
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 11
 
-# Latency is fixed and equal for all pipes: largest minus smallest over every lookup
+# Latency is fixed and equal for all pipes: largest minus smallest (FIGURE latency_spread_cycles)
 [[goal]]
-figure = "bench_max_latency_spread_cycles"
+figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 52% starting utilization in each partition, 12 um channels (432.7 x 297.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 130000

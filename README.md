@@ -113,7 +113,7 @@ Open, with their causes in the run records:
 - input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 10.93% of its cell area;
-- the IR-drop shares: sign-off cannot tighten the locked 3% per level (pending ir_shares);
+- the IR figure of the top against its 2% share (the command's figure is a 'tool:' row);
 - the ring node address (doc/design_review.rst, R5) and the refresh bound under a flush (R6);
 - two behaviours that the documents leave open and no test covers: whether an engine counter event
   in the same cycle as a clearing write is kept (the engine drops it, the replica and ring node keep
