@@ -149,9 +149,14 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        a ring through several slices of a half, the first one takes every command, and the others
        cannot be reached.
      - high
-     - Open. A three-bit slice-number strap in the address would separate the 16 slices, but
-       changes the address's fixed part.
-     - test=ring, once decided
+     - Closed. A static three-bit ``slice_number`` strap joins ``half`` in the address, which is
+       now ``{0x5, slice_number, half}``, 0x50 to 0x5F, one per slice. Slice 0 keeps 0x50 and
+       0x51. A frame for another slice is forwarded unchanged and unanswered, like any frame for
+       another node.
+     - test=ring with a non-zero slice number (+slice=N) and a command for another slice of the
+       same half, which must leave unanswered: to be written. The testbench drives
+       ``slice_number`` from +slice=N and addresses its frames with it, and the model's self-test
+       checks the address map.
    * - R6
      - Refresh takes only slots that nothing else uses, so during a flush (up to 4,096 slot
        periods with learns) or heavy learning a replica upset can stay far longer than 72 us.

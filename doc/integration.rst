@@ -70,6 +70,10 @@ Straps and static inputs
      - 0 or 1 for the half of the switch that the slice serves. It forms the top bit of every
        learned destination and the low bit of the ring node address, and no reset clears it. Tie
        it, or hold it stable from power-up.
+   * - ``slice_number[2:0]``
+     - 0 to 7, the slice's place within its half. It forms bits 3:1 of the ring node address and
+       nothing else, and no reset clears it. The eight slices of a half must have eight different
+       values. Tie it like ``half``.
    * - ``test_mode``
      - 0 in functional mode, 1 in scan shift. It is the test enable of every clock gate.
 
@@ -91,10 +95,87 @@ state of every flop against the record, so a cut or reordered chain fails.
 Ring node address
 -----------------
 
-The node answers the address ``{0x28, half}``, so all eight slices of one half answer the same
-address. Until this is extended, a ring must pass through at most one slice of each half, because on
-a longer ring the first slice of a half takes every command for that half. This is open in
-doc/design_review.rst (R5).
+The node answers the address ``{0x5, slice_number, half}``, so each of the 16 slices has an address
+of its own and one ring can pass through all of them in any order. A slice forwards every frame
+for another slice unchanged, so a command reaches its own slice wherever that slice sits on the
+ring. We number the slices 0 to 7 in half 0 and 8 to 15 in half 1, which gives these strap
+settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - ``half``
+     - ``slice_number``
+     - Node address
+   * - 0
+     - 0
+     - 0
+     - 0x50
+   * - 1
+     - 0
+     - 1
+     - 0x52
+   * - 2
+     - 0
+     - 2
+     - 0x54
+   * - 3
+     - 0
+     - 3
+     - 0x56
+   * - 4
+     - 0
+     - 4
+     - 0x58
+   * - 5
+     - 0
+     - 5
+     - 0x5A
+   * - 6
+     - 0
+     - 6
+     - 0x5C
+   * - 7
+     - 0
+     - 7
+     - 0x5E
+   * - 8
+     - 1
+     - 0
+     - 0x51
+   * - 9
+     - 1
+     - 1
+     - 0x53
+   * - 10
+     - 1
+     - 2
+     - 0x55
+   * - 11
+     - 1
+     - 3
+     - 0x57
+   * - 12
+     - 1
+     - 4
+     - 0x59
+   * - 13
+     - 1
+     - 5
+     - 0x5B
+   * - 14
+     - 1
+     - 6
+     - 0x5D
+   * - 15
+     - 1
+     - 7
+     - 0x5F
+
+The slice numbers only have to differ within a half, and which hash selection each slice serves is
+up to the chip. A ring with fewer slices works the same way, and a frame for an address that no
+slice answers comes back round to the CPU unchanged.
 
 Power
 -----

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the Tomball-FDB table, the central engine and the update record."""
+"""Reference model of the Tomball-FDB table, the central engine, the update record and the ring node address."""
 from dataclasses import dataclass, fields
 
 from fdb_hash import hash_key, unhash
@@ -154,6 +154,26 @@ class Record:
     def pointer_full(self):
         """The pointer word that a pointer write stores."""
         return self.pointer | (parity(self.pointer) << 31)
+
+
+# ring node address {fixed part, slice_number, half}, 0x50 to 0x5F
+NODE_ADDR_FIXED = 0x5
+HALVES = 2
+SLICES_PER_HALF = 8
+
+
+def node_address(half, slice_number):
+    assert 0 <= half < HALVES and 0 <= slice_number < SLICES_PER_HALF
+    return (NODE_ADDR_FIXED << 4) | (slice_number << 1) | half
+
+
+def ring_taker(address, ring):
+    """Position of the node that takes a frame with this address off the ring, where ring lists
+    each node's (half, slice_number) in ring order, or None when every node passes it on."""
+    for position, (half, slice_number) in enumerate(ring):
+        if address == node_address(half, slice_number):
+            return position
+    return None
 
 
 @dataclass

@@ -4,7 +4,7 @@ import random
 
 from fdb_hash import hash_key, unhash
 from fdb_model import (Engine, Record, RecordError, Table, KIND_FLUSH, KIND_INSERT, KIND_PROMOTE, KIND_REFRESH,
-                       entry_word, parity, pointer_hops)
+                       entry_word, node_address, parity, pointer_hops, ring_taker)
 
 rng = random.Random(5)
 
@@ -51,6 +51,22 @@ def test_record_bits():
         except RecordError:
             continue
         raise AssertionError(f"flip of record bit {bit} not detected")
+
+
+def test_node_address():
+    # slice 0 keeps the addresses of the single-slice ring, {0x28, half}
+    assert node_address(0, 0) == 0x50 and node_address(1, 0) == 0x51
+    assert node_address(1, 5) == 0x5B and node_address(1, 7) == 0x5F
+    slices = [(half, slice_number) for half in range(2) for slice_number in range(8)]
+    assert sorted(node_address(*straps) for straps in slices) == list(range(0x50, 0x60))
+
+    # every slice on a ring of all 16 takes only its own frames, wherever it sits
+    ring = slices[:]
+    random.Random(16).shuffle(ring)
+    for position, straps in enumerate(ring):
+        assert ring_taker(node_address(*straps), ring) == position
+    for address in (0x00, 0x28, 0x4F, 0x60, 0xFF):
+        assert ring_taker(address, ring) is None
 
 
 def test_fill_spill_full():

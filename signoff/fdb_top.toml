@@ -23,7 +23,7 @@ modes = ["func"]
 output_ns = [0.0, 0.32]
 
 [[timing.port]]
-name = ["half"]
+name = ["half", "slice_number*"]
 modes = ["func"]
 input_ns = [0.0, 0.36]
 
@@ -60,7 +60,7 @@ reason = "scan flops and chains are put in after synthesis; test_mode only enabl
 
 # Shift mode keeps the functional port delays against its 10 ns clocks
 [[timing.port]]
-name = ["key*", "half"]
+name = ["key*", "half", "slice_number*"]
 modes = ["shift"]
 input_ns = [0.0, 0.36]
 
@@ -153,5 +153,5 @@ reason = "each domain's synchronized reset is synchronized again into the other 
 
 [[crossing]]
 scheme = "static"
-from = ["half"]
-reason = "the half strap never changes while the clocks run (interface, Top-level ports); the ring node compares it with the frame address"
+from = ["half", "slice_number*"]
+reason = "the half and slice_number straps never change while the clocks run (interface, Top-level ports); the ring node compares them with the frame address"

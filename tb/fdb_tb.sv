@@ -80,6 +80,7 @@ module fdb_tb;
   logic       rst_n = 1'b0;
   logic       ring_rst_n = 1'b0;
   logic       half = 1'b0;
+  logic [2:0] slice_number = 3'd0;
   logic [67:0] key_port [4];
   logic [19:0] res_port [4];
   logic       lk_hold;
@@ -97,6 +98,7 @@ module fdb_tb;
     .key2       (key_port[2]),
     .key3       (key_port[3]),
     .half       (half),
+    .slice_number (slice_number),
     .lk_hold    (lk_hold),
     .res0       (res_port[0]),
     .res1       (res_port[1]),
@@ -142,7 +144,7 @@ module fdb_tb;
   endtask
 
   function automatic logic [7:0] node_address();
-    return {NODE_ADDR_BASE, half};
+    return {NODE_ADDR_FIXED, slice_number, half};
   endfunction
 
   function automatic logic [8:0] dest_of(int pipe, logic [5:0] tag);
@@ -748,9 +750,9 @@ module fdb_tb;
     logic [63:0] body;
     body = {$urandom(), $urandom()};
     if ($urandom_range(3) == 0) begin
-      body[63:56] = {NODE_ADDR_BASE, ~half};
+      body[63:56] = {NODE_ADDR_FIXED, slice_number, ~half};
     end else begin
-      while (body[63:57] == NODE_ADDR_BASE) begin
+      while (body[63:57] == {NODE_ADDR_FIXED, slice_number}) begin
         body[63:56] = $urandom_range(255);
       end
     end
@@ -3408,6 +3410,8 @@ module fdb_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     if ($value$plusargs("half=%d", half)) begin
+    end
+    if ($value$plusargs("slice=%d", slice_number)) begin
     end
     void'($urandom(seed));
     for (int pipe = 0; pipe < 4; pipe++) begin

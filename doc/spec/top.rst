@@ -57,7 +57,7 @@ spans the die ends at one register in each station.
 The ``half`` strap reaches the partitions through two registers without reset: ``half_west_q``
 beside the port feeds rep0, rep1 and the register master, and ``half_east_q`` feeds rep2 and rep3.
 The strap is static, so the two cycles are never seen at a port, and each leg of the wire round the
-central strip gets a cycle. The ring node reads the port itself.
+central strip gets a cycle. The ring node reads the ``half`` and ``slice_number`` ports itself.
 
 The east update port passes ``u_update_east_a`` and ``u_update_east_b`` before ``upd_i`` of rep2 and
 rep3, and ``upd_west_o`` goes straight to rep0 and rep1. Slot and valid (bits 129 and 128) of these
@@ -72,7 +72,7 @@ Register ring node
 
 Each incoming frame (``ring_i``) is judged in the cycle it arrives, and ``ring_o`` is a register
 loaded from it, so a forwarded frame leaves exactly one ``ring_clk`` cycle later. The node address
-is ``{0x28, half}``.
+is ``{0x5, slice_number, half}``, 0x50 to 0x5F, taken straight from the two strap ports.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ is ``{0x28, half}``.
    * - idle (valid 0)
      - a waiting response is sent
      - the response, or idle
-   * - another node's address
+   * - another node's address, another slice's included
      - forwarded unchanged, whatever its FCS
      - the frame
    * - this node, FCS wrong

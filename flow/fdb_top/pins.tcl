@@ -16,7 +16,7 @@ proc edge {side from to} {
 
 # West: key0 beside rep0; key1 beside rep1; key2 and key3 nearest the south channel that they follow
 set_io_pin_constraint -region [edge left [expr {$north_y + 8}] [expr {$die_height - $channel}]] -pin_names {key0[*]}
-set_io_pin_constraint -region [edge left [expr {$north_y - $channel - 4}] [expr {$north_y + 6}]] -pin_names {lk_hold half}
+set_io_pin_constraint -region [edge left [expr {$north_y - $channel - 4}] [expr {$north_y + 6}]] -pin_names {lk_hold half slice_number[*]}
 set_io_pin_constraint -region [edge left [expr {$channel + 60}] [expr {$north_y - $channel - 6}]] -pin_names {key1[*]}
 set_io_pin_constraint -region [edge left 2 [expr {$channel + 58}]] -pin_names {key2[*] key3[*]}
 

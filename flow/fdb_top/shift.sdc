@@ -65,11 +65,12 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# clk: half strap, west edge
-# half never changes while the clock runs. It is timed as a key input all the same, which costs
-# nothing and needs no exception.
-set_input_delay {*}$core -max 360 [get_ports half]
-set_input_delay {*}$core -min 0 [get_ports half]
+# clk: half and slice_number straps, west edge
+# The straps never change while the clocks run. They are timed as key inputs all the same, which
+# costs nothing and needs no exception.
+set straps [get_ports {half slice_number[*]}]
+set_input_delay {*}$core -max 360 $straps
+set_input_delay {*}$core -min 0 $straps
 
 # ring_clk: ring frames, north edge
 set_input_delay {*}$ring -max 2500 [get_ports {ring_i[*]}]

@@ -95,7 +95,8 @@ package fdb_pkg;
 
   // ring frame: {valid, address, control, register address, data, fcs}
   localparam int RING_W       = 81;
-  localparam logic [6:0] NODE_ADDR_BASE = 7'h28;
+  // node address {NODE_ADDR_FIXED, slice_number, half}, 0x50 to 0x5F
+  localparam logic [3:0] NODE_ADDR_FIXED = 4'h5;
   localparam logic [7:0] CTL_READ       = 8'h10;
   localparam logic [7:0] CTL_WRITE      = 8'h11;
   localparam logic [7:0] CTL_READ_RSP   = 8'h90;

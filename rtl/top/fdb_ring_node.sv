@@ -9,6 +9,7 @@ module fdb_ring_node
   input  logic              ring_clk,
   input  logic              rst_n,
   input  logic              half,
+  input  logic [2:0]        slice_number,
   input  logic [RING_W-1:0] ring_i,
   output logic [RING_W-1:0] ring_o,
 
@@ -91,7 +92,7 @@ module fdb_ring_node
   logic        accept;
   logic        busy_drop;
 
-  assign node_address = {NODE_ADDR_BASE, half};
+  assign node_address = {NODE_ADDR_FIXED, slice_number, half};
   assign in_valid     = ring_i[80];
   assign in_address   = ring_i[79:72];
   assign in_control   = ring_i[71:64];

@@ -30,6 +30,7 @@ module fdb_x_tb;
     .key2       (key[2]),
     .key3       (key[3]),
     .half       (1'b0),
+    .slice_number (3'd0),
     .lk_hold    (lk_hold),
     .res0       (res0),
     .res1       (res1),
