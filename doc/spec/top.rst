@@ -62,7 +62,9 @@ central strip gets a cycle. The ring node reads the ``half`` and ``slice_number`
 The east update port passes ``u_update_east_a`` and ``u_update_east_b`` before ``upd_i`` of rep2 and
 rep3, and ``upd_west_o`` goes straight to rep0 and rep1. Slot and valid (bits 129 and 128) of these
 stations are reset. ``lk_hold`` is ``slot_o`` registered once, and it is 1 while the top's core reset
-is asserted.
+is asserted. Two equal registers do this: ``lk_hold_port_q`` drives the port and is placed at the
+west edge, and ``lk_hold_q`` feeds the register bus master (top STATUS bit 0). With one register
+for both, placement put it far from the pin, and the output budget was missed.
 
 The learn links and credits are wired straight between the replicas and the engine, because every
 partition port is registered inside its partition.
@@ -332,4 +334,6 @@ Synthesis notes
 The five request stations hold equal data, and the five partition reset registers load the same
 value. Their ``always_ff`` blocks carry the ``keep`` attribute so that synthesis does not merge them
 into one register, which would undo the placement per partition. The same attribute is on every
-station.
+station, on ``core_rst_n`` and on both ``lk_hold`` registers. With the attribute on
+``lk_hold_port_q`` alone, synthesis still merged ``lk_hold_q`` into it. The netlist names the port
+register after the port it drives (``lk_hold$_DFF_P_``), and the other one ``lk_hold_q$_DFF_P_``.

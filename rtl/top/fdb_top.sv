@@ -197,7 +197,9 @@ module fdb_top
   // held-cycle warning
   logic slot;
   logic lk_hold_q;
+  logic lk_hold_port_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       lk_hold_q <= 1'b1;
@@ -206,7 +208,20 @@ module fdb_top
     end
   end
 
-  assign lk_hold = lk_hold_q;
+  // The port has a register of its own, placed at the west edge, because lk_hold_q also drives the
+  // register bus master and sat too far from the pin for the output budget. Both are kept, since
+  // synthesis otherwise merges the two equal registers back into one. The netlist names this one
+  // after the port (lk_hold$_DFF_P_).
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lk_hold_port_q <= 1'b1;
+    end else begin
+      lk_hold_port_q <= slot;
+    end
+  end
+
+  assign lk_hold = lk_hold_port_q;
 
   // ring node and crossing
   logic        cross_req;
