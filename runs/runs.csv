@@ -42,3 +42,4 @@ fdb_central_routed4,fdb_central,6_final,-0.0074,-0.0074,-0.0118,0,0,4263.3,runs/
 fdb_top_route5,fdb_top,5_2_route,,,,0,5,,runs/fdb_top_routed.rst,bcf1c36
 fdb_top_routed2,fdb_top,6_final,-0.2949,-19.55,-0.0272,0,5,1324.9,runs/fdb_top_routed.rst,bcf1c36
 fdb_top_route5_eco,fdb_top,5_2_route,,,,0,1,,runs/fdb_top_routed.rst,5e0ea79
+fdb_top_early_synth_rtl_batch,fdb_top,1_synth,,,,,,794.2,runs/fdb_rtl_batch.rst,1a0f5c6

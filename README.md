@@ -114,7 +114,8 @@ Open, with their causes in the run records:
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 10.93% of its cell area;
 - the IR figure of the top against its 2% share (the command's figure is a 'tool:' row);
-- the ring node address (doc/design_review.rst, R5) and the refresh bound under a flush (R6);
+- the refresh bound under a flush (doc/design_review.rst, R6), and the testbench run for the ring
+  node address (R5), which is fixed in the RTL but has no run of its own yet;
 - two behaviours that the documents leave open and no test covers: whether an engine counter event
   in the same cycle as a clearing write is kept (the engine drops it, the replica and ring node keep
   it), and which of two bad hop entries WRITE_KEY or DELETE_KEY rewrites.
@@ -126,7 +127,10 @@ f9f48ec, on the top's global-route timing report (runs/fdb_top_routed.rst): each
 core reset through a register of its own, and the ``half`` strap reaches the partitions through two
 registers. A second on the top's sign-off crossings report of make signoff at bcf1c36: the
 ``core_rst_n`` register is kept (``keep``), since synthesis had merged it into the stations' reset
-registers and the ring node's reset crossing had lost its name (not yet rebuilt).
+registers and the ring node's reset crossing had lost its name (not yet rebuilt). A third, on the
+same run's output setup miss at ``lk_hold`` and on review row R5 (runs/fdb_rtl_batch.rst):
+``lk_hold`` is driven by a port register of its own (``lk_hold_port_q``), and a static
+``slice_number[2:0]`` strap joins ``half`` in the ring node address (not yet rebuilt).
 
 ## Tools
 
