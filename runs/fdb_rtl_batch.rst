@@ -106,6 +106,8 @@ its own empty output folder:
      - 12 passed, 0 failed
    * - ``make -C flow top-early-synth NUM_CORES=4``
      - 5,179 cells and 794.2 um2 (5,152 and 785.8 um2 before), check clean
+   * - ``signoff run signoff/fdb_top.toml -j 4 --early`` on that netlist
+     - SIGNOFF PARTIAL: constrained 12 of 12, exceptions 2 of 2, sdc 21 of 21
 
 The bench figures are those of before (1,210.9 M lookups/s, latency 9 cycles, spread 0, parity
 repair 2,818 slot periods), since every run keeps slice 0 and the stimulus is unchanged.
