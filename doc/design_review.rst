@@ -156,9 +156,16 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
      - Refresh takes only slots that nothing else uses, so during a flush (up to 4,096 slot
        periods with learns) or heavy learning a replica upset can stay far longer than 72 us.
      - low
-     - Open. Either the bound is stated in refresh records, or every other slot is kept for
-       refresh, which bounds the repair at 144 us.
-     - test=parity on an idle engine
+     - Closed. After seven records of other kinds in a row the next period carries a refresh,
+       ahead of commands, flush steps and learns, so refresh records are at most eight slot periods
+       apart. A replica upset is repaired within 2,816 x 8 = 22,528 slot periods (576.7 us) under
+       every load, counted from the slot of the record that wrote the word. One period in eight
+       keeps the learns at seven in eight outside a walk and at every other period during one
+       (specification, Refresh). Every other slot would stop the walk under learns. An idle engine
+       sends only refresh records, so its repair time and the parity run's window are unchanged.
+     - test=parity on an idle engine. A run of a flush with learns on all four pipes and an
+       injected upset, checked against the bound, is not yet in the testbench. The reference
+       model's self-test holds the spacing and the learn shares.
    * - R7
      - ERR_INJ could corrupt only a replica's write, and the testbench cannot reach inside the
        design, so no run could make a master word bad and R1's fix went untested.
@@ -199,4 +206,5 @@ ERR_INJ to the last error result. The bound of 2,816 counts from the record that
 word, so the measurement also contains the write's trip through the ring node, the crossing and
 the register bus, and the wait for the next record that writes an entry word. The testbench
 therefore accepts 2,815 to 2,824 slot periods, one below the bound for rounding and eight above it
-for that lead time.
+for that lead time. The refresh share of R6 costs nothing on an idle engine, so the window stands,
+and the run measures 2,818 slot periods with it.

@@ -22,6 +22,9 @@ KIND_FLUSH = 7
 REFRESH_STEPS = WAYS + 1 + BANKS
 REFRESH_POINTER = WAYS
 
+# after this many records of other kinds in a row, the next slot period is a refresh
+REFRESH_GAP = 7
+
 
 def parity(value):
     return bin(value).count("1") & 1
@@ -309,6 +312,44 @@ def lowest(flags):
     return next((number for number, flag in enumerate(flags) if flag), None)
 
 
+class SlotPlan:
+    """Choice of the operation of each slot period, as the engine makes it in S+2.
+
+    A due refresh (REFRESH_GAP records of other kinds since the last refresh record) goes ahead of
+    everything. Otherwise a pending ring command goes first, then a flush step when it is the
+    walk's turn or no learn waits, then a learn, and a refresh when nothing else waits. A learn
+    gives the next turn to the walk. A flush step, and a due refresh while the walk is active, give
+    it to the learns. Commands leave the turn alone.
+    """
+
+    def __init__(self, refresh_gap=REFRESH_GAP):
+        self.refresh_gap = refresh_gap
+        self.gap = 0
+        self.flush_turn = False
+
+    def choose(self, command, walk, learn):
+        """command, learn: one waits; walk: the flush walk is active. Returns refresh, command,
+        flush or learn."""
+        if self.gap == self.refresh_gap:
+            if walk:
+                self.flush_turn = False
+            return "refresh"
+        if command:
+            return "command"
+        if walk and (self.flush_turn or not learn):
+            self.flush_turn = False
+            return "flush"
+        if learn:
+            self.flush_turn = True
+            return "learn"
+        return "refresh"
+
+    def sent(self, record):
+        """The record of the period. An operation that sends none is followed by a refresh in
+        the same period, and that refresh is the record to pass here."""
+        self.gap = 0 if record.kind == KIND_REFRESH else self.gap + 1
+
+
 class Engine:
     """The central engine: master copy, free maps and the decision for each operation.
 
@@ -322,6 +363,8 @@ class Engine:
       WRITE_KEY of a present key always sends a modify record, even when nothing changes;
       walk    learns into the bucket under the walk are rejected as in flight; ring commands
               go ahead there;
+      bad     WRITE_KEY and DELETE_KEY of a key not found take the lowest bad way, else hop 0's
+              entry if bad, else hop 1's, so a bucket with two bad words needs two commands;
       inject  an armed parity injection rides on the next record that writes an entry word.
     """
 

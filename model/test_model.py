@@ -3,8 +3,8 @@
 import random
 
 from fdb_hash import hash_key, unhash
-from fdb_model import (Engine, Record, RecordError, Table, KIND_FLUSH, KIND_INSERT, KIND_PROMOTE, KIND_REFRESH,
-                       entry_word, parity, pointer_hops)
+from fdb_model import (REFRESH_GAP, REFRESH_STEPS, BUCKETS, Engine, Record, RecordError, SlotPlan, Table, KIND_FLUSH,
+                       KIND_INSERT, KIND_PROMOTE, KIND_REFRESH, entry_word, parity, pointer_hops)
 
 rng = random.Random(5)
 
@@ -180,6 +180,145 @@ def test_bad_words():
     engine.table.pointers[0x30] ^= 1 << 31
     outcome, record = engine.write_key(keys[2], False, 3)
     assert outcome == "insert" and record.pointer_write and record.pointer == 0 and record.kind == KIND_INSERT
+
+
+def test_two_bad_hops():
+    def bucket_with_bad_hops(engine, keys):
+        for key in keys[:10]:
+            engine.write_key(key, False, 1)
+        for bank, (valid, index) in enumerate(pointer_hops(engine.table.pointers[0x40])):
+            assert valid
+            engine.table.overflow[bank][index] ^= 1 << 63
+
+    # WRITE_KEY rewrites hop 0's entry and leaves hop 1 bad
+    engine = Engine()
+    keys = bucket_keys(0x40, 12)
+    bucket_with_bad_hops(engine, keys)
+    outcome, record = engine.write_key(keys[10], False, 2)
+    assert outcome == "insert" and record.overflow_write and record.overflow_bank == 0
+    assert not record.pointer_write and not record.overflow_clear
+    assert engine.read(0x40).hop_bad == [False, True]
+    assert engine.table.find(keys[10]) == ("hop", 0)
+
+    # DELETE_KEY clears hop 0, then hop 1, then finds nothing
+    engine = Engine()
+    bucket_with_bad_hops(engine, keys)
+    free = [len(bank) for bank in engine.free]
+    outcome, record = engine.delete_key(keys[11])
+    assert outcome == "delete" and record.overflow_bank == 0 and record.overflow_clear and record.pointer_write
+    assert engine.read(0x40).hop_bad == [False, True]
+    assert engine.delete_key(keys[11])[1].overflow_bank == 1
+    assert engine.delete_key(keys[11])[0] == "absent"
+    assert [len(bank) for bank in engine.free] == [count + 1 for count in free]
+
+
+def test_slot_plan():
+    def run(periods, command, walk, learn, refresh_gap=None):
+        plan = SlotPlan() if refresh_gap is None else SlotPlan(refresh_gap)
+        choices = []
+        for _ in range(periods):
+            choice = plan.choose(command(), walk, learn)
+            choices.append(choice)
+            plan.sent(Record(kind=KIND_REFRESH if choice == "refresh" else KIND_INSERT))
+        return choices
+
+    # learns on every pipe: seven periods in eight outside a walk, every other one during it
+    choices = run(400, lambda: False, False, True)
+    assert choices.count("learn") == 350 and choices.count("refresh") == 50
+    choices = run(400, lambda: False, True, True)
+    assert choices.count("learn") == 200 and choices.count("flush") == 150 and choices.count("refresh") == 50
+    assert all("learn" in choices[n:n + 2] for n in range(len(choices) - 1))
+
+    # a refresh every other period would stop the walk, and one in three would cut the learns to a third
+    assert run(400, lambda: False, True, True, refresh_gap=1).count("flush") == 0
+    assert run(399, lambda: False, True, True, refresh_gap=2).count("learn") == 133
+
+    # refresh records are at most REFRESH_GAP + 1 periods apart under any load
+    for _ in range(20):
+        choices = run(2000, lambda: rng.random() < 0.7, rng.random() < 0.5, rng.random() < 0.8)
+        refreshes = [n for n, choice in enumerate(choices) if choice == "refresh"]
+        assert refreshes[0] <= REFRESH_GAP
+        assert max(b - a for a, b in zip(refreshes, refreshes[1:])) <= REFRESH_GAP + 1
+
+
+def learn_burst_drops(refresh_gap, per_link):
+    """Candidates dropped for lack of credit when each of the four links offers one request every
+    four slot periods, the links one period apart, so that the engine is offered one a period."""
+    plan = SlotPlan(refresh_gap)
+    credits = [4] * 4
+    queued = [0] * 4
+    last = 3
+    drops = 0
+    period = 0
+    while period < 4 * per_link or any(queued):
+        link = period % 4
+        if period < 4 * per_link:
+            if credits[link]:
+                credits[link] -= 1
+                queued[link] += 1
+            else:
+                drops += 1
+        choice = plan.choose(False, False, any(queued))
+        if choice == "learn":
+            last = next((last + n) % 4 for n in range(1, 5) if queued[(last + n) % 4])
+            queued[last] -= 1
+            credits[last] += 1
+        plan.sent(Record(kind=KIND_REFRESH if choice == "refresh" else KIND_INSERT))
+        period += 1
+    return drops
+
+
+def test_learn_bursts():
+    # one refresh in eight: a burst of 32 requests a link at the full rate loses nothing
+    assert learn_burst_drops(REFRESH_GAP, 32) == 0
+    assert learn_burst_drops(REFRESH_GAP, 48) > 0
+    # one in four already loses candidates at 24 requests a link
+    assert learn_burst_drops(3, 24) > 0
+
+
+def test_repair_under_flush_with_learns():
+    """A flush with learns on four pipes, the upset injected into pipe 2's copy; the refresh
+    rewrites the word within 2,816 x 8 slot periods of the record that carried the injection."""
+    engine = Engine()
+    plan = SlotPlan()
+    copy = Table()
+    records = []
+    for pipe in range(4):
+        for _ in range(300):
+            records.append(engine.learn(rng.getrandbits(60), 64 * pipe + rng.randrange(64))[1])
+    replicas_follow(engine, [r for r in records if r is not None], [copy])
+
+    engine.start_flush()
+    engine.arm_injection(2)
+    injected = None
+    period = 0
+    while True:
+        choice = plan.choose(False, engine.flush_active, True)
+        record = None
+        if choice == "flush":
+            record = engine.flush_step()
+        elif choice == "learn":
+            pipe = period % 4
+            record = engine.learn(rng.getrandbits(60), 64 * pipe + rng.randrange(64))[1]
+        if record is None:
+            record = engine.refresh_record()
+        plan.sent(record)
+        copy.apply(Record.decode(record.encode()), 2)
+        if record.inject:
+            assert engine.flush_active
+            injected = period
+            if record.way_write:
+                place = ("way", record.bucket, record.way)
+            else:
+                place = ("overflow", record.overflow_bank, record.overflow_index)
+        elif injected is not None:
+            kind, first, second = place
+            word = copy.ways[first][second] if kind == "way" else copy.overflow[first][second]
+            if parity(word) == 0:
+                break
+        period += 1
+        assert injected is not None or period < 8
+        assert injected is None or period - injected <= REFRESH_STEPS * BUCKETS * (REFRESH_GAP + 1)
 
 
 def test_flush():

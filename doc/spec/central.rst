@@ -61,21 +61,25 @@ Each period is laid out as below, with S the slot cycle that starts it.
      - response to a WRITE_KEY or DELETE_KEY whose record went out in S+32
 
 A learn request on ``lrnN_i`` in cycle t, and a CMD write on ``rb_req_i`` in cycle t, can be
-selected in S+2 when t <= S. At most one ``lrn_credit_o`` bit is high in a period.
+selected in S+2 when t <= S, unless that period goes to a due refresh, which delays them by one
+period. At most one ``lrn_credit_o`` bit is high in a period.
 
 Operations
 ----------
 
 In S+2 the engine selects, in this order:
 
-1. a pending ring command (READ_POS, WRITE_KEY, DELETE_KEY, FIND_KEY);
-2. a flush step, when the walk is active and either it is the flush's turn or no learn request
+1. a refresh, when the last seven records were all of other kinds (a due refresh);
+2. a pending ring command (READ_POS, WRITE_KEY, DELETE_KEY, FIND_KEY);
+3. a flush step, when the walk is active and either it is the flush's turn or no learn request
    waits;
-3. a learn request, taken from the four queues round robin, starting after the link served last;
-4. a refresh.
+4. a learn request, taken from the four queues round robin, starting after the link served last;
+5. a refresh.
 
 While the walk is active, flush steps and learns alternate: a learn gives the next turn to the
-flush, and a flush step gives it to the learns. Commands do not change the turn. When the selected
+flush, and a flush step or a due refresh gives it to the learns. Commands do not change the turn.
+A refresh that follows an operation without a record counts as a refresh record, so the engine
+counts seven again from there. Refresh records are therefore never more than eight periods apart. When the selected
 operation ends without a record, a refresh follows in the same period, so every slot after the
 start-up hold carries a record.
 
@@ -143,14 +147,15 @@ A place is 0 to 7 for a way, 8 for hop 0 and 9 for hop 1.
        ENTRY and KEY are then unchanged.
    * - WRITE_KEY
      - modify of the matching entry (static and destination from ENTRY, even when unchanged);
-       else rewrite of the lowest bad way, or of a bad hop entry, with the new entry; else, with a
+       else rewrite of the lowest bad way, else of hop 0's entry if it is bad, else of hop 1's, with
+       the new entry (the pointer is not written); else, with a
        bad pointer word, a record that rewrites the pointer with both hops invalid and inserts
        into the lowest free way if there is one; else insert; else spill
      - no record could place the key (bucket full), including the bad-pointer case without a
        free way, whose pointer rewrite is still sent
    * - DELETE_KEY
-     - the matching entry, else the lowest bad way, else a bad hop entry, else a bad pointer word
-       is cleared. A way cleared in a bucket with a valid hop entry of good parity is refilled in
+     - the matching entry, else the lowest bad way, else hop 0's entry if it is bad, else hop 1's,
+       else a bad pointer word is cleared. A way cleared in a bucket with a valid hop entry of good parity is refilled in
        the same record by a promote of hop 0, else hop 1, whose overflow entry is cleared and whose
        hop is cleared in the pointer. A bad pointer word is rewritten with both hops invalid.
      - nothing matched and the bucket has no bad word
@@ -221,7 +226,8 @@ to 7, the pointer word, overflow bank 0 and overflow bank 1. A refresh record re
 at its address (kind 6, way write for a way, overflow write without clear for a bank entry) and
 writes the pointer word of the bucket with the same address. For the pointer step only the pointer
 is written. Every master word is therefore rewritten in every replica within 2,816 refresh records,
-which is 2,816 slot periods when no other operation runs.
+which is 2,816 slot periods when no other operation runs. The repair bound under load is derived in
+the specification's Refresh section.
 
 Master parity
 -------------

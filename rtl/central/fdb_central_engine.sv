@@ -1,7 +1,9 @@
 // Update engine of the master copy. Once per slot period it picks one operation (a ring command, a
 // flush step, a learn request or a refresh), reads the bucket from the master SRAMs over a few
 // cycles, decides and builds one update record for the next slot. An operation that yields no
-// record is followed in the same period by a refresh, so every slot carries a record.
+// record is followed in the same period by a refresh, so every slot carries a record. After seven
+// records of other kinds in a row the next period is a refresh, so a replica upset is repaired within
+// a bounded time under any load.
 module fdb_central_engine
   import fdb_pkg::*;
   import fdb_hash_pkg::*;
@@ -82,6 +84,9 @@ module fdb_central_engine
   localparam logic [4:0] PHASE_COMMIT = 5'd1;
   localparam logic [4:0] PHASE_APPLIED = 5'd8;
 
+  // refresh share: at most this many other records between two refresh records
+  localparam logic [2:0] REFRESH_GAP = 3'd7;
+
   // places of a bucket word
   localparam logic [3:0] PLACE_HOP0 = 4'd8;
   localparam logic [3:0] PLACE_PTR  = 4'd10;
@@ -153,6 +158,7 @@ module fdb_central_engine
   logic        flush_turn_q;
   logic [7:0]  refresh_addr_q;
   logic [3:0]  refresh_step_q;
+  logic [2:0]  refresh_gap_q;
 
   // in-flight key and command completion
   logic        flight_valid_q;
@@ -260,14 +266,17 @@ module fdb_central_engine
   assign any_learn = |learn_valid;
 
   logic start;
+  logic refresh_due;
   logic choose_cmd;
   logic choose_flush;
   logic choose_learn;
 
+  // A due refresh goes ahead of commands too, so the repair bound does not depend on the CPU.
   assign start        = (state_q == S_IDLE) && run && (phase == PHASE_START);
-  assign choose_cmd   = cmd_pending;
-  assign choose_flush = !choose_cmd && flush_active_q && (flush_turn_q || !any_learn);
-  assign choose_learn = !choose_cmd && !choose_flush && any_learn;
+  assign refresh_due  = (refresh_gap_q == REFRESH_GAP);
+  assign choose_cmd   = !refresh_due && cmd_pending;
+  assign choose_flush = !refresh_due && !choose_cmd && flush_active_q && (flush_turn_q || !any_learn);
+  assign choose_learn = !refresh_due && !choose_cmd && !choose_flush && any_learn;
 
   always_comb begin
     learn_take = '0;
@@ -696,6 +705,7 @@ module fdb_central_engine
       flush_turn_q     <= 1'b0;
       refresh_addr_q   <= '0;
       refresh_step_q   <= '0;
+      refresh_gap_q    <= '0;
       flight_valid_q   <= 1'b0;
       window_q         <= 1'b0;
       cmd_wait_q       <= 1'b0;
@@ -769,6 +779,10 @@ module fdb_central_engine
             end else begin
               op_q        <= OP_REFRESH;
               refreshed_q <= 1'b1;
+              // a due refresh stands in for a flush step, so the learns keep every other period
+              if (refresh_due && flush_active_q) begin
+                flush_turn_q <= 1'b0;
+              end
             end
           end
         end
@@ -867,12 +881,15 @@ module fdb_central_engine
             end
           end
           if (op_q == OP_REFRESH) begin
+            refresh_gap_q <= '0;
             if (refresh_step_q == 4'd10) begin
               refresh_step_q <= '0;
               refresh_addr_q <= refresh_addr_q + 8'd1;
             end else begin
               refresh_step_q <= refresh_step_q + 4'd1;
             end
+          end else if (dec_record) begin
+            refresh_gap_q <= refresh_gap_q + 3'd1;
           end
         end
 

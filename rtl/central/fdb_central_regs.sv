@@ -155,14 +155,22 @@ module fdb_central_regs
     end
   end
 
-  // event counters; a write of any value clears one
+  // event counters; a write of any value clears one, and an event in the clearing cycle is kept
+  logic [11:0] counter_clear;
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      counter_clear[i] = request && write && counter_hit && (counter_index == 4'(i));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counters_q <= '0;
     end else begin
       for (int i = 0; i < 12; i++) begin
-        if (request && write && counter_hit && counter_index == 4'(i)) begin
-          counters_q[i] <= '0;
+        if (counter_clear[i]) begin
+          counters_q[i] <= {31'b0, count_pulse[i]};
         end else if (count_pulse[i]) begin
           counters_q[i] <= counters_q[i] + 32'd1;
         end

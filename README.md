@@ -114,10 +114,10 @@ Open, with their causes in the run records:
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 10.93% of its cell area;
 - the IR figure of the top against its 2% share (the command's figure is a 'tool:' row);
-- the ring node address (doc/design_review.rst, R5) and the refresh bound under a flush (R6);
-- two behaviours that the documents leave open and no test covers: whether an engine counter event
-  in the same cycle as a clearing write is kept (the engine drops it, the replica and ring node keep
-  it), and which of two bad hop entries WRITE_KEY or DELETE_KEY rewrites.
+- the ring node address (doc/design_review.rst, R5);
+- the testbench run for the refresh bound under a flush with learns (R6 is closed with a bound of
+  22,528 slot periods, not yet measured), and runs for a counter event in the cycle of its clearing
+  write and for two bad hop entries (both now stated in doc/interface.rst).
 
 RTL freeze: the RTL is frozen at d700caf, the last RTL change (the top threads scan chains 0 to 3
 through the partitions). From then on an RTL change needs a reason from a report, a review or a
@@ -126,7 +126,10 @@ f9f48ec, on the top's global-route timing report (runs/fdb_top_routed.rst): each
 core reset through a register of its own, and the ``half`` strap reaches the partitions through two
 registers. A second on the top's sign-off crossings report of make signoff at bcf1c36: the
 ``core_rst_n`` register is kept (``keep``), since synthesis had merged it into the stations' reset
-registers and the ring node's reset crossing had lost its name (not yet rebuilt).
+registers and the ring node's reset crossing had lost its name (not yet rebuilt). A third on review
+row R6 and the interface's open points (runs/fdb_rtl_central_batch.rst): the engine gives every
+eighth slot period to a refresh when other records fill them, and its counters keep an event that
+meets a clearing write.
 
 ## Tools
 
