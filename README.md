@@ -114,11 +114,10 @@ Open, with their causes in the run records:
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 10.93% of its cell area;
 - the IR figure of the top against its 2% share (the command's figure is a 'tool:' row);
-- the refresh bound under a flush (doc/design_review.rst, R6), and the testbench run for the ring
-  node address (R5), which is fixed in the RTL but has no run of its own yet;
-- two behaviours that the documents leave open and no test covers: whether an engine counter event
-  in the same cycle as a clearing write is kept (the engine drops it, the replica and ring node keep
-  it), and which of two bad hop entries WRITE_KEY or DELETE_KEY rewrites.
+- testbench runs for the ring node address with a non-zero slice number (R5, fixed in the RTL), for
+  the refresh bound under a flush with learns (R6 is closed with a bound of 22,528 slot periods, not
+  yet measured), for a counter event in the cycle of its clearing write and for two bad hop entries
+  (both now stated in doc/interface.rst).
 
 RTL freeze: the RTL is frozen at d700caf, the last RTL change (the top threads scan chains 0 to 3
 through the partitions). From then on an RTL change needs a reason from a report, a review or a
@@ -130,7 +129,10 @@ registers. A second on the top's sign-off crossings report of make signoff at bc
 registers and the ring node's reset crossing had lost its name (not yet rebuilt). A third, on the
 same run's output setup miss at ``lk_hold`` and on review row R5 (runs/fdb_rtl_batch.rst):
 ``lk_hold`` is driven by a port register of its own (``lk_hold_port_q``), and a static
-``slice_number[2:0]`` strap joins ``half`` in the ring node address (not yet rebuilt).
+``slice_number[2:0]`` strap joins ``half`` in the ring node address. A fourth on review row R6 and
+the interface's open points (runs/fdb_rtl_central_batch.rst): the engine gives every eighth slot
+period to a refresh when other records fill them, and its counters keep an event that meets a
+clearing write. Neither is rebuilt yet.
 
 ## Tools
 
