@@ -14,10 +14,13 @@ module fdb_tb;
   localparam int FILTER_LIFE = 1024;
   localparam int REFRESH_ROUND = 2816;
 
-  // A reset release passes a two-register synchronizer and the top's reset distribution, so a key in
-  // the first cycles after rst_n rises may find the key station still in reset. Such keys may get no
-  // result or an error result.
-  localparam int RELEASE_WINDOW = 4;
+  // Edges counted from a reset release. Keys sampled at edges 1 to 4 get no result, lk_hold falls at
+  // edge 290 and first announces a held cycle at edge 321, and the ring node takes frames from ring
+  // edge 3. A release that meets a clock edge may take one edge more.
+  localparam int KEY_FIRST_EDGE = 5;
+  localparam int HOLD_FALL_EDGE = 290;
+  localparam int HOLD_FIRST_EDGE = 321;
+  localparam int RING_FIRST_EDGE = 3;
   localparam int RING_RELEASE_WINDOW = 3;
 
   // lk_hold and the result stations reset on the top's core reset, which follows rst_n low by up to
@@ -335,7 +338,10 @@ module fdb_tb;
 
   bit       hold_history [64];
   bit       reset_seen = 0;
+  bit       core_low = 1;
   longint   release_cycle = -1000;
+  bit       release_on_edge = 0;
+  bit       hold_first_pending = 0;
   bit       rst_at_posedge = 0;
   int       reset_low_cycles = 0;
   bit       started = 0;
@@ -344,6 +350,8 @@ module fdb_tb;
   longint   hold_last_high = -1;
 
   pending_t expected_results [4][$];
+  int       release_unanswered = 0;
+  int       release_first_errors = 0;
   longint   presented_at [4];
 
   // statistics since the last core reset
@@ -498,7 +506,8 @@ module fdb_tb;
     result = res_port[pipe];
     while (expected_results[pipe].size() > 0 && expected_results[pipe][0].mode >= EXPECT_MAYBE &&
            now - expected_results[pipe][0].cycle > LATENCY) begin
-      void'(expected_results[pipe].pop_front());
+      entry = expected_results[pipe].pop_front();
+      release_unanswered += entry.mode == EXPECT_NONE;
     end
     if ($isunknown(result[RS_VALID])) begin
       if (started) begin
@@ -568,6 +577,11 @@ module fdb_tb;
         end
         EXPECT_ERROR, EXPECT_MAYBE: begin
           held[pipe]++;
+          release_first_errors += entry.cycle + 1 - release_cycle == KEY_FIRST_EDGE;
+        end
+        EXPECT_NONE: begin
+          fail($sformatf("pipe %0d key sampled at edge %0d after rst_n rose got an error result, expected none",
+                         pipe, entry.cycle + 1 - release_cycle));
         end
         default: begin
         end
@@ -575,6 +589,11 @@ module fdb_tb;
       return;
     end
     case (entry.mode)
+      EXPECT_NONE: begin
+        fail($sformatf("pipe %0d key sampled at edge %0d after rst_n rose was looked up, expected no result",
+                       pipe, entry.cycle + 1 - release_cycle));
+        return;
+      end
       EXPECT_ERROR: begin
         fail($sformatf("pipe %0d key of held cycle %0d got no error bit", pipe, entry.cycle));
         return;
@@ -611,6 +630,22 @@ module fdb_tb;
   bit     file_check_next = 0;
   value_t file_value_next;
 
+  // The release is noted by whichever sees it first, the rst_n edge or the key process, so that a
+  // key presented in the same time step gets the new count.
+  function automatic void note_release();
+    longint picoseconds;
+    longint period_ps;
+    if (!core_low) begin
+      return;
+    end
+    core_low = 0;
+    release_cycle = cycle;
+    hold_first_pending = 0;
+    picoseconds = longint'($realtime * 1000.0 + 0.5);
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    release_on_edge = (picoseconds - period_ps / 2) % period_ps == 0;
+  endfunction
+
   function automatic void present_key(int pipe, lookup_t lookup, longint now);
     pending_t entry;
     key_port[pipe] = {lookup.valid, lookup.sa, lookup.tag, lookup.key};
@@ -627,7 +662,10 @@ module fdb_tb;
     if (!rst_n || reset_seen) begin
       return;
     end
-    if (now - release_cycle <= RELEASE_WINDOW) begin
+    note_release();
+    if (now + 1 - release_cycle < KEY_FIRST_EDGE) begin
+      entry.mode = EXPECT_NONE;
+    end else if (now + 1 - release_cycle == KEY_FIRST_EDGE && release_on_edge) begin
       entry.mode = EXPECT_MAYBE;
     end else if (now >= 2 && hold_history[(now - 2) % 64]) begin
       entry.mode = EXPECT_ERROR;
@@ -645,6 +683,7 @@ module fdb_tb;
 
   always @(negedge rst_n) begin
     reset_seen = 1;
+    core_low = 1;
     hold_normal = 0;
     for (int pipe = 0; pipe < 4; pipe++) begin
       foreach (expected_results[pipe][i]) begin
@@ -654,7 +693,7 @@ module fdb_tb;
   end
 
   always @(posedge rst_n) begin
-    release_cycle = cycle;
+    note_release();
     for (int pipe = 0; pipe < 4; pipe++) begin
       looked_up[pipe] = 0;
       hits[pipe] = 0;
@@ -678,7 +717,20 @@ module fdb_tb;
       fail($sformatf("lk_hold low during core reset (%0d cycles low, released at %0d)", reset_low_cycles, release_cycle));
     end
     if (rst_n && !reset_seen) begin
+      note_release();
       if (lk_hold === 1'b1) begin
+        if (!hold_normal && now - release_cycle == HOLD_FALL_EDGE + release_on_edge + 1) begin
+          fail($sformatf("lk_hold still high %0d edges after rst_n rose, it must fall at edge %0d",
+                         now - release_cycle, HOLD_FALL_EDGE));
+        end
+        if (hold_normal && hold_first_pending) begin
+          if (now - release_cycle != HOLD_FIRST_EDGE &&
+              !(release_on_edge && now - release_cycle == HOLD_FIRST_EDGE + 1)) begin
+            fail($sformatf("first held cycle announced at edge %0d after rst_n rose, expected %0d",
+                           now - release_cycle, HOLD_FIRST_EDGE));
+          end
+          hold_first_pending = 0;
+        end
         if (hold_normal) begin
           if (hold_phase_known && now - hold_last_high != SLOT_PERIOD) begin
             fail($sformatf("lk_hold high %0d cycles after the previous held cycle", now - hold_last_high));
@@ -688,13 +740,27 @@ module fdb_tb;
         hold_last_high = now;
       end else if (lk_hold === 1'b0) begin
         if (!hold_normal) begin
-          if (now - release_cycle < 256) begin
-            fail($sformatf("lk_hold fell %0d cycles after reset, before a sweep could end", now - release_cycle));
+          if (now - release_cycle != HOLD_FALL_EDGE &&
+              !(release_on_edge && now - release_cycle == HOLD_FALL_EDGE + 1)) begin
+            fail($sformatf("lk_hold fell at edge %0d after rst_n rose, expected edge %0d", now - release_cycle,
+                           HOLD_FALL_EDGE));
           end
           hold_normal = 1;
           hold_phase_known = 0;
+          hold_first_pending = 1;
+        end else if (hold_first_pending && now - release_cycle > HOLD_FIRST_EDGE + release_on_edge) begin
+          fail($sformatf("no held cycle announced by edge %0d after rst_n rose", now - release_cycle));
+          hold_first_pending = 0;
         end else if (hold_phase_known && now - hold_last_high > SLOT_PERIOD) begin
           fail("lk_hold missed a held cycle");
+        end
+      end
+    end
+
+    if (started && !rst_n && reset_low_cycles > RESET_REACH) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        if (res_port[pipe][RS_VALID] === 1'b1) begin
+          fail($sformatf("res%0d valid %0d edges into a core reset", pipe, reset_low_cycles));
         end
       end
     end
@@ -731,17 +797,24 @@ module fdb_tb;
   longint      ring_release = -1000;
   bit          ring_rst_at_posedge = 0;
   longint      ring_response_cycle = 0;
+  int          ring_edges = 0;
+  bit          ring_release_on_edge = 0;
 
   always @(posedge ring_clk) begin
     ring_rst_at_posedge <= ring_rst_n;
+    ring_edges <= ring_rst_n ? ring_edges + 1 : 0;
   end
 
   always @(negedge ring_rst_n) begin
     ring_reset_seen = 1;
   end
 
+  // ring_clk rises at 1.37 + 2.5 ns and then every 5 ns
   always @(posedge ring_rst_n) begin
+    longint picoseconds;
     ring_release = ring_cycle;
+    picoseconds = longint'($realtime * 1000.0 + 0.5);
+    ring_release_on_edge = (picoseconds - 3870) % 5000 == 0;
   end
 
   function automatic logic [80:0] noise_frame();
@@ -799,9 +872,15 @@ module fdb_tb;
     logic [80:0] next;
     out_frame = ring_o;
     ring_cycle++;
-    if (ring_reset_seen || !ring_rst_n || ring_cycle - ring_release <= RING_RELEASE_WINDOW) begin
+    if (ring_reset_seen || !ring_rst_n) begin
       if (!ring_rst_n && !ring_rst_at_posedge && out_frame[80] !== 1'b0) begin
         fail("ring_o not idle during ring reset");
+      end
+    end else if (ring_edges < RING_FIRST_EDGE ||
+                 (ring_release_on_edge && ring_edges == RING_FIRST_EDGE && out_frame[80] === 1'b0)) begin
+      if (started && out_frame[80] !== 1'b0) begin
+        fail($sformatf("ring_o carries %021h after ring edge %0d of the release, the node runs from edge %0d",
+                       out_frame, ring_edges, RING_FIRST_EDGE));
       end
     end else if (started) begin
       check_ring_out(out_frame, ring_last_in);
@@ -3155,6 +3234,621 @@ module fdb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Reset cases: each reset alone in mid-traffic, the first access after each release, random
+  // starts at the minimum length, and a reset in each core cycle of a ring transfer
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+
+  int reset_answers = 0;
+  longint phase_start = 0;
+
+  function automatic string reset_text(int kind);
+    case (kind)
+      RESET_CORE: return "core reset";
+      RESET_RING: return "ring reset";
+      default: return "pair of resets";
+    endcase
+  endfunction
+
+  task automatic reset_pulse(int kind);
+    case (kind)
+      RESET_CORE: core_reset_pulse();
+      RESET_RING: ring_reset_pulse();
+      default: both_reset_pulse();
+    endcase
+  endtask
+
+  function automatic logic [80:0] passing_frame();
+    logic [63:0] body;
+    body = {$urandom(), $urandom()};
+    body[63:56] = {NODE_ADDR_BASE, ~half};
+    return {1'b1, body, frame_fcs(body)};
+  endfunction
+
+  // registers whose reads the register map fixes
+  function automatic logic [15:0] known_address(int choice);
+    case (choice % 6)
+      0: return C_ID;
+      1: return TOP_ID;
+      default: return rep_reg(choice % 6 - 2, REP_ID);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] value_at(logic [15:0] address);
+    if (address == C_ID) begin
+      return 32'hFDBC_0000;
+    end
+    if (address == TOP_ID) begin
+      return 32'hFDB0_0000;
+    end
+    return 32'hFDB1_0000 + (address[15:12] - 1);
+  endfunction
+
+  function automatic logic [31:0] known_value(int choice);
+    return value_at(known_address(choice));
+  endfunction
+
+  function automatic logic [80:0] known_read(int choice);
+    return make_frame(node_address(), CTL_READ, known_address(choice), $urandom());
+  endfunction
+
+  // The usual answer, or with allow_reset a 0x9E frame that returns the command's data field
+  function automatic bit response_fits(logic [80:0] response, logic [80:0] command, logic [31:0] value,
+                                       bit allow_reset, logic [31:0] mask = '1);
+    if (response[63:48] != command[63:48]) begin
+      return 0;
+    end
+    if (allow_reset && response[71:64] == CTL_ERR_RESET) begin
+      return response[47:16] == command[47:16];
+    end
+    if (command[71:64] == CTL_WRITE) begin
+      return response[71:64] == CTL_WRITE_RSP && response[47:16] == command[47:16];
+    end
+    return response[71:64] == CTL_READ_RSP && (response[47:16] & mask) == (value & mask);
+  endfunction
+
+  // waits for the answer to a command that may meet the core in reset, and counts 0x9E answers
+  task automatic expect_answer(logic [80:0] command, logic [31:0] value, bit allow_reset, string when,
+                               output logic [7:0] control, input logic [31:0] mask = '1,
+                               input int timeout = 400);
+    logic [80:0] response;
+    bit got;
+    control = 8'h00;
+    ring_wait(timeout, got, response);
+    if (!got) begin
+      fail($sformatf("no response to command %021h %s", command, when));
+      ring_outstanding = 0;
+    end else begin
+      control = response[71:64];
+      if (!response_fits(response, command, value, allow_reset, mask)) begin
+        fail($sformatf("command %021h %s answered %021h", command, when, response));
+      end else if (control == CTL_ERR_RESET) begin
+        reset_answers++;
+      end
+    end
+  endtask
+
+  task automatic wait_core_seen();
+    logic [31:0] data;
+    for (int tries = 0; tries < 40; tries++) begin
+      reg_read(N_STATUS, data);
+      if (!data[0]) begin
+        return;
+      end
+    end
+    fail("the ring node still sees the core in reset 40 reads after the release");
+  endtask
+
+  // the state that every core reset leaves, with no learn since
+  task automatic expect_core_reset_state();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      reg_expect(rep_reg(pipe, REP_STATUS), 32'h9, 32'hF);
+    end
+    reg_expect(C_STATUS, 32'h1, 32'h7);
+    reg_expect(C_OVF0_FREE, 256);
+    reg_expect(C_OVF1_FREE, 256);
+  endtask
+
+  task automatic expect_ring_reset_state();
+    reg_expect(N_STATUS, 32'h0, 32'h1);
+    reg_expect(N_FCS_ERRORS, 0);
+    reg_expect(N_RESET_ERRORS, 0);
+    reg_expect(N_BUSY_DROPS, 0);
+  endtask
+
+  // one bad FCS and one busy drop, so that the ring node's counters are away from zero
+  task automatic ring_counters_up();
+    logic [80:0] frame;
+    logic [80:0] response;
+    bit got;
+    frame = make_frame(node_address(), CTL_READ, TOP_ID, '0);
+    frame[0] = ~frame[0];
+    ring_send(frame);
+    ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
+    ring_send(make_frame(node_address(), CTL_READ, TOP_ID, '0));
+    ring_wait(400, got, response);
+    if (!got || response[63:48] != C_ID) begin
+      fail($sformatf("read behind a bad FCS answered %021h", response));
+    end
+    ring_cycles(40);
+    ring_responses.delete();
+  endtask
+
+  task automatic fresh_pump_keys(int per_pipe);
+    key_t key;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int i = 0; i < per_pipe; i++) begin
+        key = random_key();
+        pump_add(pipe, key, $urandom_range(63));
+        watch_key(key);
+      end
+    end
+  endtask
+
+  // a WRITE_KEY that the engine may or may not apply
+  task automatic prepare_write_key(output logic [80:0] command, output key_t key, output logic [8:0] dest);
+    key = random_key();
+    dest = $urandom_range(511);
+    watch_key(key);
+    set_key(key);
+    reg_write(C_ENTRY, {23'b0, dest});
+    ref_expect(key, {2'b10, dest});
+    ref_loose(key);
+    command = make_frame(node_address(), CTL_WRITE, C_CMD, CMD_WRITE_KEY);
+  endtask
+
+  task automatic resolve_write_key(key_t key, logic [8:0] dest, bit answered);
+    logic [31:0] entry;
+    logic [31:0] position;
+    find_key(key, entry, position);
+    if (entry[10]) begin
+      if (entry[9:0] != {1'b0, dest}) begin
+        fail($sformatf("WRITE_KEY across a ring reset stored %03h, expected %03h", entry[10:0], dest));
+      end
+      ref_force(key, {2'b10, dest});
+    end else begin
+      if (answered) begin
+        fail($sformatf("WRITE_KEY %015h answered before a ring reset is not in the table", key));
+      end
+      ref_force(key, 11'b0);
+    end
+  endtask
+
+  // A core reset alone in mid-traffic, with lookups on every pipe through it, learns and a ring
+  // command in flight. Round 0 has a WRITE_KEY in flight and spilled entries, and reads a replica
+  // STATUS at ring edge 5 after the release. Round 1 has a read in flight and round 2 reads
+  // NODE_STATUS during the reset; both send a command at ring edge 1 after the release.
+  task automatic core_reset_round(int round);
+    key_t saved [4][$];
+    logic [5:0] saved_tag [4][$];
+    logic [80:0] command;
+    logic [80:0] status_read;
+    logic [3:0] place;
+    key_t key;
+    logic [8:0] dest;
+    logic [7:0] bucket;
+    logic [7:0] control;
+    int free0;
+    int free1;
+    bit taken;
+    realtime asserted;
+    realtime released;
+    int fcs_before;
+    int reset_before;
+    int pipe_read;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = 0;
+    end
+    background = 1;
+    absent_percent = 20;
+    ring_noise_percent = 20;
+
+    if (round == 0) begin
+      // nine entries in an unused bucket, so one of them is spilled
+      do begin
+        bucket = $urandom_range(255);
+        taken = 0;
+        foreach (tab[stored]) begin
+          taken |= ref_last(stored) != 0 && bucket_of(stored) == bucket;
+        end
+      end while (taken);
+      for (int way = 0; way < 9; way++) begin
+        key = key_in_bucket(bucket, random_residual());
+        write_key(key, 1'b0, $urandom_range(511));
+        watch_key(key);
+      end
+      read_counter(C_OVF0_FREE, free0);
+      read_counter(C_OVF1_FREE, free1);
+      if (free0 + free1 != 511) begin
+        fail($sformatf("overflow banks hold %0d and %0d free entries after one spill", free0, free1));
+      end
+      ring_counters_up();
+      prepare_write_key(command, key, dest);
+    end else begin
+      command = known_read(2 + $urandom_range(3));
+    end
+    read_counter(N_FCS_ERRORS, fcs_before);
+    read_counter(N_RESET_ERRORS, reset_before);
+    if (round == 0 && fcs_before == 0) begin
+      fail("FCS_ERRORS did not count the bad frame");
+    end
+    reset_answers = 0;
+
+    fresh_pump_keys(3);
+    pump_gap = 24;
+    pump_on = 1;
+    cycles($urandom_range(100, 400));
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      saved[pipe] = pump_keys[pipe];
+      saved_tag[pipe].delete();
+      foreach (saved[pipe][i]) begin
+        saved_tag[pipe].push_back(pump_tag[saved[pipe][i]]);
+      end
+    end
+    if (round < 2) begin
+      ring_send(command);
+      ring_cycles($urandom_range(round == 0 ? 4 : 8));
+    end
+    #(0.05 + $urandom_range(700) / 1000.0);
+
+    // the 0x9E answers come within the reset: the node sees it within 3 ring cycles and answers in 3
+    asserted = $realtime;
+    released = asserted + RESET_NS;
+    rst_n = 1'b0;
+    ref_clear_all();
+    pump_clear();
+    ring_noise_percent = 0;
+    if (round < 2) begin
+      expect_answer(command, value_at(command[63:48]), 1, "in flight at a core reset, by the end of the reset", control, '1,
+                    int'((released - $realtime) / RING_PERIOD_NS) - 1);
+    end else begin
+      ring_cycles(5);
+      ring_send(make_frame(node_address(), CTL_READ, N_STATUS, '0));
+    end
+
+    // a command sampled at the first ring edge after the release
+    while ($realtime + RING_PERIOD_NS < released) begin
+      @(posedge ring_clk);
+    end
+    status_read = make_frame(node_address(), CTL_READ, rep_reg(0, REP_STATUS), $urandom());
+    if (round > 0) begin
+      ring_send(status_read);
+    end
+    #(released - $realtime);
+    rst_n = 1'b1;
+
+    if (round == 2) begin
+      expect_answer(make_frame(node_address(), CTL_READ, N_STATUS, '0), 32'h1, 0,
+                    "for NODE_STATUS during a core reset", control, 32'h1);
+    end
+    if (round > 0) begin
+      expect_answer(status_read, 32'h0, 1, "at ring edge 1 after a core reset", control);
+      if (control != CTL_ERR_RESET) begin
+        fail($sformatf("command at ring edge 1 after a core reset answered %02h, expected 9e", control));
+      end
+    end else begin
+      pipe_read = $urandom_range(3);
+      repeat (4) @(posedge ring_clk);
+      status_read = make_frame(node_address(), CTL_READ, rep_reg(pipe_read, REP_STATUS), '0);
+      ring_send(status_read);
+      expect_answer(status_read, 32'h8, 0, "at ring edge 5 after a core reset, in the sweep", control,
+                    32'hF);
+    end
+    ring_noise_percent = 20;
+
+    wait_sweep();
+    cycles(20);
+    reg_expect(N_STATUS, 32'h0, 32'h1);
+    reg_expect(N_FCS_ERRORS, fcs_before);
+    reg_expect(N_RESET_ERRORS, reset_before + reset_answers);
+    expect_core_reset_state();
+
+    // the keys in flight learn again, with another tag so that no filter entry can match
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      foreach (saved[pipe][i]) begin
+        learn(pipe, saved[pipe][i], saved_tag[pipe][i] ^ 6'h01);
+      end
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      foreach (saved[pipe][i]) begin
+        wait_seen(saved[pipe][i]);
+      end
+      check_stored(saved[pipe][0], place);
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = 1;
+    end
+  endtask
+
+  // A ring reset of the minimum length, released between a falling and a rising ring edge, with
+  // frames placed for edges 1 to 4 of the release. Edges 1 and 2 get a lost command or a frame for
+  // another node, edge 3 or 4 the command that must be answered, the other a frame for another
+  // node. A command sent during the reset is lost, and an optional command is in flight when it
+  // starts. With_core asserts and releases rst_n at the same times.
+  task automatic ring_first_frames(int round, bit with_core, bit has_flight, logic [80:0] flight,
+                                   logic [31:0] flight_value, int lead, output bit flight_answered);
+    logic [80:0] response;
+    logic [80:0] answered;
+    logic [80:0] frames [4];
+    logic [31:0] value;
+    logic [7:0] control;
+    realtime asserted;
+    int target;
+    flight_answered = 0;
+    if (has_flight) begin
+      @(posedge ring_clk);
+      ring_send(flight);
+      ring_cycles(lead);
+    end
+    @(negedge ring_clk);
+    #(0.1 + $urandom_range(2300) / 1000.0);
+    asserted = $realtime;
+    if (ring_responses.size() > 0) begin
+      response = ring_responses.pop_front();
+      flight_answered = 1;
+      if (!response_fits(response, flight, flight_value, 0)) begin
+        fail($sformatf("command %021h answered %021h before a ring reset", flight, response));
+      end
+    end
+    ring_rst_n = 1'b0;
+    if (with_core) begin
+      rst_n = 1'b0;
+      ref_clear_all();
+      pump_clear();
+    end
+    ring_outstanding = 0;
+    ring_tx_queue.delete();
+    ring_cycles(3);
+    ring_send(make_frame(node_address(), CTL_READ, N_BUSY_DROPS, '0));
+
+    target = with_core ? 1 + round % 2 : round % 3;
+    value = target == 0 ? 32'h0 : known_value(target);
+    answered = make_frame(node_address(), CTL_READ, target == 0 ? N_STATUS : known_address(target),
+                          $urandom());
+    frames[0] = $urandom_range(1) ? make_frame(node_address(), CTL_READ, N_FCS_ERRORS, '0) : passing_frame();
+    frames[1] = $urandom_range(1) ? make_frame(node_address(), CTL_READ, C_STATUS, '0) : passing_frame();
+    frames[2] = round % 2 ? passing_frame() : answered;
+    frames[3] = round % 2 ? answered : passing_frame();
+    ring_cycles(9);
+    ring_tx_queue.delete();
+    foreach (frames[i]) begin
+      ring_send(frames[i]);
+    end
+    #(asserted + RESET_NS - $realtime);
+    ring_rst_n = 1'b1;
+    if (with_core) begin
+      rst_n = 1'b1;
+    end
+
+    expect_answer(answered, value, with_core,
+                  $sformatf("at ring edge %0d after a %s", round % 2 ? 4 : 3, with_core ? "pair of resets" :
+                            "ring reset"), control);
+    ring_cycles(30);
+    if (ring_responses.size() > 0) begin
+      fail($sformatf("a second response %021h after a ring reset", ring_responses[0]));
+      ring_responses.delete();
+    end
+  endtask
+
+  // A ring reset alone in mid-traffic, with learns in flight and the ring node's counters away from
+  // zero. Round 0 has a WRITE_KEY in flight, round 1 a read, round 2 nothing.
+  task automatic ring_reset_round(int round);
+    logic [80:0] command;
+    key_t key;
+    logic [8:0] dest;
+    logic [3:0] place;
+    bit answered;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = pipe % 2;
+    end
+    background = 1;
+    absent_percent = 20;
+    ring_noise_percent = 20;
+    ring_counters_up();
+    if (round == 0) begin
+      prepare_write_key(command, key, dest);
+    end else begin
+      command = known_read($urandom_range(5));
+    end
+    fresh_pump_keys(2);
+    pump_gap = 24;
+    pump_on = 1;
+    cycles($urandom_range(100, 400));
+    ring_first_frames(round, 0, round < 2, command, value_at(command[63:48]), $urandom_range(12), answered);
+    expect_ring_reset_state();
+    if (round == 0) begin
+      resolve_write_key(key, dest, answered);
+    end
+
+    // the learns in flight at the ring reset are applied
+    pump_run(20000);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      check_stored(pump_keys[pipe][0], place);
+    end
+    pump_clear();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = 1;
+    end
+  endtask
+
+  // A reset of the minimum length at a point of random traffic that the seed picks: random key
+  // sources, learns, frames for other nodes and a command in flight. The block must then answer,
+  // look up and learn as after any reset of that kind.
+  task automatic random_start(int kind, int rounds);
+    logic [80:0] command;
+    logic [80:0] response;
+    logic [31:0] value;
+    key_t key;
+    logic [8:0] dest;
+    logic [7:0] control;
+    bit answered;
+    int choice;
+    for (int round = 0; round < rounds; round++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        obey_hold[pipe] = $urandom_range(1);
+      end
+      background = 1;
+      absent_percent = $urandom_range(10, 60);
+      own_sa_percent = $urandom_range(20);
+      ring_noise_percent = $urandom_range(40);
+      fresh_pump_keys($urandom_range(1, 3));
+      pump_gap = $urandom_range(16, 128);
+      pump_on = 1;
+      choice = $urandom_range(3);
+      value = 32'h0;
+      if (choice == 3) begin
+        prepare_write_key(command, key, dest);
+      end else if (choice == 2) begin
+        command = make_frame(node_address(), CTL_WRITE, C_POS, $urandom_range(4095));
+      end else begin
+        command = known_read($urandom_range(5));
+        value = value_at(command[63:48]);
+      end
+      cycles($urandom_range(600));
+      if (choice > 0) begin
+        ring_send(command);
+      end
+      cycles($urandom_range(100));
+      #($urandom_range(799) / 1000.0);
+
+      answered = 0;
+      if (ring_responses.size() > 0) begin
+        response = ring_responses.pop_front();
+        answered = 1;
+        if (!response_fits(response, command, value, 0)) begin
+          fail($sformatf("command %021h answered %021h before a %s", command, response, reset_text(kind)));
+        end
+      end
+      reset_pulse(kind);
+      if (kind == RESET_CORE && choice > 0 && !answered) begin
+        expect_answer(command, value, 1, "in flight at a core reset from a random start", control);
+      end
+      if (kind != RESET_CORE) begin
+        ring_cycles(RING_RELEASE_WINDOW + 1);
+      end
+      if (kind != RESET_RING) begin
+        wait_sweep();
+      end
+      wait_core_seen();
+      reg_expect(TOP_ID, 32'hFDB0_0000);
+      reg_expect(C_ID, 32'hFDBC_0000);
+      if (kind == RESET_RING) begin
+        expect_ring_reset_state();
+        if (choice == 3) begin
+          resolve_write_key(key, dest, answered);
+        end
+        pump_run(20000);
+        pump_clear();
+      end else begin
+        expect_core_reset_state();
+        learn_each_pipe();
+      end
+    end
+    own_sa_percent = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = 1;
+    end
+  endtask
+
+  // Steps a reset through one command's transfer, one core cycle at a time, from the ring edge that
+  // takes the command to a few cycles past its response. Reads go to the engine, the top and the
+  // replicas in turn, writes to KEY_LO.
+  task automatic transfer_steps(int kind, bit write);
+    logic [80:0] command;
+    logic [80:0] next;
+    logic [80:0] response;
+    logic [31:0] value;
+    logic [31:0] key_low;
+    logic [31:0] read_back;
+    realtime sampled;
+    realtime phase;
+    bit got;
+    bit answered;
+    logic [7:0] control;
+    int steps;
+    int reset_before;
+    int discarded;
+
+    // the longest transfer in core cycles
+    steps = 0;
+    for (int choice = 0; choice < (write ? 1 : 6); choice++) begin
+      command = write ? make_frame(node_address(), CTL_WRITE, C_KEY_LO, $urandom()) : known_read(choice);
+      @(posedge ring_clk);
+      ring_send(command);
+      sampled = $realtime + RING_PERIOD_NS;
+      ring_wait(400, got, response);
+      if (!got) begin
+        fail("no response while measuring a transfer");
+      end
+      if (int'(($realtime - sampled) / period_ns) + 1 > steps) begin
+        steps = int'(($realtime - sampled) / period_ns) + 1;
+      end
+    end
+    steps += 6;
+    key_low = command[47:16];
+
+    reset_answers = 0;
+    discarded = 0;
+    read_counter(N_RESET_ERRORS, reset_before);
+    phase_start = cycle;
+    for (int step = 0; step < steps; step++) begin
+      value = known_value(step);
+      command = write ? make_frame(node_address(), CTL_WRITE, C_KEY_LO, $urandom()) : known_read(step);
+      next = known_read(step + 1);
+      phase = (63 + 100 * $urandom_range(6)) / 1000.0;
+      @(posedge ring_clk);
+      ring_send(command);
+      sampled = $realtime + RING_PERIOD_NS;
+      #(sampled + step * period_ns + phase - $realtime);
+
+      answered = ring_responses.size() > 0;
+      if (answered) begin
+        response = ring_responses.pop_front();
+        if (!response_fits(response, command, value, 0)) begin
+          fail($sformatf("command %021h answered %021h", command, response));
+        end
+      end
+      reset_pulse(kind);
+      if (kind == RESET_CORE) begin
+        if (!answered) begin
+          expect_answer(command, value, 1, $sformatf("with a core reset %0d core cycles into its transfer", step),
+                        control);
+        end
+        wait_core_seen();
+        reg_expect(known_address(step + 1), known_value(step + 1));
+      end else begin
+        discarded += !answered;
+        repeat (RING_FIRST_EDGE - 1) @(posedge ring_clk);
+        ring_send(next);
+        expect_answer(next, known_value(step + 1), kind == RESET_BOTH,
+                      $sformatf("at ring edge 3 after a %s %0d core cycles into a transfer", reset_text(kind), step),
+                      control);
+        if (kind == RESET_BOTH) begin
+          wait_core_seen();
+          reg_expect(known_address(step + 2), known_value(step + 2));
+        end else if (write) begin
+          reg_read(C_KEY_LO, read_back);
+          if (read_back != command[47:16] && (answered || read_back != key_low)) begin
+            fail($sformatf("KEY_LO reads %08h after a write of %08h met a ring reset %0d core cycles into its transfer",
+                           read_back, command[47:16], step));
+          end
+          key_low = read_back;
+        end
+      end
+    end
+    if (kind == RESET_CORE) begin
+      reg_expect(N_RESET_ERRORS, reset_before + reset_answers);
+      $display("%s in each of %0d core cycles of a %s: %0d answered 0x9E, %0d cycles", reset_text(kind),
+               steps, write ? "write" : "read", reset_answers, cycle - phase_start);
+    end else begin
+      $display("%s in each of %0d core cycles of a %s: %0d responses discarded, %0d cycles", reset_text(kind),
+               steps, write ? "write" : "read", discarded, cycle - phase_start);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Resets. Each is held for the minimum length, 12 ring clock periods.
 
   // D3 and D6 (reset_core run), D5 (reset_core run: a core reset in each cycle of a ring transfer)
@@ -3164,7 +3858,7 @@ module fdb_tb;
     int reset_errors;
     logic [15:0] address;
     logic [31:0] value;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 160000;
     start_up();
     background = 1;
     absent_percent = 20;
@@ -3213,6 +3907,17 @@ module fdb_tb;
     reg_expect(N_RESET_ERRORS, reset_errors);
     $display("%0d of %0d commands met the core in reset", reset_errors, length + 5);
     learn_each_pipe();
+
+    phase_start = cycle;
+    for (int round = 0; round < 3; round++) begin
+      core_reset_round(round);
+    end
+    $display("core resets in mid-traffic: %0d cycles", cycle - phase_start);
+    phase_start = cycle;
+    random_start(RESET_CORE, 4);
+    $display("core resets from random starts: %0d cycles", cycle - phase_start);
+    transfer_steps(RESET_CORE, 0);
+    transfer_steps(RESET_CORE, 1);
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
@@ -3234,7 +3939,7 @@ module fdb_tb;
     logic [8:0] dest;
     logic [15:0] address;
     logic [31:0] value;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 160000;
     start_up();
     background = 1;
     absent_percent = 20;
@@ -3337,6 +4042,17 @@ module fdb_tb;
     if (completed == 0) begin
       fail("no table write was completed across a ring reset");
     end
+
+    phase_start = cycle;
+    for (int round = 0; round < 3; round++) begin
+      ring_reset_round(round);
+    end
+    $display("ring resets in mid-traffic: %0d cycles", cycle - phase_start);
+    phase_start = cycle;
+    random_start(RESET_RING, 4);
+    $display("ring resets from random starts: %0d cycles", cycle - phase_start);
+    transfer_steps(RESET_RING, 0);
+    transfer_steps(RESET_RING, 1);
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
@@ -3348,8 +4064,9 @@ module fdb_tb;
     logic [7:0] control;
     logic [80:0] response;
     bit got;
+    bit flight_answered;
     int length;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 200000;
     start_up();
     background = 1;
     absent_percent = 20;
@@ -3393,6 +4110,28 @@ module fdb_tb;
     wait_sweep();
     reg_expect(C_ID, 32'hFDBC_0000);
     learn_each_pipe();
+
+    // frames and keys at the first edges after both releases
+    phase_start = cycle;
+    for (int round = 0; round < 2; round++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        obey_hold[pipe] = 0;
+      end
+      cycles($urandom_range(100, 400));
+      ring_first_frames(round, 1, 0, '0, '0, 0, flight_answered);
+      wait_sweep();
+      wait_core_seen();
+      expect_core_reset_state();
+      learn_each_pipe();
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = 1;
+    end
+    $display("first accesses after both resets: %0d cycles", cycle - phase_start);
+    phase_start = cycle;
+    random_start(RESET_BOTH, 4);
+    $display("both resets from random starts: %0d cycles", cycle - phase_start);
+    transfer_steps(RESET_BOTH, 0);
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
@@ -3461,6 +4200,10 @@ module fdb_tb;
                          expected_results[pipe][i].cycle));
         end
       end
+    end
+    if (release_unanswered > 0) begin
+      $display("%0d keys at edges 1 to 4 after a core release without result, %0d error results at edge 5",
+               release_unanswered, release_first_errors);
     end
     if (results_total > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);

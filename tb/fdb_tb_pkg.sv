@@ -23,7 +23,8 @@ package fdb_tb_pkg;
     EXPECT_LOOKUP,    // a looked-up result without error
     EXPECT_ERROR,     // held or sweep: the error bit
     EXPECT_MAYBE,     // near a reset release: no result, or an error result
-    EXPECT_FLIGHT     // in flight when a core reset came: no result, or any result
+    EXPECT_FLIGHT,    // in flight when a core reset came: no result, or any result
+    EXPECT_NONE       // sampled at the first edges after a core reset release: no result
   } expect_t;
 
   typedef struct {
