@@ -797,18 +797,20 @@ module fdb_tb;
   bit          ring_lenient = 0;
   bit          ring_reset_seen = 0;
   longint      ring_release = -1000;
-  bit          ring_rst_at_posedge = 0;
+  realtime     ring_rst_fall_time = 0.0;
+  realtime     ring_posedge_time = 0.0;
   longint      ring_response_cycle = 0;
   int          ring_edges = 0;
   bit          ring_release_on_edge = 0;
 
   always @(posedge ring_clk) begin
-    ring_rst_at_posedge <= ring_rst_n;
+    ring_posedge_time = $realtime;
     ring_edges <= ring_rst_n ? ring_edges + 1 : 0;
   end
 
   always @(negedge ring_rst_n) begin
     ring_reset_seen = 1;
+    ring_rst_fall_time = $realtime;
   end
 
   // ring_clk rises at 1.37 + 2.5 ns and then every 5 ns
@@ -875,7 +877,9 @@ module fdb_tb;
     out_frame = ring_o;
     ring_cycle++;
     if (ring_reset_seen || !ring_rst_n) begin
-      if (!ring_rst_n && !ring_rst_at_posedge && out_frame[80] !== 1'b0) begin
+      // A reset that falls in the same time step as a ring_clk edge may or may not be seen at that
+      // edge, so ring_o must be idle only after an edge that came later than the fall.
+      if (!ring_rst_n && ring_rst_fall_time < ring_posedge_time && out_frame[80] !== 1'b0) begin
         fail("ring_o not idle during ring reset");
       end
     end else if (ring_edges < RING_FIRST_EDGE ||
@@ -3265,7 +3269,7 @@ module fdb_tb;
   function automatic logic [80:0] passing_frame();
     logic [63:0] body;
     body = {$urandom(), $urandom()};
-    body[63:56] = {NODE_ADDR_BASE, ~half};
+    body[63:56] = {NODE_ADDR_FIXED, slice_number, ~half};
     return {1'b1, body, frame_fcs(body)};
   endfunction
 
