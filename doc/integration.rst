@@ -109,26 +109,123 @@ yet. The macros count 3 mW per 256x64 and 2 mW per 256x32, 160 mW in all, and th
 Hand-off views
 --------------
 
+``make views`` builds every level to GDS and writes the hand-off views into ``build/views/``, one
+folder per level. The same views come out of ``make signoff``. Each folder is rebuilt from empty,
+and the recipe ends with the checks below, so a folder that is there has passed them.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the assembled block, and each partition
-   * - LEF
-     - the block's abstract, and each partition's
-   * - Liberty
-     - one file per corner, SS (0.63 V, 100 C) and FF
-   * - netlist
-     - the final Verilog netlist of each level
-   * - SPEF
-     - one file per corner for each level
-   * - SDC
-     - the constraints of each level for the functional and scan shift modes, with the port
-       budgets and the I/O clock latency
+   * - File
+     - ``fdb_replica``, ``fdb_central``
+     - ``fdb_top``
+   * - ``LEVEL.gds``
+     - the routed partition
+     - the assembled block, with both partitions merged in
+   * - ``LEVEL.lef``
+     - the abstract, pins on M5 and M6
+     - none
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - none
+   * - ``LEVEL.v``
+     - the final netlist, flat
+     - the final netlist, with the partitions as cells
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the routed parasitics
+     - the routed parasitics of the top's own nets
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - ``func`` and ``shift`` at ``ss`` and ``ff``
+     - ``func`` and ``shift`` at ``ss`` and ``ff``
+   * - ``LEVEL_budgets.sdc``
+     - the port budgets alone
+     - none
+   * - ``fdb_top_clock_tree.tcl``
+     -
+     - the H-tree script
 
-The Makefile builds every view from a clean checkout.
+The flow's SDCs time the ports against the mean clock arrival at the block's own registers, which
+the sign-off installation's helper measures in the session. The hand-off SDCs stand alone, so they
+carry that latency as a number, one file per mode and corner. Each sets ``clk_latency`` (and
+``ring_clk_latency`` at the top), adds it to every input delay and subtracts it from every output
+delay, and propagates the clocks. A comment above the number names the routed database and the
+checkout that it was measured on. A tool reads exactly one of these files per mode and corner, since
+the latency differs between SS and FF. At ``make signoff`` at bcf1c36 the values were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` at SS
+     - ``clk`` at FF
+     - ``ring_clk`` at SS
+     - ``ring_clk`` at FF
+   * - ``fdb_replica``
+     - 239.1 ps
+     - 138.4 ps
+     -
+     -
+   * - ``fdb_central``
+     - 214.8 ps
+     - 130.2 ps
+     -
+     -
+   * - ``fdb_top``
+     - 408.1 ps
+     - 269.7 ps
+     - 152.2 ps
+     - 87.0 ps
+
+Functional mode is written as sign-off reads it, with ``scan_en`` and ``test_mode`` held at 0. The
+mean carries no derate. Sign-off's helper instead refers the ports to the register nearest the
+mean, with its late arrival on setup paths and its early arrival on hold paths, so its port slacks
+differ from a run on these files by that register's derate (18 ps at the replica's SS: an input
+setup of -3.1 ps in sign-off reads +14.9 ps here, and an output setup of +27.7 ps reads +9.7 ps).
+
+The budgets file holds the partition's port delays against the ideal clock edge, as the budget is
+stated, with the two latencies in its header. It is meant for a new top or a new partition build.
+The mode files already contain the same budgets with the latency added.
+
+ASAP7 ships one extraction rule set, so sign-off's SS, TT and FF parasitics are one extraction and
+the three SPEF files are equal. The SRAM macros have no layout in the PDK, so ``fakeram_256x64``
+and ``fakeram7_256x32`` are empty cells in every GDS and must be replaced by the memory's own
+layout. The H-tree script runs before clock tree synthesis in the top's flow and reads
+``FDB_HTREE_BUFFER`` (``BUFx12f_ASAP7_75t_L``) and ``CTS_BUF_LIST`` from flow/fdb_top/config.mk.
+
+The Liberty abstracts are repaired on the way into the folder. The abstract writer leaves the cell's
+``area`` without its semicolon and lists ``VDD`` and ``VSS`` as input pins, so the copy adds the
+semicolon and turns the supplies into ``pg_pin`` groups on a ``voltage_map`` at the corner's
+voltage. The abstracts have no ``operating_conditions`` group, and their ``nom_voltage`` and
+``nom_temperature`` name the corner.
+
+These checks run on every folder (flow/views), and a fault stops ``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+   * - LEF against GDS
+     - every LEF pin has a label of its name on its layer, lying on a shape of that layer, a shape
+       under each of its rectangles, and the LEF's size is the GDS cell's bounding box
+   * - Liberty against LEF
+     - the same signal pins with the same directions, and the supplies only as ``pg_pin``
+   * - corners
+     - each file names its corner and has its voltage and temperature, and the three files have the
+       same cells and pins
+   * - SDC
+     - no ``source``, no environment, no sign-off helper, and a latency in every mode file
+   * - netlist
+     - the netlist links in OpenROAD with the PDK's LEF and Liberty and the partitions' views
+       alone, with every cell in the Liberty, no unconnected input, and every SDC reads on it
+       with every object query matching
+   * - assembly
+     - every cell of each partition's GDS is in the top's GDS with the same shapes and placements
+
+``make -C tests/views`` spoils one view at a time in a copy of the last views (a renamed pin, a pin
+on the wrong layer, a wrong size, a flipped direction, a wrong corner, a missing semicolon, a supply
+as a signal pin, a helper call in an SDC, an unknown cell, a port that does not exist, a shape
+missing from the assembled top) and fails unless every check refuses its case.
 
 Estimates
 ---------

@@ -89,15 +89,13 @@ $(foreach partition,replica central,$(eval $(call abstract_views,$(partition))))
 VIEWS = $(BUILD)/views
 
 %-views: %-abstract
+	rm -rf $(VIEWS)/fdb_$*
 	mkdir -p $(VIEWS)/fdb_$*
 	cp $(call results,fdb_$*)/6_final.gds $(BUILD)/fdb_$*/final.gds
 	cp $(call results,fdb_$*)/6_final.gds $(VIEWS)/fdb_$*/fdb_$*.gds
 	cp $(call results,fdb_$*)/6_final.v $(VIEWS)/fdb_$*/fdb_$*.v
-	cp $(call results,fdb_$*)/6_final.spef $(VIEWS)/fdb_$*/fdb_$*.spef
-	cp $(BUILD)/fdb_$*/fdb_$*.lef $(BUILD)/fdb_$*/fdb_$*_ss.lib $(BUILD)/fdb_$*/fdb_$*_tt.lib \
-	  $(BUILD)/fdb_$*/fdb_$*_ff.lib $(VIEWS)/fdb_$*/
-	cp $(ROOT)/flow/fdb_$*/func.sdc $(VIEWS)/fdb_$*/fdb_$*_func.sdc
-	cp $(ROOT)/flow/fdb_$*/shift.sdc $(VIEWS)/fdb_$*/fdb_$*_shift.sdc
+	cp $(BUILD)/fdb_$*/fdb_$*.lef $(VIEWS)/fdb_$*/
+	$(call views_partition,fdb_$*)
 
 # The top reads the partitions through their abstracts.
 top-place: replica-views central-views
@@ -107,12 +105,11 @@ top-final: top-place
 	$(call orfs,fdb_top,finish,late)
 
 top-views: top-final
+	rm -rf $(VIEWS)/fdb_top
 	mkdir -p $(VIEWS)/fdb_top
 	cp $(call results,fdb_top)/6_final.gds $(VIEWS)/fdb_top/fdb_top.gds
 	cp $(call results,fdb_top)/6_final.v $(VIEWS)/fdb_top/fdb_top.v
-	cp $(call results,fdb_top)/6_final.spef $(VIEWS)/fdb_top/fdb_top.spef
-	cp $(ROOT)/flow/fdb_top/func.sdc $(VIEWS)/fdb_top/fdb_top_func.sdc
-	cp $(ROOT)/flow/fdb_top/shift.sdc $(VIEWS)/fdb_top/fdb_top_shift.sdc
+	$(call views_top)
 
 # Route ECO on the routed top (not yet a stage of the flow): reroutes the nets of the detailed
 # router's last markers and writes 5_2_route_eco.odb beside the routed database.
@@ -179,3 +176,45 @@ ci-early-top: top-early-synth
 .PHONY: clean-replica clean-central
 clean-%:
 	rm -rf $(BUILD)/fdb_$*
+
+# Hand-off views: standalone SDC, budgets, SPEF per corner, the H-tree script, and their checks
+# (flow/views). The SDCs carry the I/O clock latency measured on the routed database at SS and
+# FF, in the same form as sign-off reads the flow's SDC (FDB_TEST_PINS_HELD in functional mode).
+PYTHON ?= python3
+VIEWS_RUN = checkout $(shell git -C $(ROOT) describe --always --dirty 2>/dev/null)
+VIEWS_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+views_sdc = cd $(ROOT) && $(3) FDB_VARS=$(call objects,$(1))/vars.tcl FDB_DB=$(call results,$(1))/6_final.odb \
+	FDB_SPEF=$(call results,$(1))/6_final.spef FDB_SDC=flow/$(1)/$(2).sdc FDB_OUT=$(VIEWS)/$(1) \
+	FDB_RUN='$(VIEWS_RUN)' $(openroad) flow/views/sdc.tcl > $(BUILD)/$(1)/views_$(2).log
+
+# ASAP7 has one extraction rule set, so sign-off's SS, TT and FF parasitics are one extraction.
+views_spef = for corner in ss tt ff; do cp $(call results,$(1))/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef; done
+
+define views_check
+cd $(ROOT) && $(PYTHON) flow/views/check_views.py $(VIEWS_LAYERS) $(VIEWS)/$(1) $(1) $(2) \
+	  > $(BUILD)/$(1)/views_check.log || { cat $(BUILD)/$(1)/views_check.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/views_check.log
+	cd $(ROOT) && FDB_VARS=$(call objects,$(1))/vars.tcl FDB_FOLDER=$(VIEWS)/$(1) FDB_LEVEL=$(1) FDB_PARTITIONS='$(2)' \
+	  $(openroad) flow/views/read_netlist.tcl > $(BUILD)/$(1)/views_netlist.log \
+	  || { grep -v '^\[WARNING STA-1' $(BUILD)/$(1)/views_netlist.log | tail -20; exit 1; }
+	tail -1 $(BUILD)/$(1)/views_netlist.log
+endef
+
+define views_partition
+for corner in ss tt ff; do \
+	  $(PYTHON) $(ROOT)/flow/views/liberty.py $(BUILD)/$(1)/$(1)_$$corner.lib $(VIEWS)/$(1)/$(1)_$$corner.lib || exit 1; done
+	$(call views_spef,$(1))
+	$(call views_sdc,$(1),func,FDB_TEST_PINS_HELD=1 FDB_BUDGETS=1)
+	$(call views_sdc,$(1),shift)
+	$(call views_check,$(1))
+endef
+
+define views_top
+$(call orfs,fdb_top,vars)
+	$(call views_spef,fdb_top)
+	$(call views_sdc,fdb_top,func,FDB_TEST_PINS_HELD=1)
+	$(call views_sdc,fdb_top,shift)
+	cp $(ROOT)/flow/fdb_top/clock_tree.tcl $(VIEWS)/fdb_top/fdb_top_clock_tree.tcl
+	$(call views_check,fdb_top,fdb_replica fdb_central)
+endef

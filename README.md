@@ -141,10 +141,11 @@ rumur. Nothing else is fetched.
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff lock, design, bench, mutants and coverage at every level, the flow through global placement of fdb_replica with its checks, early sign-off at every level, the model's self-test and the four-state check |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off views in build/views/, then `signoff run` at every level (the partitions' beside the top's build), flat timing, the clock report, the target scripts, the top's IR stand-in, the scan-link proof and the scan shift simulation (hours; build/signoff/summary.txt; `NUM_CORES=14` gives each partition seven) |
-| `make views` | the same layouts and hand-off views without the checks |
+| `make views` | the same layouts and the hand-off views in build/views/, with the views' own checks but without sign-off (doc/integration.rst, Hand-off views) |
 | `make place` | both partitions, their abstracts and the top through placement |
 | `make model` | the two Murphi models of the update protocol (about ten minutes, mostly C compilation) |
 | `make cases` | the test vectors in tests/cases from the reference model |
+| `make -C tests/views` | the bad views that the hand-off checks must refuse, on copies of the last build/views/ |
 | `make -C tests/scan_links` | the proof obligations of the top's scan-link exception on the partitions' final netlists, and the two bad inputs that it must refuse |
 
 `build/` holds every result and is not committed. Run records are in runs/.
