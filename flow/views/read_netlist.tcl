@@ -59,8 +59,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::$command ::views_$command
   proc ::$command {args} [string map [list COMMAND $command] {
     set found [::views_COMMAND {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      lappend ::empty "COMMAND $args"
+    if {"-quiet" ni $args && "-of_objects" ni $args && [llength $args]} {
+      foreach pattern [lindex $args end] {
+        if {![llength [::views_COMMAND -quiet {*}[lrange $args 0 end-1] $pattern]]} {
+          lappend ::empty "COMMAND $pattern"
+        }
+      }
     }
     return $found
   }]
