@@ -2,7 +2,7 @@ Tomball-FDB integration notes
 =============================
 
 Tomball-FDB is one slice of the switch's MAC address table, delivered as the hardened block
-``fdb_top`` of about 470 x 292 um in ASAP7. It holds four copies of the hardened replica
+``fdb_top`` of 432.3 x 297.0 um in ASAP7. It holds four copies of the hardened replica
 (``fdb_replica``) and one central engine (``fdb_central``). The chip carries 16 slices, eight for
 each half of the switch. Keys enter on the west edge, results leave on the east edge, the register
 ring and its resets are on the north edge, and the core clock and the scan ports are on the south
