@@ -2,16 +2,26 @@ Tomball-FDB design review
 =========================
 
 The plan was read against the specification by working concrete cases through it, and every fault
-that a case could show is listed here with its fix. Rows D1 to D11 came from the first reading and
-R1 to R7 from a second one. Rows marked open have no fix decided yet. A test is a run of
-``tb/fdb_tb.sv`` with the named plusarg. All twelve runs pass at commit 54840f6, at the top, replica
-and central engine levels (Results, below), and again at 5ef53a9 with the tests added since. The
-scripts named in the table exist, and the layout runs are the first routed pass of every level
+that a case could show is listed here with its fix. Rows D1 to D11 came from the first reading, R1
+to R7 from a second one, and R8 to R15 from a reading of the changes made after RTL freeze (slice
+number, refresh share, counter clearing, hop-entry order, ``lk_hold`` port register and reset
+cases). Rows marked open are not fixed yet, and their fix column gives the proposed fix. A test is a
+run of ``tb/fdb_tb.sv`` with the named plusarg. All twelve runs pass at commit 54840f6, at the top,
+replica and central engine levels (Results, below), and again at 5ef53a9 with the tests added since.
+The scripts named in the table exist, and the layout runs are the first routed pass of every level
 (runs/fdb_partitions_routed.rst, runs/fdb_top_routed.rst).
 
 These cases were worked and held: the write wavefront for spill, promote, delete and modify, edge
 by edge, the two-cycle delay of the east update branch against the key skew, 9 cycles of latency on
 every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys and results.
+
+In the changes after freeze these cases held: the node addresses of the 16 slices (0x50 to 0x5F,
+each used once), refresh records at most eight periods apart with the repair bound of 22,528 slot
+periods, the walk's 2,341 periods alone and 5,462 with learns on four pipes, learns at seven
+periods in eight outside a walk and one in two during one, the lookup rate of 1.211 G/s, which the
+refresh share does not touch, and the ``lk_hold`` edges after a core reset (``slot_o`` falls at
+edge 289, ``lk_hold`` at 290, the first key looked up is sampled at 293, and the first held cycle
+is announced at 321 for the record at 324).
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +189,130 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
      - test=parity passes at 54840f6. No pipe gets an error result, MASTER_PARITY and
        MASTER_ERR report the word once the refresh reads it, and READ_POS of it answers with the
        error.
+   * - R8
+     - A master word of a free overflow entry goes bad, by an upset or by ERR_INJ with bits 2 and 3
+       when the next entry write is the refresh of bank 0 index 77, which is free. Each refresh
+       pass reads the word, counts it in MASTER_PARITY and writes nothing. No hop names index 77,
+       so no WRITE_KEY or DELETE_KEY reads it, and READ_POS cannot reach it. The rewrite that R1
+       and the specification promise cannot happen, and MASTER_PARITY grows by one every 2,816
+       refresh records until a spill takes index 77 or the core is reset. For a bank entry in
+       use, MASTER_ERR gives the index but not the bucket, so the CPU has to search the buckets
+       for one whose hop names it.
+     - medium
+     - Open. A refresh that finds a bad word in an overflow entry that the free map holds free
+       writes zero into the master and sends the zero word, since a free entry holds zero. The
+       specification says how a bad entry in use is found (READ_POS of places 8 and 9 answers
+       with the error bit in the bucket whose hop names it).
+     - test=parity, a new phase on an idle engine with an empty table. ERR_INJ bits 2 and 3 are
+       armed one record before the pass reaches bank 0. MASTER_PARITY must read 1 after that
+       pass and still 1 after the next one, and OVF0_FREE 256. To be written.
+   * - R9
+     - Bucket 17 has eight good ways, key A at bank 0 index 42 through hop 0 and key B at bank 1
+       index 200 through hop 1, and both master overflow words are bad. DELETE_KEY of B matches
+       nothing and no way is bad, so its record clears index 42 and hop 0. The replicas lose A
+       and still return B with its old destination. The engine's command table answers this
+       DELETE_KEY without the error bit, because a bad word was found, and the interface's table
+       answers it with the error bit, because B is not in the master. In neither case is the CPU
+       told that B is still looked up. From the same start, two WRITE_KEY of B put B into index 42
+       and then modify it there, so B is found twice on all pipes and hop 1 stays bad, although the interface says
+       that a second WRITE_KEY of the bucket rewrites it. WRITE_KEY with a bad pointer and eight
+       full ways frees both hops and gets the error bit from the engine, while the interface
+       gives the error only for a full bucket.
+     - medium
+     - Open. One table of outcomes and error cases, in doc/interface.rst, taken from the engine's.
+       A WRITE_KEY or DELETE_KEY that rewrote a bad word in place of its key sets a STATUS bit of
+       the engine. The CPU then sends DELETE_KEY of a key absent from the bucket until the bit
+       stays clear, and repeats its own command.
+     - test=parity, a new phase with the two master injections above (ERR_INJ bit 3 on the two
+       spills). Each response must match the table, B must still be found on all pipes after
+       the first DELETE_KEY, and the procedure must leave B absent and both free counts at 256.
+       To be written.
+   * - R10
+     - Only the replicas state the cycle in which a write clears a counter. At the ring node, a
+       write of BUSY_DROPS taken in ring cycle t is held until its response in t+3, so a command
+       for the node in t+1 is a busy drop. BUSY_DROPS then reads 1 if the clear falls in t or
+       t+1 and 0 if it falls in t+2 or t+3, and no document says which. If the clear falls in t,
+       no FCS error can share its cycle, since one frame arrives per cycle. The twelve engine
+       counters have neither an event cycle nor a clear edge, so a clear of REFRESHES on an idle
+       engine, which counts once per period, reads 0 or 1 by an alignment that nothing fixes.
+       ERR_INJ has the same gap. An arming write in the cycle in which a record clears bit 2 has
+       no stated outcome, and "a few cycles before its slot" is not a number. A clearing write
+       also loses the events between the last read and the clear, against the interface's
+       sentence that it never loses one.
+     - medium
+     - Open. The engine section gives the counting cycle of each counter relative to the slot
+       and clears at the edge ending r+1, as a replica does. The node clears in the cycle in
+       which it takes the write. ERR_INJ states the cycle in which bit 2 clears and that a write
+       in that cycle wins. The interface says only that an event in the cycle of the clear is
+       counted after it.
+     - A new run (+test=counter_clear) at the three levels that clears each counter in its
+       stated event cycle and one cycle earlier, expecting 1 and 0, and arms ERR_INJ in the
+       cycle in which bit 2 clears. To be written.
+   * - R11
+     - All four pipes learn, so the last seven records are learns. A WRITE_KEY reaches the
+       engine's ``rb_req_i`` in S+1, one cycle too late for S+2. The next period goes to the due
+       refresh, so the command is selected in S+66, its record goes out in S+96 and it is
+       answered in S+106, 105 cycles (84 ns) after the write. The ring reset example of the top
+       still says that a command waits in the engine for up to three slot periods (77 ns), and no
+       document gives the longest answer time that a CPU time-out must exceed.
+     - low
+     - Open. The engine section states the longest waits, 105 cycles for a command with a
+       record and 76 for READ_POS and FIND_KEY, plus the start-up hold for a command written
+       during the sweep. The example uses 84 ns.
+     - test=learn at the engine level, a WRITE_KEY written in S+1 after seven learn records,
+       answered 105 cycles after the write. To be written.
+   * - R12
+     - R5 and R6 are closed on runs that do not exist. A node that compares only the fixed
+       nibble and ``half``, the fault of R5 itself, passes all listed runs, because each run
+       addresses its frames with the slice's own number and none sends a frame for another
+       slice of its half. An engine whose due-refresh count never fires passes test=parity,
+       because on an idle engine each record is a refresh anyway.
+     - medium
+     - Open. R5 and R6 stay open until their runs pass.
+     - test=ring with +slice=0 and +slice=5 at both values of ``half``, sending a frame for each
+       other address from 0x50 to 0x5F, which must leave unchanged and unanswered. test=flush
+       at the engine level with learns on all four pipes and an injected replica upset, which
+       must be rewritten within 22,528 slot periods of the injecting record, and no eight slots in
+       a row without a refresh record. To be written.
+   * - R13
+     - The reset cases start from points of traffic that the seed picks, while the
+       specification asks for a random start state. States that no traffic reaches are not
+       reset at the minimum length in any run, for example the power-up state in which the node
+       holds a command, the core half holds ``cross_ack`` high with ``cross_req`` low, and a
+       replica's three-bit credit count is 7.
+     - low
+     - Open. One round of each reset run starts from random register contents (the simulator's
+       random initial values), with both resets asserted for the minimum length as at power-up.
+     - reset_both, a first round from random initial values over several seeds, followed by the
+       edge rules of the first accesses. To be written.
+   * - R14
+     - NODE_STATUS is said to lag the core reset by up to 3 ``ring_clk`` cycles on assertion and
+       by 3 ``clk`` plus 3 ``ring_clk`` cycles on release. By the top's reset tables,
+       ``core_rst_n`` falls up to 3 ``clk`` edges after ``rst_n`` (2.4 ns) and rises up to 5
+       edges after it when the rise falls in the capture window (4.0 ns), and the node sees it up
+       to 3 ring edges later. The lag is therefore up to 17.4 ns on assertion, against 15 ns
+       stated, and 19.0 ns on release, against 17.4 ns. The minimum reset length is also derived
+       twice with different worst cases. The specification sums 3 + 7 + 2 = 12 ring periods
+       with no margin, while the top section finds 24.8 ns as the longest case and says that
+       12 periods leave more than twice that.
+     - low
+     - Open. NODE_STATUS lags by up to 3 ``clk`` plus 3 ``ring_clk`` cycles on assertion and
+       5 ``clk`` plus 3 ``ring_clk`` cycles on release. The minimum length is derived once, in
+       the specification, and the top section cites it.
+     - reset_core, reading NODE_STATUS in the ring cycles around the edges that RTL simulation
+       shows (2 ``clk`` plus 2 ``ring_clk`` edges on assertion, 4 ``clk`` plus 2 ``ring_clk`` on
+       release). To be written.
+   * - R15
+     - The integration notes tell chip integration that sign-off checks 3% at each level and
+       that the summing script is not written yet. The specification (IR drop) and R4 say that
+       sign-off holds the top to 2% and each partition to 1%, and that scripts/ir_sum.py sums
+       the two levels against 3%. A chip budgeted from the notes allows 3% + 3% = 6% at a cell,
+       the case of R4.
+     - low
+     - Open. The power paragraph of the integration notes states the 2% and 1% shares held by
+       sign-off and the sum against 3%, as the specification does.
+     - IR summing script (runs/fdb_top_routed.rst). The notes are read against the
+       specification's IR drop section.
 
 Results
 -------
