@@ -214,8 +214,8 @@ is announced at 321 for the record at 324).
        DELETE_KEY without the error bit, because a bad word was found, and the interface's table
        answers it with the error bit, because B is not in the master. In neither case is the CPU
        told that B is still looked up. From the same start, two WRITE_KEY of B put B into index 42
-       and then modify it there, so B is found twice on all pipes and hop 1 stays bad, although the interface says
-       that a second WRITE_KEY of the bucket rewrites it. WRITE_KEY with a bad pointer and eight
+       and then modify it there, so B is found twice on all pipes and hop 1 stays bad, although
+       the interface says that a second WRITE_KEY of the bucket rewrites it. WRITE_KEY with a bad pointer and eight
        full ways frees both hops and gets the error bit from the engine, while the interface
        gives the error only for a full bucket.
      - medium
