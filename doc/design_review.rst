@@ -209,15 +209,15 @@ is announced at 321 for the record at 324).
    * - R9
      - Bucket 17 has eight good ways, key A at bank 0 index 42 through hop 0 and key B at bank 1
        index 200 through hop 1, and both master overflow words are bad. DELETE_KEY of B matches
-       nothing and no way is bad, so its record clears index 42 and hop 0. The replicas lose A
-       and still return B with its old destination. The engine's command table answers this
-       DELETE_KEY without the error bit, because a bad word was found, and the interface's table
-       answers it with the error bit, because B is not in the master. In neither case is the CPU
-       told that B is still looked up. From the same start, two WRITE_KEY of B put B into index 42
-       and then modify it there, so B is found twice on all pipes and hop 1 stays bad, although
-       the interface says that a second WRITE_KEY of the bucket rewrites it. WRITE_KEY with a bad pointer and eight
-       full ways frees both hops and gets the error bit from the engine, while the interface
-       gives the error only for a full bucket.
+       nothing and no way is bad, so its record clears index 42 and hop 0. The replicas lose A and
+       still return B with its old destination. The engine's command table answers this DELETE_KEY
+       without the error bit, because a bad word was found, and the interface's table answers it
+       with the error bit, because B is not in the master. In neither case is the CPU told that B is
+       still looked up. From the same start, two WRITE_KEY of B put B into index 42 and then modify
+       it there, so B is found twice on all pipes and hop 1 stays bad, although the interface says
+       that a second WRITE_KEY of the bucket rewrites it. WRITE_KEY with a bad pointer and eight
+       full ways frees both hops and gets the error bit from the engine, while the interface gives
+       the error only for a full bucket.
      - medium
      - Open. One table of outcomes and error cases, in doc/interface.rst, taken from the engine's.
        A WRITE_KEY or DELETE_KEY that rewrote a bad word in place of its key sets a STATUS bit of
