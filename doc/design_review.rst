@@ -309,7 +309,7 @@ is announced at 321 for the record at 324).
        the two levels against 3%. A chip budgeted from the notes allows 3% + 3% = 6% at a cell,
        the case of R4.
      - low
-     - Open. The power paragraph of the integration notes states the 2% and 1% shares held by
+     - Closed. The power paragraph of the integration notes states the 2% and 1% shares held by
        sign-off and the sum against 3%, as the specification does.
      - IR summing script (runs/fdb_top_routed.rst). The notes are read against the
        specification's IR drop section.
