@@ -649,6 +649,62 @@ Timing-driven placement put pipe 2's west key station beside its port, but the w
 was key2[67] into that station's control bit through one input buffer driving 610 ps of wire
 (1.82 ns slew); pipe 3's station stayed by the strip. Not kept.
 
+Top IR: where the command puts the partitions' sinks
+----------------------------------------------------
+
+The command's IR run of the top (make signoff at bcf1c36, ``build/signoff/fdb_top/ir``) was read
+against the routed top's grid with ``make -f scripts/timing.mk ir-sinks``, which runs
+scripts/ir_sinks.tcl on 6_final.odb and scripts/ir_sinks.py on the run's current files and the
+partitions' LEF (15 s, 1 thread; ``FDB_TOP_DB``, ``FDB_IR_RUN`` and ``FDB_PARTITION_VIEWS`` pointed
+at that run's build). In the LEF each rail is a set of M6 RECTs 0.288 um wide and 5.4 um apart, 24
+per rail on the replica (148.7 um long) and 50 on the central engine (80.7 um long). Every V6 via
+of the database on those pins appears in the run's current file as an M6 to M7 node, and the pins'
+M6 segments in the run end on the vias and on one more node per pin:
+
+========= ==== ==== ================ ===== ============== ======== ======== =====
+Partition Rail V6   Via x (um)       Pitch Sink x, y (um) Farthest Heaviest Sunk
+               vias                  (um)                 via (um) M6 (mA)  (mA)
+========= ==== ==== ================ ===== ============== ======== ======== =====
+u_rep0    VDD  336  19.44 to 159.84  10.8  87.38, 280.74  72.46    3.69     116.8
+u_rep1    VDD  336  19.44 to 159.84  10.8  87.38, 16.38   72.46    3.42     116.8
+u_rep2    VDD  336  278.64 to 419.04 10.8  344.95, 172.74 74.09    4.85     116.8
+u_rep3    VDD  336  278.64 to 419.04 10.8  344.95, 75.78  74.09    4.79     116.8
+u_central VDD  350  181.44 to 246.24 10.8  216.13, 274.68 34.69    2.19     120.0
+u_rep0    VSS  336  14.04 to 154.44  10.8  87.38, 220.95  73.34    4.01     116.8
+u_rep1    VSS  336  14.04 to 154.44  10.8  87.38, 22.17   73.34    4.08     116.8
+u_rep2    VSS  336  273.24 to 413.64 10.8  344.95, 280.35 71.71    3.16     116.8
+u_rep3    VSS  336  273.24 to 413.64 10.8  344.95, 16.77  71.71    3.27     116.8
+u_central VSS  400  176.05 to 251.64 10.8  216.13, 117.70 40.08    2.04     120.0
+========= ==== ==== ================ ===== ============== ======== ======== =====
+
+The vias stand on every pin, 14 to a replica pin and 7 (VDD) or 8 (VSS) to a central pin, the
+first and last at most 8.1 um from the ends of a replica pin and 10.3 um from those of a central
+pin. The sink is the node with the most current into it. On every pin of every partition that
+node lies at the partition's middle x (87.384 um for the west replicas, 344.952 um for the east
+ones, 216.13 um for the engine) and carries no via. The farthest via is measured along the pin to
+that node, and the heaviest M6 segment is the one beside a sink. The sunk current is the
+partition's power at 0.7 V (81.8 mW for a replica, 84.0 mW for the engine). The vias carry 0.1 to
+1.3 mA more than that, because the pins also pass some of the top grid's own current from one via
+to the next.
+
+Read together, the top's grid reaches every partition pin along its whole length at 10.8 um, but
+the command draws each pin's whole share from one point in the partition's middle. So the current
+of a replica pin runs up to 74 um along a 0.288 um M6 wire, with up to 4.85 mA in its last
+segment, and the drop along that wire is counted in the top's figure although inside the partition
+the pins are fed all along by the partition's own grid, which its own run measures. This is the
+evidence behind the 'tool:' rows fdb_top:ir:drop/VDD and drop/VSS. The script does not give the
+drop along the pins, since the run's voltage file holds instance terminals only.
+
+The script fails on any input that it cannot read, on a count of vias or pins in which the
+database, the LEF and the run disagree, and when no sink node is found.
+``make -f scripts/timing.mk ir-sinks-fails`` gives it the run's VDD currents without the Current
+column and passes only if it is refused::
+
+  error = .../build/ir_sinks/fails/VDD.current.csv has no column 'Current'
+  verdict = FAIL
+
+Neither target is in make signoff yet.
+
 Next
 ----
 

@@ -10,7 +10,7 @@ FLAT_TIMEOUT ?= 30m
 FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
 flat_sta = timeout $(FLAT_TIMEOUT) $(STA) -no_init -no_splash -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing clock-report flat-timing-fails clock-report-fails ir-top ir-top-fails
+.PHONY: flat-timing clock-report flat-timing-fails clock-report-fails ir-top ir-top-fails ir-sinks ir-sinks-fails
 
 # Flat timing
 # One sta session per mode and corner, four at a time. The script itself exits 0 on slack misses,
@@ -143,3 +143,27 @@ ir-top-fails:
 	  echo "ir_top.tcl passed with one bump"; exit 1; fi
 	@grep '^feed_points\|^worst_drop_pct\|^verdict' $(IR_DIR)/fails/one_bump.log
 	@grep -q '^verdict = FAIL' $(IR_DIR)/fails/one_bump.log && grep -q '^worst_drop_pct' $(IR_DIR)/fails/one_bump.log
+
+# Where the command's top-level IR run puts each partition's sink on its M6 supply pins, against
+# the V6 vias of the top's grid on those pins (scripts/ir_sinks.tcl and scripts/ir_sinks.py)
+SINKS_DIR = $(FDB_ROOT)/build/ir_sinks
+SINKS_RUN = $(or $(FDB_IR_RUN),$(FDB_ROOT)/build/signoff/fdb_top/ir)
+SINKS_VIEWS = $(or $(FDB_PARTITION_VIEWS),$(FDB_ROOT)/build)
+SINKS_LEFS = $(SINKS_VIEWS)/fdb_replica/fdb_replica.lef $(SINKS_VIEWS)/fdb_central/fdb_central.lef
+
+ir-sinks:
+	@mkdir -p $(SINKS_DIR)
+	@FDB_IR_DB=$(IR_DB) FDB_IR_OUT=$(SINKS_DIR) timeout 10m openroad -no_init -exit -threads 1 \
+	  $(FDB_ROOT)/scripts/ir_sinks.tcl >$(SINKS_DIR)/vias.log 2>&1 || { grep '^error' $(SINKS_DIR)/vias.log; exit 1; }
+	@python3 $(FDB_ROOT)/scripts/ir_sinks.py $(SINKS_DIR) $(SINKS_RUN) $(SINKS_LEFS) >$(SINKS_DIR)/summary.txt; \
+	  status=$$?; cat $(SINKS_DIR)/summary.txt; exit $$status
+
+# Failing case: the run's VDD currents without their Current column. Needs ir-sinks first.
+ir-sinks-fails:
+	@mkdir -p $(SINKS_DIR)/fails
+	@cut -d, -f1-6 $(SINKS_RUN)/VDD.current.csv >$(SINKS_DIR)/fails/VDD.current.csv
+	@cp $(SINKS_RUN)/VSS.current.csv $(SINKS_DIR)/fails/
+	@if python3 $(FDB_ROOT)/scripts/ir_sinks.py $(SINKS_DIR) $(SINKS_DIR)/fails $(SINKS_LEFS) \
+	  >$(SINKS_DIR)/fails/no_current.log 2>&1; then echo "ir_sinks.py passed without currents"; exit 1; fi
+	@grep '^error\|^verdict' $(SINKS_DIR)/fails/no_current.log
+	@grep -q "^error = .*has no column 'Current'" $(SINKS_DIR)/fails/no_current.log
