@@ -1,5 +1,5 @@
 fdb_top: first routed pass, sign-off run, flat timing and clock report
-=====================================================================
+======================================================================
 
 The top was synthesized with the scan threading of d700caf, floorplanned and placed on the first
 pass's routed partition views (runs/fdb_partitions_routed.rst), given its clock tree and global
@@ -500,28 +500,28 @@ clknet_leaf_26_clk_station_u_rep1) and one M3 spacing marker at (262.3, 141.5) u
 
 Sign-off (``build/signoff/signoff_fdb_top.log``), against the first routed pass:
 
-=================================== ======================= ===================================
-Figure                              First routed pass       make signoff at bcf1c36
-=================================== ======================= ===================================
-verdict                             FAIL                    FAIL (see below)
-setup, SS                           -923.3 ps, 821 ends     -294.9 ps, 319 ends (total -19.6 ns)
-setup, TT / FF                      -769.2 / -674.1 ps      -227.5 / -184.4 ps
-hold, SS / TT / FF                  -359.5 / -368.8 / -378.1 met / -8.1 / -27.2 ps (11 ends)
-output setup, SS                    -318.5 ps               -131.9 ps (lk_hold)
-output hold                         -68.7 ps at FF          met
-minimum pulse width                 -117.7 ps               met
-port skew, SS                       489.1 ps                107.0 ps (limit 40)
-clock slew, TT                      491.1 ps, 119 pins      220.3 ps, 2 pins (limit 60)
-data slew, SS                       918 pins, 2.415 ns      172 pins, 1.049 ns
-capacitance                         129 pins                met
-DRC                                 21,528 V6 spacing       pass (264 of 1,320 windows)
-LVS                                 pass                    4 shorts (the router's markers)
-routing                             pass                    4 shorts, 1 spacing
-crossings                           listed since            2 items (below)
-IR, VDD / VSS (command, tool:)      3.95 / 4.00%            3.94 / 4.15%
-bench, gate-level, equivalence,     pass                    pass
+=================================== ============================ ===================================
+Figure                              First routed pass            make signoff at bcf1c36
+=================================== ============================ ===================================
+verdict                             FAIL                         FAIL (see below)
+setup, SS                           -923.3 ps, 821 ends          -294.9 ps, 319 ends (total -19.6 ns)
+setup, TT / FF                      -769.2 / -674.1 ps           -227.5 / -184.4 ps
+hold, SS / TT / FF                  -359.5 / -368.8 / -378.1     met / -8.1 / -27.2 ps (11 ends)
+output setup, SS                    -318.5 ps                    -131.9 ps (lk_hold)
+output hold                         -68.7 ps at FF               met
+minimum pulse width                 -117.7 ps                    met
+port skew, SS                       489.1 ps                     107.0 ps (limit 40)
+clock slew, TT                      491.1 ps, 119 pins           220.3 ps, 2 pins (limit 60)
+data slew, SS                       918 pins, 2.415 ns           172 pins, 1.049 ns
+capacitance                         129 pins                     met
+DRC                                 21,528 V6 spacing            pass (264 of 1,320 windows)
+LVS                                 pass                         4 shorts (the router's markers)
+routing                             pass                         4 shorts, 1 spacing
+crossings                           listed since                 2 items (below)
+IR, VDD / VSS (command, tool:)      3.95 / 4.00%                 3.94 / 4.15%
+bench, gate-level, equivalence,     pass                         pass
 coverage, mutants, power, SDC
-=================================== ======================= ===================================
+=================================== ============================ ===================================
 
 Excerpts from the run (key, then the command's text):
 

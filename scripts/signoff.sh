@@ -51,6 +51,10 @@ done
 # and its refused bad input (one bump)
 check ir_top make --no-print-directory -f scripts/timing.mk ir-top
 check ir_top_fails make --no-print-directory -f scripts/timing.mk ir-top-fails
+# where the top's grid meets each partition's supply pins, against where the command puts the
+# partition's sink (the evidence for the top's 'tool:' IR rows), and its refused bad input
+check ir_sinks make --no-print-directory -f scripts/timing.mk ir-sinks
+check ir_sinks_fails make --no-print-directory -f scripts/timing.mk ir-sinks-fails
 check ir_sum python3 scripts/ir_sum.py "$out/fdb_top" u_rep0,u_rep1,u_rep2,u_rep3="$out/fdb_replica" \
   u_central="$out/fdb_central"
 
