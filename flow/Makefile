@@ -202,8 +202,7 @@ cd $(ROOT) && $(PYTHON) flow/views/check_views.py $(VIEWS_LAYERS) $(VIEWS)/$(1) 
 endef
 
 define views_partition
-for corner in ss tt ff; do \
-	  $(PYTHON) $(ROOT)/flow/views/liberty.py $(BUILD)/$(1)/$(1)_$$corner.lib $(VIEWS)/$(1)/$(1)_$$corner.lib || exit 1; done
+for corner in ss tt ff; do cp $(BUILD)/$(1)/$(1)_$$corner.lib $(VIEWS)/$(1)/; done
 	$(call views_spef,$(1))
 	$(call views_sdc,$(1),func,FDB_TEST_PINS_HELD=1 FDB_BUDGETS=1)
 	$(call views_sdc,$(1),shift)

@@ -48,8 +48,32 @@ close $file
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$env(FDB_CORNER) \
-  [file join $env(FDB_OUT) ${design}_$env(FDB_CORNER).lib]
+set lib [file join $env(FDB_OUT) ${design}_$env(FDB_CORNER).lib]
+write_timing_model -library_name ${design}_$env(FDB_CORNER) $lib
+
+# Supplies and area
+# write_timing_model lists VDD and VSS as plain input pins and leaves the cell's area without its
+# semicolon, which strict readers refuse. The supplies become pg_pin groups on a voltage map at
+# the corner's voltage, so that no tool takes them for signal inputs.
+set file [open $lib]
+set text [read $file]
+close $file
+regsub -all -line {^(\s*area\s*:\s*[-0-9.eE+]+)\s*$} $text {\1;} text
+if {![regexp -line {^(\s*nom_voltage\s*:\s*([0-9.]+)\s*;\n)} $text -> line voltage]} {
+  error "$lib has no nom_voltage"
+}
+set maps ""
+foreach {name type value} [list VDD primary_power $voltage VSS primary_ground 0.0] {
+  set group "\\1pg_pin(\"$name\") {\n\\1  voltage_name : $name;\n\\1  pg_type : $type;\n\\1}"
+  if {[regsub "\n( *)pin\\(\"$name\"\\) \\{\[^{}\]*\\}" $text "\n$group" text] != 1} {
+    error "$lib has no input pin $name to turn into a supply"
+  }
+  append maps "  voltage_map ($name, $value);\n"
+}
+set text [string map [list $line $line$maps] $text]
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
 
 if {$env(FDB_CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $env(FDB_OUT) $design.lef]
