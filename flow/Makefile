@@ -178,15 +178,16 @@ clean-%:
 	rm -rf $(BUILD)/fdb_$*
 
 # Hand-off views: standalone SDC, budgets, SPEF per corner, the H-tree script, and their checks
-# (flow/views). The SDCs carry the I/O clock latency measured on the routed database at SS and
-# FF, in the same form as sign-off reads the flow's SDC (FDB_TEST_PINS_HELD in functional mode).
+# (flow/views). Each mode's SDC is resolved on the routed database at SS and at FF, one session a
+# corner as sign-off reads it, and in the same form (FDB_TEST_PINS_HELD in functional mode).
 PYTHON ?= python3
 VIEWS_RUN = checkout $(shell git -C $(ROOT) describe --always --dirty 2>/dev/null)
 VIEWS_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-views_sdc = cd $(ROOT) && $(3) FDB_VARS=$(call objects,$(1))/vars.tcl FDB_DB=$(call results,$(1))/6_final.odb \
-	FDB_SPEF=$(call results,$(1))/6_final.spef FDB_SDC=flow/$(1)/$(2).sdc FDB_OUT=$(VIEWS)/$(1) \
-	FDB_RUN='$(VIEWS_RUN)' $(openroad) flow/views/sdc.tcl > $(BUILD)/$(1)/views_$(2).log
+views_sdc = cd $(ROOT) && for corner in ss ff; do $(3) FDB_VARS=$(call objects,$(1))/vars.tcl \
+	  FDB_DB=$(call results,$(1))/6_final.odb FDB_SPEF=$(call results,$(1))/6_final.spef FDB_SDC=flow/$(1)/$(2).sdc \
+	  FDB_CORNER=$$corner FDB_OUT=$(VIEWS)/$(1) FDB_RUN='$(VIEWS_RUN)' $(openroad) flow/views/sdc.tcl \
+	  > $(BUILD)/$(1)/views_$(2)_$$corner.log || exit 1; done
 
 # ASAP7 has one extraction rule set, so sign-off's SS, TT and FF parasitics are one extraction.
 views_spef = for corner in ss tt ff; do cp $(call results,$(1))/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef; done

@@ -307,8 +307,11 @@ for name in modes + ([] if partitions else [f"{level}_budgets.sdc"]):
                           (r"\{\*\}", "expands a variable into options")):
         if re.search(pattern, text, re.M):
             fault("sdc", f"{name} {what}")
-    if name in modes and not re.search(r"^set \w+_latency -?[0-9.]+$", text, re.M):
-        fault("sdc", f"{name} sets no I/O clock latency")
+    if name in modes:
+        late = set(re.findall(r"^set (\w+)_late -?[0-9.]+$", text, re.M))
+        early = set(re.findall(r"^set (\w+)_early -?[0-9.]+$", text, re.M))
+        if not late or late != early:
+            fault("sdc", f"{name} sets the I/O clock's late arrival for {sorted(late)} and its early one for {sorted(early)}")
 print(f"sdc: {len(modes) + (0 if partitions else 1)} files")
 
 # partitions in the assembled GDS

@@ -1,22 +1,18 @@
-# Hand-off SDC of one mode at SS and FF (FDB_VARS, FDB_DB, FDB_SPEF, FDB_SDC, FDB_OUT, FDB_RUN)
+# Hand-off SDC of one mode at one corner (FDB_VARS, FDB_DB, FDB_SPEF, FDB_SDC, FDB_CORNER, FDB_OUT, FDB_RUN)
 
 source $env(FDB_VARS)
 source $env(PLATFORM_TCL)
-set corners {ss SLOW_LIB_FILES ff FAST_LIB_FILES}
+set corner $env(FDB_CORNER)
 
-# timing at both corners
-define_corners {*}[dict keys $corners]
-dict for {corner variable} $corners {
-  foreach lib $env($variable) {
-    read_liberty -corner $corner $lib
-  }
+# One corner per session, as sign-off times the flow's SDC. The register that the helper picks
+# depends on the corners that the session defines.
+foreach lib $env([dict get {ss SLOW_LIB_FILES ff FAST_LIB_FILES} $corner]) {
+  read_liberty $lib
 }
 read_db $env(FDB_DB)
 set design [[ord::get_db_block] getName]
 source $env(SET_RC_TCL)
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $env(FDB_SPEF)
-}
+read_spef $env(FDB_SPEF)
 set ::clock_tree_built 1
 read_sdc $env(FDB_SDC)
 
@@ -88,37 +84,50 @@ foreach command [commands [read $file]] {
 }
 close $file
 
-# I/O clock latency of each port-budget clock
+# Reference register of each port-budget clock
+# The helper returns -reference_pin, and OpenSTA then takes that register's late clock arrival
+# for -max delays and its early arrival for -min delays, with no reconvergence credit. Both are
+# written as numbers, so the file times the ports exactly as the flow's SDC does.
 set clocks {}
 foreach command $resolved {
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $command -> variable clock]} {
     dict set clocks $variable $clock
   }
 }
-set latency {}
-foreach corner [dict keys $corners] {
-  foreach clock [lsort -unique [dict values $clocks]] {
-    set value [mean_clock_arrival $clock $corner]
-    if {$value == 0.0} {
-      error "$clock has no propagated arrival at $corner in $env(FDB_DB)"
-    }
-    dict set latency $corner $clock [format %.1f $value]
+set reference {}
+dict for {variable clock} $clocks {
+  set words [set ::$variable]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0 || [lindex $words [expr {$at - 1}]] ne $clock} {
+    error "at_mean_arrival $clock gave '$words' in $env(FDB_DB), with no reference register"
   }
+  set pin [lindex $words [expr {$at + 1}]]
+  dict set reference $clock [list [get_full_name $pin] \
+    [format %.3f [get_property $pin arrival_max_rise]] [format %.3f [get_property $pin arrival_min_rise]]]
 }
 
-# The budget's sign follows the reference: a later I/O clock delays an input's arrival and
-# shifts an output's required time by the same amount.
+# The budget's sign follows the reference: a later clock delays an input's arrival and moves an
+# output's required time by the same amount.
 proc budget {command} {
   global clocks
   if {![regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$} $command -> indent name variable rest]} {
-    return $command
+    return [list $command]
   }
   set clock [dict get $clocks $variable]
   set sign [expr {$name eq "set_input_delay" ? "+" : "-"}]
-  if {![regexp {^(-max|-min)\s+(-?[0-9.]+)\s+(.*)$} $rest -> side delay objects]} {
-    error "no -max or -min delay in: $command"
+  if {[regexp {^(-max|-min)\s+(-?[0-9.]+)\s+(.*)$} $rest -> side delay objects]} {
+    set sides [list $side]
+  } elseif {[regexp {^(-?[0-9.]+)\s+(.*)$} $rest -> delay objects]} {
+    set sides {-max -min}
+  } else {
+    error "no delay in: $command"
   }
-  return "$indent$name -clock $clock $side \[expr {$delay $sign \$${clock}_latency}\] $objects"
+  set lines {}
+  foreach side $sides {
+    set arrival ${clock}_[dict get {-max late -min early} $side]
+    lappend lines "$indent$name -clock $clock $side \[expr {$delay $sign \$$arrival}\] $objects"
+  }
+  return $lines
 }
 
 # source line and run, for the comment
@@ -130,24 +139,27 @@ if {[string first $root/ $database] == 0} {
 set written [clock format [file mtime $env(FDB_DB)] -format {%Y-%m-%d %H:%M}]
 set mode [file rootname [file tail $env(FDB_SDC)]]
 
-dict for {corner values} $latency {
-  set path [file join $env(FDB_OUT) ${design}_${mode}_${corner}.sdc]
-  set file [open $path.part w]
-  set names [lsort -unique [dict values $clocks]]
-  foreach command $resolved {
-    if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $command]} {
-      puts $file "# I/O clock latency at [string toupper $corner] (ps), the mean arrival at the block's registers"
-      puts $file "# in $database ($env(FDB_RUN), $written)"
-      foreach clock $names {
-        puts $file "set ${clock}_latency [dict get $values $clock]"
-      }
-      puts $file "set_propagated_clock \[all_clocks\]"
-      continue
+set path [file join $env(FDB_OUT) ${design}_${mode}_${corner}.sdc]
+set file [open $path.part w]
+foreach command $resolved {
+  if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $command]} {
+    puts $file "# I/O clock at [string toupper $corner] (ps)"
+    puts $file "# The ports are timed against the register nearest the mean clock arrival, with its late arrival"
+    puts $file "# on setup paths and its early arrival on hold paths, measured in $database"
+    puts $file "# ($env(FDB_RUN), $written)."
+    dict for {clock values} $reference {
+      lassign $values pin late early
+      puts $file "# $clock at $pin"
+      puts $file "set ${clock}_late $late"
+      puts $file "set ${clock}_early $early"
     }
-    if {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s+\w+\]\s*$} $command]} {
-      continue
-    }
-    set line [budget $command]
+    puts $file "set_propagated_clock \[all_clocks\]"
+    continue
+  }
+  if {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s+\w+\]\s*$} $command]} {
+    continue
+  }
+  foreach line [budget $command] {
     foreach variable [dict keys $clocks] {
       if {[regexp "\\\$$variable\\M" $line]} {
         error "$variable is used in a form that this script does not resolve: $command"
@@ -155,10 +167,10 @@ dict for {corner values} $latency {
     }
     puts $file $line
   }
-  close $file
-  file rename -force $path.part $path
-  puts "$path: [join [lmap clock $names {list $clock [dict get $values $clock]}] {, }]"
 }
+close $file
+file rename -force $path.part $path
+puts "$path: [join [dict values [dict map {clock values} $reference {list $clock {*}$values}]] {, }]"
 
 # Budgets alone, against the ideal clock edge, for a partition's receiver
 if {[info exists env(FDB_BUDGETS)]} {
@@ -167,10 +179,10 @@ if {[info exists env(FDB_BUDGETS)]} {
   puts $file "# $design port budgets, [dict get {func functional shift {scan shift}} $mode] mode (ps)"
   puts $file ""
   foreach clock [lsort -unique [dict values $clocks]] {
-    puts $file "# Each delay counts from the mean $clock arrival at the partition's registers, which is\
-      [dict get $latency ss $clock] ps at SS"
-    puts $file "# and [dict get $latency ff $clock] ps at FF in $database ($env(FDB_RUN), $written)."
-    puts $file "# ${design}_${mode}_ss.sdc and ${design}_${mode}_ff.sdc add it for timing with propagated clocks."
+    puts $file "# Each delay counts from the $clock arrival at the partition's own registers.\
+      ${design}_${mode}_ss.sdc and _ff.sdc"
+    puts $file "# give that arrival at the register nearest the mean, late for -max and early for -min, and add it"
+    puts $file "# for timing with propagated clocks."
   }
   set labels {}
   foreach command $resolved {

@@ -86,6 +86,10 @@ case=sdc_helper; copy $case/$level $level
 spoil "$work/$case/$level/${level}_shift_ff.sdc" "text.replace('set_propagated_clock', 'source /opt/signoff/sdc.tcl\nset_propagated_clock')"
 check $case $level "FAULT sdc: ${level}_shift_ff.sdc sources another file"
 
+case=sdc_early; copy $case/$level $level
+spoil "$work/$case/$level/${level}_func_ff.sdc" "re.sub(r'^set clk_early .*\n', '', text, flags=re.M)"
+check $case $level "FAULT sdc: ${level}_func_ff.sdc sets the I/O clock's late arrival for \['clk'\] and its early one for \[\]"
+
 case=netlist_cell; copy $case/$level $level
 spoil "$work/$case/$level/$level.v" "text.replace('TIEHIx1_ASAP7_75t_L ', 'TIEHIx2_ASAP7_75t_L ', 1)"
 netlist $case $level "ORD-2013"
