@@ -225,47 +225,85 @@ and the recipe ends with the checks below, so a folder that is there has passed 
      -
      - the H-tree script
 
-The flow's SDCs time the ports against the mean clock arrival at the block's own registers, which
-the sign-off installation's helper measures in the session. The hand-off SDCs stand alone, so they
-carry that latency as a number, one file per mode and corner. Each sets ``clk_latency`` (and
-``ring_clk_latency`` at the top), adds it to every input delay and subtracts it from every output
-delay, and propagates the clocks. A comment above the number names the routed database and the
-checkout that it was measured on. A tool reads exactly one of these files per mode and corner, since
-the latency differs between SS and FF. At ``make signoff`` at bcf1c36 the values were these:
+The top has no LEF or Liberty view. The specification's hand-off list names GDS and abstracts for
+the two partitions and only the GDS for the assembled top, so no top abstract is built.
+
+The flow's SDCs take the I/O clock from the sign-off installation's helper, which refers the port
+delays to the register nearest the mean clock arrival (``-reference_pin``). OpenSTA then uses that
+register's late arrival on setup paths and its early arrival on hold paths, with the derates, and
+gives no reconvergence credit. The hand-off SDCs stand alone, so they carry both arrivals as
+numbers, one file per mode and corner. Each sets ``clk_late`` and ``clk_early`` (and
+``ring_clk_late`` and ``ring_clk_early`` at the top), adds them to the ``-max`` and ``-min`` input
+delays, subtracts them from the output delays, and propagates the clocks. A comment above the
+numbers names the register, the routed database and the checkout. Every corner is resolved in a
+session of its own, as sign-off reads the flow's SDC, because the helper's choice of register
+depends on the corners that a session defines. A tool reads exactly one of these files per mode
+and corner. On the layouts of ``make signoff`` at bcf1c36 the functional files read:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - ``clk`` at SS
-     - ``clk`` at FF
-     - ``ring_clk`` at SS
-     - ``ring_clk`` at FF
+     - Corner
+     - Reference register
+     - Late (ps)
+     - Early (ps)
    * - ``fdb_replica``
-     - 239.1 ps
-     - 138.4 ps
-     -
-     -
+     - SS
+     - ``u_filter.g_entry[1].u_entry.stored[42]$_DFF_P_``
+     - 257.136
+     - 220.995
+   * - ``fdb_replica``
+     - FF
+     - ``u_filter.g_entry[0].u_entry.written_at[8]$_DFF_P_``
+     - 148.787
+     - 128.048
    * - ``fdb_central``
-     - 214.8 ps
-     - 130.2 ps
-     -
-     -
-   * - ``fdb_top``
-     - 408.1 ps
-     - 269.7 ps
-     - 152.2 ps
-     - 87.0 ps
+     - SS
+     - ``g_queue[3].u_queue.entries[92]$_DFFE_PP_``
+     - 230.985
+     - 198.584
+   * - ``fdb_central``
+     - FF
+     - ``upd_east_o[19]$_SDFF_PN0_``
+     - 139.396
+     - 121.021
 
-Functional mode is written as sign-off reads it, with ``scan_en`` and ``test_mode`` held at 0. The
-mean carries no derate. Sign-off's helper instead refers the ports to the register nearest the
-mean, with its late arrival on setup paths and its early arrival on hold paths, so its port slacks
-differ from a run on these files by that register's derate (18 ps at the replica's SS: an input
-setup of -3.1 ps in sign-off reads +14.9 ps here, and an output setup of +27.7 ps reads +9.7 ps).
+The mean arrival at the replica's registers is 239.1 ps at SS, so a file written with the mean
+alone read the input setup of ``upd_i[20]`` as +14.9 ps where sign-off reads -3.1 ps. The top's
+values are not listed yet, because the routed top of that run predates the ``slice_number`` strap
+that its SDC now names.
+
+``make -C tests/views port-timing`` holds the files to this. It times every port of the replica's
+routed database once with the flow's SDC (test pins held in functional mode, as sign-off reads it)
+and once with the hand-off file, in each mode at SS and FF, and fails where a port's setup or hold
+slack differs by more than 0.5 ps. It must also refuse a copy whose ``clk_late`` is 1 ps off. On
+the run above the largest difference over the 387 ports is 0.001 ps in all four files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst port setup, flow's SDC (ps)
+     - Worst port hold, flow's SDC (ps)
+   * - func, SS
+     - -3.091
+     - 50.034
+   * - func, FF
+     - 202.468
+     - -17.724
+   * - shift, SS
+     - 9196.908
+     - 50.034
+   * - shift, FF
+     - 9354.226
+     - -17.724
+
+Functional mode is written as sign-off reads it, with ``scan_en`` and ``test_mode`` held at 0.
 
 The budgets file holds the partition's port delays against the ideal clock edge, as the budget is
-stated, with the two latencies in its header. It is meant for a new top or a new partition build.
-The mode files already contain the same budgets with the latency added.
+stated. It is meant for a new top or a new partition build, which adds its own clock arrival. The
+mode files already contain the same budgets with the arrivals added.
 
 ASAP7 ships one extraction rule set, so sign-off's SS, TT and FF parasitics are one extraction and
 the three SPEF files are equal. The SRAM macros have no layout in the PDK, so ``fakeram_256x64``
@@ -273,11 +311,12 @@ and ``fakeram7_256x32`` are empty cells in every GDS and must be replaced by the
 layout. The H-tree script runs before clock tree synthesis in the top's flow and reads
 ``FDB_HTREE_BUFFER`` (``BUFx12f_ASAP7_75t_L``) and ``CTS_BUF_LIST`` from flow/fdb_top/config.mk.
 
-The Liberty abstracts are repaired on the way into the folder. The abstract writer leaves the cell's
-``area`` without its semicolon and lists ``VDD`` and ``VSS`` as input pins, so the copy adds the
-semicolon and turns the supplies into ``pg_pin`` groups on a ``voltage_map`` at the corner's
-voltage. The abstracts have no ``operating_conditions`` group, and their ``nom_voltage`` and
-``nom_temperature`` name the corner.
+The abstract writer leaves the cell's ``area`` without its semicolon and lists ``VDD`` and ``VSS``
+as input pins. The partition flow therefore rewrites each abstract right after writing it
+(flow/common/abstract.tcl). It adds the semicolon and turns the supplies into ``pg_pin`` groups on a
+``voltage_map`` at the corner's voltage. The top's flow and sign-off read these same files from
+``build/``, and the views folder holds copies. The abstracts have no ``operating_conditions`` group,
+and their ``nom_voltage`` and ``nom_temperature`` name the corner.
 
 These checks run on every folder (flow/views), and a fault stops ``make views``:
 
@@ -295,7 +334,8 @@ These checks run on every folder (flow/views), and a fault stops ``make views``:
      - each file names its corner and has its voltage and temperature, and the three files have the
        same cells and pins
    * - SDC
-     - no ``source``, no environment, no sign-off helper, and a latency in every mode file
+     - no ``source``, no environment, no sign-off helper, and a late and an early arrival of every
+       I/O clock in every mode file
    * - netlist
      - the netlist links in OpenROAD with the PDK's LEF and Liberty and the partitions' views
        alone, with every cell in the Liberty, no unconnected input, and every SDC reads on it
@@ -305,8 +345,9 @@ These checks run on every folder (flow/views), and a fault stops ``make views``:
 
 ``make -C tests/views`` spoils one view at a time in a copy of the last views (a renamed pin, a pin
 on the wrong layer, a wrong size, a flipped direction, a wrong corner, a missing semicolon, a supply
-as a signal pin, a helper call in an SDC, an unknown cell, a port that does not exist, a shape
-missing from the assembled top) and fails unless every check refuses its case.
+as a signal pin, a helper call in an SDC, an SDC without its early arrival, an unknown cell, a port
+that does not exist, a shape missing from the assembled top) and fails unless every check refuses
+its case. It then runs the port timing comparison above.
 
 Estimates
 ---------
