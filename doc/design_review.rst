@@ -122,7 +122,9 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
      - medium
      - Every master read is parity checked, and a bad word is never broadcast. It is recorded in
        MASTER_ERR and counted, and the CPU rewrites the key.
-     - test=parity passes at 54840f6
+     - test=parity passes at 54840f6. It also makes both hop entries of one bucket bad in the
+       master and checks that WRITE_KEY of a new key rewrites hop 0's entry alone and a
+       DELETE_KEY of an absent key then clears hop 1's
    * - R2
      - The top port delays named no clock reference. The insertion delay is most of a period, so
        a chip that times keys from the clock port can be off by up to 595 ps.
@@ -153,10 +155,10 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        now ``{0x5, slice_number, half}``, 0x50 to 0x5F, one per slice. Slice 0 keeps 0x50 and
        0x51. A frame for another slice is forwarded unchanged and unanswered, like any frame for
        another node.
-     - test=ring with a non-zero slice number (+slice=N) and a command for another slice of the
-       same half, which must leave unanswered: to be written. The testbench drives
-       ``slice_number`` from +slice=N and addresses its frames with it, and the model's self-test
-       checks the address map.
+     - test=ring, which runs with +slice=5 at every level, so every command of the run goes to
+       0x5A. Reads, writes and a bad FCS addressed to the seven other slices of half 0 and to
+       slice 5 of half 1 leave unchanged one ring cycle later, get no response, and change neither
+       KEY_LO nor the node's counters. The model's self-test checks the address map.
    * - R6
      - Refresh takes only slots that nothing else uses, so during a flush (up to 4,096 slot
        periods with learns) or heavy learning a replica upset can stay far longer than 72 us.
@@ -168,9 +170,12 @@ every pipe, 1.211 G lookups/s against 1.190 G/s, and the channel routes of keys 
        keeps the learns at seven in eight outside a walk and at every other period during one
        (specification, Refresh). Every other slot would stop the walk under learns. An idle engine
        sends only refresh records, so its repair time and the parity run's window are unchanged.
-     - test=parity on an idle engine. A run of a flush with learns on all four pipes and an
-       injected upset, checked against the bound, is not yet in the testbench. The reference
-       model's self-test holds the spacing and the learn shares.
+     - test=parity on an idle engine, and test=flush under load: a second walk over a band of
+       full buckets, with learns on all four pipes, and an upset injected into a way that the
+       walk clears just ahead of the refresh pointer. The run prints
+       ``refresh_repair_loaded_slots`` (150 slot periods, with one refresh in eight periods
+       while the upset waits) and fails above 22,548 or with fewer refreshes than one in eight
+       periods. The reference model's self-test holds the spacing and the learn shares.
    * - R7
      - ERR_INJ could corrupt only a replica's write, and the testbench cannot reach inside the
        design, so no run could make a master word bad and R1's fix went untested.

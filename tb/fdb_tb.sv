@@ -146,8 +146,11 @@ module fdb_tb;
     end
   endtask
 
+  // the node address as the interface gives it, {0x5, slice_number, half}
+  localparam logic [3:0] NODE_FIXED = 4'h5;
+
   function automatic logic [7:0] node_address();
-    return {NODE_ADDR_FIXED, slice_number, half};
+    return {NODE_FIXED, slice_number, half};
   endfunction
 
   function automatic logic [8:0] dest_of(int pipe, logic [5:0] tag);
@@ -386,6 +389,16 @@ module fdb_tb;
   // keys placed in given cycles, by cycle * 4 + pipe
   lookup_t  scheduled [longint];
 
+  // counter timing: one key in every cycle of a pipe, and the edges at which rep0 counts events
+  bit       stream_on [4] = '{0, 0, 0, 0};
+  key_t     stream_key [4];
+  bit       count_log_on = 0;
+  longint   lookup_edges[$];
+  longint   hit_edges[$];
+  longint   error_edges[$];
+  longint   held_edges[$];
+  longint   slot_cycles[$];
+
   function automatic lookup_t bubble();
     lookup_t lookup;
     lookup.key = random_key();
@@ -459,7 +472,7 @@ module fdb_tb;
         end
       end
     end
-    size = pump_all.size();
+    size = probe_mode && parity_bucket_valid[pipe] ? 0 : pump_all.size();
     for (int tries = 0; tries < 8 && size > 0; tries++) begin
       key = pump_all[pump_confirm % size];
       pump_confirm++;
@@ -478,6 +491,9 @@ module fdb_tb;
       lookup = scheduled[cycle * 4 + pipe];
       scheduled.delete(cycle * 4 + pipe);
       return lookup;
+    end
+    if (stream_on[pipe]) begin
+      return make_lookup(stream_key[pipe], 1'b0, 6'(cycle));
     end
     if (held_cycle && obey_hold[pipe]) begin
       return bubble();
@@ -572,6 +588,10 @@ module fdb_tb;
             parity_bucket_valid[pipe] = 1;
             looked_up[pipe]++;
             errors_seen[pipe]++;
+            if (count_log_on && pipe == 0) begin
+              lookup_edges.push_back(entry.cycle + 5);
+              error_edges.push_back(entry.cycle + 5);
+            end
           end else begin
             fail($sformatf("pipe %0d key %015h of cycle %0d: unexpected error result", pipe, entry.key,
                            entry.cycle));
@@ -579,6 +599,9 @@ module fdb_tb;
         end
         EXPECT_ERROR, EXPECT_MAYBE: begin
           held[pipe]++;
+          if (count_log_on && pipe == 0) begin
+            held_edges.push_back(entry.cycle + 5);
+          end
           release_first_errors += entry.cycle + 1 - release_cycle == KEY_FIRST_EDGE;
         end
         EXPECT_NONE: begin
@@ -614,6 +637,12 @@ module fdb_tb;
     value = result[RS_HIT] ? {1'b1, result[RS_STATIC], result[8:0]} : 11'b0;
     if (result[RS_HIT]) begin
       hits[pipe]++;
+    end
+    if (count_log_on && pipe == 0) begin
+      lookup_edges.push_back(entry.cycle + 5);
+      if (result[RS_HIT]) begin
+        hit_edges.push_back(entry.cycle + 5);
+      end
     end
     if (entry.cycle >= window_start && entry.cycle < window_end) begin
       answered[pipe]++;
@@ -774,6 +803,9 @@ module fdb_tb;
     end
 
     held_cycle = now >= 2 && hold_history[(now - 2) % 64];
+    if (count_log_on && held_cycle) begin
+      slot_cycles.push_back(now);
+    end
     for (int pipe = 0; pipe < 4; pipe++) begin
       if (held_cycle && scheduled.exists(now * 4 + pipe)) begin
         fail($sformatf("pipe %0d key scheduled in held cycle %0d", pipe, now));
@@ -788,6 +820,7 @@ module fdb_tb;
   // Register ring
 
   logic [80:0] ring_tx_queue[$];
+  longint      arming_cycle = -1;
   logic [80:0] ring_responses[$];
   logic [80:0] ring_last_in = '0;
   longint      ring_cycle = 0;
@@ -825,9 +858,9 @@ module fdb_tb;
     logic [63:0] body;
     body = {$urandom(), $urandom()};
     if ($urandom_range(3) == 0) begin
-      body[63:56] = {NODE_ADDR_FIXED, slice_number, ~half};
+      body[63:56] = {NODE_FIXED, slice_number, ~half};
     end else begin
-      while (body[63:57] == {NODE_ADDR_FIXED, slice_number}) begin
+      while (body[63:57] == {NODE_FIXED, slice_number}) begin
         body[63:56] = $urandom_range(255);
       end
     end
@@ -903,6 +936,10 @@ module fdb_tb;
     end
     ring_i = next;
     ring_last_in = next;
+    if (next[80] && next[79:72] == node_address() && next[71:64] == CTL_WRITE && next[63:48] == C_ERR_INJ &&
+        next[18]) begin
+      arming_cycle = cycle;
+    end
   end
 
   task automatic ring_cycles(int count);
@@ -2685,10 +2722,354 @@ module fdb_tb;
     reg_expect(N_BUSY_DROPS, count_before + 1);
     reg_expect(N_RESET_ERRORS, 0);
 
+    other_slices();
+    clear_meets_event();
+
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
     end
+  endtask
+
+  // R5 (ring run): commands for another slice of this half, or for this slice of the other half,
+  // pass through unchanged and unanswered. Writes among them would clear this node's counters or
+  // change KEY_LO if this node took them, and a bad FCS among them would be counted.
+  task automatic other_slices();
+    logic [7:0] address;
+    logic [7:0] addresses[$];
+    logic [80:0] frame;
+    logic [31:0] key_low;
+    int fcs_errors;
+    int busy_drops;
+    int sent;
+    if (slice_number == 0) begin
+      fail("the ring run needs a non-zero slice number (+slice=N)");
+    end
+    if (node_address() != {4'h5, slice_number, half}) begin
+      fail($sformatf("node address %02h", node_address()));
+    end
+    reg_read(C_KEY_LO, key_low);
+    read_counter(N_FCS_ERRORS, fcs_errors);
+    read_counter(N_BUSY_DROPS, busy_drops);
+    if (fcs_errors == 0 || busy_drops == 0) begin
+      fail("the node's counters must be away from zero before the frames for other slices");
+    end
+    for (int other = 0; other < 8; other++) begin
+      if (other != slice_number) begin
+        addresses.push_back({4'h5, 3'(other), half});
+      end
+    end
+    addresses.push_back({4'h5, slice_number, ~half});
+    sent = 0;
+    foreach (addresses[i]) begin
+      address = addresses[i];
+      ring_tx_queue.push_back(make_frame(address, CTL_READ, TOP_ID, '0));
+      ring_tx_queue.push_back(make_frame(address, CTL_WRITE, C_KEY_LO, ~key_low));
+      ring_tx_queue.push_back(make_frame(address, CTL_WRITE, N_FCS_ERRORS, '0));
+      ring_tx_queue.push_back(make_frame(address, CTL_WRITE, N_BUSY_DROPS, '0));
+      frame = make_frame(address, CTL_READ, N_STATUS, '0);
+      frame[0] = ~frame[0];
+      ring_tx_queue.push_back(frame);
+      sent += 5;
+    end
+    ring_cycles(sent + 300);
+    if (ring_responses.size() != 0) begin
+      fail($sformatf("%0d responses to commands for other slices, first %021h", ring_responses.size(),
+                     ring_responses[0]));
+      ring_responses.delete();
+    end
+    reg_expect(C_KEY_LO, key_low);
+    reg_expect(N_FCS_ERRORS, fcs_errors);
+    reg_expect(N_BUSY_DROPS, busy_drops);
+    $display("node %02h passed %0d frames for %0d other nodes unanswered", node_address(), sent,
+             addresses.size());
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Counter events in the cycle of their clearing write (ring run). A replica clears a counter at
+  // the edge ending cycle r+1 for a write on rb_req_i in cycle r, and a read in cycle r includes
+  // the events up to the edge ending r. Lookup events of a pipe 0 key of top cycle c are counted
+  // at edge c+5, learn events at c+6 and record events at h+2 for a held cycle h.
+  //
+  // A frame reaches rb_req_i a fixed number of core cycles after it enters ring_i, for a given
+  // phase of ring_clk against clk. That phase repeats every four ring cycles (25 core cycles), so
+  // we read LOOKUPS once against a key in every cycle, find the cycle of that read, and then send
+  // every write and read in ring cycles of the same phase.
+
+  localparam int EVENT_LOOKUP = 0;
+  localparam int EVENT_HIT = 1;
+  localparam int EVENT_ERROR = 2;
+  localparam int EVENT_HELD = 3;
+  localparam int EVENT_SLOT = 4;
+
+  longint timing_ring = -1;
+  longint timing_request = -1;
+
+  function automatic longint request_cycle(longint ring);
+    return timing_request + 25 * (ring - timing_ring) / 4;
+  endfunction
+
+  // the first ring cycle of the measured phase that leaves time to place keys before it
+  function automatic longint next_timed_ring();
+    return timing_ring + 4 * ((ring_cycle + 3 - timing_ring) / 4 + 1);
+  endfunction
+
+  function automatic int slot_phase(longint at);
+    return int'(((at - hold_last_high - 2) % SLOT_PERIOD + SLOT_PERIOD) % SLOT_PERIOD);
+  endfunction
+
+  function automatic int count_in(longint edges[$], longint first, longint last);
+    int count;
+    count = 0;
+    foreach (edges[i]) begin
+      if (edges[i] >= first && edges[i] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int events_between(int kind, longint first, longint last);
+    case (kind)
+      EVENT_LOOKUP: return count_in(lookup_edges, first, last);
+      EVENT_HIT: return count_in(hit_edges, first, last);
+      EVENT_ERROR: return count_in(error_edges, first, last);
+      EVENT_HELD: return count_in(held_edges, first, last);
+      default: return count_in(slot_cycles, first - 2, last - 2);
+    endcase
+  endfunction
+
+  // a command sent in a given ring cycle, answered before the next one
+  task automatic timed_access(longint ring, bit write, logic [15:0] address, logic [31:0] data,
+                              output logic [31:0] value);
+    logic [80:0] response;
+    bit got;
+    while (ring_cycle < ring - 1) begin
+      @(posedge ring_clk);
+    end
+    if (ring_cycle != ring - 1 || ring_tx_queue.size() != 0) begin
+      fail($sformatf("a command meant for ring cycle %0d missed it", ring));
+    end
+    ring_send(make_frame(node_address(), write ? CTL_WRITE : CTL_READ, address, data));
+    ring_wait(3000, got, response);
+    value = response[47:16];
+    if (!got || response[71:64] != (write ? CTL_WRITE_RSP : CTL_READ_RSP)) begin
+      fail($sformatf("timed %s of %04h answered %021h", write ? "write" : "read", address, response));
+    end
+    ring_cycles(12);
+  endtask
+
+  // LOOKUPS against a key in every cycle: the count read gives the cycle of the read's request
+  task automatic measure_request_cycle(key_t key);
+    int base;
+    int count;
+    longint ring;
+    logic [31:0] value;
+    stream_on[0] = 0;
+    cycles(40);
+    read_counter(rep_reg(0, REP_LOOKUPS), base);
+    ring_cycles(12);
+    lookup_edges.delete();
+    count_log_on = 1;
+    stream_key[0] = key;
+    stream_on[0] = 1;
+    cycles(100);
+    for (int tries = 0; tries < 8 && timing_ring < 0; tries++) begin
+      ring = ring_cycle + 3 + tries;
+      timed_access(ring, 0, rep_reg(0, REP_LOOKUPS), '0, value);
+      count = value - base;
+      if (count >= 1 && count < lookup_edges.size() &&
+          lookup_edges[count] == lookup_edges[count - 1] + 1) begin
+        timing_ring = ring;
+        timing_request = lookup_edges[count - 1];
+      end
+    end
+    if (timing_ring < 0) begin
+      fail("no read of LOOKUPS placed its request in a core cycle");
+      return;
+    end
+    $display("a frame entering ring_i in ring cycle %0d reaches rep0 in cycle %0d", timing_ring,
+             timing_request);
+  endtask
+
+  // Clears a rep0 counter at an edge with an event of the given kind, and reads it back. Every
+  // event from that edge to the read counts, the one at the clear's own edge included.
+  task automatic clear_with_event(string name, logic [11:0] offset, int kind);
+    longint ring;
+    longint clear_edge;
+    longint read_request;
+    logic [31:0] value;
+    logic [31:0] echo;
+    int phase;
+    int expected;
+    ring = next_timed_ring();
+    forever begin
+      clear_edge = request_cycle(ring) + 1;
+      phase = slot_phase(clear_edge);
+      if ((kind == EVENT_HELD && phase == 5) || (kind == EVENT_SLOT && phase == 2) ||
+          (kind < EVENT_HELD && phase != 5)) begin
+        break;
+      end
+      ring += 4;
+    end
+    timed_access(ring, 1, rep_reg(0, offset), $urandom(), echo);
+    ring = next_timed_ring();
+    timed_access(ring, 0, rep_reg(0, offset), '0, value);
+    read_request = request_cycle(ring);
+    expected = events_between(kind, clear_edge, read_request);
+    $display("%s: cleared at edge %0d, read at %0d: %0d, expected %0d", name, clear_edge, read_request,
+             value, expected);
+    if (events_between(kind, clear_edge, clear_edge) != 1) begin
+      fail($sformatf("%s: no event at the clear's edge %0d", name, clear_edge));
+    end else if (value != expected) begin
+      fail($sformatf("%s reads %0d after a clear that met an event, expected %0d with that event kept",
+                     name, value, expected));
+    end
+  endtask
+
+  // Learn events come from source lookups placed for one write: a fresh key, a key just sent (filter),
+  // and a fifth fresh key after four that took every credit within one slot period.
+  task automatic clear_with_learn(string name, logic [11:0] offset, int shift, output key_t learned[$]);
+    longint ring;
+    longint clear_edge;
+    longint read_request;
+    logic [31:0] value;
+    logic [31:0] echo;
+    key_t key;
+    logic [5:0] tag;
+    int phase;
+    int expected;
+    // no source lookup in a held cycle, and no credit back between the five of LEARN_NO_CREDIT
+    ring = next_timed_ring() + 4;
+    forever begin
+      clear_edge = request_cycle(ring) + 1;
+      phase = slot_phase(clear_edge);
+      if (offset == REP_LEARN_NO_CREDIT ? phase inside {[12 : 28]} :
+          phase inside {[20 : 28]}) begin
+        break;
+      end
+      ring += 4;
+    end
+    tag = $urandom_range(63);
+    case (offset)
+      REP_LEARN_FILTERED: begin
+        key = random_key();
+        schedule_key(0, clear_edge - 6 - 12, key, tag);
+        schedule_key(0, clear_edge - 6 + shift, key, tag);
+        learned.push_back(key);
+        ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+      end
+      REP_LEARN_NO_CREDIT: begin
+        for (int i = 4; i >= 1; i--) begin
+          key = random_key();
+          schedule_key(0, clear_edge - 6 - i, key, tag);
+          learned.push_back(key);
+          ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+        end
+        schedule_key(0, clear_edge - 6 + shift, random_key(), tag);
+      end
+      default: begin
+        key = random_key();
+        schedule_key(0, clear_edge - 6 + shift, key, tag);
+        learned.push_back(key);
+        ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+      end
+    endcase
+    timed_access(ring, 1, rep_reg(0, offset), $urandom(), echo);
+    ring = next_timed_ring();
+    timed_access(ring, 0, rep_reg(0, offset), '0, value);
+    read_request = request_cycle(ring);
+    expected = shift >= 0 && read_request >= clear_edge + shift;
+    $display("%s: cleared at edge %0d, event at %0d, read at %0d: %0d, expected %0d", name, clear_edge,
+             clear_edge + shift, read_request, value, expected);
+    if (value != expected) begin
+      fail($sformatf("%s reads %0d after a clear %s an event, expected %0d", name, value,
+                     shift == 0 ? "that met" : "one edge after", expected));
+    end
+  endtask
+
+  task automatic clear_meets_event();
+    key_t present;
+    key_t learned[$];
+    logic [7:0] bad_bucket;
+    int refreshes;
+    logic [31:0] data;
+    ring_noise_percent = 0;
+    ring_idle_noise = 0;
+
+    // a rep0 word with bad parity, so that ERRORS and PARITY_ERRORS have events
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      probe_key[bucket] = key_in_bucket(bucket, random_residual());
+    end
+    parity_pipe[0] = 1;
+    for (int tries = 0; tries < 3 && !parity_bucket_valid[0]; tries++) begin
+      wait_way_refresh(refreshes);
+      reg_write(C_ERR_INJ, 32'h4);
+      cycles(8 * SLOT_PERIOD);
+      reg_expect(C_ERR_INJ, 32'h0, 32'h4);
+      probe_mode = 1;
+      background = 1;
+      for (int count = 0; count < 4 && !parity_bucket_valid[0]; count++) begin
+        cycles(256);
+      end
+      background = 0;
+      probe_mode = 0;
+    end
+    if (!parity_bucket_valid[0]) begin
+      fail("no rep0 parity error to count");
+      return;
+    end
+    bad_bucket = parity_bucket[0];
+    present = key_in_bucket(bad_bucket + 8'd1, random_residual());
+    write_key(present, 1'b1, 9'h0A5);
+    drain();
+
+    measure_request_cycle(present);
+    if (timing_ring < 0) begin
+      return;
+    end
+    clear_with_event("LOOKUPS", REP_LOOKUPS, EVENT_LOOKUP);
+    clear_with_event("HITS", REP_HITS, EVENT_HIT);
+    clear_with_event("HELD", REP_HELD, EVENT_HELD);
+    clear_with_event("RECORDS", REP_RECORDS, EVENT_SLOT);
+    stream_key[0] = probe_key[bad_bucket];
+    cycles(20);
+    clear_with_event("ERRORS", REP_ERRORS, EVENT_ERROR);
+    clear_with_event("PARITY_ERRORS", REP_PARITY_ERRORS, EVENT_ERROR);
+    stream_on[0] = 0;
+    cycles(64);
+    clear_with_learn("LEARN_SENT", REP_LEARN_SENT, -1, learned);
+    clear_with_learn("LEARN_SENT", REP_LEARN_SENT, 0, learned);
+    cycles(8 * SLOT_PERIOD);
+    clear_with_learn("LEARN_FILTERED", REP_LEARN_FILTERED, 0, learned);
+    cycles(8 * SLOT_PERIOD);
+    reg_expect(rep_reg(0, REP_STATUS), 32'h9, 32'hF);
+    clear_with_learn("LEARN_NO_CREDIT", REP_LEARN_NO_CREDIT, 0, learned);
+    count_log_on = 0;
+    lookup_edges.delete();
+    hit_edges.delete();
+    error_edges.delete();
+    held_edges.delete();
+    slot_cycles.delete();
+
+    // the learned keys arrive, and rep0's counters start again from zero
+    background = 1;
+    absent_percent = 0;
+    foreach (learned[i]) begin
+      wait_seen(learned[i]);
+    end
+    background = 0;
+    drain();
+    for (int offset = 'h08; offset < 'h2C; offset += 4) begin
+      reg_write(rep_reg(0, offset), 0);
+    end
+    looked_up[0] = 0;
+    hits[0] = 0;
+    held[0] = 0;
+    errors_seen[0] = 0;
+    reg_expect(rep_reg(0, REP_LOOKUPS), 0);
+    background = 1;
+    absent_percent = 50;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2716,7 +3097,7 @@ module fdb_tb;
     int in_flight;
     int inserts;
     int value;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     start_up();
     background = 1;
     absent_percent = 0;
@@ -2866,10 +3247,198 @@ module fdb_tb;
     if (records < 1 || records > 2048 || deletes < records) begin
       fail($sformatf("FLUSH_RECORDS %0d, DELETES %0d for %0d removed entries", records, deletes, removed));
     end
+    loaded_refresh(behind);
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R6 (flush run): a replica upset repaired under a flush with learns on all four pipes. The upset
+  // must go into a word that only the refresh rewrites and that the refresh reaches soon, or the
+  // run would last up to the whole bound. We therefore fill a band of buckets with eight
+  // non-static ways each, where the refresh pointer will be when the walk gets there, and arm the
+  // injection once the walk has passed the pointer. Learns pause while it is armed, so the next
+  // entry written is a way that the walk clears, and the arming follows a refresh at once, so the
+  // next refresh is still seven periods away. The learns then resume into buckets behind the walk.
+  // Refresh records count from 0 after reset, one master word each, address by address (11 words).
+
+  localparam int LOADED_BOUND = 22528 + 20;
+  localparam int BAND_BUCKETS = 16;
+
+  task automatic loaded_refresh(key_t behind);
+    int pipe;
+    int refreshes;
+    int previous;
+    int start_address;
+    int band_start;
+    int walk;
+    int walk_armed;
+    int base [4];
+    int final_count [4];
+    logic [15:0] counters [4];
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [7:0] control;
+    key_t key;
+    key_t band[$];
+    int bucket;
+    int filled [256];
+    int word;
+    longint wait_start;
+    longint repair;
+    longint periods;
+    longint derived;
+    counters = '{C_REFRESHES, C_FLUSH_RECORDS, C_INSERTS, C_LEARN_TAKEN};
+    pipe = $urandom_range(3);
+    pump_clear();
+
+    // the band starts where the walk over empty buckets, one refresh per step, meets the pointer
+    read_counter(C_REFRESHES, refreshes);
+    start_address = (refreshes % REFRESH_ROUND) / 11 + 4;
+    band_start = start_address * 11 / 10;
+    if (band_start + BAND_BUCKETS > 255) begin
+      fail($sformatf("refresh pointer at address %0d leaves no room for the band", start_address - 4));
+      return;
+    end
+    for (int b = band_start; b < band_start + BAND_BUCKETS; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        key = key_in_bucket(8'(b), random_residual());
+        pump_add(i % 4, key, $urandom_range(63));
+        band.push_back(key);
+      end
+    end
+    pump_gap = 64;
+    pump_run(30000);
+    pump_clear();
+    read_counter(C_REFRESHES, refreshes);
+    while ((refreshes % REFRESH_ROUND) / 11 < start_address) begin
+      cycles(4 * SLOT_PERIOD);
+      read_counter(C_REFRESHES, refreshes);
+    end
+
+    // the walk removes the band and the key learned behind the first walk
+    foreach (band[i]) begin
+      ref_expect(band[i], 11'b0);
+    end
+    ref_expect(behind, 11'b0);
+    for (int b = 0; b < 256; b++) begin
+      probe_key[b] = key_in_bucket(8'(b), random_residual());
+    end
+    probe_mode = 1;
+    background = 1;
+    parity_pipe[pipe] = 1;
+    central_command(CMD_FLUSH, control);
+    if (control != CTL_WRITE_RSP) begin
+      fail($sformatf("FLUSH answered %02h", control));
+    end
+
+    // wait until the walk is past the refresh pointer, then arm just after a refresh
+    wait_start = cycle;
+    forever begin
+      reg_read(C_STATUS, status);
+      walk = status[15:8];
+      read_counter(C_REFRESHES, refreshes);
+      if (walk > (refreshes % REFRESH_ROUND) / 11) begin
+        break;
+      end
+      if (!status[2] || walk >= band_start + BAND_BUCKETS - 8 || cycle - wait_start > 40000) begin
+        fail($sformatf("walk at bucket %0d, refresh at address %0d: the walk never passed the refresh in the band",
+                       walk, (refreshes % REFRESH_ROUND) / 11));
+        return;
+      end
+    end
+    previous = refreshes;
+    while (refreshes == previous) begin
+      read_counter(C_REFRESHES, refreshes);
+    end
+    foreach (counters[i]) begin
+      base[i] = 0;
+    end
+    reg_write(C_ERR_INJ, 32'h4 | pipe);
+    walk_armed = walk;
+    data = 32'h4;
+    while (data[2]) begin
+      reg_read(C_ERR_INJ, data);
+      if (cycle - arming_cycle > 3000) begin
+        fail("ERR_INJ never cleared during the flush");
+        return;
+      end
+    end
+    foreach (counters[i]) begin
+      read_counter(counters[i], base[i]);
+    end
+
+    // learns on all four pipes, into buckets that the walk has passed
+    filled = '{default: 0};
+    for (int i = 0; i < 160; i++) begin
+      bucket = i % (walk_armed - 1);
+      if (filled[bucket] < 6) begin
+        filled[bucket]++;
+        pump_add(i % 4, key_in_bucket(8'(bucket), random_residual()), $urandom_range(63));
+      end
+    end
+    pump_gap = 192;
+    pump_on = 1;
+
+    // repaired once the bad bucket has read clean for eight slot periods
+    wait_start = cycle;
+    while (parity_first[pipe] < 0 || cycle - parity_last[pipe] < 8 * SLOT_PERIOD) begin
+      cycles(64);
+      if (parity_first[pipe] < 0 && cycle - wait_start > 3000) begin
+        fail($sformatf("no error result on pipe %0d after the injection during the flush", pipe));
+        return;
+      end
+      if (cycle - arming_cycle > 4000 * SLOT_PERIOD) begin
+        fail($sformatf("pipe %0d still reads its upset %0d slot periods after the injection under load",
+                       pipe, (cycle - arming_cycle) / SLOT_PERIOD));
+        return;
+      end
+    end
+    foreach (counters[i]) begin
+      read_counter(counters[i], final_count[i]);
+    end
+    pump_on = 0;
+    repair = (parity_last[pipe] - LATENCY - arming_cycle + SLOT_PERIOD - 1) / SLOT_PERIOD;
+    periods = (cycle - wait_start) / SLOT_PERIOD;
+    word = int'(parity_bucket[pipe]) * 11 + 7;
+    derived = 8 * (((word - previous - 1) % REFRESH_ROUND + REFRESH_ROUND) % REFRESH_ROUND + 1) + 20;
+    $display("upset on pipe %0d in bucket %0d, walk at %0d and refresh %0d when armed: %0d error results",
+             pipe, parity_bucket[pipe], walk_armed, refreshes, parity_count[pipe]);
+    $display("about %0d slot periods from the armed ERR_INJ: %0d refreshes, %0d flush records, %0d inserts, %0d learns taken, at most %0d by the refresh spacing",
+             periods, final_count[0] - base[0], final_count[1] - base[1], final_count[2] - base[2],
+             final_count[3] - base[3], derived);
+    $display("FIGURE refresh_repair_loaded_slots %0d", repair);
+    if (repair > LOADED_BOUND) begin
+      fail($sformatf("upset under load repaired after %0d slot periods, the bound is %0d", repair, LOADED_BOUND));
+    end
+    if (final_count[0] - base[0] < periods / 8 - 1) begin
+      fail($sformatf("%0d refresh records in %0d slot periods under load, at most eight periods apart",
+                     final_count[0] - base[0], periods));
+    end
+    if (final_count[1] - base[1] + final_count[2] - base[2] < periods / 2) begin
+      fail("the flush and the learns did not fill the slots while the upset waited");
+    end
+    parity_pipe[pipe] = 0;
+    parity_bucket_valid[pipe] = 0;
+    probe_mode = 0;
+
+    // the learns behind the walk stay, and the walk ends
+    pump_run(30000);
+    pump_clear();
+    status = 32'h4;
+    while (status[2]) begin
+      reg_read(C_STATUS, status);
+      if (cycle - wait_start > 100000) begin
+        fail("second flush walk never ended");
+        return;
+      end
+    end
+    foreach (band[i]) begin
+      ref_settle(band[i]);
+    end
+    ref_settle(behind);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2990,6 +3559,161 @@ module fdb_tb;
     end
     reg_write(C_MASTER_PARITY, 0);
     reg_expect(C_MASTER_PARITY, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Two bad hop entries in one master bucket (parity run). Two buckets are filled, eight ways and
+  // both hops each, and one hop key of each moves in a learn burst while ERR_INJ bit 3 is armed, so
+  // the next hop word written goes bad in the master alone. The bursts go on with the hops still
+  // good until one bucket has both hop entries bad. WRITE_KEY of a new key into that bucket then
+  // rewrites hop 0's entry alone and leaves hop 1's bad, and DELETE_KEY of an absent key clears
+  // hop 1's entry and hop.
+
+  task automatic two_bad_hops(logic [7:0] avoid);
+    logic [7:0] buckets [2];
+    key_t hop_keys [2][2];
+    key_t moving [2];
+    int moving_hop [2];
+    bit bad [2][2];
+    int done;
+    key_t key;
+    key_t key_back;
+    logic [5:0] tag;
+    logic [31:0] data;
+    logic [31:0] entry;
+    logic [31:0] position;
+    logic [7:0] control;
+    logic [3:0] place;
+    longint placed;
+    bit sent;
+    int free_before;
+    buckets = '{8'd40, 8'd200};
+    for (int b = 0; b < 2; b++) begin
+      if (buckets[b] == avoid || buckets[b] == HOP_BUCKET) begin
+        buckets[b] = buckets[b] + 8'd7;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      parity_pipe[p] = 0;
+    end
+    clean_bucket_valid = 0;
+    probe_mode = 0;
+    background = 1;
+    absent_percent = 0;
+
+    // eight ways each, then hop 0 and hop 1
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        key = key_in_bucket(buckets[b], random_residual());
+        pump_add(i % 4, key, $urandom_range(63));
+        watch_key(key);
+      end
+    end
+    pump_gap = 64;
+    pump_run(20000);
+    pump_clear();
+    for (int b = 0; b < 2; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        hop_keys[b][h] = key_in_bucket(buckets[b], random_residual());
+        learn(2 * b + h, hop_keys[b][h], $urandom_range(63));
+        wait_seen(hop_keys[b][h]);
+        find_key(hop_keys[b][h], entry, position);
+        if (position[11:0] != {4'(8 + h), buckets[b]}) begin
+          fail($sformatf("hop key %0d of bucket %0d found at %03h", h, buckets[b], position[11:0]));
+          return;
+        end
+        bad[b][h] = 0;
+      end
+    end
+
+    done = -1;
+    for (int attempt = 0; attempt < 6 && done < 0; attempt++) begin
+      for (int b = 0; b < 2; b++) begin
+        moving_hop[b] = bad[b][0] ? 1 : 0;
+        moving[b] = hop_keys[b][moving_hop[b]];
+      end
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        tag = $urandom_range(63);
+        for (int j = 0; j < 4; j++) begin
+          burst_keys[pipe][j] = moving[pipe % 2];
+          burst_tags[pipe][j] = tag + 6'(j);
+          ref_expect(moving[pipe % 2], {2'b10, dest_of(pipe, burst_tags[pipe][j])});
+        end
+      end
+      ref_loose(moving[0]);
+      ref_loose(moving[1]);
+      learn_burst(placed);
+      while (cycle < placed) begin
+        @(posedge clk);
+      end
+      inject_and_wait(data, sent);
+      if (!sent) begin
+        return;
+      end
+      reg_write(C_ERR_INJ, 32'h0);
+      while (cycle < placed + 20 * SLOT_PERIOD) begin
+        cycles(16);
+      end
+      for (int b = 0; b < 2; b++) begin
+        find_key(moving[b], entry, position);
+        if (!entry[10]) begin
+          bad[b][moving_hop[b]] = 1;
+          ref_force(moving[b], tab[moving[b]].last_seen);
+          $display("hop %0d of bucket %0d bad in the master, replicas hold %s", moving_hop[b], buckets[b],
+                   value_text(tab[moving[b]].last_seen));
+        end else begin
+          ref_force(moving[b], {2'b10, entry[8:0]});
+        end
+        if (bad[b][0] && bad[b][1]) begin
+          done = b;
+        end
+      end
+    end
+    if (done < 0) begin
+      fail("no bucket got two bad hop entries in six learn bursts");
+      return;
+    end
+
+    // both hop entries read back as bad
+    for (int h = 0; h < 2; h++) begin
+      read_position(buckets[done], 4'(8 + h), key_back, entry, control);
+      if (control != CTL_ERR_REG) begin
+        fail($sformatf("READ_POS of bad hop %0d of bucket %0d answered %02h", h, buckets[done], control));
+      end
+    end
+
+    // WRITE_KEY takes hop 0's entry, whose old key the replicas then lose
+    key = key_in_bucket(buckets[done], random_residual());
+    watch_key(key);
+    ref_expect(hop_keys[done][0], 11'b0);
+    write_key(key, 1'b0, $urandom_range(511));
+    ref_settle(hop_keys[done][0]);
+    check_stored(key, place);
+    read_position(buckets[done], 4'd9, key_back, entry, control);
+    $display("two bad hops in bucket %0d: WRITE_KEY went to place %0d, hop 1 then answers %02h", buckets[done],
+             place, control);
+    if (place != 8) begin
+      fail($sformatf("WRITE_KEY into bucket %0d with both hop entries bad went to place %0d, not hop 0",
+                     buckets[done], place));
+    end
+    if (control != CTL_ERR_REG) begin
+      fail($sformatf("hop 1 of bucket %0d answered %02h after WRITE_KEY, it must stay bad", buckets[done],
+                     control));
+    end
+
+    // DELETE_KEY of an absent key clears hop 1, whose entry goes back to the free list
+    read_counter(C_OVF1_FREE, free_before);
+    ref_expect(hop_keys[done][1], 11'b0);
+    delete_key(key_in_bucket(buckets[done], random_residual()));
+    ref_settle(hop_keys[done][1]);
+    read_position(buckets[done], 4'd9, key_back, entry, control);
+    if (control != CTL_WRITE_RSP || entry[10]) begin
+      fail($sformatf("hop 1 of bucket %0d after DELETE_KEY: %02h entry %03h, expected a free hop",
+                     buckets[done], control, entry[10:0]));
+    end
+    reg_expect(C_OVF1_FREE, free_before + 1);
+    check_stored(key, place);
+    check_stored(hop_keys[1 - done][bad[1 - done][0] ? 1 : 0], place);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3186,6 +3910,7 @@ module fdb_tb;
       fail($sformatf("WRITE_KEY into bucket %0d with a bad way went to place %0d, MASTER_ERR %08h", bucket,
                      place, data));
     end
+    two_bad_hops(bucket);
     drain();
     for (int p = 0; p < 4; p++) begin
       replica_counters_check(p);
@@ -3269,7 +3994,7 @@ module fdb_tb;
   function automatic logic [80:0] passing_frame();
     logic [63:0] body;
     body = {$urandom(), $urandom()};
-    body[63:56] = {NODE_ADDR_FIXED, slice_number, ~half};
+    body[63:56] = {NODE_FIXED, slice_number, ~half};
     return {1'b1, body, frame_fcs(body)};
   endfunction
 

@@ -114,10 +114,10 @@ Open, with their causes in the run records:
   reference register, so no delay cell fits between the hold and setup limits;
 - the replica's hold buffers at 10.93% of its cell area;
 - the IR figure of the top against its 2% share (the command's figure is a 'tool:' row);
-- testbench runs for the ring node address with a non-zero slice number (R5, fixed in the RTL), for
-  the refresh bound under a flush with learns (R6 is closed with a bound of 22,528 slot periods, not
-  yet measured), for a counter event in the cycle of its clearing write and for two bad hop entries
-  (both now stated in doc/interface.rst).
+- a counter event in the cycle of its clearing write is tested for the replica's counters only
+  (test=ring). The documents give no cycle, counted from the ports, for an event or a write of the
+  central engine's or the ring node's counters, so the testbench cannot place the two in one cycle
+  there, and no port input makes a replica count RECORD_ERRORS.
 
 RTL freeze: the RTL is frozen at d700caf, the last RTL change (the top threads scan chains 0 to 3
 through the partitions). From then on an RTL change needs a reason from a report, a review or a
