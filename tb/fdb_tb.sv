@@ -2983,8 +2983,8 @@ module fdb_tb;
     $display("%s: cleared at edge %0d, event at %0d, read at %0d: %0d, expected %0d", name, clear_edge,
              clear_edge + shift, read_request, value, expected);
     if (value != expected) begin
-      fail($sformatf("%s reads %0d after a clear %s an event, expected %0d", name, value,
-                     shift == 0 ? "that met" : "one edge after", expected));
+      fail($sformatf("%s reads %0d after a clear at edge %0d with an event at %0d, expected %0d", name,
+                     value, clear_edge, clear_edge + shift, expected));
     end
   endtask
 
