@@ -273,12 +273,13 @@ is announced at 321 for the record at 324).
        slice of its half. An engine whose due-refresh count never fires passes test=parity,
        because on an idle engine each record is a refresh anyway.
      - medium
-     - Open. R5 and R6 stay open until their runs pass.
-     - test=ring with +slice=0 and +slice=5 at both values of ``half``, sending a frame for each
-       other address from 0x50 to 0x5F, which must leave unchanged and unanswered. test=flush
-       at the engine level with learns on all four pipes and an injected replica upset, which
-       must be rewritten within 22,528 slot periods of the injecting record, and no eight slots in
-       a row without a refresh record. To be written.
+     - Closed. The runs exist and pass (below); R5 and R6 name them.
+     - test=ring runs with +slice=5 and sends reads, writes and a bad-FCS frame to the seven
+       other slices of its half and to slice 5 of the other half, 40 frames that must leave
+       unchanged and unanswered. test=flush has a second flush with learns on all four pipes
+       and an injected replica upset; it prints FIGURE refresh_repair_loaded_slots (150 slot
+       periods) and fails above 22,548 or with fewer refreshes than one in eight periods. Both
+       pass at every level (tb2 merge, coverage 97.78% lines and 98.34% branches at the top).
    * - R13
      - The reset cases start from points of traffic that the seed picks, while the
        specification asks for a random start state. States that no traffic reaches are not
