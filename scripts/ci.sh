@@ -69,8 +69,13 @@ for level in $levels; do
   collect "signoff_${level}"
 done
 
+# the three levels' early sign-off side by side; each collect waits for all of them
+rm -f "$log"/*.rc
 for level in $levels; do
-  step "early_${level}" make -C flow "ci-early-${level#fdb_}" NUM_CORES="$jobs"
+  background "early_${level}" make -C flow "ci-early-${level#fdb_}" NUM_CORES="$jobs"
+done
+for level in $levels; do
+  collect "early_${level}"
 done
 
 echo
