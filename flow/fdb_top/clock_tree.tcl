@@ -113,18 +113,19 @@ set tap_xy(u_rep2) [list $east_tap_x $tap_y(u_rep2)]
 set tap_xy(u_rep3) [list $east_tap_x $tap_y(u_rep3)]
 set tap_xy(u_central) $central_tap
 
-# Each tap drives its partition's clk pin and a root buffer for the stations that hang from it.
-set ::fdb_station_nets {}
+# Each tap drives its partition's clk pin. Every station hangs from the nearest tap on its side of
+# the central strip through a root buffer of its own beside that tap, so that each station's tree
+# is built and balanced by itself. A station next to a partition thus hangs from the tap of the
+# partition that it feeds. The engine's tap stands in the south channel under the strip: east of
+# the strip it served the pipe 3 key stations too, and their leaf nets, driven from the west, could
+# not be routed round the strip (GRT-0116, third pass). One shared tree a tap put station registers
+# up to 55 ps from their partition's mean insertion (make signoff at bcf1c36).
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  set tap [add_buffer htree_tap_$name {*}$tap_xy($name)]
-  [$tap findITerm A] connect $branch_net([dict get $feeds $name])
-  set tap_net($name) [add_net clk_tap_$name $tap]
+  set tap($name) [add_buffer htree_tap_$name {*}$tap_xy($name)]
+  [$tap($name) findITerm A] connect $branch_net([dict get $feeds $name])
+  set tap_net($name) [add_net clk_tap_$name $tap($name)]
   $tap_pin($name) disconnect
   $tap_pin($name) connect $tap_net($name)
-  set station [add_buffer station_root_$name {*}$tap_xy($name)]
-  [$station findITerm A] connect $tap_net($name)
-  set station_net($name) [add_net clk_station_$name $station]
-  lappend ::fdb_station_nets [$station_net($name) getName]
   puts [format "H-tree tap %-9s at (%.1f, %.1f), pin at (%.1f, %.1f)" $name {*}$tap_xy($name) {*}$pin($name)]
 }
 puts [format "H-tree: root (%.1f, %.1f), west (%.1f, %.1f), east (%.1f, %.1f), central (%.1f, %.1f)" \
@@ -135,19 +136,35 @@ foreach name {u_rep0 u_rep2 u_central} {
   puts [format "H-tree branch to %-9s %.1f um" $name $length]
 }
 
-# Every other clk sink hangs from the nearest tap on its side of the central strip. A station next
-# to a partition thus hangs from the tap of the partition that it feeds. The engine's tap stands in
-# the south channel under the strip: east of the strip it served the pipe 3 key stations too, and
-# their leaf nets, driven from the west, could not be routed round the strip (GRT-0116, third pass).
-set strip_west [micron [$box(u_central) xMin]]
-set strip_east [micron [$box(u_central) xMax]]
-set ::fdb_station_sinks [dict create]
+# stations: the top's own clk sinks by the station or block that holds them, other registers alone
+set groups [dict create]
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq $root_buffer} {
     continue
   }
-  set xy [pin_xy $iterm]
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(g_pipe\[\d\]\.(?:g_\w+_pipe\.)?u_\w+|g_bus\[\d\]\.u_\w+|u_\w+)\.} $name -> group]} {
+    set group $name
+  }
+  dict lappend groups $group $iterm
+}
+
+set strip_west [micron [$box(u_central) xMin]]
+set strip_east [micron [$box(u_central) xMax]]
+set ::fdb_station_nets {}
+set ::fdb_station_sinks [dict create]
+set index 0
+foreach group [lsort [dict keys $groups]] {
+  set iterms [dict get $groups $group]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set xy [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
   if {[lindex $xy 0] > $strip_east} {
     set candidates {u_rep2 u_rep3}
   } elseif {[lindex $xy 0] < $strip_west} {
@@ -164,13 +181,18 @@ foreach iterm [$clk_net getITerms] {
       set best_distance $d
     }
   }
-  $iterm disconnect
-  $iterm connect $station_net($best)
-  dict lappend ::fdb_station_sinks $best [$inst getName]
-}
-foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  set count [expr {[dict exists $::fdb_station_sinks $name] ? [llength [dict get $::fdb_station_sinks $name]] : 0}]
-  puts "Station sinks on the $name tap: $count"
+  set station [add_buffer station_root_$index {*}$tap_xy($best)]
+  [$station findITerm A] connect $tap_net($best)
+  set station_net [add_net clk_station_$index $station]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $station_net
+  }
+  lappend ::fdb_station_nets [$station_net getName]
+  dict set ::fdb_station_sinks $index [list $best $group [lmap iterm $iterms {[$iterm getInst] getName}]]
+  puts [format "Station root %2d: %-40s %4d sinks at (%.1f, %.1f), from the %s tap" $index $group \
+    [llength $iterms] {*}$xy $best]
+  incr index
 }
 global_connect
 

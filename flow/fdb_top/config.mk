@@ -64,6 +64,12 @@ export PRE_GLOBAL_PLACE_TCL = $(FDB_ROOT)/flow/common/scan_stitch.tcl
 export FDB_SCAN_CLOCKS = 4:clk 5:ring_clk
 
 # Placement
+# The pipeline stations' registers are held at planned places on their channel routes, and no cell
+# goes under the grid's via stacks (flow/fdb_top/place_stations.tcl, which then stitches the chains).
+FDB_STATION_PLACE ?= 1
+ifeq ($(FDB_STATION_PLACE),1)
+export PRE_GLOBAL_PLACE_TCL = $(FDB_TOP_DIR)/place_stations.tcl
+endif
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
 # With the station fences, the timing and routability inflation made global placement diverge

@@ -6,11 +6,10 @@ set block [ord::get_db_block]
 # first pass the rep2 station root went 66 um into the partition, and legalizing left it 143 um from
 # its tap, which put 390 ps of wire on the tap net. Each station root goes back beside its tap; the
 # legalization below puts it on a site.
-foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  set root [$block findInst station_root_$name]
-  lassign [[$block findInst htree_tap_$name] getLocation] x y
+dict for {index station} $::fdb_station_sinks {
+  set root [$block findInst station_root_$index]
+  lassign [[$block findInst htree_tap_[lindex $station 0]] getLocation] x y
   $root setLocation $x $y
-  puts [format "Station root of %s back at its tap (%.1f, %.1f)" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
 odb::dbBoolProperty_create $block fdb_clock_tree_built 1
@@ -101,37 +100,35 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
     $name $reach($name) $latest $added]
 }
 
-foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  if {![dict exists $::fdb_station_sinks $name]} {
-    continue
-  }
+dict for {index station} $::fdb_station_sinks {
+  lassign $station name group sinks
   set pins {}
-  foreach inst_name [dict get $::fdb_station_sinks $name] {
+  foreach inst_name $sinks {
     # odb keeps the netlist's escapes, which are also the pattern escapes of get_pins
     lappend pins [get_pins $inst_name/CLK]
   }
   set target [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
   set mean [mean_arrival $pins]
-  set root_net [get_nets clk_station_$name]
+  set root_net [get_nets clk_station_$index]
   set added 0
   while {$mean < $target - 5.0 && $added < 30} {
-    set root [[$block findInst station_root_$name] getLocation]
+    set root [[$block findInst station_root_$index] getLocation]
     insert_buffer -net $root_net -buffer_cell $::env(FDB_INSERTION_BUFFER) \
       -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
-      -buffer_name station_delay_${name}_$added -net_name clk_station_delay_${name}_$added
+      -buffer_name station_delay_${index}_$added -net_name clk_station_delay_${index}_$added
     set before $mean
     estimate_parasitics -placement
     set mean [mean_arrival $pins]
     if {$mean - $target > $target - $before} {
-      remove_inserted [net_driver [$block findNet clk_station_$name]]
+      remove_inserted [net_driver [$block findNet clk_station_$index]]
       estimate_parasitics -placement
       set mean [mean_arrival $pins]
       break
     }
     incr added
   }
-  puts [format "Stations on the %s tap: %d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
-    $name [llength $pins] $mean $target $added]
+  puts [format "Station %2d %-40s on the %-9s tap: %4d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
+    $index $group $name [llength $pins] $mean $target $added]
 }
 
 # repair against the built tree
