@@ -114,8 +114,8 @@ top-views: top-final
 	cp $(ROOT)/flow/fdb_top/func.sdc $(VIEWS)/fdb_top/fdb_top_func.sdc
 	cp $(ROOT)/flow/fdb_top/shift.sdc $(VIEWS)/fdb_top/fdb_top_shift.sdc
 
-# Route ECO on the routed top (not yet a stage of the flow): reroutes the nets of the detailed
-# router's last markers and writes 5_2_route_eco.odb beside the routed database.
+# Route ECO again on the routed top, outside the flow's own ECO stage: reroutes the nets of the
+# detailed router's last markers and writes 5_2_route_eco.odb beside the routed database.
 top-route-eco:
 	cd $(ROOT) && FDB_DB=$(call results,fdb_top)/5_2_route.odb \
 	  FDB_REPORT=$(BUILD)/fdb_top/reports/asap7/fdb_top/base/5_route_drc.rpt \

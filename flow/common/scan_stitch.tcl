@@ -8,16 +8,29 @@ set block [ord::get_db_block]
 set band [expr {[info exists ::env(SCAN_BAND_UM)] ? $::env(SCAN_BAND_UM) : 10.0}]
 set dbu [$block getDbUnitsPerMicron]
 
+# A caller may set ::fdb_scan_columns to x edges (in database units): the snake then runs up the
+# first column, down the next, and so on.
 proc snake {block band dbu instances} {
+  set edges [expr {[info exists ::fdb_scan_columns] ? $::fdb_scan_columns : {}}]
   set flops {}
   foreach inst $instances {
     lassign [$inst getLocation] x y
+    set column 0
+    foreach edge $edges {
+      if {$x >= $edge} {
+        incr column
+      }
+    }
     set row [expr {int($y / ($band * $dbu))}]
+    if {$column % 2} {
+      set row [expr {-$row}]
+    }
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key [$inst getName] $inst]
+    lappend flops [list $row $key [$inst getName] $inst $column]
   }
   set flops [lsort -integer -index 1 [lsort -dictionary -index 2 $flops]]
-  return [lsort -integer -index 0 $flops]
+  set flops [lsort -integer -index 0 $flops]
+  return [lsort -integer -index 4 $flops]
 }
 
 # A synchronizer's second stage follows its first, so that no chain ends on a first stage and

@@ -114,6 +114,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 20
+# Nets of the router's last markers are routed again, in up to two rounds of their own
+# (flow/fdb_top/route_eco_stage.tcl); with no marker left the stage does nothing.
+export POST_DETAIL_ROUTE_TCL = $(FDB_TOP_DIR)/route_eco_stage.tcl
+export FDB_ECO_ROUNDS ?= 2
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
 # must go round the central strip, so the top skips it. The repair on a first global route of its

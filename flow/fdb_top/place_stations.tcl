@@ -129,8 +129,15 @@ set north_y0 [expr {max($rep0_y1, $central_y1) + $margin}]
 set central_middle [expr {($central_x0 + $central_x1) / 2}]
 set um [expr {double($dbu)}]
 
-# The reset synchronizers stand below the reset pins in the middle of the north edge, so that the
-# ring reset's bounded path to the register master's synchronizer does not go round the strip.
+# The result crossing stations of pipes 0 and 1 stand at the north end of the channel west of the
+# strip, where the results turn east: over the strip the north channel is about 300 um of clock wire
+# from every tap, and a trial put them 270 ps after their target there. The reset synchronizers
+# stand in the same corner below the reset pins, so that the ring reset's bounded path to the
+# register master's synchronizer does not go round the strip, and the engine's register bus
+# stations under its register bus pins.
+set west_top [list [lindex $central_west 0] [expr {$central_y1 - round(45 * $um)}] [lindex $central_west 2] $core_y1]
+set north_corner [list [lindex $central_west 0] [expr {$north_y0 - round(6 * $um)}] [expr {$central_x0 + round(6 * $um)}] $core_y1]
+set south_bus [list [expr {$central_x0 + round(20 * $um)}] $core_y0 [expr {$central_x1 - round(8 * $um)}] $south_y1]
 # Station, its box, and how each register finds its place: by the pin that its data comes from
 # (in), by the pin that it drives (out), or spread along the box in bit order (along)
 set stations [list \
@@ -147,10 +154,12 @@ set stations [list \
   {g_pipe.3..g_east_pipe.u_key_cross_b} $central_east out \
   {g_pipe.0..g_west_pipe.u_result_cross_a} $central_west in \
   {g_pipe.1..g_west_pipe.u_result_cross_a} $central_west in \
-  {g_pipe.0..g_west_pipe.u_result_cross_b} [list $central_x0 $north_y0 $central_middle $core_y1] along \
-  {g_pipe.1..g_west_pipe.u_result_cross_b} [list $central_middle $north_y0 $central_x1 $core_y1] along \
-  {u_ring_reset_sync} [list [expr {$central_middle - round(12 * $um)}] $north_y0 $central_middle $core_y1] along \
-  {u_core_reset_sync} [list $central_middle $north_y0 [expr {$central_middle + round(12 * $um)}] $core_y1] along \
+  {g_pipe.0..g_west_pipe.u_result_cross_b} $west_top along \
+  {g_pipe.1..g_west_pipe.u_result_cross_b} $west_top along \
+  {u_ring_reset_sync} $north_corner along \
+  {u_core_reset_sync} $north_corner along \
+  {g_bus.4..u_request} $south_bus out \
+  {g_bus.4..u_response} $south_bus in \
   {g_pipe.0..u_result_east} $east out \
   {g_pipe.1..u_result_east} $east out \
   {g_pipe.2..u_result_east} $east out \
@@ -306,29 +315,38 @@ foreach {pattern box rule} $stations {
       incr index
     }
   } else {
-    set middle_x [expr {($bx0 + $bx1) / 2}]
+    # the point of the box nearest the pin
     set pins {}
     foreach entry $flops {
       set pin [traced_pin [lindex $entry 0] $rule]
       if {[llength $pin]} {
-        lappend pins [lindex $pin 1]
+        lassign $pin px py
+        set px [expr {min(max($px, $bx0), $bx1)}]
+        set py [expr {min(max($py, $by0), $by1)}]
+        lappend pins [list $px $py]
+        lappend targets [list [lindex $entry 0] $px $py]
+      } else {
+        lappend targets [list [lindex $entry 0] "" ""]
       }
-      lappend targets [list [lindex $entry 0] $middle_x [expr {[llength $pin] ? [lindex $pin 1] : ""}]]
     }
     if {![llength $pins]} {
       error "place_stations: no register of $pattern reaches a fixed pin ($rule)"
     }
     # registers without a pin of their own (reset and control) go to the middle of their station
-    set sum 0
-    foreach y $pins {
-      set sum [expr {$sum + $y}]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      set sum_x [expr {$sum_x + [lindex $pin 0]}]
+      set sum_y [expr {$sum_y + [lindex $pin 1]}]
     }
-    set mean [expr {$sum / [llength $pins]}]
+    set mean_x [expr {$sum_x / [llength $pins]}]
+    set mean_y [expr {$sum_y / [llength $pins]}]
     set fixed {}
     foreach target $targets {
       lassign $target inst x y
       if {$y eq ""} {
-        set y $mean
+        set x $mean_x
+        set y $mean_y
         incr missing
       }
       lappend fixed [list $inst $x $y]
@@ -370,4 +388,8 @@ foreach {pattern box rule} $stations {
 }
 puts "place_stations: $placed registers held"
 
+# The chains snake up and down the die's columns in turn (eight, the strip in two), so that no
+# link crosses a partition sideways: in rows across the whole die one link ran 420 um from the
+# west key station to the east result station.
+set ::fdb_scan_columns [list $rep0_x0 $rep0_x1 $central_x0 $central_middle $central_x1 $rep2_x0 $rep2_x1]
 source $::env(FDB_ROOT)/flow/common/scan_stitch.tcl

@@ -5,10 +5,9 @@
 # a number of rounds. A report that cannot be read, or a net that it names and the database lacks,
 # stops the run.
 #
-# Not yet a stage of the flow: flow/fdb_top/route_eco_run.tcl (make -C flow top-route-eco) runs it
-# on the routed top with the detailed route stage's own arguments and writes 5_2_route_eco.odb
-# (runs/fdb_top_routed.rst, Route ECO trial). As a POST_DETAIL_ROUTE_TCL hook it would call
-# fdb_route_eco with that stage's $::all_args.
+# The detailed route stage runs it as its POST_DETAIL_ROUTE_TCL hook (route_eco_stage.tcl).
+# flow/fdb_top/route_eco_run.tcl (make -C flow top-route-eco) runs it again on a routed top and
+# writes 5_2_route_eco.odb beside it.
 
 proc fdb_eco_marker_nets {report} {
   if {![file exists $report]} {
