@@ -57,12 +57,14 @@ spans the die ends at one register in each station.
 The ``half`` strap reaches the partitions through two registers without reset: ``half_west_q``
 beside the port feeds rep0, rep1 and the register master, and ``half_east_q`` feeds rep2 and rep3.
 The strap is static, so the two cycles are never seen at a port, and each leg of the wire round the
-central strip gets a cycle. The ring node reads the port itself.
+central strip gets a cycle. The ring node reads the ``half`` and ``slice_number`` ports itself.
 
 The east update port passes ``u_update_east_a`` and ``u_update_east_b`` before ``upd_i`` of rep2 and
 rep3, and ``upd_west_o`` goes straight to rep0 and rep1. Slot and valid (bits 129 and 128) of these
 stations are reset. ``lk_hold`` is ``slot_o`` registered once, and it is 1 while the top's core reset
-is asserted.
+is asserted. Two equal registers do this: ``lk_hold_port_q`` drives the port and is placed at the
+west edge, and ``lk_hold_q`` feeds the register bus master (top STATUS bit 0). With one register
+for both, placement put it far from the pin, and the output budget was missed.
 
 The learn links and credits are wired straight between the replicas and the engine, because every
 partition port is registered inside its partition.
@@ -72,7 +74,7 @@ Register ring node
 
 Each incoming frame (``ring_i``) is judged in the cycle it arrives, and ``ring_o`` is a register
 loaded from it, so a forwarded frame leaves exactly one ``ring_clk`` cycle later. The node address
-is ``{0x28, half}``.
+is ``{0x5, slice_number, half}``, 0x50 to 0x5F, taken straight from the two strap ports.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +85,7 @@ is ``{0x28, half}``.
    * - idle (valid 0)
      - a waiting response is sent
      - the response, or idle
-   * - another node's address
+   * - another node's address, another slice's included
      - forwarded unchanged, whatever its FCS
      - the frame
    * - this node, FCS wrong
@@ -332,4 +334,6 @@ Synthesis notes
 The five request stations hold equal data, and the five partition reset registers load the same
 value. Their ``always_ff`` blocks carry the ``keep`` attribute so that synthesis does not merge them
 into one register, which would undo the placement per partition. The same attribute is on every
-station.
+station, on ``core_rst_n`` and on both ``lk_hold`` registers. With the attribute on
+``lk_hold_port_q`` alone, synthesis still merged ``lk_hold_q`` into it. The netlist names the port
+register after the port it drives (``lk_hold$_DFF_P_``), and the other one ``lk_hold_q$_DFF_P_``.

@@ -15,6 +15,7 @@ module fdb_top
   input  logic [67:0] key2,
   input  logic [67:0] key3,
   input  logic        half,
+  input  logic [2:0]  slice_number,
   output logic        lk_hold,
   output logic [19:0] res0,
   output logic [19:0] res1,
@@ -196,7 +197,9 @@ module fdb_top
   // held-cycle warning
   logic slot;
   logic lk_hold_q;
+  logic lk_hold_port_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       lk_hold_q <= 1'b1;
@@ -205,7 +208,20 @@ module fdb_top
     end
   end
 
-  assign lk_hold = lk_hold_q;
+  // The port has a register of its own, placed at the west edge, because lk_hold_q also drives the
+  // register bus master and sat too far from the pin for the output budget. Both are kept, since
+  // synthesis otherwise merges the two equal registers back into one. The netlist names this one
+  // after the port (lk_hold$_DFF_P_).
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lk_hold_port_q <= 1'b1;
+    end else begin
+      lk_hold_port_q <= slot;
+    end
+  end
+
+  assign lk_hold = lk_hold_port_q;
 
   // ring node and crossing
   logic        cross_req;
@@ -222,6 +238,7 @@ module fdb_top
     .ring_clk    (ring_clk),
     .rst_n       (ring_reset_n),
     .half        (half),
+    .slice_number (slice_number),
     .ring_i      (ring_i),
     .ring_o      (ring_o),
     .core_rst_n  (core_rst_n),
