@@ -14,10 +14,19 @@ foreach inst [$block getInsts] {
     set kind fenced
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set kind tap
+  } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+    set kind station
+  } elseif {[llength [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? 1 : [continue]}}]]} {
+    set kind clock
   } else {
     set kind cell
   }
   set box [$inst getBBox]
   puts $file "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $file "keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $file

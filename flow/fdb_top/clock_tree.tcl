@@ -196,6 +196,67 @@ foreach group [lsort [dict keys $groups]] {
 }
 global_connect
 
+# Branch balance by delay
+# Matched lengths left the east taps 11 to 15 ps before the west ones after extraction (make
+# signoff at bcf1c36), because a wire's delay grows with the square of its length and the west
+# branch has the longest single net. The east taps move along the middle channels, and the
+# engine's branch buffer along the west channel, until the estimated arrival at each partition pin
+# is within 1 ps of the west pins' mean.
+set_propagated_clock [get_clocks clk]
+proc pin_arrival {names} {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [get_property [get_pins $name/clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+proc move_to {inst axis value} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  if {$axis eq "x"} {
+    $inst setLocation [expr {int($value * $dbu)}] $y
+  } else {
+    $inst setLocation $x [expr {int($value * $dbu)}]
+  }
+}
+# One branch: the position of its movable buffers, by the secant method on the arrival difference
+proc balance {label insts axis start low high pins reference} {
+  set position $start
+  set previous_position ""
+  set previous_error ""
+  for {set step 0} {$step < 8} {incr step} {
+    foreach inst $insts {
+      move_to $inst $axis $position
+    }
+    set error [expr {[pin_arrival $pins] - [pin_arrival $reference]}]
+    puts [format "H-tree balance %-7s step %d: %s = %.1f um, %+.1f ps against the west pins" $label $step $axis $position $error]
+    if {abs($error) < 1.0} {
+      break
+    }
+    if {$previous_error eq "" || $error == $previous_error} {
+      set next [expr {$position + ($error < 0 ? 10.0 : -10.0)}]
+    } else {
+      set next [expr {$position - $error * ($position - $previous_position) / ($error - $previous_error)}]
+    }
+    set previous_position $position
+    set previous_error $error
+    set position [expr {min(max($next, $low), $high)}]
+  }
+  return $position
+}
+set east_tap_x [balance east [list $tap(u_rep2) $tap(u_rep3)] x $east_tap_x $east_pin_x \
+  [expr {[micron [$box(u_rep2) xMax]] - 5.0}] {u_rep2 u_rep3} {u_rep0 u_rep1}]
+set tap_xy(u_rep2) [list $east_tap_x $tap_y(u_rep2)]
+set tap_xy(u_rep3) [list $east_tap_x $tap_y(u_rep3)]
+set central_y [balance central [list $branch(central)] y $central_y [expr {[lindex $root 1] + 5.0}] \
+  [expr {$middle_y - 5.0}] {u_central} {u_rep0 u_rep1}]
+# the station roots stay beside their taps
+dict for {index station} $::fdb_station_sinks {
+  lassign [$tap([lindex $station 0]) getLocation] x y
+  [$block findInst station_root_$index] setLocation $x $y
+}
+
 foreach net $tree_nets {
   $net setDoNotTouch 1
 }
@@ -203,5 +264,8 @@ puts "H-tree: [llength $tree_nets] nets set dont_touch"
 
 # The tree builder works below the station roots and on ring_clk only, and leaves the H-tree as it is.
 set ring_net [[$block findBTerm ring_clk] getNet]
+# A buffer at least every 50 um, placed off the partitions: without it the stations 200 um from
+# their tap came 80 to 120 ps after their target, on long unbuffered wires from the station roots.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -distance_between_buffers 50 -obstruction_aware \
   -clk_nets [concat $::fdb_station_nets [list [$ring_net getName]]]]

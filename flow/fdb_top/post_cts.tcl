@@ -62,10 +62,11 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3} {
 }
 set insertion_file(u_central) $::env(FDB_CENTRAL_INSERTION_FILE)
 
-# The partitions' own trees differ in length (extracted mean insertion at SS, from their views).
-# A partition whose registers would be clocked more than 5 ps before the latest partition's gets
-# delay buffers in front of its clock pin, so that every partition's registers see the clock
-# together.
+# The partitions' own trees differ in length (extracted mean insertion at SS, from their views: the
+# engine's is 24 ps shorter than a replica's at bcf1c36). A partition whose registers would be
+# clocked more than 12 ps before the latest partition's gets delay buffers in front of its clock
+# pin. That delay counts against the tap spread (20 ps) as well as for the partitions' means
+# (15 ps), so a partition is brought within 12 ps and no closer, which leaves both limits some room.
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   set file [open $insertion_file($name)]
   set inside($name) [lindex [read $file] 0]
@@ -78,7 +79,7 @@ foreach name [array names reach] {
 }
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   set added 0
-  while {$reach($name) < $latest - 5.0 && $added < 12} {
+  while {$reach($name) < $latest - 12.0 && $added < 12} {
     set pin [get_pins $name/clk]
     lassign [[[$block findInst $name] findITerm clk] getAvgXY] found px py
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_INSERTION_BUFFER) \
@@ -100,6 +101,10 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
     $name $reach($name) $latest $added]
 }
 
+# Every station below its target takes one delay buffer a round, all stations in the same round,
+# with one estimate of the parasitics for the round. A buffer that overshoots by more than the
+# shortfall it closes comes out again, and that station is done.
+set open {}
 dict for {index station} $::fdb_station_sinks {
   lassign $station name group sinks
   set pins {}
@@ -107,28 +112,52 @@ dict for {index station} $::fdb_station_sinks {
     # odb keeps the netlist's escapes, which are also the pattern escapes of get_pins
     lappend pins [get_pins $inst_name/CLK]
   }
-  set target [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
-  set mean [mean_arrival $pins]
-  set root_net [get_nets clk_station_$index]
-  set added 0
-  while {$mean < $target - 5.0 && $added < 30} {
-    set root [[$block findInst station_root_$index] getLocation]
-    insert_buffer -net $root_net -buffer_cell $::env(FDB_INSERTION_BUFFER) \
-      -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
-      -buffer_name station_delay_${index}_$added -net_name clk_station_delay_${index}_$added
-    set before $mean
-    estimate_parasitics -placement
-    set mean [mean_arrival $pins]
-    if {$mean - $target > $target - $before} {
-      remove_inserted [net_driver [$block findNet clk_station_$index]]
-      estimate_parasitics -placement
-      set mean [mean_arrival $pins]
-      break
+  set station_pins($index) $pins
+  set target($index) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
+  set mean($index) [mean_arrival $pins]
+  set added($index) 0
+  lappend open $index
+}
+for {set round 0} {$round < 30 && [llength $open]} {incr round} {
+  set inserted {}
+  foreach index $open {
+    if {$mean($index) >= $target($index) - 5.0} {
+      continue
     }
-    incr added
+    set root [[$block findInst station_root_$index] getLocation]
+    insert_buffer -net [get_nets clk_station_$index] -buffer_cell $::env(FDB_INSERTION_BUFFER) \
+      -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
+      -buffer_name station_delay_${index}_$added($index) -net_name clk_station_delay_${index}_$added($index)
+    set before($index) $mean($index)
+    lappend inserted $index
   }
+  if {![llength $inserted]} {
+    break
+  }
+  estimate_parasitics -placement
+  set open {}
+  set removed 0
+  foreach index $inserted {
+    set mean($index) [mean_arrival $station_pins($index)]
+    if {$mean($index) - $target($index) > $target($index) - $before($index)} {
+      remove_inserted [net_driver [$block findNet clk_station_$index]]
+      incr removed
+    } else {
+      incr added($index)
+      lappend open $index
+    }
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+    foreach index $inserted {
+      set mean($index) [mean_arrival $station_pins($index)]
+    }
+  }
+}
+dict for {index station} $::fdb_station_sinks {
   puts [format "Station %2d %-40s on the %-9s tap: %4d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
-    $index $group $name [llength $pins] $mean $target $added]
+    $index [lindex $station 1] [lindex $station 0] [llength $station_pins($index)] $mean($index) $target($index) \
+    $added($index)]
 }
 
 # repair against the built tree
