@@ -77,13 +77,16 @@ set latest 0.0
 foreach name [array names reach] {
   set latest [expr {max($latest, $reach($name))}]
 }
+# The tap nets are dont_touch from the tree script on, and open only for these buffers, which stand
+# beside the tap.
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   set added 0
+  [$block findNet clk_tap_$name] setDoNotTouch 0
+  lassign [[$block findInst htree_tap_$name] getLocation] tx ty
   while {$reach($name) < $latest - 12.0 && $added < 12} {
     set pin [get_pins $name/clk]
-    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found px py
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_INSERTION_BUFFER) \
-      -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0 - 3.0}]] -buffer_name partition_delay_${name}_$added \
+      -location [list [expr {$tx / 1000.0}] [expr {$ty / 1000.0}]] -buffer_name partition_delay_${name}_$added \
       -net_name clk_partition_delay_${name}_$added
     set before $reach($name)
     estimate_parasitics -placement
@@ -99,6 +102,8 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   }
   puts [format "Partition %s: clock pin plus insertion %.1f ps against the latest %.1f ps, %d delay buffers" \
     $name $reach($name) $latest $added]
+  [$block findNet clk_tap_$name] setDoNotTouch 1
+  [[[$block findInst $name] findITerm clk] getNet] setDoNotTouch 1
 }
 
 # Every station below its target takes one delay buffer a round, all stations in the same round,
