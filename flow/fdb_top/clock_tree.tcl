@@ -257,10 +257,6 @@ dict for {index station} $::fdb_station_sinks {
   [$block findInst station_root_$index] setLocation $x $y
 }
 
-# The tap nets too: repair put wire buffers on two of them after the branches were balanced
-foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  lappend tree_nets $tap_net($name)
-}
 foreach net $tree_nets {
   $net setDoNotTouch 1
 }

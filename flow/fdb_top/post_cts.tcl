@@ -77,11 +77,10 @@ set latest 0.0
 foreach name [array names reach] {
   set latest [expr {max($latest, $reach($name))}]
 }
-# The tap nets are dont_touch from the tree script on, and open only for these buffers, which stand
-# beside the tap.
+# The buffers stand beside the tap. Then the tap nets become dont_touch, as the H-tree's are: repair
+# had put wire buffers on two of them (the tree builder refuses them as dont_touch).
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   set added 0
-  [$block findNet clk_tap_$name] setDoNotTouch 0
   lassign [[$block findInst htree_tap_$name] getLocation] tx ty
   while {$reach($name) < $latest - 12.0 && $added < 12} {
     set pin [get_pins $name/clk]
@@ -120,7 +119,7 @@ dict for {index station} $::fdb_station_sinks {
   set station_pins($index) $pins
   set target($index) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
   set mean($index) [mean_arrival $pins]
-  set added($index) 0
+  set station_added($index) 0
   lappend open $index
 }
 for {set round 0} {$round < 30 && [llength $open]} {incr round} {
@@ -132,7 +131,7 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
     set root [[$block findInst station_root_$index] getLocation]
     insert_buffer -net [get_nets clk_station_$index] -buffer_cell $::env(FDB_INSERTION_BUFFER) \
       -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
-      -buffer_name station_delay_${index}_$added($index) -net_name clk_station_delay_${index}_$added($index)
+      -buffer_name station_delay_${index}_$station_added($index) -net_name clk_station_delay_${index}_$station_added($index)
     set before($index) $mean($index)
     lappend inserted $index
   }
@@ -148,7 +147,7 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
       remove_inserted [net_driver [$block findNet clk_station_$index]]
       incr removed
     } else {
-      incr added($index)
+      incr station_added($index)
       lappend open $index
     }
   }
@@ -162,7 +161,7 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
 dict for {index station} $::fdb_station_sinks {
   puts [format "Station %2d %-40s on the %-9s tap: %4d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
     $index [lindex $station 1] [lindex $station 0] [llength $station_pins($index)] $mean($index) $target($index) \
-    $added($index)]
+    $station_added($index)]
 }
 
 # repair against the built tree
