@@ -266,6 +266,8 @@ puts "H-tree: [llength $tree_nets] nets set dont_touch"
 set ring_net [[$block findBTerm ring_clk] getNet]
 # A buffer at least every 50 um, placed off the partitions: without it the stations 200 um from
 # their tap came 80 to 120 ps after their target, on long unbuffered wires from the station roots.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+# No repair of other clock nets: it put wire buffers on the tap nets after the branches had been
+# balanced, and the partitions' pins then spread over 20 ps.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
   -distance_between_buffers 50 -obstruction_aware \
   -clk_nets [concat $::fdb_station_nets [list [$ring_net getName]]]]
