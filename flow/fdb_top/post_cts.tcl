@@ -77,14 +77,15 @@ set latest 0.0
 foreach name [array names reach] {
   set latest [expr {max($latest, $reach($name))}]
 }
-# The buffers stand beside the tap. Then the tap nets become dont_touch, as the H-tree's are: repair
+# The buffers are the H-tree's (a BUFx4 in front of the engine's pin added 43 ps, too coarse for
+# the 12 ps) and stand beside the tap. Then the tap nets become dont_touch, as the H-tree's are: repair
 # had put wire buffers on two of them (the tree builder refuses them as dont_touch).
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   set added 0
   lassign [[$block findInst htree_tap_$name] getLocation] tx ty
   while {$reach($name) < $latest - 12.0 && $added < 12} {
     set pin [get_pins $name/clk]
-    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_INSERTION_BUFFER) \
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_HTREE_BUFFER) \
       -location [list [expr {$tx / 1000.0}] [expr {$ty / 1000.0}]] -buffer_name partition_delay_${name}_$added \
       -net_name clk_partition_delay_${name}_$added
     set before $reach($name)
@@ -117,22 +118,22 @@ dict for {index station} $::fdb_station_sinks {
     lappend pins [get_pins $inst_name/CLK]
   }
   set station_pins($index) $pins
-  set target($index) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
-  set mean($index) [mean_arrival $pins]
+  set station_target($index) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
+  set station_mean($index) [mean_arrival $pins]
   set station_added($index) 0
   lappend open $index
 }
 for {set round 0} {$round < 30 && [llength $open]} {incr round} {
   set inserted {}
   foreach index $open {
-    if {$mean($index) >= $target($index) - 5.0} {
+    if {$station_mean($index) >= $station_target($index) - 5.0} {
       continue
     }
     set root [[$block findInst station_root_$index] getLocation]
     insert_buffer -net [get_nets clk_station_$index] -buffer_cell $::env(FDB_INSERTION_BUFFER) \
       -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
       -buffer_name station_delay_${index}_$station_added($index) -net_name clk_station_delay_${index}_$station_added($index)
-    set before($index) $mean($index)
+    set station_before($index) $station_mean($index)
     lappend inserted $index
   }
   if {![llength $inserted]} {
@@ -142,8 +143,8 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
   set open {}
   set removed 0
   foreach index $inserted {
-    set mean($index) [mean_arrival $station_pins($index)]
-    if {$mean($index) - $target($index) > $target($index) - $before($index)} {
+    set station_mean($index) [mean_arrival $station_pins($index)]
+    if {$station_mean($index) - $station_target($index) > $station_target($index) - $station_before($index)} {
       remove_inserted [net_driver [$block findNet clk_station_$index]]
       incr removed
     } else {
@@ -154,13 +155,13 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
   if {$removed} {
     estimate_parasitics -placement
     foreach index $inserted {
-      set mean($index) [mean_arrival $station_pins($index)]
+      set station_mean($index) [mean_arrival $station_pins($index)]
     }
   }
 }
 dict for {index station} $::fdb_station_sinks {
   puts [format "Station %2d %-40s on the %-9s tap: %4d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
-    $index [lindex $station 1] [lindex $station 0] [llength $station_pins($index)] $mean($index) $target($index) \
+    $index [lindex $station 1] [lindex $station 0] [llength $station_pins($index)] $station_mean($index) $station_target($index) \
     $station_added($index)]
 }
 
