@@ -133,12 +133,12 @@ set um [expr {double($dbu)}]
 # strip, where the results turn east: over the strip the north channel is about 300 um of clock wire
 # from every tap, and a trial put them 270 ps after their target there. The reset synchronizers
 # stand in the same corner below the reset pins, so that the ring reset's bounded path to the
-# register master's synchronizer does not go round the strip. The register bus stations stand
-# beside their partition's register bus pins.
+# register master's synchronizer does not go round the strip, and the engine's register bus
+# stations under its register bus pins. The replicas' register bus stations are left to the placer:
+# held at their pins in the middle channels they crowded the learn and update buses there, and
+# global routing overflowed at the east middle channel's mouth.
 set west_top [list [lindex $central_west 0] [expr {$central_y1 - round(45 * $um)}] [lindex $central_west 2] $core_y1]
 set north_corner [list [lindex $central_west 0] [expr {$north_y0 - round(6 * $um)}] [expr {$central_x0 + round(6 * $um)}] $core_y1]
-set west_middle [list [expr {$rep0_x0 + $margin}] [expr {$rep1_y1 + $margin}] [expr {$rep0_x1 - $margin}] [expr {$rep0_y0 - $margin}]]
-set east_middle [list [expr {$rep2_x0 + $margin}] [expr {$rep1_y1 + $margin}] [expr {$rep2_x1 - $margin}] [expr {$rep2_y0 - $margin}]]
 set south_bus [list [expr {$central_x0 + round(20 * $um)}] $core_y0 [expr {$central_x1 - round(8 * $um)}] $south_y1]
 # Station, its box, and how each register finds its place: by the pin that its data comes from
 # (in), by the pin that it drives (out), or spread along the box in bit order (along)
@@ -162,14 +162,6 @@ set stations [list \
   {u_core_reset_sync} $north_corner along \
   {g_bus.4..u_request} $south_bus out \
   {g_bus.4..u_response} $south_bus in \
-  {g_bus.0..u_request} $west_middle out \
-  {g_bus.0..u_response} $west_middle in \
-  {g_bus.1..u_request} $west_middle out \
-  {g_bus.1..u_response} $west_middle in \
-  {g_bus.2..u_request} $east_middle out \
-  {g_bus.2..u_response} $east_middle in \
-  {g_bus.3..u_request} $east_middle out \
-  {g_bus.3..u_response} $east_middle in \
   {g_pipe.0..u_result_east} $east out \
   {g_pipe.1..u_result_east} $east out \
   {g_pipe.2..u_result_east} $east out \
