@@ -113,18 +113,19 @@ set tap_xy(u_rep2) [list $east_tap_x $tap_y(u_rep2)]
 set tap_xy(u_rep3) [list $east_tap_x $tap_y(u_rep3)]
 set tap_xy(u_central) $central_tap
 
-# Each tap drives its partition's clk pin and a root buffer for the stations that hang from it.
-set ::fdb_station_nets {}
+# Each tap drives its partition's clk pin. Every station hangs from the nearest tap on its side of
+# the central strip through a root buffer of its own beside that tap, so that each station's tree
+# is built and balanced by itself. A station next to a partition thus hangs from the tap of the
+# partition that it feeds. The engine's tap stands in the south channel under the strip: east of
+# the strip it served the pipe 3 key stations too, and their leaf nets, driven from the west, could
+# not be routed round the strip (GRT-0116, third pass). One shared tree a tap put station registers
+# up to 55 ps from their partition's mean insertion (make signoff at bcf1c36).
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  set tap [add_buffer htree_tap_$name {*}$tap_xy($name)]
-  [$tap findITerm A] connect $branch_net([dict get $feeds $name])
-  set tap_net($name) [add_net clk_tap_$name $tap]
+  set tap($name) [add_buffer htree_tap_$name {*}$tap_xy($name)]
+  [$tap($name) findITerm A] connect $branch_net([dict get $feeds $name])
+  set tap_net($name) [add_net clk_tap_$name $tap($name)]
   $tap_pin($name) disconnect
   $tap_pin($name) connect $tap_net($name)
-  set station [add_buffer station_root_$name {*}$tap_xy($name)]
-  [$station findITerm A] connect $tap_net($name)
-  set station_net($name) [add_net clk_station_$name $station]
-  lappend ::fdb_station_nets [$station_net($name) getName]
   puts [format "H-tree tap %-9s at (%.1f, %.1f), pin at (%.1f, %.1f)" $name {*}$tap_xy($name) {*}$pin($name)]
 }
 puts [format "H-tree: root (%.1f, %.1f), west (%.1f, %.1f), east (%.1f, %.1f), central (%.1f, %.1f)" \
@@ -135,19 +136,35 @@ foreach name {u_rep0 u_rep2 u_central} {
   puts [format "H-tree branch to %-9s %.1f um" $name $length]
 }
 
-# Every other clk sink hangs from the nearest tap on its side of the central strip. A station next
-# to a partition thus hangs from the tap of the partition that it feeds. The engine's tap stands in
-# the south channel under the strip: east of the strip it served the pipe 3 key stations too, and
-# their leaf nets, driven from the west, could not be routed round the strip (GRT-0116, third pass).
-set strip_west [micron [$box(u_central) xMin]]
-set strip_east [micron [$box(u_central) xMax]]
-set ::fdb_station_sinks [dict create]
+# stations: the top's own clk sinks by the station or block that holds them, other registers alone
+set groups [dict create]
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq $root_buffer} {
     continue
   }
-  set xy [pin_xy $iterm]
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(g_pipe\[\d\]\.(?:g_\w+_pipe\.)?u_\w+|g_bus\[\d\]\.u_\w+|u_\w+)\.} $name -> group]} {
+    set group $name
+  }
+  dict lappend groups $group $iterm
+}
+
+set strip_west [micron [$box(u_central) xMin]]
+set strip_east [micron [$box(u_central) xMax]]
+set ::fdb_station_nets {}
+set ::fdb_station_sinks [dict create]
+set index 0
+foreach group [lsort [dict keys $groups]] {
+  set iterms [dict get $groups $group]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set xy [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
   if {[lindex $xy 0] > $strip_east} {
     set candidates {u_rep2 u_rep3}
   } elseif {[lindex $xy 0] < $strip_west} {
@@ -164,15 +181,81 @@ foreach iterm [$clk_net getITerms] {
       set best_distance $d
     }
   }
-  $iterm disconnect
-  $iterm connect $station_net($best)
-  dict lappend ::fdb_station_sinks $best [$inst getName]
-}
-foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  set count [expr {[dict exists $::fdb_station_sinks $name] ? [llength [dict get $::fdb_station_sinks $name]] : 0}]
-  puts "Station sinks on the $name tap: $count"
+  set station [add_buffer station_root_$index {*}$tap_xy($best)]
+  [$station findITerm A] connect $tap_net($best)
+  set station_net [add_net clk_station_$index $station]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $station_net
+  }
+  lappend ::fdb_station_nets [$station_net getName]
+  dict set ::fdb_station_sinks $index [list $best $group [lmap iterm $iterms {[$iterm getInst] getName}]]
+  puts [format "Station root %2d: %-40s %4d sinks at (%.1f, %.1f), from the %s tap" $index $group \
+    [llength $iterms] {*}$xy $best]
+  incr index
 }
 global_connect
+
+# Branch balance by delay
+# Matched lengths left the east taps 11 to 15 ps before the west ones after extraction (make
+# signoff at bcf1c36), because a wire's delay grows with the square of its length and the west
+# branch has the longest single net. The east taps move along the middle channels, and the
+# engine's branch buffer along the west channel, until the estimated arrival at each partition pin
+# is within 1 ps of the west pins' mean.
+set_propagated_clock [get_clocks clk]
+proc pin_arrival {names} {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [get_property [get_pins $name/clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+proc move_to {inst axis value} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  if {$axis eq "x"} {
+    $inst setLocation [expr {int($value * $dbu)}] $y
+  } else {
+    $inst setLocation $x [expr {int($value * $dbu)}]
+  }
+}
+# One branch: the position of its movable buffers, by the secant method on the arrival difference
+proc balance {label insts axis start low high pins reference} {
+  set position $start
+  set previous_position ""
+  set previous_error ""
+  for {set step 0} {$step < 8} {incr step} {
+    foreach inst $insts {
+      move_to $inst $axis $position
+    }
+    set error [expr {[pin_arrival $pins] - [pin_arrival $reference]}]
+    puts [format "H-tree balance %-7s step %d: %s = %.1f um, %+.1f ps against the west pins" $label $step $axis $position $error]
+    if {abs($error) < 1.0} {
+      break
+    }
+    if {$previous_error eq "" || $error == $previous_error} {
+      set next [expr {$position + ($error < 0 ? 10.0 : -10.0)}]
+    } else {
+      set next [expr {$position - $error * ($position - $previous_position) / ($error - $previous_error)}]
+    }
+    set previous_position $position
+    set previous_error $error
+    set position [expr {min(max($next, $low), $high)}]
+  }
+  return $position
+}
+set east_tap_x [balance east [list $tap(u_rep2) $tap(u_rep3)] x $east_tap_x $east_pin_x \
+  [expr {[micron [$box(u_rep2) xMax]] - 5.0}] {u_rep2 u_rep3} {u_rep0 u_rep1}]
+set tap_xy(u_rep2) [list $east_tap_x $tap_y(u_rep2)]
+set tap_xy(u_rep3) [list $east_tap_x $tap_y(u_rep3)]
+set central_y [balance central [list $branch(central)] y $central_y [expr {[lindex $root 1] + 5.0}] \
+  [expr {$middle_y - 5.0}] {u_central} {u_rep0 u_rep1}]
+# the station roots stay beside their taps
+dict for {index station} $::fdb_station_sinks {
+  lassign [$tap([lindex $station 0]) getLocation] x y
+  [$block findInst station_root_$index] setLocation $x $y
+}
 
 foreach net $tree_nets {
   $net setDoNotTouch 1
@@ -181,5 +264,10 @@ puts "H-tree: [llength $tree_nets] nets set dont_touch"
 
 # The tree builder works below the station roots and on ring_clk only, and leaves the H-tree as it is.
 set ring_net [[$block findBTerm ring_clk] getNet]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+# A buffer at least every 50 um, placed off the partitions: without it the stations 200 um from
+# their tap came 80 to 120 ps after their target, on long unbuffered wires from the station roots.
+# No repair of other clock nets: it put wire buffers on the tap nets after the branches had been
+# balanced, and the partitions' pins then spread over 20 ps.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
+  -distance_between_buffers 50 -obstruction_aware \
   -clk_nets [concat $::fdb_station_nets [list [$ring_net getName]]]]

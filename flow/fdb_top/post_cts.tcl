@@ -6,11 +6,10 @@ set block [ord::get_db_block]
 # first pass the rep2 station root went 66 um into the partition, and legalizing left it 143 um from
 # its tap, which put 390 ps of wire on the tap net. Each station root goes back beside its tap; the
 # legalization below puts it on a site.
-foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  set root [$block findInst station_root_$name]
-  lassign [[$block findInst htree_tap_$name] getLocation] x y
+dict for {index station} $::fdb_station_sinks {
+  set root [$block findInst station_root_$index]
+  lassign [[$block findInst htree_tap_[lindex $station 0]] getLocation] x y
   $root setLocation $x $y
-  puts [format "Station root of %s back at its tap (%.1f, %.1f)" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
 odb::dbBoolProperty_create $block fdb_clock_tree_built 1
@@ -63,10 +62,11 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3} {
 }
 set insertion_file(u_central) $::env(FDB_CENTRAL_INSERTION_FILE)
 
-# The partitions' own trees differ in length (extracted mean insertion at SS, from their views).
-# A partition whose registers would be clocked more than 5 ps before the latest partition's gets
-# delay buffers in front of its clock pin, so that every partition's registers see the clock
-# together.
+# The partitions' own trees differ in length (extracted mean insertion at SS, from their views: the
+# engine's is 24 ps shorter than a replica's at bcf1c36). A partition whose registers would be
+# clocked more than 12 ps before the latest partition's gets delay buffers in front of its clock
+# pin. That delay counts against the tap spread (20 ps) as well as for the partitions' means
+# (15 ps), so a partition is brought within 12 ps and no closer, which leaves both limits some room.
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   set file [open $insertion_file($name)]
   set inside($name) [lindex [read $file] 0]
@@ -77,13 +77,16 @@ set latest 0.0
 foreach name [array names reach] {
   set latest [expr {max($latest, $reach($name))}]
 }
+# The buffers are the H-tree's (a BUFx4 in front of the engine's pin added 43 ps, too coarse for
+# the 12 ps) and stand beside the tap. Then the tap nets become dont_touch, as the H-tree's are: repair
+# had put wire buffers on two of them (the tree builder refuses them as dont_touch).
 foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   set added 0
-  while {$reach($name) < $latest - 5.0 && $added < 12} {
+  lassign [[$block findInst htree_tap_$name] getLocation] tx ty
+  while {$reach($name) < $latest - 12.0 && $added < 12} {
     set pin [get_pins $name/clk]
-    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found px py
-    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_INSERTION_BUFFER) \
-      -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0 - 3.0}]] -buffer_name partition_delay_${name}_$added \
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(FDB_HTREE_BUFFER) \
+      -location [list [expr {$tx / 1000.0}] [expr {$ty / 1000.0}]] -buffer_name partition_delay_${name}_$added \
       -net_name clk_partition_delay_${name}_$added
     set before $reach($name)
     estimate_parasitics -placement
@@ -99,39 +102,67 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   }
   puts [format "Partition %s: clock pin plus insertion %.1f ps against the latest %.1f ps, %d delay buffers" \
     $name $reach($name) $latest $added]
+  [$block findNet clk_tap_$name] setDoNotTouch 1
+  [[[$block findInst $name] findITerm clk] getNet] setDoNotTouch 1
 }
 
-foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
-  if {![dict exists $::fdb_station_sinks $name]} {
-    continue
-  }
+# Every station below its target takes one delay buffer a round, all stations in the same round,
+# with one estimate of the parasitics for the round. A buffer that overshoots by more than the
+# shortfall it closes comes out again, and that station is done.
+set open {}
+dict for {index station} $::fdb_station_sinks {
+  lassign $station name group sinks
   set pins {}
-  foreach inst_name [dict get $::fdb_station_sinks $name] {
+  foreach inst_name $sinks {
     # odb keeps the netlist's escapes, which are also the pattern escapes of get_pins
     lappend pins [get_pins $inst_name/CLK]
   }
-  set target [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
-  set mean [mean_arrival $pins]
-  set root_net [get_nets clk_station_$name]
-  set added 0
-  while {$mean < $target - 5.0 && $added < 30} {
-    set root [[$block findInst station_root_$name] getLocation]
-    insert_buffer -net $root_net -buffer_cell $::env(FDB_INSERTION_BUFFER) \
-      -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
-      -buffer_name station_delay_${name}_$added -net_name clk_station_delay_${name}_$added
-    set before $mean
-    estimate_parasitics -placement
-    set mean [mean_arrival $pins]
-    if {$mean - $target > $target - $before} {
-      remove_inserted [net_driver [$block findNet clk_station_$name]]
-      estimate_parasitics -placement
-      set mean [mean_arrival $pins]
-      break
+  set station_pins($index) $pins
+  set station_target($index) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
+  set station_mean($index) [mean_arrival $pins]
+  set station_added($index) 0
+  lappend open $index
+}
+for {set round 0} {$round < 30 && [llength $open]} {incr round} {
+  set inserted {}
+  foreach index $open {
+    if {$station_mean($index) >= $station_target($index) - 5.0} {
+      continue
     }
-    incr added
+    set root [[$block findInst station_root_$index] getLocation]
+    insert_buffer -net [get_nets clk_station_$index] -buffer_cell $::env(FDB_INSERTION_BUFFER) \
+      -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
+      -buffer_name station_delay_${index}_$station_added($index) -net_name clk_station_delay_${index}_$station_added($index)
+    set station_before($index) $station_mean($index)
+    lappend inserted $index
   }
-  puts [format "Stations on the %s tap: %d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
-    $name [llength $pins] $mean $target $added]
+  if {![llength $inserted]} {
+    break
+  }
+  estimate_parasitics -placement
+  set open {}
+  set removed 0
+  foreach index $inserted {
+    set station_mean($index) [mean_arrival $station_pins($index)]
+    if {$station_mean($index) - $station_target($index) > $station_target($index) - $station_before($index)} {
+      remove_inserted [net_driver [$block findNet clk_station_$index]]
+      incr removed
+    } else {
+      incr station_added($index)
+      lappend open $index
+    }
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+    foreach index $inserted {
+      set station_mean($index) [mean_arrival $station_pins($index)]
+    }
+  }
+}
+dict for {index station} $::fdb_station_sinks {
+  puts [format "Station %2d %-40s on the %-9s tap: %4d registers, mean arrival %.1f ps, target %.1f ps, %d delay buffers" \
+    $index [lindex $station 1] [lindex $station 0] [llength $station_pins($index)] $station_mean($index) $station_target($index) \
+    $station_added($index)]
 }
 
 # repair against the built tree
