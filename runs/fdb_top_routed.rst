@@ -703,7 +703,79 @@ column and passes only if it is refused::
   error = .../build/ir_sinks/fails/VDD.current.csv has no column 'Current'
   verdict = FAIL
 
-Neither target is in make signoff yet.
+Both targets run in make signoff (scripts/signoff.sh), after the top's sign-off run.
+
+Third pass of the top: stations at planned places (global route)
+-----------------------------------------------------------------
+
+These trials ran the top's flow on the fourth pass's partition views (make signoff at bcf1c36),
+with the RTL of the batch after freeze (runs/fdb_rtl_batch.rst, runs/fdb_rtl_central_batch.rst)
+from the second trial on, 5 or 6 threads each, and were judged at global route with the global
+router's parasitics at SS.
+
+The global placer had put the stations where their nets pulled them, not on the channel routes:
+the pipe 3 west key station at x = 193 um against its ports at x = 0, the pipe 2 crossing stations
+spread over 250 um, and the engine's register bus stations inside the strip's outline, whence
+legalization moved them round it. ``flow/fdb_top/place_stations.tcl`` now runs before global
+placement and scan stitching. It finds every station's registers by name and each register's pin
+by tracing its data back (or its output forward) through up to three single-input cells to a port
+or a partition pin, and puts the register on the free site nearest that pin inside the station's
+box in its channel, a register every 2.7 um so that the QN inverter fits beside it. The registers
+are held (FIRM) through the rest of the flow. Crossing stations with no pin of their own are
+spread along their box in bit order. The boxes follow the architecture's routes: the west key
+stations and ``lk_hold`` at their ports, the pipe 2 and 3 first crossing stations in the south
+channel and the second beside their replicas' key pins east of the strip, the pipe 0 and 1
+result crossings in the channel west of the strip (the second at its north end, where the results
+turn east), the east result stations at their ports, the engine's register bus stations under its
+pins, and the reset synchronizers below the reset pins. The same script puts hard placement
+blockages under the grid's M7 straps in the channels, one site wider on each side, since the
+routed top's last shorts were cell pins under the M2 to M7 via stacks. A tap cell under a strap
+keeps its site (a blockage over it made detailed placement fail, DPL-0004 "Placed in rows check
+failed (168)"). The scan chains now snake through eight columns of the die in turn, since in rows
+across the whole die one link ran 420 um from the west key station to the east result station
+(-227.8 ps on its SI pin in the first trial).
+
+The clock script builds a root of its own beside its tap for every station, and the post-tree
+script brings each station's mean to its partition's target in rounds, all stations at once (one
+station tree a tap had put station registers up to 55 ps from their partition's mean). The tree
+builder puts a buffer at least every 50 um, off the partitions (``-distance_between_buffers 50
+-obstruction_aware``): without it the stations 200 um from their tap came 80 to 120 ps after
+their target. The H-tree's east taps and the engine's branch buffer move until the estimated
+arrival at every partition pin is within 1 ps of the west pins'. The tree builder no longer
+repairs other clock nets, since it put wire buffers on the balanced tap nets (the partitions'
+pins then spread over 20 ps), and the tap nets are dont_touch once the partitions' delay buffers
+are in.
+
+========================== ============ ============ ============ ============ ================
+Figure (global route, SS)  bcf1c36      first trial  second       fifth        sixth
+========================== ============ ============ ============ ============ ================
+overflow                   0            0            0            not ended    0
+extra iterations           29           11           11           73, stopped  13
+worst setup slack          -265.6 ps    -227.8 ps    -148.8 ps                 -124.5 ps
+total negative slack       -9.4 ns      -6.65 ns     -2.86 ns                  -2.53 ns
+endpoints missing          n/a          231          73                        77
+========================== ============ ============ ============ ============ ================
+
+The first trial (``top_a``, RTL of bcf1c36) placed the key and result stations; the second
+(``top_b``) added the RTL batch, the crossing stations' new places, the engine's bus stations,
+the column scan order and the branch balance; the third and fourth stopped at a script error in
+the post-tree station rounds; the fifth (``top_e``) also held the replicas' register bus stations
+beside their pins in the middle channels, and global routing overflowed at the east middle
+channel's mouth, where those stations met the learn and update buses (GRT-0101 rounds did not
+end and the run was stopped); the sixth (``top_f``) leaves those stations to the placer. In the
+sixth, 39 of the 77 missing endpoints are learn link pins into the engine (``u_central/lrn0_i``,
+worst -124.5 ps), the partitions' budgets of 400 ps outside at both ends (runs/fdb_partitions_budgets.rst);
+32 are the register bus master's response registers (-61.2 ps), whose responses from the far side
+of the strip go round it; and ``half_west_q`` (-89.8 ps), placed east of the strip. The west key
+stations, at -24.3 to -295 ps in the earlier passes, meet setup. Hold is met at SS (+20.5 ps).
+
+At the global router's parasitics the partitions' clock pins plus their own insertion agree
+within 2.4 ps after the tree at placement estimates, and at global route they spread over 27.9 ps
+at SS (east pins earlier, as in the extracted bcf1c36 top), so the branch balance by placement
+estimate does not hold through routing. The station trees are within 16 ps of their partition's
+target, except the replicas' register bus stations, whose registers the placer spread over 100 um
+of the middle channels (up to 67 ps).
+
 
 Next
 ----
