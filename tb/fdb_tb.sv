@@ -2035,6 +2035,43 @@ module fdb_tb;
     reg_expect(C_OVF1_FREE, bank1);
   endtask
 
+  // Station moves that change one destination bit at a time, on every non-static entry of a full
+  // bucket (ways and both hops). The ring first writes the other half's bit, which only a learn can
+  // take away again. The tag bits then fall one by one on pipe 3 and rise one by one on pipe 2, and
+  // the pipe bits change last. No destination comes back on its pipe within the filter life, and
+  // each learn must give a modify.
+  task automatic one_bit_moves(key_t movers[$], ref int modifies);
+    int pipes [17] = '{3, 3, 3, 3, 3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 0, 1, 3};
+    logic [5:0] tags [17] = '{6'h3F, 6'h3E, 6'h3C, 6'h38, 6'h30, 6'h20, 6'h00, 6'h00, 6'h01, 6'h03,
+                              6'h07, 6'h0F, 6'h1F, 6'h3F, 6'h3F, 6'h3F, 6'h3F};
+    int first;
+    int last;
+    longint start;
+    start = cycle;
+    foreach (movers[i]) begin
+      write_key(movers[i], 1'b0, {~half, 2'd3, 6'h3F});
+      modifies++;
+    end
+
+    // four learns at a time, one for each credit of the pipe
+    foreach (pipes[step]) begin
+      for (first = 0; first < movers.size(); first += 4) begin
+        last = first + 3 < movers.size() ? first + 3 : movers.size() - 1;
+        for (int i = first; i <= last; i++) begin
+          learn(pipes[step], movers[i], tags[step]);
+          modifies++;
+        end
+        for (int i = first; i <= last; i++) begin
+          wait_seen(movers[i]);
+        end
+      end
+    end
+    reg_expect(C_MODIFIES, modifies);
+    reg_expect(C_LEARN_SAME, 0);
+    $display("%0d entries moved by one destination bit 17 times in %0d cycles", movers.size(),
+             cycle - start);
+  endtask
+
   task automatic run_spill();
     key_t keys [12];
     logic [7:0] bucket;
@@ -2050,6 +2087,7 @@ module fdb_tb;
     int value;
     logic [5:0] tag;
     logic [15:0] counters [6];
+    int expected [6];
     watchdog_cycles = 80000;
     counters = '{C_INSERTS, C_SPILLS, C_PROMOTES, C_MODIFIES, C_DELETES, C_LEARN_FULL};
     start_up();
@@ -2135,6 +2173,11 @@ module fdb_tb;
     check_stored(keys[8], place);
     check_stored(keys[9], place);
 
+    // one destination bit at a time, every non-static way and both hops
+    one_bit_moves('{keys[0], keys[1], keys[2], keys[4], keys[5], keys[6], keys[7], keys[8], keys[9]},
+                  modifies);
+    check_stored(keys[5], place);
+
     // deletes of way entries promote the hop entries
     for (int i = 0; i < 2; i++) begin
       delete_key(keys[i]);
@@ -2193,8 +2236,10 @@ module fdb_tb;
       replica_counters_check(pipe);
     end
 
-    // counters clear on any write, here from values above zero
+    // counters clear on any write, here from values above zero that the reads above have left
+    expected = '{inserts, spills, promotes, modifies, deletes - promotes, 1};
     foreach (counters[i]) begin
+      reg_expect(counters[i], expected[i]);
       reg_write(counters[i], $urandom());
       reg_expect(counters[i], 0);
     end
@@ -2552,6 +2597,8 @@ module fdb_tb;
     logic [31:0] entry;
     logic [31:0] position;
     logic [3:0] place;
+    logic [15:0] command_counts [4];
+    int command_expected [4];
     watchdog_cycles = 60000;
     start_up();
     background = 1;
@@ -2610,6 +2657,7 @@ module fdb_tb;
         reg_expect({4'h8, offset[11:0]}, 0);
       end
     end
+    refreshes_clear();
     for (int offset = 'h4; offset <= 'hC; offset += 4) begin
       reg_write({4'hF, offset[11:0]}, $urandom());
       reg_expect({4'hF, offset[11:0]}, 0);
@@ -2684,6 +2732,17 @@ module fdb_tb;
       fail("flush of an empty table never ended");
     end
 
+    // one insert, one modify, one delete and the flush's first record, which goes out on an empty
+    // table too; each count reads the same twice and then clears on a write
+    command_counts = '{C_INSERTS, C_MODIFIES, C_DELETES, C_FLUSH_RECORDS};
+    command_expected = '{1, 1, 2, 1};
+    foreach (command_counts[i]) begin
+      reg_expect(command_counts[i], command_expected[i]);
+      reg_expect(command_counts[i], command_expected[i]);
+      reg_write(command_counts[i], $urandom());
+      reg_expect(command_counts[i], 0);
+    end
+
     // a response waits for an idle frame
     ring_send(make_frame(node_address(), CTL_READ, C_ID, '0));
     for (int i = 0; i < 40; i++) begin
@@ -2729,6 +2788,38 @@ module fdb_tb;
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
     end
+  endtask
+
+  // REFRESHES counts on through the ring run, since every slot after the start-up hold has carried a
+  // refresh and nothing else has reached the engine. Two reads in a row must not lower it, and a
+  // write must leave only the refreshes of the few periods since. A slot's refresh may be counted
+  // up to a period before the slot, hence the margin of two.
+  task automatic refreshes_clear();
+    int first;
+    int second;
+    int cleared;
+    int slots;
+    longint start;
+    longint written;
+    start = cycle;
+    read_counter(C_REFRESHES, first);
+    read_counter(C_REFRESHES, second);
+    slots = (start - release_cycle - HOLD_FIRST_EDGE) / SLOT_PERIOD;
+    if (first < slots - 2) begin
+      fail($sformatf("REFRESHES reads %0d after %0d slot periods of refreshes", first, slots));
+    end
+    if (second < first || second > first + (cycle - start) / SLOT_PERIOD + 2) begin
+      fail($sformatf("REFRESHES reads %0d and then %0d within %0d cycles", first, second,
+                     cycle - start));
+    end
+    written = cycle;
+    reg_write(C_REFRESHES, $urandom());
+    read_counter(C_REFRESHES, cleared);
+    if (cleared > (cycle - written) / SLOT_PERIOD + 2) begin
+      fail($sformatf("REFRESHES reads %0d %0d cycles after a clearing write, %0d before it", cleared,
+                     cycle - written, second));
+    end
+    $display("REFRESHES read %0d, %0d, and %0d after a write", first, second, cleared);
   endtask
 
   // R5 (ring run): commands for another slice of this half, or for this slice of the other half,
