@@ -273,7 +273,8 @@ the same key and destination presented in cycles k+1 to k+1024, and the same pai
 k+1025 is a new candidate. The entry stores the value of a free-running 10-bit counter when it is
 written and expires when the counter comes back to that value. A filter clear by a record in the slot
 of cycle n applies to decisions from cycle n+2 on, which are the keys of cycle n-3 and later. A
-request sent at the same edge as the clear is not kept in the filter.
+request sent at the same edge as the clear is not kept in the filter. A core reset empties the filter
+as well, so after it a key and destination that were requested before the reset are a new candidate.
 
 The replica holds 4 credits after reset. One credit is used by every request sent, and one is
 returned for every cycle in which ``lrn_credit_i`` is high. A credit returned in cycle c can be used
