@@ -8,10 +8,11 @@ overflow entries, in eleven SRAMs per partition (55 in all). The top (`fdb_top`)
 result stations, the register ring node and the ring-to-core crossing. The design is hierarchical in
 ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![fdb_top routed (make signoff at bcf1c36): four replicas in two columns, the central engine in the strip between them, metal M3 to M7](runs/fdb_top_routed.png)
+![fdb_top floorplan: four replicas (grey) in two columns with their SRAMs (dark grey), the central engine in the strip between them, the pipeline stations (orange), the H-tree (green) and the top's other cells (blue) in the channels](runs/fdb_top_floorplan.png)
 
-The routed replica is in runs/fdb_replica_routed.png, the routed engine in runs/fdb_central_routed.png
-and the placed top in runs/fdb_top_place.png.
+The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
+of the top). The routed top of make signoff at bcf1c36 is in runs/fdb_top_routed.png, the routed
+replica in runs/fdb_replica_routed.png and the routed engine in runs/fdb_central_routed.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
 doc/design_review.rst and the integration notes doc/integration.rst.
