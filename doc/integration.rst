@@ -5,9 +5,113 @@ Tomball-FDB is one slice of the switch's MAC address table, delivered as the har
 ``fdb_top`` of 432.3 x 297.0 um in ASAP7. It holds four copies of the hardened replica
 (``fdb_replica``) and one central engine (``fdb_central``). The chip carries 16 slices, eight for
 each half of the switch. Keys enter on the west edge, results leave on the east edge, the register
-ring and its resets are on the north edge, and the core clock and the scan ports are on the south
-edge. Ports, fields, registers and ring frames are defined in doc/interface.rst, and the design is
-explained in doc/spec.rst.
+ring, its clock and both resets are on the north edge, and the core clock and the scan ports are on
+the south edge. Ports, fields, registers and ring frames are defined in doc/interface.rst, and the
+design is explained in doc/spec.rst.
+
+Pins by edge
+------------
+
+Every signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M4 on the west and east edges
+and on M5 on the north and south edges. The top sets no pin layers of its own, so these are the
+platform's defaults. The spans below are read from the final database of the top in make signoff at
+bcf1c36, and count from the die's south-west corner (y on the west and east edges, x on the north
+and south edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``key0``
+     - 68
+     - west
+     - M4
+     - 169.73 to 227.16
+   * - ``lk_hold``
+     - 1
+     - west
+     - M4
+     - 138.53 to 138.55
+   * - ``half``
+     - 1
+     - west
+     - M4
+     - 138.62 to 138.65
+   * - ``slice_number``
+     - 3
+     - west
+     - M4
+     - not in that build, placed within 138.5 to 160.5
+   * - ``key1``
+     - 68
+     - west
+     - M4
+     - 72.00 to 125.98
+   * - ``key2``, ``key3``
+     - 68 each
+     - west
+     - M4
+     - 57.02 to 70.01, mixed
+   * - ``res0``, ``res1``
+     - 20 each
+     - east
+     - M4
+     - 263.04 to 266.81, mixed
+   * - ``res2``
+     - 20
+     - east
+     - M4
+     - 211.49 to 229.18
+   * - ``res3``
+     - 20
+     - east
+     - M4
+     - 66.34 to 85.37
+   * - ``ring_i``
+     - 81
+     - north
+     - M5
+     - 205.44 to 213.14
+   * - ``rst_n``
+     - 1
+     - north
+     - M5
+     - 214.18 to 214.20
+   * - ``ring_rst_n``
+     - 1
+     - north
+     - M5
+     - 214.27 to 214.30
+   * - ``ring_clk``
+     - 1
+     - north
+     - M5
+     - 218.11 to 218.14
+   * - ``ring_o``
+     - 81
+     - north
+     - M5
+     - 260.54 to 270.36
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 6, 6, 1, 1
+     - south
+     - M5
+     - 186.24 to 200.86, mixed
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - 215.71 to 215.74
+
+The pin placer puts the bits of a bus in an order of its own, not in bit order, and where the table
+says mixed, the bits of those ports are interleaved over one span. The place of each bit must
+therefore be taken from the layout of the build in hand. ``slice_number`` was added to the RTL after
+bcf1c36, and flow/fdb_top/pins.tcl now places its three pins beside ``half`` and ``lk_hold`` in the
+west-edge window from 138.5 to 160.5 um.
 
 Clocks
 ------
@@ -30,10 +134,9 @@ Clocks
 
 The key, result and ``lk_hold`` ports are timed against an I/O clock, which is ``clk`` with a latency
 equal to the mean clock arrival at the block's key and result port registers. That latency is the
-block's insertion target, at most 595 ps. The chip must launch keys and capture results and
-``lk_hold`` on a clock with this latency. Its measured value at SS and FF is in the specification
-(Top ports and the I/O clock). The ring ports are timed against ``ring_clk`` at the mean arrival at
-the ring node's registers.
+block's insertion target, and the chip must launch keys and capture results and ``lk_hold`` on a
+clock with this latency (Chip requirements, below). The ring ports are timed against ``ring_clk``
+at the mean arrival at the ring node's registers.
 
 Port budgets
 ------------
@@ -58,6 +161,9 @@ leaves the table and the lookups running. After ``rst_n`` rises the block leaves
 while ``rst_n`` is low, or sampled at the first four edges after it rises, get no result. Later
 keys presented before ``lk_hold`` falls, or in the two cycles after, get error results.
 
+A core reset reaches ``lk_hold`` and the result ports at the fourth ``clk`` edge after ``rst_n``
+falls. Until then they may still show their previous state, which after power-up is unknown.
+
 Straps and static inputs
 ------------------------
 
@@ -81,16 +187,58 @@ Scan
 ----
 
 Scan is full scan with muxed flops. ``scan_en``, ``test_mode``, ``scan_in[5:0]`` and
-``scan_out[5:0]`` are on the south edge and run on ``clk`` in shift, with both clocks at 100 MHz.
-Chains 0 to 3 thread the four replicas and the central engine, chain 4 holds the top's ``clk``
-registers and chain 5 its ``ring_clk`` registers. Chains never mix clocks. The reset synchronizers
-are not on a chain. Within a level the flops are stitched in a snake over 10 um bands, and a
-synchronizer's second stage always follows its first, so that no chain ends on a first stage.
+``scan_out[5:0]`` are on the south edge. In shift both clocks run at 100 MHz and ``scan_en`` and
+``test_mode`` are 1. Chains never mix clocks, so chains 0 to 4 shift on ``clk`` and chain 5 on
+``ring_clk``. In shift ``scan_in`` and ``scan_out`` have 2 ns outside the block against the I/O
+clock of their chain's clock (flow/fdb_top/shift.sdc). Chains 0 to 3 each thread one chain of every
+partition, in the order ``u_rep0``, ``u_rep1``, ``u_rep2``, ``u_rep3``, ``u_central``, with no top
+register between them. Chain 4 holds the top's ``clk`` registers and chain 5 its ``ring_clk``
+registers. The reset synchronizers are not on a chain. In make signoff at bcf1c36 the scan shift run
+gives these chains, where the last column says whether a bit leaves ``scan_out`` as it entered
+``scan_in`` or inverted:
 
-Each chain's order is recorded from the placed database right after stitching, and the scan shift
-simulation (``make -C tests/scan_shift``) shifts a random pattern through every chain of the final
-netlists. It checks the ``scan_out`` stream and, after each shift from the chain length on, the
-state of every flop against the record, so a cut or reordered chain fails.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan flops
+     - ``scan_out``
+   * - 0, 1, 2
+     - ``clk``
+     - 4,985 each (969 in each replica, 1,109 in the engine)
+     - inverted
+   * - 3
+     - ``clk``
+     - 4,989 (970 in each replica, 1,109 in the engine)
+     - inverted
+   * - 4
+     - ``clk``
+     - 1,512
+     - as entered
+   * - 5
+     - ``ring_clk``
+     - 241
+     - inverted
+
+The RTL of the top and the engine has changed since that build, so a later build has figures of its
+own.
+
+Within a partition the flops are stitched in a snake over 10 um bands across the whole partition.
+In the top the snake runs through the die's columns in turn, up the first and down the next, in
+10 um bands within each column. The column edges are the sides of the two replica columns and of
+the central strip, which is split in two down its middle, so the die has eight columns
+(flow/fdb_top/place_stations.tcl sets them for flow/common/scan_stitch.tcl). No link then crosses a
+partition sideways. This came in after bcf1c36, whose top was still stitched in bands across the
+whole die. A synchronizer's second stage always follows its first, so that no chain ends on a first
+stage. Every link inverts, because the scan flop (SDFH) has only an inverted output, which is why a
+chain's polarity follows its length.
+
+The scan shift simulation (``make -C tests/scan_shift``) records each chain's order and polarity
+from the placed database (``build/scan_shift/fdb_top.chains`` and one file for each partition), and
+then shifts a random pattern through every chain of the final netlists. It checks the ``scan_out``
+stream and, after each shift from the chain length on, the state of every flop against the record,
+so a cut or reordered chain fails.
 
 Ring node address
 -----------------
@@ -180,7 +328,7 @@ slice answers comes back round to the CPU unchanged.
 Power
 -----
 
-The block is fed on M9 at bumps at most 50 um apart per rail, each a 16 um pad-sized source. M8 and
+The block takes its supplies on M9 from the chip's bumps (Chip requirements, below). M8 and
 M9 carry power only, and the block routes signals up to M7. Of the specification's 3% static drop
 per rail, measured from the bump, 2% is the top's share and 1% each partition's. Sign-off holds each
 level to its share, and scripts/ir_sum.py adds the top's drop at each partition's pins to that
@@ -189,6 +337,38 @@ partition's own drop and holds the sum to 3%. In make signoff at bcf1c36 the par
 figure from sign-off is a pending 'tool:' item, and scripts/ir_top.tcl, which stands in for it, read
 1.35% and 0.89%. The macros count 3 mW per 256x64 and 2 mW per 256x32, 160 mW in all, and the block draws about
 1.5 W/mm2 (an estimate).
+
+Chip requirements
+-----------------
+
+The block relies on the chip around it for these:
+
+- Keys are launched, and results and ``lk_hold`` captured, on the I/O clock (Clocks, above), which
+  is ``clk`` delayed by the mean clock arrival at the key and result port registers. That arrival is
+  the block's insertion target, at most 595 ps. Its value at SS and FF is not measured yet
+  (specification, Top ports and the I/O clock). Until it is, the top's hand-off SDCs of a build
+  give, in ``clk_late`` and ``clk_early``, the arrival at the register nearest that mean (Hand-off
+  views).
+- ``ring_i`` is driven and ``ring_o`` captured with 2.5 ns outside the block (minimum 0) against
+  ``ring_clk`` at the mean arrival at the ring node's registers.
+- Power bumps are at most 50 um apart per rail on M9, each a 16 um pad. Sign-off's IR analysis
+  takes the 9 x 6 bumps per rail in flow/fdb_top/power_sources.toml (written by
+  flow/fdb_top/bumps.tcl, VSS half a pitch east of VDD), so other bump positions need that analysis
+  again.
+- ``half`` and ``slice_number`` are tied, or held stable from power-up, since no reset clears them
+  and the ring node reads them straight from the ports (Straps and static inputs).
+- ``rst_n`` and ``ring_rst_n`` are both asserted at power-up, since no register has a defined
+  state before its reset. Every reset, alone or both together, lasts at least the minimum length of
+  Resets with both clocks running.
+- ``scan_en`` and ``test_mode`` are 0 in functional mode, which is how sign-off times it.
+
+The block does not provide these:
+
+- SRAM layout. ``fakeram_256x64`` and ``fakeram7_256x32`` are empty cells in every GDS, and the
+  chip must put the memory's own layout in their place (Hand-off views).
+- An abstract or a timing model of the top. It is handed over as GDS, netlist, parasitics and SDCs.
+- Bumps and pads. The top ends at its M8 and M9 grid.
+- A signed-off layout. The open items are listed in the README (Status).
 
 Hand-off views
 --------------
