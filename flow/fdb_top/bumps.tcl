@@ -35,6 +35,7 @@ set output $::env(FDB_POWER_SOURCES)
 set file [open $output w]
 puts $file [format "# fdb_top bumps: %d x %d per rail at %.2f x %.2f um, 16 um pads, feed points on the M9 straps under each pad" \
   $columns $rows $pitch_x $pitch_y]
+puts $file "# Written by flow/fdb_top/bumps.tcl (make -C flow top-bumps) from the top's floorplan; write it again when the die changes."
 puts $file "\[power\]"
 foreach net_name {VDD VSS} {
   set points {}
