@@ -136,13 +136,10 @@ set um [expr {double($dbu)}]
 # register master's synchronizer does not go round the strip, and the engine's register bus
 # stations under its register bus pins. The replicas' register bus stations are left to the placer:
 # held at their pins in the middle channels they crowded the learn and update buses there, and
-# global routing overflowed at the east middle channel's mouth. The register bus master stands in
-# the south channel under the strip, about 250 um from every bus station: beside the strip its
-# responses from the far side went round it (-61 ps at global route). The half strap's first
-# register stands at its pin and the second beside the east replicas' strap pins.
+# global routing overflowed at the east middle channel's mouth. The half strap's first register
+# stands at its pin and the second beside the east replicas' strap pins.
 set west_top [list [lindex $central_west 0] [expr {$central_y1 - round(45 * $um)}] [lindex $central_west 2] $core_y1]
 set north_corner [list [lindex $central_west 0] [expr {$north_y0 - round(6 * $um)}] [expr {$central_x0 + round(6 * $um)}] $core_y1]
-set south_strip [list [expr {$central_x0 + round(5 * $um)}] $core_y0 [expr {$central_x1 - round(5 * $um)}] $south_y1]
 set east_middle [list [expr {$rep2_x0 + $margin}] [expr {$rep1_y1 + $margin}] [expr {$rep2_x1 - $margin}] [expr {$rep2_y0 - $margin}]]
 set south_bus [list [expr {$central_x0 + round(20 * $um)}] $core_y0 [expr {$central_x1 - round(8 * $um)}] $south_y1]
 # Station, its box, and how each register finds its place: by the pin that its data comes from
@@ -167,7 +164,6 @@ set stations [list \
   {u_core_reset_sync} $north_corner along \
   {g_bus.4..u_request} $south_bus out \
   {g_bus.4..u_response} $south_bus in \
-  {u_reg_master} $south_strip along \
   {half_west_q} $west in \
   {half_east_q} $east_middle out \
   {g_pipe.0..u_result_east} $east out \
