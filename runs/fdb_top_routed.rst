@@ -769,6 +769,13 @@ worst -124.5 ps), the partitions' budgets of 400 ps outside at both ends (runs/f
 of the strip go round it; and ``half_west_q`` (-89.8 ps), placed east of the strip. The west key
 stations, at -24.3 to -295 ps in the earlier passes, meet setup. Hold is met at SS (+20.5 ps).
 
+A seventh trial (``top_g``) put the register bus master in the south channel under the strip,
+about 250 um from every bus station, and the two ``half`` registers at the west pin and beside the
+east replicas' strap pins. Global routing did not end its third round of extra iterations: the
+master's bus to the east stations ran up the channel east of the strip beside rep3's key pins,
+where the overflow gathered (x 260 to 300 um, y 100 to 140 um). It was stopped, and the master is
+left to the placer; the ``half`` registers stay placed, untried at global route.
+
 At the global router's parasitics the partitions' clock pins plus their own insertion agree
 within 2.4 ps after the tree at placement estimates, and at global route they spread over 27.9 ps
 at SS (east pins earlier, as in the extracted bcf1c36 top), so the branch balance by placement
