@@ -767,7 +767,8 @@ sixth, 39 of the 77 missing endpoints are learn link pins into the engine (``u_c
 worst -124.5 ps), the partitions' budgets of 400 ps outside at both ends (runs/fdb_partitions_budgets.rst);
 32 are the register bus master's response registers (-61.2 ps), whose responses from the far side
 of the strip go round it; and ``half_west_q`` (-89.8 ps), placed east of the strip. The west key
-stations, at -24.3 to -295 ps in the earlier passes, meet setup. Hold is met at SS (+20.5 ps).
+stations, at -24.3 to -295 ps in the earlier passes, meet setup. Hold is met at SS (+20.5 ps) and
+misses by 7.8 ps at FF (-8.9 ps in the second trial, -149.7 ps in the first).
 
 A seventh trial (``top_g``) put the register bus master in the south channel under the strip,
 about 250 um from every bus station, and the two ``half`` registers at the west pin and beside the

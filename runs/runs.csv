@@ -43,3 +43,8 @@ fdb_top_route5,fdb_top,5_2_route,,,,0,5,,runs/fdb_top_routed.rst,bcf1c36
 fdb_top_routed2,fdb_top,6_final,-0.2949,-19.55,-0.0272,0,5,1324.9,runs/fdb_top_routed.rst,bcf1c36
 fdb_top_route5_eco,fdb_top,5_2_route,,,,0,1,,runs/fdb_top_routed.rst,5e0ea79
 fdb_top_early_synth_rtl_batch,fdb_top,1_synth,,,,,,794.2,runs/fdb_rtl_batch.rst,1a0f5c6
+fdb_top_grt5_stations_a,fdb_top,5_1_grt,-0.2278,-6.654,-0.1497,0,,,runs/fdb_top_routed.rst,fec92d7
+fdb_top_grt5_stations_b,fdb_top,5_1_grt,-0.1488,-2.856,-0.0089,0,,,runs/fdb_top_routed.rst,c330200
+fdb_top_grt5_stations_e,fdb_top,5_1_grt,,,,not ended,,,runs/fdb_top_routed.rst,feaebeb
+fdb_top_grt5_stations_f,fdb_top,5_1_grt,-0.1245,-2.528,-0.0078,0,,,runs/fdb_top_routed.rst,feaebeb
+fdb_top_grt5_stations_g,fdb_top,5_1_grt,,,,not ended,,,runs/fdb_top_routed.rst,da6cb3b
