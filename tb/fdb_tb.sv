@@ -1376,6 +1376,11 @@ module fdb_tb;
     lookup(pipe, key, 1'b1, tag);
   endtask
 
+  task automatic learn_at(int pipe, key_t key, logic [5:0] tag, longint target, output longint presented);
+    ref_expect(key, {1'b1, 1'b0, dest_of(pipe, tag)});
+    present_at(pipe, key, tag, target, presented);
+  endtask
+
   task automatic watch_key(key_t key);
     foreach (watch[i]) begin
       if (watch[i] == key) begin
@@ -4673,7 +4678,88 @@ module fdb_tb;
   // ---------------------------------------------------------------------------------------------
   // Resets. Each is held for the minimum length, 12 ring clock periods.
 
-  // D3 and D6 (reset_core run), D5 (reset_core run: a core reset in each cycle of a ring transfer)
+  localparam int RESET_FILTER_KEYS = 16;
+  localparam int RESET_FILTER_SPACING = 36;
+
+  // A core reset empties the learn filter. After a reset, one pipe sends total requests, the last
+  // RESET_FILTER_KEYS of them as late as possible, and the core is reset again. Those keys are then
+  // presented with the same tags, each within the filter life of its first request, and every one
+  // must be learned. A key every 36 cycles never waits for a credit, and a total of 16 or 32 puts
+  // the keys at the start or the end of the filter's write order.
+  task automatic filter_after_reset(int pipe, int total);
+    key_t keys [RESET_FILTER_KEYS];
+    logic [5:0] tags [RESET_FILTER_KEYS];
+    longint first [RESET_FILTER_KEYS];
+    longint start;
+    longint presented;
+    logic [3:0] place;
+    key_t key;
+    longint gap_min;
+    longint gap_max;
+    own_sa_percent = 0;
+    pump_clear();
+    #($urandom_range(799) / 1000.0);
+    core_reset_pulse();
+    wait_sweep();
+    cycles(8);
+
+    // fillers, all sent
+    start = cycle;
+    for (int j = 0; j < total - RESET_FILTER_KEYS; j++) begin
+      key = random_key();
+      learn_at(pipe, key, $urandom_range(63), start + RESET_FILTER_SPACING * j, presented);
+    end
+    if (total > RESET_FILTER_KEYS) begin
+      cycles(RESET_FILTER_SPACING);
+      reg_expect(rep_reg(pipe, REP_LEARN_SENT), total - RESET_FILTER_KEYS);
+      reg_expect(rep_reg(pipe, REP_LEARN_NO_CREDIT), 0);
+    end
+
+    // the keys under test, then a core reset right behind the last request
+    start = cycle + 2;
+    for (int j = 0; j < RESET_FILTER_KEYS; j++) begin
+      keys[j] = random_key();
+      tags[j] = $urandom_range(63);
+      learn_at(pipe, keys[j], tags[j], start + RESET_FILTER_SPACING * j, first[j]);
+    end
+    cycles(8);
+    #($urandom_range(799) / 1000.0);
+    core_reset_pulse();
+    wait_sweep();
+
+    // the same keys and tags again, in the same order
+    start = cycle + 2;
+    gap_min = FILTER_LIFE;
+    gap_max = 0;
+    for (int j = 0; j < RESET_FILTER_KEYS; j++) begin
+      learn_at(pipe, keys[j], tags[j], start + RESET_FILTER_SPACING * j, presented);
+      gap_min = presented - first[j] < gap_min ? presented - first[j] : gap_min;
+      gap_max = presented - first[j] > gap_max ? presented - first[j] : gap_max;
+      if (presented - first[j] >= FILTER_LIFE) begin
+        fail($sformatf("pipe %0d key %015h presented again %0d cycles after its request, past the filter life",
+                       pipe, keys[j], presented - first[j]));
+      end
+    end
+    for (int j = 0; j < RESET_FILTER_KEYS; j++) begin
+      wait_seen(keys[j]);
+    end
+
+    // a hit with the new destination on every pipe, and one stored position
+    for (int j = 0; j < RESET_FILTER_KEYS; j++) begin
+      for (int other = 0; other < 4; other++) begin
+        lookup(other, keys[j]);
+      end
+    end
+    check_stored(keys[$urandom_range(RESET_FILTER_KEYS - 1)], place);
+    reg_expect(rep_reg(pipe, REP_LEARN_SENT), RESET_FILTER_KEYS);
+    reg_expect(rep_reg(pipe, REP_LEARN_FILTERED), 0);
+    reg_expect(rep_reg(pipe, REP_LEARN_NO_CREDIT), 0);
+    $display("pipe %0d: requests %0d to %0d after a reset learned again after the next one, %0d to %0d cycles after the first request",
+             pipe, total - RESET_FILTER_KEYS + 1, total, gap_min, gap_max);
+  endtask
+
+  // D3 and D6 (reset_core run), D5 (reset_core run: a core reset in each cycle of a ring transfer),
+  // and the learn filter emptied by a core reset
   task automatic run_reset_core();
     logic [7:0] control;
     int length;
@@ -4740,6 +4826,14 @@ module fdb_tb;
     $display("core resets from random starts: %0d cycles", cycle - phase_start);
     transfer_steps(RESET_CORE, 0);
     transfer_steps(RESET_CORE, 1);
+
+    // requests sent before a core reset do not filter the same keys after it
+    phase_start = cycle;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      filter_after_reset(pipe, RESET_FILTER_KEYS);
+      filter_after_reset(pipe, 2 * RESET_FILTER_KEYS);
+    end
+    $display("learn filter across core resets: %0d cycles", cycle - phase_start);
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
