@@ -4680,12 +4680,16 @@ module fdb_tb;
 
   localparam int RESET_FILTER_KEYS = 16;
   localparam int RESET_FILTER_SPACING = 36;
+  localparam int RESET_FILTER_PHASE = 425;
 
   // A core reset empties the learn filter. After a reset, one pipe sends total requests, the last
   // RESET_FILTER_KEYS of them as late as possible, and the core is reset again. Those keys are then
   // presented with the same tags, each within the filter life of its first request, and every one
   // must be learned. A key every 36 cycles never waits for a credit, and a total of 16 or 32 puts
   // the keys at the start or the end of the filter's write order.
+  // The filter's time counter may restart with the reset. The keys under test are therefore sent
+  // from cycle 425 after the release on (modulo the life), so that an entry wrongly kept through
+  // the reset would still be live when its key comes back, whichever way the counter runs.
   task automatic filter_after_reset(int pipe, int total);
     key_t keys [RESET_FILTER_KEYS];
     logic [5:0] tags [RESET_FILTER_KEYS];
@@ -4716,6 +4720,9 @@ module fdb_tb;
     end
 
     // the keys under test, then a core reset right behind the last request
+    while ((cycle + 2 - release_cycle) % FILTER_LIFE != RESET_FILTER_PHASE) begin
+      @(posedge clk);
+    end
     start = cycle + 2;
     for (int j = 0; j < RESET_FILTER_KEYS; j++) begin
       keys[j] = random_key();
