@@ -6,8 +6,8 @@ that a case could show is listed here with its fix. Rows D1 to D11 came from the
 to R7 from a second one, and R8 to R15 from a reading of the changes made after RTL freeze (slice
 number, refresh share, counter clearing, hop-entry order, ``lk_hold`` port register and reset
 cases). Rows marked open are not fixed yet, and their fix column gives the proposed fix. A test is a
-run of ``tb/fdb_tb.sv`` with the named plusarg. All twelve runs pass at commit 54840f6, at the top,
-replica and central engine levels (Results, below), and again at 5ef53a9 with the tests added since.
+run of ``tb/fdb_tb.sv`` with the named plusarg. All twelve runs pass at the top, replica and
+central engine levels (Results, below).
 The scripts named in the table exist, and the layout runs are the first routed pass of every level
 (runs/fdb_partitions_routed.rst, runs/fdb_top_routed.rst).
 
@@ -38,8 +38,9 @@ is announced at 321 for the record at 324).
        key, and one rejected as in flight, stay unlearnable the same way.
      - high
      - The filter matches key and destination together, an entry expires 1,024 cycles after it is
-       written, and the flush clears every filter.
-     - test=learn and test=flush, pass at 54840f6
+       written, and the flush and a core reset clear every filter.
+     - test=learn and test=flush, pass at 54840f6, and test=reset_core, in which keys requested
+       just before a core reset are learned again after it, pass at 6fa9858
    * - D2
      - ``lk_hold`` raised in the held cycle itself reaches the port after that cycle's key. A
        source that registers it also idles a good cycle in every 32, which gives
@@ -323,8 +324,11 @@ is announced at 321 for the record at 324).
 Results
 -------
 
-The figures below are from commit 54840f6. Each level runs the same twelve testbench runs, and the
-mutant bars of sign-off are 85% of 30 mutants over all modules and 70% of 20 in control logic.
+The mutant figures below are those of runs/fdb_central_mutants.rst, taken at e577555 for the
+central engine and the top and at 6fa9858 for the replica, after the core reset check of the learn
+filter was added to test=reset_core. Each level runs the same twelve testbench runs, and the
+testbench figures are from 6fa9858. The mutant bars of sign-off are 85% of 30 mutants over all
+modules and 70% of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -335,16 +339,16 @@ mutant bars of sign-off are 85% of 30 mutants over all modules and 70% of 20 in 
      - Control mutants caught (bar 14 of 20)
    * - top
      - 12 of 12 pass
-     - 29 of 30
-     - 16 of 20
+     - 30 of 30
+     - 19 of 20
    * - replica
      - 12 of 12 pass
      - 27 of 30
      - 20 of 20
    * - central engine
      - 12 of 12 pass
-     - 28 of 30
-     - 17 of 20
+     - 29 of 30
+     - 18 of 20
 
 The parity run measured the repair at 2,819 slot periods (2,818 with the tests added at 5ef53a9), counted from the ring write that arms
 ERR_INJ to the last error result. The bound of 2,816 counts from the record that carries the bad

@@ -117,14 +117,60 @@ key bits are never read. Replica mutant 13 inverts bit 2 of the sweep address. T
 writes zero to all 256 words, in another order, and no key is looked up and no record written
 while it runs, so the table after the sweep is the same.
 
-Replica mutant 27 brings filter entry 29 out of a core reset live, with the key, destination and
-write time that it held before. A key sent through that entry shortly before a core reset, and seen
-again with the same destination within the entry's remaining life after the sweep, would then be
-filtered instead of learned. The documents say that a core reset resets every partition and leaves
-the table empty, but they do not say that it empties the learn filters, and the reset_core run
-learns the keys in flight again with a new destination only. A test needs that rule stated first.
+Replica mutant 27 was first read as filter entry 29 coming out of a core reset live. The documents
+did not say then that a core reset empties the learn filters, so the replica specification now
+states it (Learning), and the reset_core run checks it (below). The mutant is in fact on line 42 of
+``fdb_learn_entry.sv``, the filter clear branch, and not on line 40, the reset branch. A record
+with the filter clear bit then makes entry 29 live with the key, destination and write time that it
+held before. It still survives, see the next section.
 
 Top mutant 93 loads the register bus master's address every cycle instead of only when it takes a
 request. The crossing holds the address stable from the request until its acknowledge, and the bus
 only reads it in the two cycles after the take, so we found no case that shows it at the ports
 (the mutant was not proved equivalent).
+
+Filter across a core reset
+--------------------------
+
+The reset_core run now has a phase on every pipe. After a core reset the pipe sends 16 or 32
+requests, one key every 36 cycles so that no key waits for a credit, and the core is reset again
+right behind the last one. The last 16 keys are then presented again with the same tags, 916 cycles
+after their first request, and each must be learned, hit with its destination on all four pipes,
+and counted in LEARN_SENT with LEARN_FILTERED and LEARN_NO_CREDIT at 0. The phase adds 40,307
+cycles to the run (133,165 in all, 3.2 s).
+
+The filter's time counter may restart with the reset, in which case an entry kept through the reset
+expires when the counter comes back to its write time, which can be before the key is presented
+again. The keys under test are therefore sent from cycle 425 after the release on. We checked both
+versions on a copy of the RTL in which entry 29 of every replica ignores the core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset_core run
+     - design
+     - entry 29 kept through a core reset
+     - entry 29 set live by a filter clear
+   * - 79784eb, keys sent right after the sweep
+     - pass
+     - pass
+     - not run
+   * - 6fa9858, keys sent from cycle 425 after the release
+     - pass
+     - fail
+     - pass
+
+On the copy that keeps entry 29 through the reset::
+
+  BENCH FAIL [cycle 100764, reset_core] key 5445e717c65c06c never showed hit static=0 dest=0x116
+  BENCH FAIL [cycle 101855, reset_core] register 1018 reads 0000000f, expected 00000010 (mask ffffffff)
+  BENCH FAIL [cycle 101930, reset_core] register 101c reads 00000001, expected 00000000 (mask ffffffff)
+
+A copy of the testbench that expects the keys to stay unlearned fails on the design as well.
+
+Sign-off's mutant check of the replica at 6fa9858 (``signoff run signoff/fdb_replica.toml --only
+design,mutants -j 3``, 312 s) still gives 27 of 30 and 20 of 20, with survivors 11, 13 and 27. A
+copy of the RTL in which a filter clear sets entry 29 live passes the reset_core, flush and learn
+runs. Catching mutant 27 needs a key sent through entry 29 shortly before a filter clear and
+presented again with the same destination before the flush walk reaches its bucket, which no run
+does yet.
