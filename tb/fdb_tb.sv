@@ -3187,6 +3187,13 @@ module fdb_tb;
     int filtered_before;
     key_t filter_key;
     longint filter_at;
+    int entry_sent;
+    int entry_filtered;
+    int entry_no_credit;
+    int full_before;
+    int fillers;
+    key_t entry_key;
+    longint entry_at;
     longint start;
     key_t locked;
     int locked_bucket;
@@ -3226,6 +3233,27 @@ module fdb_tb;
     foreach (pump_all[i]) begin
       ref_expect(pump_all[i], 11'b0);
     end
+    // a key in pipe 0's filter entry 29 just before the flush
+    // The filter fills its entries in turn from the first request after reset, so pipe 0 first sends
+    // requests into the full bucket 201 until the next one is its thirtieth, modulo 32, since the
+    // reset. Every request is spaced past one slot period, so none waits for a credit.
+    read_counter(rep_reg(0, REP_LEARN_SENT), entry_sent);
+    read_counter(rep_reg(0, REP_LEARN_FILTERED), entry_filtered);
+    read_counter(rep_reg(0, REP_LEARN_NO_CREDIT), entry_no_credit);
+    read_counter(C_LEARN_FULL, full_before);
+    fillers = (29 - entry_sent % 32 + 32) % 32;
+    for (int i = 0; i < fillers; i++) begin
+      lookup(0, key_in_bucket(8'd201, random_residual()), 1'b1, 6'(i));
+      cycles(SLOT_PERIOD + 4);
+    end
+    entry_key = key_in_bucket(8'd200, random_residual());
+    lookup(0, entry_key, 1'b1, 6'd29);
+    entry_at = cycle;
+    cycles(LATENCY + 4);
+    reg_expect(rep_reg(0, REP_LEARN_SENT), entry_sent + fillers + 1);
+    reg_expect(rep_reg(0, REP_LEARN_NO_CREDIT), entry_no_credit);
+    $display("pipe 0 sent %0d requests before the key under test", entry_sent + fillers);
+
     // a candidate into a full bucket enters pipe 1's filter just before the flush
     filter_key = key_in_bucket(8'd200, random_residual());
     read_counter(rep_reg(1, REP_LEARN_SENT), sent_before);
@@ -3245,13 +3273,18 @@ module fdb_tb;
 
     // the walk's first record has cleared every filter, so the candidate is sent again
     cycles(100);
-    if (cycle - filter_at > FILTER_LIFE - 100) begin
+    if (cycle - filter_at > FILTER_LIFE - 100 || cycle - entry_at > FILTER_LIFE - 100) begin
       fail("filter clear case started too late");
     end
     lookup(1, filter_key, 1'b1, 6'd5);
+    lookup(0, entry_key, 1'b1, 6'd29);
+    $display("key under test presented again %0d cycles after its request", cycle - entry_at);
     cycles(100);
     reg_expect(rep_reg(1, REP_LEARN_SENT), sent_before + 2);
     reg_expect(rep_reg(1, REP_LEARN_FILTERED), filtered_before);
+    reg_expect(rep_reg(0, REP_LEARN_SENT), entry_sent + fillers + 2);
+    reg_expect(rep_reg(0, REP_LEARN_FILTERED), entry_filtered);
+    reg_expect(rep_reg(0, REP_LEARN_NO_CREDIT), entry_no_credit);
 
     // wait for the walk to pass bucket 48
     walk = 0;
@@ -3263,6 +3296,8 @@ module fdb_tb;
         return;
       end
     end
+    // every request into the full buckets reached the engine
+    reg_expect(C_LEARN_FULL, full_before + fillers + 4);
     behind = key_in_bucket(8'(walk - 24), random_residual());
     ahead = key_in_bucket(8'd240, random_residual());
     watch_key(behind);
