@@ -40,7 +40,9 @@ is announced at 321 for the record at 324).
      - The filter matches key and destination together, an entry expires 1,024 cycles after it is
        written, and the flush and a core reset clear every filter.
      - test=learn and test=flush, pass at 54840f6, and test=reset_core, in which keys requested
-       just before a core reset are learned again after it, pass at 6fa9858
+       just before a core reset are learned again after it, pass at 6fa9858. At 4d32bb4 test=flush
+       also sends a key through filter entry 29 just before the flush and requests it again
+       after the filter clear
    * - D2
      - ``lk_hold`` raised in the held cycle itself reaches the port after that cycle's key. A
        source that registers it also idles a good cycle in every 32, which gives
@@ -184,7 +186,7 @@ is announced at 321 for the record at 324).
      - test=parity on an idle engine, and test=flush under load: a second walk over a band of
        full buckets, with learns on all four pipes, and an upset injected into a way that the
        walk clears just ahead of the refresh pointer. The run prints
-       ``refresh_repair_loaded_slots`` (150 slot periods, with one refresh in eight periods
+       ``refresh_repair_loaded_slots`` (165 slot periods, with one refresh in eight periods
        while the upset waits) and fails above 22,548 or with fewer refreshes than one in eight
        periods. The reference model's self-test holds the spacing and the learn shares.
    * - R7
@@ -278,9 +280,9 @@ is announced at 321 for the record at 324).
      - test=ring runs with +slice=5 and sends reads, writes and a bad-FCS frame to the seven
        other slices of its half and to slice 5 of the other half, 40 frames that must leave
        unchanged and unanswered. test=flush has a second flush with learns on all four pipes
-       and an injected replica upset; it prints FIGURE refresh_repair_loaded_slots (150 slot
-       periods) and fails above 22,548 or with fewer refreshes than one in eight periods. Both
-       pass at every level (tb2 merge, coverage 97.78% lines and 98.34% branches at the top).
+       and an injected replica upset; it prints FIGURE refresh_repair_loaded_slots (165 slot
+       periods at 4d32bb4) and fails above 22,548 or with fewer refreshes than one in eight
+       periods. Both pass at every level (tb2 merge, coverage 97.78% lines and 98.34% branches at the top).
    * - R13
      - The reset cases start from points of traffic that the seed picks, while the
        specification asks for a random start state. States that no traffic reaches are not
@@ -325,9 +327,9 @@ Results
 -------
 
 The mutant figures below are those of runs/fdb_central_mutants.rst, taken at e577555 for the
-central engine and the top and at 6fa9858 for the replica, after the core reset check of the learn
-filter was added to test=reset_core. Each level runs the same twelve testbench runs, and the
-testbench figures are from 6fa9858. The mutant bars of sign-off are 85% of 30 mutants over all
+central engine and the top and at 4d32bb4 for the replica, after test=flush got its check of filter
+entry 29 across the flush's filter clear. Each level runs the same twelve testbench runs, and the
+testbench figures are from 4d32bb4. The mutant bars of sign-off are 85% of 30 mutants over all
 modules and 70% of 20 in control logic.
 
 .. list-table::
@@ -343,7 +345,7 @@ modules and 70% of 20 in control logic.
      - 19 of 20
    * - replica
      - 12 of 12 pass
-     - 27 of 30
+     - 28 of 30
      - 20 of 20
    * - central engine
      - 12 of 12 pass

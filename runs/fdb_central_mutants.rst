@@ -122,7 +122,7 @@ did not say then that a core reset empties the learn filters, so the replica spe
 states it (Learning), and the reset_core run checks it (below). The mutant is in fact on line 42 of
 ``fdb_learn_entry.sv``, the filter clear branch, and not on line 40, the reset branch. A record
 with the filter clear bit then makes entry 29 live with the key, destination and write time that it
-held before. It still survives, see the next section.
+held before. The flush run catches it from 4d32bb4 on (Filter clear in a flush, below).
 
 Top mutant 93 loads the register bus master's address every cycle instead of only when it takes a
 request. The crossing holds the address stable from the request until its acknowledge, and the bus
@@ -174,3 +174,58 @@ copy of the RTL in which a filter clear sets entry 29 live passes the reset_core
 runs. Catching mutant 27 needs a key sent through entry 29 shortly before a filter clear and
 presented again with the same destination before the flush walk reaches its bucket, which no run
 does yet.
+
+Filter clear in a flush
+-----------------------
+
+The flush run now sends a key through pipe 0's filter entry 29 just before the flush. The filter
+fills its entries in turn from the first request after a core reset, and this is the run's first
+filter clear, so the run reads LEARN_SENT of pipe 0 and first sends enough requests into the full
+bucket 201 that the key under test is the thirtieth, modulo 32, since the reset (the 94th in seed
+7). The key goes into bucket 200, which is also full, so the engine drops every request for it and
+the key is never in the table. The requests are 36 cycles apart, so none waits for a credit. After
+the FLUSH command the key is presented again with the same tag, 559 cycles after its first request
+and well inside the 1,024 cycles of the entry's life. By the specification's Learn filter section
+it is then a new candidate, so LEARN_SENT of pipe 0 must rise by one more, LEARN_FILTERED and
+LEARN_NO_CREDIT must not move, and once the walk has passed bucket 48 the engine's LEARN_FULL must
+have counted every request into the two full buckets. The phase adds 1,350 cycles to the run
+(54,608 in all, 2.1 s in sign-off's bench).
+
+We checked it on a copy of the RTL in which a filter clear sets entry 29 of every replica live, as
+mutant 27 does in ``u_rep0``. The run fails there and passes on the design::
+
+  BENCH FAIL [cycle 14486, flush] register 1018 reads 0000005e, expected 0000005f (mask ffffffff)
+  BENCH FAIL [cycle 14561, flush] register 101c reads 00000001, expected 00000000 (mask ffffffff)
+  BENCH FAIL [cycle 15836, flush] register 8058 reads 0000001a, expected 0000001b (mask ffffffff)
+
+Sign-off's check of the replica (``signoff run signoff/fdb_replica.toml --only
+design,bench,coverage,mutants -j 3``) at 4d32bb4 lists mutant 27 as caught by test=flush::
+
+  27,all,caught,"test=flush,seed=7","rtl/replica/fdb_learn_entry.sv:42: bit 0 of a constant inverted in 'live <= 1'b0;', in the logic of u_filter.g_entry[29].u_entry.live"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replica figure
+     - 6fa9858
+     - 4d32bb4
+   * - mutants caught (bar 26 of 30)
+     - 27
+     - 28
+   * - control mutants caught (bar 14 of 20)
+     - 20
+     - 20
+   * - survivors
+     - 11, 13, 27
+     - 11, 13
+   * - flush run, cycles
+     - 53,258
+     - 54,608
+   * - mutant check (3 threads, shared machine)
+     - 312 s
+     - 566 s
+
+Coverage stays at 100% of lines and branches, and the twelve runs pass at the top, replica and
+central engine levels. The second flush of the run now starts later, so its printed
+``refresh_repair_loaded_slots`` reads 165 slot periods instead of 150, against the bound of
+22,548. Mutants 11 and 13 are still out of the testbench's reach, for the reasons given above.
