@@ -41,6 +41,78 @@ Port budgets
 The budgets are in doc/interface.rst (Port timing). They leave the chip 360 ps outside the block for a
 key, and 320 ps for a result or ``lk_hold``, after the I/O clock edge.
 
+Inside the block, the partitions' port budgets are derived per link from the routed top's wires
+(Tomball-FDB specification, Budgets and margins). The top's own tree, stations and wires must meet
+the other side of each budget. Times count from the mean clock arrival at the partition's port
+registers. An input must arrive by its latest time and not change before its earliest one, and an
+output changes no earlier than its earliest time and is stable at the pin by its latest one, with
+the load that the partition assumes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Input, earliest and latest (ps)
+     - Output, earliest and stable by (ps)
+     - Load assumed (fF)
+     - Top's part of the link (ps)
+   * - replica ``key_i``, ``upd_i``, ``rb_req_i``, ``rst_n``, ``half_i``, ``pipe_i``
+     - -45, 393
+     -
+     -
+     - 340 from a station, 160 for ``upd_i`` from the engine
+   * - replica ``lrn_credit_i``
+     - -25, 343
+     -
+     -
+     - 90
+   * - replica ``res_o``, ``rb_rsp_o``
+     -
+     - 55, 300
+     - 40
+     - 423 to the station's D pin
+   * - replica ``lrn_o``
+     -
+     - 30, 200
+     - 45
+     - 160
+   * - engine ``lrn0_i`` to ``lrn3_i``
+     - -25, 413
+     -
+     -
+     - 160
+   * - engine ``rb_req_i``, ``rst_n``
+     - -45, 393
+     -
+     -
+     - 340 from a station
+   * - engine ``lrn_credit_o``
+     -
+     - 30, 200
+     - 35
+     - 90
+   * - engine ``upd_west_o``
+     -
+     - 10, 180
+     - 45
+     - 160
+   * - engine ``upd_east_o``, ``slot_o``, ``rb_rsp_o``
+     -
+     - 55, 300
+     - 15 (``upd_east_o``), 40
+     - 423 to the station's D pin
+   * - ``scan_in``, ``scan_out`` of either partition
+     - 300, 400 (shift 300, 6,500)
+     - 350, 576 (shift 350, 5,476)
+     - 90 (replica), 10 (engine)
+     - not timed in functional mode, 971 in shift
+
+The top's stations need no hold cells on these links, since the partitions keep the hold margin.
+The scan chains end on lockup latches, so a ``scan_in`` must not change until 300 ps after the edge,
+which a partition's ``scan_out`` meets by half a period. rep0's ``scan_in`` comes from the block's
+own scan ports, and the top must meet the same 300 ps there. The partitions' abstracts carry these
+constraints as pin timing.
+
 ``lk_hold`` high in cycle c means that keys presented in cycle c+2 are not looked up. The key source
 should register ``lk_hold`` and skip that cycle. A key presented in a held cycle anyway is answered
 with the error bit. Every result comes exactly 9 cycles after its key, on every pipe.

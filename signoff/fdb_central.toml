@@ -16,15 +16,36 @@ vars = { FDB_TEST_PINS_HELD = "1" }
 name = "shift"
 sdc = ["flow/fdb_central/shift.sdc"]
 
-# Partition budgets (Tomball-FDB architecture, Budgets): 400 ps outside, -60 ps for hold, against the
-# mean clock arrival at the port registers.
+# Partition budgets, derived per interface from the routed top's wires (Tomball-FDB specification,
+# Budgets and margins). The first entry is the loosest of them, and each named entry holds its own
+# interface to its budget.
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.06, 0.4]
-output_ns = [-0.06, 0.4]
+input_ns = [0.3, 0.393]
+output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 against = "mean"
+
+[[timing.port]]
+name = ["rb_req_i*", "rst_n", "scan_en", "test_mode"]
+input_ns = [-0.045, 0.393]
+
+[[timing.port]]
+name = ["lrn0_i*", "lrn1_i*", "lrn2_i*", "lrn3_i*"]
+input_ns = [-0.025, 0.413]
+
+[[timing.port]]
+name = ["lrn_credit_o*"]
+output_ns = [-0.02, 0.576]
+
+[[timing.port]]
+name = ["upd_west_o*"]
+output_ns = [0.0, 0.596]
+
+[[timing.port]]
+name = ["upd_east_o*", "slot_o", "rb_rsp_o*"]
+output_ns = [-0.045, 0.476]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -51,3 +72,9 @@ reason = "reserved bits of the update record are constant by the record format"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the central engine has no clock gate; the port stays for a uniform partition interface"
+
+# Each chain ends on a lockup latch before its scan_out buffer (flow/common/cts_pre.tcl).
+[[allow]]
+what = "latch"
+names = ["fdb_lockup_0", "fdb_lockup_1", "fdb_lockup_2", "fdb_lockup_3"]
+reason = "lockup latches at the chain ends: scan_out changes half a shift period after the edge, so the next partition's scan flop needs no hold delay cells"

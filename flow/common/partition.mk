@@ -40,9 +40,13 @@ export IO_PLACER_H           = M6
 export IO_PLACER_V           = M5
 export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL  = $(FDB_FLOW)/common/pins.tcl
-export PRE_GLOBAL_PLACE_TCL  = $(FDB_FLOW)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FDB_FLOW)/common/place_pre.tcl
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FDB_FLOW)/common/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FDB_FLOW)/common/port_buffers.tcl
+# Ports are buffered by flow/common/port_buffers.tcl, with these cells.
+export DONT_BUFFER_PORTS     = 1
+export FDB_INPUT_BUFFER      = BUFx2_ASAP7_75t_R
+export FDB_OUTPUT_BUFFER     = BUFx4_ASAP7_75t_R
 export POST_RESIZE_TCL       = $(FDB_FLOW)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FDB_FLOW)/common/place_repair.tcl
 
@@ -52,6 +56,7 @@ export POST_CTS_TCL           = $(FDB_FLOW)/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export FDB_INSERTION_BUFFER   = BUFx4_ASAP7_75t_L
+export FDB_LOCKUP_LATCH       = DLLx1_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 # Repair keeps slews 10% inside the limit: the engine's first routed pass had 11 pins at 0.3226 ns
 # against 0.32 ns at FF after extraction.

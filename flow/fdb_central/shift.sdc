@@ -22,20 +22,33 @@ set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 2.0 [all_outputs]
+set_load 35.0 [get_ports lrn_credit_o*]
+set_load 45.0 [get_ports upd_west_o*]
+set_load 15.0 [get_ports upd_east_o*]
+set_load 40.0 [get_ports {slot_o rb_rsp_o*}]
+set_load 10.0 [get_ports scan_out*]
 
-# port budgets: 400 ps outside, -60 ps for hold, from the mean clock arrival
+# port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains and the gate enable
-set_input_delay {*}$outside -max 400 [get_ports {scan_in* test_mode}]
-set_input_delay {*}$outside -min -60 [get_ports {scan_in* test_mode}]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min -60 [get_ports scan_out*]
+# scan_out leaves the lockup latch on the falling edge, 5 ns into the period.
+set_input_delay {*}$outside -max 6500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 300 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
+set_output_delay {*}$outside -min -340 [get_ports scan_out*]
+set_input_delay {*}$outside -max 400 [get_ports test_mode]
+set_input_delay {*}$outside -min -45 [get_ports test_mode]
 
 # functional ports, which still reach flops through their D pins and the SRAMs
-set_input_delay {*}$outside -max 400 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i* rb_req_i* rst_n}]
-set_input_delay {*}$outside -min -60 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i* rb_req_i* rst_n}]
-set_output_delay {*}$outside -max 400 [get_ports {lrn_credit_o* upd_west_o* upd_east_o* slot_o rb_rsp_o*}]
-set_output_delay {*}$outside -min -60 [get_ports {lrn_credit_o* upd_west_o* upd_east_o* slot_o rb_rsp_o*}]
+set_input_delay {*}$outside -max 413 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
+set_input_delay {*}$outside -min -25 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
+set_input_delay {*}$outside -max 393 [get_ports {rb_req_i* rst_n}]
+set_input_delay {*}$outside -min -45 [get_ports {rb_req_i* rst_n}]
+set_output_delay {*}$outside -max 576 [get_ports lrn_credit_o*]
+set_output_delay {*}$outside -min -20 [get_ports lrn_credit_o*]
+set_output_delay {*}$outside -max 596 [get_ports upd_west_o*]
+set_output_delay {*}$outside -min 0 [get_ports upd_west_o*]
+set_output_delay {*}$outside -max 476 [get_ports {upd_east_o* slot_o rb_rsp_o*}]
+set_output_delay {*}$outside -min -45 [get_ports {upd_east_o* slot_o rb_rsp_o*}]

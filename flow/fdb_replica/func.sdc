@@ -27,41 +27,48 @@ if {[info exists ::env(FDB_TEST_PINS_HELD)]} {
 }
 
 # drive and load
+# Outputs carry the top's wire and the receiver's pins as measured on the routed top.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 2.0 [all_outputs]
+set_load 40.0 [get_ports {res_o* rb_rsp_o*}]
+set_load 45.0 [get_ports lrn_o*]
+set_load 90.0 [get_ports scan_out*]
 
-# port budgets: 400 ps outside, -60 ps for hold, from the mean clock arrival
+# port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# keys and results
-set_input_delay {*}$outside -max 400 [get_ports key_i*]
-set_input_delay {*}$outside -min -60 [get_ports key_i*]
-set_output_delay {*}$outside -max 400 [get_ports res_o*]
-set_output_delay {*}$outside -min -60 [get_ports res_o*]
+# keys from the top's stations, results to them
+set_input_delay {*}$outside -max 393 [get_ports key_i*]
+set_input_delay {*}$outside -min -45 [get_ports key_i*]
+set_output_delay {*}$outside -max 476 [get_ports res_o*]
+set_output_delay {*}$outside -min -45 [get_ports res_o*]
 
-# update port from the central engine
-set_input_delay {*}$outside -max 400 [get_ports upd_i*]
-set_input_delay {*}$outside -min -60 [get_ports upd_i*]
+# update port from the central engine or the top's east stations
+set_input_delay {*}$outside -max 393 [get_ports upd_i*]
+set_input_delay {*}$outside -min -45 [get_ports upd_i*]
 
-# learn link
-set_output_delay {*}$outside -max 400 [get_ports lrn_o*]
-set_output_delay {*}$outside -min -60 [get_ports lrn_o*]
-set_input_delay {*}$outside -max 400 [get_ports lrn_credit_i]
-set_input_delay {*}$outside -min -60 [get_ports lrn_credit_i]
+# learn link to the central engine, credit back
+set_output_delay {*}$outside -max 576 [get_ports lrn_o*]
+set_output_delay {*}$outside -min -20 [get_ports lrn_o*]
+set_input_delay {*}$outside -max 343 [get_ports lrn_credit_i]
+set_input_delay {*}$outside -min -25 [get_ports lrn_credit_i]
 
 # register bus
-set_input_delay {*}$outside -max 400 [get_ports rb_req_i*]
-set_input_delay {*}$outside -min -60 [get_ports rb_req_i*]
-set_output_delay {*}$outside -max 400 [get_ports rb_rsp_o*]
-set_output_delay {*}$outside -min -60 [get_ports rb_rsp_o*]
+set_input_delay {*}$outside -max 393 [get_ports rb_req_i*]
+set_input_delay {*}$outside -min -45 [get_ports rb_req_i*]
+set_output_delay {*}$outside -max 476 [get_ports rb_rsp_o*]
+set_output_delay {*}$outside -min -45 [get_ports rb_rsp_o*]
 
 # reset and straps
-set_input_delay {*}$outside -max 400 [get_ports {rst_n half_i pipe_i*}]
-set_input_delay {*}$outside -min -60 [get_ports {rst_n half_i pipe_i*}]
+set_input_delay {*}$outside -max 393 [get_ports {rst_n half_i pipe_i*}]
+set_input_delay {*}$outside -min -45 [get_ports {rst_n half_i pipe_i*}]
 
 # scan
-set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -min -60 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min -60 [get_ports scan_out*]
+# Every chain ends on a lockup latch, so scan_out changes half a period after the edge and a scan_in
+# fed by another partition holds for at least that long less the clock allowance.
+set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min -45 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$outside -min 300 [get_ports scan_in*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$outside -min -340 [get_ports scan_out*]

@@ -22,20 +22,29 @@ set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 2.0 [all_outputs]
+set_load 40.0 [get_ports {res_o* rb_rsp_o*}]
+set_load 45.0 [get_ports lrn_o*]
+set_load 90.0 [get_ports scan_out*]
 
-# port budgets: 400 ps outside, -60 ps for hold, from the mean clock arrival
+# port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains and the gate enable
-set_input_delay {*}$outside -max 400 [get_ports {scan_in* test_mode}]
-set_input_delay {*}$outside -min -60 [get_ports {scan_in* test_mode}]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min -60 [get_ports scan_out*]
+# scan_out leaves the lockup latch on the falling edge, 5 ns into the period.
+set_input_delay {*}$outside -max 6500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 300 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
+set_output_delay {*}$outside -min -340 [get_ports scan_out*]
+set_input_delay {*}$outside -max 400 [get_ports test_mode]
+set_input_delay {*}$outside -min -45 [get_ports test_mode]
 
 # functional ports, which still reach flops through their D pins and the SRAMs
-set_input_delay {*}$outside -max 400 [get_ports {key_i* upd_i* lrn_credit_i rb_req_i* rst_n half_i pipe_i*}]
-set_input_delay {*}$outside -min -60 [get_ports {key_i* upd_i* lrn_credit_i rb_req_i* rst_n half_i pipe_i*}]
-set_output_delay {*}$outside -max 400 [get_ports {res_o* lrn_o* rb_rsp_o*}]
-set_output_delay {*}$outside -min -60 [get_ports {res_o* lrn_o* rb_rsp_o*}]
+set_input_delay {*}$outside -max 393 [get_ports {key_i* upd_i* rb_req_i* rst_n half_i pipe_i*}]
+set_input_delay {*}$outside -min -45 [get_ports {key_i* upd_i* rb_req_i* rst_n half_i pipe_i*}]
+set_input_delay {*}$outside -max 343 [get_ports lrn_credit_i]
+set_input_delay {*}$outside -min -25 [get_ports lrn_credit_i]
+set_output_delay {*}$outside -max 476 [get_ports {res_o* rb_rsp_o*}]
+set_output_delay {*}$outside -min -45 [get_ports {res_o* rb_rsp_o*}]
+set_output_delay {*}$outside -max 576 [get_ports lrn_o*]
+set_output_delay {*}$outside -min -20 [get_ports lrn_o*]
