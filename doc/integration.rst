@@ -56,13 +56,18 @@ the load that the partition assumes:
      - Output, earliest and stable by (ps)
      - Load assumed (fF)
      - Top's part of the link (ps)
-   * - replica ``key_i``, ``upd_i``, ``rb_req_i``, ``rst_n``, ``half_i``, ``pipe_i``
-     - -45, 393
+   * - replica ``key_i``, ``rb_req_i``, ``rst_n``, ``half_i``, ``pipe_i``
+     - -35, 373
      -
      -
-     - 340 from a station, 160 for ``upd_i`` from the engine
+     - 373 from a station, its clock included
+   * - replica ``upd_i``
+     - -35, 363
+     -
+     -
+     - 110 from the engine, 363 from an east station
    * - replica ``lrn_credit_i``
-     - -25, 343
+     - 15, 343
      -
      -
      - 90
@@ -73,29 +78,29 @@ the load that the partition assumes:
      - 423 to the station's D pin
    * - replica ``lrn_o``
      -
-     - 30, 200
+     - 70, 210
      - 45
      - 160
    * - engine ``lrn0_i`` to ``lrn3_i``
-     - -25, 413
+     - 15, 423
      -
      -
      - 160
    * - engine ``rb_req_i``, ``rst_n``
-     - -45, 393
+     - -35, 373
      -
      -
-     - 340 from a station
+     - 373 from a station, its clock included
    * - engine ``lrn_credit_o``
      -
-     - 30, 200
+     - 70, 200
      - 35
      - 90
    * - engine ``upd_west_o``
      -
-     - 10, 180
+     - 70, 200
      - 45
-     - 160
+     - 110
    * - engine ``upd_east_o``, ``slot_o``, ``rb_rsp_o``
      -
      - 55, 300
@@ -107,7 +112,8 @@ the load that the partition assumes:
      - 90 (replica), 10 (engine)
      - not timed in functional mode, 971 in shift
 
-The top's stations need no hold cells on these links, since the partitions keep the hold margin.
+The top's stations need no hold cells on these links: an input that a station drives assumes only
+the station's clock-to-output (20 ps at FF) of it, and the partitions keep the rest.
 The scan chains end on lockup latches, so a ``scan_in`` must not change until 300 ps after the edge,
 which a partition's ``scan_out`` meets by half a period. rep0's ``scan_in`` comes from the block's
 own scan ports, and the top must meet the same 300 ps there. The partitions' abstracts carry these

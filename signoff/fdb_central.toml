@@ -21,7 +21,7 @@ sdc = ["flow/fdb_central/shift.sdc"]
 # interface to its budget.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.3, 0.393]
+input_ns = [0.3, 0.373]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
@@ -29,19 +29,19 @@ against = "mean"
 
 [[timing.port]]
 name = ["rb_req_i*", "rst_n", "scan_en", "test_mode"]
-input_ns = [-0.045, 0.393]
+input_ns = [-0.035, 0.373]
 
 [[timing.port]]
 name = ["lrn0_i*", "lrn1_i*", "lrn2_i*", "lrn3_i*"]
-input_ns = [-0.025, 0.413]
+input_ns = [0.015, 0.423]
 
 [[timing.port]]
 name = ["lrn_credit_o*"]
-output_ns = [-0.02, 0.576]
+output_ns = [-0.06, 0.576]
 
 [[timing.port]]
 name = ["upd_west_o*"]
-output_ns = [0.0, 0.596]
+output_ns = [-0.06, 0.576]
 
 [[timing.port]]
 name = ["upd_east_o*", "slot_o", "rb_rsp_o*"]

@@ -28,12 +28,16 @@ load_ff = 2.0
 against = "mean"
 
 [[timing.port]]
-name = ["key_i*", "upd_i*", "rb_req_i*", "rst_n", "half_i", "pipe_i*", "scan_en", "test_mode"]
-input_ns = [-0.045, 0.393]
+name = ["key_i*", "rb_req_i*", "rst_n", "half_i", "pipe_i*", "scan_en", "test_mode"]
+input_ns = [-0.035, 0.373]
+
+[[timing.port]]
+name = ["upd_i*"]
+input_ns = [-0.035, 0.363]
 
 [[timing.port]]
 name = ["lrn_credit_i"]
-input_ns = [-0.025, 0.343]
+input_ns = [0.015, 0.343]
 
 [[timing.port]]
 name = ["res_o*", "rb_rsp_o*"]
@@ -41,7 +45,7 @@ output_ns = [-0.045, 0.476]
 
 [[timing.port]]
 name = ["lrn_o*"]
-output_ns = [-0.02, 0.576]
+output_ns = [-0.06, 0.566]
 
 [[macro]]
 name = "fakeram_256x64"

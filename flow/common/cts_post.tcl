@@ -157,7 +157,10 @@ repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source $::env(FDB_FLOW)/common/port_cells.tcl
+fdb_port_cells PLACED
 detailed_placement
+fdb_port_cells FIRM
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

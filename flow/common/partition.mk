@@ -66,6 +66,8 @@ export FDB_MAX_FANOUT = 40
 
 # routing: M2 to M6
 export MIN_ROUTING_LAYER = M2
+export PRE_GLOBAL_ROUTE_TCL  = $(FDB_FLOW)/common/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FDB_FLOW)/common/global_route_post.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # Detailed routing: the central engine's last seven violations stayed from the 5th to the 49th

@@ -141,15 +141,33 @@ foreach edge {south north west east} {
     }
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
 
-    # step inward past the macros and their keep-outs
-    foreach box $blocked {
+    # Past a macro and its keep-out, inward or to the side, whichever is nearer: pins along the
+    # south edge also run under the macro columns.
+    foreach box [concat $blocked $blocked] {
       lassign $box x0 y0 x1 y1
       if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
         switch $edge {
-          south { set y [expr {[$core yMin] + (($y1 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}] }
-          north { set y [expr {$y0 - $height}] }
-          west  { set x $x1 }
-          east  { set x [expr {$x0 - $width}] }
+          south { set inward [expr {[$core yMin] + (($y1 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}] }
+          north { set inward [expr {$y0 - $height}] }
+          west  { set inward $x1 }
+          east  { set inward [expr {$x0 - $width}] }
+        }
+        if {$edge in {south north}} {
+          set left [expr {$x0 - $width}]
+          set side [expr {$x - $left < $x1 - $x ? $left : $x1}]
+          if {abs($side - $x) < abs($inward - $y) && $side >= [$core xMin] && $side + $width <= [$core xMax]} {
+            set x $side
+          } else {
+            set y $inward
+          }
+        } else {
+          set low [expr {$y0 - $height}]
+          set side [expr {$y - $low < $y1 - $y ? $low : $y1}]
+          if {abs($side - $y) < abs($inward - $x) && $side >= [$core yMin] && $side + $height <= [$core yMax]} {
+            set y [expr {[$core yMin] + (($side - [$core yMin]) / $row_height) * $row_height}]
+          } else {
+            set x $inward
+          }
         }
       }
     }

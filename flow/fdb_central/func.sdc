@@ -40,32 +40,32 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # learn links from the replicas, credits back
-set_input_delay {*}$outside -max 413 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
-set_input_delay {*}$outside -min -25 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
+set_input_delay {*}$outside -max 423 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
+set_input_delay {*}$outside -min 15 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
 set_output_delay {*}$outside -max 576 [get_ports lrn_credit_o*]
-set_output_delay {*}$outside -min -20 [get_ports lrn_credit_o*]
+set_output_delay {*}$outside -min -60 [get_ports lrn_credit_o*]
 
 # update ports to rep0 and rep1 (west) and to the top's east stations, and the slot mark
-set_output_delay {*}$outside -max 596 [get_ports upd_west_o*]
-set_output_delay {*}$outside -min 0 [get_ports upd_west_o*]
+set_output_delay {*}$outside -max 576 [get_ports upd_west_o*]
+set_output_delay {*}$outside -min -60 [get_ports upd_west_o*]
 set_output_delay {*}$outside -max 476 [get_ports {upd_east_o* slot_o}]
 set_output_delay {*}$outside -min -45 [get_ports {upd_east_o* slot_o}]
 
 # register bus
-set_input_delay {*}$outside -max 393 [get_ports rb_req_i*]
-set_input_delay {*}$outside -min -45 [get_ports rb_req_i*]
+set_input_delay {*}$outside -max 373 [get_ports rb_req_i*]
+set_input_delay {*}$outside -min -35 [get_ports rb_req_i*]
 set_output_delay {*}$outside -max 476 [get_ports rb_rsp_o*]
 set_output_delay {*}$outside -min -45 [get_ports rb_rsp_o*]
 
 # reset
-set_input_delay {*}$outside -max 393 [get_ports rst_n]
-set_input_delay {*}$outside -min -45 [get_ports rst_n]
+set_input_delay {*}$outside -max 373 [get_ports rst_n]
+set_input_delay {*}$outside -min -35 [get_ports rst_n]
 
 # scan
 # Every chain ends on a lockup latch, so scan_out changes half a period after the edge and a scan_in
 # fed by another partition holds for at least that long less the clock allowance.
 set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min -45 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min -35 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$outside -min 300 [get_ports scan_in*]
 set_output_delay {*}$outside -max 200 [get_ports scan_out*]

@@ -38,36 +38,36 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # keys from the top's stations, results to them
-set_input_delay {*}$outside -max 393 [get_ports key_i*]
-set_input_delay {*}$outside -min -45 [get_ports key_i*]
+set_input_delay {*}$outside -max 373 [get_ports key_i*]
+set_input_delay {*}$outside -min -35 [get_ports key_i*]
 set_output_delay {*}$outside -max 476 [get_ports res_o*]
 set_output_delay {*}$outside -min -45 [get_ports res_o*]
 
 # update port from the central engine or the top's east stations
-set_input_delay {*}$outside -max 393 [get_ports upd_i*]
-set_input_delay {*}$outside -min -45 [get_ports upd_i*]
+set_input_delay {*}$outside -max 363 [get_ports upd_i*]
+set_input_delay {*}$outside -min -35 [get_ports upd_i*]
 
 # learn link to the central engine, credit back
-set_output_delay {*}$outside -max 576 [get_ports lrn_o*]
-set_output_delay {*}$outside -min -20 [get_ports lrn_o*]
+set_output_delay {*}$outside -max 566 [get_ports lrn_o*]
+set_output_delay {*}$outside -min -60 [get_ports lrn_o*]
 set_input_delay {*}$outside -max 343 [get_ports lrn_credit_i]
-set_input_delay {*}$outside -min -25 [get_ports lrn_credit_i]
+set_input_delay {*}$outside -min 15 [get_ports lrn_credit_i]
 
 # register bus
-set_input_delay {*}$outside -max 393 [get_ports rb_req_i*]
-set_input_delay {*}$outside -min -45 [get_ports rb_req_i*]
+set_input_delay {*}$outside -max 373 [get_ports rb_req_i*]
+set_input_delay {*}$outside -min -35 [get_ports rb_req_i*]
 set_output_delay {*}$outside -max 476 [get_ports rb_rsp_o*]
 set_output_delay {*}$outside -min -45 [get_ports rb_rsp_o*]
 
 # reset and straps
-set_input_delay {*}$outside -max 393 [get_ports {rst_n half_i pipe_i*}]
-set_input_delay {*}$outside -min -45 [get_ports {rst_n half_i pipe_i*}]
+set_input_delay {*}$outside -max 373 [get_ports {rst_n half_i pipe_i*}]
+set_input_delay {*}$outside -min -35 [get_ports {rst_n half_i pipe_i*}]
 
 # scan
 # Every chain ends on a lockup latch, so scan_out changes half a period after the edge and a scan_in
 # fed by another partition holds for at least that long less the clock allowance.
 set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min -45 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min -35 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$outside -min 300 [get_ports scan_in*]
 set_output_delay {*}$outside -max 200 [get_ports scan_out*]
