@@ -116,8 +116,8 @@ The top's stations need no hold cells on these links: an input that a station dr
 the station's clock-to-output (20 ps at FF) of it, and the partitions keep the rest.
 The scan chains end on lockup latches, so a ``scan_in`` must not change until 300 ps after the edge,
 which a partition's ``scan_out`` meets by half a period. rep0's ``scan_in`` comes from the block's
-own scan ports, and the top must meet the same 300 ps there. The partitions' abstracts carry these
-constraints as pin timing.
+own scan ports, and the top must meet the same 300 ps there. The top times its own side against the
+partitions' abstracts, which carry each pin's setup, hold and clock-to-output as built.
 
 ``lk_hold`` high in cycle c means that keys presented in cycle c+2 are not looked up. The key source
 should register ``lk_hold`` and skip that cycle. A key presented in a held cycle anyway is answered
