@@ -67,58 +67,63 @@ than planned; no logic was added to reach a size.
 
 ## Status
 
-Not signed off. `make signoff` ran to its end in a clean clone at bcf1c36 in 3 h 46 min on 14
-threads (2026-12-26; build/signoff/summary.txt: 9 steps pass, 5 fail, each fail listed below). Every
-level is routed to GDS, and `signoff run` has run at every level in both modes and all corners:
+Not signed off. The last full `make signoff` ran in a clean clone at bcf1c36 (2026-12-26, 3 h 46 min
+on 14 threads; 9 steps pass, 5 fail), and the table above gives its figures. At that run
+fdb_replica and fdb_central read SIGNOFF OPEN and fdb_top SIGNOFF FAIL, and OPEN with its pending
+rows brought up to date (runs/fdb_partitions_routed.rst "Fourth pass", runs/fdb_top_routed.rst
+"Second routed top").
 
-- fdb_replica: SIGNOFF OPEN: every miss is pending (input-port hold -17.7 ps, setup -3.1 ps on one
-  endpoint); 25 checks pass, equivalence and gate-level simulation among them.
-- fdb_central: SIGNOFF OPEN: every miss is pending (input-port hold -11.8 ps, setup -7.4 ps on one
-  endpoint); 25 checks pass.
-- fdb_top: SIGNOFF FAIL in make signoff, on misses with no pending row (the crossing and the
-  shorts below) and on first-pass rows under which nothing fails any more (capacitance, output hold,
-  pulse width, SS hold, V6 spacing). With the pending rows brought up to date, the run again on the
-  same layout reads SIGNOFF OPEN (20 checks pass). Open: slack, electrical (data slew), clocks
-  (port skew, clock slew), routing and LVS (4 shorts), crossings, IR ('tool:'), levels. DRC, bench,
-  gate-level simulation, equivalence, coverage, mutants, power and SDC pass.
+Since that run, and not yet rebuilt in one `make signoff`:
 
-The command's top-level IR figure counts the partitions as one current sink on their M6 supply
-pins, led along those 0.288 um pins to one node on each; with the pins given no resistance the same
-analysis reads 0.31% in place of 3.93% (second pass's floorplan). Its two rows are pending with a
-reason that starts with "tool:", and scripts/ir_top.tcl stands in: the top's grid from the bumps to
-the partition pins, each partition drawing its own run's power, the pins without resistance. It
-reads 1.35% (VDD) and 0.89% (VSS) in make signoff at bcf1c36, against the top's 2% share, and fails
-with one bump's feed points alone (`make -f scripts/timing.mk ir-top ir-top-fails`, both in make
-signoff).
+- RTL after freeze, with its tests: the ring node address holds a three-bit ``slice_number`` strap
+  (review row R5, test=ring at slice 5 with frames for the other slices), ``lk_hold`` has a port
+  register of its own, refresh takes one slot period in eight when other records fill them, which
+  bounds the repair of a replica upset at 22,528 slot periods (R6, test=flush prints 165 under
+  load), every counter keeps an event that meets its clearing write, and the interface states which
+  of two bad hop entries a command rewrites (runs/fdb_rtl_batch.rst, runs/fdb_rtl_central_batch.rst).
+  A review pass of the changed documents found eight faults (doc/design_review.rst, R8 to R15):
+  R12 and R15 are closed, the rest are open with their proposed fixes.
+- Testbench: the reset cases of the requirements (doc/interface.rst, Reset tests) and checks that
+  catch surviving mutants (runs/fdb_central_mutants.rst; engine 29 of 30, replica 28 of 30).
+- Partitions: budgets derived per link from the routed top's wires, port registers and buffers at
+  their pins, lockup latches at the chain ends (runs/fdb_partitions_budgets.rst). At global route the
+  replica reads -3.1 ps and the engine -3.5 ps, with hold buffers at 9.56% and 3.33% of cell area
+  (10.93% and 5.15% at bcf1c36).
+- Top, third pass, tried on bcf1c36's partitions (runs/fdb_top_routed.rst, "Third pass" and "Third
+  routed top"): the stations are placed by script on their channel routes, no cell stands under the
+  grid's via stacks, every station has a clock root of its own and the H-tree's branches are placed
+  by estimated delay. The detailed router ends clean after 7 iterations (5 markers at bcf1c36), and
+  `signoff run` on that top passes routing, crossings, port skew, output setup, shift setup and
+  the grid. Its misses: setup -186.9 ps at SS on the learn links into the engine (the old
+  partition budgets), ``half`` -21.5 ps at TT, one scan link's hold -14.8 ps at FF, clock slew at
+  160 pins (the replicas' register bus stations, spread by the placer), data slew at 66 pins, and
+  LVS's well check on 1,261 n-wells cut off by the keep-outs, which the fill stage now takes away
+  before the fillers go in. Its clock report: tap spread 11.4 ps (met), skew 128.3 ps, the
+  partitions' means 40.2 ps apart (the engine's own tree is shorter), stations up to 45.6 ps off.
+- The route ECO runs as the last step of the top's detailed route stage.
+- Hand-off: `make views` writes stand-alone SDCs with the resolved I/O clock latencies, the budgets
+  as SDC, SPEF per corner and the H-tree script, and checks every view (doc/integration.rst,
+  Hand-off views). It was tried on bcf1c36's build, not yet run end to end.
+- The bump feed points for sign-off's IR run were written again from the current floorplan (the
+  committed file was from an earlier die width).
 
-Flat timing, the clock report, the IR sum, the hold-buffer and SLVT script, the scan-link proof and
-the scan shift simulation ran in the same make signoff. The scan links between partitions have a
-setup-only false path in functional mode, proved by tests/scan_links.
+The scan links between partitions have a setup-only false path in functional mode, proved by
+tests/scan_links.
 
 Open, with their causes in the run records:
-- the top's routing: the detailed router ends its 20 iterations with 4 shorts to the grid's via
-  stacks and 1 spacing marker, in the west middle channel's pin field where rep0's and rep1's
-  south-edge pins face each other (1 h 28 min on 14 threads; 307 markers after 3 h 45 min before
-  the replica's pins spread over 140 um). A route ECO trial (flow/fdb_top/route_eco.tcl, not in
-  the flow) clears four in 20 iterations; the one left is a clock buffer's pin on a VSS via stack;
-- the top's setup: -294.9 ps at SS, the key ports of pipes 2 and 3 into their west key stations,
-  which placement puts far from the ports; the same nets give the 172 slew misses. Five ways of
-  placing the stations were tried, none is kept (runs/fdb_top_routed.rst);
-- flat timing: the learn links from the replicas into the engine (-389.1 ps) and the update bus
-  into rep0 and rep1 (-288.8 ps), which have no top station;
-- the top's clock: skew 156.0 ps against 100, tap spread 26.6 ps against 20 at SS, the station
-  trees up to 55.2 ps from their partition's mean, and the pipe 3 east result station's port skew
-  and hold (-27.2 ps at FF);
-- the top's crossings: the ring node's reset crossing, fixed in the RTL at fec92d7; the crossings
-  check passes on a top built with it without detailed routing, not yet on a routed one;
-- input-port hold in each partition: the port registers are clocked up to 30 ps from the budget's
-  reference register, so no delay cell fits between the hold and setup limits;
-- the replica's hold buffers at 10.93% of its cell area;
-- the IR figure of the top against its 2% share (the command's figure is a 'tool:' row);
-- a counter event in the cycle of its clearing write is tested for the replica's counters only
-  (test=ring). The documents give no cycle, counted from the ports, for an event or a write of the
-  central engine's or the ring node's counters, so the testbench cannot place the two in one cycle
-  there, and no port input makes a replica count RECORD_ERRORS.
+- one full `make signoff` with all of the above;
+- the learn links and the update bus between the partitions, in flat timing -401.0 ps at SS on the
+  third routed top with the old partition budgets; the new budgets are not yet under a top;
+- the engine's own tree is shorter than a replica's, so the partitions' means are 40.2 ps apart and
+  the skew across the hierarchy 128.3 ps; it should be built to the replicas' insertion;
+- the replicas' register bus stations need compact places away from the east middle channel's mouth
+  (clock slew, station offsets);
+- synthesis merges each pair of the engine's update port registers (``upd_west_o[k]`` and
+  ``upd_east_o[k]`` carry one bit), so one pin of each bit is served from the far side of the strip
+  (runs/fdb_partitions_budgets.rst);
+- review rows R8 to R11, R13 and R14 (doc/design_review.rst), and the counter rule tested for the
+  replica's counters only: the documents give no port cycle for an event or a write of the engine's
+  or the ring node's counters, and no port input makes a replica count RECORD_ERRORS.
 
 RTL freeze: the RTL is frozen at d700caf, the last RTL change (the top threads scan chains 0 to 3
 through the partitions). From then on an RTL change needs a reason from a report, a review or a
