@@ -118,6 +118,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # (flow/fdb_top/route_eco_stage.tcl); with no marker left the stage does nothing.
 export POST_DETAIL_ROUTE_TCL = $(FDB_TOP_DIR)/route_eco_stage.tcl
 export FDB_ECO_ROUNDS ?= 2
+export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/fill_keepouts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
 # must go round the central strip, so the top skips it. The repair on a first global route of its

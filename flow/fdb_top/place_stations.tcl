@@ -83,8 +83,8 @@ foreach inst [$block getInsts] {
     lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set blockages 0
+set ::fdb_keepout_boxes {}
 foreach keepout $keepouts {
   lassign $keepout x0 y0 x1 y1
   set inside {}
@@ -114,10 +114,13 @@ foreach keepout $keepouts {
   }
   foreach piece $pieces {
     odb::dbBlockage_create $block {*}$piece
+    lappend ::fdb_keepout_boxes $piece
     incr blockages
   }
 }
 puts "place_stations: [llength $keepouts] via-stack keep-outs in $blockages blockages, [llength $taps] taps"
+# Kept on the block, so that the fill stage can take the keep-outs away again (fill_keepouts.tcl)
+odb::dbStringProperty_create $block fdb_keepouts $::fdb_keepout_boxes
 
 # Station boxes, inside the channels
 set west [list $core_x0 $core_y0 [expr {$rep0_x0 - $margin}] $core_y1]
