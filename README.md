@@ -96,9 +96,9 @@ Since that run, and not yet rebuilt in one `make signoff`:
   `signoff run` on that top passes routing, crossings, port skew, output setup, shift setup and
   the grid. Its misses: setup -186.9 ps at SS on the learn links into the engine (the old
   partition budgets), ``half`` -21.5 ps at TT, one scan link's hold -14.8 ps at FF, clock slew at
-  160 pins (the replicas' register bus stations, spread by the placer), data slew at 66 pins, and
-  LVS's well check on 1,261 n-wells cut off by the keep-outs, which the fill stage now takes away
-  before the fillers go in. Its clock report: tap spread 11.4 ps (met), skew 128.3 ps, the
+  160 pins (the replicas' register bus stations, spread by the placer), data slew at 66 pins. DRC
+  passes; LVS passes once the fill stage takes the keep-outs away before the fillers go in (with
+  them, 1,261 n-well pieces had no tap). Its clock report: tap spread 11.4 ps (met), skew 128.3 ps, the
   partitions' means 40.2 ps apart (the engine's own tree is shorter), stations up to 45.6 ps off.
 - The route ECO runs as the last step of the top's detailed route stage.
 - Hand-off: `make views` writes stand-alone SDCs with the resolved I/O clock latencies, the budgets
