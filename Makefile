@@ -2,7 +2,7 @@
 
 NUM_CORES ?= 4
 
-.PHONY: test model place early cases signoff views partition-views clean
+.PHONY: test model place early cases signoff views partition-views eco clean
 
 # the landing checks, as CI runs them
 test:
@@ -38,6 +38,10 @@ signoff: partition-views
 
 early:
 	$(MAKE) -C flow replica-early central-early top-early NUM_CORES=$(NUM_CORES)
+
+# an ECO on its level's frozen routed database, through its own sign-off run (eco/README.rst)
+eco:
+	$(MAKE) -f eco/Makefile all ECO=$(ECO) $(if $(LEVEL),LEVEL=$(LEVEL)) NUM_CORES=$(NUM_CORES)
 
 clean:
 	rm -rf build/*
