@@ -93,14 +93,16 @@ Since that run, and not yet rebuilt in one `make signoff`:
   routed top"): the stations are placed by script on their channel routes, no cell stands under the
   grid's via stacks, every station has a clock root of its own and the H-tree's branches are placed
   by estimated delay. The detailed router ends clean after 7 iterations (5 markers at bcf1c36), and
-  `signoff run` on that top passes routing, crossings, port skew, output setup, shift setup and
-  the grid. Its misses: setup -186.9 ps at SS on the learn links into the engine (the old
-  partition budgets), ``half`` -21.5 ps at TT, one scan link's hold -14.8 ps at FF, clock slew at
-  160 pins (the replicas' register bus stations, spread by the placer), data slew at 66 pins. DRC
-  passes; LVS passes once the fill stage takes the keep-outs away before the fillers go in (with
-  them, 1,261 n-well pieces had no tap). Its clock report: tap spread 11.4 ps (met), skew 128.3 ps, the
+  `signoff run` on that top passes routing, crossings, port skew, output setup, shift setup and the
+  grid. Its misses: setup -186.9 ps at SS on the learn links into the engine (the old partition
+  budgets), ``half`` -21.5 ps at TT, one scan link's hold -14.8 ps at FF, clock slew at 160 pins
+  (the replicas' register bus stations, spread by the placer), data slew at 66 pins. DRC passes; LVS
+  passes once the fill stage takes the keep-outs away before the fillers go in (with them, 1,261
+  n-well pieces had no tap). Its clock report: tap spread 11.4 ps (met), skew 128.3 ps, the
   partitions' means 40.2 ps apart (the engine's own tree is shorter), stations up to 45.6 ps off.
-- The route ECO runs as the last step of the top's detailed route stage.
+- The route ECO runs as the last step of the top's detailed route stage, and eco/README.rst writes
+  down how an ECO on a frozen database is kept apart from the released design (`make eco`, with an
+  example hold fix on the replica of bcf1c36, not yet run to its sign-off verdict).
 - Hand-off: `make views` writes stand-alone SDCs with the resolved I/O clock latencies, the budgets
   as SDC, SPEF per corner and the H-tree script, and checks every view (doc/integration.rst,
   Hand-off views). It was tried on bcf1c36's build, not yet run end to end.
@@ -159,6 +161,7 @@ rumur. Nothing else is fetched.
 | `make cases` | the test vectors in tests/cases from the reference model |
 | `make -C tests/views` | the bad views that the hand-off checks must refuse, on copies of the last build/views/; `make -C tests/views port-timing` compares every port's slack under the hand-off SDCs with the flow's |
 | `make -f scripts/timing.mk ir-sinks` | where the top grid's V6 vias land on each partition's supply pins against where sign-off's IR run puts the partition's sink (also in make signoff) |
+| `make eco ECO=NAME` | an ECO on its level's frozen routed database, with its own sign-off run (eco/README.rst) |
 | `make -C flow top-route-eco` | the route ECO again on a routed top, outside the detailed route stage that already runs it |
 | `make -C tests/scan_links` | the proof obligations of the top's scan-link exception on the partitions' final netlists, and the two bad inputs that it must refuse |
 
