@@ -63,10 +63,13 @@ which can also be run one at a time (``make -f eco/Makefile src ECO=NAME``):
 #. ``signoff``: ``signoff run eco/NAME/signoff.toml`` into ``build/eco/NAME/signoff``.
 
 An ECO script follows the usual round: read the database and sign-off's parasitics of each corner,
-take out the fill where the change goes, ``global_route -start_incremental``, the edit,
+take out the fill, ``global_route -start_incremental``, the edit,
 ``detailed_placement`` with every unchanged cell LOCKED, ``odb::dbWire_destroy`` on each touched
 net, ``global_route -end_incremental``, ``detailed_route`` with the flow's iteration limit, fill and
 ``global_connect``. It writes ``6_1_fill.odb``, which the final report turns into ``6_final.odb``.
+Even for two nets, the router's first three passes sweep the whole block. On the replica with
+three threads, pin access took 7.5 minutes and the passes 35, 32 and 16 minutes, and the first
+pass left 228 violations that the third and fourth cleared, so an ECO there takes about two hours.
 
 Note that ``files.synth`` is the frozen synthesized netlist. A patch that changes function needs a
 netlist synthesized from the patched copy and its cones copied into the database, which this

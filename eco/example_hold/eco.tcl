@@ -26,27 +26,14 @@ proc endpoint_slack {pin delay corner} {
 puts "eco: before, $endpoint hold [endpoint_slack $endpoint min fast] ps (fast),\
   setup [endpoint_slack $endpoint max slow] ps (slow)"
 
-# Fill is taken out only within 5 um of the register, so the new cell can land nowhere else and
-# the rest of the fill stays as it was.
-set register [$block findInst [lindex [split $endpoint /] 0]]
-lassign [$register getLocation] x y
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {5 * $dbu}]
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "eco: $removed fill cells removed beside [$register getName]"
+# The fill goes before routing and comes back after it, in the flow's own order.
+remove_fillers
 
 # delay cell at the register's D pin
 global_route -start_incremental
+set register [$block findInst [lindex [split $endpoint /] 0]]
+lassign [$register getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
 # insert_buffer appends a number to the names that it is given.
 set added [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $endpoint] \
   -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
