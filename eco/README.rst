@@ -40,7 +40,9 @@ default name would be the file's, and ``[vars] eco = "build/eco/NAME"`` for its 
 - the ECO's own targets as ``[[goal]]`` entries, such as the slack that it must reach and the
   ``cells_added`` and ``cells_moved`` figures of the frozen check.
 
-Its open misses go in signoff/pending under ``eco_NAME``, like those of any level.
+Its open misses go in signoff/pending under ``eco_NAME``, like those of any level. The check
+``record`` fails until runs/signoff.csv has rows for ``eco_NAME``, which only a run with
+``--record`` writes.
 
 Running an ECO
 --------------
