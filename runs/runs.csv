@@ -49,3 +49,4 @@ fdb_top_grt5_stations_e,fdb_top,5_1_grt,,,,not ended,,,runs/fdb_top_routed.rst,f
 fdb_top_grt5_stations_f,fdb_top,5_1_grt,-0.1245,-2.528,-0.0078,0,,,runs/fdb_top_routed.rst,feaebeb
 fdb_top_grt5_stations_g,fdb_top,5_1_grt,,,,not ended,,,runs/fdb_top_routed.rst,da6cb3b
 fdb_top_routed3_trial,fdb_top,6_final,-0.1869,-8.768,-0.0148,0,0,1451.8,runs/fdb_top_routed.rst,feaebeb
+eco_example_hold,fdb_replica,6_final,-0.0030,,-0.0165,0,0,,runs/eco_example.rst,8656392

@@ -102,7 +102,9 @@ Since that run, and not yet rebuilt in one `make signoff`:
   partitions' means 40.2 ps apart (the engine's own tree is shorter), stations up to 45.6 ps off.
 - The route ECO runs as the last step of the top's detailed route stage, and eco/README.rst writes
   down how an ECO on a frozen database is kept apart from the released design (`make eco`, with an
-  example hold fix on the replica of bcf1c36, not yet run to its sign-off verdict).
+  example hold fix on the replica of bcf1c36: one delay cell takes its slot register from -17.7 to
+  +8.7 ps of hold, but the router rewired 155 nets and three ports that met hold by under 0.2 ps now
+  miss, so its own sign-off run reads FAIL (runs/eco_example.rst)).
 - Hand-off: `make views` writes stand-alone SDCs with the resolved I/O clock latencies, the budgets
   as SDC, SPEF per corner and the H-tree script, and checks every view (doc/integration.rst,
   Hand-off views). It was tried on bcf1c36's build, not yet run end to end.
