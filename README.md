@@ -86,10 +86,11 @@ Since that run, and not yet rebuilt in one `make signoff`:
 - Testbench: the reset cases of the requirements (doc/interface.rst, Reset tests) and checks that
   catch surviving mutants (runs/fdb_central_mutants.rst; engine 29 of 30, replica 28 of 30).
 - Partitions: budgets derived per link from the routed top's wires, port registers and buffers at
-  their pins, lockup latches at the chain ends (runs/fdb_partitions_budgets.rst). At global route the
+  their pins, lockup latches at the chain ends (runs/fdb_partitions_budgets.rst, flow of 2caa7bc). At global route the
   replica reads -3.1 ps and the engine -3.5 ps, with hold buffers at 9.56% and 3.33% of cell area
   (10.93% and 5.15% at bcf1c36).
-- Top, third pass, tried on bcf1c36's partitions (runs/fdb_top_routed.rst, "Third pass" and "Third
+- Top, third pass, tried on bcf1c36's partitions with the top's flow of feaebeb and the RTL of c330200
+  (runs/fdb_top_routed.rst, "Third pass" and "Third
   routed top"): the stations are placed by script on their channel routes, no cell stands under the
   grid's via stacks, every station has a clock root of its own and the H-tree's branches are placed
   by estimated delay. The detailed router ends clean after 7 iterations (5 markers at bcf1c36), and
