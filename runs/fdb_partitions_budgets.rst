@@ -110,5 +110,16 @@ Before and after
 Not checked
 -----------
 
-Detailed routing and sign-off of both partitions were still running when this record was first
-written.
+Neither partition reached sign-off in this run. The engine's detailed route was stopped twice by the
+machine's out-of-memory killer (13.3 and 12.1 GB on three threads, beside other jobs), and the
+replica's first detailed route ran into the flow's three-hour limit in its sixth iteration with 5
+markers left, after the first iteration alone had taken 55 minutes on three shared threads. A second
+replica route on six threads was still running when this record was written. So there are no
+extracted figures yet: setup and hold at SS and FF, port skew, the hold-buffer share on the final
+layout (it rose 0.3 points from the clock tree to the final layout at bcf1c36), tests/scan_shift
+and tests/scan_links on the new netlists, the lockup latches in gate-level simulation and
+equivalence, and flat timing with a rebuilt top. The engine's early sign-off (``--early``) was not
+run on the new constraints either, only the replica's, which passed its 20 SDC items.
+
+The figures at the clock tree come from our own openroad session with placement parasitics at
+each corner alone, so they differ from the flow's, which loads both corners.

@@ -42,3 +42,5 @@ fdb_central_routed4,fdb_central,6_final,-0.0074,-0.0074,-0.0118,0,0,4263.3,runs/
 fdb_top_route5,fdb_top,5_2_route,,,,0,5,,runs/fdb_top_routed.rst,bcf1c36
 fdb_top_routed2,fdb_top,6_final,-0.2949,-19.55,-0.0272,0,5,1324.9,runs/fdb_top_routed.rst,bcf1c36
 fdb_top_route5_eco,fdb_top,5_2_route,,,,0,1,,runs/fdb_top_routed.rst,5e0ea79
+fdb_replica_budgets_grt,fdb_replica,5_1_grt,-0.0031,,,0,,3228.5,runs/fdb_partitions_budgets.rst,014221e
+fdb_central_budgets_grt,fdb_central,5_1_grt,-0.0035,,,0,,4439.8,runs/fdb_partitions_budgets.rst,014221e
