@@ -78,11 +78,11 @@ the load that the partition assumes:
      - 423 to the station's D pin
    * - replica ``lrn_o``
      -
-     - 70, 210
+     - 70, 215
      - 45
      - 160
    * - engine ``lrn0_i`` to ``lrn3_i``
-     - 15, 423
+     - 15, 428
      -
      -
      - 160

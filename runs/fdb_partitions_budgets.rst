@@ -1,10 +1,11 @@
 Partition budgets per link, port registers at their pins, lockup latches
 ========================================================================
 
-Both partitions were rebuilt from synthesis to GDS with the flow of this change (``make -C flow
-replica-final central-final``, NUM_CORES=3 each, side by side), judged at the clock tree and at
-global route, and signed off with ``signoff run signoff/fdb_replica.toml -j 3`` and the same for
-the engine. The figures before are make signoff at bcf1c36 (runs/fdb_partitions_routed.rst,
+Both partitions were rebuilt with the flow of this change (``make -C flow replica-grt
+central-grt``, NUM_CORES=3 each, side by side) and judged at the clock tree and at global route.
+The replica was then routed (``make -C flow replica-final NUM_CORES=6``) and signed off with
+``signoff run signoff/fdb_replica.toml -j 3``. The engine did not get through detailed routing (see
+Not checked). The figures before are make signoff at bcf1c36 (runs/fdb_partitions_routed.rst,
 runs/fdb_top_routed.rst).
 
 Cause
@@ -49,7 +50,7 @@ Reports
 -------
 
 At global route (the flow's own figure, global-route parasitics, both corners loaded) the replica
-closes at -3.1 ps and the engine at -3.5 ps, against +0.5 and +2.2 ps at bcf1c36. The misses are
+closed at -3.1 ps and the engine at -3.5 ps, against +0.5 and +2.2 ps at bcf1c36. The misses were
 single ports: in the replica the update port's registers with their two hold cells
 (``upd_i[129]`` to ``slot``: 135 ps and 106 ps of HB4xp67 at SS for -35 ps at FF), in the engine
 ``upd_west_o[41]``. Synthesis merged each pair of update port registers (``upd_west_o[k]`` and
@@ -61,14 +62,75 @@ from the far side of the strip, 80 um away::
   upd_i*         setup    -32.3  upd_i[129] -> slot$_SDFF_PN0_/D                  (replica, clock tree, SS)
   lrn_o*         hold      56.2  lrn_o[1]$_SDFF_PN0_/QN -> lrn_o[1]                (replica, clock tree, FF)
 
-The learn inputs carry no hold cell now and keep 91 to 112 ps of setup slack in the engine at the
-clock tree, where the same inputs had -55 to -58 ps with two hold cells each on a first run at
--25 ps. The replica's learn outputs hold 56 ps beyond their -20 ps at FF on their own path, which is
-what let the output keep -60 ps and the input +15 ps.
+The engine's learn inputs carry no hold cell now and kept 91 to 112 ps of setup slack at the clock
+tree, where a first run at -25 ps had two hold cells each and -55 to -58 ps. The replica's learn
+outputs held 56 ps beyond -20 ps at FF on their own path, which is what let the output keep -60 ps
+and the input +15 ps.
 
-Port registers stand a median of 18 um (replica) and 15 um (engine) from their pins, against 22 and
-48 um at bcf1c36 (5_1_grt.odb). What is left is the macro columns between pins and logic (the
-replica's key pins sit behind two columns, 45 um) and the engine's merged update registers.
+The replica's detailed route ended with 0 violations (20 iterations at most; 8 markers from the
+fifth to the sixth). Its first sign-off run read::
+
+  FAIL  slack        35 of 39 items passed
+        fail output_setup/func/SS: -0.003103 ns (at least 0), lrn_o[34]$_SDFF_PN0_/QN to lrn_o[34]
+        fail pending/hold/func/FF: nothing fails under the pending row fdb_replica:slack:hold/func/FF: remove the row
+  FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 1.031 % (at most 1), 7.22 mV at fdb_sram_clkbuf_9 (130.572, 40.77)
+  PASS  drc, lvs, equiv, gatesim, structure, crossings, clocks, electrical, sdc, mutants, coverage
+
+The learn output needed 213.1 ps against its 210 ps share, so the learn link was split 215 ps for
+the replica and 348 ps for the engine, whose learn inputs had over 90 ps to spare. The second run,
+on the same layout, reads:
+
+SECOND
+
+The VDD drop is local. The worst instances sit on one short row at y = 40.77 um, x = 129 to 131 um,
+in the gap between two macros of the east column, where the rails are fed from one side. Two
+``res_o`` port buffers (``output5393``, ``output5397``) landed there from their east-edge pins and
+now drive the 40 fF of the top's wire. At bcf1c36 the same spot held an HB3xp67 into 2 fF and read
+0.622%, with the same total power (81.8 mW) and the same average drop (0.29 mV). Placing port
+buffers past the macro, as the registers are, should cure it; it is pending.
+
+No delay cell stands at a scan port now: each ``scan_in`` reaches its first SI through its BUFx2
+alone, and each ``scan_out`` buffer is fed straight from its latch. scan_links passes on the new
+final netlist. The scan shift simulation fails on the stream at the
+end of every chain::
+
+  MISMATCH stream chain 0 shift 969 scan_out 1 expected 0
+  SCAN_SHIFT FAIL shifts 1002 checks 128076 mismatches 70
+
+Every flop state matches. The bench samples ``scan_out`` in the same time step as the falling
+clock edge, before the lockup latch that opens on that edge has passed the bit on. A copy of
+scripts/scan_shift.py that samples one time unit later (not committed) passes the same netlist
+(``SCAN_SHIFT PASS shifts 1002 checks 128076 mismatches 0``). The bench is not ours to change
+here; it must sample after the latch (or before the next rising edge) before the latches can stay.
+
+Flat timing with the routed top of bcf1c36, the old engine and the new replica (scripts/flat_timing.tcl
+with the netlists overridden, func mode) gives a first look across the boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing, worst slack
+     - bcf1c36
+     - new replica, old engine and top
+   * - learn links, replicas to engine, SS
+     - -389.1 ps
+     - +65.8 ps
+   * - update bus, engine to rep0 and rep1, SS
+     - -288.8 ps
+     - -443.8 ps
+   * - replicas to the top's result stations, hold, SS
+     - met
+     - -34.4 ps (rep3, 12 endpoints)
+   * - replicas to the top's result stations, hold, FF
+     - -29.5 ps
+     - -64.2 ps (rep3, 20), -13.1 ps (rep2, 8)
+
+The update bus is worse only because the old engine still drives it with HB3xp67 (395 ps into the
+top's wire), and the replica's new input hold cell takes 469 ps behind that edge; it needs the new
+engine. The result stations' misses are the top's clock: the pipe 3 east result station is clocked
+190 ps after rep3's port registers at SS (``max_length1179`` and a 141 ps leaf buffer), far outside
+the 53 ps allowance, and the replica's faster outputs no longer hide it.
 
 Before and after
 ----------------
@@ -76,50 +138,68 @@ Before and after
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - fdb_replica, bcf1c36
-     - fdb_replica, now
-     - fdb_central, bcf1c36
-     - fdb_central, now
-   * - setup at global route (flow)
-     - +0.5 ps
-     - -3.1 ps
-     - +2.2 ps
-     - -3.5 ps
-   * - hold buffers at global route (scripts/check_targets.tcl)
-     - 10.93%
-     - 9.56%
-     - 5.15%
-     - 3.33%
-   * - SLVT at global route
+   * - Figure (fdb_replica, sign-off)
+     - bcf1c36
+     - now
+   * - verdict
+     - OPEN
+     - VERDICT
+   * - setup, SS (worst of all checks)
+     - -3.1 ps, upd_i[20]
+     - SETUP
+   * - hold, FF
+     - -17.7 ps, 56 input ports
+     - +12.3 ps (entry_word[25] to an SRAM pin; no port among the worst)
+   * - learn output to the pin, SS
+     - 532 ps (hold cell 135, HB3xp67 293)
+     - 213 ps
+   * - hold buffers (scripts/check_targets.tcl)
+     - 10.93%, 3,480 cells
+     - 9.56%, 3,024 cells
+   * - SLVT share
      - 8.31%
      - 8.70%
-     - 11.03%
-     - 11.73%
-   * - port buffers
-     - 351 HB3xp67
-     - BUFx2 in, BUFx4 to BUFx10 out
-     - 611 HB3xp67
-     - BUFx2 in, BUFx4 to BUFx12f out
+   * - placed cells, cell area
+     - 18,288, 3,159 um2
+     - 18,376, 3,185 um2
+   * - wire length
+     - 185,580 um
+     - 194,780 um
    * - port registers from their pins, median
      - 22 um
-     - 18 um
+     - 18 um (the west key pins sit behind two macro columns)
+   * - IR drop, VDD
+     - 0.622%
+     - 1.031% (one row, see above)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (fdb_central, global route)
+     - bcf1c36
+     - now
+   * - setup at global route (flow)
+     - +2.2 ps
+     - -3.5 ps (upd_west_o[41], merged register)
+   * - hold buffers
+     - 5.15%
+     - 3.33%
+   * - SLVT share
+     - 11.03%
+     - 11.73%
+   * - port registers from their pins, median
      - 48 um
      - 15 um
 
 Not checked
 -----------
 
-Neither partition reached sign-off in this run. The engine's detailed route was stopped twice by the
-machine's out-of-memory killer (13.3 and 12.1 GB on three threads, beside other jobs), and the
-replica's first detailed route ran into the flow's three-hour limit in its sixth iteration with 5
-markers left, after the first iteration alone had taken 55 minutes on three shared threads. A second
-replica route on six threads was still running when this record was written. So there are no
-extracted figures yet: setup and hold at SS and FF, port skew, the hold-buffer share on the final
-layout (it rose 0.3 points from the clock tree to the final layout at bcf1c36), tests/scan_shift
-and tests/scan_links on the new netlists, the lockup latches in gate-level simulation and
-equivalence, and flat timing with a rebuilt top. The engine's early sign-off (``--early``) was not
-run on the new constraints either, only the replica's, which passed its 20 SDC items.
-
-The figures at the clock tree come from our own openroad session with placement parasitics at
-each corner alone, so they differ from the flow's, which loads both corners.
+The engine has no routed layout with this flow. Its detailed route was stopped twice by the
+machine's out-of-memory killer (13.3 and 12.1 GB on three threads, beside other jobs), and a first
+replica route ran into the flow's three-hour limit in its sixth iteration on three shared threads;
+the second replica route, on six threads, took 1 h 45 min. So the engine's sign-off, its hold-buffer
+share and port skew on a final layout, and its pending rows (still those of bcf1c36) are unchecked;
+only its early sign-off on the global-routed database ran, and its 20 SDC items pass. Flat timing
+with a rebuilt top and both new partitions was not run, and the top's scan shift with the latches
+was not run. The figures at the clock tree come from our own openroad session with placement
+parasitics at each corner alone, so they differ from the flow's, which loads both corners.

@@ -33,7 +33,7 @@ input_ns = [-0.035, 0.373]
 
 [[timing.port]]
 name = ["lrn0_i*", "lrn1_i*", "lrn2_i*", "lrn3_i*"]
-input_ns = [0.015, 0.423]
+input_ns = [0.015, 0.428]
 
 [[timing.port]]
 name = ["lrn_credit_o*"]

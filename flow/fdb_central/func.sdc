@@ -40,7 +40,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # learn links from the replicas, credits back
-set_input_delay {*}$outside -max 423 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
+set_input_delay {*}$outside -max 428 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
 set_input_delay {*}$outside -min 15 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
 set_output_delay {*}$outside -max 576 [get_ports lrn_credit_o*]
 set_output_delay {*}$outside -min -60 [get_ports lrn_credit_o*]

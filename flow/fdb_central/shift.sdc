@@ -42,7 +42,7 @@ set_input_delay {*}$outside -max 400 [get_ports test_mode]
 set_input_delay {*}$outside -min -35 [get_ports test_mode]
 
 # functional ports, which still reach flops through their D pins and the SRAMs
-set_input_delay {*}$outside -max 423 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
+set_input_delay {*}$outside -max 428 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
 set_input_delay {*}$outside -min 15 [get_ports {lrn0_i* lrn1_i* lrn2_i* lrn3_i*}]
 set_input_delay {*}$outside -max 373 [get_ports {rb_req_i* rst_n}]
 set_input_delay {*}$outside -min -35 [get_ports {rb_req_i* rst_n}]
