@@ -81,7 +81,18 @@ The learn output needed 213.1 ps against its 210 ps share, so the learn link was
 the replica and 348 ps for the engine, whose learn inputs had over 90 ps to spare. The second run,
 on the same layout, reads:
 
-SECOND
+::
+
+  PASS  slack        36 of 36 items passed
+  OPEN  ir           1 of 2 items passed
+  OPEN  record       17 of 19 items passed   (hold_slack_ns and wire_length_um moved)
+  SIGNOFF OPEN fdb_replica (not signed off): 26 passed; open: ir, record
+
+The worst setup is now +4.5 ps inside the learn filter, and the tightest port path +0.07 ps, the
+lockup latch into ``scan_out[2]`` in functional mode, which the top does not time (its 200 ps
+budget only keeps the path timed). The worst hold at FF is +12.3 ps, an SRAM write-data pin; the
+learn outputs hold their -60 ps with 16.1 ps to spare and no hold cell. Port skew is 23.0 ps
+(limit 40).
 
 The VDD drop is local. The worst instances sit on one short row at y = 40.77 um, x = 129 to 131 um,
 in the gap between two macros of the east column, where the rails are fed from one side. Two
@@ -143,10 +154,10 @@ Before and after
      - now
    * - verdict
      - OPEN
-     - VERDICT
+     - OPEN (IR drop, record figures)
    * - setup, SS (worst of all checks)
      - -3.1 ps, upd_i[20]
-     - SETUP
+     - +0.07 ps, scan_out[2] (output); +4.5 ps inside
    * - hold, FF
      - -17.7 ps, 56 input ports
      - +12.3 ps (entry_word[25] to an SRAM pin; no port among the worst)
@@ -197,7 +208,7 @@ Not checked
 The engine has no routed layout with this flow. Its detailed route was stopped twice by the
 machine's out-of-memory killer (13.3 and 12.1 GB on three threads, beside other jobs), and a first
 replica route ran into the flow's three-hour limit in its sixth iteration on three shared threads;
-the second replica route, on six threads, took 1 h 45 min. So the engine's sign-off, its hold-buffer
+the second replica route, on six threads, took 1 h 33 min. So the engine's sign-off, its hold-buffer
 share and port skew on a final layout, and its pending rows (still those of bcf1c36) are unchecked;
 only its early sign-off on the global-routed database ran, and its 20 SDC items pass. Flat timing
 with a rebuilt top and both new partitions was not run, and the top's scan shift with the latches
