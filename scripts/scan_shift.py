@@ -225,7 +225,9 @@ def write_bench(bench, modules, top, chains, records, clocks, seed):
               f"    for (int shift = 1; shift <= {cycles}; shift++) begin"]
     for chain in sorted(chains):
         lines.append(f"      scan_in[{chain}] = PATTERN_{chain}[shift - 1];")
-    lines += ["      #5 clock = 1;", "      #5 clock = 0;"]
+    # scan_out is sampled one time unit after the falling edge: a chain may end on a lockup latch
+    # that opens on that edge, and passes the bit on only after it.
+    lines += ["      #5 clock = 1;", "      #5 clock = 0;", "      #1;"]
     for chain in sorted(chains):
         lines += [
             f"      if (shift >= LENGTH_{chain}) begin",

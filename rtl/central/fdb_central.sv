@@ -329,14 +329,18 @@ module fdb_central
 
   assign update = {slot_delay_q[2], slot_delay_q[2] && record_valid, record};
 
+  // One register set for each edge, kept apart: merged by synthesis, one flop drove both edges'
+  // pins, so it could stand beside neither and the update bus lost its budget across the engine.
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      upd_west_o <= {1'b1, 129'b0};
-      upd_east_o <= {1'b1, 129'b0};
-    end else begin
-      upd_west_o <= update;
-      upd_east_o <= update;
-    end
+    if (!reset_n) upd_west_o <= {1'b1, 129'b0};
+    else          upd_west_o <= update;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) upd_east_o <= {1'b1, 129'b0};
+    else          upd_east_o <= update;
   end
 
   always_ff @(posedge clk) begin
