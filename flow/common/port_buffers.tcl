@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 proc port_register {buffer} {
   foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || ![$iterm isSignal]} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     foreach other [$net getITerms] {
