@@ -100,6 +100,8 @@ export PRE_CTS_TCL = $(FDB_TOP_DIR)/clock_tree.tcl
 export FDB_HTREE_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export FDB_INSERTION_BUFFER = BUFx4_ASAP7_75t_L
+# clock slew at the sinks, at SS on placement parasitics, against sign-off's 60 ps at TT
+export FDB_CLOCK_SLEW_PS = 50
 export FDB_REPLICA_INSERTION_FILE = $(REPLICA_DIR)/fdb_replica_insertion_ss.txt
 export FDB_CENTRAL_INSERTION_FILE = $(CENTRAL_DIR)/fdb_central_insertion_ss.txt
 export SKIP_CTS_REPAIR_TIMING = 1

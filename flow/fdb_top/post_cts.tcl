@@ -106,6 +106,8 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
   [[[$block findInst $name] findITerm clk] getNet] setDoNotTouch 1
 }
 
+source $::env(FDB_ROOT)/flow/fdb_top/clock_slew.tcl
+
 # Every station below its target takes one delay buffer a round, all stations in the same round,
 # with one estimate of the parasitics for the round. A buffer that overshoots by more than the
 # shortfall it closes comes out again, and that station is done.
