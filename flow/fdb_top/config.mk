@@ -3,6 +3,8 @@
 FDB_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FDB_ROOT := $(abspath $(FDB_TOP_DIR)/../..)
 export FDB_ROOT
+# the partitions' hooks that the top shares find their own files through it
+export FDB_FLOW = $(FDB_ROOT)/flow
 
 export DESIGN_NAME = fdb_top
 export DESIGN_NICKNAME = fdb_top
