@@ -140,3 +140,19 @@ taken for this batch::
 
 Unchecked: coverage and mutants of this RTL (both wait for the two runs), the refresh bound under
 load in RTL, and a counter event in the cycle of its clearing write in the testbench.
+
+Update port registers for each edge
+-----------------------------------
+
+Cause. The engine drives the update bus from two port registers per bit, ``upd_west_o`` for rep0
+and rep1 and ``upd_east_o`` for rep2 and rep3, on opposite edges. Both take the same ``update``
+word, so synthesis merged each pair into one flop. The port register script could then put that
+flop beside one of its two pins only, and the other pin was served across the engine: the engine's
+global-routed database of the per-link budget work read -3.5 ps on ``upd_west_o[79]`` from
+``upd_east_o[79]$_SDFF_PN0_`` (runs/fdb_partitions_budgets.rst).
+
+Change. The two register sets are written as two processes, each marked ``(* keep *)``, as the
+top's reset registers already are. Nothing else changes, and the reference model and documents are
+unaffected. A generic synthesis of the engine (``synth -flatten -noabc``) now keeps 130 flops for
+each edge (``upd_west_o[5]$_DFF_P_`` and ``upd_east_o[5]$_DFF_P_`` are separate cells). The
+engine's slack at its update ports is judged in the next full sign-off run.
