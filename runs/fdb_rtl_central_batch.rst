@@ -153,6 +153,7 @@ global-routed database of the per-link budget work read -3.5 ps on ``upd_west_o[
 
 Change. The two register sets are written as two processes, each marked ``(* keep *)``, as the
 top's reset registers already are. Nothing else changes, and the reference model and documents are
-unaffected. A generic synthesis of the engine (``synth -flatten -noabc``) now keeps 130 flops for
-each edge (``upd_west_o[5]$_DFF_P_`` and ``upd_east_o[5]$_DFF_P_`` are separate cells). The
+unaffected. A generic synthesis of the engine (``synth -flatten -noabc``) now keeps 124 flops for
+each edge (``upd_west_o[5]$_DFF_P_`` and ``upd_east_o[5]$_DFF_P_`` are separate cells). Bits 114
+to 119 are constant zero on both edges and have no flop. The
 engine's slack at its update ports is judged in the next full sign-off run.
