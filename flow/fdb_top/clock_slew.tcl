@@ -70,8 +70,11 @@ proc split_clock_net {net driver} {
   $driver setLocation {*}[sinks_centre $first]
 }
 
-set ::fdb_clock_splits 0
-set repeaters 0
+# sourced again after the station delay rounds, so the names count on
+if {![info exists ::fdb_clock_splits]} {
+  set ::fdb_clock_splits 0
+  set ::fdb_clock_repeaters 0
+}
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set fixed 0
@@ -96,8 +99,8 @@ for {set round 0} {$round < 4} {incr round} {
       lassign [sinks_centre $sinks] sx sy
       insert_buffer -net [get_nets [$net getName]] -buffer_cell [[$driver getMaster] getName] \
         -location [list [expr {($dx + $sx) / 2000.0}] [expr {($dy + $sy) / 2000.0}]] \
-        -buffer_name clock_repeater_$repeaters -net_name clock_repeater_$repeaters
-      incr repeaters
+        -buffer_name clock_repeater_$::fdb_clock_repeaters -net_name clock_repeater_$::fdb_clock_repeaters
+      incr ::fdb_clock_repeaters
     }
     incr fixed
   }
@@ -107,4 +110,5 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 global_connect
-puts "Clock slew: $::fdb_clock_splits nets split, $repeaters repeaters"
+estimate_parasitics -placement
+puts "Clock slew: $::fdb_clock_splits nets split, $::fdb_clock_repeaters repeaters in all"

@@ -131,7 +131,14 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
     if {$station_mean($index) >= $station_target($index) - 5.0} {
       continue
     }
-    set root [[$block findInst station_root_$index] getLocation]
+    # Beside the net's driver, which is a repeater near the registers where the slew step put one,
+    # or beside the register of a single-register station, so that no long wire follows the chain.
+    set station_net [$block findNet clk_station_$index]
+    set root [[net_driver $station_net] getLocation]
+    set loads [lsearch -all -inline -not [lmap iterm [$station_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] == 1} {
+      set root [lrange [[lindex $loads 0] getAvgXY] 1 2]
+    }
     insert_buffer -net [get_nets clk_station_$index] -buffer_cell $::env(FDB_INSERTION_BUFFER) \
       -location [list [expr {[lindex $root 0] / 1000.0}] [expr {[lindex $root 1] / 1000.0}]] \
       -buffer_name station_delay_${index}_$station_added($index) -net_name clk_station_delay_${index}_$station_added($index)
@@ -166,6 +173,9 @@ dict for {index station} $::fdb_station_sinks {
     $index [lindex $station 1] [lindex $station 0] [llength $station_pins($index)] $station_mean($index) $station_target($index) \
     $station_added($index)]
 }
+
+# what the delay buffers left over the slew limit
+source $::env(FDB_ROOT)/flow/fdb_top/clock_slew.tcl
 
 # repair against the built tree
 repair_timing_helper
