@@ -42,7 +42,7 @@
       "+test=spill +seed=3",
       "+test=table_ops +seed=4",
       "+test=full +seed=5",
-      "+test=ring +seed=6 +slice=5",
+      "+test=ring +seed=6 +slice=5 +counter_clear",
       "+test=flush +seed=7",
       "+test=parity +seed=8",
       "+test=held +seed=9",

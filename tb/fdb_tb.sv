@@ -5096,6 +5096,472 @@ module fdb_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // R10 (counter_clear run): every counter of the engine and the ring node is cleared at the edge at
+  // which it counts an event, where the event is kept, and one edge later, where it is lost.
+  //
+  // Engine events are placed by the slot cycle S of upd_west_o, which follows a held top-level
+  // cycle h in h+1. For an operation selected in S+2, LEARN_TAKEN counts at the edge ending S+3
+  // and the other counters at the edge ending S+10, and ERR_INJ bit 2 clears at the edge ending
+  // S+11. A write on the engine's rb_req_i in cycle r acts at the edge ending r+1, and every timed
+  // frame reaches rb_req_i in the cycle that the ring run measured.
+
+  localparam int TAKEN_EDGE = 3;
+  localparam int DECIDE_EDGE = 10;
+  localparam int BUILD_EDGE = 11;
+  localparam int SECOND_DECIDE_EDGE = 19;
+  localparam int FIRST_SLOT = 292;
+  localparam logic [7:0] FULL_BUCKET = 8'd200;
+  localparam logic [7:0] MASTER_BUCKET = 8'd201;
+
+  bit counter_clear_after = 0;
+
+  function automatic bit engine_slot(longint at);
+    return ((at - hold_last_high - 3) % SLOT_PERIOD + SLOT_PERIOD) % SLOT_PERIOD == 0;
+  endfunction
+
+  // the timed ring cycle whose write acts at the given edge, or -1
+  function automatic longint ring_for(longint clear_edge);
+    longint offset;
+    offset = clear_edge - 1 - timing_request;
+    if (offset % 25 != 0) begin
+      return -1;
+    end
+    return timing_ring + 4 * offset / 25;
+  endfunction
+
+  function automatic key_t fresh_key();
+    key_t key;
+    key = random_key();
+    while (bucket_of(key) inside {FULL_BUCKET, MASTER_BUCKET} || tab.exists(key)) begin
+      key = random_key();
+    end
+    return key;
+  endfunction
+
+  // the first timed ring cycle whose write acts at edge S + offset, for a slot S from earliest on
+  task automatic plan_clear(int offset, longint earliest, output longint slot, output longint ring);
+    ring = next_timed_ring();
+    slot = request_cycle(ring) + 1 - offset;
+    while (slot < earliest || !engine_slot(slot)) begin
+      ring += 4;
+      slot = request_cycle(ring) + 1 - offset;
+    end
+  endtask
+
+  // Clears a counter in the given ring cycle and reads it at the next timed one. The read holds the
+  // events from the clear's own edge to the edge ending its request cycle.
+  task automatic timed_clear(string name, logic [15:0] address, longint ring, longint events[$]);
+    logic [31:0] echo;
+    logic [31:0] value;
+    longint clear_edge;
+    longint read_ring;
+    longint read_request;
+    int expected;
+    clear_edge = request_cycle(ring) + 1;
+    timed_access(ring, 1, address, $urandom(), echo);
+    read_ring = next_timed_ring();
+    timed_access(read_ring, 0, address, '0, value);
+    read_request = request_cycle(read_ring);
+    expected = count_in(events, clear_edge, read_request);
+    $display("%s: event at edge %0d, cleared at %0d, read at %0d: %0d, expected %0d", name, events[0],
+             clear_edge, read_request, value, expected);
+    if (value != expected) begin
+      fail($sformatf("%s reads %0d after a clear at edge %0d with an event at edge %0d, expected %0d",
+                     name, value, clear_edge, events[0], expected));
+    end
+  endtask
+
+  // One source lookup on pipe 0 in S-20, which the engine takes in S+2 and decides in S+9.
+  task automatic learn_clear(string name, logic [15:0] address, int edge_offset, int shift, key_t key,
+                             logic [5:0] tag, bit stored);
+    longint slot;
+    longint ring;
+    longint events[$];
+    plan_clear(edge_offset + shift, cycle + 64, slot, ring);
+    if (stored) begin
+      ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+    end
+    schedule_key(0, slot - 20, key, tag);
+    events.push_back(slot + edge_offset);
+    timed_clear(name, address, ring, events);
+  endtask
+
+  // Pipe 1 learns a key in the period before S, and pipe 0 asks for it in S-20, before the record
+  // reaches the replicas. The engine takes the second request in S+2, while the key is in flight.
+  task automatic in_flight_clear(int shift);
+    longint slot;
+    longint ring;
+    longint events[$];
+    key_t key;
+    logic [5:0] tag;
+    key = fresh_key();
+    tag = $urandom_range(63);
+    plan_clear(DECIDE_EDGE + shift, cycle + 96, slot, ring);
+    ref_expect(key, {1'b1, 1'b0, dest_of(1, tag)});
+    schedule_key(1, slot - SLOT_PERIOD - 20, key, tag);
+    schedule_key(0, slot - 20, key, tag);
+    events.push_back(slot + DECIDE_EDGE);
+    timed_clear("LEARN_IN_FLIGHT", C_LEARN_IN_FLIGHT, ring, events);
+  endtask
+
+  task automatic refreshes_clear_edge(int shift);
+    longint slot;
+    longint ring;
+    longint events[$];
+    plan_clear(DECIDE_EDGE + shift, cycle + 64, slot, ring);
+    for (int period = 0; period < 24; period++) begin
+      events.push_back(slot + DECIDE_EDGE + period * SLOT_PERIOD);
+    end
+    timed_clear("REFRESHES", C_REFRESHES, ring, events);
+  endtask
+
+  // A learn that finds FULL_BUCKET full sends no record, so a refresh follows it in the same period
+  // and counts at the edge ending S+19. Every later period of the idle engine is a refresh again.
+  task automatic late_refresh_clear(int shift);
+    longint slot;
+    longint ring;
+    longint events[$];
+    plan_clear(SECOND_DECIDE_EDGE + shift, cycle + 64, slot, ring);
+    schedule_key(0, slot - 20, key_in_bucket(FULL_BUCKET, random_residual()), $urandom_range(63));
+    events.push_back(slot + SECOND_DECIDE_EDGE);
+    for (int period = 1; period < 24; period++) begin
+      events.push_back(slot + DECIDE_EDGE + period * SLOT_PERIOD);
+    end
+    timed_clear("REFRESHES after a learn without record", C_REFRESHES, ring, events);
+  endtask
+
+  // ERR_INJ bits 3 and 2, armed between the build of the last refresh and S+10, so that the insert
+  // of a key into MASTER_BUCKET in that period writes its master way with bad parity.
+  task automatic master_word_bad(output key_t key);
+    longint slot;
+    longint ring;
+    logic [31:0] echo;
+    logic [5:0] tag;
+    key = key_in_bucket(MASTER_BUCKET, random_residual());
+    tag = $urandom_range(63);
+    plan_clear(-5, cycle + 64, slot, ring);
+    ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+    schedule_key(0, slot - 20, key, tag);
+    timed_access(ring, 1, C_ERR_INJ, 32'hC, echo);
+    reg_expect(C_ERR_INJ, 32'h8);
+  endtask
+
+  task automatic engine_counters_clear();
+    key_t key;
+    key_t learned[$];
+    key_t bad_key;
+    logic [5:0] tag;
+    for (int shift = 0; shift < 2; shift++) begin
+      refreshes_clear_edge(shift);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("LEARN_TAKEN", C_LEARN_TAKEN, TAKEN_EDGE, shift, fresh_key(), $urandom_range(63), 1);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      key = fresh_key();
+      learned.push_back(key);
+      learn_clear("INSERTS", C_INSERTS, DECIDE_EDGE, shift, key, $urandom_range(63), 1);
+    end
+    foreach (learned[i]) begin
+      wait_seen(learned[i]);
+    end
+
+    // a station move on pipe 0: the key learned with one tag, asked for with another
+    for (int shift = 0; shift < 2; shift++) begin
+      tag = ref_last(learned[shift]);
+      learn_clear("MODIFIES", C_MODIFIES, DECIDE_EDGE, shift, learned[shift], tag + 6'd1, 1);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      in_flight_clear(shift);
+    end
+
+    // eight ways of FULL_BUCKET, then its two hops, then two learns that find it full
+    learned.delete();
+    for (int way = 0; way < 8; way++) begin
+      key = key_in_bucket(FULL_BUCKET, random_residual());
+      learned.push_back(key);
+      learn(way % 4, key, $urandom_range(63));
+    end
+    foreach (learned[i]) begin
+      wait_seen(learned[i]);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("SPILLS", C_SPILLS, DECIDE_EDGE, shift, key_in_bucket(FULL_BUCKET, random_residual()),
+                  $urandom_range(63), 1);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("LEARN_FULL", C_LEARN_FULL, DECIDE_EDGE, shift,
+                  key_in_bucket(FULL_BUCKET, random_residual()), $urandom_range(63), 0);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      late_refresh_clear(shift);
+    end
+
+    // every later learn into MASTER_BUCKET reads the bad master way
+    master_word_bad(bad_key);
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("MASTER_PARITY", C_MASTER_PARITY, DECIDE_EDGE, shift,
+                  key_in_bucket(MASTER_BUCKET, random_residual()), $urandom_range(63), 1);
+    end
+    reg_expect(C_PROMOTES, 0);
+  endtask
+
+  // A flush walk over a table that holds only the keys placed for it. The walk starts in period P
+  // at bucket 0, and learns alternate with its steps. Key A of pipe 0 is learned in P+1, and pipe 0
+  // asks for it again after the first record has cleared the filters and before A's record is
+  // applied. That request waits behind one of pipe 1 (P+3) and is taken in P+5, where it finds A
+  // with its own destination (LEARN_SAME). From P+6 on the walk takes bucket j in P+3+j, and a
+  // bucket with one learned key sends one record, counted in FLUSH_RECORDS and DELETES.
+  task automatic walk_clear(int shift);
+    longint same_slot;
+    longint same_ring;
+    longint start_slot;
+    longint flush_ring;
+    longint records[$];
+    longint record_edge;
+    longint same_events[$];
+    key_t keys[$];
+    key_t key;
+    logic [5:0] tag;
+    logic [31:0] echo;
+    logic [31:0] status;
+    int buckets[$];
+    int bucket;
+    plan_clear(DECIDE_EDGE + shift, cycle + 2500, same_slot, same_ring);
+    start_slot = same_slot - 5 * SLOT_PERIOD;
+    flush_ring = same_ring;
+    while (request_cycle(flush_ring) > start_slot) begin
+      flush_ring -= 4;
+    end
+
+    // A in bucket 5, the pipe 1 key in bucket 7, and two buckets whose records' clears are timed
+    buckets = '{5, 7};
+    bucket = 16;
+    while (ring_for(start_slot + (3 + bucket) * SLOT_PERIOD + DECIDE_EDGE + shift) < 0) begin
+      bucket++;
+    end
+    buckets.push_back(bucket);
+    bucket += 12;
+    while (ring_for(start_slot + (3 + bucket) * SLOT_PERIOD + DECIDE_EDGE + shift) < 0) begin
+      bucket++;
+    end
+    buckets.push_back(bucket);
+    foreach (buckets[i]) begin
+      keys.push_back(key_in_bucket(buckets[i], random_residual()));
+    end
+    records.push_back(start_slot + DECIDE_EDGE);
+    foreach (buckets[i]) begin
+      records.push_back(start_slot + (3 + buckets[i]) * SLOT_PERIOD + DECIDE_EDGE);
+    end
+
+    for (int i = 2; i < 4; i++) begin
+      learn(i, keys[i], $urandom_range(63));
+    end
+    for (int i = 2; i < 4; i++) begin
+      wait_seen(keys[i]);
+      ref_loose(keys[i]);
+    end
+    tag = $urandom_range(63);
+    ref_expect(keys[0], {1'b1, 1'b0, dest_of(0, tag)});
+    ref_loose(keys[0]);
+    schedule_key(0, start_slot + 10, keys[0], tag);
+    schedule_key(0, start_slot + SLOT_PERIOD + 10, keys[0], tag);
+    tag = $urandom_range(63);
+    ref_expect(keys[1], {1'b1, 1'b0, dest_of(1, tag)});
+    ref_loose(keys[1]);
+    schedule_key(1, start_slot + SLOT_PERIOD + 10, keys[1], tag);
+
+    timed_access(flush_ring, 1, C_CMD, CMD_FLUSH, echo);
+    same_events.push_back(same_slot + DECIDE_EDGE);
+    timed_clear("LEARN_SAME", C_LEARN_SAME, same_ring, same_events);
+    record_edge = records[3];
+    timed_clear("FLUSH_RECORDS", C_FLUSH_RECORDS, ring_for(record_edge + shift), records[3:$]);
+    record_edge = records[4];
+    timed_clear("DELETES", C_DELETES, ring_for(record_edge + shift), records[4:$]);
+
+    status = 32'h4;
+    while (status[2]) begin
+      cycles(8 * SLOT_PERIOD);
+      reg_read(C_STATUS, status);
+    end
+    foreach (keys[i]) begin
+      ref_force(keys[i], 11'b0);
+    end
+  endtask
+
+  // ERR_INJ after a core reset. The first record, the refresh of bucket 0 way 0, is built in S0+10
+  // and carries an injection for pipe 1 armed during the sweep, and bit 2 clears at the edge ending
+  // S0+11. A write that arms pipe 2 at that edge wins, so the next record, the refresh of way 1,
+  // carries an injection for pipe 2. A write one edge earlier comes after the first record was
+  // built and is cleared with it. Bucket 0 then gives error results on pipe 1, and on pipe 2 only
+  // when the second arming held.
+  task automatic inject_at_clear(int shift);
+    longint ring;
+    longint write_edge;
+    longint first_slot;
+    longint release_at;
+    key_t probe;
+    logic [7:0] control;
+    logic [31:0] echo;
+    ring = next_timed_ring() + 80;
+    forever begin
+      write_edge = request_cycle(ring) + 1;
+      first_slot = write_edge - BUILD_EDGE + shift;
+      release_at = first_slot - FIRST_SLOT;
+      if (release_at - 80 > cycle) begin
+        break;
+      end
+      ring += 4;
+    end
+
+    // core reset, released at a falling edge of clk
+    while (cycle < release_at - 75) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    ref_clear_all();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    note_release();
+    if (release_cycle != release_at || release_on_edge) begin
+      fail($sformatf("core released in cycle %0d, planned %0d", release_cycle, release_at));
+    end
+    cycles(40);
+    control = CTL_ERR_RESET;
+    while (control == CTL_ERR_RESET) begin
+      ring_access(1, C_ERR_INJ, 32'h5, control, echo);
+    end
+    timed_access(ring, 1, C_ERR_INJ, 32'h6, echo);
+    wait_sweep();
+    if (!engine_slot(first_slot)) begin
+      fail($sformatf("the first slot after the release at %0d is not in cycle %0d", release_at, first_slot));
+    end
+
+    for (int pipe = 1; pipe < 3; pipe++) begin
+      parity_pipe[pipe] = 1;
+      parity_count[pipe] = 0;
+      parity_bucket_valid[pipe] = 0;
+    end
+    while (cycle < first_slot + 3 * SLOT_PERIOD) begin
+      @(posedge clk);
+    end
+    probe = key_in_bucket(8'd0, random_residual());
+    for (int count = 0; count < 40; count++) begin
+      lookup(1, probe);
+      lookup(2, probe);
+    end
+    drain();
+    $display("ERR_INJ armed at edge %0d, bit 2 cleared at %0d: %0d error results on pipe 1, %0d on pipe 2",
+             write_edge, first_slot + BUILD_EDGE, parity_count[1], parity_count[2]);
+    if (parity_count[1] == 0) begin
+      fail("the first record after the release carried no injection for pipe 1");
+    end
+    if ((parity_count[2] > 0) != (shift == 0)) begin
+      fail($sformatf("ERR_INJ written at edge %0d, with bit 2 clearing at %0d: %0d error results on pipe 2, expected %s",
+                     write_edge, first_slot + BUILD_EDGE, parity_count[2], shift == 0 ? "some" : "none"));
+    end
+    reg_expect(C_ERR_INJ, 32'h2);
+  endtask
+
+  // Ring node counters, from frames in consecutive ring cycles. A write taken in ring cycle t clears
+  // at the edge ending t+1, where an event of the frame of t+1 is counted and kept. No frame can count
+  // at the edge ending t, which carries the write itself. The latest bad FCS before the clear is in
+  // t-1, and the latest busy drop in t-2, because the node must be idle again to take the write.
+  task automatic node_clear(string name, logic [15:0] address, logic [80:0] frames[$], int responses,
+                            int expected);
+    int value;
+    ring_lenient = 1;
+    ring_cycles(4);
+    ring_responses.delete();
+    foreach (frames[i]) begin
+      ring_tx_queue.push_back(frames[i]);
+    end
+    ring_cycles(frames.size() + 40);
+    if (ring_responses.size() != responses) begin
+      fail($sformatf("%s: %0d responses to %0d frames, expected %0d", name, ring_responses.size(),
+                     frames.size(), responses));
+    end
+    ring_responses.delete();
+    ring_outstanding = 0;
+    ring_lenient = 0;
+    read_counter(address, value);
+    $display("%s reads %0d, expected %0d", name, value, expected);
+    if (value != expected) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    end
+  endtask
+
+  function automatic logic [80:0] node_command(bit write, logic [15:0] address);
+    return make_frame(node_address(), write ? CTL_WRITE : CTL_READ, address, write ? $urandom() : 32'h0);
+  endfunction
+
+  function automatic logic [80:0] bad_fcs();
+    logic [80:0] frame;
+    frame = node_command(0, N_STATUS);
+    frame[0] = ~frame[0];
+    return frame;
+  endfunction
+
+  task automatic node_counters_clear();
+    logic [80:0] frames[$];
+    frames = '{bad_fcs(), bad_fcs(), node_command(1, N_FCS_ERRORS)};
+    node_clear("FCS_ERRORS, bad FCS in t-1", N_FCS_ERRORS, frames, 1, 0);
+    frames = '{node_command(1, N_FCS_ERRORS), bad_fcs()};
+    node_clear("FCS_ERRORS, bad FCS in t+1", N_FCS_ERRORS, frames, 1, 1);
+    frames = '{node_command(0, N_STATUS), node_command(0, N_STATUS), 81'b0, node_command(1, N_BUSY_DROPS)};
+    node_clear("BUSY_DROPS, busy drop in t-2", N_BUSY_DROPS, frames, 2, 0);
+    frames = '{node_command(1, N_BUSY_DROPS), node_command(0, N_STATUS)};
+    node_clear("BUSY_DROPS, busy drop in t+1", N_BUSY_DROPS, frames, 1, 1);
+  endtask
+
+  task automatic counter_clear_checks();
+    watchdog_cycles = cycle + 150000;
+    ring_noise_percent = 0;
+    ring_idle_noise = 0;
+    own_sa_percent = 0;
+    background = 0;
+    drain();
+    if (timing_ring < 0) begin
+      measure_request_cycle(fresh_key());
+      stream_on[0] = 0;
+      count_log_on = 0;
+      lookup_edges.delete();
+      hit_edges.delete();
+      error_edges.delete();
+      held_edges.delete();
+      slot_cycles.delete();
+      cycles(20);
+    end
+    node_counters_clear();
+
+    for (int shift = 0; shift < 2; shift++) begin
+      inject_at_clear(shift);
+    end
+
+    // a clean table, which also repairs the replicas' bad words
+    core_reset_pulse();
+    wait_sweep();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      parity_pipe[pipe] = 0;
+      parity_bucket_valid[pipe] = 0;
+    end
+    background = 1;
+    absent_percent = 20;
+    engine_counters_clear();
+    core_reset_pulse();
+    wait_sweep();
+    for (int shift = 0; shift < 2; shift++) begin
+      walk_clear(shift);
+    end
+    drain();
+  endtask
+
+  task automatic run_counter_clear();
+    start_up();
+    counter_clear_checks();
+  endtask
+
   int  run_selected = 0;
   bit  run_finished = 0;
 
@@ -5108,6 +5574,7 @@ module fdb_tb;
     end
     if ($value$plusargs("slice=%d", slice_number)) begin
     end
+    counter_clear_after = $test$plusargs("counter_clear");
     void'($urandom(seed));
     for (int pipe = 0; pipe < 4; pipe++) begin
       key_port[pipe] = '0;
@@ -5129,6 +5596,7 @@ module fdb_tb;
       "reset_core": run_selected = 10;
       "reset_ring": run_selected = 11;
       "reset_both": run_selected = 12;
+      "counter_clear": run_selected = 13;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         run_finished = 1;
@@ -5149,9 +5617,13 @@ module fdb_tb;
   initial begin wait (run_selected == 10); run_reset_core(); run_finished = 1; end
   initial begin wait (run_selected == 11); run_reset_ring(); run_finished = 1; end
   initial begin wait (run_selected == 12); run_reset_both(); run_finished = 1; end
+  initial begin wait (run_selected == 13); run_counter_clear(); run_finished = 1; end
 
   initial begin
     wait (run_finished);
+    if (counter_clear_after && run_selected != 13) begin
+      counter_clear_checks();
+    end
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       foreach (expected_results[pipe][i]) begin
