@@ -248,14 +248,26 @@ is announced at 321 for the record at 324).
        also loses the events between the last read and the clear, against the interface's
        sentence that it never loses one.
      - medium
-     - Open. The engine section gives the counting cycle of each counter relative to the slot
-       and clears at the edge ending r+1, as a replica does. The node clears in the cycle in
-       which it takes the write. ERR_INJ states the cycle in which bit 2 clears and that a write
-       in that cycle wins. The interface says only that an event in the cycle of the clear is
-       counted after it.
-     - A new run (+test=counter_clear) at the three levels that clears each counter in its
-       stated event cycle and one cycle earlier, expecting 1 and 0, and arms ERR_INJ in the
-       cycle in which bit 2 clears. To be written.
+     - Closed. The interface gives the edges, from the RTL as it stands. A partition clears a
+       counter at the edge ending r+1 for a write on ``rb_req_i`` in r. For an operation
+       selected in S+2 the engine counts LEARN_TAKEN at the edge ending S+3 and its other
+       counters at S+10, and a refresh that follows an operation without a record at S+19. The
+       node clears at the edge ending t+1 for a write taken in ring cycle t, so the busy drop of
+       a command in t+1 is counted after the clear and BUSY_DROPS reads 1. ERR_INJ bit 2 clears
+       at the edge ending S+11 (S+20 for that refresh), and a write at that edge wins. An event at the clearing edge is counted after the clear, and
+       the interface now says that read-then-clear loses the events between the last read and
+       the clear.
+     - Run test=ring,seed=6,slice=5,counter_clear (``+counter_clear`` runs the counter_clear task
+       after the ring run, since sign-off allows twelve runs), passing with the testbench of 011a3de
+       at the top, central engine and replica levels. It clears REFRESHES, LEARN_TAKEN, INSERTS,
+       MODIFIES, LEARN_IN_FLIGHT, SPILLS, LEARN_FULL, MASTER_PARITY, LEARN_SAME, FLUSH_RECORDS and
+       DELETES at their event edge and one edge later and reads 1 and 0, REFRESHES also after a
+       learn without a record. FCS_ERRORS and BUSY_DROPS read 1 with an event in t+1 and 0 with the
+       latest one before the write. ERR_INJ armed at the edge at which bit 2 clears gives a second
+       injection, and one edge earlier none. PROMOTES and RESET_ERRORS cannot meet a clear. The run
+       fails on an RTL copy whose counters drop an event at the clearing edge and whose ERR_INJ
+       clear wins over a write, and on a testbench copy that expects each engine edge one cycle
+       later.
    * - R11
      - All four pipes learn, so the last seven records are learns. A WRITE_KEY reaches the
        engine's ``rb_req_i`` in S+1, one cycle too late for S+2. The next period goes to the due
