@@ -48,7 +48,7 @@
       "+test=held +seed=9",
       "+test=reset_core +seed=10 +half=1",
       "+test=reset_ring +seed=11",
-      "+test=reset_both +seed=12"
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+13"
     ],
     "instance": "dut.u_rep0"
   },

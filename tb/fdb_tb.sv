@@ -2030,6 +2030,9 @@ module fdb_tb;
       replica_counters_check(pipe);
     end
     reg_expect(C_LEARN_TAKEN, sent[0] + sent[1] + sent[2] + sent[3]);
+
+    // R11 (learn run): a WRITE_KEY in S+1 after seven learns waits for the due refresh
+    answer_time();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -4858,6 +4861,9 @@ module fdb_tb;
     $display("%0d of %0d commands met the core in reset", reset_errors, length + 5);
     learn_each_pipe();
 
+    // R14 (reset_core run): NODE_STATUS read in the ring cycles around both edges of a core reset
+    node_status_lag();
+
     phase_start = cycle;
     for (int round = 0; round < 3; round++) begin
       core_reset_round(round);
@@ -5025,7 +5031,8 @@ module fdb_tb;
     bit flight_answered;
     int length;
     watchdog_cycles = 200000;
-    start_up();
+    // R13 (reset_both run): power-up from random contents with both resets at the minimum length
+    power_up_random();
     background = 1;
     absent_percent = 20;
     ring_noise_percent = 20;
@@ -5094,6 +5101,391 @@ module fdb_tb;
     for (int pipe = 0; pipe < 4; pipe++) begin
       replica_counters_check(pipe);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R11 (learn run): the longest answer time of a table command
+
+  // A CMD write reaches the engine's rb_req_i in the cycle that request_cycle() gives for rep0, and
+  // the engine's slot cycle S is three cycles after a cycle with lk_hold high.
+  localparam int SLOT_FROM_HOLD = 3;
+  localparam int ANSWER_LONGEST = 105;
+  localparam int ANSWER_AFTER_SLOT = 10;
+  localparam int REFERENCE_LEAD = 13;
+  localparam int REFERENCE_ANSWER = 55;
+
+  function automatic bit is_slot(longint at);
+    return ((at - hold_last_high - SLOT_FROM_HOLD) % SLOT_PERIOD + SLOT_PERIOD) % SLOT_PERIOD == 0;
+  endfunction
+
+  // the ring cycle of the measured phase whose command reaches the engine in the given cycle
+  function automatic longint ring_for_request(longint request);
+    longint offset;
+    offset = request - timing_request;
+    if (offset % 25 != 0) begin
+      return -1;
+    end
+    return timing_ring + 4 * (offset / 25);
+  endfunction
+
+  // a WRITE_KEY sent in the given ring cycle; gives the ring cycle of its response
+  task automatic timed_write_key(longint ring, key_t key, output longint answer_ring);
+    logic [80:0] response;
+    bit got;
+    while (ring_cycle < ring - 1) begin
+      @(posedge ring_clk);
+    end
+    if (ring_cycle != ring - 1 || ring_tx_queue.size() != 0) begin
+      fail($sformatf("a WRITE_KEY meant for ring cycle %0d missed it", ring));
+    end
+    ring_send(make_frame(node_address(), CTL_WRITE, C_CMD, CMD_WRITE_KEY));
+    ring_wait(3000, got, response);
+    answer_ring = ring_cycle;
+    if (!got || response[71:64] != CTL_WRITE_RSP) begin
+      fail($sformatf("timed WRITE_KEY %015h answered %021h", key, response));
+    end
+    ref_settle(key);
+  endtask
+
+  task automatic answer_time();
+    key_t reference;
+    key_t written;
+    key_t burst [4][2];
+    logic [5:0] tags [4][2];
+    logic [8:0] dest;
+    longint ring;
+    longint request;
+    longint slot;
+    longint held;
+    longint seventh;
+    longint reference_ring;
+    longint reference_answer;
+    longint answer_ring;
+    longint reference_applied;
+    longint applied;
+    int answer;
+    int ring_shift;
+    background = 0;
+    pump_on = 0;
+    ring_noise_percent = 0;
+    drain();
+
+    // where a frame reaches the engine; rep0 and the engine take bus requests in the same cycle
+    measure_request_cycle(random_key());
+    stream_on[0] = 0;
+    count_log_on = 0;
+    lookup_edges.delete();
+    hit_edges.delete();
+    error_edges.delete();
+    held_edges.delete();
+    slot_cycles.delete();
+    if (timing_ring < 0) begin
+      return;
+    end
+
+    // Reference on an idle engine: a WRITE_KEY 13 cycles before slot S is selected in S+2 and
+    // answered in S+42, 55 cycles after the write. That is 50 cycles, exactly eight ring cycles,
+    // shorter than the longest wait, so both answers cross to the ring alike.
+    reference = random_key();
+    dest = $urandom_range(511);
+    set_key(reference);
+    reg_write(C_ENTRY, {23'b0, dest});
+    reference_ring = -1;
+    ring = next_timed_ring() + 8;
+    for (int tries = 0; tries < 40 && reference_ring < 0; tries++) begin
+      if (is_slot(request_cycle(ring) + REFERENCE_LEAD)) begin
+        reference_ring = ring;
+      end
+      ring += 4;
+    end
+    if (reference_ring < 0) begin
+      fail("no ring cycle puts a WRITE_KEY 13 cycles before a slot");
+      return;
+    end
+    request = request_cycle(reference_ring);
+    slot = request + REFERENCE_LEAD;
+    ref_expect(reference, {2'b10, dest});
+    stream_key[1] = reference;
+    stream_on[1] = 1;
+    timed_write_key(reference_ring, reference, reference_answer);
+    cycles(LATENCY + 4);
+    stream_on[1] = 0;
+    reference_applied = first_hit.exists(reference) ? first_hit[reference] : -1;
+    if (reference_applied != slot + SLOT_PERIOD) begin
+      fail($sformatf("WRITE_KEY at engine cycle %0d, 13 before slot %0d, applied in slot %0d, expected %0d",
+                     request, slot, reference_applied, slot + SLOT_PERIOD));
+      return;
+    end
+
+    // Eight learns wait on the four links, and the engine takes one per period from the slot after
+    // the held cycle. After the seventh the next period goes to a due refresh.
+    written = random_key();
+    dest = $urandom_range(511);
+    set_key(written);
+    reg_write(C_ENTRY, {23'b0, dest});
+    cycles(2 * SLOT_PERIOD);
+    ring = -1;
+    held = hold_last_high + 2;
+    for (int tries = 0; tries < 40 && ring < 0; tries++) begin
+      held += SLOT_PERIOD;
+      seventh = held + 1 + 7 * SLOT_PERIOD;
+      ring = ring_for_request(seventh + 1);
+      if (ring >= 0 && (held + 4 <= cycle + 2 || ring <= ring_cycle + 2)) begin
+        ring = -1;
+      end
+    end
+    if (ring < 0) begin
+      fail("no ring cycle puts a WRITE_KEY one cycle after a slot");
+      return;
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 2; j++) begin
+        burst[pipe][j] = random_key();
+        tags[pipe][j] = $urandom_range(63);
+        ref_expect(burst[pipe][j], {1'b1, 1'b0, dest_of(pipe, tags[pipe][j])});
+        schedule_key(pipe, held + 4 + j, burst[pipe][j], tags[pipe][j]);
+      end
+    end
+    ref_expect(written, {2'b10, dest});
+    stream_key[1] = written;
+    stream_on[1] = 1;
+    timed_write_key(ring, written, answer_ring);
+    cycles(LATENCY + 4);
+    stream_on[1] = 0;
+
+    // the record's slot from the first hit, and the answer ten cycles after it
+    request = seventh + 1;
+    applied = first_hit.exists(written) ? first_hit[written] : -1;
+    answer = int'(applied + ANSWER_AFTER_SLOT - request);
+    ring_shift = int'((answer_ring - ring) - (reference_answer - reference_ring));
+    $display("WRITE_KEY at engine cycle S+1 = %0d after seven learns: record in slot S+%0d, response on ring_o %0d ring cycles after the frame, %0d after the reference's",
+             request, applied - seventh, answer_ring - ring, ring_shift);
+    $display("FIGURE command_answer_cycles %0d", answer);
+    if (applied < 0) begin
+      fail($sformatf("WRITE_KEY %015h never hit", written));
+    end else if (answer > ANSWER_LONGEST) begin
+      fail($sformatf("WRITE_KEY answered %0d cycles after it reached the engine, above the longest wait of %0d",
+                     answer, ANSWER_LONGEST));
+    end else if (answer != ANSWER_LONGEST) begin
+      fail($sformatf("WRITE_KEY in S+1 after seven learns answered after %0d cycles, expected exactly %0d",
+                     answer, ANSWER_LONGEST));
+    end
+    if (ring_shift * 25 != (answer - REFERENCE_ANSWER) * 4) begin
+      fail($sformatf("WRITE_KEY response %0d ring cycles after the reference's, expected %0d for an answer %0d cycles after its slot",
+                     ring_shift, (answer - REFERENCE_ANSWER) * 4 / 25, ANSWER_AFTER_SLOT));
+    end
+    background = 1;
+    absent_percent = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 2; j++) begin
+        wait_seen(burst[pipe][j]);
+      end
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R13 (reset_both run): power-up from random register contents
+
+  // Ones among the output bits that come straight from registers (results, ring_o, lk_hold).
+  function automatic int output_ones();
+    int ones;
+    ones = $countones(ring_o) + $countones(lk_hold);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      ones += $countones(res_port[pipe]);
+    end
+    return ones;
+  endfunction
+
+  // The run list starts this run from the simulator's random initial values. Both resets then
+  // fall together and are held for exactly the minimum length, and the first accesses after the
+  // release follow the edge rules. A level held from time 0 gives the asynchronous reset flops no
+  // edge, so they would wait for a clock edge; the resets therefore fall just after time 0, as
+  // the level of a power-up reset acts in silicon.
+  task automatic power_up_random();
+    logic [80:0] frames [4];
+    logic [80:0] answered;
+    logic [7:0] control;
+    realtime asserted;
+    realtime released;
+    int ones;
+    int target;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      key_port[pipe] = '0;
+      obey_hold[pipe] = 0;
+    end
+    #(0.02);
+    ones = output_ones();
+    $display("power-up: %0d of 162 register output bits high before the resets", ones);
+    if (ones == 0) begin
+      fail("every register output is 0 before the power-up reset, so the run did not start from random contents (+verilator+rand+reset+2)");
+    end
+    // before the first falling clock edge, where the bench starts to judge results
+    #($urandom_range(30, 700) / 1000.0);
+    asserted = $realtime;
+    released = asserted + RESET_NS;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    started = 1;
+    background = 1;
+    absent_percent = 100;
+    reset_answers = 0;
+
+    // frames for ring edges 1 to 4 of the release, as in the first-frame rounds
+    while ($realtime + RING_PERIOD_NS < released) begin
+      @(posedge ring_clk);
+    end
+    target = 1 + $urandom_range(1);
+    answered = make_frame(node_address(), CTL_READ, known_address(target), $urandom());
+    frames[0] = $urandom_range(1) ? make_frame(node_address(), CTL_READ, N_FCS_ERRORS, '0) : passing_frame();
+    frames[1] = $urandom_range(1) ? make_frame(node_address(), CTL_READ, C_STATUS, '0) : passing_frame();
+    frames[2] = $urandom_range(1) ? passing_frame() : answered;
+    frames[3] = frames[2] == answered ? passing_frame() : answered;
+    foreach (frames[i]) begin
+      ring_send(frames[i]);
+    end
+    #(released - $realtime);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    expect_answer(answered, known_value(target), 1,
+                  $sformatf("at ring edge %0d after power-up", frames[2] == answered ? 3 : 4), control);
+    ring_cycles(30);
+    if (ring_responses.size() > 0) begin
+      fail($sformatf("a second response %021h after power-up", ring_responses[0]));
+      ring_responses.delete();
+    end
+
+    // the state that both resets leave
+    wait_sweep();
+    wait_core_seen();
+    expect_core_reset_state();
+    reg_expect(N_FCS_ERRORS, 0);
+    reg_expect(N_RESET_ERRORS, reset_answers);
+    reg_expect(N_BUSY_DROPS, 0);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = 1;
+    end
+    absent_percent = 20;
+    ring_cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R14 (reset_core run): NODE_STATUS around the edges of a core reset
+
+  // A read taken off the ring at a ring edge reads the core reset as the node's synchronizer holds
+  // it after that edge. The new state shows at the latest 3 clk plus 3 ring_clk periods after rst_n
+  // falls and 5 clk plus 3 ring_clk periods after it rises, and never before the core reset has
+  // passed its own registers (2 clk edges on assertion, 4 on release) and one ring edge has
+  // sampled it.
+  localparam real STATUS_ASSERT_MAX_NS = 3 * 0.8 + 3 * RING_PERIOD_NS;
+  localparam real STATUS_RELEASE_MAX_NS = 5 * 0.8 + 3 * RING_PERIOD_NS;
+  localparam real STATUS_ASSERT_MIN_NS = 1 * 0.8 + RING_PERIOD_NS;
+  localparam real STATUS_RELEASE_MIN_NS = 3 * 0.8 + RING_PERIOD_NS;
+
+  // sends a NODE_STATUS read that the node takes at the ring edge at the given time, which must be
+  // a rising edge after the next one
+  task automatic status_read_at(realtime taken, output logic [80:0] command);
+    while ($realtime + 1.5 * RING_PERIOD_NS < taken) begin
+      @(posedge ring_clk);
+    end
+    command = make_frame(node_address(), CTL_READ, N_STATUS, $urandom());
+    ring_send(command);
+  endtask
+
+  task automatic status_answer(logic [80:0] command, realtime lag, bit asserted, real low_ns,
+                               real high_ns, output bit seen);
+    logic [7:0] control;
+    logic [80:0] response;
+    bit got;
+    ring_wait(40, got, response);
+    seen = response[16];
+    if (!got || response[71:64] != CTL_READ_RSP || response[63:48] != N_STATUS) begin
+      fail($sformatf("NODE_STATUS read %0.1f ns after rst_n %s answered %021h", lag,
+                     asserted ? "fell" : "rose", response));
+      ring_outstanding = 0;
+    end else if (lag > high_ns && seen != asserted) begin
+      fail($sformatf("NODE_STATUS reads %0d %0.2f ns after rst_n %s, beyond the stated lag of %0.1f ns",
+                     seen, lag, asserted ? "fell" : "rose", high_ns));
+    end else if (lag < low_ns && seen == asserted) begin
+      fail($sformatf("NODE_STATUS reads %0d only %0.2f ns after rst_n %s, before the core reset can reach it (%0.1f ns)",
+                     seen, lag, asserted ? "fell" : "rose", low_ns));
+    end
+  endtask
+
+  task automatic node_status_lag();
+    realtime fall;
+    realtime rise;
+    realtime edge_time;
+    real lag;
+    real assert_new_min;
+    real assert_old_max;
+    real release_new_min;
+    real release_old_max;
+    logic [80:0] command;
+    bit seen;
+    int saved_noise;
+    saved_noise = ring_noise_percent;
+    ring_noise_percent = 0;
+    ring_cycles(20);
+    ring_responses.delete();
+    assert_new_min = 1000.0;
+    assert_old_max = 0.0;
+    release_new_min = 1000.0;
+    release_old_max = 0.0;
+    for (int step = 0; step < 24; step++) begin
+      @(posedge ring_clk);
+      lag = 0.2 + step * 1.05 + $urandom_range(800) / 1000.0;
+
+      // a read taken lag ns after rst_n falls
+      edge_time = $realtime + 6 * RING_PERIOD_NS;
+      fall = edge_time - lag;
+      if (edge_time - RING_PERIOD_NS < fall) begin
+        status_read_at(edge_time, command);
+        #(fall - $realtime);
+        rst_n = 1'b0;
+      end else begin
+        #(fall - $realtime);
+        rst_n = 1'b0;
+        status_read_at(edge_time, command);
+      end
+      ref_clear_all();
+      pump_clear();
+      status_answer(command, lag, 1, STATUS_ASSERT_MIN_NS, STATUS_ASSERT_MAX_NS, seen);
+      if (seen && lag < assert_new_min) assert_new_min = lag;
+      if (!seen && lag > assert_old_max) assert_old_max = lag;
+
+      // and one taken about lag ns after it rises, at the minimum length
+      rise = fall + RESET_NS;
+      while ($realtime + 2.0 * RING_PERIOD_NS < rise) begin
+        @(posedge ring_clk);
+      end
+      edge_time = $realtime + RING_PERIOD_NS;
+      while (edge_time < rise + lag) begin
+        edge_time += RING_PERIOD_NS;
+      end
+      lag = edge_time - rise;
+      if (edge_time - RING_PERIOD_NS < rise) begin
+        status_read_at(edge_time, command);
+        #(rise - $realtime);
+        rst_n = 1'b1;
+      end else begin
+        #(rise - $realtime);
+        rst_n = 1'b1;
+        status_read_at(edge_time, command);
+      end
+      status_answer(command, lag, 0, STATUS_RELEASE_MIN_NS, STATUS_RELEASE_MAX_NS, seen);
+      if (!seen && lag < release_new_min) release_new_min = lag;
+      if (seen && lag > release_old_max) release_old_max = lag;
+      ring_cycles(4);
+    end
+    $display("NODE_STATUS after rst_n falls: 0 up to %0.2f ns, 1 from %0.2f ns (stated at most %0.1f ns)",
+             assert_old_max, assert_new_min, STATUS_ASSERT_MAX_NS);
+    $display("NODE_STATUS after rst_n rises: 1 up to %0.2f ns, 0 from %0.2f ns (stated at most %0.1f ns)",
+             release_old_max, release_new_min, STATUS_RELEASE_MAX_NS);
+    wait_sweep();
+    ring_noise_percent = saved_noise;
   endtask
 
   int  run_selected = 0;
