@@ -174,6 +174,49 @@ has applied it. The CMD write and the write-only CMD register answer with read d
 Overflow entries named by a bad pointer word stay allocated in the free lists after the pointer is
 rewritten, until the next core reset.
 
+Answer time
+~~~~~~~~~~~
+
+A table command waits for the next selection in S+2, and also for a due refresh, which goes ahead
+of it. The longest wait comes when the CMD write reaches ``rb_req_i`` in S+1, one cycle too late
+for S+2, and the next period goes to a due refresh. The command is then selected in S+66. Counted
+from the CMD write on ``rb_req_i`` to the response on ``rb_rsp_o``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Answered in, at the latest
+     - Longest wait
+   * - WRITE_KEY or DELETE_KEY that sends a record
+     - S+106
+     - 105 cycles (84.0 ns)
+   * - READ_POS, FIND_KEY, or a command that ends without a record
+     - S+77
+     - 76 cycles (60.8 ns)
+
+For example, all four pipes learn, so the last seven records are learns, and a WRITE_KEY reaches
+``rb_req_i`` in S+1. The period that starts in S+34 carries the due refresh, the WRITE_KEY is
+selected in S+66, its record goes out in S+96, and the response follows in S+106. FLUSH and every
+other register access are answered two cycles after the request.
+
+After a core reset the engine selects nothing before the start-up hold has ended. A table command
+whose CMD write is on ``rb_req_i`` in cycles 1 to 289 is selected in cycle 291 and answered in cycle
+331 if it sends a record, and in cycle 302 if not. A CMD write in cycle 1 therefore waits 330 cycles
+(264 ns), and no refresh can be due at that point.
+
+The CPU sees these waits plus the trip through the ring node and the crossing. A command taken off
+the ring at a ``ring_clk`` edge raises its request at the next one and reaches ``rb_req_i`` at most
+five ``clk`` edges later, 9 ns in all. A response on ``rb_rsp_o`` raises the core's response
+request three ``clk`` edges later, and the ring node has it on ``ring_o`` at most five ``ring_clk``
+edges after that, 27.4 ns in all, when the incoming frames leave it an idle cycle. A command sent
+right after the previous response can also wait one ``ring_clk`` cycle (5 ns) for that handshake
+to end. A CPU time-out must therefore exceed 9 + 84 + 27.4 + 5 = 125.4 ns for a table command,
+counted from the ring edge that takes it, and 9 + 264 + 27.4 + 5 = 305.4 ns for one sent during
+the start-up hold after a core reset. Every other node that the command and its response pass
+adds one ``ring_clk`` cycle. The learn run measures 23 ``ring_clk`` cycles (115 ns) from the
+frame to the response for the longest wait.
+
 Promote and delete records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -295,4 +338,4 @@ Reset
 A core reset clears the queues, the pending command, the walk, the in-flight key, the registers
 and the counters, and sets both free lists to all free. Requests on ``lrnN_i`` and ``rb_req_i``
 are taken from cycle 1 on, and earlier ones are dropped. Table commands written during the sweep
-wait for the first period after the start-up hold.
+wait for the first period after the start-up hold (Answer time, above).

@@ -127,9 +127,10 @@ its write data. A response waits in the node until a cycle whose incoming frame 
 These figures assume idle incoming frames when the response is ready.
 
 Writing any value to FCS_ERRORS, RESET_ERRORS or BUSY_DROPS clears it. An event in the cycle of the
-clear is counted after it, so the counter then reads 1. NODE_STATUS bit 0 is the core reset as
-synchronized into ``ring_clk``. It lags the core reset by up to 3 ``ring_clk`` cycles on assertion
-and by up to 3 ``clk`` plus 3 ``ring_clk`` cycles on release.
+clear is counted after it, so the counter then reads 1. NODE_STATUS bit 0 is ``core_rst_n`` as
+synchronized into ``ring_clk``. ``core_rst_n`` falls 2 to 3 ``clk`` edges after ``rst_n`` and rises
+4 to 5 edges after it (Resets, below), and the node's synchronizer adds 2 to 3 ``ring_clk`` edges,
+which gives the lag that the interface states for NODE_STATUS.
 
 Crossing
 --------
@@ -272,10 +273,10 @@ taken is finished on the register bus, because the partitions act on it. When th
 ring reset, it marks that command so that its response is discarded, drops any response request,
 and takes no new command until the discarded one has been answered on the bus.
 
-For example, the core takes a WRITE_KEY command (W) that waits in the engine for up to three slot
-periods (77 ns). The ring reset is asserted for its minimum length and released, and the CPU reads
-a register (R) at once. The ring node passes R to the crossing, but the core does not take it until
-the engine has answered W. That answer is dropped, R is then taken, and R's own answer is returned.
+For example, the core takes a WRITE_KEY command (W) that waits in the engine for up to 105 cycles
+(84 ns, Central engine, Answer time). The ring reset is asserted for its minimum length and
+released, and the CPU reads a register (R) at once. The ring node passes R to the crossing, but the
+core does not take it until the engine has answered W. That answer is dropped, R is then taken, and R's own answer is returned.
 The ring node also takes a response only after the core has acknowledged a request that the node
 raised after its own reset.
 
@@ -288,45 +289,8 @@ seen. The table is empty after every core reset.
 Minimum length
 ~~~~~~~~~~~~~~
 
-A reset must last until the other domain has seen it and has brought its half of the handshake back
-to idle, so that both halves start clean after the release. The worst cases are below, with
-``clk`` at 0.8 ns and ``ring_clk`` at 5 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Core reset alone, step
-     - Worst time
-   * - ``rst_n`` low to ``core_rst_n`` low (two register edges, one more in the capture window)
-     - 3 ``clk`` = 2.4 ns
-   * - ring node sees it (``fdb_sync``, waiting for the first edge included)
-     - 3 ``ring_clk`` = 15 ns
-   * - ring node drops ``cross_req`` and ``cross_rsp_ack``
-     - 1 ``ring_clk`` = 5 ns
-   * - core synchronizers hold the low level
-     - 3 ``clk`` = 2.4 ns
-   * - total
-     - 24.8 ns
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ring reset alone, step
-     - Worst time
-   * - ``ring_rst_n`` low to ring registers reset
-     - 1 ``ring_clk`` = 5 ns
-   * - core sees the ring reset (``fdb_sync``)
-     - 3 ``clk`` = 2.4 ns
-   * - core sees ``cross_req`` low and drops ``cross_ack`` and ``cross_rsp_req``
-     - 4 ``clk`` = 3.2 ns
-   * - total, taking the steps one after another
-     - 10.6 ns
-
-A core reset must also stay visible for more than one ``ring_clk`` period, or the ring node could
-miss it and wait for a response that the reset has cancelled. Both needs are covered by the minimum
-of 12 ``ring_clk`` periods (60 ns) for each reset, which keeps more than twice the margin over the
-longest case. The clocks must run while a reset is asserted, since every register except the reset
-synchronizers resets synchronously.
+The minimum length of each reset, alone or together, is derived once in the specification
+(Initialization and resets), from the worst-case steps of the synchronizers and handshakes above.
 
 Synthesis notes
 ---------------
