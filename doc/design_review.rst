@@ -264,11 +264,21 @@ is announced at 321 for the record at 324).
        still says that a command waits in the engine for up to three slot periods (77 ns), and no
        document gives the longest answer time that a CPU time-out must exceed.
      - low
-     - Open. The engine section states the longest waits, 105 cycles for a command with a
-       record and 76 for READ_POS and FIND_KEY, plus the start-up hold for a command written
-       during the sweep. The example uses 84 ns.
-     - test=learn at the engine level, a WRITE_KEY written in S+1 after seven learn records,
-       answered 105 cycles after the write. To be written.
+     - Closed. The engine section of the specification (Central engine, Answer time) states the
+       longest waits from ``rb_req_i`` to ``rb_rsp_o``: 105 cycles (84 ns) for a command with a
+       record and 76 (60.8 ns) for READ_POS and FIND_KEY. A command written during the start-up
+       hold is answered in engine cycle 331, or 302 without a record, so up to 330 cycles
+       (264 ns). A CPU time-out must exceed 125.4 ns, or 305.4 ns after a core reset. The
+       example of the top uses 105 cycles (84 ns).
+     - test=learn at every level: on an idle engine eight learns make seven learn records in a row,
+       and a WRITE_KEY reaches ``rb_req_i`` in S+1 of the seventh. Its record is seen in S+96, the
+       run prints ``command_answer_cycles`` (105) and fails above or off 105, and its response
+       leaves ``ring_o`` exactly eight ring cycles later, against its frame, than that of a
+       reference WRITE_KEY answered 55 cycles after its write. Passes at cf87b42 (``signoff run
+       --only design,bench`` at the top, replica and engine levels). Fails with a bound of 104, and
+       at 73 cycles on a copy of the engine whose commands go ahead of the due refresh. The start-up
+       figures are from simulation of a WRITE_KEY, FIND_KEY, READ_POS and DELETE_KEY written in
+       engine cycle 62.
    * - R12
      - R5 and R6 are closed on runs that do not exist. A node that compares only the fixed
        nibble and ``half``, the fault of R5 itself, passes all listed runs, because each run
@@ -290,10 +300,17 @@ is announced at 321 for the record at 324).
        holds a command, the core half holds ``cross_ack`` high with ``cross_req`` low, and a
        replica's three-bit credit count is 7.
      - low
-     - Open. One round of each reset run starts from random register contents (the simulator's
-       random initial values), with both resets asserted for the minimum length as at power-up.
-     - reset_both, a first round from random initial values over several seeds, followed by the
-       edge rules of the first accesses. To be written.
+     - Closed. test=reset_both starts from the simulator's random initial values
+       (``+verilator+rand+reset+2`` with ``+verilator+seed`` 12, 13 and 14 at the top, replica and
+       engine levels). Both resets fall together just after time 0 and are held for exactly 60 ns,
+       as at power-up. The reset runs other than this first round keep their zero start.
+     - test=reset_both: the first round fails if every register output bit (results, ``ring_o``,
+       ``lk_hold``) reads 0 before the resets (76 to 85 of 162 read 1), then checks the edge rules
+       of keys in every cycle and of frames at ring edges 1 to 4, 4 credits in every replica, an
+       idle engine with both free counts at 256, and the node's counters. Passes at cf87b42
+       (``signoff run --only design,bench`` at the top, replica and engine levels). Fails without
+       the option, and in the first round on a copy of the ring node whose state register has no
+       reset (from a zero start the same copy fails only in a later round).
    * - R14
      - NODE_STATUS is said to lag the core reset by up to 3 ``ring_clk`` cycles on assertion and
        by 3 ``clk`` plus 3 ``ring_clk`` cycles on release. By the top's reset tables,
@@ -305,12 +322,17 @@ is announced at 321 for the record at 324).
        with no margin, while the top section finds 24.8 ns as the longest case and says that
        12 periods leave more than twice that.
      - low
-     - Open. NODE_STATUS lags by up to 3 ``clk`` plus 3 ``ring_clk`` cycles on assertion and
-       5 ``clk`` plus 3 ``ring_clk`` cycles on release. The minimum length is derived once, in
-       the specification, and the top section cites it.
-     - reset_core, reading NODE_STATUS in the ring cycles around the edges that RTL simulation
-       shows (2 ``clk`` plus 2 ``ring_clk`` edges on assertion, 4 ``clk`` plus 2 ``ring_clk`` on
-       release). To be written.
+     - Closed. The interface (Ring node registers) gives the lag: NODE_STATUS shows the new state
+       for a read taken more than 3 ``clk`` plus 3 ``ring_clk`` periods (17.4 ns) after ``rst_n``
+       falls and 5 ``clk`` plus 3 ``ring_clk`` periods (19.0 ns) after it rises, and never before
+       5.8 and 7.4 ns. The minimum length is derived once, in the specification (Initialization and
+       resets), as 2.4 times the longest case of 24.8 ns, and the top section cites it.
+     - test=reset_core: 24 core resets of exactly 60 ns, each with a NODE_STATUS read taken 0.2 to
+       26 ns after the fall and another after the rise, checked against both bounds. RTL simulation
+       shows the change between 6.08 and 6.58 ns after the fall and between 7.77 and 9.26 ns after
+       the rise. Passes at cf87b42 (``signoff run --only design,bench`` at the top, replica and
+       engine levels). Fails on a copy of the ring node that reads NODE_STATUS three ``ring_clk``
+       cycles later.
    * - R15
      - The integration notes tell chip integration that sign-off checks 3% at each level and
        that the summing script is not written yet. The specification (IR drop) and R4 say that
