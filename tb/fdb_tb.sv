@@ -5560,6 +5560,16 @@ module fdb_tb;
     wait_sweep();
     for (int shift = 0; shift < 2; shift++) begin
       walk_clear(shift);
+    end
+    drain();
+  endtask
+
+  task automatic run_counter_clear();
+    start_up();
+    counter_clear_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // R11 (learn run): the longest answer time of a table command
 
   // A CMD write reaches the engine's rb_req_i in the cycle that request_cycle() gives for rep0, and
@@ -5740,9 +5750,6 @@ module fdb_tb;
     drain();
   endtask
 
-  task automatic run_counter_clear();
-    start_up();
-    counter_clear_checks();
   // ---------------------------------------------------------------------------------------------
   // R13 (reset_both run): power-up from random register contents
 
