@@ -42,13 +42,13 @@
       "+test=spill +seed=3",
       "+test=table_ops +seed=4",
       "+test=full +seed=5",
-      "+test=ring +seed=6 +slice=5",
+      "+test=ring +seed=6 +slice=5 +counter_clear",
       "+test=flush +seed=7",
       "+test=parity +seed=8",
       "+test=held +seed=9",
       "+test=reset_core +seed=10 +half=1",
       "+test=reset_ring +seed=11",
-      "+test=reset_both +seed=12"
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+13"
     ],
     "instance": "dut.u_rep0"
   },

@@ -2030,6 +2030,9 @@ module fdb_tb;
       replica_counters_check(pipe);
     end
     reg_expect(C_LEARN_TAKEN, sent[0] + sent[1] + sent[2] + sent[3]);
+
+    // R11 (learn run): a WRITE_KEY in S+1 after seven learns waits for the due refresh
+    answer_time();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -4858,6 +4861,9 @@ module fdb_tb;
     $display("%0d of %0d commands met the core in reset", reset_errors, length + 5);
     learn_each_pipe();
 
+    // R14 (reset_core run): NODE_STATUS read in the ring cycles around both edges of a core reset
+    node_status_lag();
+
     phase_start = cycle;
     for (int round = 0; round < 3; round++) begin
       core_reset_round(round);
@@ -5025,7 +5031,8 @@ module fdb_tb;
     bit flight_answered;
     int length;
     watchdog_cycles = 200000;
-    start_up();
+    // R13 (reset_both run): power-up from random contents with both resets at the minimum length
+    power_up_random();
     background = 1;
     absent_percent = 20;
     ring_noise_percent = 20;
@@ -5096,6 +5103,857 @@ module fdb_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // R10 (counter_clear run): every counter of the engine and the ring node is cleared at the edge at
+  // which it counts an event, where the event is kept, and one edge later, where it is lost.
+  //
+  // Engine events are placed by the slot cycle S of upd_west_o, which follows a held top-level
+  // cycle h in h+1. For an operation selected in S+2, LEARN_TAKEN counts at the edge ending S+3
+  // and the other counters at the edge ending S+10, and ERR_INJ bit 2 clears at the edge ending
+  // S+11. A write on the engine's rb_req_i in cycle r acts at the edge ending r+1, and every timed
+  // frame reaches rb_req_i in the cycle that the ring run measured.
+
+  localparam int TAKEN_EDGE = 3;
+  localparam int DECIDE_EDGE = 10;
+  localparam int BUILD_EDGE = 11;
+  localparam int SECOND_DECIDE_EDGE = 19;
+  localparam int FIRST_SLOT = 292;
+  localparam logic [7:0] FULL_BUCKET = 8'd200;
+  localparam logic [7:0] MASTER_BUCKET = 8'd201;
+
+  bit counter_clear_after = 0;
+
+  function automatic bit engine_slot(longint at);
+    return ((at - hold_last_high - 3) % SLOT_PERIOD + SLOT_PERIOD) % SLOT_PERIOD == 0;
+  endfunction
+
+  // the timed ring cycle whose write acts at the given edge, or -1
+  function automatic longint ring_for(longint clear_edge);
+    longint offset;
+    offset = clear_edge - 1 - timing_request;
+    if (offset % 25 != 0) begin
+      return -1;
+    end
+    return timing_ring + 4 * offset / 25;
+  endfunction
+
+  function automatic key_t fresh_key();
+    key_t key;
+    key = random_key();
+    while (bucket_of(key) inside {FULL_BUCKET, MASTER_BUCKET} || tab.exists(key)) begin
+      key = random_key();
+    end
+    return key;
+  endfunction
+
+  // the first timed ring cycle whose write acts at edge S + offset, for a slot S from earliest on
+  task automatic plan_clear(int offset, longint earliest, output longint slot, output longint ring);
+    ring = next_timed_ring();
+    slot = request_cycle(ring) + 1 - offset;
+    while (slot < earliest || !engine_slot(slot)) begin
+      ring += 4;
+      slot = request_cycle(ring) + 1 - offset;
+    end
+  endtask
+
+  // Clears a counter in the given ring cycle and reads it at the next timed one. The read holds the
+  // events from the clear's own edge to the edge ending its request cycle.
+  task automatic timed_clear(string name, logic [15:0] address, longint ring, longint events[$]);
+    logic [31:0] echo;
+    logic [31:0] value;
+    longint clear_edge;
+    longint read_ring;
+    longint read_request;
+    int expected;
+    clear_edge = request_cycle(ring) + 1;
+    timed_access(ring, 1, address, $urandom(), echo);
+    read_ring = next_timed_ring();
+    timed_access(read_ring, 0, address, '0, value);
+    read_request = request_cycle(read_ring);
+    expected = count_in(events, clear_edge, read_request);
+    $display("%s: event at edge %0d, cleared at %0d, read at %0d: %0d, expected %0d", name, events[0],
+             clear_edge, read_request, value, expected);
+    if (value != expected) begin
+      fail($sformatf("%s reads %0d after a clear at edge %0d with an event at edge %0d, expected %0d",
+                     name, value, clear_edge, events[0], expected));
+    end
+  endtask
+
+  // One source lookup on pipe 0 in S-20, which the engine takes in S+2 and decides in S+9.
+  task automatic learn_clear(string name, logic [15:0] address, int edge_offset, int shift, key_t key,
+                             logic [5:0] tag, bit stored);
+    longint slot;
+    longint ring;
+    longint events[$];
+    plan_clear(edge_offset + shift, cycle + 64, slot, ring);
+    if (stored) begin
+      ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+    end
+    schedule_key(0, slot - 20, key, tag);
+    events.push_back(slot + edge_offset);
+    timed_clear(name, address, ring, events);
+  endtask
+
+  // Pipe 1 learns a key in the period before S, and pipe 0 asks for it in S-20, before the record
+  // reaches the replicas. The engine takes the second request in S+2, while the key is in flight.
+  task automatic in_flight_clear(int shift);
+    longint slot;
+    longint ring;
+    longint events[$];
+    key_t key;
+    logic [5:0] tag;
+    key = fresh_key();
+    tag = $urandom_range(63);
+    plan_clear(DECIDE_EDGE + shift, cycle + 96, slot, ring);
+    ref_expect(key, {1'b1, 1'b0, dest_of(1, tag)});
+    schedule_key(1, slot - SLOT_PERIOD - 20, key, tag);
+    schedule_key(0, slot - 20, key, tag);
+    events.push_back(slot + DECIDE_EDGE);
+    timed_clear("LEARN_IN_FLIGHT", C_LEARN_IN_FLIGHT, ring, events);
+  endtask
+
+  task automatic refreshes_clear_edge(int shift);
+    longint slot;
+    longint ring;
+    longint events[$];
+    plan_clear(DECIDE_EDGE + shift, cycle + 64, slot, ring);
+    for (int period = 0; period < 24; period++) begin
+      events.push_back(slot + DECIDE_EDGE + period * SLOT_PERIOD);
+    end
+    timed_clear("REFRESHES", C_REFRESHES, ring, events);
+  endtask
+
+  // A learn that finds FULL_BUCKET full sends no record, so a refresh follows it in the same period
+  // and counts at the edge ending S+19. Every later period of the idle engine is a refresh again.
+  task automatic late_refresh_clear(int shift);
+    longint slot;
+    longint ring;
+    longint events[$];
+    plan_clear(SECOND_DECIDE_EDGE + shift, cycle + 64, slot, ring);
+    schedule_key(0, slot - 20, key_in_bucket(FULL_BUCKET, random_residual()), $urandom_range(63));
+    events.push_back(slot + SECOND_DECIDE_EDGE);
+    for (int period = 1; period < 24; period++) begin
+      events.push_back(slot + DECIDE_EDGE + period * SLOT_PERIOD);
+    end
+    timed_clear("REFRESHES after a learn without record", C_REFRESHES, ring, events);
+  endtask
+
+  // ERR_INJ bits 3 and 2, armed between the build of the last refresh and S+10, so that the insert
+  // of a key into MASTER_BUCKET in that period writes its master way with bad parity.
+  task automatic master_word_bad(output key_t key);
+    longint slot;
+    longint ring;
+    logic [31:0] echo;
+    logic [5:0] tag;
+    key = key_in_bucket(MASTER_BUCKET, random_residual());
+    tag = $urandom_range(63);
+    plan_clear(-5, cycle + 64, slot, ring);
+    ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+    schedule_key(0, slot - 20, key, tag);
+    timed_access(ring, 1, C_ERR_INJ, 32'hC, echo);
+    reg_expect(C_ERR_INJ, 32'h8);
+  endtask
+
+  task automatic engine_counters_clear();
+    key_t key;
+    key_t learned[$];
+    key_t bad_key;
+    logic [5:0] tag;
+    for (int shift = 0; shift < 2; shift++) begin
+      refreshes_clear_edge(shift);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("LEARN_TAKEN", C_LEARN_TAKEN, TAKEN_EDGE, shift, fresh_key(), $urandom_range(63), 1);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      key = fresh_key();
+      learned.push_back(key);
+      learn_clear("INSERTS", C_INSERTS, DECIDE_EDGE, shift, key, $urandom_range(63), 1);
+    end
+    foreach (learned[i]) begin
+      wait_seen(learned[i]);
+    end
+
+    // a station move on pipe 0: the key learned with one tag, asked for with another
+    for (int shift = 0; shift < 2; shift++) begin
+      tag = ref_last(learned[shift]);
+      learn_clear("MODIFIES", C_MODIFIES, DECIDE_EDGE, shift, learned[shift], tag + 6'd1, 1);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      in_flight_clear(shift);
+    end
+
+    // eight ways of FULL_BUCKET, then its two hops, then two learns that find it full
+    learned.delete();
+    for (int way = 0; way < 8; way++) begin
+      key = key_in_bucket(FULL_BUCKET, random_residual());
+      learned.push_back(key);
+      learn(way % 4, key, $urandom_range(63));
+    end
+    foreach (learned[i]) begin
+      wait_seen(learned[i]);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("SPILLS", C_SPILLS, DECIDE_EDGE, shift, key_in_bucket(FULL_BUCKET, random_residual()),
+                  $urandom_range(63), 1);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("LEARN_FULL", C_LEARN_FULL, DECIDE_EDGE, shift,
+                  key_in_bucket(FULL_BUCKET, random_residual()), $urandom_range(63), 0);
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      late_refresh_clear(shift);
+    end
+
+    // every later learn into MASTER_BUCKET reads the bad master way
+    master_word_bad(bad_key);
+    for (int shift = 0; shift < 2; shift++) begin
+      learn_clear("MASTER_PARITY", C_MASTER_PARITY, DECIDE_EDGE, shift,
+                  key_in_bucket(MASTER_BUCKET, random_residual()), $urandom_range(63), 1);
+    end
+    reg_expect(C_PROMOTES, 0);
+  endtask
+
+  // A flush walk over a table that holds only the keys placed for it. The walk starts in period P
+  // at bucket 0, and learns alternate with its steps. Key A of pipe 0 is learned in P+1, and pipe 0
+  // asks for it again after the first record has cleared the filters and before A's record is
+  // applied. That request waits behind one of pipe 1 (P+3) and is taken in P+5, where it finds A
+  // with its own destination (LEARN_SAME). From P+6 on the walk takes bucket j in P+3+j, and a
+  // bucket with one learned key sends one record, counted in FLUSH_RECORDS and DELETES.
+  task automatic walk_clear(int shift);
+    longint same_slot;
+    longint same_ring;
+    longint start_slot;
+    longint flush_ring;
+    longint records[$];
+    longint record_edge;
+    longint same_events[$];
+    key_t keys[$];
+    key_t key;
+    logic [5:0] tag;
+    logic [31:0] echo;
+    logic [31:0] status;
+    int buckets[$];
+    int bucket;
+    plan_clear(DECIDE_EDGE + shift, cycle + 2500, same_slot, same_ring);
+    start_slot = same_slot - 5 * SLOT_PERIOD;
+    flush_ring = same_ring;
+    while (request_cycle(flush_ring) > start_slot) begin
+      flush_ring -= 4;
+    end
+
+    // A in bucket 5, the pipe 1 key in bucket 7, and two buckets whose records' clears are timed
+    buckets = '{5, 7};
+    bucket = 16;
+    while (ring_for(start_slot + (3 + bucket) * SLOT_PERIOD + DECIDE_EDGE + shift) < 0) begin
+      bucket++;
+    end
+    buckets.push_back(bucket);
+    bucket += 12;
+    while (ring_for(start_slot + (3 + bucket) * SLOT_PERIOD + DECIDE_EDGE + shift) < 0) begin
+      bucket++;
+    end
+    buckets.push_back(bucket);
+    foreach (buckets[i]) begin
+      keys.push_back(key_in_bucket(buckets[i], random_residual()));
+    end
+    records.push_back(start_slot + DECIDE_EDGE);
+    foreach (buckets[i]) begin
+      records.push_back(start_slot + (3 + buckets[i]) * SLOT_PERIOD + DECIDE_EDGE);
+    end
+
+    for (int i = 2; i < 4; i++) begin
+      learn(i, keys[i], $urandom_range(63));
+    end
+    for (int i = 2; i < 4; i++) begin
+      wait_seen(keys[i]);
+      ref_loose(keys[i]);
+    end
+    tag = $urandom_range(63);
+    ref_expect(keys[0], {1'b1, 1'b0, dest_of(0, tag)});
+    ref_loose(keys[0]);
+    schedule_key(0, start_slot + 10, keys[0], tag);
+    schedule_key(0, start_slot + SLOT_PERIOD + 10, keys[0], tag);
+    tag = $urandom_range(63);
+    ref_expect(keys[1], {1'b1, 1'b0, dest_of(1, tag)});
+    ref_loose(keys[1]);
+    schedule_key(1, start_slot + SLOT_PERIOD + 10, keys[1], tag);
+
+    timed_access(flush_ring, 1, C_CMD, CMD_FLUSH, echo);
+    same_events.push_back(same_slot + DECIDE_EDGE);
+    timed_clear("LEARN_SAME", C_LEARN_SAME, same_ring, same_events);
+    record_edge = records[3];
+    timed_clear("FLUSH_RECORDS", C_FLUSH_RECORDS, ring_for(record_edge + shift), records[3:$]);
+    record_edge = records[4];
+    timed_clear("DELETES", C_DELETES, ring_for(record_edge + shift), records[4:$]);
+
+    status = 32'h4;
+    while (status[2]) begin
+      cycles(8 * SLOT_PERIOD);
+      reg_read(C_STATUS, status);
+    end
+    foreach (keys[i]) begin
+      ref_force(keys[i], 11'b0);
+    end
+  endtask
+
+  // ERR_INJ after a core reset. The first record, the refresh of bucket 0 way 0, is built in S0+10
+  // and carries an injection for pipe 1 armed during the sweep, and bit 2 clears at the edge ending
+  // S0+11. A write that arms pipe 2 at that edge wins, so the next record, the refresh of way 1,
+  // carries an injection for pipe 2. A write one edge earlier comes after the first record was
+  // built and is cleared with it. Bucket 0 then gives error results on pipe 1, and on pipe 2 only
+  // when the second arming held.
+  task automatic inject_at_clear(int shift);
+    longint ring;
+    longint write_edge;
+    longint first_slot;
+    longint release_at;
+    key_t probe;
+    logic [7:0] control;
+    logic [31:0] echo;
+    ring = next_timed_ring() + 80;
+    forever begin
+      write_edge = request_cycle(ring) + 1;
+      first_slot = write_edge - BUILD_EDGE + shift;
+      release_at = first_slot - FIRST_SLOT;
+      if (release_at - 80 > cycle) begin
+        break;
+      end
+      ring += 4;
+    end
+
+    // core reset, released at a falling edge of clk
+    while (cycle < release_at - 75) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    ref_clear_all();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    note_release();
+    if (release_cycle != release_at || release_on_edge) begin
+      fail($sformatf("core released in cycle %0d, planned %0d", release_cycle, release_at));
+    end
+    cycles(40);
+    control = CTL_ERR_RESET;
+    while (control == CTL_ERR_RESET) begin
+      ring_access(1, C_ERR_INJ, 32'h5, control, echo);
+    end
+    timed_access(ring, 1, C_ERR_INJ, 32'h6, echo);
+    wait_sweep();
+    if (!engine_slot(first_slot)) begin
+      fail($sformatf("the first slot after the release at %0d is not in cycle %0d", release_at, first_slot));
+    end
+
+    for (int pipe = 1; pipe < 3; pipe++) begin
+      parity_pipe[pipe] = 1;
+      parity_count[pipe] = 0;
+      parity_bucket_valid[pipe] = 0;
+    end
+    while (cycle < first_slot + 3 * SLOT_PERIOD) begin
+      @(posedge clk);
+    end
+    probe = key_in_bucket(8'd0, random_residual());
+    for (int count = 0; count < 40; count++) begin
+      lookup(1, probe);
+      lookup(2, probe);
+    end
+    drain();
+    $display("ERR_INJ armed at edge %0d, bit 2 cleared at %0d: %0d error results on pipe 1, %0d on pipe 2",
+             write_edge, first_slot + BUILD_EDGE, parity_count[1], parity_count[2]);
+    if (parity_count[1] == 0) begin
+      fail("the first record after the release carried no injection for pipe 1");
+    end
+    if ((parity_count[2] > 0) != (shift == 0)) begin
+      fail($sformatf("ERR_INJ written at edge %0d, with bit 2 clearing at %0d: %0d error results on pipe 2, expected %s",
+                     write_edge, first_slot + BUILD_EDGE, parity_count[2], shift == 0 ? "some" : "none"));
+    end
+    reg_expect(C_ERR_INJ, 32'h2);
+  endtask
+
+  // Ring node counters, from frames in consecutive ring cycles. A write taken in ring cycle t clears
+  // at the edge ending t+1, where an event of the frame of t+1 is counted and kept. No frame can count
+  // at the edge ending t, which carries the write itself. The latest bad FCS before the clear is in
+  // t-1, and the latest busy drop in t-2, because the node must be idle again to take the write.
+  task automatic node_clear(string name, logic [15:0] address, logic [80:0] frames[$], int responses,
+                            int expected);
+    int value;
+    ring_lenient = 1;
+    ring_cycles(4);
+    ring_responses.delete();
+    foreach (frames[i]) begin
+      ring_tx_queue.push_back(frames[i]);
+    end
+    ring_cycles(frames.size() + 40);
+    if (ring_responses.size() != responses) begin
+      fail($sformatf("%s: %0d responses to %0d frames, expected %0d", name, ring_responses.size(),
+                     frames.size(), responses));
+    end
+    ring_responses.delete();
+    ring_outstanding = 0;
+    ring_lenient = 0;
+    read_counter(address, value);
+    $display("%s reads %0d, expected %0d", name, value, expected);
+    if (value != expected) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    end
+  endtask
+
+  function automatic logic [80:0] node_command(bit write, logic [15:0] address);
+    return make_frame(node_address(), write ? CTL_WRITE : CTL_READ, address, write ? $urandom() : 32'h0);
+  endfunction
+
+  function automatic logic [80:0] bad_fcs();
+    logic [80:0] frame;
+    frame = node_command(0, N_STATUS);
+    frame[0] = ~frame[0];
+    return frame;
+  endfunction
+
+  task automatic node_counters_clear();
+    logic [80:0] frames[$];
+    frames = '{bad_fcs(), bad_fcs(), node_command(1, N_FCS_ERRORS)};
+    node_clear("FCS_ERRORS, bad FCS in t-1", N_FCS_ERRORS, frames, 1, 0);
+    frames = '{node_command(1, N_FCS_ERRORS), bad_fcs()};
+    node_clear("FCS_ERRORS, bad FCS in t+1", N_FCS_ERRORS, frames, 1, 1);
+    frames = '{node_command(0, N_STATUS), node_command(0, N_STATUS), 81'b0, node_command(1, N_BUSY_DROPS)};
+    node_clear("BUSY_DROPS, busy drop in t-2", N_BUSY_DROPS, frames, 2, 0);
+    frames = '{node_command(1, N_BUSY_DROPS), node_command(0, N_STATUS)};
+    node_clear("BUSY_DROPS, busy drop in t+1", N_BUSY_DROPS, frames, 1, 1);
+  endtask
+
+  task automatic counter_clear_checks();
+    watchdog_cycles = cycle + 150000;
+    ring_noise_percent = 0;
+    ring_idle_noise = 0;
+    own_sa_percent = 0;
+    background = 0;
+    drain();
+    if (timing_ring < 0) begin
+      measure_request_cycle(fresh_key());
+      stream_on[0] = 0;
+      count_log_on = 0;
+      lookup_edges.delete();
+      hit_edges.delete();
+      error_edges.delete();
+      held_edges.delete();
+      slot_cycles.delete();
+      cycles(20);
+    end
+    node_counters_clear();
+
+    for (int shift = 0; shift < 2; shift++) begin
+      inject_at_clear(shift);
+    end
+
+    // a clean table, which also repairs the replicas' bad words
+    core_reset_pulse();
+    wait_sweep();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      parity_pipe[pipe] = 0;
+      parity_bucket_valid[pipe] = 0;
+    end
+    background = 1;
+    absent_percent = 20;
+    engine_counters_clear();
+    core_reset_pulse();
+    wait_sweep();
+    for (int shift = 0; shift < 2; shift++) begin
+      walk_clear(shift);
+    end
+    drain();
+  endtask
+
+  task automatic run_counter_clear();
+    start_up();
+    counter_clear_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R11 (learn run): the longest answer time of a table command
+
+  // A CMD write reaches the engine's rb_req_i in the cycle that request_cycle() gives for rep0, and
+  // the engine's slot cycle S is three cycles after a cycle with lk_hold high.
+  localparam int SLOT_FROM_HOLD = 3;
+  localparam int ANSWER_LONGEST = 105;
+  localparam int ANSWER_AFTER_SLOT = 10;
+  localparam int REFERENCE_LEAD = 13;
+  localparam int REFERENCE_ANSWER = 55;
+
+  function automatic bit is_slot(longint at);
+    return ((at - hold_last_high - SLOT_FROM_HOLD) % SLOT_PERIOD + SLOT_PERIOD) % SLOT_PERIOD == 0;
+  endfunction
+
+  // the ring cycle of the measured phase whose command reaches the engine in the given cycle
+  function automatic longint ring_for_request(longint request);
+    longint offset;
+    offset = request - timing_request;
+    if (offset % 25 != 0) begin
+      return -1;
+    end
+    return timing_ring + 4 * (offset / 25);
+  endfunction
+
+  // a WRITE_KEY sent in the given ring cycle; gives the ring cycle of its response
+  task automatic timed_write_key(longint ring, key_t key, output longint answer_ring);
+    logic [80:0] response;
+    bit got;
+    while (ring_cycle < ring - 1) begin
+      @(posedge ring_clk);
+    end
+    if (ring_cycle != ring - 1 || ring_tx_queue.size() != 0) begin
+      fail($sformatf("a WRITE_KEY meant for ring cycle %0d missed it", ring));
+    end
+    ring_send(make_frame(node_address(), CTL_WRITE, C_CMD, CMD_WRITE_KEY));
+    ring_wait(3000, got, response);
+    answer_ring = ring_cycle;
+    if (!got || response[71:64] != CTL_WRITE_RSP) begin
+      fail($sformatf("timed WRITE_KEY %015h answered %021h", key, response));
+    end
+    ref_settle(key);
+  endtask
+
+  task automatic answer_time();
+    key_t reference;
+    key_t written;
+    key_t burst [4][2];
+    logic [5:0] tags [4][2];
+    logic [8:0] dest;
+    longint ring;
+    longint request;
+    longint slot;
+    longint held;
+    longint seventh;
+    longint reference_ring;
+    longint reference_answer;
+    longint answer_ring;
+    longint reference_applied;
+    longint applied;
+    int answer;
+    int ring_shift;
+    background = 0;
+    pump_on = 0;
+    ring_noise_percent = 0;
+    drain();
+
+    // where a frame reaches the engine; rep0 and the engine take bus requests in the same cycle
+    measure_request_cycle(random_key());
+    stream_on[0] = 0;
+    count_log_on = 0;
+    lookup_edges.delete();
+    hit_edges.delete();
+    error_edges.delete();
+    held_edges.delete();
+    slot_cycles.delete();
+    if (timing_ring < 0) begin
+      return;
+    end
+
+    // Reference on an idle engine: a WRITE_KEY 13 cycles before slot S is selected in S+2 and
+    // answered in S+42, 55 cycles after the write. That is 50 cycles, exactly eight ring cycles,
+    // shorter than the longest wait, so both answers cross to the ring alike.
+    reference = random_key();
+    dest = $urandom_range(511);
+    set_key(reference);
+    reg_write(C_ENTRY, {23'b0, dest});
+    reference_ring = -1;
+    ring = next_timed_ring() + 8;
+    for (int tries = 0; tries < 40 && reference_ring < 0; tries++) begin
+      if (is_slot(request_cycle(ring) + REFERENCE_LEAD)) begin
+        reference_ring = ring;
+      end
+      ring += 4;
+    end
+    if (reference_ring < 0) begin
+      fail("no ring cycle puts a WRITE_KEY 13 cycles before a slot");
+      return;
+    end
+    request = request_cycle(reference_ring);
+    slot = request + REFERENCE_LEAD;
+    ref_expect(reference, {2'b10, dest});
+    stream_key[1] = reference;
+    stream_on[1] = 1;
+    timed_write_key(reference_ring, reference, reference_answer);
+    cycles(LATENCY + 4);
+    stream_on[1] = 0;
+    reference_applied = first_hit.exists(reference) ? first_hit[reference] : -1;
+    if (reference_applied != slot + SLOT_PERIOD) begin
+      fail($sformatf("WRITE_KEY at engine cycle %0d, 13 before slot %0d, applied in slot %0d, expected %0d",
+                     request, slot, reference_applied, slot + SLOT_PERIOD));
+      return;
+    end
+
+    // Eight learns wait on the four links, and the engine takes one per period from the slot after
+    // the held cycle. After the seventh the next period goes to a due refresh.
+    written = random_key();
+    dest = $urandom_range(511);
+    set_key(written);
+    reg_write(C_ENTRY, {23'b0, dest});
+    cycles(2 * SLOT_PERIOD);
+    ring = -1;
+    held = hold_last_high + 2;
+    for (int tries = 0; tries < 40 && ring < 0; tries++) begin
+      held += SLOT_PERIOD;
+      seventh = held + 1 + 7 * SLOT_PERIOD;
+      ring = ring_for_request(seventh + 1);
+      if (ring >= 0 && (held + 4 <= cycle + 2 || ring <= ring_cycle + 2)) begin
+        ring = -1;
+      end
+    end
+    if (ring < 0) begin
+      fail("no ring cycle puts a WRITE_KEY one cycle after a slot");
+      return;
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 2; j++) begin
+        burst[pipe][j] = random_key();
+        tags[pipe][j] = $urandom_range(63);
+        ref_expect(burst[pipe][j], {1'b1, 1'b0, dest_of(pipe, tags[pipe][j])});
+        schedule_key(pipe, held + 4 + j, burst[pipe][j], tags[pipe][j]);
+      end
+    end
+    ref_expect(written, {2'b10, dest});
+    stream_key[1] = written;
+    stream_on[1] = 1;
+    timed_write_key(ring, written, answer_ring);
+    cycles(LATENCY + 4);
+    stream_on[1] = 0;
+
+    // the record's slot from the first hit, and the answer ten cycles after it
+    request = seventh + 1;
+    applied = first_hit.exists(written) ? first_hit[written] : -1;
+    answer = int'(applied + ANSWER_AFTER_SLOT - request);
+    ring_shift = int'((answer_ring - ring) - (reference_answer - reference_ring));
+    $display("WRITE_KEY at engine cycle S+1 = %0d after seven learns: record in slot S+%0d, response on ring_o %0d ring cycles after the frame, %0d after the reference's",
+             request, applied - seventh, answer_ring - ring, ring_shift);
+    $display("FIGURE command_answer_cycles %0d", answer);
+    if (applied < 0) begin
+      fail($sformatf("WRITE_KEY %015h never hit", written));
+    end else if (answer > ANSWER_LONGEST) begin
+      fail($sformatf("WRITE_KEY answered %0d cycles after it reached the engine, above the longest wait of %0d",
+                     answer, ANSWER_LONGEST));
+    end else if (answer != ANSWER_LONGEST) begin
+      fail($sformatf("WRITE_KEY in S+1 after seven learns answered after %0d cycles, expected exactly %0d",
+                     answer, ANSWER_LONGEST));
+    end
+    if (ring_shift * 25 != (answer - REFERENCE_ANSWER) * 4) begin
+      fail($sformatf("WRITE_KEY response %0d ring cycles after the reference's, expected %0d for an answer %0d cycles after its slot",
+                     ring_shift, (answer - REFERENCE_ANSWER) * 4 / 25, ANSWER_AFTER_SLOT));
+    end
+    background = 1;
+    absent_percent = 0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int j = 0; j < 2; j++) begin
+        wait_seen(burst[pipe][j]);
+      end
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R13 (reset_both run): power-up from random register contents
+
+  // Ones among the output bits that come straight from registers (results, ring_o, lk_hold).
+  function automatic int output_ones();
+    int ones;
+    ones = $countones(ring_o) + $countones(lk_hold);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      ones += $countones(res_port[pipe]);
+    end
+    return ones;
+  endfunction
+
+  // The run list starts this run from the simulator's random initial values. Both resets then
+  // fall together and are held for exactly the minimum length, and the first accesses after the
+  // release follow the edge rules. A level held from time 0 gives the asynchronous reset flops no
+  // edge, so they would wait for a clock edge; the resets therefore fall just after time 0, as
+  // the level of a power-up reset acts in silicon.
+  task automatic power_up_random();
+    logic [80:0] frames [4];
+    logic [80:0] answered;
+    logic [7:0] control;
+    realtime asserted;
+    realtime released;
+    int ones;
+    int target;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      key_port[pipe] = '0;
+      obey_hold[pipe] = 0;
+    end
+    #(0.02);
+    ones = output_ones();
+    $display("power-up: %0d of 162 register output bits high before the resets", ones);
+    if (ones == 0) begin
+      fail("every register output is 0 before the power-up reset, so the run did not start from random contents (+verilator+rand+reset+2)");
+    end
+    // before the first falling clock edge, where the bench starts to judge results
+    #($urandom_range(30, 700) / 1000.0);
+    asserted = $realtime;
+    released = asserted + RESET_NS;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    started = 1;
+    background = 1;
+    absent_percent = 100;
+    reset_answers = 0;
+
+    // frames for ring edges 1 to 4 of the release, as in the first-frame rounds
+    while ($realtime + RING_PERIOD_NS < released) begin
+      @(posedge ring_clk);
+    end
+    target = 1 + $urandom_range(1);
+    answered = make_frame(node_address(), CTL_READ, known_address(target), $urandom());
+    frames[0] = $urandom_range(1) ? make_frame(node_address(), CTL_READ, N_FCS_ERRORS, '0) : passing_frame();
+    frames[1] = $urandom_range(1) ? make_frame(node_address(), CTL_READ, C_STATUS, '0) : passing_frame();
+    frames[2] = $urandom_range(1) ? passing_frame() : answered;
+    frames[3] = frames[2] == answered ? passing_frame() : answered;
+    foreach (frames[i]) begin
+      ring_send(frames[i]);
+    end
+    #(released - $realtime);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    expect_answer(answered, known_value(target), 1,
+                  $sformatf("at ring edge %0d after power-up", frames[2] == answered ? 3 : 4), control);
+    ring_cycles(30);
+    if (ring_responses.size() > 0) begin
+      fail($sformatf("a second response %021h after power-up", ring_responses[0]));
+      ring_responses.delete();
+    end
+
+    // the state that both resets leave
+    wait_sweep();
+    wait_core_seen();
+    expect_core_reset_state();
+    reg_expect(N_FCS_ERRORS, 0);
+    reg_expect(N_RESET_ERRORS, reset_answers);
+    reg_expect(N_BUSY_DROPS, 0);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      obey_hold[pipe] = 1;
+    end
+    absent_percent = 20;
+    ring_cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R14 (reset_core run): NODE_STATUS around the edges of a core reset
+
+  // A read taken off the ring at a ring edge reads the core reset as the node's synchronizer holds
+  // it after that edge. The new state shows at the latest 3 clk plus 3 ring_clk periods after rst_n
+  // falls and 5 clk plus 3 ring_clk periods after it rises, and never before the core reset has
+  // passed its own registers (2 clk edges on assertion, 4 on release) and one ring edge has
+  // sampled it.
+  localparam real STATUS_ASSERT_MAX_NS = 3 * 0.8 + 3 * RING_PERIOD_NS;
+  localparam real STATUS_RELEASE_MAX_NS = 5 * 0.8 + 3 * RING_PERIOD_NS;
+  localparam real STATUS_ASSERT_MIN_NS = 1 * 0.8 + RING_PERIOD_NS;
+  localparam real STATUS_RELEASE_MIN_NS = 3 * 0.8 + RING_PERIOD_NS;
+
+  // sends a NODE_STATUS read that the node takes at the ring edge at the given time, which must be
+  // a rising edge after the next one
+  task automatic status_read_at(realtime taken, output logic [80:0] command);
+    while ($realtime + 1.5 * RING_PERIOD_NS < taken) begin
+      @(posedge ring_clk);
+    end
+    command = make_frame(node_address(), CTL_READ, N_STATUS, $urandom());
+    ring_send(command);
+  endtask
+
+  task automatic status_answer(logic [80:0] command, realtime lag, bit asserted, real low_ns,
+                               real high_ns, output bit seen);
+    logic [7:0] control;
+    logic [80:0] response;
+    bit got;
+    ring_wait(40, got, response);
+    seen = response[16];
+    if (!got || response[71:64] != CTL_READ_RSP || response[63:48] != N_STATUS) begin
+      fail($sformatf("NODE_STATUS read %0.1f ns after rst_n %s answered %021h", lag,
+                     asserted ? "fell" : "rose", response));
+      ring_outstanding = 0;
+    end else if (lag > high_ns && seen != asserted) begin
+      fail($sformatf("NODE_STATUS reads %0d %0.2f ns after rst_n %s, beyond the stated lag of %0.1f ns",
+                     seen, lag, asserted ? "fell" : "rose", high_ns));
+    end else if (lag < low_ns && seen == asserted) begin
+      fail($sformatf("NODE_STATUS reads %0d only %0.2f ns after rst_n %s, before the core reset can reach it (%0.1f ns)",
+                     seen, lag, asserted ? "fell" : "rose", low_ns));
+    end
+  endtask
+
+  task automatic node_status_lag();
+    realtime fall;
+    realtime rise;
+    realtime edge_time;
+    real lag;
+    real assert_new_min;
+    real assert_old_max;
+    real release_new_min;
+    real release_old_max;
+    logic [80:0] command;
+    bit seen;
+    int saved_noise;
+    saved_noise = ring_noise_percent;
+    ring_noise_percent = 0;
+    ring_cycles(20);
+    ring_responses.delete();
+    assert_new_min = 1000.0;
+    assert_old_max = 0.0;
+    release_new_min = 1000.0;
+    release_old_max = 0.0;
+    for (int step = 0; step < 24; step++) begin
+      @(posedge ring_clk);
+      lag = 0.2 + step * 1.05 + $urandom_range(800) / 1000.0;
+
+      // a read taken lag ns after rst_n falls
+      edge_time = $realtime + 6 * RING_PERIOD_NS;
+      fall = edge_time - lag;
+      if (edge_time - RING_PERIOD_NS < fall) begin
+        status_read_at(edge_time, command);
+        #(fall - $realtime);
+        rst_n = 1'b0;
+      end else begin
+        #(fall - $realtime);
+        rst_n = 1'b0;
+        status_read_at(edge_time, command);
+      end
+      ref_clear_all();
+      pump_clear();
+      status_answer(command, lag, 1, STATUS_ASSERT_MIN_NS, STATUS_ASSERT_MAX_NS, seen);
+      if (seen && lag < assert_new_min) assert_new_min = lag;
+      if (!seen && lag > assert_old_max) assert_old_max = lag;
+
+      // and one taken about lag ns after it rises, at the minimum length
+      rise = fall + RESET_NS;
+      while ($realtime + 2.0 * RING_PERIOD_NS < rise) begin
+        @(posedge ring_clk);
+      end
+      edge_time = $realtime + RING_PERIOD_NS;
+      while (edge_time < rise + lag) begin
+        edge_time += RING_PERIOD_NS;
+      end
+      lag = edge_time - rise;
+      if (edge_time - RING_PERIOD_NS < rise) begin
+        status_read_at(edge_time, command);
+        #(rise - $realtime);
+        rst_n = 1'b1;
+      end else begin
+        #(rise - $realtime);
+        rst_n = 1'b1;
+        status_read_at(edge_time, command);
+      end
+      status_answer(command, lag, 0, STATUS_RELEASE_MIN_NS, STATUS_RELEASE_MAX_NS, seen);
+      if (!seen && lag < release_new_min) release_new_min = lag;
+      if (seen && lag > release_old_max) release_old_max = lag;
+      ring_cycles(4);
+    end
+    $display("NODE_STATUS after rst_n falls: 0 up to %0.2f ns, 1 from %0.2f ns (stated at most %0.1f ns)",
+             assert_old_max, assert_new_min, STATUS_ASSERT_MAX_NS);
+    $display("NODE_STATUS after rst_n rises: 1 up to %0.2f ns, 0 from %0.2f ns (stated at most %0.1f ns)",
+             release_old_max, release_new_min, STATUS_RELEASE_MAX_NS);
+    wait_sweep();
+    ring_noise_percent = saved_noise;
+  endtask
+
   int  run_selected = 0;
   bit  run_finished = 0;
 
@@ -5108,6 +5966,7 @@ module fdb_tb;
     end
     if ($value$plusargs("slice=%d", slice_number)) begin
     end
+    counter_clear_after = $test$plusargs("counter_clear");
     void'($urandom(seed));
     for (int pipe = 0; pipe < 4; pipe++) begin
       key_port[pipe] = '0;
@@ -5129,6 +5988,7 @@ module fdb_tb;
       "reset_core": run_selected = 10;
       "reset_ring": run_selected = 11;
       "reset_both": run_selected = 12;
+      "counter_clear": run_selected = 13;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         run_finished = 1;
@@ -5149,9 +6009,13 @@ module fdb_tb;
   initial begin wait (run_selected == 10); run_reset_core(); run_finished = 1; end
   initial begin wait (run_selected == 11); run_reset_ring(); run_finished = 1; end
   initial begin wait (run_selected == 12); run_reset_both(); run_finished = 1; end
+  initial begin wait (run_selected == 13); run_counter_clear(); run_finished = 1; end
 
   initial begin
     wait (run_finished);
+    if (counter_clear_after && run_selected != 13) begin
+      counter_clear_checks();
+    end
     drain();
     for (int pipe = 0; pipe < 4; pipe++) begin
       foreach (expected_results[pipe][i]) begin
