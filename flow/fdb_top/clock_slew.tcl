@@ -55,9 +55,11 @@ proc split_clock_net {net driver} {
   set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
   set second [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
 
+  # A net must not share its buffer's name: the written netlist then declares a wire and an
+  # instance of one name, which Yosys and Verilator refuse.
   set name clock_split_[incr ::fdb_clock_splits]
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-  set new_net [odb::dbNet_create $block $name]
+  set new_net [odb::dbNet_create $block clk_$name]
   $new_net setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $new_net
@@ -99,7 +101,7 @@ for {set round 0} {$round < 4} {incr round} {
       lassign [sinks_centre $sinks] sx sy
       insert_buffer -net [get_nets [$net getName]] -buffer_cell [[$driver getMaster] getName] \
         -location [list [expr {($dx + $sx) / 2000.0}] [expr {($dy + $sy) / 2000.0}]] \
-        -buffer_name clock_repeater_$::fdb_clock_repeaters -net_name clock_repeater_$::fdb_clock_repeaters
+        -buffer_name clock_repeater_$::fdb_clock_repeaters -net_name clk_clock_repeater_$::fdb_clock_repeaters
       incr ::fdb_clock_repeaters
     }
     incr fixed
