@@ -52,3 +52,7 @@ fdb_top_routed3_trial,fdb_top,6_final,-0.1869,-8.768,-0.0148,0,0,1451.8,runs/fdb
 eco_example_hold,fdb_replica,6_final,-0.0030,,-0.0165,0,0,,runs/eco_example.rst,8656392
 fdb_replica_budgets_grt,fdb_replica,5_1_grt,-0.0031,,,0,,3228.5,runs/fdb_partitions_budgets.rst,014221e
 fdb_central_budgets_grt,fdb_central,5_1_grt,-0.0035,,,0,,4439.8,runs/fdb_partitions_budgets.rst,014221e
+fdb_top_clock_slew_trial,fdb_top,5_1_grt,,,,0,,,runs/fdb_top_routed.rst,00a18e2
+fdb_replica_release1,fdb_replica,6_final,-0.0030,,0.0139,0,0,3185.0,runs/release_1_0.rst,00a18e2
+fdb_central_release1,fdb_central,6_final,-0.0182,,0.0075,0,0,4444.8,runs/release_1_0.rst,00a18e2
+fdb_top_release1,fdb_top,6_final,-0.2075,,-0.0216,0,0,1448.6,runs/release_1_0.rst,00a18e2

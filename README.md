@@ -11,8 +11,8 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 ![fdb_top floorplan: four replicas (grey) in two columns with their SRAMs (dark grey), the central engine in the strip between them, the pipeline stations (orange), the H-tree (green) and the top's other cells (blue) in the channels](runs/fdb_top_floorplan.png)
 
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
-of the top). The routed top of make signoff at bcf1c36 is in runs/fdb_top_routed.png, the routed
-replica in runs/fdb_replica_routed.png and the routed engine in runs/fdb_central_routed.png.
+of the top). The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
+runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
 doc/design_review.rst and the integration notes doc/integration.rst.
@@ -21,35 +21,36 @@ doc/design_review.rst and the integration notes doc/integration.rst.
 
 Figures name their run record in runs/, which names the commit. Timing figures are sign-off's, at
 SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and nets and 10% on the
-SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. Every figure in
-the table comes from one `make signoff` in a clean clone at bcf1c36 (2026-12-26, 3 h 46 min,
-runs/fdb_partitions_routed.rst "Fourth pass" and runs/fdb_top_routed.rst "Second routed top"),
-unless it names another run.
+SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. Unless a row
+names another run, its figure comes from release 1.0: `make signoff` in a clean clone at 00a18e2
+(2026-12-26, 4 h 3 min, runs/release_1_0.rst). Where that run could not judge the top, the row
+gives the third routed top, a trial of the top's flow on the partitions of bcf1c36
+(runs/fdb_top_routed.rst, "Third routed top").
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload |
 | Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run |
-| Setup, every mode, SS, fdb_replica | slack at least 0 | -3.1 ps, 1 endpoint | runs/fdb_partitions_routed.rst |
-| Hold, every mode, FF, fdb_replica | slack at least 0 | -17.7 ps, 56 input ports | runs/fdb_partitions_routed.rst |
-| Setup, every mode, SS, fdb_central | slack at least 0 | -7.4 ps, 1 endpoint | runs/fdb_partitions_routed.rst |
-| Hold, every mode, FF, fdb_central | slack at least 0 | -11.8 ps, 97 input ports; output hold met | runs/fdb_partitions_routed.rst |
-| Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -294.9 ps at SS (319 endpoints, the pipe 2 and 3 key stations), hold -27.2 ps at FF (11 endpoints); output setup -131.9 ps (lk_hold); shift setup -20.7 ps (a max-delay path) | runs/fdb_top_routed.rst |
-| Setup and hold, flat across both levels | slack at least 0 | func setup -389.1 ps at SS (567 endpoints; learn links into the engine and the update bus into rep0 and rep1) and -188.5 ps at FF; hold met at SS, -29.5 ps at FF; shift setup -20.7 ps at SS | runs/fdb_top_routed.rst |
-| H-tree tap arrival spread | at most 20 ps at SS and FF | 26.6 ps at SS, 12.1 ps at FF | runs/fdb_top_routed.rst |
-| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 547.7 and 156.0 ps at SS, 378.4 and 120.7 ps at FF | runs/fdb_top_routed.rst |
-| Partitions' mean insertion (architecture's clock plan) | within 15 ps | 14.7 ps apart at SS, 14.3 ps at FF with the top's tree (views alone: replica 223.4 and 137.6 ps, engine 199.3 and 129.3 ps) | runs/fdb_top_routed.rst |
-| Station trees against their partition (architecture's clock plan) | within 20 ps | up to 55.2 ps at SS, 39.0 ps at FF | runs/fdb_top_routed.rst |
-| Hold buffers | under 10% of standard-cell area | replica 10.93%, central 5.15%, top 5.11% | scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | replica 8.31%, central 11.03%, top 11.68% | scripts/check_targets.tcl |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | VDD 4.56% (sign-off's top 3.94% + replica 0.62%), VSS 5.12% (top 4.15% + replica 0.97%); with the stand-in for the top's figure (scripts/ir_top.tcl, see Status) 1.97% and 1.86% (top 1.35% and 0.89%) | scripts/ir_sum.py, scripts/ir_top.tcl |
-| Clock slew at TT | at most 60 ps | partitions met; top 220.3 ps at 2 clock pins of the pipe 0 west result crossing station | runs/fdb_top_routed.rst |
-| Data slew and capacitance | Liberty's limits | partitions met; top: 172 pins over slew at SS (worst 1.049 ns, the pipe 3 key station's port nets), capacitance met | runs/fdb_top_routed.rst |
-| DRC and LVS | clean | partitions pass; top DRC passes (the V6 spacing is gone); top LVS and routing fail on 4 shorts and 1 spacing marker that the detailed router left in the west middle channel's pin field | sign-off |
-| Bench, gate-level simulation, equivalence, crossings | pass | pass at every level, but the top's crossings: the ring node's reset crossing lost its name when synthesis merged core_rst_n into the stations' reset registers (RTL kept apart at fec92d7, not yet rebuilt) | sign-off |
-| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.0 and 97.2%, top 97.8 and 98.1% | sign-off coverage |
-| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level | sign-off and CI |
-| Scan shift through every chain | passes | top (chains of 4,985 to 4,989, 1,512 and 241 flops), replica and central pass | tests/scan_shift |
+| Setup, every mode, SS, fdb_replica | slack at least 0 | -3.0 ps, 4 learn outputs; inside met | runs/release_1_0.rst |
+| Hold, every mode, FF, fdb_replica | slack at least 0 | +13.9 ps | runs/release_1_0.rst |
+| Setup, every mode, SS, fdb_central | slack at least 0 | -18.2 ps, 37 update outputs; inside met | runs/release_1_0.rst |
+| Hold, every mode, FF, fdb_central | slack at least 0 | +7.5 ps | runs/release_1_0.rst |
+| Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -103.2 ps at SS (40 endpoints, rep0's register bus response into the master), met at TT; scan_out -207.5 ps (functional budget); hold -21.6 ps at FF (one scan link) | runs/release_1_0.rst |
+| Setup and hold, flat across both levels | slack at least 0 | not run on release 1.0 (net name fault, below); third routed top with the old budgets: -401.0 ps at SS, hold -13.1 ps at FF | runs/fdb_top_routed.rst |
+| H-tree tap arrival spread | at most 20 ps at SS and FF | not run on release 1.0; third routed top: 11.4 ps at SS, 11.3 ps at FF | runs/fdb_top_routed.rst |
+| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | clock report not run on release 1.0; sign-off's top figures: latency 438.4 ps, skew 97.8 ps; third routed top: 544.0 and 128.3 ps at SS | runs/release_1_0.rst, runs/fdb_top_routed.rst |
+| Partitions' mean insertion (architecture's clock plan) | within 15 ps | views alone: replica 218.7 ps, engine 219.1 ps at SS; in the top not measured on release 1.0 | runs/release_1_0.rst |
+| Station trees against their partition (architecture's clock plan) | within 20 ps | flow's estimate at the tree: -11.6 to +12.3 ps; routed, not measured on release 1.0 | runs/release_1_0.rst |
+| Hold buffers | under 10% of standard-cell area | replica 9.65%, central 3.06%, top 6.84% | scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | replica 8.82%, central 6.02%, top 9.28% | scripts/check_targets.tcl |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.996% (replica) and 0.439% (central); top not judged on release 1.0; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/release_1_0.rst, runs/fdb_top_routed.rst |
+| Clock slew at TT | at most 60 ps | replica 38.2 ps, central 31.1 ps, top 46.6 ps | runs/release_1_0.rst |
+| Data slew and capacitance | Liberty's limits | partitions met; top: 76 pins over slew at SS (worst 0.538 ns), capacitance met | runs/release_1_0.rst |
+| DRC and LVS | clean | pass at every level | sign-off |
+| Bench, gate-level simulation, equivalence, crossings | pass | partitions pass; top bench passes, the rest could not run (net name fault) | sign-off |
+| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7%, top 97.8 and 98.3% | sign-off coverage |
+| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7%, top 100%) | sign-off and CI |
+| Scan shift through every chain | passes | replica and central pass; the top's simulation could not build (net name fault) | tests/scan_shift |
 
 Cell counts against the plan (taps, fill and decap not counted):
 
@@ -65,85 +66,55 @@ replica: a generic Yosys synthesis of the replica gives 15,992 cells at 32 entri
 The design stays below the planned size with that setting, mainly because the replica is smaller
 than planned; no logic was added to reach a size.
 
+## Release 1.0
+
+Release 1.0 is the build of commit 00a18e2 (doc/release_1.0.rst, runs/release_1_0.rst). It is not
+signed off at any level:
+
+- fdb_replica and fdb_central read SIGNOFF OPEN, each on one output budget (learn outputs -3.0 ps,
+  update outputs -18.2 ps at SS), and SIGNOFF FAIL with `--release`, which allows nothing open.
+- fdb_top reads SIGNOFF FAIL. Its layout routes clean and passes DRC and LVS, but the clock slew
+  step of its flow gave each new clock net the name of its buffer, so the netlist declares a wire
+  and an instance alike. Gate-level simulation, equivalence, the RTL and structure checks,
+  crossings, power and IR could not run, nor could flat timing, the clock report, the IR scripts
+  and the top's scan shift. The fault is fixed in the flow since (75c6ece), not yet built.
+
 ## Status
 
-Not signed off. The last full `make signoff` ran in a clean clone at bcf1c36 (2026-12-26, 3 h 46 min
-on 14 threads; 9 steps pass, 5 fail), and the table above gives its figures. At that run
-fdb_replica and fdb_central read SIGNOFF OPEN and fdb_top SIGNOFF FAIL, and OPEN with its pending
-rows brought up to date (runs/fdb_partitions_routed.rst "Fourth pass", runs/fdb_top_routed.rst
-"Second routed top").
+Not signed off. What the release build shows, and what is open, with the cause of each:
 
-Since that run, and not yet rebuilt in one `make signoff`:
-
-- RTL after freeze, with its tests: the ring node address holds a three-bit ``slice_number`` strap
-  (review row R5, test=ring at slice 5 with frames for the other slices), ``lk_hold`` has a port
-  register of its own, refresh takes one slot period in eight when other records fill them, which
-  bounds the repair of a replica upset at 22,528 slot periods (R6, test=flush prints 165 under
-  load), every counter keeps an event that meets its clearing write, and the interface states which
-  of two bad hop entries a command rewrites (runs/fdb_rtl_batch.rst, runs/fdb_rtl_central_batch.rst).
-  A review pass of the changed documents found eight faults (doc/design_review.rst, R8 to R15):
-  R12 and R15 are closed, the rest are open with their proposed fixes.
-- Testbench: the reset cases of the requirements (doc/interface.rst, Reset tests) and checks that
-  catch surviving mutants (runs/fdb_central_mutants.rst; engine 29 of 30, replica 28 of 30).
-- Partitions: budgets derived per link from the routed top's wires, port registers and buffers at
-  their pins, lockup latches at the chain ends (runs/fdb_partitions_budgets.rst, flow of 2caa7bc). At global route the
-  replica reads -3.1 ps and the engine -3.5 ps, with hold buffers at 9.56% and 3.33% of cell area
-  (10.93% and 5.15% at bcf1c36).
-- Top, third pass, tried on bcf1c36's partitions with the top's flow of feaebeb and the RTL of c330200
-  (runs/fdb_top_routed.rst, "Third pass" and "Third
-  routed top"): the stations are placed by script on their channel routes, no cell stands under the
-  grid's via stacks, every station has a clock root of its own and the H-tree's branches are placed
-  by estimated delay. The detailed router ends clean after 7 iterations (5 markers at bcf1c36), and
-  `signoff run` on that top passes routing, crossings, port skew, output setup, shift setup and the
-  grid. Its misses: setup -186.9 ps at SS on the learn links into the engine (the old partition
-  budgets), ``half`` -21.5 ps at TT, one scan link's hold -14.8 ps at FF, clock slew at 160 pins
-  (the replicas' register bus stations, spread by the placer), data slew at 66 pins. DRC passes; LVS
-  passes once the fill stage takes the keep-outs away before the fillers go in (with them, 1,261
-  n-well pieces had no tap). Its clock report: tap spread 11.4 ps (met), skew 128.3 ps, the
-  partitions' means 40.2 ps apart (the engine's own tree is shorter), stations up to 45.6 ps off.
-- The route ECO runs as the last step of the top's detailed route stage, and eco/README.rst writes
-  down how an ECO on a frozen database is kept apart from the released design (`make eco`, with an
-  example hold fix on the replica of bcf1c36: one delay cell takes its slot register from -17.7 to
-  +8.7 ps of hold, but the router rewired 155 nets and three ports that met hold by under 0.2 ps now
-  miss, so its own sign-off run reads FAIL (runs/eco_example.rst)).
-- Hand-off: `make views` writes stand-alone SDCs with the resolved I/O clock latencies, the budgets
-  as SDC, SPEF per corner and the H-tree script, and checks every view (doc/integration.rst,
-  Hand-off views). It was tried on bcf1c36's build, not yet run end to end.
-- The bump feed points for sign-off's IR run were written again from the current floorplan (the
-  committed file was from an earlier die width).
+- Partitions: the per-link budgets, the port registers and buffers at their pins and the lockup
+  latches at the chain ends took the input-port hold misses and the internal setup misses away
+  (runs/fdb_partitions_budgets.rst). The replica's IR spot is gone (0.996% against 1%), since port
+  buffers that face a macro now stand beside their registers. Left: the learn outputs need 218 ps
+  against their 215 ps share, and the engine's update outputs miss by up to 18.2 ps, because the
+  engine's own tree now has the replicas' insertion (219.1 ps, 199.3 ps at bcf1c36) and the update
+  bus's share inside the engine was set with the shorter tree.
+- Top: the stations are placed by script, no cell stands under the grid's via stacks, each station
+  has its own clock root, and a clock slew step splits wide clock nets (runs/fdb_top_routed.rst,
+  "Clock slew step"). Clock slew passes at 46.6 ps, setup passes at TT, and the router ends clean.
+  Left: setup -103.2 ps at SS from rep0's register bus response station into the register bus
+  master across the central strip, scan_out -207.5 ps against the functional budget that the
+  top's SDC gave it before the partitions' chains ended on lockup latches (0 since 1151e29, not
+  built), one scan link's hold at -21.6 ps, port skew 41.8 ps against 40 ps, data slew at 76 pins.
+- IR at the top: sign-off models each partition as one sink on its M6 pins, which gives 3.94% and
+  4.15% (make signoff at bcf1c36). The rows stay as 'tool:' rows with scripts/ir_sinks.py as their
+  evidence, and scripts/ir_top.tcl stands in (1.35% and 0.89% on the same build).
+- Flat timing across the levels has no figure for the release build. On the third routed top,
+  with the partitions' old budgets, the learn links missed by 401.0 ps.
+- Design review: R10, R11, R13 and R14 are closed since the release commit, with their bench runs.
+  R8 and R9 are open and need RTL changes (doc/design_review.rst).
+- The route ECO is the last step of the top's detailed route, and eco/README.rst gives the
+  convention for an ECO on a frozen database, tried once (runs/eco_example.rst). `make signoff`
+  runs no timing ECO yet.
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
-tests/scan_links.
+tests/scan_links on the release build.
 
-Open, with their causes in the run records:
-- one full `make signoff` with all of the above;
-- the learn links and the update bus between the partitions, in flat timing -401.0 ps at SS on the
-  third routed top with the old partition budgets; the new budgets are not yet under a top;
-- the engine's own tree is shorter than a replica's, so the partitions' means are 40.2 ps apart and
-  the skew across the hierarchy 128.3 ps; it should be built to the replicas' insertion;
-- the replicas' register bus stations need compact places away from the east middle channel's mouth
-  (clock slew, station offsets);
-- synthesis merges each pair of the engine's update port registers (``upd_west_o[k]`` and
-  ``upd_east_o[k]`` carry one bit), so one pin of each bit is served from the far side of the strip
-  (runs/fdb_partitions_budgets.rst);
-- review rows R8 to R11, R13 and R14 (doc/design_review.rst), and the counter rule tested for the
-  replica's counters only: the documents give no port cycle for an event or a write of the engine's
-  or the ring node's counters, and no port input makes a replica count RECORD_ERRORS.
-
-RTL freeze: the RTL is frozen at d700caf, the last RTL change (the top threads scan chains 0 to 3
-through the partitions). From then on an RTL change needs a reason from a report, a review or a
-failing test, recorded in runs/. Coverage is part of CI from the freeze. One change since, at
-f9f48ec, on the top's global-route timing report (runs/fdb_top_routed.rst): each station takes the
-core reset through a register of its own, and the ``half`` strap reaches the partitions through two
-registers. A second on the top's sign-off crossings report of make signoff at bcf1c36: the
-``core_rst_n`` register is kept (``keep``), since synthesis had merged it into the stations' reset
-registers and the ring node's reset crossing had lost its name (not yet rebuilt). A third, on the
-same run's output setup miss at ``lk_hold`` and on review row R5 (runs/fdb_rtl_batch.rst):
-``lk_hold`` is driven by a port register of its own (``lk_hold_port_q``), and a static
-``slice_number[2:0]`` strap joins ``half`` in the ring node address. A fourth on review row R6 and
-the interface's open points (runs/fdb_rtl_central_batch.rst): the engine gives every eighth slot
-period to a refresh when other records fill them, and its counters keep an event that meets a
-clearing write. Neither is rebuilt yet.
+RTL freeze: the RTL is frozen at d700caf. Each change since has a reason from a report, a review
+row or a failing test, recorded in runs/ (runs/fdb_rtl_batch.rst, runs/fdb_rtl_central_batch.rst).
+The last, at c50f0d6, keeps the engine's west and east update port registers apart, as the plan
+asks, so that each stands at its own edge.
 
 ## Tools
 
