@@ -117,8 +117,43 @@ this record was written; it reads the same netlist and cannot pass either.
 The routed layouts are in runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and
 runs/fdb_central_routed.png (flow/gds_picture.py, M4 to M7 only).
 
+Flat timing and the clock report on renamed copies
+--------------------------------------------------
+
+To read the release layouts across the levels all the same, a scratch copy of the top's netlist
+and SPEF gave the 69 nets of the clock slew step names of their own (``clk_clock_split_1`` and so
+on; the instances keep theirs), and scripts/flat_timing.tcl and scripts/clock_report.tcl ran on
+that copy with the partitions' own files (``FDB_TOP_NETLIST`` and ``FDB_TOP_SPEF``). Nothing
+else differs from the release build, and every driver then has parasitics
+(``unannotated_drivers = 0``). These figures stand in until the next build; sign-off did not see
+them.
+
+=============================== =================== ===================
+Flat timing                     func SS             func FF
+=============================== =================== ===================
+setup, worst                    -179.1 ps (42)      -126.7 ps (4)
+  scan_out from the engine      -179.1 ps (4)       -126.7 ps (4)
+  register bus response         -127.8 ps           met
+  learn links into the engine   +172.9 ps           met
+  update bus into rep0, rep1    +63.7 ps            met
+hold, worst                     +28.2 ps            -7.6 ps (21, scan links between the top's
+                                                    register bus stations)
+=============================== =================== ===================
+
+The learn links and the update bus, which missed by 389 ps in make signoff at bcf1c36, now meet
+with 172.9 ps and 63.7 ps to spare, so the per-link budgets hold in flat timing. Shift mode passes
+setup at SS; at FF it has the same 21 hold misses.
+
+The clock report fails on four limits. The taps spread over 57.2 ps at SS (49.5 at FF): rep0 and
+rep1 at 294.5 and 293.0 ps, rep2 and rep3 at 248.8 and 237.3 ps, the engine at 268.1 ps, where the
+tree step's estimate had every partition pin within 4 ps. The partitions' means are 48.9 ps apart
+and the skew 121.0 ps for that reason, and the stations are up to 30.2 ps off. Insertion is
+542.8 ps (met). The third routed top had a spread of 11.4 ps with the same H-tree script, so the
+west branch's routed delay is what changed; its cause is not yet known.
+
 Not run
 -------
 
-Flat timing, the clock report, the IR sum and the top's scan shift have no figures on this build.
+Flat timing and the clock report have no figures on the release build itself, only on the renamed
+copies above. The IR sum and the top's scan shift have none.
 The top has no equivalence, gate-level simulation, crossing, power or IR result from it.

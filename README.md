@@ -36,11 +36,11 @@ gives the third routed top, a trial of the top's flow on the partitions of bcf1c
 | Setup, every mode, SS, fdb_central | slack at least 0 | -18.2 ps, 37 update outputs; inside met | runs/release_1_0.rst |
 | Hold, every mode, FF, fdb_central | slack at least 0 | +7.5 ps | runs/release_1_0.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -103.2 ps at SS (40 endpoints, rep0's register bus response into the master), met at TT; scan_out -207.5 ps (functional budget); hold -21.6 ps at FF (one scan link) | runs/release_1_0.rst |
-| Setup and hold, flat across both levels | slack at least 0 | not run on release 1.0 (net name fault, below); third routed top with the old budgets: -401.0 ps at SS, hold -13.1 ps at FF | runs/fdb_top_routed.rst |
-| H-tree tap arrival spread | at most 20 ps at SS and FF | not run on release 1.0; third routed top: 11.4 ps at SS, 11.3 ps at FF | runs/fdb_top_routed.rst |
-| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | clock report not run on release 1.0; sign-off's top figures: latency 438.4 ps, skew 97.8 ps; third routed top: 544.0 and 128.3 ps at SS | runs/release_1_0.rst, runs/fdb_top_routed.rst |
-| Partitions' mean insertion (architecture's clock plan) | within 15 ps | views alone: replica 218.7 ps, engine 219.1 ps at SS; in the top not measured on release 1.0 | runs/release_1_0.rst |
-| Station trees against their partition (architecture's clock plan) | within 20 ps | flow's estimate at the tree: -11.6 to +12.3 ps; routed, not measured on release 1.0 | runs/release_1_0.rst |
+| Setup and hold, flat across both levels | slack at least 0 | on the release layouts with the top's clock slew nets renamed in a copy of its netlist and SPEF: setup -179.1 ps at SS (scan_out, then the register bus response at -127.8 ps; learn links +172.9 ps, update bus +63.7 ps), hold -7.6 ps at FF (21 scan links between stations) | runs/release_1_0.rst |
+| H-tree tap arrival spread | at most 20 ps at SS and FF | 57.2 ps at SS, 49.5 ps at FF (renamed copy; the west taps late); third routed top: 11.4 ps | runs/release_1_0.rst |
+| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 542.8 and 121.0 ps at SS, 374.1 and 105.1 ps at FF (renamed copy) | runs/release_1_0.rst |
+| Partitions' mean insertion (architecture's clock plan) | within 15 ps | 48.9 ps apart at SS in the top (renamed copy), from the tap spread; views alone: replica 218.7 ps, engine 219.1 ps | runs/release_1_0.rst |
+| Station trees against their partition (architecture's clock plan) | within 20 ps | up to 30.2 ps at SS (renamed copy); the flow's estimate at the tree: -11.6 to +12.3 ps | runs/release_1_0.rst |
 | Hold buffers | under 10% of standard-cell area | replica 9.65%, central 3.06%, top 6.84% | scripts/check_targets.tcl |
 | SLVT share | at most 28% of cells | replica 8.82%, central 6.02%, top 9.28% | scripts/check_targets.tcl |
 | Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.996% (replica) and 0.439% (central); top not judged on release 1.0; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/release_1_0.rst, runs/fdb_top_routed.rst |
@@ -100,8 +100,10 @@ Not signed off. What the release build shows, and what is open, with the cause o
 - IR at the top: sign-off models each partition as one sink on its M6 pins, which gives 3.94% and
   4.15% (make signoff at bcf1c36). The rows stay as 'tool:' rows with scripts/ir_sinks.py as their
   evidence, and scripts/ir_top.tcl stands in (1.35% and 0.89% on the same build).
-- Flat timing across the levels has no figure for the release build. On the third routed top,
-  with the partitions' old budgets, the learn links missed by 401.0 ps.
+- Flat timing on the release layouts, read through a copy of the top's netlist and SPEF with the
+  clock slew nets renamed: the learn links and the update bus now meet (+172.9 and +63.7 ps at SS,
+  -389.1 ps at bcf1c36). The clock report on the same copy finds the H-tree's west taps 57 ps
+  later than the east ones, a new miss whose cause is not yet known.
 - Design review: R10, R11, R13 and R14 are closed since the release commit, with their bench runs.
   R8 and R9 are open and need RTL changes (doc/design_review.rst).
 - The route ECO is the last step of the top's detailed route, and eco/README.rst gives the
