@@ -68,6 +68,6 @@ leave a key found on every pipe. Both need RTL changes that this release does no
 Since the release commit
 ------------------------
 
-main carries the two flow fixes that the top needs (the tree step's net names, and no functional
-output delay on scan_out), review rows R10, R11, R13 and R14 closed with their bench runs, and
-this release's records. None of them is in the released build.
+main carries the flow fix that the top needs (the tree step's net names), review rows R10, R11,
+R13 and R14 closed with their bench runs, and this release's records. None of them is in the
+released build.

@@ -91,7 +91,9 @@ judge:
 - scan_out misses its functional output budget by 207.5 ps at SS: chains 0 to 3 now end on the
   engine's lockup latches, half a period late against the 400 ps that the top's func SDC gave
   scan_out. These four ports were the only setup misses at the top's tree (placement parasitics).
-  The budget is 0 since 1151e29, not yet built;
+  A budget of 0 was tried in the SDC after this run, and CI's early top run refused it, because
+  sign-off's port entry for scan_out holds the functional output delay to at least 0.4 ns. The
+  chain ends and that budget must be made to agree, by a retimed chain end or a revised budget;
 - hold misses by 21.6 ps at FF on one scan link into a register bus station;
 - port skew is 41.8 ps against 40 ps.
 

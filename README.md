@@ -95,8 +95,7 @@ Not signed off. What the release build shows, and what is open, with the cause o
   "Clock slew step"). Clock slew passes at 46.6 ps, setup passes at TT, and the router ends clean.
   Left: setup -103.2 ps at SS from rep0's register bus response station into the register bus
   master across the central strip, scan_out -207.5 ps against the functional budget that the
-  top's SDC gave it before the partitions' chains ended on lockup latches (0 since 1151e29, not
-  built), one scan link's hold at -21.6 ps, port skew 41.8 ps against 40 ps, data slew at 76 pins.
+  top gives it (400 ps outside, which sign-off's port entry holds) now that the partitions' chains end on lockup latches, one scan link's hold at -21.6 ps, port skew 41.8 ps against 40 ps, data slew at 76 pins.
 - IR at the top: sign-off models each partition as one sink on its M6 pins, which gives 3.94% and
   4.15% (make signoff at bcf1c36). The rows stay as 'tool:' rows with scripts/ir_sinks.py as their
   evidence, and scripts/ir_top.tcl stands in (1.35% and 0.89% on the same build).
