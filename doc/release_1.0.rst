@@ -45,7 +45,7 @@ Status by level
      - OPEN, and FAIL with ``--release``
      - update output setup -18.2 ps at SS (37 of 291 outputs)
    * - fdb_top
-     - FAIL
+     - FAIL (``--release`` not run to its end)
      - gate-level simulation, equivalence, RTL, structure, crossings, power and IR could not run
        (net and instance of one name in the netlist); setup -103.2 ps at SS (register bus
        response of rep0 into the master) and -207.5 ps on scan_out (functional budget); hold

@@ -31,7 +31,7 @@ folder.
      - FAIL: 16 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics,
        slack, clocks; open: electrical, levels
      - not run again
-     - not finished before the end of this record (see below)
+     - not run to its end; FAIL on every check it judged (see below)
 
 Partitions
 ----------
@@ -113,8 +113,13 @@ partitions' scan shift runs pass (1,002 and 1,173 shifts, no mismatch), the scan
 passes, and the three targets scripts pass (hold buffers and SLVT share).
 
 The step's nets now take a ``clk_`` prefix (flow/fdb_top/clock_slew.tcl, 75c6ece), which the next build
-carries. The top's ``--release`` run was started beside the top's own run and had passed LVS when
-this record was written; it reads the same netlist and cannot pass either.
+carries. The top's ``--release`` run (``-j 4``, beside the top's own run and later work) had not ended
+when this record was written, 1 h 25 min in, with DRC still running. The checks it had judged
+read as in the top's own run: rtl, structure, crossings, equiv, power, ir and gatesim ``ERROR``
+(the name clash); parasitics, electrical, slack and clocks ``FAIL``; lock, rebuilt, frozen and
+antenna N/A; size, design, grid, placement, corners, macros, constrained, bench, exceptions, sdc,
+coverage, routing, LVS and mutants ``PASS``. Its verdict can only be FAIL, and it was not run to
+its end.
 
 The routed layouts are in runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and
 runs/fdb_central_routed.png (flow/gds_picture.py, M4 to M7 only).
