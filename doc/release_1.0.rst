@@ -50,8 +50,8 @@ Status by level
        (net and instance of one name in the netlist); setup -103.2 ps at SS (register bus
        response of rep0 into the master) and -207.5 ps on scan_out (functional budget); hold
        -21.6 ps at FF (one scan link); port skew 41.8 ps against 40 ps; data slew at 76 pins;
-       IR drop judged by sign-off at 3.94% and 4.15% on the previous full build (pending rows
-       marked 'tool:')
+       IR drop not reached in this build (sign-off gave 3.94% and 4.15% on the previous
+       full build, a fault of its partition model)
 
 Every other check of the partitions passes: bench, coverage, mutants, gate-level simulation,
 equivalence, crossings, DRC, LVS, IR (0.996% and 0.439% against 1%), clocks and electrical. At the

@@ -156,7 +156,11 @@ rep1 at 294.5 and 293.0 ps, rep2 and rep3 at 248.8 and 237.3 ps, the engine at 2
 tree step's estimate had every partition pin within 4 ps. The partitions' means are 48.9 ps apart
 and the skew 121.0 ps for that reason, and the stations are up to 30.2 ps off. Insertion is
 542.8 ps (met). The third routed top had a spread of 11.4 ps with the same H-tree script, so the
-west branch's routed delay is what changed; its cause is not yet known.
+west branch's routed delay is what changed. The release top after its tree
+(runs/fdb_top_release_cts.png, flow/picture.tcl: H-tree green, stations orange) shows where to
+look: the west branch runs along the west middle channel to a tap near x = 39 um, while the east
+branch ends near x = 348 um, about 45 um further from the centre line on the west. Whether the
+tap placement or the estimate that balanced it is wrong is not yet known.
 
 Not run
 -------

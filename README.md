@@ -52,17 +52,22 @@ gives the third routed top, a trial of the top's flow on the partitions of bcf1c
 | Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7%, top 100%) | sign-off and CI |
 | Scan shift through every chain | passes | replica and central pass; the top's simulation could not build (net name fault) | tests/scan_shift |
 
-Cell counts against the plan (taps, fill and decap not counted):
+Cell counts against the plan (taps, fill and decap not counted; sign-off's synth_cells and
+placed_cells figures):
 
-| Level | Planned | First synthesis | Routed |
-| --- | --- | --- | --- |
-| fdb_replica (x4) | 21,000 | 13,065 | 18,356 (first pass), 18,288 (fourth) |
-| fdb_central | 23,000 | 28,117 | 30,857 (first pass), 30,465 (third and fourth) |
-| fdb_top (own cells) | 10,000 | 5,176 | 7,621 (first pass), 8,274 (second) |
-| all | 117,000 | 85,553 | 111,902 (first pass), 111,891 (make signoff at bcf1c36) |
+| Level | Planned | Synthesis, release 1.0 | Routed, release 1.0 | Routed, make signoff at bcf1c36 |
+| --- | --- | --- | --- | --- |
+| fdb_replica (x4) | 21,000 | 13,181 | 18,434 | 18,288 |
+| fdb_central | 23,000 | 27,874 | 31,489 | 30,465 |
+| fdb_top (own cells) | 10,000 | 5,174 | 9,085 | 8,274 |
+| all | 117,000 | 85,772 | 114,310 | 111,891 |
+
+Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst); bcf1c36's figures are in
+runs/fdb_partitions_routed.rst and runs/fdb_top_routed.rst.
 
 LEARN_FILTER_ENTRIES is 32, the largest accepted value, since it comes nearest 21,000 cells a
-replica: a generic Yosys synthesis of the replica gives 15,992 cells at 32 entries and 11,578 at 16.
+replica: a generic Yosys synthesis of the replica gave 15,992 cells at 32 entries and 11,578 at 16 (RTL of
+0a2191c, where these figures were written).
 The design stays below the planned size with that setting, mainly because the replica is smaller
 than planned; no logic was added to reach a size.
 
@@ -81,7 +86,8 @@ signed off at any level:
 
 ## Status
 
-Not signed off. What the release build shows, and what is open, with the cause of each:
+Not signed off. What the release build (make signoff at 00a18e2, runs/release_1_0.rst) shows,
+and what is open, with the cause of each:
 
 - Partitions: the per-link budgets, the port registers and buffers at their pins and the lockup
   latches at the chain ends took the input-port hold misses and the internal setup misses away
@@ -95,13 +101,17 @@ Not signed off. What the release build shows, and what is open, with the cause o
   "Clock slew step"). Clock slew passes at 46.6 ps, setup passes at TT, and the router ends clean.
   Left: setup -103.2 ps at SS from rep0's register bus response station into the register bus
   master across the central strip, scan_out -207.5 ps against the functional budget that the
-  top gives it (400 ps outside, which sign-off's port entry holds) now that the partitions' chains end on lockup latches, one scan link's hold at -21.6 ps, port skew 41.8 ps against 40 ps, data slew at 76 pins.
-- IR at the top: sign-off models each partition as one sink on its M6 pins, which gives 3.94% and
-  4.15% (make signoff at bcf1c36). The rows stay as 'tool:' rows with scripts/ir_sinks.py as their
-  evidence, and scripts/ir_top.tcl stands in (1.35% and 0.89% on the same build).
+  top gives it (400 ps outside, which sign-off's port entry holds) now that the partitions'
+  chains end on lockup latches, one scan link's hold at -21.6 ps, port skew 41.8 ps against
+  40 ps, data slew at 76 pins.
+- IR at the top: sign-off models each partition as one sink on its M6 pins, which gave 3.94% and
+  4.15% in make signoff at bcf1c36, with scripts/ir_sinks.py as the evidence that the model, not
+  the grid, makes the figure, and scripts/ir_top.tcl standing in (1.35% and 0.89% on that build).
+  The release build never reached the drop (fdb_top:ir:run, the name fault), so its 'tool:' rows
+  are out of signoff/pending until a build runs the top's IR again.
 - Flat timing on the release layouts, read through a copy of the top's netlist and SPEF with the
-  clock slew nets renamed: the learn links and the update bus now meet (+172.9 and +63.7 ps at SS,
-  -389.1 ps at bcf1c36). The clock report on the same copy finds the H-tree's west taps 57 ps
+  clock slew nets renamed (runs/release_1_0.rst): the learn links and the update bus now meet
+  (+172.9 and +63.7 ps at SS, -389.1 ps in make signoff at bcf1c36). The clock report on the same copy finds the H-tree's west taps 57 ps
   later than the east ones, a new miss whose cause is not yet known.
 - Design review: R10, R11, R13 and R14 are closed since the release commit, with their bench runs.
   R8 and R9 are open and need RTL changes (doc/design_review.rst).
