@@ -181,9 +181,9 @@ the load that the partition assumes:
      - 423 to the station's D pin
    * - replica ``lrn_o``
      -
-     - 70, 215
+     - 70, 235
      - 45
-     - 160
+     - 140
    * - engine ``lrn0_i`` to ``lrn3_i``
      - 15, 428
      -
@@ -204,10 +204,15 @@ the load that the partition assumes:
      - 70, 200
      - 45
      - 110
-   * - engine ``upd_east_o``, ``slot_o``, ``rb_rsp_o``
+   * - engine ``upd_east_o``
+     -
+     - 55, 330
+     - 15
+     - 393 to the station's D pin
+   * - engine ``slot_o``, ``rb_rsp_o``
      -
      - 55, 300
-     - 15 (``upd_east_o``), 40
+     - 40
      - 423 to the station's D pin
    * - ``scan_in``, ``scan_out`` of either partition
      - 300, 400 (shift 300, 6,500)
@@ -268,7 +273,9 @@ Scan is full scan with muxed flops. ``scan_en``, ``test_mode``, ``scan_in[5:0]``
 ``scan_out[5:0]`` are on the south edge. In shift both clocks run at 100 MHz and ``scan_en`` and
 ``test_mode`` are 1. Chains never mix clocks, so chains 0 to 4 shift on ``clk`` and chain 5 on
 ``ring_clk``. In shift ``scan_in`` and ``scan_out`` have 2 ns outside the block against the I/O
-clock of their chain's clock (flow/fdb_top/shift.sdc). Chains 0 to 3 each thread one chain of every
+clock of their chain's clock (flow/fdb_top/shift.sdc). In functional mode the chip must not capture
+``scan_out``: chains 0 to 3 end on the engine's lockup latches, which change ``scan_out`` half a
+period after the edge, and the block times the port against the next edge with no delay outside. Chains 0 to 3 each thread one chain of every
 partition, in the order ``u_rep0``, ``u_rep1``, ``u_rep2``, ``u_rep3``, ``u_central``, with no top
 register between them. Chain 4 holds the top's ``clk`` registers and chain 5 its ``ring_clk``
 registers. The reset synchronizers are not on a chain. In make signoff at bcf1c36 the scan shift run

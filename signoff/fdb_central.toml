@@ -44,7 +44,11 @@ name = ["upd_west_o*"]
 output_ns = [-0.06, 0.576]
 
 [[timing.port]]
-name = ["upd_east_o*", "slot_o", "rb_rsp_o*"]
+name = ["upd_east_o*"]
+output_ns = [-0.045, 0.446]
+
+[[timing.port]]
+name = ["slot_o", "rb_rsp_o*"]
 output_ns = [-0.045, 0.476]
 
 [[macro]]

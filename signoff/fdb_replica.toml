@@ -45,7 +45,7 @@ output_ns = [-0.045, 0.476]
 
 [[timing.port]]
 name = ["lrn_o*"]
-output_ns = [-0.06, 0.561]
+output_ns = [-0.06, 0.541]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -48,8 +48,10 @@ set_output_delay {*}$outside -min -60 [get_ports lrn_credit_o*]
 # update ports to rep0 and rep1 (west) and to the top's east stations, and the slot mark
 set_output_delay {*}$outside -max 576 [get_ports upd_west_o*]
 set_output_delay {*}$outside -min -60 [get_ports upd_west_o*]
-set_output_delay {*}$outside -max 476 [get_ports {upd_east_o* slot_o}]
-set_output_delay {*}$outside -min -45 [get_ports {upd_east_o* slot_o}]
+set_output_delay {*}$outside -max 446 [get_ports upd_east_o*]
+set_output_delay {*}$outside -min -45 [get_ports upd_east_o*]
+set_output_delay {*}$outside -max 476 [get_ports slot_o]
+set_output_delay {*}$outside -min -45 [get_ports slot_o]
 
 # register bus
 set_input_delay {*}$outside -max 373 [get_ports rb_req_i*]

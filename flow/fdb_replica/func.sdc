@@ -48,7 +48,7 @@ set_input_delay {*}$outside -max 363 [get_ports upd_i*]
 set_input_delay {*}$outside -min -35 [get_ports upd_i*]
 
 # learn link to the central engine, credit back
-set_output_delay {*}$outside -max 561 [get_ports lrn_o*]
+set_output_delay {*}$outside -max 541 [get_ports lrn_o*]
 set_output_delay {*}$outside -min -60 [get_ports lrn_o*]
 set_input_delay {*}$outside -max 343 [get_ports lrn_credit_i]
 set_input_delay {*}$outside -min 15 [get_ports lrn_credit_i]
