@@ -108,7 +108,15 @@ export FDB_REPLICA_INSERTION_FILE = $(REPLICA_DIR)/fdb_replica_insertion_ss.txt
 export FDB_CENTRAL_INSERTION_FILE = $(CENTRAL_DIR)/fdb_central_insertion_ss.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FDB_TOP_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold margin 25 ps: at 00a18e2 the routed top's station clocks came up to 45 ps from their estimate
+# (extracted against placement parasitics, SS), and a scan link between two register bus stations
+# missed hold by 21.6 ps at FF in shift with the 15 ps margin.
+export HOLD_SLACK_MARGIN = 25
+# Repair aims 30% under the slew limit and 20% under the capacitance limit: at 00a18e2 the routed
+# top had 76 pins over the 320 ps slew limit at SS, up to 538 ps on the scan enable tree, where
+# repair on global routing parasitics had seen them within it.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 # The H-tree and the station trees route on M4 to M7. On M6 and M7 alone, the station trees that
 # cross the central strip through the south channel had only M6 there, and global routing
 # overflowed (GRT-0116, third pass, with the channel repeaters in that channel).
