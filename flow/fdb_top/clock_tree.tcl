@@ -72,8 +72,8 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3} {
 set west_length [expr {[distance $root $west] + [distance $west [list [lindex $pin(u_rep0) 0] $tap_y(u_rep0)]] \
   + [distance [list [lindex $pin(u_rep0) 0] $tap_y(u_rep0)] $pin(u_rep0)]}]
 
-# East replica pins sit near the east channel, so their taps move east along the middle channel
-# until the branch is as long as the west one.
+# Where the east replica pins sit nearer their channel than the west ones, the east taps move east
+# along the middle channel until the branch is as long as the west one.
 set east_pin_x [lindex $pin(u_rep2) 0]
 set east_fixed [expr {[distance $root $east] + 2 * ($tap_offset + 1.0)}]
 set east_tap_x [expr {($west_length - $east_fixed + $east_channel_x + $east_pin_x) / 2.0}]
