@@ -275,7 +275,8 @@ Scan is full scan with muxed flops. ``scan_en``, ``test_mode``, ``scan_in[5:0]``
 ``ring_clk``. In shift ``scan_in`` and ``scan_out`` have 2 ns outside the block against the I/O
 clock of their chain's clock (flow/fdb_top/shift.sdc). In functional mode the chip must not capture
 ``scan_out``: chains 0 to 3 end on the engine's lockup latches, which change ``scan_out`` half a
-period after the edge, and the block times the port against the next edge with no delay outside. Chains 0 to 3 each thread one chain of every
+period after the edge, and the block leaves 100 ps outside it before the next edge. Chains 0 to 3
+each thread one chain of every
 partition, in the order ``u_rep0``, ``u_rep1``, ``u_rep2``, ``u_rep3``, ``u_central``, with no top
 register between them. Chain 4 holds the top's ``clk`` registers and chain 5 its ``ring_clk``
 registers. The reset synchronizers are not on a chain. In make signoff at bcf1c36 the scan shift run

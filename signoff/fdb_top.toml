@@ -81,10 +81,9 @@ output_ns = [0.0, 2.5]
 
 # Scan ports, as the SDCs give them: scan_in has 400 ps outside in functional mode, where scan_en
 # keeps it out of use, and both have 2 ns of the 10 ns shift period. In functional mode scan_out[0..4]
-# have no delay outside: chains 0 to 3 end on the engine's lockup latches, which pass the last bit on
+# have 100 ps outside: chains 0 to 3 end on the engine's lockup latches, which pass the last bit on
 # half a period after the edge, and the chip captures no scan_out in functional mode (integration
-# notes, Scan). The ports stay timed to the next edge. Chain 5 runs on ring_clk and has the ring
-# ports' 2.5 ns in functional mode.
+# notes, Scan). Chain 5 runs on ring_clk and has the ring ports' 2.5 ns in functional mode.
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]"]
 modes = ["func"]
@@ -93,7 +92,7 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_in[5]"]

@@ -83,9 +83,9 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_input_delay {*}$core -max 400 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 # Chains 0 to 3 end on the engine's lockup latches, which pass the last bit on half a period after
-# the edge, so scan_out gets no output delay outside shift. The chip captures no scan_out in
-# functional mode, and the port stays timed (one period from the clock edge).
-set_output_delay {*}$core -max 0 $core_scan_out
+# the edge, so scan_out keeps only 100 ps outside the block outside shift. The chip captures no
+# scan_out in functional mode.
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # clk: core reset
