@@ -117,7 +117,7 @@ export HOLD_SLACK_MARGIN = 25
 # repair on global routing parasitics had seen them within it.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-# The H-tree and the station trees route on M4 to M7. On M6 and M7 alone, the station trees that
+# The H-tree and the station trees route on M4 to M7 (global_route.tcl). On M6 and M7 alone, the station trees that
 # cross the central strip through the south channel had only M6 there, and global routing
 # overflowed (GRT-0116, third pass, with the channel repeaters in that channel).
 export MIN_CLK_ROUTING_LAYER = M4

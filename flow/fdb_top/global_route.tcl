@@ -6,6 +6,12 @@
 # config sets FDB_GRT_ADJUSTMENT (0.10 without the channel repeaters, 0.05 with them).
 set_global_routing_layer_adjustment M2-M7 $::env(FDB_GRT_ADJUSTMENT)
 
+# Clock nets route on MIN_CLK_ROUTING_LAYER and above. The flow's own scripts never read that
+# setting, and at a712444 global routing put the H-tree's east riser on M3 for 141 um (the west one
+# on M5), which left the east replicas' pins 33 ps after the west ones at SS.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Placement estimates draw those nets straight across the strip, so repair after the clock tree
 # left them unbuffered: in the first pass a scan link from rep3 into the engine took 789 ps of wire
 # after global routing. The flow's own repair after global routing reroutes incrementally, which
