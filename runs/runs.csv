@@ -57,3 +57,6 @@ fdb_replica_release1,fdb_replica,6_final,-0.0030,,0.0139,0,0,3185.0,runs/release
 fdb_central_release1,fdb_central,6_final,-0.0182,,0.0075,0,0,4444.8,runs/release_1_0.rst,00a18e2
 fdb_top_release1,fdb_top,6_final,-0.2075,,-0.0216,0,0,1448.6,runs/release_1_0.rst,00a18e2
 fdb_top_timing_eco_trial,fdb_top,5_2_route,-0.1032,,-0.0349,,,,runs/fdb_top_timing_eco.rst,0560a62
+fdb_replica_a712444,fdb_replica,6_final,-0.0061,,0.0040,0,0,3195.2,runs/signoff_a712444.rst,a712444
+fdb_central_a712444,fdb_central,6_final,-0.0163,,0.0069,0,0,4441.6,runs/signoff_a712444.rst,a712444
+fdb_top_grt_clock_layers_trial,fdb_top,5_1_grt,-0.0370,,-0.0236,0,,,runs/signoff_a712444.rst,c92b01d

@@ -22,47 +22,45 @@ doc/design_review.rst and the integration notes doc/integration.rst.
 Figures name their run record in runs/, which names the commit. Timing figures are sign-off's, at
 SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and nets and 10% on the
 SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. Unless a row
-names another run, its figure comes from release 1.0: `make signoff` in a clean clone at 00a18e2
-(2026-12-26, 4 h 3 min, runs/release_1_0.rst). Where that run could not judge the top, the row
-gives the third routed top, a trial of the top's flow on the partitions of bcf1c36
-(runs/fdb_top_routed.rst, "Third routed top").
+names another run, its figure comes from `make signoff` in a clean clone at a712444 (2026-12-27,
+runs/signoff_a712444.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload |
 | Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run |
-| Setup, every mode, SS, fdb_replica | slack at least 0 | -3.0 ps, 4 learn outputs; inside met | runs/release_1_0.rst |
-| Hold, every mode, FF, fdb_replica | slack at least 0 | +13.9 ps | runs/release_1_0.rst |
-| Setup, every mode, SS, fdb_central | slack at least 0 | -18.2 ps, 37 update outputs; inside met | runs/release_1_0.rst |
-| Hold, every mode, FF, fdb_central | slack at least 0 | +7.5 ps | runs/release_1_0.rst |
+| Setup, every mode, SS, fdb_replica | slack at least 0 | -6.1 ps, 2 update inputs through hold cells; learn output -1.2 ps | runs/signoff_a712444.rst |
+| Hold, every mode, FF, fdb_replica | slack at least 0 | +4.0 ps | runs/signoff_a712444.rst |
+| Setup, every mode, SS, fdb_central | slack at least 0 | -16.3 ps, 25 update outputs (scan chain across the engine) | runs/signoff_a712444.rst |
+| Hold, every mode, FF, fdb_central | slack at least 0 | +6.9 ps | runs/signoff_a712444.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -103.2 ps at SS (40 endpoints, rep0's register bus response into the master), met at TT; scan_out -207.5 ps (functional budget); hold -21.6 ps at FF (one scan link) | runs/release_1_0.rst |
 | Setup and hold, flat across both levels | slack at least 0 | on the release layouts with the top's clock slew nets renamed in a copy of its netlist and SPEF: setup -179.1 ps at SS (scan_out, then the register bus response at -127.8 ps; learn links +172.9 ps, update bus +63.7 ps), hold -7.6 ps at FF (21 scan links between stations) | runs/release_1_0.rst |
 | H-tree tap arrival spread | at most 20 ps at SS and FF | 57.2 ps at SS, 49.5 ps at FF (renamed copy; the west taps late); third routed top: 11.4 ps | runs/release_1_0.rst |
 | Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 542.8 and 121.0 ps at SS, 374.1 and 105.1 ps at FF (renamed copy) | runs/release_1_0.rst |
 | Partitions' mean insertion (architecture's clock plan) | within 15 ps | 48.9 ps apart at SS in the top (renamed copy), from the tap spread; views alone: replica 218.7 ps, engine 219.1 ps | runs/release_1_0.rst |
 | Station trees against their partition (architecture's clock plan) | within 20 ps | up to 30.2 ps at SS (renamed copy); the flow's estimate at the tree: -11.6 to +12.3 ps | runs/release_1_0.rst |
-| Hold buffers | under 10% of standard-cell area | replica 9.65%, central 3.06%, top 6.84% | scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | replica 8.82%, central 6.02%, top 9.28% | scripts/check_targets.tcl |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.996% (replica) and 0.439% (central); top not judged on release 1.0; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/release_1_0.rst, runs/fdb_top_routed.rst |
-| Clock slew at TT | at most 60 ps | replica 38.2 ps, central 31.1 ps, top 46.6 ps | runs/release_1_0.rst |
+| Hold buffers | under 10% of standard-cell area | replica 9.65%, central 3.06%, top 6.84% | scripts/check_targets.tcl, runs/release_1_0.rst |
+| SLVT share | at most 28% of cells | replica 8.82%, central 6.02%, top 9.28% | scripts/check_targets.tcl, runs/release_1_0.rst |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.961% (replica) and 0.432% (central) at a712444; top not judged on release 1.0 or a712444; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/signoff_a712444.rst, runs/fdb_top_routed.rst |
+| Clock slew at TT | at most 60 ps | replica 48.6 ps, central 38.4 ps (a712444); top 46.6 ps (release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
 | Data slew and capacitance | Liberty's limits | partitions met; top: 76 pins over slew at SS (worst 0.538 ns), capacitance met | runs/release_1_0.rst |
-| DRC and LVS | clean | pass at every level | sign-off |
-| Bench, gate-level simulation, equivalence, crossings | pass | partitions pass; top bench passes, the rest could not run (net name fault) | sign-off |
-| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7%, top 97.8 and 98.3% | sign-off coverage |
+| DRC and LVS | clean | partitions pass (a712444); top passes (release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
+| Bench, gate-level simulation, equivalence, crossings | pass | partitions pass (a712444); top bench passes, the rest could not run on release 1.0 (net name fault) | runs/signoff_a712444.rst, runs/release_1_0.rst |
+| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7% (a712444), top 97.8 and 98.3% (release 1.0) | sign-off coverage |
 | Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7%, top 100%) | sign-off and CI |
-| Scan shift through every chain | passes | replica and central pass; the top's simulation could not build (net name fault) | tests/scan_shift |
+| Scan shift through every chain | passes | replica and central pass; the top's simulation could not build (net name fault, release 1.0) | tests/scan_shift, runs/release_1_0.rst |
 
 Cell counts against the plan (taps, fill and decap not counted; sign-off's synth_cells and
 placed_cells figures):
 
-| Level | Planned | Synthesis, release 1.0 | Routed, release 1.0 | Routed, make signoff at bcf1c36 |
-| --- | --- | --- | --- | --- |
-| fdb_replica (x4) | 21,000 | 13,181 | 18,434 | 18,288 |
-| fdb_central | 23,000 | 27,874 | 31,489 | 30,465 |
-| fdb_top (own cells) | 10,000 | 5,174 | 9,085 | 8,274 |
-| all | 117,000 | 85,772 | 114,310 | 111,891 |
+| Level | Planned | Synthesis, release 1.0 | Routed, release 1.0 | Routed, a712444 | Routed, make signoff at bcf1c36 |
+| --- | --- | --- | --- | --- | --- |
+| fdb_replica (x4) | 21,000 | 13,181 | 18,434 | 18,419 | 18,288 |
+| fdb_central | 23,000 | 27,874 | 31,489 | 31,457 | 30,465 |
+| fdb_top (own cells) | 10,000 | 5,174 | 9,085 | not judged | 8,274 |
+| all | 117,000 | 85,772 | 114,310 | | 111,891 |
 
-Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst); bcf1c36's figures are in
+Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst), a712444 is in runs/signoff_a712444.rst, and bcf1c36's figures are in
 runs/fdb_partitions_routed.rst and runs/fdb_top_routed.rst.
 
 LEARN_FILTER_ENTRIES is 32, the largest accepted value, since it comes nearest 21,000 cells a
@@ -86,38 +84,41 @@ signed off at any level:
 
 ## Status
 
-Not signed off. What the release build (make signoff at 00a18e2, runs/release_1_0.rst) shows,
-and what is open, with the cause of each:
+Not signed off. The latest full run is `make signoff` in a clean clone at a712444
+(runs/signoff_a712444.rst); the session that ran it ended while the top's detailed route was still
+running, so the top was not judged on that build. What is known, with the cause of each open item:
 
-- Partitions: the per-link budgets, the port registers and buffers at their pins and the lockup
-  latches at the chain ends took the input-port hold misses and the internal setup misses away
-  (runs/fdb_partitions_budgets.rst). The replica's IR spot is gone (0.996% against 1%), since port
-  buffers that face a macro now stand beside their registers. Left: the learn outputs need 218 ps
-  against their 215 ps share, and the engine's update outputs miss by up to 18.2 ps, because the
-  engine's own tree now has the replicas' insertion (219.1 ps, 199.3 ps at bcf1c36) and the update
-  bus's share inside the engine was set with the shorter tree.
-- Top: the stations are placed by script, no cell stands under the grid's via stacks, each station
-  has its own clock root, and a clock slew step splits wide clock nets (runs/fdb_top_routed.rst,
-  "Clock slew step"). Clock slew passes at 46.6 ps, setup passes at TT, and the router ends clean.
-  Left: setup -103.2 ps at SS from rep0's register bus response station into the register bus
-  master across the central strip, scan_out -207.5 ps against the functional budget that the
-  top gives it (400 ps outside, which sign-off's port entry holds) now that the partitions'
-  chains end on lockup latches, one scan link's hold at -21.6 ps, port skew 41.8 ps against
-  40 ps, data slew at 76 pins.
+- Partitions: SIGNOFF OPEN at a712444, each on one slack item that signoff/pending lists. The
+  replica misses by 6.1 ps on two update inputs, whose hold repair put three HB4xp67 cells on each,
+  and by 1.2 ps on one learn output, whose port register is clocked 11.8 ps after the mean that the
+  budget counts from. The engine's update outputs miss by up to 16.3 ps, because scan stitching ran
+  before the port registers were placed and chained each east update port register to its west
+  twin 60 um away; repair buffered that net on the east port's path. The flow now places the port
+  registers first (5242db1, not yet built). IR, clock slew, port skew, hold and every other check
+  pass at both partitions.
+- Top clock: the replica clock pin now stands at the middle of its south edge, so the H-tree's arms
+  are mirror images (277 um against 327 um before). The global route of a712444 still put one riser
+  on M3, since no flow script read MIN_CLK_ROUTING_LAYER; the east replicas' pins came 33 ps late at
+  global route. The global route hook now sets the clock layers (c92b01d, not yet built; a global
+  route of the same tree put the pins within 12 ps, with no overflow).
+- Top, as judged on release 1.0 (00a18e2, runs/release_1_0.rst): setup -103.2 ps at SS on the
+  register bus response into the master, hold -21.6 ps at FF on one scan link between register bus
+  stations, port skew 41.8 ps against 40 ps and data slew at 76 pins are the open rows in
+  signoff/pending. Since then the top's repair aims at 25 ps of hold margin and 30% under the slew
+  limit (0560a62), scan_out keeps 100 ps outside in functional mode (a712444), and the clock slew
+  nets' name fault is fixed (75c6ece; the a712444 database has no net named as an instance). None
+  of this has been through the top's sign-off yet.
 - IR at the top: sign-off models each partition as one sink on its M6 pins, which gave 3.94% and
   4.15% in make signoff at bcf1c36, with scripts/ir_sinks.py as the evidence that the model, not
   the grid, makes the figure, and scripts/ir_top.tcl standing in (1.35% and 0.89% on that build).
-  The release build never reached the drop (fdb_top:ir:run, the name fault), so its 'tool:' rows
-  are out of signoff/pending until a build runs the top's IR again.
-- Flat timing on the release layouts, read through a copy of the top's netlist and SPEF with the
-  clock slew nets renamed (runs/release_1_0.rst): the learn links and the update bus now meet
-  (+172.9 and +63.7 ps at SS, -389.1 ps in make signoff at bcf1c36). The clock report on the same copy finds the H-tree's west taps 57 ps
-  later than the east ones, a new miss whose cause is not yet known.
-- Design review: R10, R11, R13 and R14 are closed since the release commit, with their bench runs.
-  R8 and R9 are open and need RTL changes (doc/design_review.rst).
-- The route ECO is the last step of the top's detailed route, and eco/README.rst gives the
-  convention for an ECO on a frozen database, tried once (runs/eco_example.rst). `make signoff`
-  runs no timing ECO yet.
+  No later build has reached the top's IR, so its 'tool:' rows stay out of signoff/pending.
+- Flat timing (release 1.0, renamed copy): the learn links and the update bus meet (+172.9 and
+  +63.7 ps at SS); scan_out and the register bus response missed.
+- A timing ECO on the routed top was tried (runs/fdb_top_timing_eco.rst): extraction reproduces
+  sign-off's register hold misses, but the detailed router's ECO pass works over the whole top, as
+  slowly as the full route, so `make signoff` runs no timing ECO. The route ECO is the last step of
+  the top's detailed route.
+- Design review: R8 and R9 are open and need RTL changes (doc/design_review.rst).
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
 tests/scan_links on the release build.
