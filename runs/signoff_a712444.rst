@@ -76,7 +76,7 @@ tree step's log::
   H-tree branch to u_rep2    278.0 um
   H-tree balance east    step 2: x = 349.0 um, +0.2 ps against the west pins
 
-At 00a18e2 the branches were 327.8 um long, and the east taps stood 54.6 um east of their pins to
+The picture runs/fdb_top_a712444_cts.png (flow/picture.tcl on the tree's database: H-tree green, stations orange) shows the two arms alike. At 00a18e2 the branches were 327.8 um long, and the east taps stood 54.6 um east of their pins to
 match the west arm's length. Each replica now takes one delay buffer at its tap, since its own tree
 is 15.4 ps shorter than the engine's.
 
