@@ -106,13 +106,24 @@ flow's SDC, both corners in one session) gave:
   worst slack min -34.32      g_bus[0].u_response scan links
   max slew: 3 pins over 320 ps at SS (wire1204/A 424 ps); 76 in release 1.0's sign-off
 
-The detailed route of the top ran slower than at 00a18e2, with the partitions' sign-off runs beside
-it for its first 20 minutes: 1,194 markers after the second iteration against 569 then.
+The top's detailed route started at 01:04 and ran slower than at 00a18e2, with the partitions'
+sign-off runs beside it for its first 20 minutes. Its markers after each iteration, against
+00a18e2's:
+
+========== ====== ===== ===== ==== ==== ==== === ===
+Iteration  0      1     2     3    4    5    6   7
+========== ====== ===== ===== ==== ==== ==== === ===
+a712444    6,582  1,194 893   88   72   72
+00a18e2    6,040  915   569   34   27   27   1   0
+========== ====== ===== ===== ==== ==== ==== === ===
+
+At 02:47, 1 h 43 min in, it was in its seventh iteration with 72 markers, when the run was
+stopped.
 
 What was not run
 ----------------
 
-The session ended before the top's detailed route did (see the last lines above), so the top's
+The run was stopped before the top's detailed route ended (see above), so the top's
 views, its sign-off run, flat timing, the clock report, the target scripts, the top's IR stand-in
 and sink evidence, the scan-link proof and the scan shift simulation did not run on this build. The
 build folder was kept. Release 1.0's figures stay the latest for the top.

@@ -85,8 +85,8 @@ signed off at any level:
 ## Status
 
 Not signed off. The latest full run is `make signoff` in a clean clone at a712444
-(runs/signoff_a712444.rst); the session that ran it ended while the top's detailed route was still
-running, so the top was not judged on that build. What is known, with the cause of each open item:
+(runs/signoff_a712444.rst). It was stopped while the top's detailed route was still running, so
+the top was not judged on that build. What is known, with the cause of each open item:
 
 - Partitions: SIGNOFF OPEN at a712444, each on one slack item that signoff/pending lists. The
   replica misses by 6.1 ps on two update inputs, whose hold repair put three HB4xp67 cells on each,
