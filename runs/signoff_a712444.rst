@@ -36,24 +36,25 @@ OpenSTA with the flow's own SDC, before the sign-off runs began; sign-off found 
   fail output_setup/func/SS: -0.016344 ns (at least 0), upd_east_o[98]$_DFF_P_/QN to upd_east_o[98]; 25 of 291 endpoints miss
   SIGNOFF OPEN fdb_central (not signed off): 26 passed; open: slack
 
-============================ ===================== =====================
-Figure (sign-off)            fdb_replica           fdb_central
-============================ ===================== =====================
-setup, func SS               -6.1 ps (update input)  -16.3 ps (update output)
-hold                         +4.0 ps               +6.9 ps
-cell area                    3,195.2 um2           4,441.6 um2
-placed cells                 18,419                31,457
-IR drop (1%)                 0.961%                0.432%
-clock slew, port skew        48.6 ps, 31.4 ps      38.4 ps, 29.0 ps
-insertion at SS (views)      216.8 ps              232.2 ps
-mutants                      93.3%                 96.7%
-============================ ===================== =====================
+======================= ====================== ========================
+Figure (sign-off)       fdb_replica            fdb_central
+======================= ====================== ========================
+setup, func SS          -6.1 ps (update input) -16.3 ps (update output)
+hold                    +4.0 ps                +6.9 ps
+cell area               3,195.2 um2            4,441.6 um2
+placed cells            18,419                 31,457
+IR drop (1%)            0.961%                 0.432%
+clock slew, port skew   48.6 ps, 31.4 ps       38.4 ps, 29.0 ps
+insertion at SS (views) 216.8 ps               232.2 ps
+mutants                 93.3%                  96.7%
+======================= ====================== ========================
 
 The extra 20 ps for the learn outputs did not close them. With the clock pin at the middle of its
 edge the replica's tree is shorter, the mean arrival that the budget counts from moved 12 ps earlier,
 and lrn_o[55]'s port register is clocked 11.8 ps after that mean. Its path from the clock pin takes
 224 ps against 223 left. The update input upd_i[119] passes three HB4xp67 hold cells, 113 ps each at
-SS, where its -35 ps earliest time needs about 45 ps at FF. It met with 14.5 ps at 00a18e2.
+SS, where its -35 ps earliest time needs about 45 ps at FF. The update inputs met with 14.5 ps at
+00a18e2.
 
 The engine's update outputs miss by more than before, -16.3 ps east and -9.1 ps west, although the
 east share grew by 30 ps. The cause is the scan chain. The chains are stitched by location before
