@@ -25,7 +25,9 @@ Partitions
 ----------
 
 Both partitions built side by side on seven threads each, and both detailed routes ended with no
-marker. The pending rows of both partitions were written from a reading of the routed layouts in
+marker. The routed layouts are in runs/fdb_replica_routed_a712444.png and
+runs/fdb_central_routed_a712444.png (flow/gds_picture.py, M4 to M6 and the pins, other layers
+hidden). The pending rows of both partitions were written from a reading of the routed layouts in
 OpenSTA with the flow's own SDC, before the sign-off runs began; sign-off found exactly those items:
 
 ::

@@ -11,7 +11,8 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 ![fdb_top floorplan: four replicas (grey) in two columns with their SRAMs (dark grey), the central engine in the strip between them, the pipeline stations (orange), the H-tree (green) and the top's other cells (blue) in the channels](runs/fdb_top_floorplan.png)
 
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
-of the top). The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
+of the top). The clock tree of make signoff at a712444 is runs/fdb_top_a712444_cts.png, and its
+routed partitions runs/fdb_replica_routed_a712444.png and runs/fdb_central_routed_a712444.png. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
 runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
@@ -27,8 +28,8 @@ runs/signoff_a712444.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload |
-| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run |
+| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at a712444 (runs/signoff_a712444.rst) |
+| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at a712444 (runs/signoff_a712444.rst) |
 | Setup, every mode, SS, fdb_replica | slack at least 0 | -6.1 ps, 2 update inputs through hold cells; learn output -1.2 ps | runs/signoff_a712444.rst |
 | Hold, every mode, FF, fdb_replica | slack at least 0 | +4.0 ps | runs/signoff_a712444.rst |
 | Setup, every mode, SS, fdb_central | slack at least 0 | -16.3 ps, 25 update outputs (scan chain across the engine) | runs/signoff_a712444.rst |
@@ -46,8 +47,8 @@ runs/signoff_a712444.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 | Data slew and capacitance | Liberty's limits | partitions met; top: 76 pins over slew at SS (worst 0.538 ns), capacitance met | runs/release_1_0.rst |
 | DRC and LVS | clean | partitions pass (a712444); top passes (release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
 | Bench, gate-level simulation, equivalence, crossings | pass | partitions pass (a712444); top bench passes, the rest could not run on release 1.0 (net name fault) | runs/signoff_a712444.rst, runs/release_1_0.rst |
-| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7% (a712444), top 97.8 and 98.3% (release 1.0) | sign-off coverage |
-| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7%, top 100%) | sign-off and CI |
+| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7% (a712444), top 97.8 and 98.3% (release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
+| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7% at a712444; top 100% at release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
 | Scan shift through every chain | passes | replica and central pass; the top's simulation could not build (net name fault, release 1.0) | tests/scan_shift, runs/release_1_0.rst |
 
 Cell counts against the plan (taps, fill and decap not counted; sign-off's synth_cells and
