@@ -36,7 +36,7 @@ runs/signoff_a712444.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 | Hold, every mode, FF, fdb_central | slack at least 0 | +6.9 ps | runs/signoff_a712444.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -103.2 ps at SS (40 endpoints, rep0's register bus response into the master), met at TT; scan_out -207.5 ps (functional budget); hold -21.6 ps at FF (one scan link) | runs/release_1_0.rst |
 | Setup and hold, flat across both levels | slack at least 0 | on the release layouts with the top's clock slew nets renamed in a copy of its netlist and SPEF: setup -179.1 ps at SS (scan_out, then the register bus response at -127.8 ps; learn links +172.9 ps, update bus +63.7 ps), hold -7.6 ps at FF (21 scan links between stations) | runs/release_1_0.rst |
-| H-tree tap arrival spread | at most 20 ps at SS and FF | 57.2 ps at SS, 49.5 ps at FF (renamed copy; the west taps late); third routed top: 11.4 ps | runs/release_1_0.rst |
+| H-tree tap arrival spread | at most 20 ps at SS and FF | 57.2 ps at SS, 49.5 ps at FF (renamed copy; the west taps late); third routed top: 11.4 ps | runs/release_1_0.rst, runs/fdb_top_routed.rst |
 | Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 542.8 and 121.0 ps at SS, 374.1 and 105.1 ps at FF (renamed copy) | runs/release_1_0.rst |
 | Partitions' mean insertion (architecture's clock plan) | within 15 ps | 48.9 ps apart at SS in the top (renamed copy), from the tap spread; views alone: replica 218.7 ps, engine 219.1 ps | runs/release_1_0.rst |
 | Station trees against their partition (architecture's clock plan) | within 20 ps | up to 30.2 ps at SS (renamed copy); the flow's estimate at the tree: -11.6 to +12.3 ps | runs/release_1_0.rst |
