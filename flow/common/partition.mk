@@ -58,6 +58,11 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 export FDB_INSERTION_BUFFER   = BUFx4_ASAP7_75t_L
 export FDB_LOCKUP_LATCH       = DLLx1_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
+# Repair ends 10 ps inside the period. At a712444 the replica's last repair (global route, on
+# estimated wires) ended at +0.1 ps, and sign-off on the extracted layout read -6.1 ps on two update
+# inputs and -1.2 ps on a learn output. The margin also bounds hold repair, which may not take setup
+# below it: the update input that failed had three hold cells where two met hold.
+export SETUP_SLACK_MARGIN     = 10
 # Repair keeps slews 10% inside the limit: the engine's first routed pass had 11 pins at 0.3226 ns
 # against 0.32 ns at FF after extraction.
 export SLEW_MARGIN = 10
