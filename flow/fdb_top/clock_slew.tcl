@@ -77,8 +77,15 @@ if {![info exists ::fdb_clock_splits]} {
   set ::fdb_clock_splits 0
   set ::fdb_clock_repeaters 0
 }
+set placed 0
 for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
+  # the buffers of the last round on legal sites before they are measured (fdb_legalize, post_cts.tcl)
+  if {$placed} {
+    fdb_legalize
+  } else {
+    estimate_parasitics -placement
+  }
+  set placed 0
   set fixed 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || [worst_sink_slew $net] <= $::env(FDB_CLOCK_SLEW_PS)} {
@@ -99,12 +106,23 @@ for {set round 0} {$round < 4} {incr round} {
     } else {
       lassign [$driver getLocation] dx dy
       lassign [sinks_centre $sinks] sx sy
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell [[$driver getMaster] getName] \
-        -location [list [expr {($dx + $sx) / 2000.0}] [expr {($dy + $sy) / 2000.0}]] \
-        -buffer_name clock_repeater_$::fdb_clock_repeaters -net_name clk_clock_repeater_$::fdb_clock_repeaters
+      # by odb, as the splits are: insert_buffer stopped with EST-0104 once the rounds legalize
+      set name clock_repeater_$::fdb_clock_repeaters
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set new_net [odb::dbNet_create $block clk_$name]
+      $new_net setSigType CLOCK
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}]
+      $buffer setPlacementStatus PLACED
       incr ::fdb_clock_repeaters
     }
     incr fixed
+    set placed 1
   }
   puts "Clock slew round $round: $fixed nets over $::env(FDB_CLOCK_SLEW_PS) ps buffered"
   if {!$fixed} {
@@ -112,5 +130,9 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 global_connect
-estimate_parasitics -placement
+if {$placed} {
+  fdb_legalize
+} else {
+  estimate_parasitics -placement
+}
 puts "Clock slew: $::fdb_clock_splits nets split, $::fdb_clock_repeaters repeaters in all"

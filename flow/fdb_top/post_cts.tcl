@@ -12,6 +12,16 @@ dict for {index station} $::fdb_station_sinks {
   $root setLocation $x $y
 }
 
+# Every clock buffer that this script puts in is legalized before the tree is measured. The repair
+# below ends with a detailed placement, and at a712444 that placement moved a station's split
+# buffer 63 um out of the full channel where it had been put: the station's registers were then
+# clocked up to 46 ps later than repair had seen, and hold on a scan link into them went from
+# +25 ps at repair's end to -21.4 ps (the top's post-tree report).
+proc fdb_legalize {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 odb::dbBoolProperty_create $block fdb_clock_tree_built 1
 set ::clock_tree_built 1
 read_sdc $::env(FDB_TOP_SDC)
@@ -89,12 +99,12 @@ foreach name {u_rep0 u_rep1 u_rep2 u_rep3 u_central} {
       -location [list [expr {$tx / 1000.0}] [expr {$ty / 1000.0}]] -buffer_name partition_delay_${name}_$added \
       -net_name clk_partition_delay_${name}_$added
     set before $reach($name)
-    estimate_parasitics -placement
+    fdb_legalize
     set reach($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
     # A buffer that overshoots by more than the shortfall it closes comes out again.
     if {$reach($name) - $latest > $latest - $before} {
       remove_inserted [net_driver [[[$block findInst $name] findITerm clk] getNet]]
-      estimate_parasitics -placement
+      fdb_legalize
       set reach($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $inside($name)}]
       break
     }
@@ -148,7 +158,7 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
   if {![llength $inserted]} {
     break
   }
-  estimate_parasitics -placement
+  fdb_legalize
   set open {}
   set removed 0
   foreach index $inserted {
@@ -162,7 +172,7 @@ for {set round 0} {$round < 30 && [llength $open]} {incr round} {
     }
   }
   if {$removed} {
-    estimate_parasitics -placement
+    fdb_legalize
     foreach index $inserted {
       set station_mean($index) [mean_arrival $station_pins($index)]
     }
@@ -176,6 +186,23 @@ dict for {index station} $::fdb_station_sinks {
 
 # what the delay buffers left over the slew limit
 source $::env(FDB_ROOT)/flow/fdb_top/clock_slew.tcl
+
+# The clock buffers stay where the tree was measured: FIRM through repair's placement, so that the
+# hold buffers go round them.
+set firm 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr firm
+    }
+  }
+}
+puts "fdb: $firm clock buffers FIRM through repair"
 
 # repair against the built tree
 repair_timing_helper
