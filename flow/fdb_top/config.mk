@@ -133,12 +133,16 @@ export FDB_ECO_ROUNDS ?= 2
 export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/fill_keepouts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
-# must go round the central strip, so the top skips it. The repair on a first global route of its
-# own (global_route.tcl, FDB_GRT_REPAIR = 1) is off: its incremental reroutes need -allow_congestion,
-# which let the new buffers' nets cross the strip, and after the final route the core reset net
-# still came to -937 ps at SS (-982 ps without it), for 50 minutes more (runs/fdb_top_routed.rst).
+# must go round the central strip, so the top skips it, and repairs on a first global route of its
+# own instead (global_route.tcl): the design, slew and setup only, to FDB_GRT_SETUP_MARGIN, and the
+# flow's global route then routes the repaired design from the start. In the first pass this was
+# switched off (the core reset net still came to -937 ps at SS, runs/fdb_top_routed.rst). On the
+# a712444 placement with the tree's fixes, the final global route read -40.9 ps of setup without it
+# (register bus response into the master, the half strap across the die) and -3.2 ps with it at a
+# margin of 20 ps, after +20.2 ps on the first route; hold stayed at +11 to +15 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
-export FDB_GRT_REPAIR = 0
+export FDB_GRT_REPAIR = 1
+export FDB_GRT_SETUP_MARGIN = 25
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FDB_TOP_DIR)/layer_rc.tcl

@@ -28,7 +28,14 @@ if {[info exists ::env(FDB_GRT_REPAIR)] && $::env(FDB_GRT_REPAIR)} {
   }
   repair_design_helper
   estimate_parasitics -global_routing
-  repair_timing_helper
+  # Setup only, to a margin (FDB_GRT_SETUP_MARGIN, ps) for the difference between this route and
+  # the final one. Hold was repaired after the tree with its own margin; repaired again here at that
+  # margin, the key input ports took a third HB4 delay cell each, 117 ps at SS, and missed setup
+  # by 22 ps after the final route (trial on the a712444 placement).
+  set flow_margin $::env(SETUP_SLACK_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $::env(FDB_GRT_SETUP_MARGIN)
+  repair_timing_helper -setup
+  set ::env(SETUP_SLACK_MARGIN) $flow_margin
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
