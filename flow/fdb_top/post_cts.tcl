@@ -187,6 +187,47 @@ dict for {index station} $::fdb_station_sinks {
 # what the delay buffers left over the slew limit
 source $::env(FDB_ROOT)/flow/fdb_top/clock_slew.tcl
 
+# The repeaters of that pass make some stations late, and the rounds above only add delay. A
+# station more than 15 ps after its target (more than half a delay buffer, 23 to 33 ps at SS) gives
+# back one of its delay buffers a round, which brings it closer (on the a712444 placement,
+# g_bus[1].u_response came 24 ps and g_pipe[1].u_key_west 22 ps after their targets, against 20 ps
+# for a station).
+dict for {index station} $::fdb_station_sinks {
+  set station_mean($index) [mean_arrival $station_pins($index)]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set removed {}
+  dict for {index station} $::fdb_station_sinks {
+    if {$station_mean($index) - $station_target($index) <= 15.0 || $station_added($index) == 0} {
+      continue
+    }
+    set chain [lsort [lmap inst [$block getInsts] {
+      expr {[string match station_delay_${index}_* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    if {![llength $chain]} {
+      continue
+    }
+    remove_inserted [$block findInst [lindex $chain end]]
+    set station_before($index) $station_mean($index)
+    lappend removed $index
+  }
+  if {![llength $removed]} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach index $removed {
+    set station_mean($index) [mean_arrival $station_pins($index)]
+    incr station_added($index) -1
+    puts [format "Station %2d gave back a delay buffer: mean arrival %.1f ps, was %.1f ps, target %.1f ps" \
+      $index $station_mean($index) $station_before($index) $station_target($index)]
+  }
+}
+dict for {index station} $::fdb_station_sinks {
+  puts [format "Station %2d %-40s mean arrival %.1f ps against %.1f ps (%+.1f), %d delay buffers" $index \
+    [lindex $station 1] $station_mean($index) $station_target($index) \
+    [expr {$station_mean($index) - $station_target($index)}] $station_added($index)]
+}
+
 # The clock buffers stay where the tree was measured: FIRM through repair's placement, so that the
 # hold buffers go round them.
 set firm 0
