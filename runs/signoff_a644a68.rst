@@ -1,0 +1,55 @@
+make signoff at a644a68
+=======================
+
+``make signoff NUM_CORES=14`` ran in a clean clone of 604b41c with an empty build folder. The clone
+was brought to a644a68 before the top's build began; the commits between change only the top's flow
+scripts and signoff/pending, so the partitions were built from the same inputs either way. Against
+a712444 the build changes these inputs:
+
+- each partition places its port registers before scan stitching (5242db1);
+- the partitions' repair ends 10 ps inside the period (604b41c, SETUP_SLACK_MARGIN);
+- the top's global route hook sets the clock layers (c92b01d), legalizes every clock buffer of the
+  station trees before they are measured and keeps them FIRM through repair (1d906a4), and repairs
+  setup on a first global route to a 25 ps margin (bc6f28a);
+- a station tree more than 15 ps late after the last clock-slew pass gives back delay buffers
+  (e053a17).
+
+Partitions
+----------
+
+Both partitions built side by side on seven threads each, both detailed routes ended with no
+marker, and the whole partition build took 42 minutes to the routed layouts. The pending rows were
+written from a reading of the routed layouts in OpenSTA, one corner a session with the flow's own
+SDC, before the sign-off runs began. That reading found nothing at the replica and one output at
+the engine, and sign-off found exactly that:
+
+::
+
+  SIGNOFF PASS fdb_replica: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  fail output_setup/func/SS: -0.001045 ns (at least 0), upd_west_o[30]$_DFF_P_/QN to upd_west_o[30]; 1 of 291 endpoints miss
+  SIGNOFF OPEN fdb_central (not signed off): 26 passed; open: slack
+
+======================== ===================== =====================
+Figure (sign-off)        fdb_replica           fdb_central
+======================== ===================== =====================
+setup, func SS           +4.7 ps               -1.0 ps (one output)
+hold, func FF            +8.0 ps               +5.0 ps
+cell area                3,192.3 um2           4,423.2 um2
+placed cells             18,438                31,322
+IR drop (1%)             0.968% (VSS)          0.464% (VDD)
+clock slew at TT         31.3 ps               33.7 ps
+port skew at SS          37.5 ps               21.8 ps
+insertion at SS (views)  225.7 ps              209.8 ps
+coverage, lines/branches 100%, 100%            97.1%, 97.7%
+mutants, all/control     93.3%, 100%           96.7%, 90%
+======================== ===================== =====================
+
+The replica is signed off. Its two misses at a712444 both came from repair ending at +0.1 ps on
+estimated wires: with repair ending 10 ps inside the period, the update input upd_i[119] gets two
+hold cells where it had three, and the learn outputs meet. The replica's drop of 0.968% is close to
+its 1% share, on the SRAM clock buffers near the middle of the partition.
+
+The engine's east update outputs, -16.3 ps at a712444, now meet, since stitching runs after the
+port registers are placed. One west output misses by 1.0 ps: upd_west_o[30]'s port register is
+clocked 5.9 ps after the register that the budget counts from, and the inverter after its QN drives
+the port buffer over 10.8 ps of wire. The engine stays OPEN on that row.
