@@ -1,0 +1,289 @@
+# Timing ECO on the routed database by threshold-voltage swaps
+
+# Repair ends on estimated wires, and a few endpoints can still miss setup by a picosecond or two
+# once the routed layout is extracted (the engine at 604b41c: upd_west_o[30] at -1.0 ps at SS).
+# A swap between the _R, _L and _SL flavour of a cell keeps its footprint and pin shapes, so the
+# routed wires and the parasitics stay as they are. Targets in ps.
+set setup_target [expr {[info exists ::env(FDB_VT_SETUP_TARGET)] ? $::env(FDB_VT_SETUP_TARGET) : 0.0}]
+set hold_target [expr {[info exists ::env(FDB_VT_HOLD_TARGET)] ? $::env(FDB_VT_HOLD_TARGET) : 0.0}]
+set flavours {R L SL}
+
+# masters must be exchangeable in place
+proc fdb_vt_check_footprint {from to} {
+  set db [ord::get_db]
+  set old [$db findMaster $from]
+  set new [$db findMaster $to]
+  if {$old eq "NULL" || $new eq "NULL"} {
+    error "timing_eco: no master $from or $to"
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "timing_eco: $from and $to differ in size, no swap"
+  }
+  set shapes {}
+  foreach master [list $old $new] {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      set boxes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins [list [$mterm getName] [$mterm getIoType] [lsort $boxes]]
+    }
+    lappend shapes [lsort -index 0 $pins]
+  }
+  if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+    error "timing_eco: $from and $to differ in pins or pin shapes, no swap"
+  }
+}
+
+# worst path slack per port at each corner, as {side direction port clock} -> ps
+proc fdb_vt_port_slacks {corner} {
+  set found {}
+  foreach side {max min} {
+    foreach {direction query} [list in [list -from [all_inputs]] out [list -to [all_outputs]]] {
+      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+                      -endpoint_path_count 1 {*}$query] {
+        if {$direction eq "in"} {
+          set port [get_full_name [get_property $path startpoint]]
+          set clock [get_property $path startpoint_clock]
+        } else {
+          set port [get_full_name [get_property $path endpoint]]
+          set clock [get_property $path endpoint_clock]
+        }
+        set key [list $side $direction $port [get_name $clock]]
+        set slack [get_property $path slack]
+        if {![dict exists $found $key] || $slack < [dict get $found $key]} {
+          dict set found $key $slack
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Slack and startpoint of the worst path to each endpoint, with port paths shifted to sign-off's
+# timing. An input shift is only taken where it lowers the slack: a path from a port is then never
+# hidden by a register path to the same endpoint that find_timing_paths reports instead.
+proc fdb_vt_judged {side limit args} {
+  upvar #0 fdb_vt_port_shift port_shift
+  set lowest 0.0
+  foreach {key shift} $port_shift {
+    if {[lindex $key 0] eq $side} {
+      set lowest [expr {min($lowest, $shift)}]
+    }
+  }
+  set queries [list $args]
+  if {$lowest < 0} {
+    lappend queries [list {*}$args -from [all_inputs]]
+  }
+  set found {}
+  foreach query $queries {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max [expr {$limit - $lowest}] {*}$query] {
+      set slack [get_property $path slack]
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[$start is_top_level_port]} {
+        set key [list $side in [get_name [get_property $path startpoint_clock]]]
+        if {[dict exists $port_shift $key]} {
+          set slack [expr {$slack + min(0.0, [dict get $port_shift $key])}]
+        }
+      }
+      if {[$end is_top_level_port]} {
+        set key [list $side out [get_name [get_property $path endpoint_clock]]]
+        if {[dict exists $port_shift $key]} {
+          set slack [expr {$slack + [dict get $port_shift $key]}]
+        }
+      }
+      set name [get_full_name $end]
+      if {$slack < $limit && (![dict exists $found $name] || $slack < [lindex [dict get $found $name] 0])} {
+        dict set found $name [list $slack [get_full_name $start]]
+      }
+    }
+  }
+  return $found
+}
+
+proc fdb_vt_worst {found} {
+  set worst 1e30
+  foreach entry [dict values $found] {
+    set worst [expr {min($worst, [lindex $entry 0])}]
+  }
+  return $worst
+}
+
+# parasitics of the routed layout
+set spef [file join $::env(OBJECTS_DIR) timing_eco.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {}}]
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+} else {
+  read_spef $spef
+}
+set_propagated_clock [all_clocks]
+
+# port paths as sign-off times them
+# The SDC refers port delays to the register nearest the mean clock arrival, and the helper that
+# picks it weighs every corner of the session. Sign-off times each corner alone and so refers to
+# another register. On the engine at 604b41c that moved port setup by 3.3 ps at SS and port hold by
+# 2.1 ps at FF, while register paths matched exactly. Each corner is therefore timed once more in a
+# session of its own, and port paths here are shifted by the difference, which must be the same
+# for every port of a clock.
+set ::fdb_vt_port_shift {}
+if {[llength $corners] > 1} {
+  set database [file join $::env(OBJECTS_DIR) timing_eco.odb]
+  write_db $database
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+  set spread {}
+  foreach corner $corners {
+    set ports [file join $::env(OBJECTS_DIR) timing_eco_$corner.ports]
+    set ::env(FDB_VT_LIBS) $::env([string toupper $corner]_LIB_FILES)
+    set ::env(FDB_VT_DB) $database
+    set ::env(FDB_VT_SPEF) $spef
+    set ::env(FDB_VT_PORTS) $ports
+    exec $openroad -no_init -no_splash -exit -threads $threads \
+      [file join [file dirname [info script]] timing_eco_ports.tcl] \
+      > [file join $::env(LOG_DIR) timing_eco_$corner.log] 2>@1
+    set here [fdb_vt_port_slacks $corner]
+    set alone [open $ports]
+    while {[gets $alone line] >= 0} {
+      lassign $line side direction port clock slack
+      set key [list $side $direction $port $clock]
+      if {![dict exists $here $key]} {
+        continue
+      }
+      # setup is judged at the first corner and hold at the last
+      if {($side eq "max") != ($corner eq [lindex $corners 0])} {
+        continue
+      }
+      dict lappend spread [list $side $direction $clock] [expr {$slack - [dict get $here $key]}]
+    }
+    close $alone
+  }
+  foreach {key shifts} $spread {
+    set low [tcl::mathfunc::min {*}$shifts]
+    set high [tcl::mathfunc::max {*}$shifts]
+    if {$high - $low > 0.05} {
+      error [format "timing_eco: %s port paths shift by %.2f to %.2f ps between the sessions, no single shift" $key $low $high]
+    }
+    dict set ::fdb_vt_port_shift $key $low
+    puts [format "timing_eco: %s port paths %+.2f ps in a session of one corner (%d ports)" $key $low [llength $shifts]]
+  }
+}
+
+# before
+set before_setup [fdb_vt_worst [fdb_vt_judged max 1e9]]
+set before_hold [fdb_vt_worst [fdb_vt_judged min 1e9]]
+set before_count [llength [dict keys [fdb_vt_judged max $setup_target]]]
+
+# swaps on the worst endpoint until none is under the target
+set swaps {}
+set given_up {}
+while 1 {
+  set failing [fdb_vt_judged max $setup_target]
+  foreach name $given_up {
+    dict unset failing $name
+  }
+  if {![dict size $failing]} {
+    break
+  }
+  set endpoint ""
+  foreach {name entry} $failing {
+    if {$endpoint eq "" || [lindex $entry 0] < $worst} {
+      set endpoint $name
+      lassign $entry worst start_name
+    }
+  }
+  set pin [expr {[llength [get_ports -quiet $endpoint]] ? [get_ports $endpoint] : [get_pins $endpoint]}]
+
+  # cells of its worst path, from the launching register on
+  if {[llength [get_ports -quiet $start_name]]} {
+    set from [list -from [get_ports $start_name]]
+  } else {
+    set from [list -through [get_pins $start_name]]
+  }
+  set path [lindex [find_timing_paths -path_delay max {*}$from -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  set start [get_property $path startpoint]
+  set cells {}
+  set data 0
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {$point_pin eq $start} {
+      set data 1
+    }
+    if {$data && ![$point_pin is_top_level_port]} {
+      set instance [get_full_name [$point_pin instance]]
+      if {[lsearch -exact $cells $instance] < 0} {
+        lappend cells $instance
+      }
+    }
+  }
+
+  # gain of every faster flavour, tried one at a time
+  set trials {}
+  foreach instance $cells {
+    set master [[[get_cells $instance] liberty_cell] name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+      continue
+    }
+    foreach faster [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
+      set candidate $stem$faster
+      fdb_vt_check_footprint $master $candidate
+      if {![replace_cell $instance $candidate]} {
+        error "timing_eco: $candidate has other ports than $master"
+      }
+      set after [lindex [dict get [fdb_vt_judged max 1e9 -to $pin] $endpoint] 0]
+      replace_cell $instance $master
+      lappend trials [list $instance $master $candidate [expr {$after - $worst}]]
+    }
+  }
+
+  # largest gain first, where hold through the cell stays above its target at every corner
+  set swapped 0
+  foreach trial [lsort -real -decreasing -index 3 $trials] {
+    lassign $trial instance master candidate gain
+    if {$gain <= 0.01} {
+      break
+    }
+    replace_cell $instance $candidate
+    set cell [get_cells $instance]
+    set hold [fdb_vt_judged min $hold_target -to $cell]
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set hold [dict merge $hold [fdb_vt_judged min $hold_target -through $output]]
+    }
+    if {[dict size $hold]} {
+      replace_cell $instance $master
+      puts [format "timing_eco: %s to %s refused, hold %.1f ps through it" $instance $candidate [fdb_vt_worst $hold]]
+      continue
+    }
+    lappend swaps [list $instance $master $candidate $gain $endpoint]
+    puts [format "timing_eco: %s %s to %s, %+.1f ps at %s" $instance $master $candidate $gain $endpoint]
+    set swapped 1
+    break
+  }
+  if {!$swapped} {
+    lappend given_up $endpoint
+    puts [format "timing_eco: %s at %.1f ps, nothing left to swap" $endpoint $worst]
+  }
+}
+
+# after
+set after_setup [fdb_vt_worst [fdb_vt_judged max 1e9]]
+set after_hold [fdb_vt_worst [fdb_vt_judged min 1e9]]
+set after_count [llength [dict keys [fdb_vt_judged max $setup_target]]]
+puts [format "timing_eco: before: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %.1f ps" \
+  $before_setup $before_hold $before_count $setup_target]
+puts [format "timing_eco: after: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %.1f ps, %d cells swapped" \
+  $after_setup $after_hold $after_count $setup_target [llength $swaps]]
+foreach swap $swaps {
+  lassign $swap instance master candidate gain endpoint
+  puts [format "timing_eco: swapped %s %s to %s, %+.1f ps" $instance $master $candidate $gain]
+}
