@@ -114,12 +114,40 @@ proc fdb_vt_worst {found} {
   return $worst
 }
 
-# parasitics of the routed layout
+# parasitics and port timing in sessions of their own
+# OpenRCX reorders the wires that it extracts, and the merged GDS of a database extracted here
+# differed from the original in 35,000 small M2 to M6 shapes, so this session only reads the SPEF.
+#
+# The SDC refers port delays to the register nearest the mean clock arrival, and the helper that
+# picks it weighs every corner of the session. Sign-off times each corner alone and so refers to
+# another register. On the engine at 604b41c that moved port setup by 3.3 ps at SS and port hold by
+# 2.1 ps at FF, while register paths matched exactly. Each corner is therefore timed once more in a
+# session of its own, and port paths here are shifted by the difference, which must be the same
+# for every port of a clock.
+set database [file join $::env(OBJECTS_DIR) timing_eco.odb]
 set spef [file join $::env(OBJECTS_DIR) timing_eco.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+write_db $database
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {}}]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+set ::env(FDB_VT_DB) $database
+set ::env(FDB_VT_SPEF) $spef
+set ::env(FDB_VT_EXTRACT) 1
+foreach corner [expr {[llength $corners] > 1 ? $corners : "one"}] {
+  if {$corner eq "one"} {
+    set ::env(FDB_VT_LIBS) $::env(LIB_FILES)
+    unset -nocomplain ::env(FDB_VT_PORTS)
+  } else {
+    set ::env(FDB_VT_LIBS) $::env([string toupper $corner]_LIB_FILES)
+    set ::env(FDB_VT_PORTS) [file join $::env(OBJECTS_DIR) timing_eco_$corner.ports]
+  }
+  exec $openroad -no_init -no_splash -exit -threads $threads \
+    [file join [file dirname [info script]] timing_eco_ports.tcl] \
+    > [file join $::env(LOG_DIR) timing_eco_$corner.log] 2>@1
+  set ::env(FDB_VT_EXTRACT) 0
+}
+file delete $database
+
 if {[llength $corners] > 1} {
   foreach corner $corners {
     read_spef -corner $corner $spef
@@ -129,31 +157,12 @@ if {[llength $corners] > 1} {
 }
 set_propagated_clock [all_clocks]
 
-# port paths as sign-off times them
-# The SDC refers port delays to the register nearest the mean clock arrival, and the helper that
-# picks it weighs every corner of the session. Sign-off times each corner alone and so refers to
-# another register. On the engine at 604b41c that moved port setup by 3.3 ps at SS and port hold by
-# 2.1 ps at FF, while register paths matched exactly. Each corner is therefore timed once more in a
-# session of its own, and port paths here are shifted by the difference, which must be the same
-# for every port of a clock.
 set ::fdb_vt_port_shift {}
 if {[llength $corners] > 1} {
-  set database [file join $::env(OBJECTS_DIR) timing_eco.odb]
-  write_db $database
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
   set spread {}
   foreach corner $corners {
-    set ports [file join $::env(OBJECTS_DIR) timing_eco_$corner.ports]
-    set ::env(FDB_VT_LIBS) $::env([string toupper $corner]_LIB_FILES)
-    set ::env(FDB_VT_DB) $database
-    set ::env(FDB_VT_SPEF) $spef
-    set ::env(FDB_VT_PORTS) $ports
-    exec $openroad -no_init -no_splash -exit -threads $threads \
-      [file join [file dirname [info script]] timing_eco_ports.tcl] \
-      > [file join $::env(LOG_DIR) timing_eco_$corner.log] 2>@1
     set here [fdb_vt_port_slacks $corner]
-    set alone [open $ports]
+    set alone [open [file join $::env(OBJECTS_DIR) timing_eco_$corner.ports]]
     while {[gets $alone line] >= 0} {
       lassign $line side direction port clock slack
       set key [list $side $direction $port $clock]

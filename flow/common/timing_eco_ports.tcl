@@ -1,9 +1,18 @@
-# Port path slacks in a session of one corner, for flow/common/timing_eco.tcl
+# Extraction and port path slacks in a session of one corner, for flow/common/timing_eco.tcl
 
 foreach file $::env(FDB_VT_LIBS) {
   read_liberty $file
 }
 read_db $::env(FDB_VT_DB)
+
+if {$::env(FDB_VT_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(FDB_VT_SPEF)
+}
+if {![info exists ::env(FDB_VT_PORTS)]} {
+  exit
+}
 read_spef $::env(FDB_VT_SPEF)
 
 # as sign-off reads the mode's SDC
