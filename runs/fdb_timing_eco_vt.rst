@@ -178,6 +178,7 @@ Not checked
   or nothing can be swapped. A trial with ``FDB_VT_SETUP_TARGET=10`` was stopped after three swaps
   (the port buffer of ``upd_west_o[10]``, BUFx24 to SLVT for +5.7 ps, and the port register of
   ``upd_west_o[23]`` for +17.6 ps, after the one above).
-- The SLVT share grows by one cell. The stage does not hold it to the specification's 28%.
+- The SLVT share grows by one cell, from 1,938 to 1,939 of 31,322 (6.19%, scripts/check_targets.tcl).
+  The stage does not hold it to the specification's 28%.
 - The hold check covers every path through the swapped cell. A swap also changes the load on the
   cells that drive it, and only the one-corner timing above covers that.
