@@ -78,3 +78,7 @@ export SKIP_REPORT_METRICS    = 1
 # Detailed routing: the central engine's last seven violations stayed from the 5th to the 49th
 # iteration at three minutes each, so the router stops at the 20th.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Timing ECO on the routed layout, before fill: setup misses left after extraction get a faster
+# threshold-voltage flavour of a cell on their path, which keeps the wires (runs/fdb_timing_eco_vt.rst).
+export PRE_FILLCELL_TCL = $(FDB_FLOW)/common/timing_eco.tcl
