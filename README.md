@@ -30,10 +30,10 @@ runs/signoff_a712444.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 | --- | --- | --- | --- |
 | Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at a712444 (runs/signoff_a712444.rst) |
 | Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at a712444 (runs/signoff_a712444.rst) |
-| Setup, every mode, SS, fdb_replica | slack at least 0 | -6.1 ps, 2 update inputs through hold cells; learn output -1.2 ps | runs/signoff_a712444.rst |
-| Hold, every mode, FF, fdb_replica | slack at least 0 | +4.0 ps | runs/signoff_a712444.rst |
-| Setup, every mode, SS, fdb_central | slack at least 0 | -16.3 ps, 25 update outputs (scan chain across the engine) | runs/signoff_a712444.rst |
-| Hold, every mode, FF, fdb_central | slack at least 0 | +6.9 ps | runs/signoff_a712444.rst |
+| Setup, every mode, SS, fdb_replica | slack at least 0 | +4.7 ps | runs/signoff_a644a68.rst |
+| Hold, every mode, FF, fdb_replica | slack at least 0 | +8.0 ps | runs/signoff_a644a68.rst |
+| Setup, every mode, SS, fdb_central | slack at least 0 | -1.0 ps, one west update output | runs/signoff_a644a68.rst |
+| Hold, every mode, FF, fdb_central | slack at least 0 | +5.0 ps | runs/signoff_a644a68.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -103.2 ps at SS (40 endpoints, rep0's register bus response into the master), met at TT; scan_out -207.5 ps (functional budget); hold -21.6 ps at FF (one scan link) | runs/release_1_0.rst |
 | Setup and hold, flat across both levels | slack at least 0 | on the release layouts with the top's clock slew nets renamed in a copy of its netlist and SPEF: setup -179.1 ps at SS (scan_out, then the register bus response at -127.8 ps; learn links +172.9 ps, update bus +63.7 ps), hold -7.6 ps at FF (21 scan links between stations) | runs/release_1_0.rst |
 | H-tree tap arrival spread | at most 20 ps at SS and FF | 57.2 ps at SS, 49.5 ps at FF (renamed copy; the west taps late); third routed top: 11.4 ps | runs/release_1_0.rst, runs/fdb_top_routed.rst |
