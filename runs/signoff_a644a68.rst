@@ -53,3 +53,48 @@ The engine's east update outputs, -16.3 ps at a712444, now meet, since stitching
 port registers are placed. One west output misses by 1.0 ps: upd_west_o[30]'s port register is
 clocked 5.9 ps after the register that the budget counts from, and the inverter after its QN drives
 the port buffer over 10.8 ps of wire. The engine stays OPEN on that row.
+
+Top flow before the build
+-------------------------
+
+The top's fixes were tried on the placed top of a712444 (its 3_place.odb, the clock tree step and a
+global route run again), judged at global route, before the top's build of this run began.
+
+At a712444 the post-tree repair ended with hold at +25.0 ps, but the report after its detailed
+placement read -21.4 ps, on the scan link from g_bus[0].u_request into g_bus[1].u_request. That
+placement moved a clock split buffer of the g_bus[1] request station 63 um out of the full channel
+where the slew step had put it, so that station's registers were clocked up to 46 ps later than
+repair had seen. The step now legalizes every clock buffer it adds before the tree is measured, and
+keeps them FIRM through repair. The clock repeaters are made by odb, as the splits are, because
+insert_buffer stopped with EST-0104 once the rounds legalized. The legalization of the first slew
+round moved buffers up to 73.9 um, and the station rounds after it balanced against those places.
+
+================================ ============= =============== =============
+a712444 placement, after repair  hold (est.)   setup (est.)    hold buffers
+================================ ============= =============== =============
+before (a712444's own log)       -21.4 ps      +3.1 ps         140
+clock buffers legal and FIRM     +25.0 ps      -1.5 ps         31
+================================ ============= =============== =============
+
+The final global route then read -40.9 ps of setup (register bus response into the master,
+rsp_data_o[29]; the half strap, half_west_q to half_east_q) with hold at +11.5 ps. On the bus path
+the launching station register is clocked late and the master's register early, and the 667 ps of
+logic and channel repeaters between them cross the die. The top had no repair after global routing.
+A repair on a first global route of its own (global_route.tcl) was tried twice:
+
+======================================= =================== ================ ============
+global route trial                      first route, after  final route      final hold
+======================================= =================== ================ ============
+no repair                               (none)              -40.9 ps         +11.5 ps
+repair_timing, hold margin 25 ps        +0.3 ps             -31.2 ps         +8.1 ps
+setup only, margin 20 ps                +20.2 ps            -3.2 ps          +11.8 ps
+======================================= =================== ================ ============
+
+With hold repaired again at global route, each key input port took a third HB4xp67 cell (117 ps at
+SS), and the key stations missed setup by 14 to 25 ps after the final route. The flow now repairs
+the design and setup only on that route, to a margin of 25 ps, for the 23 ps seen between the first
+route and the final one.
+
+The second clock-slew pass, after the station rounds, left four stations 22 to 76 ps after their
+targets (partition_rst_n_q[4] at +75.5 ps), and the rounds only add delay. A station more than 15 ps
+late now gives back delay buffers; on the trial every station then lay within 15 ps of its target.
