@@ -98,3 +98,11 @@ route and the final one.
 The second clock-slew pass, after the station rounds, left four stations 22 to 76 ps after their
 targets (partition_rst_n_q[4] at +75.5 ps), and the rounds only add delay. A station more than 15 ps
 late now gives back delay buffers; on the trial every station then lay within 15 ps of its target.
+
+scripts/check_targets.tcl on the routed partitions, run by hand on the same databases, since make
+signoff runs it only after the top's sign-off::
+
+  fdb_replica hold_buffers 9.43 % of standard-cell area, limit < 10 %, PASS (2992 cells, 305.3 of 3236.2 um2; taps counted, fill and decap excluded)
+  fdb_replica slvt_cells 8.78 % of cells, limit <= 28 %, PASS (1618 of 18438; taps, fill and decap excluded)
+  fdb_central hold_buffers 3.17 % of standard-cell area, limit < 10 %, PASS (1396 cells, 142.5 of 4499.0 um2; taps counted, fill and decap excluded)
+  fdb_central slvt_cells 6.19 % of cells, limit <= 28 %, PASS (1938 of 31322; taps, fill and decap excluded)

@@ -23,13 +23,13 @@ doc/design_review.rst and the integration notes doc/integration.rst.
 Figures name their run record in runs/, which names the commit. Timing figures are sign-off's, at
 SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and nets and 10% on the
 SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. Unless a row
-names another run, its figure comes from `make signoff` in a clean clone at a712444 (2026-12-27,
-runs/signoff_a712444.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
+names another run, its figure comes from `make signoff` in a clean clone at a644a68 (2026-12-27,
+runs/signoff_a644a68.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at a712444 (runs/signoff_a712444.rst) |
-| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at a712444 (runs/signoff_a712444.rst) |
+| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at a644a68 (runs/signoff_a644a68.rst) |
+| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at a644a68 (runs/signoff_a644a68.rst) |
 | Setup, every mode, SS, fdb_replica | slack at least 0 | +4.7 ps | runs/signoff_a644a68.rst |
 | Hold, every mode, FF, fdb_replica | slack at least 0 | +8.0 ps | runs/signoff_a644a68.rst |
 | Setup, every mode, SS, fdb_central | slack at least 0 | -1.0 ps, one west update output | runs/signoff_a644a68.rst |
@@ -40,28 +40,28 @@ runs/signoff_a712444.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 | Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 542.8 and 121.0 ps at SS, 374.1 and 105.1 ps at FF (renamed copy) | runs/release_1_0.rst |
 | Partitions' mean insertion (architecture's clock plan) | within 15 ps | 48.9 ps apart at SS in the top (renamed copy), from the tap spread; views alone: replica 218.7 ps, engine 219.1 ps | runs/release_1_0.rst |
 | Station trees against their partition (architecture's clock plan) | within 20 ps | up to 30.2 ps at SS (renamed copy); the flow's estimate at the tree: -11.6 to +12.3 ps | runs/release_1_0.rst |
-| Hold buffers | under 10% of standard-cell area | replica 9.65%, central 3.06%, top 6.84% | scripts/check_targets.tcl, runs/release_1_0.rst |
-| SLVT share | at most 28% of cells | replica 8.82%, central 6.02%, top 9.28% | scripts/check_targets.tcl, runs/release_1_0.rst |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.961% (replica) and 0.432% (central) at a712444; top not judged on release 1.0 or a712444; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/signoff_a712444.rst, runs/fdb_top_routed.rst |
-| Clock slew at TT | at most 60 ps | replica 48.6 ps, central 38.4 ps (a712444); top 46.6 ps (release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
+| Hold buffers | under 10% of standard-cell area | replica 9.43%, central 3.17% (a644a68); top 6.84% (release 1.0) | scripts/check_targets.tcl, runs/signoff_a644a68.rst, runs/release_1_0.rst |
+| SLVT share | at most 28% of cells | replica 8.78%, central 6.19% (a644a68); top 9.28% (release 1.0) | scripts/check_targets.tcl, runs/signoff_a644a68.rst, runs/release_1_0.rst |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.968% (replica) and 0.464% (central) at a644a68; top not judged on release 1.0, a712444 or a644a68; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/signoff_a644a68.rst, runs/fdb_top_routed.rst |
+| Clock slew at TT | at most 60 ps | replica 31.3 ps, central 33.7 ps (a644a68); top 46.6 ps (release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
 | Data slew and capacitance | Liberty's limits | partitions met; top: 76 pins over slew at SS (worst 0.538 ns), capacitance met | runs/release_1_0.rst |
-| DRC and LVS | clean | partitions pass (a712444); top passes (release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
-| Bench, gate-level simulation, equivalence, crossings | pass | partitions pass (a712444); top bench passes, the rest could not run on release 1.0 (net name fault) | runs/signoff_a712444.rst, runs/release_1_0.rst |
-| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7% (a712444), top 97.8 and 98.3% (release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
-| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7% at a712444; top 100% at release 1.0) | runs/signoff_a712444.rst, runs/release_1_0.rst |
+| DRC and LVS | clean | partitions pass (a644a68); top passes (release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
+| Bench, gate-level simulation, equivalence, crossings | pass | partitions pass (a644a68); top bench passes, the rest could not run on release 1.0 (net name fault) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
+| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7% (a644a68), top 97.8 and 98.3% (release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
+| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7% at a644a68; top 100% at release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
 | Scan shift through every chain | passes | replica and central pass; the top's simulation could not build (net name fault, release 1.0) | tests/scan_shift, runs/release_1_0.rst |
 
 Cell counts against the plan (taps, fill and decap not counted; sign-off's synth_cells and
 placed_cells figures):
 
-| Level | Planned | Synthesis, release 1.0 | Routed, release 1.0 | Routed, a712444 | Routed, make signoff at bcf1c36 |
-| --- | --- | --- | --- | --- | --- |
-| fdb_replica (x4) | 21,000 | 13,181 | 18,434 | 18,419 | 18,288 |
-| fdb_central | 23,000 | 27,874 | 31,489 | 31,457 | 30,465 |
-| fdb_top (own cells) | 10,000 | 5,174 | 9,085 | not judged | 8,274 |
-| all | 117,000 | 85,772 | 114,310 | | 111,891 |
+| Level | Planned | Synthesis, release 1.0 | Routed, release 1.0 | Routed, a712444 | Routed, a644a68 | Routed, make signoff at bcf1c36 |
+| --- | --- | --- | --- | --- | --- | --- |
+| fdb_replica (x4) | 21,000 | 13,181 | 18,434 | 18,419 | 18,438 | 18,288 |
+| fdb_central | 23,000 | 27,874 | 31,489 | 31,457 | 31,322 | 30,465 |
+| fdb_top (own cells) | 10,000 | 5,174 | 9,085 | not judged | not judged | 8,274 |
+| all | 117,000 | 85,772 | 114,310 | | | 111,891 |
 
-Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst), a712444 is in runs/signoff_a712444.rst, and bcf1c36's figures are in
+Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst), a712444 is in runs/signoff_a712444.rst, a644a68 in runs/signoff_a644a68.rst, and bcf1c36's figures are in
 runs/fdb_partitions_routed.rst and runs/fdb_top_routed.rst.
 
 LEARN_FILTER_ENTRIES is 32, the largest accepted value, since it comes nearest 21,000 cells a
@@ -85,40 +85,42 @@ signed off at any level:
 
 ## Status
 
-Not signed off. The latest full run is `make signoff` in a clean clone at a712444
-(runs/signoff_a712444.rst). It was stopped while the top's detailed route was still running, so
-the top was not judged on that build. What is known, with the cause of each open item:
+fdb_replica is signed off: SIGNOFF PASS in `make signoff` at a644a68 (runs/signoff_a644a68.rst).
+fdb_central and fdb_top are not. That run's top detailed route ended its 20 iterations with one
+marker, and the route ECO round after it was still running when the run was stopped, so the top
+was not judged on that build. What is known, with the cause of each open item:
 
-- Partitions: SIGNOFF OPEN at a712444, each on one slack item that signoff/pending lists. The
-  replica misses by 6.1 ps on two update inputs, whose hold repair put three HB4xp67 cells on each,
-  and by 1.2 ps on one learn output, whose port register is clocked 11.8 ps after the mean that the
-  budget counts from. The engine's update outputs miss by up to 16.3 ps, because scan stitching ran
-  before the port registers were placed and chained each east update port register to its west
-  twin 60 um away; repair buffered that net on the east port's path. The flow now places the port
-  registers first (5242db1, not yet built). IR, clock slew, port skew, hold and every other check
-  pass at both partitions.
-- Top clock: the replica clock pin now stands at the middle of its south edge, so the H-tree's arms
-  are mirror images (277 um against 327 um before). The global route of a712444 still put one riser
-  on M3, since no flow script read MIN_CLK_ROUTING_LAYER; the east replicas' pins came 33 ps late at
-  global route. The global route hook now sets the clock layers (c92b01d, not yet built; a global
-  route of the same tree put the pins within 12 ps, with no overflow).
-- Top, as judged on release 1.0 (00a18e2, runs/release_1_0.rst): setup -103.2 ps at SS on the
-  register bus response into the master, hold -21.6 ps at FF on one scan link between register bus
-  stations, port skew 41.8 ps against 40 ps and data slew at 76 pins are the open rows in
-  signoff/pending. Since then the top's repair aims at 25 ps of hold margin and 30% under the slew
-  limit (0560a62), scan_out keeps 100 ps outside in functional mode (a712444), and the clock slew
-  nets' name fault is fixed (75c6ece; the a712444 database has no net named as an instance). None
-  of this has been through the top's sign-off yet.
+- fdb_replica: every check passes, setup +4.7 ps at SS and hold +8.0 ps at FF. Its drop is 0.968%
+  against its 1% share. The a712444 misses came from repair ending at +0.1 ps on estimated wires,
+  and the partitions' repair now ends 10 ps inside the period (604b41c).
+- fdb_central: SIGNOFF OPEN on one row in signoff/pending, upd_west_o[30] at -1.0 ps at SS. Its
+  port register is clocked 5.9 ps after the register that the budget counts from. The east update
+  outputs (-16.3 ps at a712444) meet now that scan stitching follows port-register placement. A
+  timing ECO by threshold-voltage swap closes the row on a copy (+4.9 ps, one register to SLVT;
+  runs/fdb_timing_eco_vt.rst). It is wired in before fill for both partitions (f5192c2) but was not
+  part of the a644a68 build.
+- Top clock and repair (not yet judged by sign-off): the step after the tree legalizes each clock
+  buffer that it adds before the station trees are measured, and holds them FIRM through repair.
+  On the a712444 placement that turned the post-repair hold of -21.4 ps into +25.0 ps with 31 hold
+  buffers instead of 140. Setup is repaired on a first global route of the top's own, which took a
+  trial's final global route from -40.9 ps to -3.2 ps. Late station trees give back delay buffers,
+  and every station lay within 15 ps of its target. The a644a68 top was built with these, reached
+  global route with no overflow and the detailed route with one marker.
+- Top route ECO: the route ECO round on that one marker (FDB_ECO_ROUNDS) reruns the detailed router
+  over the whole top. Its first iteration took 15 minutes and left 8 markers. The stage is kept as it
+  is in this build, and this is an open item.
+- Top, as judged on release 1.0 (00a18e2, runs/release_1_0.rst): setup -103.2 ps at SS, hold
+  -21.6 ps at FF on one scan link, port skew 41.8 ps against 40 ps and data slew at 76 pins are
+  the open rows in signoff/pending, until a build of the top is judged.
 - IR at the top: sign-off models each partition as one sink on its M6 pins, which gave 3.94% and
   4.15% in make signoff at bcf1c36, with scripts/ir_sinks.py as the evidence that the model, not
   the grid, makes the figure, and scripts/ir_top.tcl standing in (1.35% and 0.89% on that build).
   No later build has reached the top's IR, so its 'tool:' rows stay out of signoff/pending.
 - Flat timing (release 1.0, renamed copy): the learn links and the update bus meet (+172.9 and
-  +63.7 ps at SS); scan_out and the register bus response missed.
-- A timing ECO on the routed top was tried (runs/fdb_top_timing_eco.rst): extraction reproduces
-  sign-off's register hold misses, but the detailed router's ECO pass works over the whole top, as
-  slowly as the full route, so `make signoff` runs no timing ECO. The route ECO is the last step of
-  the top's detailed route.
+  +63.7 ps at SS); scan_out and the register bus response missed. Not run on a later build.
+- A hold-cell timing ECO on the routed top was tried (runs/fdb_top_timing_eco.rst). The detailed
+  router's ECO pass works over the whole top, as slowly as the full route, so the top has no timing
+  ECO stage.
 - Design review: R8 and R9 are open and need RTL changes (doc/design_review.rst).
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
