@@ -18,7 +18,9 @@ Partitions
 ----------
 
 Both partitions built side by side on seven threads each, both detailed routes ended with no
-marker, and the whole partition build took 42 minutes to the routed layouts. The pending rows were
+marker, and the whole partition build took 42 minutes to the routed layouts. The routed layouts
+are in runs/fdb_replica_routed_a644a68.png and runs/fdb_central_routed_a644a68.png
+(flow/gds_picture.py, M4 to M6 shown, every other layer hidden). The pending rows were
 written from a reading of the routed layouts in OpenSTA, one corner a session with the flow's own
 SDC, before the sign-off runs began. That reading found nothing at the replica and one output at
 the engine, and sign-off found exactly that:

@@ -11,8 +11,9 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 ![fdb_top floorplan: four replicas (grey) in two columns with their SRAMs (dark grey), the central engine in the strip between them, the pipeline stations (orange), the H-tree (green) and the top's other cells (blue) in the channels](runs/fdb_top_floorplan.png)
 
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
-of the top). The clock tree of make signoff at a712444 is runs/fdb_top_a712444_cts.png, and its
-routed partitions runs/fdb_replica_routed_a712444.png and runs/fdb_central_routed_a712444.png. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
+of the top). The clock tree of make signoff at a712444 is runs/fdb_top_a712444_cts.png. The routed partitions of
+make signoff at a644a68 are runs/fdb_replica_routed_a644a68.png (signed off) and
+runs/fdb_central_routed_a644a68.png. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
 runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
