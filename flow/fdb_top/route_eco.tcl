@@ -35,12 +35,20 @@ proc fdb_eco_marker_nets {report} {
 
 proc fdb_route_eco {report arguments rounds} {
   set block [ord::get_db_block]
+  set before {}
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [fdb_eco_marker_nets $report] markers names
     puts "route_eco: round $round, $markers markers before it"
     if {$markers == 0} {
       return 0
     }
+    # Each round reruns the router over the whole top. At a644a68 a round took 50 minutes and left
+    # the one marker on the same net, so a round that changes nothing ends the stage.
+    if {[list $markers $names] eq $before} {
+      puts "route_eco: the last round left the same markers on the same nets; they stay"
+      return $markers
+    }
+    set before [list $markers $names]
     set torn 0
     foreach name $names {
       set net [$block findNet $name]
