@@ -1,40 +1,42 @@
 name,figure,value
+fdb_central,bench_command_answer_cycles,105
 fdb_central,bench_cycles,12608
 fdb_central,bench_latency_cycles,9
 fdb_central,bench_latency_spread_cycles,0
 fdb_central,bench_lookup_rate_mlps,1210.9
 fdb_central,bench_parity_repair_slots,2818
 fdb_central,bench_refresh_repair_loaded_slots,165
-fdb_central,cell_area_um2,4444.79
+fdb_central,cell_area_um2,4423.24
 fdb_central,core_area_um2,21709.5
 fdb_central,die_area_um2,22432.6
 fdb_central,excepted_endpoints,0
 fdb_central,exceptions,2
-fdb_central,hold_slack_ns,0.007538
+fdb_central,hold_slack_ns,0.00497
 fdb_central,period_ns,0.8
-fdb_central,power_mw,84.633
-fdb_central,setup_slack_ns,-0.018178
+fdb_central,power_mw,84.5778
+fdb_central,setup_slack_ns,-0.001045
 fdb_central,synth_cells,27874
 fdb_central,timed_endpoints,20380
-fdb_central,wire_length_um,305963
+fdb_central,wire_length_um,294149
+fdb_replica,bench_command_answer_cycles,105
 fdb_replica,bench_cycles,12608
 fdb_replica,bench_latency_cycles,9
 fdb_replica,bench_latency_spread_cycles,0
 fdb_replica,bench_lookup_rate_mlps,1210.9
 fdb_replica,bench_parity_repair_slots,2818
 fdb_replica,bench_refresh_repair_loaded_slots,165
-fdb_replica,cell_area_um2,3184.99
+fdb_replica,cell_area_um2,3192.35
 fdb_replica,core_area_um2,19072.8
 fdb_replica,die_area_um2,19675.2
 fdb_replica,excepted_endpoints,0
 fdb_replica,exceptions,2
-fdb_replica,hold_slack_ns,0.01393
+fdb_replica,hold_slack_ns,0.008
 fdb_replica,period_ns,0.8
-fdb_replica,power_mw,81.905
-fdb_replica,setup_slack_ns,-0.003041
+fdb_replica,power_mw,81.7665
+fdb_replica,setup_slack_ns,0.004746
 fdb_replica,synth_cells,13181
 fdb_replica,timed_endpoints,17384
-fdb_replica,wire_length_um,194582
+fdb_replica,wire_length_um,191822
 fdb_top,bench_cycles,12608
 fdb_top,bench_latency_cycles,9
 fdb_top,bench_latency_spread_cycles,0
