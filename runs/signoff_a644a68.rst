@@ -108,3 +108,38 @@ signoff runs it only after the top's sign-off::
   fdb_replica slvt_cells 8.78 % of cells, limit <= 28 %, PASS (1618 of 18438; taps, fill and decap excluded)
   fdb_central hold_buffers 3.17 % of standard-cell area, limit < 10 %, PASS (1396 cells, 142.5 of 4499.0 um2; taps counted, fill and decap excluded)
   fdb_central slvt_cells 6.19 % of cells, limit <= 28 %, PASS (1938 of 31322; taps, fill and decap excluded)
+
+Top
+---
+
+The top's build began at 05:59, an hour after the partitions' routes ended. After the tree, every
+station tree lay within 14.3 ps of its partition's target at SS on estimated wires (four stations
+gave back a delay buffer), and repair ended at -6.4 ps of setup and +21.2 ps of hold with the clock
+buffers FIRM. The repair on the first global route ended at +26.4 ps of setup and +15.8 ps of hold,
+and the final global route had no overflow (10.6% of the resources used, M3 the fullest at 14.3%).
+
+The detailed route ran its 20 iterations in 84 minutes on 14 threads and left one marker::
+
+  violation type: Metal Spacing
+        srcs: net:_0821_ inst:u_rep2
+        bbox = (269.7950, 161.3280) - (269.8560, 161.3520) on Layer M4
+
+========== ============ =====================
+iteration  markers      time
+========== ============ =====================
+0          6,263        22 min
+1          937          23 min
+3          16           at 66 min
+8          2            at 76 min
+19         1            at 84 min
+========== ============ =====================
+
+The route ECO stage then removed the wires of _0821_ and ran the router again. Its first iteration
+went over the whole top in 15 minutes and left 8 markers, and the round ended 50 minutes later with
+the same marker on the same net. A second round had started when the run was stopped at 08:42 for
+the landing. The route stage writes its database only at its end, so no routed top of this build
+exists and the top was not judged. The route ECO now ends when a round leaves the same markers on
+the same nets. The marker itself, an M4 wire of a top net against the edge of rep2, stays open.
+
+Not run on this build: the top's sign-off, flat timing, the clock report, check_targets at the top,
+the IR scripts, scan links and the scan shift.
