@@ -112,7 +112,7 @@ signoff runs it only after the top's sign-off::
 Top
 ---
 
-The top's build began at 05:59, an hour after the partitions' routes ended. After the tree, every
+The top's build began at 05:59, once the partitions' views were written. After the tree, every
 station tree lay within 14.3 ps of its partition's target at SS on estimated wires (four stations
 gave back a delay buffer), and repair ended at -6.4 ps of setup and +21.2 ps of hold with the clock
 buffers FIRM. The repair on the first global route ended at +26.4 ps of setup and +15.8 ps of hold,
@@ -136,7 +136,7 @@ iteration  markers      time
 
 The route ECO stage then removed the wires of _0821_ and ran the router again. Its first iteration
 went over the whole top in 15 minutes and left 8 markers, and the round ended 50 minutes later with
-the same marker on the same net. A second round had started when the run was stopped at 08:42 for
+the same marker on the same net. A second round had started when the run was stopped at 08:41 for
 the landing. The route stage writes its database only at its end, so no routed top of this build
 exists and the top was not judged. The route ECO now ends when a round leaves the same markers on
 the same nets. The marker itself, an M4 wire of a top net against the edge of rep2, stays open.
