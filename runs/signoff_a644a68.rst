@@ -139,7 +139,12 @@ went over the whole top in 15 minutes and left 8 markers, and the round ended 50
 the same marker on the same net. A second round had started when the run was stopped at 08:41 for
 the landing. The route stage writes its database only at its end, so no routed top of this build
 exists and the top was not judged. The route ECO now ends when a round leaves the same markers on
-the same nets. The marker itself, an M4 wire of a top net against the edge of rep2, stays open.
+the same nets. The marker itself stays open. rep2's west edge is at x = 269.856 um, and the marker lies in the
+61 nm just west of it, at y = 161.33 um. _0821_ joins u_update_east_a.payload_q[33] at (267.4,
+162.7) and a hold cell at (268.6, 164.0), both in the channel beside rep2, to _4804_ at (280.8,
+153.5) in the channel under it, so its M4 wire turns round rep2's south-west corner hard against the
+partition's obstruction. A routing keep-out a few tracks wide round each partition would keep top
+wires off the edge. That has not been tried.
 
 Not run on this build: the top's sign-off, flat timing, the clock report, check_targets at the top,
 the IR scripts, scan links and the scan shift.
