@@ -98,8 +98,10 @@ was not judged on that build. What is known, with the cause of each open item:
   port register is clocked 5.9 ps after the register that the budget counts from. The east update
   outputs (-16.3 ps at a712444) meet now that scan stitching follows port-register placement. A
   timing ECO by threshold-voltage swap closes the row on a copy (+4.9 ps, one register to SLVT;
-  runs/fdb_timing_eco_vt.rst). It is wired in before fill for both partitions (f5192c2) but was not
-  part of the a644a68 build.
+  runs/fdb_timing_eco_vt.rst), and the signoff command passed every layout and netlist check of that
+  copy, with the bench, coverage, mutant and RTL checks left out (SIGNOFF PARTIAL, the best that
+  --only gives). The stage is wired in before fill for both partitions (f5192c2) but was not part of
+  the a644a68 build.
 - Top clock and repair (not yet judged by sign-off): the step after the tree legalizes each clock
   buffer that it adds before the station trees are measured, and holds them FIRM through repair.
   On the a712444 placement that turned the post-repair hold of -21.4 ps into +25.0 ps with 31 hold
