@@ -158,8 +158,8 @@ Elsewhere setup moved by at most 0.08 ps.
 Into the flow
 -------------
 
-The stage is not in the flow yet. For the partitions it takes one line in the routing settings of
-flow/common/partition.mk::
+The partitions' flow runs the stage since f5192c2, not yet built in a make signoff. It takes one
+line in flow/common/partition.mk::
 
   export PRE_FILLCELL_TCL = $(FDB_FLOW)/common/timing_eco.tcl
 
