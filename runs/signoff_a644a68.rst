@@ -118,6 +118,11 @@ gave back a delay buffer), and repair ended at -6.4 ps of setup and +21.2 ps of 
 buffers FIRM. The repair on the first global route ended at +26.4 ps of setup and +15.8 ps of hold,
 and the final global route had no overflow (10.6% of the resources used, M3 the fullest at 14.3%).
 
+The picture runs/fdb_top_a644a68_grt.png (flow/picture.tcl and flow/picture.py on the global route's
+database, 5_1_grt.odb) shows the floorplan with the partitions' SRAMs, the H-tree in green, the
+top's other cells in blue, and in orange every FIRM cell, which is now the stations' registers
+and the clock buffers that the tree step placed.
+
 The detailed route ran its 20 iterations in 84 minutes on 14 threads and left one marker::
 
   violation type: Metal Spacing

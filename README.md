@@ -13,7 +13,7 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
 of the top). The clock tree of make signoff at a712444 is runs/fdb_top_a712444_cts.png. The routed partitions of
 make signoff at a644a68 are runs/fdb_replica_routed_a644a68.png (signed off) and
-runs/fdb_central_routed_a644a68.png. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
+runs/fdb_central_routed_a644a68.png, and its top at global route runs/fdb_top_a644a68_grt.png. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
 runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
@@ -102,16 +102,20 @@ was not judged on that build. What is known, with the cause of each open item:
   copy, with the bench, coverage, mutant and RTL checks left out (SIGNOFF PARTIAL, the best that
   --only gives). The stage is wired in before fill for both partitions (f5192c2) but was not part of
   the a644a68 build.
-- Top clock and repair (not yet judged by sign-off): the step after the tree legalizes each clock
+- Top clock and repair (not yet judged by sign-off; runs/signoff_a644a68.rst, Top flow before the
+  build, trials on the placement of make signoff at a712444): the step after the tree legalizes each clock
   buffer that it adds before the station trees are measured, and holds them FIRM through repair.
   On the a712444 placement that turned the post-repair hold of -21.4 ps into +25.0 ps with 31 hold
   buffers instead of 140. Setup is repaired on a first global route of the top's own, which took a
   trial's final global route from -40.9 ps to -3.2 ps. Late station trees give back delay buffers,
-  and every station lay within 15 ps of its target. The a644a68 top was built with these, reached
-  global route with no overflow and the detailed route with one marker.
+  and every station lay within 15 ps of its target. The a644a68 top was built with these (1d906a4,
+  bc6f28a, e053a17): every station within 14.3 ps after the tree, no overflow at global route, and
+  one marker after the detailed route (runs/signoff_a644a68.rst, Top).
 - Top route ECO: the route ECO round on that one marker (FDB_ECO_ROUNDS) reruns the detailed router
-  over the whole top. Its first iteration took 15 minutes and left 8 markers. The stage is kept as it
-  is in this build, and this is an open item.
+  over the whole top. Its first iteration took 15 minutes and left 8 markers, and the round ended
+  after 50 minutes with the same marker (make signoff at a644a68, runs/signoff_a644a68.rst, Top).
+  The stage now stops when a round changes nothing (0d6ab17, not yet built). The marker, an M4 wire
+  turning hard against rep2's south-west corner, is an open item.
 - Top, as judged on release 1.0 (00a18e2, runs/release_1_0.rst): setup -103.2 ps at SS, hold
   -21.6 ps at FF on one scan link, port skew 41.8 ps against 40 ps and data slew at 76 pins are
   the open rows in signoff/pending, until a build of the top is judged.
