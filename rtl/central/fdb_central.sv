@@ -145,11 +145,13 @@ module fdb_central
   logic [1:0]      ovf_any_free;
   logic [1:0][7:0] ovf_first_free;
   logic [1:0][8:0] ovf_free_count;
+  logic [1:0]      ovf_free_at;
   logic            cmd_pending;
   logic [2:0]      cmd_code;
   logic            cmd_take;
   logic            cmd_done;
   logic            cmd_error;
+  logic            cmd_rewrote;
   logic [59:0]     reg_key;
   logic [10:0]     reg_entry;
   logic [11:0]     reg_pos;
@@ -184,6 +186,7 @@ module fdb_central
     .cmd_take         (cmd_take),
     .cmd_done         (cmd_done),
     .cmd_error        (cmd_error),
+    .cmd_rewrote      (cmd_rewrote),
     .reg_key          (reg_key),
     .reg_entry        (reg_entry),
     .reg_pos          (reg_pos),
@@ -205,6 +208,7 @@ module fdb_central
     .master_err_place (master_err_place),
     .ovf_any_free     (ovf_any_free),
     .ovf_first_free   (ovf_first_free),
+    .ovf_free_at      (ovf_free_at),
     .read_main        (read_main),
     .read_bucket      (read_bucket),
     .read_ovf         (read_ovf),
@@ -275,15 +279,17 @@ module fdb_central
 
   for (genvar k = 0; k < 2; k++) begin : g_free
     fdb_central_free_map u_free_map (
-      .clk        (clk),
-      .rst_n      (reset_n),
-      .take       (ovf_take[k]),
-      .take_index (record[RC_OVF_IDX +: 8]),
-      .give       (ovf_give[k]),
-      .give_index (record[RC_OVF_IDX +: 8]),
-      .any_free   (ovf_any_free[k]),
-      .first_free (ovf_first_free[k]),
-      .free_count (ovf_free_count[k])
+      .clk         (clk),
+      .rst_n       (reset_n),
+      .take        (ovf_take[k]),
+      .take_index  (record[RC_OVF_IDX +: 8]),
+      .give        (ovf_give[k]),
+      .give_index  (record[RC_OVF_IDX +: 8]),
+      .any_free    (ovf_any_free[k]),
+      .first_free  (ovf_first_free[k]),
+      .free_count  (ovf_free_count[k]),
+      .query_index (read_ovf_index[k]),
+      .query_free  (ovf_free_at[k])
     );
   end
 
@@ -300,6 +306,7 @@ module fdb_central
     .cmd_take         (cmd_take),
     .cmd_done         (cmd_done),
     .cmd_error        (cmd_error),
+    .cmd_rewrote      (cmd_rewrote),
     .key              (reg_key),
     .entry            (reg_entry),
     .pos              (reg_pos),

@@ -22,6 +22,7 @@ module fdb_central_engine
   output logic             cmd_take,
   output logic             cmd_done,
   output logic             cmd_error,
+  output logic             cmd_rewrote,
   input  logic [59:0]      reg_key,
   input  logic [10:0]      reg_entry,
   input  logic [11:0]      reg_pos,
@@ -44,6 +45,7 @@ module fdb_central_engine
 
   input  logic [1:0]       ovf_any_free,
   input  logic [1:0][7:0]  ovf_first_free,
+  input  logic [1:0]       ovf_free_at,
 
   output logic             read_main,
   output logic [7:0]       read_bucket,
@@ -166,6 +168,7 @@ module fdb_central_engine
   logic        window_q;
   logic        cmd_wait_q;
   logic        cmd_wait_error_q;
+  logic        rewrote_q;
 
   // words read and their flags
   logic [7:0][63:0] way_word_q;
@@ -183,6 +186,7 @@ module fdb_central_engine
   logic [1:0]       hop_static_q;
   logic [1:0]       hop_match_q;
   logic [1:0]       hop_same_q;
+  logic             step_free_q;
 
   // decision
   logic        dec_record;
@@ -202,6 +206,7 @@ module fdb_central_engine
   logic        dec_cmd_now;
   logic        dec_cmd_wait;
   logic        dec_cmd_error;
+  logic        dec_rewrote;
   logic        dec_entry_we;
   logic [10:0] dec_entry_wdata;
   logic        dec_pos_we;
@@ -436,6 +441,7 @@ module fdb_central_engine
     dec_cmd_now      = 1'b0;
     dec_cmd_wait     = 1'b0;
     dec_cmd_error    = 1'b0;
+    dec_rewrote      = 1'b0;
     dec_entry_we     = 1'b0;
     dec_entry_wdata  = '0;
     dec_pos_we       = 1'b0;
@@ -532,12 +538,14 @@ module fdb_central_engine
           dec_count[C_MODIFY] = 1'b1;
         end else if (|way_bad) begin
           dec_record          = 1'b1;
+          dec_rewrote         = 1'b1;
           dec_kind            = KIND_INSERT;
           dec_way_we          = 1'b1;
           dec_way             = bad_way;
           dec_count[C_INSERT] = 1'b1;
         end else if (|hop_bad) begin
           dec_record          = 1'b1;
+          dec_rewrote         = 1'b1;
           dec_kind            = KIND_INSERT;
           dec_ovf_we          = 1'b1;
           dec_bank            = bad_hop;
@@ -546,6 +554,7 @@ module fdb_central_engine
         end else if (!ptr_ok_q) begin
           // The pointer is rewritten empty; the overflow entries that it named stay allocated.
           dec_record          = 1'b1;
+          dec_rewrote         = 1'b1;
           dec_kind            = KIND_INSERT;
           dec_ptr_we          = 1'b1;
           dec_ptr             = '0;
@@ -578,9 +587,10 @@ module fdb_central_engine
 
       OP_DELETE: begin
         if (way_found || (!hop_found && |way_bad)) begin
-          dec_record = 1'b1;
-          dec_way_we = 1'b1;
-          dec_way    = way_found ? found_way : bad_way;
+          dec_record  = 1'b1;
+          dec_rewrote = !way_found;
+          dec_way_we  = 1'b1;
+          dec_way     = way_found ? found_way : bad_way;
           if (|hop_live) begin
             dec_kind             = KIND_PROMOTE;
             dec_entry            = live_hop_word[62:0];
@@ -597,6 +607,7 @@ module fdb_central_engine
           end
         end else if (hop_found || |hop_bad) begin
           dec_record          = 1'b1;
+          dec_rewrote         = !hop_found;
           dec_kind            = KIND_DELETE;
           dec_ovf_we          = 1'b1;
           dec_ovf_clear       = 1'b1;
@@ -607,6 +618,7 @@ module fdb_central_engine
           dec_count[C_DELETE] = 1'b1;
         end else if (!ptr_ok_q) begin
           dec_record          = 1'b1;
+          dec_rewrote         = 1'b1;
           dec_kind            = KIND_DELETE;
           dec_ptr_we          = 1'b1;
           dec_ptr             = '0;
@@ -670,10 +682,12 @@ module fdb_central_engine
           dec_way    = step_way;
           dec_entry  = step_way_word[62:0];
         end else if (refresh_step_q > 4'd8) begin
-          dec_ovf_we    = hop_ok_q[step_bank];
+          // A bad word of a free overflow entry is rewritten as zero, which every free entry
+          // holds. No hop names that entry, so no command could ever rewrite it.
+          dec_ovf_we    = hop_ok_q[step_bank] || step_free_q;
           dec_bank      = step_bank;
           dec_ovf_index = bucket_q;
-          dec_entry     = step_hop_word[62:0];
+          dec_entry     = (hop_ok_q[step_bank] || !step_free_q) ? step_hop_word[62:0] : '0;
         end
       end
     endcase
@@ -710,6 +724,7 @@ module fdb_central_engine
       window_q         <= 1'b0;
       cmd_wait_q       <= 1'b0;
       cmd_wait_error_q <= 1'b0;
+      rewrote_q        <= 1'b0;
       rec_record_q     <= 1'b0;
       body_record_q    <= 1'b0;
       done_pending_q   <= 1'b0;
@@ -735,6 +750,10 @@ module fdb_central_engine
       inject_sent   <= 1'b0;
       count_pulse   <= '0;
       master_err_we <= 1'b0;
+
+      if (cmd_take || flush_start) begin
+        rewrote_q <= 1'b0;
+      end
 
       if (flush_start && !flush_active_q) begin
         flush_active_q <= 1'b1;
@@ -836,6 +855,7 @@ module fdb_central_engine
           hop_entry_q  <= hop_entry;
           hop_static_q <= hop_static;
           hop_match_q  <= hop_valid_q & hop_ok & hop_entry & hop_match;
+          step_free_q  <= ovf_free_at[step_bank];
         end
 
         S_DECIDE: begin
@@ -863,6 +883,9 @@ module fdb_central_engine
           done_entry_q       <= dec_entry_wdata;
           done_pos_we_q      <= dec_pos_we;
           done_pos_q         <= dec_pos_wdata;
+          if (dec_rewrote) begin
+            rewrote_q <= 1'b1;
+          end
           if (dec_cmd_wait) begin
             cmd_wait_q       <= 1'b1;
             cmd_wait_error_q <= dec_cmd_error;
@@ -949,5 +972,6 @@ module fdb_central_engine
   assign record       = record_q;
   assign record_master_bad = record_master_bad_q;
   assign record_valid = record_valid_q;
+  assign cmd_rewrote  = rewrote_q;
 
 endmodule

@@ -8,7 +8,9 @@ module fdb_central_free_map (
   input  logic [7:0] give_index,
   output logic       any_free,
   output logic [7:0] first_free,
-  output logic [8:0] free_count
+  output logic [8:0] free_count,
+  input  logic [7:0] query_index,
+  output logic       query_free
 );
 
   logic [255:0]     free_map;
@@ -33,6 +35,8 @@ module fdb_central_free_map (
       free_count <= free_count - 9'(take) + 9'(give);
     end
   end
+
+  assign query_free = free_map[query_index];
 
   // stage 1: lowest free entry within each group of 16
   always_comb begin

@@ -14,6 +14,7 @@ module fdb_central_regs
   input  logic         cmd_take,
   input  logic         cmd_done,
   input  logic         cmd_error,
+  input  logic         cmd_rewrote,
   output logic [59:0]  key,
   output logic [10:0]  entry,
   output logic [11:0]  pos,
@@ -192,7 +193,7 @@ module fdb_central_regs
         rdata = ID_VALUE;
       end
       A_STATUS: begin
-        rdata = {16'b0, flush_bucket, 5'b0, flush_active, busy_q, sweep_done};
+        rdata = {16'b0, flush_bucket, 4'b0, cmd_rewrote && !busy_q, flush_active, busy_q, sweep_done};
       end
       A_KEY_LO: begin
         rdata    = key_q[31:0];
