@@ -385,6 +385,9 @@ class Engine:
               go ahead there;
       bad     WRITE_KEY and DELETE_KEY of a key not found take the lowest bad way, else hop 0's
               entry if bad, else hop 1's, so a bucket with two bad words needs two commands;
+      rewrote STATUS bit 3: the last WRITE_KEY or DELETE_KEY rewrote a bad word (a way, a hop
+              entry or the pointer), cleared when the next command starts;
+      refresh a bad overflow word at an index that the free map holds free is rewritten as zero;
       inject  an armed parity injection rides on the next record that writes an entry word.
     """
 
@@ -397,6 +400,7 @@ class Engine:
         self.refresh_address = 0
         self.refresh_step = 0
         self.inject_pipe = None
+        self.rewrote = False
 
     # issue
     def _issue(self, record):
@@ -478,8 +482,10 @@ class Engine:
         read = self.read(bucket)
         word = entry_word(static, dest, residual)
         place = read.match(residual)
+        self.rewrote = False
         if place is not None:
             return "modify", self._modify(read, place, word)
+        self.rewrote = any(read.way_bad) or any(read.hop_bad) or not read.pointer_ok
 
         # bad words are rewritten before a free place is used
         way = lowest(read.way_bad)
@@ -503,6 +509,7 @@ class Engine:
         bucket, residual = hash_key(key)
         read = self.read(bucket)
         place = read.match(residual)
+        self.rewrote = place is None and (any(read.way_bad) or any(read.hop_bad) or not read.pointer_ok)
         if place is None and lowest(read.way_bad) is not None:
             place = ("way", lowest(read.way_bad))
         if place is None and lowest(read.hop_bad) is not None:
@@ -524,11 +531,13 @@ class Engine:
                                              overflow_clear=True, pointer_write=True, kind=KIND_PROMOTE))
 
     def find_key(self, key):
+        self.rewrote = False
         bucket, residual = hash_key(key)
         return bucket, self.read(bucket).match(residual)
 
     # flush walk
     def start_flush(self):
+        self.rewrote = False
         if not self.flush_active:
             self.flush_active = True
             self.flush_bucket = 0
@@ -584,8 +593,8 @@ class Engine:
     def refresh_record(self):
         """Next refresh record: address by address, ways 0 to 7, the pointer alone, then the
         overflow entry at the same address in bank 0 and bank 1. Every record also writes the
-        pointer word of the bucket with that address. A bad word is not written. One pass is
-        2,816 records."""
+        pointer word of the bucket with that address. A bad word is not written, except in an
+        overflow entry that the free map holds free, which gets zero. One pass is 2,816 records."""
         address, step = self.refresh_address, self.refresh_step
         self.refresh_step = (step + 1) % REFRESH_STEPS
         if self.refresh_step == 0:
@@ -599,6 +608,8 @@ class Engine:
         elif step > REFRESH_POINTER:
             bank = step - REFRESH_POINTER - 1
             word = self.table.overflow[bank][address]
-            record.entry, record.overflow_bank, record.overflow_index = with_parity(word), bank, address
-            record.overflow_write = parity(word) == 0
+            repair = parity(word) != 0 and address in self.free[bank]
+            record.entry = 0 if repair else with_parity(word)
+            record.overflow_bank, record.overflow_index = bank, address
+            record.overflow_write = parity(word) == 0 or repair
         return self._issue(record)

@@ -229,6 +229,62 @@ def test_two_bad_hops():
     assert [len(bank) for bank in engine.free] == [count + 1 for count in free]
 
 
+def test_rewrote_status():
+    engine = Engine()
+    keys = bucket_keys(0x41, 12)
+    for key in keys[:10]:
+        engine.write_key(key, False, 1)
+    assert not engine.rewrote
+    for bank, (_, index) in enumerate(pointer_hops(engine.table.pointers[0x41])):
+        engine.table.overflow[bank][index] ^= 1 << 63
+
+    # a key found in the bucket is served, and the bad words stay
+    assert engine.write_key(keys[0], False, 2)[0] == "modify" and not engine.rewrote
+
+    # DELETE_KEY of a key absent from the bucket until the bit stays clear, then the command again
+    assert engine.write_key(keys[9], False, 3)[0] == "insert" and engine.rewrote
+    assert engine.delete_key(keys[11])[0] == "delete" and engine.rewrote
+    assert engine.delete_key(keys[11])[0] == "absent" and not engine.rewrote
+    assert engine.write_key(keys[9], False, 3)[0] == "modify" and not engine.rewrote
+    assert engine.table.find(keys[9]) == ("hop", 0)
+
+    # the next command clears the bit, FIND_KEY and FLUSH included
+    engine.table.ways[0x41][4] ^= 1 << 63
+    engine.delete_key(keys[11])
+    assert engine.rewrote
+    engine.find_key(keys[11])
+    assert not engine.rewrote
+    engine.table.pointers[0x41] ^= 1 << 31
+    assert engine.write_key(keys[10], False, 4)[0] == "full" and engine.rewrote
+    engine.start_flush()
+    assert not engine.rewrote
+
+
+def test_refresh_free_entry():
+    engine = Engine()
+    keys = bucket_keys(0x4D, 10)
+    for key in keys:
+        engine.write_key(key, False, 1)
+    used = pointer_hops(engine.table.pointers[0x4D])[0][1]
+    engine.table.overflow[0][used] ^= 1 << 63
+    engine.table.overflow[0][0x4D] ^= 1 << 62
+    engine.table.overflow[1][0x4D] ^= 1 << 5
+    free = [len(bank) for bank in engine.free]
+
+    # the bad free entries get zero, the bad entry in use is left as it is
+    records = [engine.refresh_record() for _ in range(2816)]
+    for bank in range(2):
+        record = [r for r in records if r.bucket == 0x4D and r.overflow_index == 0x4D and r.overflow_bank == bank
+                  and r.overflow_write][0]
+        assert record.entry == 0 and not record.overflow_clear
+        assert engine.table.overflow[bank][0x4D] == 0
+    step = records[used * REFRESH_STEPS + REFRESH_STEPS - 2]
+    assert (step.overflow_bank, step.overflow_index) == (0, used) and not step.overflow_write
+    assert step.entry == engine.table.overflow[0][used] ^ 1 << 63
+    assert parity(engine.table.overflow[0][used]) == 1
+    assert [len(bank) for bank in engine.free] == free
+
+
 def test_slot_plan():
     def run(periods, command, walk, learn, refresh_gap=None):
         plan = SlotPlan() if refresh_gap is None else SlotPlan(refresh_gap)
