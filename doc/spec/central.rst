@@ -145,20 +145,10 @@ A place is 0 to 7 for a way, 8 for hop 0 and 9 for hop 1.
        ENTRY is 0 and KEY is the key of residual 0 in that bucket.
      - the word, or the pointer word for a hop place, has bad parity, or the place is above 9.
        ENTRY and KEY are then unchanged.
-   * - WRITE_KEY
-     - modify of the matching entry (static and destination from ENTRY, even when unchanged);
-       else rewrite of the lowest bad way, else of hop 0's entry if it is bad, else of hop 1's, with
-       the new entry (the pointer is not written); else, with a
-       bad pointer word, a record that rewrites the pointer with both hops invalid and inserts
-       into the lowest free way if there is one; else insert; else spill
-     - no record could place the key (bucket full), including the bad-pointer case without a
-       free way, whose pointer rewrite is still sent
-   * - DELETE_KEY
-     - the matching entry, else the lowest bad way, else hop 0's entry if it is bad, else hop 1's,
-       else a bad pointer word is cleared. A way cleared in a bucket with a valid hop entry of good parity is refilled in
-       the same record by a promote of hop 0, else hop 1, whose overflow entry is cleared and whose
-       hop is cleared in the pointer. A bad pointer word is rewritten with both hops invalid.
-     - nothing matched and the bucket has no bad word
+   * - WRITE_KEY, DELETE_KEY
+     - as in the table of their outcomes (Tomball-FDB interface, Central engine registers), which
+       also gives STATUS bit 3
+     - as in that table
    * - FLUSH
      - starts the walk at bucket 0 and is answered at once; while a walk runs it has no effect
      -
@@ -268,7 +258,8 @@ Refreshes step through the master words in the order address 0 to 255, and for e
 to 7, the pointer word, overflow bank 0 and overflow bank 1. A refresh record rewrites the word
 at its address (kind 6, way write for a way, overflow write without clear for a bank entry) and
 writes the pointer word of the bucket with the same address. For the pointer step only the pointer
-is written. Every master word is therefore rewritten in every replica within 2,816 refresh records,
+is written. A bad word is not written (Master parity, below), except in an overflow entry that the
+free map holds free, which gets zero. Every master word is therefore rewritten in every replica within 2,816 refresh records,
 which is 2,816 slot periods when no other operation runs. The repair bound under load is derived in
 the specification's Refresh section.
 
@@ -278,9 +269,19 @@ Master parity
 Every word that an operation reads is checked for even parity. A pointer word is also bad when
 bits 30:18 are not zero. A learn, command or flush step treats a bad way as occupied and matching
 nothing, a bad hop entry as an occupied hop matching nothing, and a bad pointer word as two
-occupied hops. A refresh sends no write of a bad word: its write enable in the record is 0, and
+occupied hops. A refresh sends no write of a bad word. Its write enable in the record is 0, and
 the record still goes out with the other writes. WRITE_KEY and DELETE_KEY rewrite bad words as
-shown above, so a master upset never reaches a replica.
+their table of outcomes shows, so a master upset never reaches a replica.
+
+No hop names a free overflow entry, so no command reads it and only the refresh can find it bad.
+When the refresh step of an overflow entry reads a bad word and the bank's free map holds that
+entry free, the record has the overflow write enable set and an entry word of zero, and the master
+is written with zero, which is what every free entry holds. The free map and OVF0_FREE and OVF1_FREE
+do not change, because the record has no clear bit and is not a spill. MASTER_PARITY counts the bad
+read once, and the next pass reads a good word. Without the write, a free entry made bad by an
+upset (or by ERR_INJ with bits 2 and 3 on the refresh of a free entry) would be counted again in
+every pass until a spill took it. An entry in use that reads bad is still left unwritten, and its
+record carries the same fields as before.
 
 MASTER_PARITY counts operations whose read found at least one bad word. For a refresh only the
 words it would rewrite count. MASTER_ERR then holds the place of the first bad word, in the order
@@ -315,7 +316,8 @@ engine:
      - Detail
    * - STATUS
      - bit 0 is 1 once the sweep has ended (cycle 257), bit 1 from a table command's CMD write to
-       its response, bit 2 while the walk is active
+       its response, bit 2 while the walk is active, bit 3 after a WRITE_KEY or DELETE_KEY that
+       rewrote a bad word, until the next CMD write of codes 1 to 5
    * - ENTRY
      - bits 10:0 are writable; WRITE_KEY ignores bit 10
    * - MASTER_ERR
