@@ -145,7 +145,8 @@ module fdb_central
   logic [1:0]      ovf_any_free;
   logic [1:0][7:0] ovf_first_free;
   logic [1:0][8:0] ovf_free_count;
-  logic [1:0]      ovf_free_at;
+  logic [1:0]      ovf_refresh_free;
+  logic [7:0]      refresh_index;
   logic            cmd_pending;
   logic [2:0]      cmd_code;
   logic            cmd_take;
@@ -208,7 +209,8 @@ module fdb_central
     .master_err_place (master_err_place),
     .ovf_any_free     (ovf_any_free),
     .ovf_first_free   (ovf_first_free),
-    .ovf_free_at      (ovf_free_at),
+    .ovf_refresh_free (ovf_refresh_free),
+    .refresh_index    (refresh_index),
     .read_main        (read_main),
     .read_bucket      (read_bucket),
     .read_ovf         (read_ovf),
@@ -288,8 +290,8 @@ module fdb_central
       .any_free    (ovf_any_free[k]),
       .first_free  (ovf_first_free[k]),
       .free_count  (ovf_free_count[k]),
-      .query_index (read_ovf_index[k]),
-      .query_free  (ovf_free_at[k])
+      .query_index (refresh_index),
+      .query_free  (ovf_refresh_free[k])
     );
   end
 

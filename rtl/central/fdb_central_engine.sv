@@ -45,7 +45,8 @@ module fdb_central_engine
 
   input  logic [1:0]       ovf_any_free,
   input  logic [1:0][7:0]  ovf_first_free,
-  input  logic [1:0]       ovf_free_at,
+  input  logic [1:0]       ovf_refresh_free,
+  output logic [7:0]       refresh_index,
 
   output logic             read_main,
   output logic [7:0]       read_bucket,
@@ -855,7 +856,7 @@ module fdb_central_engine
           hop_entry_q  <= hop_entry;
           hop_static_q <= hop_static;
           hop_match_q  <= hop_valid_q & hop_ok & hop_entry & hop_match;
-          step_free_q  <= ovf_free_at[step_bank];
+          step_free_q  <= ovf_refresh_free[step_bank];
         end
 
         S_DECIDE: begin
@@ -973,5 +974,6 @@ module fdb_central_engine
   assign record_master_bad = record_master_bad_q;
   assign record_valid = record_valid_q;
   assign cmd_rewrote  = rewrote_q;
+  assign refresh_index = refresh_addr_q;
 
 endmodule
