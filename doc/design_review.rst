@@ -207,13 +207,13 @@ is announced at 321 for the record at 324).
        use, MASTER_ERR gives the index but not the bucket, so the CPU has to search the buckets
        for one whose hop names it.
      - medium
-     - Open. A refresh that finds a bad word in an overflow entry that the free map holds free
-       writes zero into the master and sends the zero word, since a free entry holds zero. The
-       specification says how a bad entry in use is found (READ_POS of places 8 and 9 answers
-       with the error bit in the bucket whose hop names it).
-     - test=parity, a new phase on an idle engine with an empty table. ERR_INJ bits 2 and 3 are
-       armed one record before the pass reaches bank 0. MASTER_PARITY must read 1 after that
-       pass and still 1 after the next one, and OVF0_FREE 256. To be written.
+     - Open until its test runs. Since aab1b3e a refresh that reads a bad word in an overflow
+       entry that the free map holds free writes zero into the master and sends the zero word,
+       since a free entry holds zero. MASTER_PARITY counts that read once and the free counts do
+       not change. An entry in use is left as before. The interface says how a bad entry in use
+       is found (READ_POS of place 8 or 9 answers with the error bit in the bucket whose hop names
+       it) and cleared. The reference model follows (runs/review_r8_r9.rst).
+     - test=parity, phases written separately
    * - R9
      - Bucket 17 has eight good ways, key A at bank 0 index 42 through hop 0 and key B at bank 1
        index 200 through hop 1, and both master overflow words are bad. DELETE_KEY of B matches
@@ -227,14 +227,13 @@ is announced at 321 for the record at 324).
        full ways frees both hops and gets the error bit from the engine, while the interface gives
        the error only for a full bucket.
      - medium
-     - Open. One table of outcomes and error cases, in doc/interface.rst, taken from the engine's.
-       A WRITE_KEY or DELETE_KEY that rewrote a bad word in place of its key sets a STATUS bit of
-       the engine. The CPU then sends DELETE_KEY of a key absent from the bucket until the bit
-       stays clear, and repeats its own command.
-     - test=parity, a new phase with the two master injections above (ERR_INJ bit 3 on the two
-       spills). Each response must match the table, B must still be found on all pipes after
-       the first DELETE_KEY, and the procedure must leave B absent and both free counts at 256.
-       To be written.
+     - Open until its test runs. doc/interface.rst holds the one table of WRITE_KEY and
+       DELETE_KEY outcomes, taken from the engine, with the hop or entry freed, the error bit and
+       STATUS bit 3 of each case, and the specification cites it. Since aab1b3e STATUS bit 3 is
+       set after a WRITE_KEY or DELETE_KEY that rewrote a bad word, and cleared when the next
+       command starts. The CPU then sends DELETE_KEY of a key absent from the bucket until the bit
+       stays clear, and repeats its own command (runs/review_r8_r9.rst).
+     - test=parity, phases written separately
    * - R10
      - Only the replicas state the cycle in which a write clears a counter. At the ring node, a
        write of BUSY_DROPS taken in ring cycle t is held until its response in t+3, so a command

@@ -66,3 +66,4 @@ fdb_top_grt_repair_trial,fdb_top,5_1_grt,-0.0032,,0.0118,0,,,runs/signoff_a644a6
 fdb_replica_a644a68,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_a644a68.rst,a644a68
 fdb_central_a644a68,fdb_central,6_final,-0.0010,,0.0050,0,0,4423.2,runs/signoff_a644a68.rst,a644a68
 fdb_top_a644a68,fdb_top,5_2_route,,,,0,1,,runs/signoff_a644a68.rst,a644a68
+fdb_central_synth_r8_r9,fdb_central,1_synth,,,,,,3693.3,runs/review_r8_r9.rst,355992c

@@ -128,15 +128,18 @@ was not judged on that build. What is known, with the cause of each open item:
 - A hold-cell timing ECO on the routed top was tried (runs/fdb_top_timing_eco.rst). The detailed
   router's ECO pass works over the whole top, as slowly as the full route, so the top has no timing
   ECO stage.
-- Design review: R8 and R9 are open and need RTL changes (doc/design_review.rst).
+- Design review: R8 and R9 have their engine change (runs/review_r8_r9.rst) and stay open until
+  the testbench has their phases (doc/design_review.rst).
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
 tests/scan_links on the release build.
 
 RTL freeze: the RTL is frozen at d700caf. Each change since has a reason from a report, a review
-row or a failing test, recorded in runs/ (runs/fdb_rtl_batch.rst, runs/fdb_rtl_central_batch.rst).
-The last, at c50f0d6, keeps the engine's west and east update port registers apart, as the plan
-asks, so that each stands at its own edge.
+row or a failing test, recorded in runs/ (runs/fdb_rtl_batch.rst, runs/fdb_rtl_central_batch.rst,
+runs/review_r8_r9.rst).
+At c50f0d6 the engine's west and east update port registers were kept apart, as the plan asks, so
+that each stands at its own edge. The last, at aab1b3e and 355992c, gives the engine the refresh
+write of review row R8 and STATUS bit 3 of R9.
 
 ## Tools
 
