@@ -254,14 +254,14 @@ promote.
 Refresh
 ~~~~~~~
 
-Refreshes step through the master words in the order address 0 to 255, and for each address way 0
-to 7, the pointer word, overflow bank 0 and overflow bank 1. A refresh record rewrites the word
-at its address (kind 6, way write for a way, overflow write without clear for a bank entry) and
-writes the pointer word of the bucket with the same address. For the pointer step only the pointer
-is written. A bad word is not written (Master parity, below), except in an overflow entry that the
-free map holds free, which gets zero. Every master word is therefore rewritten in every replica within 2,816 refresh records,
-which is 2,816 slot periods when no other operation runs. The repair bound under load is derived in
-the specification's Refresh section.
+Refreshes step through the master words in the order address 0 to 255, and for each address way 0 to
+7, the pointer word, overflow bank 0 and overflow bank 1. A refresh record rewrites the word at its
+address (kind 6, way write for a way, overflow write without clear for a bank entry) and writes the
+pointer word of the bucket with the same address. For the pointer step only the pointer is written.
+A bad word is not written (Master parity, below), except in an overflow entry that the free map
+holds free, which gets zero. Every master word is therefore rewritten in every replica within 2,816
+refresh records, which is 2,816 slot periods when no other operation runs. The repair bound under
+load is derived in the specification's Refresh section.
 
 Master parity
 -------------
