@@ -151,8 +151,24 @@ address. The early sign-off of the netlist (``signoff run signoff/fdb_central.to
 on ``1_2_yosys.v``, as ``make -C flow ci-early-central`` runs it) passes its sdc, constrained and
 exceptions checks with 11,242 timed endpoints.
 
-Not run: coverage, mutants, and the flow past synthesis with sign-off of the layout, so the
-engine's routed slack of +4.9 ps at SS is not confirmed with the new logic.
+Coverage and mutants of the engine at c0a9a63 meet their bars::
+
+  signoff run signoff/fdb_central.toml --only design,coverage,mutants -j 2 --out <empty folder>
+  PASS  coverage     3 of 3 items passed, 309 s
+  PASS  mutants      2 of 2 items passed, 872 s
+  all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+  control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+  figures: lines_percent=96.85 branches_percent=97.80
+
+The survivors are of the kinds already known (runs/fdb_central_mutants.rst). Mutant 17 sets bit 2 of
+the kind of a DELETE_KEY record, which only the kind field shows, and 108 and 109 hold high bits of
+two counters at 0. The uncovered lines are the four bad pointer branches, which no run can reach
+because ERR_INJ corrupts only entry words, and one refresh branch after a command without a
+record. The zero write of R8 is an expression inside a covered branch, so line coverage does not
+show whether a run takes it.
+
+Not run: the flow past synthesis and sign-off of the layout, so the engine's routed slack of
++4.9 ps at SS is not confirmed with the new logic.
 
 Open
 ----
