@@ -163,8 +163,8 @@ Coverage and mutants of the engine at c0a9a63 meet their bars::
 The survivors are of the kinds already known (runs/fdb_central_mutants.rst). Mutant 17 sets bit 2 of
 the kind of a DELETE_KEY record, which only the kind field shows, and 108 and 109 hold high bits of
 two counters at 0. The uncovered lines are the four bad pointer branches, which no run can reach
-because ERR_INJ corrupts only entry words, and one refresh branch after a command without a
-record. The zero write of R8 is an expression inside a covered branch, so line coverage does not
+because ERR_INJ corrupts only entry words, and the branch for a refresh without a record, which
+cannot happen since every refresh sends one. The zero write of R8 is an expression inside a covered branch, so line coverage does not
 show whether a run takes it.
 
 Not run: the flow past synthesis and sign-off of the layout, so the engine's routed slack of
