@@ -381,6 +381,17 @@ module fdb_tb;
   logic [7:0] parity_bucket [4];
   bit       parity_bucket_valid [4] = '{0, 0, 0, 0};
 
+  // a key that the replicas hold twice, so its lookups end with the error bit
+  bit       twice_key_valid = 0;
+  key_t     twice_key;
+  int       twice_hits [4] = '{0, 0, 0, 0};
+
+  // last result of each pipe
+  key_t     answer_key [4];
+  longint   answer_cycle [4] = '{-1, -1, -1, -1};
+  bit       answer_error [4];
+  value_t   answer_value [4];
+
   // input cycle of the first hit of each key, and a bucket that must never give an error result
   longint   first_hit [key_t];
   bit       clean_bucket_valid = 0;
@@ -565,6 +576,10 @@ module fdb_tb;
       fail($sformatf("pipe %0d result sa/tag %0d/%0d, key had %0d/%0d", pipe, result[RS_SA],
                      result[RS_TAG_LSB +: 6], entry.sa, entry.tag));
     end
+    answer_key[pipe] = entry.key;
+    answer_cycle[pipe] = entry.cycle;
+    answer_error[pipe] = result[RS_ERROR];
+    answer_value[pipe] = result[RS_HIT] ? {1'b1, result[RS_STATIC], result[8:0]} : 11'b0;
     if (result[RS_ERROR]) begin
       if (result[10:0] != 0) begin
         fail($sformatf("pipe %0d error result with hit/static/dest %03h", pipe, result[10:0]));
@@ -574,6 +589,9 @@ module fdb_tb;
           if (clean_bucket_valid && bucket_of(entry.key) == clean_bucket) begin
             fail($sformatf("pipe %0d key %015h of cycle %0d in bucket %0d: error result", pipe, entry.key,
                            entry.cycle, clean_bucket));
+          end else if (twice_key_valid && entry.key == twice_key) begin
+            twice_hits[pipe]++;
+            looked_up[pipe]++;
           end else if (parity_pipe[pipe]) begin
             parity_count[pipe]++;
             if (parity_first[pipe] < 0) begin
@@ -730,6 +748,7 @@ module fdb_tb;
       hits[pipe] = 0;
       held[pipe] = 0;
       errors_seen[pipe] = 0;
+      twice_hits[pipe] = 0;
     end
   end
 
@@ -1435,7 +1454,7 @@ module fdb_tb;
     reg_expect(rep_reg(pipe, REP_LOOKUPS), looked_up[pipe]);
     reg_expect(rep_reg(pipe, REP_HITS), hits[pipe]);
     reg_expect(rep_reg(pipe, REP_HELD), held[pipe]);
-    reg_expect(rep_reg(pipe, REP_ERRORS), errors_seen[pipe]);
+    reg_expect(rep_reg(pipe, REP_ERRORS), errors_seen[pipe] + twice_hits[pipe]);
     reg_expect(rep_reg(pipe, REP_PARITY_ERRORS), errors_seen[pipe]);
     reg_expect(rep_reg(pipe, REP_RECORD_ERRORS), 0);
   endtask
@@ -3854,7 +3873,8 @@ module fdb_tb;
   // D7 (parity run): a parity error injected into each replica in turn, seen on its own pipe only,
   // and repaired by the refresh within 2,816 slot periods. R1 and R7 (parity run): a bad overflow
   // word and a bad way word in the master are counted, never reach a replica, and are rewritten by
-  // WRITE_KEY and DELETE_KEY.
+  // WRITE_KEY and DELETE_KEY. R8 and R9 (parity run) start on the empty table. R8's word goes bad
+  // in the first refresh round and is read in the next two.
 
   task automatic run_parity();
     bit sent;
@@ -3880,8 +3900,11 @@ module fdb_tb;
     logic [3:0] place;
     key_t key;
     logic [7:0] bucket;
-    watchdog_cycles = REFRESH_ROUND * SLOT_PERIOD + 40000;
+    watchdog_cycles = 2 * REFRESH_ROUND * SLOT_PERIOD + 40000;
     start_up();
+    measure_ring_timing();
+    free_word_inject();
+    bad_hop_rewrites();
     master_hop_error(hop_key, hop_place, hop_error, injected);
     for (int bucket = 0; bucket < 256; bucket++) begin
       probe_key[bucket] = key_in_bucket(bucket, random_residual());
@@ -3955,6 +3978,7 @@ module fdb_tb;
     for (int p = 0; p < 4; p++) begin
       lookup(p, hop_key);
     end
+    free_word_first_pass();
 
     // repaired once each bucket reads clean for three probe rounds
     waiting = 1;
@@ -3986,7 +4010,8 @@ module fdb_tb;
     end
     $display("FIGURE parity_repair_slots %0d", repair_max);
 
-    // the master word is reported once, and a way word reads back as bad
+    // the free word and the way word are each counted once since the clear, and the way reads back
+    // as bad
     while (cycle < master_armed + REFRESH_ROUND * SLOT_PERIOD + 400) begin
       cycles(64);
     end
@@ -4049,6 +4074,7 @@ module fdb_tb;
     for (int p = 0; p < 4; p++) begin
       replica_counters_check(p);
     end
+    free_word_next_pass();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -5529,17 +5555,7 @@ module fdb_tb;
     own_sa_percent = 0;
     background = 0;
     drain();
-    if (timing_ring < 0) begin
-      measure_request_cycle(fresh_key());
-      stream_on[0] = 0;
-      count_log_on = 0;
-      lookup_edges.delete();
-      hit_edges.delete();
-      error_edges.delete();
-      held_edges.delete();
-      slot_cycles.delete();
-      cycles(20);
-    end
+    measure_ring_timing();
     node_counters_clear();
 
     for (int shift = 0; shift < 2; shift++) begin
@@ -5564,9 +5580,463 @@ module fdb_tb;
     drain();
   endtask
 
+  task automatic measure_ring_timing();
+    if (timing_ring >= 0) begin
+      return;
+    end
+    measure_request_cycle(fresh_key());
+    stream_on[0] = 0;
+    count_log_on = 0;
+    lookup_edges.delete();
+    hit_edges.delete();
+    error_edges.delete();
+    held_edges.delete();
+    slot_cycles.delete();
+    cycles(20);
+  endtask
+
   task automatic run_counter_clear();
     start_up();
     counter_clear_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R8 (parity run): the master word of a free overflow entry goes bad. ERR_INJ bits 3 and 2 act
+  // in the period of the pointer step just before the refresh of bank 0 at one address, and the
+  // pointer step writes no entry word, so that refresh writes the master word with bad parity. The
+  // next pass counts the word once and, since the free map holds the entry free, writes zero, so
+  // the pass after it finds a good word.
+
+  localparam int FREE_WORD_FIRST_INDEX = 8;
+
+  logic [7:0] free_word_index;
+  int         free_word_step = -1;
+
+  // waits until REFRESHES reads at least the target
+  task automatic wait_refreshes(int target);
+    int refreshes;
+    read_counter(C_REFRESHES, refreshes);
+    while (refreshes < target) begin
+      cycles((target - refreshes) * SLOT_PERIOD / 2 + 16);
+      read_counter(C_REFRESHES, refreshes);
+    end
+  endtask
+
+  task automatic free_word_inject();
+    longint ring;
+    longint last_slot;
+    longint target_slot;
+    longint arm_edge;
+    logic [31:0] value;
+    logic [31:0] echo;
+    int count;
+    int index;
+    reg_expect(C_OVF0_FREE, 256);
+    reg_expect(C_MASTER_PARITY, 0);
+
+    // an idle engine refreshes in every period, and a count read in cycle r holds the refreshes
+    // of the slots up to r-10
+    ring = next_timed_ring();
+    timed_access(ring, 0, C_REFRESHES, '0, value);
+    count = value;
+    last_slot = request_cycle(ring) - DECIDE_EDGE;
+    while (!engine_slot(last_slot)) begin
+      last_slot--;
+    end
+
+    // the next bank 0 refresh that leaves time to arm
+    index = FREE_WORD_FIRST_INDEX;
+    target_slot = last_slot + longint'(11 * index + 9 - count + 1) * SLOT_PERIOD;
+    while (target_slot < cycle + 200) begin
+      index++;
+      target_slot = last_slot + longint'(11 * index + 9 - count + 1) * SLOT_PERIOD;
+    end
+    ring = next_timed_ring();
+    arm_edge = request_cycle(ring) + 1;
+    while (arm_edge < target_slot - 24) begin
+      ring += 4;
+      arm_edge = request_cycle(ring) + 1;
+    end
+    timed_access(ring, 1, C_ERR_INJ, 32'hC, echo);
+    while (cycle < target_slot + BUILD_EDGE + 4) begin
+      @(posedge clk);
+    end
+    reg_expect(C_ERR_INJ, 32'h8);
+    reg_write(C_ERR_INJ, 32'h0);
+    reg_expect(C_OVF0_FREE, 256);
+    reg_expect(C_MASTER_PARITY, 0);
+    free_word_index = 8'(index);
+    free_word_step = 11 * index + 9;
+    $display("free overflow word: ERR_INJ 0xC acts at edge %0d, refresh step %0d (bank 0 index %0d) in slot %0d",
+             arm_edge, free_word_step, index, target_slot);
+  endtask
+
+  // The first pass after the injection, with MASTER_PARITY cleared while no other bad word lies
+  // between the refresh and that step.
+  task automatic free_word_first_pass();
+    int target;
+    int refreshes;
+    int parity;
+    int free_before;
+    int free_after;
+    logic [31:0] error;
+    target = REFRESH_ROUND + free_word_step + 1;
+    read_counter(C_OVF0_FREE, free_before);
+    reg_write(C_MASTER_PARITY, 0);
+    read_counter(C_REFRESHES, refreshes);
+    if (refreshes >= target) begin
+      fail($sformatf("REFRESHES %0d when MASTER_PARITY was cleared, past the first pass over bank 0 index %0d",
+                     refreshes, free_word_index));
+      return;
+    end
+    wait_refreshes(target);
+    read_counter(C_MASTER_PARITY, parity);
+    reg_read(C_MASTER_ERR, error);
+    read_counter(C_OVF0_FREE, free_after);
+    $display("first pass over the bad free word: MASTER_PARITY %0d, MASTER_ERR %08h, OVF0_FREE %0d before and %0d after",
+             parity, error, free_before, free_after);
+    if (parity != 1 || error != {1'b1, 19'b0, 4'd8, free_word_index}) begin
+      fail($sformatf("after the first pass over bank 0 index %0d: MASTER_PARITY %0d and MASTER_ERR %08h, expected 1 and %08h",
+                     free_word_index, parity, error, {1'b1, 19'b0, 4'd8, free_word_index}));
+    end
+    if (free_after != free_before) begin
+      fail($sformatf("OVF0_FREE went from %0d to %0d over the refresh of a free entry", free_before, free_after));
+    end
+  endtask
+
+  // The second pass reads a good word: neither MASTER_PARITY nor MASTER_ERR changes across it.
+  task automatic free_word_next_pass();
+    int target;
+    int refreshes;
+    int parity_before;
+    int parity_after;
+    int free_before;
+    int free_after;
+    logic [31:0] error_before;
+    logic [31:0] error_after;
+    target = 2 * REFRESH_ROUND + free_word_step + 1;
+    wait_refreshes(target - 24);
+    read_counter(C_MASTER_PARITY, parity_before);
+    reg_read(C_MASTER_ERR, error_before);
+    read_counter(C_OVF0_FREE, free_before);
+    read_counter(C_REFRESHES, refreshes);
+    if (refreshes >= target) begin
+      fail($sformatf("REFRESHES %0d before the second pass over bank 0 index %0d, which was step %0d",
+                     refreshes, free_word_index, target - 1));
+      return;
+    end
+    wait_refreshes(target);
+    read_counter(C_MASTER_PARITY, parity_after);
+    reg_read(C_MASTER_ERR, error_after);
+    read_counter(C_OVF0_FREE, free_after);
+    $display("second pass over bank 0 index %0d: MASTER_PARITY %0d before and %0d after, MASTER_ERR %08h and %08h, OVF0_FREE %0d and %0d",
+             free_word_index, parity_before, parity_after, error_before, error_after, free_before, free_after);
+    if (parity_after != parity_before || error_after != error_before) begin
+      fail($sformatf("the second pass over bank 0 index %0d found it bad again (MASTER_PARITY %0d to %0d, MASTER_ERR %08h)",
+                     free_word_index, parity_before, parity_after, error_after));
+    end
+    if (free_after != free_before) begin
+      fail($sformatf("OVF0_FREE went from %0d to %0d over the second pass", free_before, free_after));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R9 (parity run): bucket 17 holds eight good ways, key A through hop 0 and key B through hop 1,
+  // and both overflow words are bad in the master alone, from ERR_INJ bit 3 on the two spills. A
+  // DELETE_KEY or WRITE_KEY of B finds no key and rewrites hop 0's word, and engine STATUS bit 3
+  // tells the CPU. The CPU then deletes a key that is not in the bucket until the bit stays clear,
+  // and repeats its own command. Both cases start from an empty table, so the spills take the lowest
+  // entries of the two banks.
+
+  localparam logic [7:0] REWRITE_BUCKET = 8'd17;
+  localparam int STATUS_REWRITE = 3;
+
+  // a WRITE_KEY or DELETE_KEY that rewrites a bad word is answered without the error bit
+  localparam logic [7:0] REWRITE_ANSWER = CTL_WRITE_RSP;
+
+  // a learn on pipe 0 whose spill writes its master word with bad parity
+  task automatic learn_master_bad(key_t key, logic [5:0] tag);
+    longint slot;
+    longint ring;
+    logic [31:0] echo;
+    plan_clear(-5, cycle + 64, slot, ring);
+    ref_expect(key, {1'b1, 1'b0, dest_of(0, tag)});
+    schedule_key(0, slot - 20, key, tag);
+    timed_access(ring, 1, C_ERR_INJ, 32'hC, echo);
+    reg_expect(C_ERR_INJ, 32'h8);
+    reg_write(C_ERR_INJ, 32'h0);
+    while (cycle < slot + 2 * SLOT_PERIOD) begin
+      @(posedge clk);
+    end
+    ref_settle(key);
+  endtask
+
+  // one lookup of the key on every pipe, answered in answer_error and answer_value
+  task automatic look_up_all(key_t key);
+    longint asked;
+    bit done;
+    asked = cycle;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      lookup(pipe, key);
+    end
+    done = 0;
+    for (int count = 0; count < 200 && !done; count++) begin
+      @(posedge clk);
+      done = 1;
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        if (answer_key[pipe] != key || answer_cycle[pipe] < asked) begin
+          done = 0;
+        end
+      end
+    end
+    if (!done) begin
+      fail($sformatf("key %015h was not answered on every pipe", key));
+    end
+  endtask
+
+  function automatic string answers_text();
+    string text;
+    text = "";
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      text = {text, pipe == 0 ? "" : ", ", answer_error[pipe] ? "error" : value_text(answer_value[pipe])};
+    end
+    return text;
+  endfunction
+
+  function automatic bit all_answers(bit error, value_t value);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      if (answer_error[pipe] != error || (!error && answer_value[pipe] != value)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // the CPU's recovery, with the answers of its deletes packed from bits 7:0 up
+  task automatic rewrite_recovery(key_t absent, output int deletes, output logic [31:0] answers);
+    logic [31:0] status;
+    logic [7:0] control;
+    deletes = 0;
+    answers = '0;
+    reg_read(C_STATUS, status);
+    while (status[STATUS_REWRITE] && deletes < 4) begin
+      do_set_key(absent);
+      central_command(CMD_DELETE_KEY, control);
+      answers[8 * deletes +: 8] = control;
+      deletes++;
+      reg_read(C_STATUS, status);
+    end
+    if (status[STATUS_REWRITE]) begin
+      fail("STATUS bit 3 still set after four deletes of a key that is not in the bucket");
+    end
+  endtask
+
+  // A and B spilled over eight good ways, both bad in the master, and found on every pipe. A read
+  // of the bucket gives hop 0 in MASTER_ERR, the first bad word, so A's index is read here and B's
+  // once hop 0 is gone.
+  task automatic bad_hop_start(key_t first, key_t second, logic [5:0] tags [2], output logic [7:0] index);
+    logic [31:0] error;
+    logic [31:0] entry;
+    logic [7:0] control;
+    key_t key_back;
+    string found [2];
+    reg_expect(C_OVF0_FREE, 256);
+    reg_expect(C_OVF1_FREE, 256);
+    learn_master_bad(first, tags[0]);
+    learn_master_bad(second, tags[1]);
+    for (int hop = 0; hop < 2; hop++) begin
+      read_position(REWRITE_BUCKET, 4'(8 + hop), key_back, entry, control);
+      reg_read(C_MASTER_ERR, error);
+      if (control != CTL_ERR_REG || !error[31] || error[11:8] != 4'd8) begin
+        fail($sformatf("READ_POS of hop %0d of bucket %0d answered %02h, MASTER_ERR %08h: the spills are not bad in the master",
+                       hop, REWRITE_BUCKET, control, error));
+      end
+    end
+    index = error[7:0];
+    reg_expect(C_OVF0_FREE, 255);
+    reg_expect(C_OVF1_FREE, 255);
+    look_up_all(first);
+    found[0] = answers_text();
+    look_up_all(second);
+    found[1] = answers_text();
+    $display("bucket %0d: eight ways, A at bank 0 index %0d and B through hop 1, both bad in the master; A on pipes 0 to 3: %s; B: %s",
+             REWRITE_BUCKET, index, found[0], found[1]);
+  endtask
+
+  task automatic bad_hop_rewrites();
+    key_t ways [8];
+    key_t first;
+    key_t second;
+    key_t absent;
+    logic [5:0] tags [2];
+    logic [7:0] indices [2];
+    logic [7:0] indices_again [2];
+    logic [31:0] error;
+    logic [7:0] control;
+    logic [7:0] repeated;
+    logic [31:0] status;
+    logic [31:0] status_repeated;
+    logic [31:0] answers;
+    logic [31:0] entry;
+    logic [31:0] position;
+    logic [8:0] dest;
+    int deletes;
+    int free [2];
+    value_t value;
+    string found;
+    for (int way = 0; way < 8; way++) begin
+      ways[way] = key_in_bucket(REWRITE_BUCKET, random_residual());
+      pump_add(way % 4, ways[way], $urandom_range(63));
+    end
+    pump_gap = 64;
+    pump_run(20000);
+    pump_clear();
+    first = key_in_bucket(REWRITE_BUCKET, random_residual());
+    second = key_in_bucket(REWRITE_BUCKET, random_residual());
+    absent = key_in_bucket(REWRITE_BUCKET, random_residual());
+    tags[0] = $urandom_range(63);
+    tags[1] = $urandom_range(63);
+    bad_hop_start(first, second, tags, indices[0]);
+
+    // DELETE_KEY of B clears hop 0, so the replicas lose A and keep B
+    value = ref_last(second);
+    ref_expect(first, 11'b0);
+    do_set_key(second);
+    central_command(CMD_DELETE_KEY, control);
+    ref_settle(first);
+    reg_read(C_STATUS, status);
+    look_up_all(second);
+    $display("DELETE_KEY of B answered %02h, engine STATUS %08h; B on pipes 0 to 3: %s", control, status,
+             answers_text());
+    if (control != REWRITE_ANSWER) begin
+      fail($sformatf("DELETE_KEY of B over two bad hops answered %02h, expected %02h", control, REWRITE_ANSWER));
+    end
+    if (!status[STATUS_REWRITE]) begin
+      fail($sformatf("engine STATUS %08h after a DELETE_KEY that rewrote a bad word, bit 3 must be set", status));
+    end
+    if (!all_answers(0, value)) begin
+      fail($sformatf("B must still be found on every pipe after the DELETE_KEY, with %s", value_text(value)));
+    end
+    look_up_all(first);
+
+    // recovery clears hop 1, and the repeated DELETE_KEY finds no B
+    ref_expect(second, 11'b0);
+    rewrite_recovery(absent, deletes, answers);
+    repeated = '0;
+    status_repeated = '0;
+    if (deletes > 0) begin
+      do_set_key(second);
+      central_command(CMD_DELETE_KEY, repeated);
+      reg_read(C_STATUS, status_repeated);
+    end
+    ref_settle(second);
+    look_up_all(second);
+    found = answers_text();
+    reg_read(C_MASTER_ERR, error);
+    indices[1] = error[7:0];
+    read_counter(C_OVF0_FREE, free[0]);
+    read_counter(C_OVF1_FREE, free[1]);
+    $display("recovery: %0d deletes of an absent key answered %04h, the repeated DELETE_KEY of B %02h with STATUS %08h; B on pipes 0 to 3: %s; MASTER_ERR %08h (B at bank 1 index %0d); OVF0_FREE %0d, OVF1_FREE %0d",
+             deletes, answers[15:0], repeated, status_repeated, found, error, indices[1], free[0], free[1]);
+    if (error[31:8] != {1'b1, 19'b0, 4'd9}) begin
+      fail($sformatf("MASTER_ERR %08h after the recovery, expected hop 1's bank, the last bad word rewritten", error));
+    end
+    if (deletes != 2 || answers[15:0] != {CTL_ERR_REG, REWRITE_ANSWER}) begin
+      fail($sformatf("recovery after DELETE_KEY of B: %0d deletes answered %04h, expected two answered %02h and %02h",
+                     deletes, answers[15:0], REWRITE_ANSWER, CTL_ERR_REG));
+    end
+    if (repeated != CTL_ERR_REG || status_repeated[STATUS_REWRITE]) begin
+      fail($sformatf("repeated DELETE_KEY of B answered %02h with STATUS %08h, expected %02h and bit 3 clear",
+                     repeated, status_repeated, CTL_ERR_REG));
+    end
+    if (!all_answers(0, 11'b0)) begin
+      fail("B must be absent on every pipe after the recovery");
+    end
+    if (free[0] != 256 || free[1] != 256) begin
+      fail($sformatf("OVF0_FREE %0d and OVF1_FREE %0d after the recovery, expected 256 and 256", free[0], free[1]));
+    end
+
+    // the same start again, with tags that the learn filters do not hold
+    tags[0] += 6'd1;
+    tags[1] += 6'd1;
+    bad_hop_start(first, second, tags, indices_again[0]);
+
+    // WRITE_KEY of B rewrites hop 0 with B, so the replicas hold B twice
+    dest = $urandom_range(511);
+    twice_key = second;
+    twice_key_valid = 1;
+    ref_expect(first, 11'b0);
+    do_set_key(second);
+    reg_write(C_ENTRY, {22'b0, 1'b0, dest});
+    central_command(CMD_WRITE_KEY, control);
+    ref_settle(first);
+    reg_read(C_STATUS, status);
+    look_up_all(second);
+    $display("WRITE_KEY of B answered %02h, engine STATUS %08h; B on pipes 0 to 3: %s", control, status,
+             answers_text());
+    if (control != REWRITE_ANSWER) begin
+      fail($sformatf("WRITE_KEY of B over two bad hops answered %02h, expected %02h", control, REWRITE_ANSWER));
+    end
+    if (!status[STATUS_REWRITE]) begin
+      fail($sformatf("engine STATUS %08h after a WRITE_KEY that rewrote a bad word, bit 3 must be set", status));
+    end
+    if (!all_answers(1, 11'b0)) begin
+      fail("B in two places must give error results on every pipe");
+    end
+
+    // recovery clears hop 1, and the repeated WRITE_KEY modifies B in hop 0
+    rewrite_recovery(absent, deletes, answers);
+    twice_key_valid = 0;
+    ref_force(second, {1'b1, 1'b0, dest});
+    repeated = '0;
+    status_repeated = '0;
+    if (deletes > 0) begin
+      do_set_key(second);
+      reg_write(C_ENTRY, {22'b0, 1'b0, dest});
+      central_command(CMD_WRITE_KEY, repeated);
+      reg_read(C_STATUS, status_repeated);
+    end
+    ref_settle(second);
+    look_up_all(second);
+    found = answers_text();
+    reg_read(C_MASTER_ERR, error);
+    indices_again[1] = error[7:0];
+    do_find_key(second, entry, position);
+    read_counter(C_OVF0_FREE, free[0]);
+    read_counter(C_OVF1_FREE, free[1]);
+    $display("recovery: %0d deletes of an absent key answered %04h, the repeated WRITE_KEY of B %02h with STATUS %08h; B on pipes 0 to 3: %s, at place %0d; MASTER_ERR %08h; OVF0_FREE %0d, OVF1_FREE %0d",
+             deletes, answers[15:0], repeated, status_repeated, found, position[11:8], error, free[0], free[1]);
+    if (error != {1'b1, 19'b0, 4'd9, indices[1]} || indices_again[0] != indices[0]) begin
+      fail($sformatf("the second start used bank 0 index %0d and MASTER_ERR %08h, the first index %0d and bank 1 index %0d",
+                     indices_again[0], error, indices[0], indices[1]));
+    end
+    if (deletes != 2 || answers[15:0] != {CTL_ERR_REG, REWRITE_ANSWER}) begin
+      fail($sformatf("recovery after WRITE_KEY of B: %0d deletes answered %04h, expected two answered %02h and %02h",
+                     deletes, answers[15:0], REWRITE_ANSWER, CTL_ERR_REG));
+    end
+    if (repeated != CTL_WRITE_RSP || status_repeated[STATUS_REWRITE]) begin
+      fail($sformatf("repeated WRITE_KEY of B answered %02h with STATUS %08h, expected %02h and bit 3 clear",
+                     repeated, status_repeated, CTL_WRITE_RSP));
+    end
+    if (!all_answers(0, {1'b1, 1'b0, dest})) begin
+      fail("B must be found exactly once on every pipe after the recovery and the repeated WRITE_KEY");
+    end
+    if (entry[10:0] != {1'b1, 1'b0, dest} || position[11:0] != {4'd8, REWRITE_BUCKET}) begin
+      fail($sformatf("FIND_KEY of B: entry %03h at %03h, expected hop 0 of bucket %0d", entry[10:0],
+                     position[11:0], REWRITE_BUCKET));
+    end
+    if (free[0] != 255 || free[1] != 256) begin
+      fail($sformatf("OVF0_FREE %0d and OVF1_FREE %0d with B in hop 0, expected 255 and 256", free[0], free[1]));
+    end
+
+    // an empty table again
+    do_delete_key(second);
+    foreach (ways[way]) begin
+      do_delete_key(ways[way]);
+    end
+    reg_expect(C_OVF0_FREE, 256);
+    reg_expect(C_OVF1_FREE, 256);
+    reg_expect(C_STATUS, 32'h0, 32'h8);
   endtask
 
   // ---------------------------------------------------------------------------------------------
