@@ -3840,6 +3840,7 @@ module fdb_tb;
     watch_key(key);
     ref_expect(hop_keys[done][0], 11'b0);
     write_key(key, 1'b0, $urandom_range(511));
+    expect_rewrite_flag(1, "WRITE_KEY over two bad hops");
     ref_settle(hop_keys[done][0]);
     check_stored(key, place);
     read_position(buckets[done], 4'd9, key_back, entry, control);
@@ -3858,6 +3859,7 @@ module fdb_tb;
     read_counter(C_OVF1_FREE, free_before);
     ref_expect(hop_keys[done][1], 11'b0);
     delete_key(key_in_bucket(buckets[done], random_residual()));
+    expect_rewrite_flag(1, "DELETE_KEY of an absent key over a bad hop");
     ref_settle(hop_keys[done][1]);
     read_position(buckets[done], 4'd9, key_back, entry, control);
     if (control != CTL_WRITE_RSP || entry[10]) begin
@@ -4029,6 +4031,7 @@ module fdb_tb;
       // DELETE_KEY of an absent key clears the bad way of its bucket, so it is answered without error
       key = key_in_bucket(data[7:0], random_residual());
       delete_key(key);
+      expect_rewrite_flag(1, "DELETE_KEY of an absent key over a bad way");
       read_position(data[7:0], data[11:8], key_back, entry, control);
       if (control != CTL_WRITE_RSP || entry[10]) begin
         fail($sformatf("READ_POS of the cleared way answered %02h entry %03h", control, entry[10:0]));
@@ -4045,6 +4048,7 @@ module fdb_tb;
 
     // WRITE_KEY of the lost hop key rewrites its bad overflow entry in place
     write_key(hop_key, 1'b0, $urandom_range(511));
+    expect_rewrite_flag(1, "WRITE_KEY over a bad hop");
     check_stored(hop_key, place);
     if (place != hop_place) begin
       fail($sformatf("WRITE_KEY over the bad hop %0d went to place %0d", hop_place - 8, place));
@@ -4062,6 +4066,7 @@ module fdb_tb;
     reg_write(C_ERR_INJ, 32'h0);
     key = key_in_bucket(bucket, random_residual());
     write_key(key, 1'b0, $urandom_range(511));
+    expect_rewrite_flag(1, "WRITE_KEY over a bad way");
     reg_read(C_MASTER_ERR, data);
     check_stored(key, place);
     $display("WRITE_KEY into bucket %0d went to place %0d, MASTER_ERR %08h", bucket, place, data);
@@ -5811,6 +5816,14 @@ module fdb_tb;
     end
     return 1;
   endfunction
+
+  task automatic expect_rewrite_flag(bit expected, string what);
+    logic [31:0] status;
+    reg_read(C_STATUS, status);
+    if (status[STATUS_REWRITE] != expected) begin
+      fail($sformatf("engine STATUS %08h after %s, bit 3 must be %0d", status, what, expected));
+    end
+  endtask
 
   // the CPU's recovery, with the answers of its deletes packed from bits 7:0 up
   task automatic rewrite_recovery(key_t absent, output int deletes, output logic [31:0] answers);
