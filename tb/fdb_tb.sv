@@ -5750,11 +5750,19 @@ module fdb_tb;
   // and both overflow words are bad in the master alone, from ERR_INJ bit 3 on the two spills. A
   // DELETE_KEY or WRITE_KEY of B finds no key and rewrites hop 0's word, and engine STATUS bit 3
   // tells the CPU. The CPU then deletes a key that is not in the bucket until the bit stays clear,
-  // and repeats its own command. Both cases start from an empty table, so the spills take the lowest
-  // entries of the two banks.
+  // and repeats its own command.
+  //
+  // Spills take the lowest free entry of their bank, so five full buckets at the top of the table
+  // first hold bank 0 entries 0 to 4 and bank 1 entries 0 and 1. A and B then land at bank 0 index 5
+  // and bank 1 index 2, and those seven hops are deleted again, so that only A and B stay in the
+  // banks. A mix-up of the index or the bank in a rewrite then shows in the free counts. Bank 0
+  // index 8 holds the bad free word of R8 meanwhile and is never reached.
 
   localparam logic [7:0] REWRITE_BUCKET = 8'd17;
   localparam int STATUS_REWRITE = 3;
+  localparam int FILLER_BUCKETS = 5;
+  localparam int FILLER_SECOND_HOPS = 2;
+  localparam logic [7:0] FILLER_FIRST_BUCKET = 8'd250;
 
   // a WRITE_KEY or DELETE_KEY that rewrites a bad word is answered without the error bit
   localparam logic [7:0] REWRITE_ANSWER = CTL_WRITE_RSP;
@@ -5852,11 +5860,26 @@ module fdb_tb;
     logic [31:0] entry;
     logic [7:0] control;
     key_t key_back;
+    key_t fillers[$];
     string found [2];
+
+    // the filler hops, then A and B
     reg_expect(C_OVF0_FREE, 256);
     reg_expect(C_OVF1_FREE, 256);
+    for (int hop = 0; hop < FILLER_BUCKETS + FILLER_SECOND_HOPS; hop++) begin
+      fillers.push_back(key_in_bucket(FILLER_FIRST_BUCKET + 8'(hop % FILLER_BUCKETS), random_residual()));
+      pump_add(hop % 4, fillers[hop], $urandom_range(63));
+    end
+    pump_gap = 64;
+    pump_run(20000);
+    pump_clear();
+    reg_expect(C_OVF0_FREE, 256 - FILLER_BUCKETS);
+    reg_expect(C_OVF1_FREE, 256 - FILLER_SECOND_HOPS);
     learn_master_bad(first, tags[0]);
     learn_master_bad(second, tags[1]);
+    foreach (fillers[hop]) begin
+      do_delete_key(fillers[hop]);
+    end
     for (int hop = 0; hop < 2; hop++) begin
       read_position(REWRITE_BUCKET, 4'(8 + hop), key_back, entry, control);
       reg_read(C_MASTER_ERR, error);
@@ -5866,6 +5889,9 @@ module fdb_tb;
       end
     end
     index = error[7:0];
+    if (index != FILLER_BUCKETS) begin
+      fail($sformatf("A spilled to bank 0 index %0d, the lowest free one was %0d", index, FILLER_BUCKETS));
+    end
     reg_expect(C_OVF0_FREE, 255);
     reg_expect(C_OVF1_FREE, 255);
     look_up_all(first);
@@ -5877,7 +5903,7 @@ module fdb_tb;
   endtask
 
   task automatic bad_hop_rewrites();
-    key_t ways [8];
+    key_t ways[$];
     key_t first;
     key_t second;
     key_t absent;
@@ -5897,8 +5923,9 @@ module fdb_tb;
     int free [2];
     value_t value;
     string found;
-    for (int way = 0; way < 8; way++) begin
-      ways[way] = key_in_bucket(REWRITE_BUCKET, random_residual());
+    for (int way = 0; way < 8 * (FILLER_BUCKETS + 1); way++) begin
+      ways.push_back(key_in_bucket(way < 8 ? REWRITE_BUCKET : FILLER_FIRST_BUCKET + 8'(way / 8 - 1),
+                                   random_residual()));
       pump_add(way % 4, ways[way], $urandom_range(63));
     end
     pump_gap = 64;
@@ -5951,8 +5978,9 @@ module fdb_tb;
     read_counter(C_OVF1_FREE, free[1]);
     $display("recovery: %0d deletes of an absent key answered %04h, the repeated DELETE_KEY of B %02h with STATUS %08h; B on pipes 0 to 3: %s; MASTER_ERR %08h (B at bank 1 index %0d); OVF0_FREE %0d, OVF1_FREE %0d",
              deletes, answers[15:0], repeated, status_repeated, found, error, indices[1], free[0], free[1]);
-    if (error[31:8] != {1'b1, 19'b0, 4'd9}) begin
-      fail($sformatf("MASTER_ERR %08h after the recovery, expected hop 1's bank, the last bad word rewritten", error));
+    if (error != {1'b1, 19'b0, 4'd9, 8'(FILLER_SECOND_HOPS)}) begin
+      fail($sformatf("MASTER_ERR %08h after the recovery, expected B's word at bank 1 index %0d, the last bad word rewritten",
+                     error, FILLER_SECOND_HOPS));
     end
     if (deletes != 2 || answers[15:0] != {CTL_ERR_REG, REWRITE_ANSWER}) begin
       fail($sformatf("recovery after DELETE_KEY of B: %0d deletes answered %04h, expected two answered %02h and %02h",
@@ -6042,10 +6070,22 @@ module fdb_tb;
       fail($sformatf("OVF0_FREE %0d and OVF1_FREE %0d with B in hop 0, expected 255 and 256", free[0], free[1]));
     end
 
-    // an empty table again
-    do_delete_key(second);
+    // an empty table again, by the flush walk
+    ref_expect(second, 11'b0);
     foreach (ways[way]) begin
-      do_delete_key(ways[way]);
+      ref_expect(ways[way], 11'b0);
+    end
+    central_command(CMD_FLUSH, control);
+    if (control != CTL_WRITE_RSP) begin
+      fail($sformatf("FLUSH answered %02h", control));
+    end
+    status = 32'h4;
+    while (status[2]) begin
+      reg_read(C_STATUS, status);
+    end
+    ref_settle(second);
+    foreach (ways[way]) begin
+      ref_settle(ways[way]);
     end
     reg_expect(C_OVF0_FREE, 256);
     reg_expect(C_OVF1_FREE, 256);
