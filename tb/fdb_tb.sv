@@ -5755,8 +5755,8 @@ module fdb_tb;
   // Spills take the lowest free entry of their bank, so five full buckets at the top of the table
   // first hold bank 0 entries 0 to 4 and bank 1 entries 0 and 1. A and B then land at bank 0 index 5
   // and bank 1 index 2, and those seven hops are deleted again, so that only A and B stay in the
-  // banks. A mix-up of the index or the bank in a rewrite then shows in the free counts. Bank 0
-  // index 8 holds the bad free word of R8 meanwhile and is never reached.
+  // banks. An entry freed at the wrong index then shows in the indices of the second start or in
+  // the free counts. Bank 0 index 8 holds the bad free word of R8 meanwhile and is never reached.
 
   localparam logic [7:0] REWRITE_BUCKET = 8'd17;
   localparam int STATUS_REWRITE = 3;
