@@ -207,13 +207,16 @@ is announced at 321 for the record at 324).
        use, MASTER_ERR gives the index but not the bucket, so the CPU has to search the buckets
        for one whose hop names it.
      - medium
-     - Open until its test runs. Since aab1b3e a refresh that reads a bad word in an overflow
+     - Closed in the RTL and the bench, not yet in a layout. Since aab1b3e a refresh that reads a bad word in an overflow
        entry that the free map holds free writes zero into the master and sends the zero word,
        since a free entry holds zero. MASTER_PARITY counts that read once and the free counts do
        not change. An entry in use is left as before. The interface says how a bad entry in use
        is found (READ_POS of place 8 or 9 answers with the error bit in the bucket whose hop names
        it) and cleared. The reference model follows (runs/review_r8_r9.rst).
-     - test=parity, phases written separately
+     - test=parity, a phase on the idle engine: ERR_INJ bits 2 and 3 act on the refresh of
+       free bank 0 index 8. MASTER_PARITY reads 1 after that pass and is unchanged by the next,
+       and OVF0_FREE is unchanged. Fails on the engine before aab1b3e, passes after (fdb_central
+       and fdb_top benches, runs/review_r8_r9.rst)
    * - R9
      - Bucket 17 has eight good ways, key A at bank 0 index 42 through hop 0 and key B at bank 1
        index 200 through hop 1, and both master overflow words are bad. DELETE_KEY of B matches
@@ -227,13 +230,18 @@ is announced at 321 for the record at 324).
        full ways frees both hops and gets the error bit from the engine, while the interface gives
        the error only for a full bucket.
      - medium
-     - Open until its test runs. doc/interface.rst holds the one table of WRITE_KEY and
+     - Closed in the RTL and the bench, not yet in a layout. doc/interface.rst holds the one table of WRITE_KEY and
        DELETE_KEY outcomes, taken from the engine, with the hop or entry freed, the error bit and
        STATUS bit 3 of each case, and the specification cites it. Since aab1b3e STATUS bit 3 is
        set after a WRITE_KEY or DELETE_KEY that rewrote a bad word, and cleared when the next
        command starts. The CPU then sends DELETE_KEY of a key absent from the bucket until the bit
        stays clear, and repeats its own command (runs/review_r8_r9.rst).
-     - test=parity, phases written separately
+     - test=parity, two phases with A at bank 0 index 5 and B at bank 1 index 2, the master
+       words made bad on the spill of B and a modify of A. DELETE_KEY of B, and from the same
+       start two WRITE_KEY of B, each answered as the table says with bit 3 set, then the
+       procedure. B is absent (or found exactly once) on all four pipes after it, and both
+       free counts end at 256. Fails on the engine before aab1b3e, passes after
+       (runs/review_r8_r9.rst)
    * - R10
      - Only the replicas state the cycle in which a write clears a counter. At the ring node, a
        write of BUSY_DROPS taken in ring cycle t is held until its response in t+3, so a command

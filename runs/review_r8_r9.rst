@@ -92,8 +92,7 @@ refresh of bad free entries in both banks next to a bad entry in use, and the pr
 with two bad hop entries, fail on the model before the change. ``python3 model/gen_cases.py``
 writes the same test vectors as before.
 
-The testbench has no phase for either row yet, since its phases are written separately, so the
-behaviour was checked once by a directed simulation of ``fdb_central`` alone (Verilator, register
+Before the bench had its phases, the behaviour was checked once by a directed simulation of ``fdb_central`` alone (Verilator, register
 bus driven directly, not kept in the repository). It runs the example above for DELETE_KEY and for
 WRITE_KEY, a FLUSH after a rewrite, and the R8 case of an injection into bank 0 index 0 of an
 empty table. On the new RTL every check holds. On the RTL before the change it shows 7 misses: bit
@@ -166,6 +165,38 @@ two counters at 0. The uncovered lines are the four bad pointer branches, which 
 because ERR_INJ corrupts only entry words, and the branch for a refresh without a record, which
 cannot happen since every refresh sends one. The zero write of R8 is an expression inside a covered branch, so line coverage does not
 show whether a run takes it.
+
+Bench phases
+------------
+
+``test=parity`` now begins with three phases on the idle engine (tb/fdb_tb.sv, a0ce60e to 4703c0e).
+The R8 phase times ERR_INJ 0xC onto the refresh of free bank 0 index 8 and requires MASTER_PARITY
+1 (after a clear), MASTER_ERR 0x80000808 and OVF0_FREE unchanged after that pass, and MASTER_PARITY,
+MASTER_ERR and OVF0_FREE unchanged after the next. The R9 phases fill bucket 17's eight ways, spill
+A to bank 0 index 5 and B to bank 1 index 2 (five filler buckets take the lower entries first, so
+that an entry given back at the wrong index is caught), and make both master words bad by ERR_INJ
+bit 3 on the spill of B and on a modify of A. The first sends DELETE_KEY of B, the second, from the
+same start, WRITE_KEY of B. Each response is checked against the interface's table, STATUS bit 3
+must be set, and lookups of A and B on all four pipes are checked before and after the procedure,
+which must leave B absent (or found exactly once), MASTER_ERR as expected and both free counts at
+256. The existing phases that rewrite a bad way or hop entry now also require bit 3. The parity run
+grows from about 115,700 to 190,340 cycles.
+
+On the engine before the change the phases fail, the first at "engine STATUS 00000001 after a
+DELETE_KEY that rewrote a bad word, bit 3 must be set", and a build with the R9 phases left out
+fails R8 at "second pass over bank 0 index 8 found it bad again (MASTER_PARITY 31 to 32)". On the
+merge of both (26bc33a)::
+
+  signoff run signoff/fdb_central.toml --only design,bench -j 2 --out <empty folder>
+  PASS  design       14 of 14 items passed, 9 s
+  PASS  bench        15 of 15 items passed, 169 s
+  figures: bench_lookup_rate_mlps=1210.9 bench_latency_cycles=9 bench_latency_spread_cycles=0 bench_cycles=12608
+           bench_command_answer_cycles=105 bench_refresh_repair_loaded_slots=165 bench_parity_repair_slots=2819
+
+The top's bench passed 16 of 16 on the same merge. Not tested: clearing of bit 3 by READ_POS,
+FIND_KEY or FLUSH, an invalid command code leaving it, the zero word that reaches the replicas (they
+already hold zero there), and the bad-pointer rows, which ERR_INJ cannot reach. Coverage, mutants
+and gate-level simulation were not rerun with the longer parity run.
 
 Not run: the flow past synthesis and sign-off of the layout, so the engine's routed slack of
 +4.9 ps at SS is not confirmed with the new logic.

@@ -128,8 +128,8 @@ was not judged on that build. What is known, with the cause of each open item:
 - A hold-cell timing ECO on the routed top was tried (runs/fdb_top_timing_eco.rst). The detailed
   router's ECO pass works over the whole top, as slowly as the full route, so the top has no timing
   ECO stage.
-- Design review: R8 and R9 have their engine change (runs/review_r8_r9.rst) and stay open until
-  the testbench has their phases (doc/design_review.rst).
+- Design review: R8 and R9 are closed in the RTL and the bench (runs/review_r8_r9.rst), after the
+  build of make signoff at 2856e84, so no layout has them yet.
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
 tests/scan_links on the release build.
