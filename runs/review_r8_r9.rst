@@ -193,7 +193,7 @@ merge of both (26bc33a)::
   figures: bench_lookup_rate_mlps=1210.9 bench_latency_cycles=9 bench_latency_spread_cycles=0 bench_cycles=12608
            bench_command_answer_cycles=105 bench_refresh_repair_loaded_slots=165 bench_parity_repair_slots=2819
 
-The top's bench passed 16 of 16 on the same merge. Not tested: clearing of bit 3 by READ_POS,
+The top's bench passed 16 of 16 on a merge of the same two branch heads. Not tested: clearing of bit 3 by READ_POS,
 FIND_KEY or FLUSH, an invalid command code leaving it, the zero word that reaches the replicas (they
 already hold zero there), and the bad-pointer rows, which ERR_INJ cannot reach. Coverage, mutants
 and gate-level simulation were not rerun with the longer parity run.
