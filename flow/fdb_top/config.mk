@@ -132,11 +132,6 @@ export POST_DETAIL_ROUTE_TCL = $(FDB_TOP_DIR)/route_eco_stage.tcl
 export FDB_ECO_ROUNDS ?= 2
 export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/fill_keepouts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
-# Routing keep-out round each partition on M2 to M4, which carry no partition pin (partition_keepout.tcl):
-# at a644a68 the route ended on an M4 jog 61 nm from u_rep2's edge, inside the 72 nm that the
-# router keeps from the partition's obstruction as from wide metal.
-export FDB_KEEPOUT_UM ?= 0.2
-export FDB_KEEPOUT_LAYERS ?= M2 M3 M4
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
 # must go round the central strip, so the top skips it, and repairs on a first global route of its
 # own instead (global_route.tcl): the design, slew and setup only, to FDB_GRT_SETUP_MARGIN, and the

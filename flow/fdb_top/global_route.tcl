@@ -6,9 +6,6 @@
 # config sets FDB_GRT_ADJUSTMENT (0.10 without the channel repeaters, 0.05 with them).
 set_global_routing_layer_adjustment M2-M7 $::env(FDB_GRT_ADJUSTMENT)
 
-# Top wires are held off the partitions' edges (partition_keepout.tcl).
-source [file join $::env(FDB_ROOT) flow fdb_top partition_keepout.tcl]
-
 # Clock nets route on MIN_CLK_ROUTING_LAYER and above. The flow's own scripts never read that
 # setting, and at a712444 global routing put the H-tree's east riser on M3 for 141 um (the west one
 # on M5), which left the east replicas' pins 33 ps after the west ones at SS.
