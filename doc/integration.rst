@@ -418,7 +418,7 @@ The block takes its supplies on M9 from the chip's bumps (Chip requirements, bel
 M9 carry power only, and the block routes signals up to M7. Of the specification's 3% static drop
 per rail, measured from the bump, 2% is the top's share and 1% each partition's. Sign-off holds each
 level to its share, and scripts/ir_sum.py adds the top's drop at each partition's pins to that
-partition's own drop and holds the sum to 3%. In make signoff at a644a68 the partitions read at most
+partition's own drop and holds the sum to 3%. In make signoff at 2856e84 the partitions read at most
 0.75% (VDD) and 0.97% (VSS) in the replica and 0.46% and 0.43% in the engine. The top's own
 figure from sign-off was last read in make signoff at bcf1c36, where it is a 'tool:' item, and
 scripts/ir_top.tcl, which stands in for it, read 1.35% and 0.89% on that build. The macros count 3 mW per 256x64 and 2 mW per 256x32, 160 mW in all, and the block draws about

@@ -67,3 +67,6 @@ fdb_replica_a644a68,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_a
 fdb_central_a644a68,fdb_central,6_final,-0.0010,,0.0050,0,0,4423.2,runs/signoff_a644a68.rst,a644a68
 fdb_top_a644a68,fdb_top,5_2_route,,,,0,1,,runs/signoff_a644a68.rst,a644a68
 fdb_central_synth_r8_r9,fdb_central,1_synth,,,,,,3693.3,runs/review_r8_r9.rst,355992c
+fdb_replica_2856e84,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_2856e84.rst,2856e84
+fdb_central_2856e84,fdb_central,6_final,0.0049,,0.0050,0,0,4423.2,runs/signoff_2856e84.rst,2856e84
+fdb_top_2856e84,fdb_top,5_2_route,,,,0,21,,runs/signoff_2856e84.rst,2856e84

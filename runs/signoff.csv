@@ -13,8 +13,8 @@ fdb_central,excepted_endpoints,0
 fdb_central,exceptions,2
 fdb_central,hold_slack_ns,0.00497
 fdb_central,period_ns,0.8
-fdb_central,power_mw,84.5778
-fdb_central,setup_slack_ns,-0.001045
+fdb_central,power_mw,84.578
+fdb_central,setup_slack_ns,0.004888
 fdb_central,synth_cells,27874
 fdb_central,timed_endpoints,20380
 fdb_central,wire_length_um,294149

@@ -12,8 +12,10 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
 of the top). The clock tree of make signoff at a712444 is runs/fdb_top_a712444_cts.png. The routed partitions of
-make signoff at a644a68 are runs/fdb_replica_routed_a644a68.png (signed off) and
-runs/fdb_central_routed_a644a68.png, and its top at global route runs/fdb_top_a644a68_grt.png. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
+make signoff at a644a68 are runs/fdb_replica_routed_a644a68.png and
+runs/fdb_central_routed_a644a68.png, and its top at global route runs/fdb_top_a644a68_grt.png. The
+signed-off partitions of make signoff at 2856e84 are the same layouts, but for one engine register
+that the timing ECO stage swapped to SLVT. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
 runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
@@ -24,45 +26,45 @@ doc/design_review.rst and the integration notes doc/integration.rst.
 Figures name their run record in runs/, which names the commit. Timing figures are sign-off's, at
 SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and nets and 10% on the
 SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. Unless a row
-names another run, its figure comes from `make signoff` in a clean clone at a644a68 (2026-12-27,
-runs/signoff_a644a68.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
+names another run, its figure comes from `make signoff` in a clean clone at 2856e84 (2026-12-27,
+runs/signoff_2856e84.rst), whose top was not judged. Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at a644a68 (runs/signoff_a644a68.rst) |
-| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at a644a68 (runs/signoff_a644a68.rst) |
-| Setup, every mode, SS, fdb_replica | slack at least 0 | +4.7 ps | runs/signoff_a644a68.rst |
-| Hold, every mode, FF, fdb_replica | slack at least 0 | +8.0 ps | runs/signoff_a644a68.rst |
-| Setup, every mode, SS, fdb_central | slack at least 0 | -1.0 ps, one west update output | runs/signoff_a644a68.rst |
-| Hold, every mode, FF, fdb_central | slack at least 0 | +5.0 ps | runs/signoff_a644a68.rst |
+| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at 2856e84 (runs/signoff_2856e84.rst) |
+| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at 2856e84 (runs/signoff_2856e84.rst) |
+| Setup, every mode, SS, fdb_replica | slack at least 0 | +4.7 ps | runs/signoff_2856e84.rst |
+| Hold, every mode, FF, fdb_replica | slack at least 0 | +8.0 ps | runs/signoff_2856e84.rst |
+| Setup, every mode, SS, fdb_central | slack at least 0 | +4.9 ps (-1.0 ps at a644a68 before the timing ECO stage) | runs/signoff_2856e84.rst |
+| Hold, every mode, FF, fdb_central | slack at least 0 | +5.0 ps | runs/signoff_2856e84.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -103.2 ps at SS (40 endpoints, rep0's register bus response into the master), met at TT; scan_out -207.5 ps (functional budget); hold -21.6 ps at FF (one scan link) | runs/release_1_0.rst |
 | Setup and hold, flat across both levels | slack at least 0 | on the release layouts with the top's clock slew nets renamed in a copy of its netlist and SPEF: setup -179.1 ps at SS (scan_out, then the register bus response at -127.8 ps; learn links +172.9 ps, update bus +63.7 ps), hold -7.6 ps at FF (21 scan links between stations) | runs/release_1_0.rst |
 | H-tree tap arrival spread | at most 20 ps at SS and FF | 57.2 ps at SS, 49.5 ps at FF (renamed copy; the west taps late); third routed top: 11.4 ps | runs/release_1_0.rst, runs/fdb_top_routed.rst |
 | Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 542.8 and 121.0 ps at SS, 374.1 and 105.1 ps at FF (renamed copy) | runs/release_1_0.rst |
 | Partitions' mean insertion (architecture's clock plan) | within 15 ps | 48.9 ps apart at SS in the top (renamed copy), from the tap spread; views alone: replica 218.7 ps, engine 219.1 ps | runs/release_1_0.rst |
 | Station trees against their partition (architecture's clock plan) | within 20 ps | up to 30.2 ps at SS (renamed copy); the flow's estimate at the tree: -11.6 to +12.3 ps | runs/release_1_0.rst |
-| Hold buffers | under 10% of standard-cell area | replica 9.43%, central 3.17% (a644a68); top 6.84% (release 1.0) | scripts/check_targets.tcl, runs/signoff_a644a68.rst, runs/release_1_0.rst |
-| SLVT share | at most 28% of cells | replica 8.78%, central 6.19% (a644a68); top 9.28% (release 1.0) | scripts/check_targets.tcl, runs/signoff_a644a68.rst, runs/release_1_0.rst |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.968% (replica) and 0.464% (central) at a644a68; top not judged on release 1.0, a712444 or a644a68; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/signoff_a644a68.rst, runs/fdb_top_routed.rst |
-| Clock slew at TT | at most 60 ps | replica 31.3 ps, central 33.7 ps (a644a68); top 46.6 ps (release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
+| Hold buffers | under 10% of standard-cell area | replica 9.43%, central 3.17% (2856e84); top 6.84% (release 1.0) | scripts/check_targets.tcl, runs/signoff_2856e84.rst, runs/release_1_0.rst |
+| SLVT share | at most 28% of cells | replica 8.78%, central 6.19% (2856e84); top 9.28% (release 1.0) | scripts/check_targets.tcl, runs/signoff_2856e84.rst, runs/release_1_0.rst |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.968% (replica) and 0.464% (central) at 2856e84; top not judged on release 1.0, a712444, a644a68 or 2856e84; make signoff at bcf1c36: top 3.94% and 4.15% by sign-off ('tool:', see Status), 1.35% and 0.89% by scripts/ir_top.tcl | runs/signoff_2856e84.rst, runs/fdb_top_routed.rst |
+| Clock slew at TT | at most 60 ps | replica 31.3 ps, central 33.7 ps (2856e84); top 46.6 ps (release 1.0) | runs/signoff_2856e84.rst, runs/release_1_0.rst |
 | Data slew and capacitance | Liberty's limits | partitions met; top: 76 pins over slew at SS (worst 0.538 ns), capacitance met | runs/release_1_0.rst |
-| DRC and LVS | clean | partitions pass (a644a68); top passes (release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
-| Bench, gate-level simulation, equivalence, crossings | pass | partitions pass (a644a68); top bench passes, the rest could not run on release 1.0 (net name fault) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
-| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7% (a644a68), top 97.8 and 98.3% (release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
-| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7% at a644a68; top 100% at release 1.0) | runs/signoff_a644a68.rst, runs/release_1_0.rst |
+| DRC and LVS | clean | partitions pass (2856e84); top passes (release 1.0) | runs/signoff_2856e84.rst, runs/release_1_0.rst |
+| Bench, gate-level simulation, equivalence, crossings | pass | partitions pass (2856e84); top bench passes, the rest could not run on release 1.0 (net name fault) | runs/signoff_2856e84.rst, runs/release_1_0.rst |
+| Coverage | 90% of lines and branches | replica 100 and 100%, central 97.1 and 97.7% (2856e84), top 97.8 and 98.3% (release 1.0) | runs/signoff_2856e84.rst, runs/release_1_0.rst |
+| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7% at 2856e84; top 100% at release 1.0) | runs/signoff_2856e84.rst, runs/release_1_0.rst |
 | Scan shift through every chain | passes | replica and central pass; the top's simulation could not build (net name fault, release 1.0) | tests/scan_shift, runs/release_1_0.rst |
 
 Cell counts against the plan (taps, fill and decap not counted; sign-off's synth_cells and
 placed_cells figures):
 
-| Level | Planned | Synthesis, release 1.0 | Routed, release 1.0 | Routed, a712444 | Routed, a644a68 | Routed, make signoff at bcf1c36 |
+| Level | Planned | Synthesis, release 1.0 | Routed, release 1.0 | Routed, a712444 | Routed, a644a68 and 2856e84 | Routed, make signoff at bcf1c36 |
 | --- | --- | --- | --- | --- | --- | --- |
 | fdb_replica (x4) | 21,000 | 13,181 | 18,434 | 18,419 | 18,438 | 18,288 |
 | fdb_central | 23,000 | 27,874 | 31,489 | 31,457 | 31,322 | 30,465 |
 | fdb_top (own cells) | 10,000 | 5,174 | 9,085 | not judged | not judged | 8,274 |
 | all | 117,000 | 85,772 | 114,310 | | | 111,891 |
 
-Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst), a712444 is in runs/signoff_a712444.rst, a644a68 in runs/signoff_a644a68.rst, and bcf1c36's figures are in
+Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst), a712444 is in runs/signoff_a712444.rst, a644a68 in runs/signoff_a644a68.rst, 2856e84 in runs/signoff_2856e84.rst, and bcf1c36's figures are in
 runs/fdb_partitions_routed.rst and runs/fdb_top_routed.rst.
 
 LEARN_FILTER_ENTRIES is 32, the largest accepted value, since it comes nearest 21,000 cells a
@@ -86,22 +88,20 @@ signed off at any level:
 
 ## Status
 
-fdb_replica is signed off: SIGNOFF PASS in `make signoff` at a644a68 (runs/signoff_a644a68.rst).
-fdb_central and fdb_top are not. That run's top detailed route ended its 20 iterations with one
-marker, and the route ECO round after it was still running when the run was stopped, so the top
-was not judged on that build. What is known, with the cause of each open item:
+fdb_replica and fdb_central are signed off: SIGNOFF PASS for both in `make signoff` at 2856e84
+(runs/signoff_2856e84.rst). fdb_top is not. That run's top detailed route stood at 21 markers after
+seven iterations and was stopped to land, so the top was not judged on that build. What is known,
+with the cause of each open item:
 
 - fdb_replica: every check passes, setup +4.7 ps at SS and hold +8.0 ps at FF. Its drop is 0.968%
   against its 1% share. The a712444 misses came from repair ending at +0.1 ps on estimated wires,
   and the partitions' repair now ends 10 ps inside the period (604b41c).
-- fdb_central: SIGNOFF OPEN on one row in signoff/pending, upd_west_o[30] at -1.0 ps at SS. Its
-  port register is clocked 5.9 ps after the register that the budget counts from. The east update
-  outputs (-16.3 ps at a712444) meet now that scan stitching follows port-register placement. A
-  timing ECO by threshold-voltage swap closes the row on a copy (+4.9 ps, one register to SLVT;
-  runs/fdb_timing_eco_vt.rst), and the signoff command passed every layout and netlist check of that
-  copy, with the bench, coverage, mutant and RTL checks left out (SIGNOFF PARTIAL, the best that
-  --only gives). The stage is wired in before fill for both partitions (f5192c2) but was not part of
-  the a644a68 build.
+- fdb_central: every check passes, setup +4.9 ps at SS and hold +5.0 ps at FF. Its one miss at
+  a644a68, upd_west_o[30] at -1.0 ps, is closed by the timing ECO stage before fill
+  (flow/common/timing_eco.tcl, f5192c2), which swapped that port register to SLVT.
+- Both partitions also pass `signoff run --release` on the same build (28 checks each, nothing
+  open; runs/signoff_2856e84.rst). No top has been built with them and judged, so there is no
+  release with a signed-off top.
 - Top clock and repair (not yet judged by sign-off; runs/signoff_a644a68.rst, Top flow before the
   build, trials on the placement of make signoff at a712444): the step after the tree legalizes each clock
   buffer that it adds before the station trees are measured, and holds them FIRM through repair.
@@ -114,8 +114,11 @@ was not judged on that build. What is known, with the cause of each open item:
 - Top route ECO: the route ECO round on that one marker (FDB_ECO_ROUNDS) reruns the detailed router
   over the whole top. Its first iteration took 15 minutes and left 8 markers, and the round ended
   after 50 minutes with the same marker (make signoff at a644a68, runs/signoff_a644a68.rst, Top).
-  The stage now stops when a round changes nothing (0d6ab17, not yet built). The marker, an M4 wire
-  turning hard against rep2's south-west corner, is an open item.
+  The stage now stops when a round changes nothing (0d6ab17). The marker, an M4 jog 61 nm from
+  rep2's west edge, is an open item. A routing keep-out 0.2 um wide round every partition on M2 to
+  M4 was tried in make signoff at 2856e84 and routed worse (21 markers after seven iterations,
+  against the ring, at the partitions' M5 and M6 edges and at the grid's via stacks), so it was
+  taken out again (runs/signoff_2856e84.rst, Top).
 - Top, as judged on release 1.0 (00a18e2, runs/release_1_0.rst): setup -103.2 ps at SS, hold
   -21.6 ps at FF on one scan link, port skew 41.8 ps against 40 ps and data slew at 76 pins are
   the open rows in signoff/pending, until a build of the top is judged.
@@ -129,7 +132,9 @@ was not judged on that build. What is known, with the cause of each open item:
   router's ECO pass works over the whole top, as slowly as the full route, so the top has no timing
   ECO stage.
 - Design review: R8 and R9 are closed in the RTL and the bench (runs/review_r8_r9.rst), after the
-  build of make signoff at 2856e84, so no layout has them yet.
+  build of make signoff at 2856e84, so no layout has them yet. The engine's RTL at the head is
+  newer than its signed-off layout (28,452 cells in synthesis against 27,885), and the next make
+  signoff builds and judges it again.
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
 tests/scan_links on the release build.
