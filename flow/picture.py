@@ -3,7 +3,7 @@
 import pya
 
 colors = {"die": 0xffffff, "macro": 0xc8c8c8, "sram": 0x8c8c9c, "keepout": 0xe8e0c0, "tap": 0x8aa060,
-          "cell": 0x3a6fb0, "fenced": 0xd0602a, "station": 0xd0602a, "clock": 0x20a040, "htree": 0x109030}
+          "cell": 0x3a6fb0, "fenced": 0xd0602a, "station": 0xd0602a, "clock": 0x20a040, "htree": 0x109030, "marker": 0xe00000}
 layout = pya.Layout()
 top = layout.create_cell("placed")
 index = {kind: layout.layer(number, 0) for number, kind in enumerate(colors, 1)}

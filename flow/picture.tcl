@@ -118,4 +118,23 @@ if {[info exists env(FDB_PARTITION_DBS)]} {
     }
   }
 }
+# Router markers from a detailed route report (FDB_MARKERS), each drawn 3 um wide to be seen
+if {[info exists env(FDB_MARKERS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set markers 0
+  set report [open $env(FDB_MARKERS)]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+      set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+      set reach [expr {round(1.5 * $dbu)}]
+      puts $file "marker [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]"
+      incr markers
+    }
+  }
+  close $report
+  if {!$markers} {
+    error "picture.tcl: no marker in $env(FDB_MARKERS)"
+  }
+}
 close $file

@@ -98,7 +98,11 @@ partitions' pins are on them, three on the clock net of station 8 at rep3's nort
 are M3 shorts against the top grid's via stacks, most in the east middle channel beside rep2 and
 rep3 (x 262 to 311 um, y 143 to 164 um), and one is an M2 short between two signals. The ring took
 tracks next to the partitions away, and the wires that used them moved onto M5 and M6 at the edges
-and into the via-stack columns. The ring is taken out again (5dbf458). The single M4 marker of
+and into the via-stack columns. runs/fdb_top_2856e84_markers.png shows the top at global route with the
+21 markers of that report in red, 3 um squares (flow/picture.tcl with FDB_MARKERS, flow/picture.py; the script stops on a report with no marker, as it did on an empty file):
+all but two lie where the east column's middle channel meets the channel between the engine and
+rep2 and rep3, beside the H-tree's east riser, the top's busiest corner. The ring is taken out
+again (5dbf458). The single M4 marker of
 a644a68 stays open, and a fix must work on that spot alone, not on every edge.
 
 At 14:17, 21 markers still stood after seven iterations of about five minutes each, and the route

@@ -15,7 +15,8 @@ of the top). The clock tree of make signoff at a712444 is runs/fdb_top_a712444_c
 make signoff at a644a68 are runs/fdb_replica_routed_a644a68.png and
 runs/fdb_central_routed_a644a68.png, and its top at global route runs/fdb_top_a644a68_grt.png. The
 signed-off partitions of make signoff at 2856e84 are the same layouts, but for one engine register
-that the timing ECO stage swapped to SLVT. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
+that the timing ECO stage swapped to SLVT. That run's top at global route, with the router's markers
+after the fifth iteration in red, is runs/fdb_top_2856e84_markers.png. The routed layouts of release 1.0 are in runs/fdb_top_routed4.png,
 runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
