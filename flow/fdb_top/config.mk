@@ -126,10 +126,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 20
-# Nets of the router's last markers are routed again, in up to two rounds of their own
-# (flow/fdb_top/route_eco_stage.tcl); with no marker left the stage does nothing.
+# Nets of the router's last markers are routed again in a round of their own
+# (flow/fdb_top/route_eco_stage.tcl); with no marker left the stage does nothing. A round reruns the
+# router over the whole top (50 minutes at a644a68), and the stage from the clock tree to the
+# final layout runs under the flow's three-hour limit, which a second round would pass.
 export POST_DETAIL_ROUTE_TCL = $(FDB_TOP_DIR)/route_eco_stage.tcl
-export FDB_ECO_ROUNDS ?= 2
+export FDB_ECO_ROUNDS ?= 1
 export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/fill_keepouts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
