@@ -86,13 +86,13 @@ proc fdb_vt_judged {side limit args} {
       set start [get_property $path startpoint]
       set end [get_property $path endpoint]
       if {[$start is_top_level_port]} {
-        set key [list $side in [get_name [get_property $path startpoint_clock]]]
+        set key [list $side in [get_full_name $start]]
         if {[dict exists $port_shift $key]} {
           set slack [expr {$slack + min(0.0, [dict get $port_shift $key])}]
         }
       }
       if {[$end is_top_level_port]} {
-        set key [list $side out [get_name [get_property $path endpoint_clock]]]
+        set key [list $side out [get_full_name $end]]
         if {[dict exists $port_shift $key]} {
           set slack [expr {$slack + [dict get $port_shift $key]}]
         }
@@ -122,8 +122,10 @@ proc fdb_vt_worst {found} {
 # picks it weighs every corner of the session. Sign-off times each corner alone and so refers to
 # another register. On the engine at 604b41c that moved port setup by 3.3 ps at SS and port hold by
 # 2.1 ps at FF, while register paths matched exactly. Each corner is therefore timed once more in a
-# session of its own, and port paths here are shifted by the difference, which must be the same
-# for every port of a clock.
+# session of its own, and each port's paths here are shifted by the difference of its worst path
+# between the two sessions. On the engine that difference was the same for every port of a clock;
+# at the top, ports timed against the register nearest the mean and ports under a plain delay bound
+# (the half strap) differ by 0.7 ps, so the shift is held per port.
 set database [file join $::env(OBJECTS_DIR) timing_eco.odb]
 set spef [file join $::env(OBJECTS_DIR) timing_eco.spef]
 write_db $database
@@ -162,10 +164,19 @@ if {[llength $corners] > 1} {
   set spread {}
   foreach corner $corners {
     set here [fdb_vt_port_slacks $corner]
+    # the session of one corner lists a path to each endpoint of a port; its worst is the port's
     set alone [open [file join $::env(OBJECTS_DIR) timing_eco_$corner.ports]]
+    set worst_alone {}
     while {[gets $alone line] >= 0} {
       lassign $line side direction port clock slack
       set key [list $side $direction $port $clock]
+      if {![dict exists $worst_alone $key] || $slack < [dict get $worst_alone $key]} {
+        dict set worst_alone $key $slack
+      }
+    }
+    close $alone
+    foreach {key slack} $worst_alone {
+      lassign $key side direction port clock
       if {![dict exists $here $key]} {
         continue
       }
@@ -173,18 +184,16 @@ if {[llength $corners] > 1} {
       if {($side eq "max") != ($corner eq [lindex $corners 0])} {
         continue
       }
-      dict lappend spread [list $side $direction $clock] [expr {$slack - [dict get $here $key]}]
+      set shift [expr {$slack - [dict get $here $key]}]
+      dict set ::fdb_vt_port_shift [list $side $direction $port] $shift
+      dict lappend spread [list $side $direction $clock] $shift
     }
-    close $alone
   }
   foreach {key shifts} $spread {
     set low [tcl::mathfunc::min {*}$shifts]
     set high [tcl::mathfunc::max {*}$shifts]
-    if {$high - $low > 0.05} {
-      error [format "timing_eco: %s port paths shift by %.2f to %.2f ps between the sessions, no single shift" $key $low $high]
-    }
-    dict set ::fdb_vt_port_shift $key $low
-    puts [format "timing_eco: %s port paths %+.2f ps in a session of one corner (%d ports)" $key $low [llength $shifts]]
+    puts [format "timing_eco: %s port paths %+.2f to %+.2f ps in a session of one corner (%d ports)" \
+      $key $low $high [llength $shifts]]
   }
 }
 

@@ -132,7 +132,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # final layout runs under the flow's three-hour limit, which a second round would pass.
 export POST_DETAIL_ROUTE_TCL = $(FDB_TOP_DIR)/route_eco_stage.tcl
 export FDB_ECO_ROUNDS ?= 1
-export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/fill_keepouts.tcl
+# Before the fillers: the timing ECO by threshold-voltage swaps on the routed top, as in the
+# partitions, then the placement keep-outs come out (flow/fdb_top/pre_fill.tcl).
+export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/pre_fill.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
 # must go round the central strip, so the top skips it, and repairs on a first global route of its
