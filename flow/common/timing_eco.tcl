@@ -3,10 +3,11 @@
 # Repair ends on estimated wires, and a few endpoints can still miss setup by a picosecond or two
 # once the routed layout is extracted (the engine at 604b41c: upd_west_o[30] at -1.0 ps at SS).
 # A swap between the _R, _L and _SL flavour of a cell keeps its footprint and pin shapes, so the
-# routed wires and the parasitics stay as they are. Targets in ps.
+# routed wires and the parasitics stay as they are. Setup misses take a faster flavour and hold
+# misses a slower one, each only where the other side keeps its target. Targets in ps.
 set setup_target [expr {[info exists ::env(FDB_VT_SETUP_TARGET)] ? $::env(FDB_VT_SETUP_TARGET) : 0.0}]
 set hold_target [expr {[info exists ::env(FDB_VT_HOLD_TARGET)] ? $::env(FDB_VT_HOLD_TARGET) : 0.0}]
-set flavours {R L SL}
+set ::fdb_vt_flavours {R L SL}
 
 # masters must be exchangeable in place
 proc fdb_vt_check_footprint {from to} {
@@ -202,105 +203,125 @@ set before_setup [fdb_vt_worst [fdb_vt_judged max 1e9]]
 set before_hold [fdb_vt_worst [fdb_vt_judged min 1e9]]
 set before_count [llength [dict keys [fdb_vt_judged max $setup_target]]]
 
-# swaps on the worst endpoint until none is under the target
-set swaps {}
-set given_up {}
-while 1 {
-  set failing [fdb_vt_judged max $setup_target]
-  foreach name $given_up {
-    dict unset failing $name
-  }
-  if {![dict size $failing]} {
-    break
-  }
-  set endpoint ""
-  foreach {name entry} $failing {
-    if {$endpoint eq "" || [lindex $entry 0] < $worst} {
-      set endpoint $name
-      lassign $entry worst start_name
+# Swaps on the worst endpoint of one side until none is under its target: for setup a faster
+# flavour of a cell on its path, where hold through the cell stays at its target at every corner;
+# for hold a slower one, where setup through it stays at its target.
+proc fdb_vt_repair {side target other other_target} {
+  upvar #0 fdb_vt_flavours flavours
+  set swaps {}
+  set given_up {}
+  while 1 {
+    set failing [fdb_vt_judged $side $target]
+    foreach name $given_up {
+      dict unset failing $name
     }
-  }
-  set pin [expr {[llength [get_ports -quiet $endpoint]] ? [get_ports $endpoint] : [get_pins $endpoint]}]
-
-  # cells of its worst path, from the launching register on
-  if {[llength [get_ports -quiet $start_name]]} {
-    set from [list -from [get_ports $start_name]]
-  } else {
-    set from [list -through [get_pins $start_name]]
-  }
-  set path [lindex [find_timing_paths -path_delay max {*}$from -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
-  set start [get_property $path startpoint]
-  set cells {}
-  set data 0
-  foreach point [get_property $path points] {
-    set point_pin [get_property $point pin]
-    if {$point_pin eq $start} {
-      set data 1
-    }
-    if {$data && ![$point_pin is_top_level_port]} {
-      set instance [get_full_name [$point_pin instance]]
-      if {[lsearch -exact $cells $instance] < 0} {
-        lappend cells $instance
-      }
-    }
-  }
-
-  # gain of every faster flavour, tried one at a time
-  set trials {}
-  foreach instance $cells {
-    set master [[[get_cells $instance] liberty_cell] name]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
-      continue
-    }
-    foreach faster [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
-      set candidate $stem$faster
-      fdb_vt_check_footprint $master $candidate
-      if {![replace_cell $instance $candidate]} {
-        error "timing_eco: $candidate has other ports than $master"
-      }
-      set after [lindex [dict get [fdb_vt_judged max 1e9 -to $pin] $endpoint] 0]
-      replace_cell $instance $master
-      lappend trials [list $instance $master $candidate [expr {$after - $worst}]]
-    }
-  }
-
-  # largest gain first, where hold through the cell stays above its target at every corner
-  set swapped 0
-  foreach trial [lsort -real -decreasing -index 3 $trials] {
-    lassign $trial instance master candidate gain
-    if {$gain <= 0.01} {
+    if {![dict size $failing]} {
       break
     }
-    replace_cell $instance $candidate
-    set cell [get_cells $instance]
-    set hold [fdb_vt_judged min $hold_target -to $cell]
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      set hold [dict merge $hold [fdb_vt_judged min $hold_target -through $output]]
+    set endpoint ""
+    foreach {name entry} $failing {
+      if {$endpoint eq "" || [lindex $entry 0] < $worst} {
+        set endpoint $name
+        lassign $entry worst start_name
+      }
     }
-    if {[dict size $hold]} {
-      replace_cell $instance $master
-      puts [format "timing_eco: %s to %s refused, hold %.1f ps through it" $instance $candidate [fdb_vt_worst $hold]]
-      continue
+    set pin [expr {[llength [get_ports -quiet $endpoint]] ? [get_ports $endpoint] : [get_pins $endpoint]}]
+
+    # cells of its worst path, from the launching register on
+    if {[llength [get_ports -quiet $start_name]]} {
+      set from [list -from [get_ports $start_name]]
+    } else {
+      set from [list -through [get_pins $start_name]]
     }
-    lappend swaps [list $instance $master $candidate $gain $endpoint]
-    puts [format "timing_eco: %s %s to %s, %+.1f ps at %s" $instance $master $candidate $gain $endpoint]
-    set swapped 1
-    break
+    set path [lindex [find_timing_paths -path_delay $side {*}$from -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    set start [get_property $path startpoint]
+    set cells {}
+    set data 0
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {$point_pin eq $start} {
+        set data 1
+      }
+      if {$data && ![$point_pin is_top_level_port]} {
+        set instance [get_full_name [$point_pin instance]]
+        if {[lsearch -exact $cells $instance] < 0} {
+          lappend cells $instance
+        }
+      }
+    }
+
+    # gain of every faster (setup) or slower (hold) flavour, tried one at a time
+    set trials {}
+    foreach instance $cells {
+      set master [[[get_cells $instance] liberty_cell] name]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+        continue
+      }
+      set at [lsearch $flavours $flavour]
+      if {$side eq "max"} {
+        set others [lrange $flavours [expr {$at + 1}] end]
+      } else {
+        set others [lreverse [lrange $flavours 0 [expr {$at - 1}]]]
+      }
+      foreach flavour_to $others {
+        set candidate $stem$flavour_to
+        fdb_vt_check_footprint $master $candidate
+        if {![replace_cell $instance $candidate]} {
+          error "timing_eco: $candidate has other ports than $master"
+        }
+        set after [lindex [dict get [fdb_vt_judged $side 1e9 -to $pin] $endpoint] 0]
+        replace_cell $instance $master
+        lappend trials [list $instance $master $candidate [expr {$after - $worst}]]
+      }
+    }
+
+    # largest gain first, where the other side through the cell stays above its target
+    set swapped 0
+    foreach trial [lsort -real -decreasing -index 3 $trials] {
+      lassign $trial instance master candidate gain
+      if {$gain <= 0.01} {
+        break
+      }
+      replace_cell $instance $candidate
+      set cell [get_cells $instance]
+      set against [fdb_vt_judged $other $other_target -to $cell]
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set against [dict merge $against [fdb_vt_judged $other $other_target -through $output]]
+      }
+      if {[dict size $against]} {
+        replace_cell $instance $master
+        puts [format "timing_eco: %s to %s refused, %s slack %.1f ps through it" $instance $candidate \
+          [expr {$other eq "max" ? "setup" : "hold"}] [fdb_vt_worst $against]]
+        continue
+      }
+      lappend swaps [list $instance $master $candidate $gain $endpoint]
+      puts [format "timing_eco: %s %s %s to %s, %+.1f ps at %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+        $instance $master $candidate $gain $endpoint]
+      set swapped 1
+      break
+    }
+    if {!$swapped} {
+      lappend given_up $endpoint
+      puts [format "timing_eco: %s %s at %.1f ps, nothing left to swap" \
+        [expr {$side eq "max" ? "setup" : "hold"}] $endpoint $worst]
+    }
   }
-  if {!$swapped} {
-    lappend given_up $endpoint
-    puts [format "timing_eco: %s at %.1f ps, nothing left to swap" $endpoint $worst]
-  }
+  return $swaps
 }
+
+set before_hold_count [llength [dict keys [fdb_vt_judged min $hold_target]]]
+set swaps [fdb_vt_repair max $setup_target min $hold_target]
+lappend swaps {*}[fdb_vt_repair min $hold_target max $setup_target]
 
 # after
 set after_setup [fdb_vt_worst [fdb_vt_judged max 1e9]]
 set after_hold [fdb_vt_worst [fdb_vt_judged min 1e9]]
 set after_count [llength [dict keys [fdb_vt_judged max $setup_target]]]
-puts [format "timing_eco: before: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %.1f ps" \
-  $before_setup $before_hold $before_count $setup_target]
-puts [format "timing_eco: after: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %.1f ps, %d cells swapped" \
-  $after_setup $after_hold $after_count $setup_target [llength $swaps]]
+set after_hold_count [llength [dict keys [fdb_vt_judged min $hold_target]]]
+puts [format "timing_eco: before: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %.1f ps of setup, %d under %.1f ps of hold" \
+  $before_setup $before_hold $before_count $setup_target $before_hold_count $hold_target]
+puts [format "timing_eco: after: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %.1f ps of setup, %d under %.1f ps of hold, %d cells swapped" \
+  $after_setup $after_hold $after_count $setup_target $after_hold_count $hold_target [llength $swaps]]
 foreach swap $swaps {
   lassign $swap instance master candidate gain endpoint
   puts [format "timing_eco: swapped %s %s to %s, %+.1f ps" $instance $master $candidate $gain]
