@@ -206,3 +206,35 @@ Not checked
   The stage does not hold it to the specification's 28%.
 - The hold check covers every path through the swapped cell. A swap also changes the load on the
   cells that drive it, and only the one-corner timing above covers that.
+
+The stage at the top, and hold swaps
+------------------------------------
+
+Two changes at f955cd7, both tried on the top of 2856e84 at global route (its 5_1_grt.odb, in a
+scratch build folder, through the flow's own fill stage with the top's pre_fill.tcl) and not yet
+on a routed top:
+
+- The top runs the stage before its fillers (flow/fdb_top/pre_fill.tcl), with the test pins held
+  at 0 as sign-off reads the functional mode. The engine's rule of one port shift a clock stopped
+  it there: the ports under a plain delay bound (the ``half`` strap) shift by 0.7 ps less than the
+  other inputs of ``clk``, and the session of one corner lists a path to every endpoint of a port,
+  where the stage compared each of them with the port's worst. Each port's paths are now shifted
+  by the difference of its own worst path between the sessions.
+- Hold misses take a slower flavour of a cell on their path, where setup through the cell keeps
+  its target, in the same way as setup misses take a faster one.
+
+An unrouted database has no wires to extract, so for this trial only a copy of the two scripts in
+a scratch folder skipped the SPEF, and the targets were raised until something failed
+(``FDB_VT_SETUP_TARGET=66``, ``FDB_VT_HOLD_TARGET=-30``; the worst setup there is 64.5 ps and the
+worst hold -41.5 ps without wires)::
+
+  timing_eco: setup output571 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, +5.4 ps at scan_out[1]
+  timing_eco: setup output573 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, +5.4 ps at scan_out[3]
+  timing_eco: setup output572 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, +5.4 ps at scan_out[2]
+  timing_eco: hold u_rep0/scan_in[0] at -41.5 ps, nothing left to swap
+  timing_eco: hold input400 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_R, +8.2 ps at u_rep0/scan_in[2]
+  timing_eco: after: worst setup 69.9 ps, worst hold -41.5 ps, 0 endpoints under 66.0 ps of setup, 1 under -30.0 ps of hold, 4 cells swapped
+
+This shows the stage running through at the top with the partitions as blocks, a hold swap, and
+an endpoint with nothing left to swap; the figures themselves carry no wires and say nothing of
+the routed top.
