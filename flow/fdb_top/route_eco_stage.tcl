@@ -9,6 +9,11 @@ if {![file exists $report]} {
   error "route_eco_stage.tcl: the detailed router wrote no marker report ($report)"
 }
 file copy -force $report $eco_report
+# The stage writes its database only when it ends: the router's own result is kept beside it first,
+# so that a round that is stopped does not lose the route.
+if {[lindex [fdb_eco_marker_nets $report] 0] > 0} {
+  write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+}
 
 # the stage's arguments, with the ECO's own report
 set eco_arguments $::all_args
