@@ -65,6 +65,20 @@ def drops_at(folder, rail, nominal, volts, instances):
     return found
 
 
+def standin_drop(folder, rail):
+    """The worst drop on a rail that scripts/ir_top.tcl gives (make -f scripts/timing.mk ir-top)."""
+    path = folder / f"{rail}.log"
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise CannotRun(f"{path}: {error.strerror}") from None
+    found = re.search(r"^worst_drop_pct = ([\d.eE+-]+)\s*$", text, re.M)
+    where = re.search(r"^worst_at = (\S+)", text, re.M)
+    if not found or not re.search(r"^verdict = (PASS|FAIL)\s*$", text, re.M):
+        raise CannotRun(f"{path} gives no worst_drop_pct and verdict")
+    return float(found[1]), where[1] if where else "?"
+
+
 def verdict(value, limit):
     return "PASS" if value <= limit else "FAIL"
 
@@ -76,6 +90,9 @@ def main():
                         default=["u_rep0,u_rep1,u_rep2,u_rep3=build/signoff/fdb_replica",
                                  "u_central=build/signoff/fdb_central"],
                         help="comma-separated instances in the top, and their partition's signoff --out folder")
+    parser.add_argument("--top-standin", metavar="FOLDER",
+                        help="scripts/ir_top.tcl's logs (VDD.log, VSS.log): the top's drop is then taken from "
+                             "them, and the sign-off run's top figure is printed but not judged (its 'tool:' rows)")
     args = parser.parse_args()
 
     top = Path(args.top)
@@ -93,7 +110,14 @@ def main():
 
         # top alone
         top_drop, _, where = worst_drop(top, rail)
-        print(f"{rail} ir_top {top_drop:.3f} %, limit {TOP_LIMIT:g} %, {verdict(top_drop, TOP_LIMIT)} ({where})")
+        if args.top_standin:
+            print(f"{rail} ir_top {top_drop:.3f} %, not judged: the sign-off run's top figure is a 'tool:' item "
+                  f"({where})")
+            top_drop, where = standin_drop(Path(args.top_standin), rail)
+            print(f"{rail} ir_top_standin {top_drop:.3f} %, limit {TOP_LIMIT:g} %, {verdict(top_drop, TOP_LIMIT)} "
+                  f"(scripts/ir_top.tcl, worst at {where})")
+        else:
+            print(f"{rail} ir_top {top_drop:.3f} %, limit {TOP_LIMIT:g} %, {verdict(top_drop, TOP_LIMIT)} ({where})")
         failed |= top_drop > TOP_LIMIT
 
         # each partition alone
@@ -105,12 +129,14 @@ def main():
                   f"{verdict(drop, PARTITION_LIMIT)} ({where})")
             failed |= drop > PARTITION_LIMIT
 
-        # top at each partition, plus that partition's own worst
+        # top at each partition, plus that partition's own worst; the stand-in gives only its worst
         at = drops_at(top, rail, nominal, volts, owner)
         totals = []
         for name, folder in owner.items():
             there, words = at[name], "at the partition"
-            if there is None:
+            if args.top_standin:
+                there, words = top_drop, "the stand-in's worst"
+            elif there is None:
                 there, words = top_drop, "its worst, since it gives no voltage at the instance"
             totals.append((there + own[folder][0], name, there, words, own[folder][1], own[folder][0]))
         total, name, there, words, design, drop = max(totals)

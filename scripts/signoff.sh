@@ -55,8 +55,9 @@ check ir_top_fails make --no-print-directory -f scripts/timing.mk ir-top-fails
 # partition's sink (the evidence for the top's 'tool:' IR rows), and its refused bad input
 check ir_sinks make --no-print-directory -f scripts/timing.mk ir-sinks
 check ir_sinks_fails make --no-print-directory -f scripts/timing.mk ir-sinks-fails
+# end to end: the top's share from the stand-in, since sign-off's top figure is a 'tool:' item
 check ir_sum python3 scripts/ir_sum.py "$out/fdb_top" u_rep0,u_rep1,u_rep2,u_rep3="$out/fdb_replica" \
-  u_central="$out/fdb_central"
+  u_central="$out/fdb_central" --top-standin build/ir_top
 
 # proof obligations of the top's setup exception on the scan links, and its two refused bad inputs
 check scan_links make --no-print-directory -C tests/scan_links all

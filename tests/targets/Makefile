@@ -39,6 +39,21 @@ ir: | $(OUT)
 	! $(IR_SUM) $(OUT)/ir_bad/top u_rep0,u_rep1,u_rep2,u_rep3=$(OUT)/ir_bad/replica u_central=$(OUT)/ir_bad/central \
 	  > $(OUT)/ir_bad.log
 	grep "ir_partition fdb_replica .*, FAIL" $(OUT)/ir_bad.log
+	# the top's drop from scripts/ir_top.tcl's logs: 1.2% passes, 2.5% fails, no log cannot run
+	mkdir -p $(OUT)/standin_good $(OUT)/standin_bad
+	for rail in VDD VSS; do \
+	  printf 'worst_drop_pct = 1.2\nworst_at = wire1\nverdict = PASS\n' > $(OUT)/standin_good/$$rail.log; \
+	  printf 'worst_drop_pct = 2.5\nworst_at = wire1\nverdict = FAIL\n' > $(OUT)/standin_bad/$$rail.log; \
+	done
+	$(IR_SUM) $(OUT)/ir_good/top u_rep0,u_rep1,u_rep2,u_rep3=$(OUT)/ir_good/replica u_central=$(OUT)/ir_good/central \
+	  --top-standin $(OUT)/standin_good > $(OUT)/standin_good.log
+	grep "ir_top_standin 1.200 %, limit 2 %, PASS" $(OUT)/standin_good.log
+	! $(IR_SUM) $(OUT)/ir_good/top u_rep0,u_rep1,u_rep2,u_rep3=$(OUT)/ir_good/replica u_central=$(OUT)/ir_good/central \
+	  --top-standin $(OUT)/standin_bad > $(OUT)/standin_bad.log
+	grep "ir_top_standin 2.500 %, limit 2 %, FAIL" $(OUT)/standin_bad.log
+	! $(IR_SUM) $(OUT)/ir_good/top u_rep0,u_rep1,u_rep2,u_rep3=$(OUT)/ir_good/replica u_central=$(OUT)/ir_good/central \
+	  --top-standin $(OUT)/none > $(OUT)/standin_missing.log
+	grep "^FAIL: .*VDD.log" $(OUT)/standin_missing.log
 
 # inputs that are not there
 missing: | $(OUT)
