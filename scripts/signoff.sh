@@ -65,6 +65,10 @@ check scan_links make --no-print-directory -C tests/scan_links all
 # scan shift through every chain of the final netlists
 check scan_shift make --no-print-directory -C tests/scan_shift all JOBS="$jobs"
 
+# The partitions' runs went in the background, where their count of failures was lost (make
+# signoff at ae4f8f5 said "10 passed, 5 failed" over six FAIL lines), so the summary is counted.
 echo
-grep -c '^PASS' "$summary" | xargs -I{} echo "{} passed, $failed failed" | tee -a "$summary"
+passed=$(grep -c '^PASS' "$summary")
+failed=$(grep -c '^FAIL' "$summary")
+echo "$passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
