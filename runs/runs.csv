@@ -70,3 +70,6 @@ fdb_central_synth_r8_r9,fdb_central,1_synth,,,,,,3693.3,runs/review_r8_r9.rst,35
 fdb_replica_2856e84,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_2856e84.rst,2856e84
 fdb_central_2856e84,fdb_central,6_final,0.0049,,0.0050,0,0,4423.2,runs/signoff_2856e84.rst,2856e84
 fdb_top_2856e84,fdb_top,5_2_route,,,,0,21,,runs/signoff_2856e84.rst,2856e84
+fdb_replica_ae4f8f5,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_ae4f8f5.rst,ae4f8f5
+fdb_central_ae4f8f5,fdb_central,6_final,-0.0013,-0.0013,0.0092,0,0,4512.3,runs/signoff_ae4f8f5.rst,ae4f8f5
+fdb_top_ae4f8f5,fdb_top,6_final,-0.0046,-0.0046,0.0036,0,0,1623.7,runs/signoff_ae4f8f5.rst,ae4f8f5
