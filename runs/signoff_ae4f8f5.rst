@@ -316,10 +316,17 @@ Open, with causes
   an OR gate and six buffers, all SLVT; launch at the engine's clock pin at 216.2 ps, capture at
   398 ps. Threshold-voltage swaps are used up; the path needs a slot output register nearer the
   engine's west pins, or a sized buffer chain with the nets routed again.
-- Data slew at four pins (top): four buffer-to-buffer nets cross rep2 near its north side from its
-  west edge to its east edge, 153 um over the partition with 45 to 51 fF, each driven by a BUFx12f.
-  Nothing can be placed over the partition to split them; they need a route round it, or a
-  stronger driver at the west edge.
+- Data slew at four pins (top): four buffer-to-buffer nets, each driven by a BUFx12f, run 153 um
+  along M4 at y = 284.6 um (layers from the routed DEF), 45 to 51 fF each. That is inside rep2's
+  outline (y 154.5 to 285.0): write_abstract_lef bloats each layer's obstruction only to the
+  bounding box of the partition's shapes, which ends 0.72 um under the replica's north edge (and
+  1.06 um under the engine's), and the top's router used that strip as a channel where no
+  repeater can stand. A stronger driver does not mend it: in OpenSTA on this build, swapping the
+  four drivers to BUFx12f SLVT, BUFx16f SLVT or BUFx24 SLVT leaves the worst pin at 0.359, 0.353 and
+  0.348 ns (the wire's own RC). flow/common/abstract.tcl now takes each obstruction to the whole
+  outline (tried on this build's two LEFs, read back by OpenROAD, and refused on a RECT that is not
+  the outline); the next build routes these nets through the north channel, where repair can
+  buffer them.
 - Engine upd_west_o[32] setup -1.3 ps at SS: every cell of the path is SLVT; the fix is in the
   placement of its port register and buffers, or sizing with the nets routed again.
 - H-tree taps 50.6 ps apart at SS against 20 (clock report), with the partitions' means 43.1 ps

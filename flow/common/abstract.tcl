@@ -75,6 +75,47 @@ set file [open $lib w]
 puts -nonewline $file $text
 close $file
 
+# The obstruction on each layer spans the outline. write_abstract_lef bloats the layers only to the
+# bounding box of the shapes on them, which ends below the north edge (the replica's at 129.779 of
+# its 130.5 um, the engine's at 268.943 of 269.998 um). In make signoff at ae4f8f5 the top routed
+# four nets 153 um along M4 in that strip over rep2, where no repeater can stand, and they missed
+# the slew limit at every corner (runs/signoff_ae4f8f5.rst, Open). A RECT from the origin that
+# ends within 2 um of the outline is taken to it; any other RECT stops the run.
+proc fdb_obstruct_outline {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
+    error "abstract.tcl: $path has no SIZE"
+  }
+  set start [string first "\n  OBS\n" $text]
+  set stop [string first "\n  END\n" $text $start]
+  if {$start < 0 || $stop < 0} {
+    error "abstract.tcl: $path has no OBS section"
+  }
+  set section [string range $text $start $stop]
+  set count 0
+  set result ""
+  foreach line [split $section "\n"] {
+    if {[regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+      if {$x0 != 0 || $y0 != 0 || $width - $x1 > 2.0 || $height - $y1 > 2.0 || $x1 > $width || $y1 > $height} {
+        error "abstract.tcl: $path OBS RECT $x0 $y0 $x1 $y1 is not the outline of $width by $height"
+      }
+      set line "${indent}RECT 0 0 $width $height ;"
+      incr count
+    }
+    lappend result $line
+  }
+  if {$count == 0} {
+    error "abstract.tcl: $path has no OBS RECT"
+  }
+  set file [open $path w]
+  puts -nonewline $file [string replace $text $start $stop [join $result "\n"]]
+  close $file
+  puts "abstract.tcl: $count OBS RECTs of $path span the outline, $width by $height um"
+}
+
 if {$env(FDB_CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $env(FDB_OUT) $design.lef]
+  fdb_obstruct_outline [file join $env(FDB_OUT) $design.lef]
 }

@@ -108,8 +108,9 @@ corrected and read OPEN. Open items, each with its cause (details in the record)
   buffers, all SLVT after the timing ECO stage, which took the top's setup from -65.3 ps to -4.6 ps
   with 32 swaps.
 - fdb_top, data slew at four pins (0.372 ns at SS against 0.32 ns): four buffer-to-buffer nets
-  cross rep2 from its west edge to its east edge, 153 um over the partition where no repeater can
-  stand.
+  run 153 um along M4 in a 0.72 um strip under rep2's north edge that the replica's abstract left
+  without an obstruction, where no repeater can stand. The abstracts now obstruct the whole
+  outline (flow/common/abstract.tcl), not yet built.
 - fdb_top, IR ('tool:' rows fdb_top:ir:drop/VDD and drop/VSS): sign-off's IR run draws each
   partition's current from one node per M6 supply pin at the partition's middle x, where no via of
   the top's grid stands, and gives 3.941% and 3.973% against 2%; scripts/ir_sinks.py shows the
