@@ -88,8 +88,9 @@ scripts/check_targets.tcl::
   fdb_central hold_buffers 3.35 % of standard-cell area, limit < 10 %, PASS (1507 cells, 153.8 of 4588.0 um2; taps counted, fill and decap excluded)
   fdb_central slvt_cells 6.98 % of cells, limit <= 28 %, PASS (2233 of 32009; taps, fill and decap excluded)
 
-The engine's routed layout is in runs/fdb_central_routed_ae4f8f5.png (flow/gds_picture.py, M4 to
-M6 shown); the replica's is the one of a644a68 (runs/fdb_replica_routed_a644a68.png).
+The routed layouts are in runs/fdb_central_routed_ae4f8f5.png and
+runs/fdb_replica_routed_ae4f8f5.png (flow/gds_picture.py, M4 to M6 shown, every other layer
+hidden); the replica's is the layout of a644a68.
 
 Top: build
 ----------
@@ -186,6 +187,43 @@ command ran again on the same build, with twelve threads, into build/signoff_rer
 The run took 38 minutes on twelve threads. The 'tool:' rows' text named the east replicas' sink at
 x = 344.952 um, the figure of make signoff at bcf1c36; on this build it is 345.768 um, and the
 committed rows now say so (the verdict reads only the rows' names).
+
+Every check line of that run (build/signoff_rerun/fdb_top.log, notes left out)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 26 s
+  PASS  size         2 of 2 items passed, 30 s
+  PASS  structure    6 of 6 items passed, 31 s
+  PASS  design       14 of 14 items passed, 35 s
+  PASS  equiv        6 of 6 items passed, 47 s
+  PASS  parasitics   3 of 3 items passed, 49 s
+  OPEN  electrical   7 of 13 items passed, 50 s
+  PASS  crossings    9 of 9 items passed, 51 s
+  OPEN  slack        35 of 36 items passed, 51 s
+  PASS  corners      11 of 11 items passed, 58 s
+  PASS  grid         7 of 7 items passed, 80 s
+  PASS  exceptions   3 of 3 items passed, 130 s
+  PASS  clocks       16 of 16 items passed, 130 s
+  PASS  constrained  19 of 19 items passed, 130 s
+  PASS  sdc          21 of 21 items passed, 133 s
+  PASS  bench        16 of 16 items passed, 200 s
+  PASS  macros       11 of 11 items passed, 206 s
+  PASS  coverage     3 of 3 items passed, 336 s
+  PASS  gatesim      24 of 24 items passed, 349 s
+  PASS  power        4 of 4 items passed, 350 s
+  PASS  routing      6 of 6 items passed, 421 s
+  PASS  rtl          7 of 7 items passed, 688 s
+  OPEN  ir           0 of 2 items passed, 781 s
+  PASS  mutants      2 of 2 items passed, 838 s
+  PASS  lvs          7 of 7 items passed, 1086 s
+  PASS  drc          3 of 3 items passed, 2022 s
+  OPEN  levels       1 of 2 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
 
 =========================== ===================== =========================================
 Figure (sign-off, top)      value                 note

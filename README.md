@@ -13,7 +13,7 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
 of the top). The routed top of make signoff at ae4f8f5, the first top that sign-off has judged
 whole, is runs/fdb_top_routed_ae4f8f5.png, and that run's engine runs/fdb_central_routed_ae4f8f5.png;
-its replica is the layout of runs/fdb_replica_routed_a644a68.png. The clock tree of make signoff at
+its replica runs/fdb_replica_routed_ae4f8f5.png (the same layout as a644a68's). The clock tree of make signoff at
 a712444 is runs/fdb_top_a712444_cts.png. The routed layouts of release 1.0 are in
 runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
@@ -44,7 +44,7 @@ runs/signoff_ae4f8f5.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
 | Station trees against their partition (architecture's clock plan) | within 20 ps | up to 33.1 ps at SS, 23.8 ps at FF (the engine's stations); the flow's estimate at the tree: within 14.8 ps | scripts/clock_report.tcl, runs/signoff_ae4f8f5.rst |
 | Hold buffers | under 10% of standard-cell area | replica 9.43%, central 3.35%, top 11.08% | scripts/check_targets.tcl, runs/signoff_ae4f8f5.rst |
 | SLVT share | at most 28% of cells | replica 8.78%, central 6.98%, top 8.90% | scripts/check_targets.tcl, runs/signoff_ae4f8f5.rst |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.968% (replica) and 0.459% (central); top by sign-off 3.941% and 3.973% ('tool:', see Status), by the stand-in scripts/ir_top.tcl 1.214% and 0.930%; end to end with the stand-in 1.968% and 1.898% | runs/signoff_ae4f8f5.rst |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.968% (replica) and 0.459% (central); top by sign-off 3.941% and 3.973% ('tool:', see Status), by the stand-in scripts/ir_top.tcl 1.214% and 0.930%; end to end with the stand-in 1.968% and 1.898% (scripts/ir_sum.py --top-standin of 42e5fe8, run by hand on the outputs of make signoff at ae4f8f5) | runs/signoff_ae4f8f5.rst |
 | Clock slew at TT | at most 60 ps | replica 31.3 ps, central 18.8 ps, top 49.0 ps | runs/signoff_ae4f8f5.rst |
 | Port skew (sign-off, registers on port paths) | within 40 ps of the mean | replica 37.5 ps, central 17.7 ps, top 37.6 ps | runs/signoff_ae4f8f5.rst |
 | Data slew and capacitance | Liberty's limits | partitions met; top: 4 pins over slew at SS (worst 0.372 ns against 0.32 ns), capacitance met | runs/signoff_ae4f8f5.rst |
@@ -115,7 +115,8 @@ corrected and read OPEN. Open items, each with its cause (details in the record)
   partition's current from one node per M6 supply pin at the partition's middle x, where no via of
   the top's grid stands, and gives 3.941% and 3.973% against 2%; scripts/ir_sinks.py shows the
   sinks and the vias on this build. The stand-in scripts/ir_top.tcl, which draws each partition's
-  current at its pins, gives 1.214% and 0.930%, and scripts/ir_sum.py with it 1.968% and 1.898%
+  current at its pins, gives 1.214% and 0.930%, and scripts/ir_sum.py with it (42e5fe8, run by hand on
+  that build's outputs) 1.968% and 1.898%
   end to end against 3%.
 - fdb_top levels: open while the engine is.
 - Clock across the hierarchy (scripts/clock_report.tcl): tap spread 50.6 ps at SS against 20,
