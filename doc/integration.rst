@@ -168,7 +168,7 @@ the load that the partition assumes:
      - -35, 363
      -
      -
-     - 110 from the engine, 363 from an east station
+     - 100 from the engine, 363 from an east station
    * - replica ``lrn_credit_i``
      - 15, 343
      -
@@ -201,9 +201,9 @@ the load that the partition assumes:
      - 90
    * - engine ``upd_west_o``
      -
-     - 70, 200
+     - 70, 210
      - 45
-     - 110
+     - 100
    * - engine ``upd_east_o``
      -
      - 55, 330

@@ -46,7 +46,7 @@ set_output_delay {*}$outside -max 576 [get_ports lrn_credit_o*]
 set_output_delay {*}$outside -min -60 [get_ports lrn_credit_o*]
 
 # update ports to rep0 and rep1 (west) and to the top's east stations, and the slot mark
-set_output_delay {*}$outside -max 576 [get_ports upd_west_o*]
+set_output_delay {*}$outside -max 566 [get_ports upd_west_o*]
 set_output_delay {*}$outside -min -60 [get_ports upd_west_o*]
 set_output_delay {*}$outside -max 446 [get_ports upd_east_o*]
 set_output_delay {*}$outside -min -45 [get_ports upd_east_o*]
