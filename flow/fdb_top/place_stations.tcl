@@ -397,6 +397,87 @@ foreach {pattern box rule} $stations {
 }
 puts "place_stations: $placed registers held"
 
+# The lk_hold port register gets a data gate of its own. Synthesis gives it and the register bus
+# master's copy (lk_hold_q) one OR gate for the core reset, and the placer put that gate beside the
+# master's copy, east of the strip. In make signoff at ae4f8f5 the port's data then went from the
+# engine's south pin up to that gate, down into the south channel, west along it and up again to the
+# west edge: six top cells and 498 ps, and the top's one setup miss (-4.6 ps at SS after the timing
+# ECO), against 423 ps for the top's part of the link. A copy of the gate stands beside the port
+# register, so that the slot output runs along the south and west channels alone. The copy is the
+# same cell on the same inputs, so the netlist stays equivalent to the RTL.
+proc own_data_gate {block reg_name box pitch taken} {
+  set reg [$block findInst $reg_name]
+  if {$reg eq "NULL"} {
+    error "place_stations: no register $reg_name"
+  }
+  set d [$reg findITerm D]
+  set net [$d getNet]
+  set driver ""
+  set others [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {$iterm ne $d} {
+      incr others
+    }
+  }
+  if {$driver eq ""} {
+    error "place_stations: $reg_name/D has no driving cell"
+  }
+  set gate [$driver getInst]
+  set master [$gate getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    error "place_stations: $reg_name/D is driven by [$gate getName] ([$master getName]), not a gate"
+  }
+  if {$others == 0} {
+    puts "place_stations: $reg_name/D has a gate of its own ([$gate getName])"
+    return
+  }
+  set copy [odb::dbInst_create $block $master ${reg_name}_data_gate]
+  foreach iterm [$gate getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set own [odb::dbNet_create $block ${reg_name}_data]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $own
+  $d disconnect
+  $d connect $own
+  # the nearest free slot to the register
+  set rbox [$reg getBBox]
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  lassign $box bx0 by0 bx1 by1
+  set box [list [expr {max($bx0, [$rbox xMin] - $reach)}] [expr {max($by0, [$rbox yMin] - $reach)}] \
+    [expr {min($bx1, [$rbox xMax] + $reach)}] [expr {min($by1, [$rbox yMax] + $reach)}]]
+  set slots [slots_in $block $box [[[lindex [$block getRows] 0] getSite] getWidth] $taken [$master getWidth]]
+  set best ""
+  foreach slot $slots {
+    lassign $slot sx sy orient
+    set distance [expr {abs($sx - [$rbox xMax]) + abs($sy - [$rbox yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $sx $sy $orient]
+    }
+  }
+  if {$best eq ""} {
+    error "place_stations: no free slot for the data gate of $reg_name"
+  }
+  lassign $best distance sx sy orient
+  $copy setOrient $orient
+  $copy setLocation $sx $sy
+  $copy setPlacementStatus FIRM
+  puts [format "place_stations: %s gets its own data gate %s (%s, was %s with %d other loads), %.1f um from it" \
+    $reg_name [$copy getName] [$master getName] [$gate getName] $others [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  return [list [$copy getBBox]]
+}
+set lk_hold_gate [own_data_gate $block {lk_hold$_DFF_P_} $west $pitch $taken]
+foreach box $lk_hold_gate {
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+global_connect
+
 # The chains snake up and down the die's columns in turn (eight, the strip in two), so that no
 # link crosses a partition sideways: in rows across the whole die one link ran 420 um from the
 # west key station to the east result station.
