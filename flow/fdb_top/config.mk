@@ -112,6 +112,8 @@ export POST_CTS_TCL = $(FDB_TOP_DIR)/post_cts.tcl
 # (extracted against placement parasitics, SS), and a scan link between two register bus stations
 # missed hold by 21.6 ps at FF in shift with the 15 ps margin.
 export HOLD_SLACK_MARGIN = 25
+# Scan links whose two registers share one leaf clock net: the partitions' margin (post_cts.tcl)
+export FDB_SAME_LEAF_HOLD_MARGIN = 15
 # Repair aims 30% under the slew limit and 20% under the capacitance limit: at 00a18e2 the routed
 # top had 76 pins over the 320 ps slew limit at SS, up to 538 ps on the scan enable tree, where
 # repair on global routing parasitics had seen them within it.
@@ -135,6 +137,10 @@ export FDB_ECO_ROUNDS ?= 1
 # Before the fillers: the timing ECO by threshold-voltage swaps on the routed top, as in the
 # partitions, then the placement keep-outs come out (flow/fdb_top/pre_fill.tcl).
 export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/pre_fill.tcl
+# The top's swaps aim 5 ps over zero setup: in make signoff at ae4f8f5 they left the half strap's
+# path into the register bus master at 0 ps or better against the partitions' views, and flat
+# timing, with the partitions' own netlists and parasitics, read -0.1 ps on it.
+export FDB_VT_SETUP_TARGET = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
 # must go round the central strip, so the top skips it, and repairs on a first global route of its

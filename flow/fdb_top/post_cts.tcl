@@ -245,8 +245,49 @@ foreach net [$block getNets] {
 }
 puts "fdb: $firm clock buffers FIRM through repair"
 
-# repair against the built tree
+# Repair against the built tree, with two hold margins. The top's margin (HOLD_SLACK_MARGIN) is for
+# the clock estimate between different clock nets: at 00a18e2 the routed stations' clocks came up
+# to 45 ps from their estimate, and in make signoff at ae4f8f5 a scan link between two stations
+# kept 3.6 ps at FF with no delay cell. A scan link whose two registers hang from the same leaf
+# net shares its whole clock path but the last wire, and takes the partitions' margin
+# (FDB_SAME_LEAF_HOLD_MARGIN). At ae4f8f5 the top's scan links took about 1,450 of its 2,051 hold
+# cells at 25 ps, and hold cells were 11.08% of its cell area against the 10% goal.
+proc clock_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set same_leaf {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [$si getNet] eq "NULL"} {
+    continue
+  }
+  set capture [clock_net_of $inst]
+  foreach iterm [[$si getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set launch [clock_net_of [$iterm getInst]]
+      if {$capture ne "NULL" && $launch eq $capture} {
+        lappend same_leaf [get_pins [$inst getName]/SI]
+      }
+    }
+  }
+}
+puts "fdb: [llength $same_leaf] scan links within one leaf net take a $::env(FDB_SAME_LEAF_HOLD_MARGIN) ps hold margin, the rest $::env(HOLD_SLACK_MARGIN) ps"
+if {[llength $same_leaf]} {
+  set_false_path -hold -to $same_leaf
+}
 repair_timing_helper
+if {[llength $same_leaf]} {
+  unset_path_exceptions -hold -to $same_leaf
+  set top_margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(FDB_SAME_LEAF_HOLD_MARGIN)
+  repair_timing_helper -hold
+  set ::env(HOLD_SLACK_MARGIN) $top_margin
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
