@@ -41,7 +41,7 @@ output_ns = [-0.06, 0.576]
 
 [[timing.port]]
 name = ["upd_west_o*"]
-output_ns = [-0.06, 0.576]
+output_ns = [-0.06, 0.566]
 
 [[timing.port]]
 name = ["upd_east_o*"]
