@@ -419,11 +419,12 @@ M9 carry power only, and the block routes signals up to M7. Of the specification
 per rail, measured from the bump, 2% is the top's share and 1% each partition's. Sign-off holds each
 level to its share. Sign-off's IR run of the top draws each partition's current from one node per
 M6 supply pin, at the partition's middle, where no via of the top's grid stands, so its top figure
-is a 'tool:' item (3.94% and 3.97% in make signoff at ae4f8f5, runs/signoff_ae4f8f5.rst), and
-scripts/ir_top.tcl, which feeds the grid from the bumps and draws each partition's current at its
-pins, stands in for it: 1.21% (VDD) and 0.93% (VSS) on that build. scripts/ir_sum.py adds the
-stand-in's worst to each partition's own worst and holds the sum to 3%: 1.97% and 1.90%. In that
-run the partitions read at most 0.75% (VDD) and 0.97% (VSS) in the replica and 0.41% and 0.46% in
+is a 'tool:' item (3.94% and 3.97% in make signoff at ae4f8f5 and at 7c8d45a,
+runs/signoff_7c8d45a.rst), and scripts/ir_top.tcl, which feeds the grid from the bumps and draws
+each partition's current at its pins, stands in for it: 1.17% (VDD) and 0.83% (VSS) at 7c8d45a.
+scripts/ir_sum.py adds the stand-in's worst to each partition's own worst and holds the sum to 3%:
+1.93% and 1.80%. In that run the partitions read at most 0.75% (VDD) and 0.97% (VSS) in the replica
+and 0.45% and 0.44% in
 the engine. The macros count 3 mW per 256x64 and 2 mW per 256x32, 160 mW in all, and the block draws about
 1.5 W/mm2 (an estimate).
 

@@ -6,18 +6,18 @@ fdb_central,bench_latency_spread_cycles,0
 fdb_central,bench_lookup_rate_mlps,1210.9
 fdb_central,bench_parity_repair_slots,2819
 fdb_central,bench_refresh_repair_loaded_slots,165
-fdb_central,cell_area_um2,4512.26
+fdb_central,cell_area_um2,4499.62
 fdb_central,core_area_um2,21839.7
 fdb_central,die_area_um2,22567.5
 fdb_central,excepted_endpoints,0
 fdb_central,exceptions,2
-fdb_central,hold_slack_ns,0.009199
+fdb_central,hold_slack_ns,0.006573
 fdb_central,period_ns,0.8
-fdb_central,power_mw,84.7075
-fdb_central,setup_slack_ns,-0.001271
+fdb_central,power_mw,84.5994
+fdb_central,setup_slack_ns,0.005217
 fdb_central,synth_cells,28440
 fdb_central,timed_endpoints,20388
-fdb_central,wire_length_um,305881
+fdb_central,wire_length_um,303245
 fdb_replica,bench_command_answer_cycles,105
 fdb_replica,bench_cycles,12608
 fdb_replica,bench_latency_cycles,9
@@ -44,16 +44,16 @@ fdb_top,bench_latency_spread_cycles,0
 fdb_top,bench_lookup_rate_mlps,1210.9
 fdb_top,bench_parity_repair_slots,2819
 fdb_top,bench_refresh_repair_loaded_slots,165
-fdb_top,cell_area_um2,1623.66
+fdb_top,cell_area_um2,1588.87
 fdb_top,core_area_um2,127853
 fdb_top,die_area_um2,128641
 fdb_top,excepted_endpoints,804
 fdb_top,exceptions,24
-fdb_top,hold_slack_ns,0.00359
+fdb_top,hold_slack_ns,0.003113
 fdb_top,max_delays_ns,5.8
 fdb_top,period_ns,0.8
-fdb_top,power_mw,424.164
-fdb_top,setup_slack_ns,-0.004578
+fdb_top,power_mw,424.141
+fdb_top,setup_slack_ns,-0.032502
 fdb_top,synth_cells,5174
 fdb_top,timed_endpoints,9754
-fdb_top,wire_length_um,308133
+fdb_top,wire_length_um,310523

@@ -11,9 +11,9 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 ![fdb_top floorplan: four replicas (grey) in two columns with their SRAMs (dark grey), the central engine in the strip between them, the pipeline stations (orange), the H-tree (green) and the top's other cells (blue) in the channels](runs/fdb_top_floorplan.png)
 
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
-of the top). The routed top of make signoff at ae4f8f5, the first top that sign-off has judged
-whole, is runs/fdb_top_routed_ae4f8f5.png, and that run's engine runs/fdb_central_routed_ae4f8f5.png;
-its replica runs/fdb_replica_routed_ae4f8f5.png (the same layout as a644a68's). The clock tree of make signoff at
+of the top). The routed top of make signoff at 7c8d45a, the latest build, is
+runs/fdb_top_routed_7c8d45a.png, and that run's engine runs/fdb_central_routed_7c8d45a.png; its
+replica is the layout of runs/fdb_replica_routed_ae4f8f5.png. The clock tree of make signoff at
 a712444 is runs/fdb_top_a712444_cts.png. The routed layouts of release 1.0 are in
 runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
@@ -25,48 +25,49 @@ doc/design_review.rst and the integration notes doc/integration.rst.
 Figures name their run record in runs/, which names the commit. Timing figures are sign-off's, at
 SS (0.63 V, 100 C) and FF with extracted parasitics, 5% derates on cells and nets and 10% on the
 SRAMs. The SRAMs have a typical-only model, so every timing figure is an estimate. Unless a row
-names another run, its figure comes from `make signoff` in a clean clone at ae4f8f5 (2026-12-27,
-runs/signoff_ae4f8f5.rst). Release 1.0 (00a18e2) is in runs/release_1_0.rst.
+names another run, its figure comes from `make signoff` in a clean clone at 7c8d45a (2026-12-27,
+runs/signoff_7c8d45a.rst). The build before it is runs/signoff_ae4f8f5.rst; release 1.0 (00a18e2)
+is in runs/release_1_0.rst.
 
 | Target (Tomball-FDB requirements, Targets) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at ae4f8f5 |
-| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at ae4f8f5 |
-| Setup, every mode, SS, fdb_replica | slack at least 0 | +4.7 ps | runs/signoff_ae4f8f5.rst |
-| Hold, every mode, FF, fdb_replica | slack at least 0 | +8.0 ps | runs/signoff_ae4f8f5.rst |
-| Setup, every mode, SS, fdb_central | slack at least 0 | -1.3 ps, upd_west_o[32] (every cell of its path SLVT already); +4.9 ps at 2856e84, before R8 and R9 | runs/signoff_ae4f8f5.rst, runs/signoff_2856e84.rst |
-| Hold, every mode, FF, fdb_central | slack at least 0 | +9.2 ps | runs/signoff_ae4f8f5.rst |
-| Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -4.6 ps at SS (u_central/slot_o to lk_hold, 1 endpoint), +136.8 ps at TT, +162.3 ps at FF; hold +3.6 ps at FF | runs/signoff_ae4f8f5.rst |
-| Setup and hold, flat across both levels | slack at least 0 | setup -0.1 ps at SS (1 endpoint, half_west_q into the register bus master, both top registers), met at FF and in shift; links across partitions +38.0 ps; hold +3.6 ps at FF, +23.0 ps at SS | scripts/flat_timing.tcl, runs/signoff_ae4f8f5.rst |
-| H-tree tap arrival spread | at most 20 ps at SS and FF | 50.6 ps at SS, 38.7 ps at FF (the west taps late) | scripts/clock_report.tcl, runs/signoff_ae4f8f5.rst |
-| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 503.5 and 115.5 ps at SS, 84.5 ps skew at FF | scripts/clock_report.tcl, runs/signoff_ae4f8f5.rst |
-| Partitions' mean insertion (architecture's clock plan) | within 15 ps | 43.1 ps apart at SS, 37.1 ps at FF | scripts/clock_report.tcl, runs/signoff_ae4f8f5.rst |
-| Station trees against their partition (architecture's clock plan) | within 20 ps | up to 33.1 ps at SS, 23.8 ps at FF (the engine's stations); the flow's estimate at the tree: within 14.8 ps | scripts/clock_report.tcl, runs/signoff_ae4f8f5.rst |
-| Hold buffers | under 10% of standard-cell area | replica 9.43%, central 3.35%, top 11.08% | scripts/check_targets.tcl, runs/signoff_ae4f8f5.rst |
-| SLVT share | at most 28% of cells | replica 8.78%, central 6.98%, top 8.90% | scripts/check_targets.tcl, runs/signoff_ae4f8f5.rst |
-| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.968% (replica) and 0.459% (central); top by sign-off 3.941% and 3.973% ('tool:', see Status), by the stand-in scripts/ir_top.tcl 1.214% and 0.930%; end to end with the stand-in 1.968% and 1.898% (scripts/ir_sum.py --top-standin of 42e5fe8, run by hand on the outputs of make signoff at ae4f8f5) | runs/signoff_ae4f8f5.rst |
-| Clock slew at TT | at most 60 ps | replica 31.3 ps, central 18.8 ps, top 49.0 ps | runs/signoff_ae4f8f5.rst |
-| Port skew (sign-off, registers on port paths) | within 40 ps of the mean | replica 37.5 ps, central 17.7 ps, top 37.6 ps | runs/signoff_ae4f8f5.rst |
-| Data slew and capacitance | Liberty's limits | partitions met; top: 4 pins over slew at SS (worst 0.372 ns against 0.32 ns), capacitance met | runs/signoff_ae4f8f5.rst |
-| DRC and LVS | clean | pass at every level | runs/signoff_ae4f8f5.rst |
-| Bench, gate-level simulation, equivalence, crossings | pass | pass at every level | runs/signoff_ae4f8f5.rst |
-| Coverage | 90% of lines and branches | replica 100 and 100%, central 96.8 and 97.8%, top 97.6 and 98.4% | runs/signoff_ae4f8f5.rst |
-| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7%, top 100%) | runs/signoff_ae4f8f5.rst |
-| Scan shift through every chain | passes | replica (1,002 shifts), engine (1,174) and the top's six chains (5,054 shifts) pass, no mismatch | tests/scan_shift, runs/signoff_ae4f8f5.rst |
-| Die area (goals) | top 130,000, replica 20,000, engine 22,700 um2 | 128,641, 19,675 and 22,568 um2 | runs/signoff_ae4f8f5.rst |
+| Lookup rate per pipe | at least 1,190 M/s | 1,210.9 M/s | bench test=workload, sign-off at 7c8d45a |
+| Key-to-result latency | at most 11 cycles, equal on all pipes | 9 cycles, spread 0 | bench, every run, sign-off at 7c8d45a |
+| Setup, every mode, SS, fdb_replica | slack at least 0 | +4.7 ps | runs/signoff_7c8d45a.rst |
+| Hold, every mode, FF, fdb_replica | slack at least 0 | +8.0 ps | runs/signoff_7c8d45a.rst |
+| Setup, every mode, SS, fdb_central | slack at least 0 | +5.2 ps | runs/signoff_7c8d45a.rst |
+| Hold, every mode, FF, fdb_central | slack at least 0 | +6.6 ps | runs/signoff_7c8d45a.rst |
+| Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -32.5 ps at SS (30 endpoints: rep1's register bus response station into the register bus master), +125.1 ps at TT, +171.9 ps at FF; hold +3.1 ps at FF | runs/signoff_7c8d45a.rst |
+| Setup and hold, flat across both levels | slack at least 0 | setup -32.5 ps at SS (the same 30 top paths), met at FF and in shift; links across partitions +59.4 ps; hold +3.1 ps at FF, +21.4 ps at SS | scripts/flat_timing.tcl, runs/signoff_7c8d45a.rst |
+| H-tree tap arrival spread | at most 20 ps at SS and FF | 14.2 ps at SS, 4.2 ps at FF | scripts/clock_report.tcl, runs/signoff_7c8d45a.rst |
+| Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 500.8 and 90.3 ps at SS, 64.4 ps skew at FF | scripts/clock_report.tcl, runs/signoff_7c8d45a.rst |
+| Partitions' mean insertion (architecture's clock plan) | within 15 ps | 10.8 ps apart at SS, 8.6 ps at FF | scripts/clock_report.tcl, runs/signoff_7c8d45a.rst |
+| Station trees against their partition (architecture's clock plan) | within 20 ps | up to 26.2 ps at SS, 23.1 ps at FF (the engine's stations; rep0's 20.3 ps at SS) | scripts/clock_report.tcl, runs/signoff_7c8d45a.rst |
+| Hold buffers | under 10% of standard-cell area | replica 9.43%, central 3.27%, top 9.40% | scripts/check_targets.tcl, runs/signoff_7c8d45a.rst |
+| SLVT share | at most 28% of cells | replica 8.78%, central 6.82%, top 9.25% | scripts/check_targets.tcl, runs/signoff_7c8d45a.rst |
+| Static IR drop per rail, end to end | at most 3% (2% top, 1% partition) | partitions 0.968% (replica) and 0.450% (central); top by sign-off 3.941% and 3.973% ('tool:', see Status), by the stand-in scripts/ir_top.tcl 1.173% and 0.829%; end to end with the stand-in 1.927% and 1.797% (scripts/ir_sum.py --top-standin in make signoff) | runs/signoff_7c8d45a.rst |
+| Clock slew at TT | at most 60 ps | replica 31.3 ps, central 18.2 ps, top 50.8 ps | runs/signoff_7c8d45a.rst |
+| Port skew (sign-off, registers on port paths) | within 40 ps of the mean | replica 37.5 ps, central 13.0 ps, top 21.9 ps | runs/signoff_7c8d45a.rst |
+| Data slew and capacitance | Liberty's limits | partitions met; top: 6 pins over slew at SS (worst 0.414 ns against 0.32 ns), capacitance met | runs/signoff_7c8d45a.rst |
+| DRC and LVS | clean | pass at every level | runs/signoff_7c8d45a.rst |
+| Bench, gate-level simulation, equivalence, crossings | pass | pass at every level | runs/signoff_7c8d45a.rst |
+| Coverage | 90% of lines and branches | replica 100 and 100%, central 96.8 and 97.8%, top 97.6 and 98.4% | runs/signoff_7c8d45a.rst |
+| Mutants (sign-off bars 26 of 30, 14 of 20) | met | met at every level (replica 93.3%, central 96.7%, top 100%) | runs/signoff_7c8d45a.rst |
+| Scan shift through every chain | passes | replica (1,002 shifts), engine (1,174) and the top's six chains (5,054 shifts) pass, no mismatch | tests/scan_shift, runs/signoff_7c8d45a.rst |
+| Die area (goals) | top 130,000, replica 20,000, engine 22,700 um2 | 128,641, 19,675 and 22,568 um2 | runs/signoff_7c8d45a.rst |
 
 Cell counts against the plan (taps, fill and decap not counted; sign-off's synth_cells and
 placed_cells figures):
 
-| Level | Planned | Synthesis, ae4f8f5 | Routed, ae4f8f5 | Routed, release 1.0 | Routed, make signoff at bcf1c36 |
+| Level | Planned | Synthesis, 7c8d45a | Routed, 7c8d45a | Routed, ae4f8f5 | Routed, release 1.0 |
 | --- | --- | --- | --- | --- | --- |
-| fdb_replica (x4) | 21,000 | 13,181 | 18,438 | 18,434 | 18,288 |
-| fdb_central | 23,000 | 28,440 | 32,009 | 31,489 | 30,465 |
-| fdb_top (own cells) | 10,000 | 5,174 | 10,773 | 9,085 | 8,274 |
-| all | 117,000 | 86,338 | 116,534 | 114,310 | 111,891 |
+| fdb_replica (x4) | 21,000 | 13,181 | 18,438 | 18,438 | 18,434 |
+| fdb_central | 23,000 | 28,440 | 31,921 | 32,009 | 31,489 |
+| fdb_top (own cells) | 10,000 | 5,174 | 10,438 | 10,773 | 9,085 |
+| all | 117,000 | 86,338 | 116,111 | 116,534 | 114,310 |
 
-Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst); earlier builds are in
-runs/signoff_a712444.rst, runs/signoff_a644a68.rst and runs/signoff_2856e84.rst, and bcf1c36's
+Release 1.0 is make signoff at 00a18e2 (runs/release_1_0.rst); later builds are in
+runs/signoff_ae4f8f5.rst and runs/signoff_7c8d45a.rst, earlier ones in runs/signoff_a712444.rst, runs/signoff_a644a68.rst and runs/signoff_2856e84.rst, and bcf1c36's
 figures in runs/fdb_partitions_routed.rst and runs/fdb_top_routed.rst.
 
 LEARN_FILTER_ENTRIES is 32, the largest accepted value, since it comes nearest 21,000 cells a
@@ -91,51 +92,42 @@ signed off at any level:
 
 ## Status
 
-In `make signoff` at ae4f8f5 (runs/signoff_ae4f8f5.rst) fdb_replica is signed off (SIGNOFF PASS); fdb_central and
-fdb_top are not (SIGNOFF OPEN, every miss listed in signoff/pending). It is the first build whose
-top sign-off has judged whole: the top routes with no marker and passes DRC, LVS, gate-level
-simulation, equivalence, crossings, power, the bench, coverage and mutants. The make's own runs of
-the engine and the top said FAIL, on pending rows that did not match what failed (a misnamed item
-at the engine, release 1.0's rows at the top); both were run again on the same build with the rows
-corrected and read OPEN. Open items, each with its cause (details in the record):
+In `make signoff` at 7c8d45a (runs/signoff_7c8d45a.rst) both partitions are signed off: fdb_replica
+and fdb_central read SIGNOFF PASS. fdb_top is not (SIGNOFF OPEN: ir, slack, electrical, every miss
+listed in signoff/pending); its levels check now passes, since both partitions' reports say PASS.
+The top routes with no marker and passes DRC, LVS, gate-level simulation, equivalence, crossings,
+clocks, power, the bench, coverage and mutants. The engine's PASS comes from a second run on the
+same build: the make's own run failed its sdc check, because signoff/fdb_central.toml still
+declared the old 576 ps budget of the west update outputs (corrected in 7c8d45a). Open items, each
+with its best figure and cause (details in the record):
 
-- fdb_central, upd_west_o[32] setup -1.3 ps at SS. The engine with R8 and R9 (runs/review_r8_r9.rst)
-  was built for the first time here; every cell of the path (port register, two repair buffers,
-  an inverter, the port buffer) is SLVT already, so the timing ECO stage had nothing to swap. At
-  2856e84, before R8 and R9, the engine was signed off.
-- fdb_top, lk_hold setup -4.6 ps at SS: the engine's slot output (457.5 ps after its clock pin in
-  its Liberty view) crosses to lk_hold's register at the west edge through an OR gate and six
-  buffers, all SLVT after the timing ECO stage, which took the top's setup from -65.3 ps to -4.6 ps
-  with 32 swaps.
-- fdb_top, data slew at four pins (0.372 ns at SS against 0.32 ns): four buffer-to-buffer nets
-  run 153 um along M4 in a 0.72 um strip under rep2's north edge that the replica's abstract left
-  without an obstruction, where no repeater can stand. The abstracts now obstruct the whole
-  outline (flow/common/abstract.tcl), not yet built.
-- fdb_top, IR ('tool:' rows fdb_top:ir:drop/VDD and drop/VSS): sign-off's IR run draws each
-  partition's current from one node per M6 supply pin at the partition's middle x, where no via of
-  the top's grid stands, and gives 3.941% and 3.973% against 2%; scripts/ir_sinks.py shows the
-  sinks and the vias on this build. The stand-in scripts/ir_top.tcl, which draws each partition's
-  current at its pins, gives 1.214% and 0.930%, and scripts/ir_sum.py with it (42e5fe8, run by hand on
-  that build's outputs) 1.968% and 1.898%
-  end to end against 3%.
-- fdb_top levels: open while the engine is.
-- Clock across the hierarchy (scripts/clock_report.tcl): tap spread 50.6 ps at SS against 20,
-  skew 115.5 ps against 100, partitions' means 43.1 ps apart against 15, stations up to 33.1 ps
-  off against 20. The router put the west H-tree mouth net's 142 um on M5 and the east one's on M7,
-  and the partitions' delay step (one H-tree buffer, about 25 ps) is coarser than the 12 ps it aims
-  at. Sign-off's own clock checks (clock slew 49.0 ps, port skew 37.6 ps) pass.
-- Flat setup -0.1 ps at SS on one path between two top registers (half_west_q into the register
-  bus master), which the top's own sign-off times within the period; every link across the
-  partitions meets (+38.0 ps), and hold meets.
-- Hold cells 11.08% of the top's standard-cell area against 10%, from repair's 25 ps hold margin.
-- make signoff's last line counted five failures over six: the partitions' runs went in the
-  background and their failures were lost. It now counts the summary (e7b54aa).
+- fdb_top setup, 30 endpoints at SS, worst -32.5 ps (flat timing reads the same paths): rep1's
+  register bus response station into the register bus master's response register. The data crosses
+  from the west middle channel to the master east of the strip through the south channel, with two
+  risers of about 140 um, and the station's clock (rep1's insertion, 461.3 ps) comes 84 ps after
+  the master's (the top's plain tree, 377.5 ps). Global routing read +26.6 ps, the routed top
+  -103.4 ps; the timing ECO's swaps gained 71 ps and found nothing more to swap. The lk_hold miss of
+  ae4f8f5 (-4.6 ps) is gone: its port register has its own data gate now (220e159).
+- fdb_top data slew, six pins at SS (worst 0.414 ns against 0.32 ns): four nets that repair drew
+  straight along rep2's north edge with a BUFx12f at each end, 153 um apart, and that now route
+  through the north channel on M4 since the abstracts obstruct the whole outline (0e6c57d), and two
+  channel risers of about 139 um. At ae4f8f5 the four ran in the strip under rep2's edge (0.372 ns).
+- fdb_top IR ('tool:' rows fdb_top:ir:drop/VDD and drop/VSS): sign-off's IR run draws each
+  partition's current from one node per M6 supply pin at the partition's middle x and gives 3.941%
+  and 3.973% against 2%, the same on this build and at ae4f8f5 (also run again with signoff 1.6d on
+  the ae4f8f5 build); scripts/ir_sinks.py shows the sinks and the vias. The stand-in
+  scripts/ir_top.tcl, which draws each partition's current at its pins, gives 1.173% and 0.829%, and
+  scripts/ir_sum.py with it, in make signoff, 1.927% and 1.797% end to end against 3%.
+- Station trees up to 26.2 ps off their partition's mean insertion at SS (the engine's), against
+  20 ps (scripts/clock_report.tcl). The tap spread (14.2 ps), the skew (90.3 ps) and the
+  partitions' means (10.8 ps) now meet, because the router put both H-tree mouth nets on M5 this
+  time (at ae4f8f5 the east one went on M7); no clock change was made for it, so this balance rests
+  on a layer choice that the flow does not fix.
 
-What changed to get here, since 2856e84: the top's routing keep-out ring came out (the router then
-cleared every marker in eight iterations); the timing ECO stage runs at the top too, shifts port
-paths per port and mends hold by slower flavours (22cbfd2, f955cd7, runs/fdb_timing_eco_vt.rst);
-the route ECO obstructs a marker at a partition's edge for its round (92559ff, not exercised, as no
-marker was left).
+Closed in this build, against ae4f8f5: the engine's output setup (-1.3 -> +5.2 ps, with a 210 ps
+driver's share on upd_west_o, b7395cb), the lk_hold miss (220e159), the top's hold cells (11.08% ->
+9.40%, a 15 ps hold margin on the 561 scan links within one leaf net, f1c01b7), the H-tree tap
+spread, skew and partition means (above), and the half strap's flat miss (-0.1 ps).
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
 tests/scan_links on the release build.
