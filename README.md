@@ -124,6 +124,11 @@ with its best figure and cause (details in the record):
   time (at ae4f8f5 the east one went on M7); no clock change was made for it, so this balance rests
   on a layer choice that the flow does not fix.
 
+The timing ECO stage in make signoff swaps threshold-voltage flavours only. A sizing ECO with the
+changed nets routed again (flow/fdb_top/eco_resize.tcl, outside make signoff) was tried once on this
+build's routed top: sizing 17 cells took the estimate from -32.5 to +5.7 ps, and the detailed route
+of the whole top stopped in its third iteration with DRT-1231 (runs/fdb_top_eco_resize.rst).
+
 Closed in this build, against ae4f8f5: the engine's output setup (-1.3 -> +5.2 ps, with a 210 ps
 driver's share on upd_west_o, b7395cb), the lk_hold miss (220e159), the top's hold cells (11.08% ->
 9.40%, a 15 ps hold margin on the 561 scan links within one leaf net, f1c01b7), the H-tree tap
