@@ -22,6 +22,45 @@ passed), the records and the README. Against ae4f8f5 the build changes these inp
 - the top's scan links within one leaf clock net take a 15 ps hold margin at the tree's repair, the
   rest 25 ps, and the top's timing ECO aims at +5 ps of setup (f1c01b7).
 
+Trials before the build
+-----------------------
+
+These ran while the partitions built, and decided what went into the clone before the top's build.
+
+IR retry. ``signoff run signoff/fdb_top.toml --only ir`` (signoff 1.6d, two threads) on the
+ae4f8f5 build, into a folder of its own, gave the figures of that build again::
+
+  OPEN  ir           0 of 2 items passed, 469 s
+        fail drop/VDD: 3.941 % (at most 2), 27.6 mV at u_rep0 (87.384, 218.637) [open: tool: ...]
+        fail drop/VSS: 3.9731 % (at most 2), 27.8 mV at u_rep2 (345.768, 218.253) [open: tool: ...]
+
+The top's placement with 220e159 and f1c01b7. The ae4f8f5 top was copied up to its I/O placement
+and taken again through placement, the tree and global routing (four threads), with ae4f8f5's
+partition views (the abstracts before 0e6c57d)::
+
+  place_stations: lk_hold$_DFF_P_ gets its own data gate lk_hold$_DFF_P__data_gate (OR2x2_ASAP7_75t_SL, was _4456_ with 1 other loads), 0.0 um from it
+  fdb: 561 scan links within one leaf net take a 15 ps hold margin, the rest 25 ps
+  hold cells after the tree: 1,707 cells, 174.2 um2 (ae4f8f5: 2,051 cells, 209.3 um2)
+  worst slack max 32.08     (ae4f8f5: 28.60)
+  worst slack min 2.83      (ae4f8f5: -0.50)
+  global route overflow 0 / 0 / 0
+
+Tap estimates. The H-tree's arrival at each partition's clock pin on the ae4f8f5 top at SS, by
+the placement estimate (as the tree's balance sees it), by a global route's estimate on the same
+database, and by extraction after routing (scripts/clock_report.tcl)::
+
+                 placement   global route   routed
+  u_central        206.6        209.5        230.5
+  u_rep0           230.9        238.4        248.6
+  u_rep1           230.0        236.0        244.9
+  u_rep2           208.7        196.4        198.0
+  u_rep3           228.1        215.4        215.7
+
+The global route's estimate sees the east taps come early, as routed, and the placement estimate
+does not; the engine's tap it misses by 21 ps. A rebalance of the partitions' delay buffers on the
+global route was therefore not put into this build. (In this build the router put both mouth
+nets on M5, and the taps came within 14.2 ps without it; see the clock report below.)
+
 Verdicts
 --------
 
@@ -88,8 +127,9 @@ scripts/check_targets.tcl::
   fdb_central hold_buffers 3.27 % of standard-cell area, limit < 10 %, PASS (1467 cells, 149.7 of 4575.4 um2; taps counted, fill and decap excluded)
   fdb_central slvt_cells 6.82 % of cells, limit <= 28 %, PASS (2177 of 31921; taps, fill and decap excluded)
 
-The engine's routed layout is runs/fdb_central_routed_7c8d45a.png (flow/gds_picture.py, M4 to M6
-shown); the replica's is the layout of runs/fdb_replica_routed_ae4f8f5.png.
+The routed layouts are runs/fdb_central_routed_7c8d45a.png and runs/fdb_replica_routed_7c8d45a.png
+(flow/gds_picture.py, M4 to M6 shown). The replica's DEF is byte for byte the one of ae4f8f5 (the
+same md5 sum); its GDS differs only in what the writer stamps into it.
 
 Top: build
 ----------

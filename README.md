@@ -12,8 +12,8 @@ ASAP7 at 1.25 GHz, RTL in SystemVerilog, layout with OpenROAD-flow-scripts and o
 
 The picture is the top's third pass after clock tree synthesis (runs/fdb_top_routed.rst, Third pass
 of the top). The routed top of make signoff at 7c8d45a, the latest build, is
-runs/fdb_top_routed_7c8d45a.png, and that run's engine runs/fdb_central_routed_7c8d45a.png; its
-replica is the layout of runs/fdb_replica_routed_ae4f8f5.png. The clock tree of make signoff at
+runs/fdb_top_routed_7c8d45a.png, and that run's partitions runs/fdb_central_routed_7c8d45a.png and
+runs/fdb_replica_routed_7c8d45a.png (the replica's layout is the same as at ae4f8f5). The clock tree of make signoff at
 a712444 is runs/fdb_top_a712444_cts.png. The routed layouts of release 1.0 are in
 runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
