@@ -155,5 +155,6 @@ puts [format "Channel repeaters: %d crossing nets, %d buffers (%d clock nets and
 
 # Slew and capacitance on the new pieces, then the flow's setup repair after detailed placement
 estimate_parasitics -placement
-repair_design_helper
+source $::env(FDB_FLOW)/fdb_top/repair_design.tcl
+fdb_repair_design
 source $::env(FDB_ROOT)/flow/common/place_repair.tcl

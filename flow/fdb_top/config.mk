@@ -71,6 +71,8 @@ export FDB_SCAN_CLOCKS = 4:clk 5:ring_clk
 FDB_STATION_PLACE ?= 1
 ifeq ($(FDB_STATION_PLACE),1)
 export PRE_GLOBAL_PLACE_TCL = $(FDB_TOP_DIR)/place_stations.tcl
+# and the register bus master's gates go to its registers' box after global placement
+export POST_GLOBAL_PLACE_TCL = $(FDB_TOP_DIR)/master_gates.tcl
 endif
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
@@ -119,6 +121,9 @@ export FDB_SAME_LEAF_HOLD_MARGIN = 15
 # repair on global routing parasitics had seen them within it.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+# and no wire between two cells over 100 um (flow/fdb_top/repair_design.tcl, after the channel
+# repeaters and on the first global route)
+export FDB_MAX_WIRE_UM = 100
 # The H-tree and the station trees route on M4 to M7 (global_route.tcl). On M6 and M7 alone, the station trees that
 # cross the central strip through the south channel had only M6 there, and global routing
 # overflowed (GRT-0116, third pass, with the channel repeaters in that channel).

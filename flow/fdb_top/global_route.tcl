@@ -26,7 +26,8 @@ if {[info exists ::env(FDB_GRT_REPAIR)] && $::env(FDB_GRT_REPAIR)} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  repair_design_helper
+  source $::env(FDB_FLOW)/fdb_top/repair_design.tcl
+  fdb_repair_design
   estimate_parasitics -global_routing
   # Setup only, to a margin (FDB_GRT_SETUP_MARGIN, ps) for the difference between this route and
   # the final one. Hold was repaired after the tree with its own margin; repaired again here at that
