@@ -136,10 +136,7 @@ foreach name {u_rep0 u_rep2 u_central} {
   puts [format "H-tree branch to %-9s %.1f um" $name $length]
 }
 
-# stations: the top's own clk sinks by the station or block that holds them, other registers alone.
-# The register bus master's ring reset synchronizer stands apart from the master (place_stations.tcl)
-# and gets a tree of its own: in the master's tree its clock came 130 ps before the next register on
-# its scan chain at the global route of a trial (hold -128.6 ps at SS).
+# stations: the top's own clk sinks by the station or block that holds them, other registers alone
 set groups [dict create]
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
@@ -147,7 +144,7 @@ foreach iterm [$clk_net getITerms] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^(g_pipe\[\d\]\.(?:g_\w+_pipe\.)?u_\w+|g_bus\[\d\]\.u_\w+|u_reg_master\.u_ring_rst_sync|u_\w+)\.} $name -> group]} {
+  if {![regexp {^(g_pipe\[\d\]\.(?:g_\w+_pipe\.)?u_\w+|g_bus\[\d\]\.u_\w+|u_\w+)\.} $name -> group]} {
     set group $name
   }
   dict lappend groups $group $iterm

@@ -71,8 +71,6 @@ export FDB_SCAN_CLOCKS = 4:clk 5:ring_clk
 FDB_STATION_PLACE ?= 1
 ifeq ($(FDB_STATION_PLACE),1)
 export PRE_GLOBAL_PLACE_TCL = $(FDB_TOP_DIR)/place_stations.tcl
-# and the register bus master's gates go to its registers' box after global placement
-export POST_GLOBAL_PLACE_TCL = $(FDB_TOP_DIR)/master_gates.tcl
 endif
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1

@@ -145,27 +145,8 @@ set west_top [list [lindex $central_west 0] [expr {$central_y1 - round(45 * $um)
 set north_corner [list [lindex $central_west 0] [expr {$north_y0 - round(6 * $um)}] [expr {$central_x0 + round(6 * $um)}] $core_y1]
 set east_middle [list [expr {$rep2_x0 + $margin}] [expr {$rep1_y1 + $margin}] [expr {$rep2_x1 - $margin}] [expr {$rep2_y0 - $margin}]]
 set south_bus [list [expr {$central_x0 + round(20 * $um)}] $core_y0 [expr {$central_x1 - round(8 * $um)}] $south_y1]
-# The register bus master is the hub of the five bus stations: those of rep0 and rep1 in the west
-# middle channel, of rep2 and rep3 in the east middle channel, the engine's in the south channel.
-# Its registers stand together in the middle of the south channel under the strip, so that each
-# replica's stations are one channel riser and half the strip's width away. Left to the placer in
-# make signoff at 7c8d45a, the master went to the channel east of the strip: rep1's responses then
-# went down the west riser, along the south channel and up the east riser (about 450 um, the top's
-# 30 setup misses, worst -32.5 ps at SS), while the east stations' paths kept 228 ps or more.
-set south_master [list [expr {$central_x0 + round(5 * $um)}] $core_y0 [expr {$central_x1 - round(5 * $um)}] $south_y1]
-# The ring node's output registers into the register bus master (address, data, request, write and
-# the response acknowledge) stand with the master, so that the crossing from ring_clk, bound to
-# 800 ps, stays short; the ring node's other logic runs on ring_clk's 5 ns. The master's own ring
-# reset synchronizer stays in the north-west corner beside the ring reset synchronizer, whose 800 ps
-# path into it would otherwise run the length of the strip. Its gates follow it after global placement (flow/fdb_top/master_gates.tcl): in a trial with only
-# its registers held, the placer put the response multiplexer east of the strip, and the west
-# stations' responses crossed the strip twice (-155 ps at placement). The ring node's registers stand in the north channel over the strip,
-# below the ring pins; in that trial, left free, the placer drew them down towards the master and
-# split the ring node's logic over both sides of the strip (four crossings on one path).
-set north_ring [list [expr {$central_x0 + round(6 * $um)}] $north_y0 $central_x1 $core_y1]
 # Station, its box, and how each register finds its place: by the pin that its data comes from
-# (in), by the pin that it drives (out), spread along the box in bit order (along), or as near the
-# box's middle as a free slot allows (centre)
+# (in), by the pin that it drives (out), or spread along the box in bit order (along)
 set stations [list \
   {g_pipe.0..u_key_west} $west in \
   {g_pipe.1..u_key_west} $west in \
@@ -191,11 +172,7 @@ set stations [list \
   {g_pipe.0..u_result_east} $east out \
   {g_pipe.1..u_result_east} $east out \
   {g_pipe.2..u_result_east} $east out \
-  {g_pipe.3..u_result_east} $east out \
-  {u_reg_master.u_ring_rst_sync} $north_corner along \
-  {u_ring_node.(?:(?:address_o|data_o)\[[0-9]+\]|req_o|rsp_ack_o|write_o)} $south_master centre \
-  {u_reg_master} $south_master centre \
-  {u_ring_node} $north_ring centre]
+  {g_pipe.3..u_result_east} $east out]
 
 # Free slots in each row: a register every two flop widths leaves room for its QN inverter.
 set pitch [expr {round(2.7 * $um)}]
@@ -321,16 +298,12 @@ proc bit_of {name} {
 
 set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
 set placed 0
-# a register that an earlier line of the list placed stays there
-set held [dict create]
 foreach {pattern box rule} $stations {
   set flops {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp "^(?:${pattern})\[.\$\]" $name] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-        && ![dict exists $held $name]} {
+    if {[regexp "^(?:${pattern})\[.\$\]" $name] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       lappend flops [list $inst $name]
-      dict set held $name 1
     }
   }
   if {![llength $flops]} {
@@ -341,11 +314,7 @@ foreach {pattern box rule} $stations {
   # each register's target
   set targets {}
   set missing 0
-  if {$rule eq "centre"} {
-    foreach entry $flops {
-      lappend targets [list [lindex $entry 0] [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]
-    }
-  } elseif {$rule eq "along"} {
+  if {$rule eq "along"} {
     set flops [lsort -command {apply {{a b} {expr {[bit_of [lindex $a 1]] - [bit_of [lindex $b 1]]}}}} $flops]
     set count [llength $flops]
     set index 0
@@ -508,9 +477,6 @@ foreach box $lk_hold_gate {
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 global_connect
-
-# The master's box, for its gates after global placement (flow/fdb_top/master_gates.tcl)
-odb::dbStringProperty_create $block fdb_master_box $south_master
 
 # The chains snake up and down the die's columns in turn (eight, the strip in two), so that no
 # link crosses a partition sideways: in rows across the whole die one link ran 420 um from the

@@ -5,7 +5,10 @@
 # nets along rep2's north edge ran 153 um from a BUFx12f to the next buffer and two channel risers
 # about 139 um; the estimate kept them within the slew target (30% under the limit), and the routed
 # and extracted top read 0.33 to 0.414 ns at SS against the 0.32 ns limit. A wire's own slew grows
-# with the square of its length, so at 100 um those wires come to under half of it.
+# with the square of its length, so at 100 um those wires come to under half of it. In make signoff
+# at 7daeb84 (runs/signoff_7daeb84.rst) the routed top, extracted before its route ECO, had no data
+# pin over the slew limit at SS, TT or FF; that build's top also moved the register bus master,
+# which was taken back afterwards, so the bound has not yet been built without it.
 proc fdb_repair_design {} {
   # as the flow's repair_design_helper, with the bound added
   set args "-verbose"
