@@ -76,3 +76,6 @@ fdb_top_ae4f8f5,fdb_top,6_final,-0.0046,-0.0046,0.0036,0,0,1623.7,runs/signoff_a
 fdb_replica_7c8d45a,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_7c8d45a.rst,7c8d45a
 fdb_central_7c8d45a,fdb_central,6_final,0.0052,,0.0066,0,0,4499.6,runs/signoff_7c8d45a.rst,7c8d45a
 fdb_top_7c8d45a,fdb_top,6_final,-0.0325,-0.5924,0.0031,0,0,1588.9,runs/signoff_7c8d45a.rst,7c8d45a
+fdb_replica_7daeb84,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_7daeb84.rst,7daeb84
+fdb_central_7daeb84,fdb_central,6_final,0.0052,,0.0066,0,0,4499.6,runs/signoff_7daeb84.rst,7daeb84
+fdb_top_7daeb84_route,fdb_top,5_2_route_before_eco,-0.1298,,-0.0124,0,7,,runs/signoff_7daeb84.rst,7daeb84

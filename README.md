@@ -17,6 +17,10 @@ runs/fdb_replica_routed_7c8d45a.png (the replica's layout is the same as at ae4f
 a712444 is runs/fdb_top_a712444_cts.png. The routed layouts of release 1.0 are in
 runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
+A later make signoff at 7daeb84 (runs/signoff_7daeb84.rst, placed top
+runs/fdb_top_place_7daeb84.png) signed off both partitions again and was stopped in the top's timing
+ECO stage, before the top's sign-off run; it is described under Status.
+
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
 doc/design_review.rst and the integration notes doc/integration.rst.
 
@@ -92,6 +96,19 @@ signed off at any level:
 
 ## Status
 
+The latest build that went through is make signoff at 7c8d45a, below. make signoff at 7daeb84
+(runs/signoff_7daeb84.rst) built the same partitions (identical DEFs) and signed both off again
+(SIGNOFF PASS), and tried the top with the register bus master held in the south channel under the
+strip and every wire bounded at 100 um at repair. It was stopped in the top's timing ECO stage, so
+it has no sign-off run of the top and no project scripts. Read on the routed top before its route
+ECO (OpenSTA, the build's extracted SPEF; not sign-off): no data pin over the slew limit at any
+corner, so the 100 um bound stays; but setup -129.8 ps at SS, 118 endpoints, the master's request
+broadcast sent round the strip to rep0's and rep1's stations, ring port registers 153 ps after the
+ring clock's mean (hold -12.4 ps at FF on ring_i), and the ring_clk root buffer at the south edge
+(545 ps slew on its input). The master's placement was taken back (332cbe5); the wire bound has not
+yet been built without it. The detailed route needed 20 iterations and a route ECO round and left 9
+markers at rep3's west edge.
+
 In `make signoff` at 7c8d45a (runs/signoff_7c8d45a.rst) both partitions are signed off: fdb_replica
 and fdb_central read SIGNOFF PASS. fdb_top is not (SIGNOFF OPEN: ir, slack, electrical, every miss
 listed in signoff/pending); its levels check now passes, since both partitions' reports say PASS.
@@ -107,11 +124,17 @@ with its best figure and cause (details in the record):
   risers of about 140 um, and the station's clock (rep1's insertion, 461.3 ps) comes 84 ps after
   the master's (the top's plain tree, 377.5 ps). Global routing read +26.6 ps, the routed top
   -103.4 ps; the timing ECO's swaps gained 71 ps and found nothing more to swap. The lk_hold miss of
-  ae4f8f5 (-4.6 ps) is gone: its port register has its own data gate now (220e159).
+  ae4f8f5 (-4.6 ps) is gone: its port register has its own data gate now (220e159). Holding the
+  master under the strip instead (7daeb84) made its responses short and its request broadcast long
+  (-129.8 ps before the ECO, above); the register bus needs both short, for example the master
+  split between the two ends of the strip (runs/signoff_7daeb84.rst, trial 9, met at placement
+  only).
 - fdb_top data slew, six pins at SS (worst 0.414 ns against 0.32 ns): four nets that repair drew
   straight along rep2's north edge with a BUFx12f at each end, 153 um apart, and that now route
   through the north channel on M4 since the abstracts obstruct the whole outline (0e6c57d), and two
   channel risers of about 139 um. At ae4f8f5 the four ran in the strip under rep2's edge (0.372 ns).
+  Repair now bounds every wire at 100 um (flow/fdb_top/repair_design.tcl); at 7daeb84 the routed
+  top had no data pin over the limit before its ECO.
 - fdb_top IR ('tool:' rows fdb_top:ir:drop/VDD and drop/VSS): sign-off's IR run draws each
   partition's current from one node per M6 supply pin at the partition's middle x and gives 3.941%
   and 3.973% against 2%, the same on this build and at ae4f8f5 (also run again with signoff 1.6d on
