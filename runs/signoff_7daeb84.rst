@@ -1,5 +1,5 @@
-make signoff at 7daeb84 (stopped before the top's sign-off)
-===========================================================
+make signoff at 7daeb84 (the top ran out of time before its sign-off)
+======================================================================
 
 ``make signoff NUM_CORES=12`` ran in a clean clone of 230f349 with an empty build folder, started
 at 02:17 on 2026-12-28. 7daeb84 (the top's placement of the register bus master and ring node, and
@@ -7,8 +7,14 @@ a 100 um bound on every wire at repair) was pulled into the clone at about 03:22
 build began (03:48); it changes only flow/fdb_top. The partitions therefore built from the same
 inputs as make signoff at 7c8d45a.
 
-The make was stopped at the end of the working period in the top's timing ECO stage, so this build
-has no sign-off run of the top, no flat timing, clock report, targets, IR or scan checks. What it does show is below: both partitions signed off again, and a reading of the
+The top's stage from the clock tree to the final layout (make -C flow top-final) runs under the
+flow's three-hour limit (flow/Makefile, TIMEOUT), and it ran out of it at 06:58, in the timing ECO
+stage (make: Error 124): the detailed route had taken 2 hours 27 minutes with its route ECO round.
+The make then ran its remaining checks on no final layout and ended at 07:05 with "5 passed, 11
+failed": both partitions' sign-off runs, targets_fdb_replica, targets_fdb_central and scan_links
+passed; top_views, the top's sign-off run (SIGNOFF FAIL: no 6_final.odb), flat timing, the clock
+report, targets_fdb_top, the IR scripts and the scan shift failed for want of the top's layout. So
+this build has no sign-off reading of the top. What it does show is below: both partitions signed off again, and a reading of the
 routed top before its route ECO. Every figure in the README that names no other run still comes
 from runs/signoff_7c8d45a.rst, the last build that went through.
 
@@ -81,14 +87,14 @@ riser and half the strip's width from it, and the engine's stations are beside i
 
 7daeb84 holds trials 1 to 5. The build's routed top (below) showed what the global route had not.
 While it ran, four more trials split the master between the two ends of the strip, the ring node
-whole in the north again; placement only, and none of them committed:
+whole in the north again; none of them is committed:
 
 .. list-table::
    :header-rows: 1
 
    * - Trial
      - Change against trial 5
-     - Result at placement
+     - Result
    * - 6
      - the ring node whole in the north; with it the master's 53 registers that take the crossing
        from ring_clk (address, data, write, the request and response acknowledge synchronizers)
@@ -105,8 +111,9 @@ whole in the north again; placement only, and none of them committed:
        to the south, and back
    * - 9
      - as 8, each shared gate to the side of most of the registers that it feeds
-     - no endpoint under 0 (worst +4.5 ps, local_valid_q into rsp_data_o); not taken to global
-       route or further
+     - no endpoint under 0 (worst +4.5 ps, local_valid_q into rsp_data_o). Global route
+       overflowed (GRT-0116; 5,019 overflows, 4,886 of them on M6, with 11 tracks over at the worst
+       horizontal gcell), with the ring node and most of the master in the 12 um north channel
 Partitions
 ----------
 
@@ -195,8 +202,8 @@ north edge, whose wire then has the 545 ps slew. At global route (trial 5) the r
 registers' clock was not looked at there.
 
 The timing ECO stage then ran on the route ECO's result (9 markers left after its round of 39
-minutes); its threshold-voltage swaps went to the request paths above. The make was stopped before
-the stage ended.
+minutes); its threshold-voltage swaps went to the request paths above (wire6780, wire1169 and the
+rest, 14 to 25 ps each) when the three-hour limit ended the stage.
 
 The placed top is runs/fdb_top_place_7daeb84.png (make -C flow's picture scripts, flow/picture.tcl
 and flow/picture.py, on this build's 3_place.odb): the stations in orange, the master's registers
@@ -205,15 +212,20 @@ under the strip at the south edge, the ring node's over it at the north edge.
 What this build leaves open
 ---------------------------
 
-- No sign-off run of the top, no flat timing, clock report, targets, IR sum or scan shift: the
-  make was stopped in the top's timing ECO stage. signoff/pending is not changed by this build;
-  its rows still name make signoff at 7c8d45a, the last build that went through.
+- No sign-off reading of the top, no flat timing, clock report, targets, IR sum or scan shift:
+  the top's build ran out of the flow's three-hour limit in its timing ECO stage. signoff/pending
+  is not changed by this build; its rows still name make signoff at 7c8d45a, the last build that
+  went through.
+- The three-hour limit: the detailed route took 2 hours 27 minutes with its route ECO round (52
+  minutes and no round at 7c8d45a, on 14 threads against 12 here). With the master under the
+  strip the router needed all 20 iterations; config.mk's note that one round fits the limit held
+  at 7c8d45a and did not here.
 - The top's setup: with the master in the south, -129.8 ps at SS before the ECO (request
   broadcast round the strip); at 7c8d45a, with the master east of the strip, -103.4 ps before the
   ECO and -32.5 ps after it (response paths). The register bus needs both its request broadcast
   and its responses short: 7c8d45a had the responses long, 7daeb84 the requests. Trial 9 (master
   split, control and requests with the ring node in the north, responses in the south) met at
-  placement only.
+  placement, and its global route overflowed in the north channel (5,019 overflows, GRT-0116).
 - The global route's estimate misses long channel nets badly: +152 ps at global route against
   -129.8 ps routed on the same request paths, and at 7c8d45a +26.6 against -103.4 ps.
 - The detailed route needed its 20 iterations and a route ECO round and still left 9 markers at

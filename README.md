@@ -18,8 +18,9 @@ a712444 is runs/fdb_top_a712444_cts.png. The routed layouts of release 1.0 are i
 runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
 A later make signoff at 7daeb84 (runs/signoff_7daeb84.rst, placed top
-runs/fdb_top_place_7daeb84.png) signed off both partitions again and was stopped in the top's timing
-ECO stage, before the top's sign-off run; it is described under Status.
+runs/fdb_top_place_7daeb84.png) signed off both partitions again, and its top ran out of the flow's
+three-hour limit in the timing ECO stage, before the top's sign-off run; it is described under
+Status.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
 doc/design_review.rst and the integration notes doc/integration.rst.
@@ -99,8 +100,10 @@ signed off at any level:
 The latest build that went through is make signoff at 7c8d45a, below. make signoff at 7daeb84
 (runs/signoff_7daeb84.rst) built the same partitions (identical DEFs) and signed both off again
 (SIGNOFF PASS), and tried the top with the register bus master held in the south channel under the
-strip and every wire bounded at 100 um at repair. It was stopped in the top's timing ECO stage, so
-it has no sign-off run of the top and no project scripts. Read on the routed top before its route
+strip and every wire bounded at 100 um at repair. The top's build ran out of the flow's three-hour
+limit in its timing ECO stage (the detailed route took 2 hours 27 minutes with a route ECO round),
+so the build has no sign-off reading of the top and its project scripts failed for want of it
+(make: "5 passed, 11 failed"). Read on the routed top before its route
 ECO (OpenSTA, the build's extracted SPEF; not sign-off): no data pin over the slew limit at any
 corner, so the 100 um bound stays; but setup -129.8 ps at SS, 118 endpoints, the master's request
 broadcast sent round the strip to rep0's and rep1's stations, ring port registers 153 ps after the
@@ -127,8 +130,8 @@ with its best figure and cause (details in the record):
   ae4f8f5 (-4.6 ps) is gone: its port register has its own data gate now (220e159). Holding the
   master under the strip instead (7daeb84) made its responses short and its request broadcast long
   (-129.8 ps before the ECO, above); the register bus needs both short, for example the master
-  split between the two ends of the strip (runs/signoff_7daeb84.rst, trial 9, met at placement
-  only).
+  split between the two ends of the strip, which met at placement in a trial but overflowed the
+  north channel at global route (runs/signoff_7daeb84.rst, trial 9).
 - fdb_top data slew, six pins at SS (worst 0.414 ns against 0.32 ns): four nets that repair drew
   straight along rep2's north edge with a BUFx12f at each end, 153 um apart, and that now route
   through the north channel on M4 since the abstracts obstruct the whole outline (0e6c57d), and two
