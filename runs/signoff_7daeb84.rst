@@ -205,9 +205,45 @@ The timing ECO stage then ran on the route ECO's result (9 markers left after it
 minutes); its threshold-voltage swaps went to the request paths above (wire6780, wire1169 and the
 rest, 14 to 25 ps each) when the three-hour limit ended the stage.
 
+Excerpts
+--------
+
+build/signoff/summary.txt of the make (first lines of each failure left out)::
+
+  PASS signoff_fdb_replica (2035 s)
+  PASS signoff_fdb_central (2352 s)
+  FAIL top_views (11644 s)            make[1]: *** [Makefile:105: top-final] Error 124
+  FAIL signoff_fdb_top (285 s)        SIGNOFF FAIL fdb_top (not signed off): 5 passed; ...
+                                      error run: files.odb: there is no file .../6_final.odb
+  FAIL flat_timing, clock_report, targets_fdb_top, ir_top, ir_top_fails, ir_sinks,
+       ir_sinks_fails, ir_sum, scan_shift (no final layout of the top)
+  PASS targets_fdb_replica, targets_fdb_central, scan_links
+  5 passed, 11 failed
+
+The route ECO round (5_2_route.log)::
+
+  route_eco: round 1, 7 markers before it
+  route_eco: round 1, wires of 4 signal nets removed: VDD _0572_ clknet_0_clk_station_5 clknet_0_clk_station_7 net3200
+  route_eco: 9 markers left after 2323 s
+
+Trial 9's final global route (GRT-0116)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M5              810162         81791           10.10%             0 /  6 / 87
+  M6              641292         66810           10.42%            11 /  0 / 4886
+  M7              577522          5225            0.90%             0 /  2 / 34
+  Total          4980195        592002           11.89%            13 /  8 / 5019
+
+Pictures
+--------
+
 The placed top is runs/fdb_top_place_7daeb84.png (make -C flow's picture scripts, flow/picture.tcl
 and flow/picture.py, on this build's 3_place.odb): the stations in orange, the master's registers
-under the strip at the south edge, the ring node's over it at the north edge.
+under the strip at the south edge, the ring node's over it at the north edge. The top has no routed
+picture from this build: it wrote no final GDS, and a GDS merged by hand from the routed DEF before
+the route ECO came out with the partitions misplaced in the picture, so it was not kept. The
+partitions' layouts are those of runs/fdb_replica_routed_7c8d45a.png and
+runs/fdb_central_routed_7c8d45a.png (identical DEFs).
 
 What this build leaves open
 ---------------------------

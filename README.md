@@ -129,7 +129,7 @@ with its best figure and cause (details in the record):
   -103.4 ps; the timing ECO's swaps gained 71 ps and found nothing more to swap. The lk_hold miss of
   ae4f8f5 (-4.6 ps) is gone: its port register has its own data gate now (220e159). Holding the
   master under the strip instead (7daeb84) made its responses short and its request broadcast long
-  (-129.8 ps before the ECO, above); the register bus needs both short, for example the master
+  (-129.8 ps before the ECO, runs/signoff_7daeb84.rst); the register bus needs both short, for example the master
   split between the two ends of the strip, which met at placement in a trial but overflowed the
   north channel at global route (runs/signoff_7daeb84.rst, trial 9).
 - fdb_top data slew, six pins at SS (worst 0.414 ns against 0.32 ns): four nets that repair drew
@@ -137,7 +137,8 @@ with its best figure and cause (details in the record):
   through the north channel on M4 since the abstracts obstruct the whole outline (0e6c57d), and two
   channel risers of about 139 um. At ae4f8f5 the four ran in the strip under rep2's edge (0.372 ns).
   Repair now bounds every wire at 100 um (flow/fdb_top/repair_design.tcl); at 7daeb84 the routed
-  top had no data pin over the limit before its ECO.
+  top had no data pin over the limit before its ECO (runs/signoff_7daeb84.rst; not a sign-off
+  reading).
 - fdb_top IR ('tool:' rows fdb_top:ir:drop/VDD and drop/VSS): sign-off's IR run draws each
   partition's current from one node per M6 supply pin at the partition's middle x and gives 3.941%
   and 3.973% against 2%, the same on this build and at ae4f8f5 (also run again with signoff 1.6d on
