@@ -73,11 +73,13 @@ In S+2 the engine selects, in this order:
 2. a pending ring command (READ_POS, WRITE_KEY, DELETE_KEY, FIND_KEY);
 3. a flush step, when the walk is active and either it is the flush's turn or no learn request
    waits;
-4. a learn request, taken from the four queues round robin, starting after the link served last;
+4. a learn request, taken from the four queues round robin, starting after the link served last
+   (after a core reset, link 0 is served first);
 5. a refresh.
 
 While the walk is active, flush steps and learns alternate: a learn gives the next turn to the
 flush, and a flush step or a due refresh gives it to the learns. Commands do not change the turn.
+Which of the two takes the first turn of a walk is free.
 A refresh that follows an operation without a record counts as a refresh record, so the engine
 counts seven again from there. Refresh records are therefore never more than eight periods apart. When the selected
 operation ends without a record, a refresh follows in the same period, so every slot after the
@@ -125,7 +127,8 @@ the slot that carries its record. By then the east replicas, which apply a recor
 than the west ones, have written their overflow banks. Because the engine works one operation per
 period, a learn taken in S+2 is rejected exactly when the record sent in slot S was made by a
 learn, WRITE_KEY or DELETE_KEY for the same key. Refresh, flush and promote records put no key in
-flight.
+flight. A DELETE_KEY puts its key in flight also when its record is a promote, and the promoted key
+is not put in flight.
 
 Ring commands
 ~~~~~~~~~~~~~
@@ -142,7 +145,9 @@ A place is 0 to 7 for a way, 8 for hop 0 and 9 for hop 1.
    * - READ_POS
      - reads the word at POS. ENTRY gets valid, static and destination, and KEY gets the key
        rebuilt from the residual and the bucket through the inverse hash. For an invalid hop,
-       ENTRY is 0 and KEY is the key of residual 0 in that bucket.
+       ENTRY is 0 and KEY is the key of residual 0 in that bucket. It reads the whole bucket like
+       every operation, so a bad word elsewhere in it counts in MASTER_PARITY and MASTER_ERR
+       without an error response.
      - the word, or the pointer word for a hop place, has bad parity, or the place is above 9.
        ENTRY and KEY are then unchanged.
    * - WRITE_KEY, DELETE_KEY
@@ -199,7 +204,11 @@ The CPU sees these waits plus the trip through the ring node and the crossing. A
 the ring at a ``ring_clk`` edge raises its request at the next one and reaches ``rb_req_i`` at most
 five ``clk`` edges later, 9 ns in all. A response on ``rb_rsp_o`` raises the core's response
 request three ``clk`` edges later, and the ring node has it on ``ring_o`` at most five ``ring_clk``
-edges after that, 27.4 ns in all, when the incoming frames leave it an idle cycle. A command sent
+edges after that, 27.4 ns in all, when the incoming frames leave it an idle cycle. The core raises
+its response request only after it has seen ``cross_req`` fall, so a response leaves the node no
+sooner than 9 ``ring_clk`` cycles after the edge that takes its command. A register answered in two
+cycles is on ``ring_o`` exactly then, or up to two ``ring_clk`` cycles later when handshake signals
+change in a synchronizer's capture window, and a slower answer follows the legs above. A command sent
 right after the previous response can also wait one ``ring_clk`` cycle (5 ns) for that handshake
 to end. A CPU time-out must therefore exceed 9 + 84 + 27.4 + 5 = 125.4 ns for a table command,
 counted from the ring edge that takes it, and 9 + 264 + 27.4 + 5 = 305.4 ns for one sent during
@@ -315,7 +324,8 @@ engine:
    * - Register
      - Detail
    * - STATUS
-     - bit 0 is 1 once the sweep has ended (cycle 257), bit 1 from a table command's CMD write to
+     - bit 0 is 1 once the sweep has ended (cycle 257, read as in the replica chapter,
+       Initialization sweep), bit 1 from a table command's CMD write to
        its response, bit 2 while the walk is active, bit 3 after a WRITE_KEY or DELETE_KEY that
        rewrote a bad word, until the next CMD write of codes 1 to 5
    * - ENTRY

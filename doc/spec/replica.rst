@@ -229,7 +229,7 @@ Initialization sweep
 Let cycle 0 be the first cycle whose ending edge samples ``rst_n`` high. That edge loads the reset
 port register, so the replica's logic first runs at the edge ending cycle 1. Word i of all eleven
 SRAMs is written with zero at the edge ending cycle i+1, for i from 0 to 255, so the table is empty
-after every reset. STATUS bit 0 reads 1 from cycle 257.
+after every reset. STATUS bit 0 is 1 from cycle 257, so a read in cycle 256 already returns 1.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,8 @@ the same key and destination presented in cycles k+1 to k+1024, and the same pai
 k+1025 is a new candidate. The entry stores the value of a free-running 10-bit counter when it is
 written and expires when the counter comes back to that value. A filter clear by a record in the slot
 of cycle n applies to decisions from cycle n+2 on, which are the keys of cycle n-3 and later. A
-request sent at the same edge as the clear is not kept in the filter. A core reset empties the filter
+request sent at the same edge as the clear is not kept in the filter, and the candidate after it is
+not compared with it either. A core reset empties the filter
 as well, so after it a key and destination that were requested before the reset are a new candidate.
 
 The replica holds 4 credits after reset. One credit is used by every request sent, and one is

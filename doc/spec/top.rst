@@ -120,7 +120,7 @@ its write data. A response waits in the node until a cycle whose incoming frame 
    * - node register
      - 3 ``ring_clk`` cycles
    * - top or partition register
-     - about 10 ``ring_clk`` cycles, plus the target's own answer time
+     - as given in Central engine, Answer time
    * - core in reset (0x9E)
      - 3 ``ring_clk`` cycles
 
