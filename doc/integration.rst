@@ -271,8 +271,12 @@ Scan
 
 Scan is full scan with muxed flops. ``scan_en``, ``test_mode``, ``scan_in[5:0]`` and
 ``scan_out[5:0]`` are on the south edge. In shift both clocks run at 100 MHz and ``scan_en`` and
-``test_mode`` are 1. Chains never mix clocks, so chains 0 to 4 shift on ``clk`` and chain 5 on
-``ring_clk``. In shift ``scan_in`` and ``scan_out`` have 2 ns outside the block against the I/O
+``test_mode`` are 1. ``scan_en`` may change only from 1 ns to 4 ns after a rising edge of the shift
+clocks, against the I/O clock of each (the mean arrival at the top's port registers, as for every
+port budget): it is stable from 6 ns before each rising edge to 1 ns after it. Shift mode times it
+as data against both clocks at every level, and each partition's shift SDC gives its ``scan_en``
+4,600 ps latest (the top's 4 ns and 600 ps for the top's buffer tree) and -35 ps earliest.
+Chains never mix clocks, so chains 0 to 4 shift on ``clk`` and chain 5 on ``ring_clk``. In shift ``scan_in`` and ``scan_out`` have 2 ns outside the block against the I/O
 clock of their chain's clock (flow/fdb_top/shift.sdc). In functional mode the chip must not capture
 ``scan_out``: chains 0 to 3 end on the engine's lockup latches, which change ``scan_out`` half a
 period after the edge, and the block leaves 100 ps outside it before the next edge. Chains 0 to 3

@@ -4,7 +4,9 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= $(ROOT)/build
 NUM_CORES ?= 4
-TIMEOUT   ?= 3h
+# A stage's limit: the top's from the clock tree to the final layout ran past three hours in make
+# signoff at 7daeb84 (a detailed route of 2 h 27 min and a route ECO round).
+TIMEOUT   ?= 4h
 
 # The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

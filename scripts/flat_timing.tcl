@@ -49,18 +49,9 @@ set central_netlist [setting FDB_CENTRAL_NETLIST [format $results/6_final.v fdb_
 set central_spef [setting FDB_CENTRAL_SPEF [format $results/6_final.spef fdb_central]]
 set sdc [setting FDB_FLAT_SDC $root/flow/fdb_top/$mode.sdc]
 
-# Liberty of the corner: the flow's own list for the three Vt flavours, and the SRAMs' typical view.
-# A plain *SS* or *FF* pattern would also take the SRAM-Vt and multi-bit libraries, and a second
-# SIMPLE RVT view at FF.
-set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set corner_tag [string toupper $corner]
-set libraries {}
-foreach vt {L R SL} {
-  foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SEQ 220123 .lib SIMPLE 211120 .lib.gz} {
-    lappend libraries $lib_dir/asap7sc7p5t_${family}_${vt}VT_${corner_tag}_nldm_$date$suffix
-  }
-}
-lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
+# Liberty of the corner
+source $root/scripts/corner_libraries.tcl
+set libraries [corner_libraries [setting FLOW_HOME /opt/orfs/flow] $corner]
 
 # Missing parasitics are allowed only by FDB_FLAT_ALLOW_NO_SPEF=1, for runs on databases that are
 # not routed yet. Such a run never passes.

@@ -42,6 +42,13 @@ check signoff_fdb_top verdict fdb_top "$jobs"
 check flat_timing make --no-print-directory -f scripts/timing.mk flat-timing
 check clock_report make --no-print-directory -f scripts/timing.mk clock-report
 
+# scan_en timed in shift mode at every level, and its refused bad input (scan_en held at 1)
+check scan_enable make --no-print-directory -f scripts/timing.mk scan-enable
+check scan_enable_fails make --no-print-directory -f scripts/timing.mk scan-enable-fails
+# the H-tree on M6 and M7 and the update bus's spacing from it, and its refused bad input
+check htree_layers make --no-print-directory -f scripts/timing.mk htree-layers
+check htree_layers_fails make --no-print-directory -f scripts/timing.mk htree-layers-fails
+
 # targets that the command does not measure
 for level in fdb_replica fdb_central fdb_top; do
   check "targets_$level" env ODB="build/$level/results/asap7/$level/base/6_final.odb" \

@@ -10,7 +10,8 @@ FLAT_TIMEOUT ?= 30m
 FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
 flat_sta = timeout $(FLAT_TIMEOUT) $(STA) -no_init -no_splash -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing clock-report flat-timing-fails clock-report-fails ir-top ir-top-fails ir-sinks ir-sinks-fails
+.PHONY: flat-timing clock-report flat-timing-fails clock-report-fails ir-top ir-top-fails ir-sinks ir-sinks-fails \
+	scan-enable scan-enable-fails htree-layers htree-layers-fails
 
 # Flat timing
 # One sta session per mode and corner, four at a time. The script itself exits 0 on slack misses,
@@ -167,3 +168,59 @@ ir-sinks-fails:
 	  >$(SINKS_DIR)/fails/no_current.log 2>&1; then echo "ir_sinks.py passed without currents"; exit 1; fi
 	@grep '^error\|^verdict' $(SINKS_DIR)/fails/no_current.log
 	@grep -q "^error = .*has no column 'Current'" $(SINKS_DIR)/fails/no_current.log
+
+# scan_en in shift mode, at each level and at SS and FF (scripts/scan_enable.tcl): every SE pin
+# (and at the top every partition's scan_en pin) timed for setup and hold from the scan_en port
+SCAN_DIR = $(FDB_ROOT)/build/scan_enable
+SCAN_SESSIONS = fdb_replica_ss fdb_replica_ff fdb_central_ss fdb_central_ff fdb_top_ss fdb_top_ff
+scan_sta = timeout 20m $(STA) -no_init -no_splash -exit -threads 1 $(FDB_ROOT)/scripts/scan_enable.tcl
+
+scan-enable:
+	@mkdir -p $(SCAN_DIR)
+	@$(MAKE) --no-print-directory -f $(TIMING_MK) -k -j3 $(SCAN_SESSIONS:%=scan-session-%); status=$$?; \
+	for session in $(SCAN_SESSIONS); do \
+	  echo "$$session: $$(grep -h '^verdict\|_untimed_ends\|_worst_slack_ps\|^missing' $(SCAN_DIR)/$$session/summary.txt 2>/dev/null | tr '\n' ' ')"; \
+	  grep -qs '^verdict = PASS' $(SCAN_DIR)/$$session/summary.txt || status=1; \
+	done; exit $$status
+
+scan-session-%:
+	@mkdir -p $(SCAN_DIR)/$*
+	@rm -f $(SCAN_DIR)/$*/summary.txt
+	FDB_LEVEL=$(subst _$(lastword $(subst _, ,$*)),,$*) FDB_CORNER=$(lastword $(subst _, ,$*)) FDB_SCAN_OUT=$(SCAN_DIR)/$* \
+	  $(scan_sta) >$(SCAN_DIR)/$*.log 2>&1
+
+# Failing case: each level's shift SDC with scan_en held at 1, as the SDCs held it before they timed
+# it, must leave SE pins untimed.
+scan-enable-fails:
+	@mkdir -p $(SCAN_DIR)/fails
+	@for level in fdb_replica fdb_central fdb_top; do \
+	  { cat $(FDB_ROOT)/flow/$$level/shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } >$(SCAN_DIR)/fails/$$level.sdc; \
+	  if FDB_LEVEL=$$level FDB_CORNER=ss FDB_SCAN_SDC=$(SCAN_DIR)/fails/$$level.sdc FDB_SCAN_OUT=$(SCAN_DIR)/fails/$$level \
+	    $(scan_sta) >$(SCAN_DIR)/fails/$$level.log 2>&1; then echo "scan_enable.tcl passed $$level with scan_en held"; exit 1; fi; \
+	  grep -q '^setup_untimed_ends = [1-9]' $(SCAN_DIR)/fails/$$level.log || { tail -5 $(SCAN_DIR)/fails/$$level.log; exit 1; }; \
+	  echo "$$level, scan_en held at 1: $$(grep -h '^scan_enable_ends\|_untimed_ends\|^verdict' $(SCAN_DIR)/fails/$$level.log | tr '\n' ' ')"; \
+	done
+
+# The H-tree's layers and its spacing from the update bus (scripts/htree_layers.tcl): on the routed
+# top, and on the guides of its global route, which detailed routing follows
+HTREE_DIR = $(FDB_ROOT)/build/htree_layers
+TOP_RESULTS = $(FDB_ROOT)/build/fdb_top/results/asap7/fdb_top/base
+htree = timeout 20m openroad -no_init -exit -threads 1 $(FDB_ROOT)/scripts/htree_layers.tcl
+
+htree-layers:
+	@mkdir -p $(HTREE_DIR)
+	@status=0; \
+	ODB=$(or $(FDB_TOP_DB),$(TOP_RESULTS)/6_final.odb) FDB_HTREE_STAGE=route $(htree) >$(HTREE_DIR)/route.log 2>&1 || status=1; \
+	ODB=$(or $(FDB_TOP_GRT_DB),$(TOP_RESULTS)/5_1_grt.odb) FDB_HTREE_STAGE=grt $(htree) >$(HTREE_DIR)/grt.log 2>&1 || status=1; \
+	grep -h 'htree_layers: [0-9]\|update bus\|PASS\|FAIL' $(HTREE_DIR)/grt.log $(HTREE_DIR)/route.log; \
+	grep -q '^htree_layers: PASS' $(HTREE_DIR)/route.log && grep -q '^htree_layers: PASS' $(HTREE_DIR)/grt.log || status=1; \
+	exit $$status
+
+# Failing case: the routed top held to M7 alone must fail on the tree's M6 wires.
+htree-layers-fails:
+	@mkdir -p $(HTREE_DIR)/fails
+	@if ODB=$(or $(FDB_TOP_DB),$(TOP_RESULTS)/6_final.odb) FDB_HTREE_STAGE=route FDB_HTREE_CHECK_LAYERS=M7-M7 \
+	  $(htree) >$(HTREE_DIR)/fails/m7_only.log 2>&1; then echo "htree_layers.tcl passed the tree on M7 alone"; exit 1; fi
+	@grep 'htree_layers: [0-9]\|FAIL' $(HTREE_DIR)/fails/m7_only.log
+	@grep -q 'segments off M7 away from their terminals' $(HTREE_DIR)/fails/m7_only.log && \
+	  ! grep -q '^htree_layers: 0 segments off' $(HTREE_DIR)/fails/m7_only.log

@@ -27,6 +27,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 against = "mean"
 
+# scan_en in shift: the top's window (integration notes, Scan) and 600 ps for the top's tree
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [-0.035, 4.6]
+
 [[timing.port]]
 name = ["rb_req_i*", "rst_n", "scan_en", "test_mode"]
 input_ns = [-0.035, 0.373]

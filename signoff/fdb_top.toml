@@ -32,6 +32,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# scan_en in shift changes from 1 to 4 ns after a rising edge (integration notes, Scan)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -15,8 +15,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 
 # test pins
-# Shift holds every flop on its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis: it is a data input against the shift clock, so that its setup and
+# hold at every scan flop's SE pin are timed (its budget below).
 # test_mode opens every clock gate in shift, but it is left free here: OpenSTA passes no clock edge
 # through an ICG whose SE is held at 1, which would leave the registers behind the gates untimed.
 
@@ -38,6 +38,11 @@ set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
 set_output_delay {*}$outside -min -340 [get_ports scan_out*]
 set_input_delay {*}$outside -max 400 [get_ports test_mode]
 set_input_delay {*}$outside -min -35 [get_ports test_mode]
+# scan_en changes from 1 to 4 ns after a rising shift clock edge at the top's ports (integration
+# notes, Scan). Here it may come up to 600 ps later than that, for the top's buffer tree, and as
+# early as the functional budget's -35 ps, which the flow repairs hold to.
+set_input_delay {*}$outside -max 4600 [get_ports scan_en]
+set_input_delay {*}$outside -min -35 [get_ports scan_en]
 
 # functional ports, which still reach flops through their D pins and the SRAMs
 set_input_delay {*}$outside -max 373 [get_ports {key_i* rb_req_i* rst_n half_i pipe_i*}]

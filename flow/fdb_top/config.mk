@@ -122,9 +122,13 @@ export CAP_MARGIN = 20
 # and no wire between two cells over 100 um (flow/fdb_top/repair_design.tcl, after the channel
 # repeaters and on the first global route)
 export FDB_MAX_WIRE_UM = 100
-# The H-tree and the station trees route on M4 to M7 (global_route.tcl). On M6 and M7 alone, the station trees that
+# The H-tree routes on M6 and M7 alone, with a non-default rule that keeps other nets 0.096 um
+# from it there (one free track, flow/fdb_top/htree_route.tcl). The station trees and the ring
+# clock's tree route on M4 to M7 (global_route.tcl): on M6 and M7 alone, the station trees that
 # cross the central strip through the south channel had only M6 there, and global routing
 # overflowed (GRT-0116, third pass, with the channel repeaters in that channel).
+export FDB_HTREE_LAYERS = M6-M7
+export FDB_HTREE_SPACING_UM = 0.096
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Routing: M1 to M7 for signals, M8 and M9 for the supply
@@ -134,7 +138,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # Nets of the router's last markers are routed again in a round of their own
 # (flow/fdb_top/route_eco_stage.tcl); with no marker left the stage does nothing. A round reruns the
 # router over the whole top (50 minutes at a644a68), and the stage from the clock tree to the
-# final layout runs under the flow's three-hour limit, which a second round would pass.
+# final layout runs under the flow's four-hour limit (flow/Makefile TIMEOUT).
 export POST_DETAIL_ROUTE_TCL = $(FDB_TOP_DIR)/route_eco_stage.tcl
 export FDB_ECO_ROUNDS ?= 1
 # Before the fillers: the timing ECO by threshold-voltage swaps on the routed top, as in the
@@ -145,6 +149,7 @@ export PRE_FILLCELL_TCL = $(FDB_TOP_DIR)/pre_fill.tcl
 # timing, with the partitions' own netlists and parasitics, read -0.1 ps on it.
 export FDB_VT_SETUP_TARGET = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FDB_TOP_DIR)/global_route_post.tcl
 # The reroute after repair at global route stopped with GRT-0232 on one pipe 2 key station net that
 # must go round the central strip, so the top skips it, and repairs on a first global route of its
 # own instead (global_route.tcl): the design, slew and setup only, to FDB_GRT_SETUP_MARGIN, and the

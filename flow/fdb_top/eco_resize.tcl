@@ -39,7 +39,10 @@ stamp loaded
 
 remove_fillers
 set_global_routing_layer_adjustment M2-M7 $env(FDB_GRT_ADJUSTMENT)
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Every clock net is dont_touch above, so no net of the H-tree is routed again here; any other clock
+# net that is keeps the station trees' layers.
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
+  -clock $env(MIN_CLK_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {

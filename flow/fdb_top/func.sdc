@@ -9,13 +9,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Test controls
 # Scan shift and the clock gates' test enable are off in functional mode. The flow leaves them
 # free, so that the shift paths get hold repair at the functional period, and sign-off sets
-# FDB_TEST_PINS_HELD to hold them at 0.
+# FDB_TEST_PINS_HELD to hold them at 0. scan_en has no input delay in this mode, so no path starts
+# at it; it changes only in shift mode, whose SDC times it against the shift clocks.
 if {[info exists ::env(FDB_TEST_PINS_HELD)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-} else {
-  # scan_en only changes in shift mode, at 10 ns. Its setup at 800 ps would only grow a buffer
-  # tree to every scan flop, so the flow checks its hold alone.
-  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Scan links into and between partitions, setup only

@@ -6,9 +6,32 @@
 # config sets FDB_GRT_ADJUSTMENT (0.10 without the channel repeaters, 0.05 with them).
 set_global_routing_layer_adjustment M2-M7 $::env(FDB_GRT_ADJUSTMENT)
 
-# Clock nets route on MIN_CLK_ROUTING_LAYER and above. The flow's own scripts never read that
-# setting, and at a712444 global routing put the H-tree's east riser on M3 for 141 um (the west one
-# on M5), which left the east replicas' pins 33 ps after the west ones at SS.
+# The H-tree routes on FDB_HTREE_LAYERS alone (flow/fdb_top/htree_route.tcl). The global router
+# gives every non-leaf clock net one layer range, so a global route of its own with that range
+# gives the tree's guides, which the post hook (flow/fdb_top/global_route_post.tcl) puts in place of
+# the flow's. The tree's buffers are held (FIRM) so that repair's detailed placement cannot move
+# them away from those guides. A non-default rule keeps other nets FDB_HTREE_SPACING_UM from it.
+source $::env(FDB_FLOW)/fdb_top/htree_route.tcl
+set fdb_htree_net_list [fdb_htree_nets]
+puts "H-tree: [fdb_htree_rule] nets under the rule fdb_htree, spacing $::env(FDB_HTREE_SPACING_UM) um on $::env(FDB_HTREE_LAYERS)"
+set fdb_htree_inst_list [fdb_htree_instances $fdb_htree_net_list]
+foreach inst $fdb_htree_inst_list {
+  $inst setPlacementStatus FIRM
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(FDB_HTREE_LAYERS)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+set ::fdb_htree_saved {}
+foreach net $fdb_htree_net_list {
+  dict set ::fdb_htree_saved [$net getName] [fdb_htree_guides $net]
+}
+if {[fdb_htree_report_guides "own route" $fdb_htree_net_list $::fdb_htree_saved]} {
+  error "H-tree: its own global route left guides off $::env(FDB_HTREE_LAYERS)"
+}
+set ::fdb_htree_placed [fdb_htree_locations $fdb_htree_inst_list]
+
+# Other clock nets (the station trees and the ring clock's tree) route on MIN_CLK_ROUTING_LAYER and
+# above. On M6 and M7 alone, the station trees that cross the central strip through the south
+# channel had only M6 there, and global routing overflowed (GRT-0116, third pass).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

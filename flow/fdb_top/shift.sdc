@@ -8,8 +8,8 @@ set_clock_uncertainty -setup 24 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test controls
-# Shift holds scan_en high, and test_mode opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode opens every clock gate. scan_en has no case analysis: it is a data input against both
+# shift clocks (below), so that its setup and hold at every scan flop's SE pin are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # Board
@@ -56,6 +56,14 @@ set_input_delay {*}$core -max 2000 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 2000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# clk and ring_clk: scan enable, south edge
+# scan_en may change only from 1 to 4 ns after a rising edge of either shift clock (integration
+# notes, Scan), so it is stable for 6 ns before each capture edge and 1 ns after it.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 1000 [get_ports scan_en]
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 1000 -add_delay [get_ports scan_en]
 
 # clk: core reset
 # rst_n is asserted asynchronously and released through the core reset synchronizer. It keeps the
