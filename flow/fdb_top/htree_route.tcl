@@ -111,14 +111,17 @@ proc fdb_box_gap {a b} {
 }
 
 # Guides off the tree's layers: only a terminal's via stack may leave them, one global routing cell
-# at a terminal (the cell is the smallest side of the net's guides). Returns the offending guides.
+# at a terminal (the cell is the median of the shorter sides of the net's guides, and a cell at the
+# die's edge may be up to half as large again). Returns the offending guides.
 proc fdb_htree_guides_off_layer {net guides} {
   set layers [fdb_htree_layer_names]
-  set cell 1e12
+  set sides {}
   foreach guide $guides {
     lassign $guide layer via x0 y0 x1 y1
-    set cell [expr {min($cell, $x1 - $x0, $y1 - $y0)}]
+    lappend sides [expr {min($x1 - $x0, $y1 - $y0)}]
   }
+  set sides [lsort -integer $sides]
+  set cell [expr {1.5 * [lindex $sides [expr {[llength $sides] / 2}]]}]
   set terminals [fdb_htree_terminal_boxes $net]
   set off {}
   foreach guide $guides {
