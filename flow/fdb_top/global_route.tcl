@@ -21,8 +21,26 @@ foreach inst $fdb_htree_inst_list {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(FDB_HTREE_LAYERS)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 set ::fdb_htree_saved {}
+set fdb_htree_sides {}
 foreach net $fdb_htree_net_list {
-  dict set ::fdb_htree_saved [$net getName] [fdb_htree_guides $net]
+  set guides [fdb_htree_guides $net]
+  dict set ::fdb_htree_saved [$net getName] $guides
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1
+    lappend fdb_htree_sides [expr {min($x1 - $x0, $y1 - $y0)}]
+  }
+}
+# The nets into the partitions' clock pins are leaf nets to the router (flow/fdb_top/htree_route.tcl),
+# so their guides are drawn, within 20 um.
+set fdb_htree_sides [lsort -integer $fdb_htree_sides]
+set fdb_htree_cell [lindex $fdb_htree_sides [expr {[llength $fdb_htree_sides] / 2}]]
+foreach net $fdb_htree_net_list {
+  set name [$net getName]
+  if {[llength [fdb_htree_guides_off_layer $net [dict get $::fdb_htree_saved $name]]]} {
+    dict set ::fdb_htree_saved $name [fdb_htree_local_guides $net $fdb_htree_cell \
+      [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    puts "H-tree: $name routed as a leaf net; guides drawn round its terminals on $::env(FDB_HTREE_LAYERS)"
+  }
 }
 if {[fdb_htree_report_guides "own route" $fdb_htree_net_list $::fdb_htree_saved]} {
   error "H-tree: its own global route left guides off $::env(FDB_HTREE_LAYERS)"

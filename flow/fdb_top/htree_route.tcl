@@ -203,3 +203,76 @@ proc fdb_htree_set_guides {net guides} {
     $new setIsConnectedToTerm $term
   }
 }
+
+# A net that drives a partition's clock pin counts as a leaf clock net for the global router, which
+# routes it on the signal layers whatever the clock range. These nets are a few um long, from a tap
+# or a partition delay buffer to the pin beside it, so their guides are drawn here: the box round
+# their terminals on each of the tree's layers, and a via stack from each terminal's pin layers up
+# to the tree's top layer in the routing cell of that terminal. cell is the routing cell's side,
+# and the grid starts at the die's origin, as the global router's does.
+proc fdb_htree_local_guides {net cell max_span} {
+  set tech [[ord::get_db] getTech]
+  set layers [fdb_htree_layer_names]
+  set top_level [[$tech findLayer [lindex $layers end]] getRoutingLevel]
+  set terminals {}
+  foreach iterm [$net getITerms] {
+    set pin_layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend pin_layers [$layer getRoutingLevel]
+        }
+      }
+    }
+    set box [$iterm getBBox]
+    lappend terminals [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lsort -unique -integer $pin_layers]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend terminals [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getRoutingLevel]]
+      }
+    }
+  }
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach terminal $terminals {
+    lassign $terminal tx0 ty0 tx1 ty1
+    set x0 [expr {min($x0, ($tx0 + $tx1) / 2)}]
+    set y0 [expr {min($y0, ($ty0 + $ty1) / 2)}]
+    set x1 [expr {max($x1, ($tx0 + $tx1) / 2)}]
+    set y1 [expr {max($y1, ($ty0 + $ty1) / 2)}]
+  }
+  if {$x1 - $x0 > $max_span || $y1 - $y0 > $max_span} {
+    error "fdb_htree_local_guides: [$net getName] spans more than [expr {$max_span / double([[ord::get_db_block] getDbUnitsPerMicron])}] um"
+  }
+  set cell [expr {int($cell)}]
+  foreach name {x0 y0 x1 y1} {
+    set $name [expr {int([set $name])}]
+  }
+  set gx0 [expr {($x0 / $cell) * $cell}]
+  set gy0 [expr {($y0 / $cell) * $cell}]
+  set gx1 [expr {($x1 / $cell + 1) * $cell}]
+  set gy1 [expr {($y1 / $cell + 1) * $cell}]
+  set guides {}
+  foreach name $layers {
+    lappend guides [list $name $name $gx0 $gy0 $gx1 $gy1 0]
+  }
+  foreach terminal $terminals {
+    lassign $terminal tx0 ty0 tx1 ty1 pin_levels
+    if {![llength $pin_levels]} {
+      error "fdb_htree_local_guides: a terminal of [$net getName] has no pin on a routing layer"
+    }
+    set cx [expr {((($tx0 + $tx1) / 2) / $cell) * $cell}]
+    set cy [expr {((($ty0 + $ty1) / 2) / $cell) * $cell}]
+    for {set level [lindex $pin_levels 0]} {$level <= $top_level} {incr level} {
+      set name [[$tech findRoutingLayer $level] getName]
+      set via [[$tech findRoutingLayer [expr {min($level + 1, $top_level)}]] getName]
+      lappend guides [list $name $via $cx $cy [expr {$cx + $cell}] [expr {$cy + $cell}] [expr {$level in $pin_levels}]]
+    }
+  }
+  return $guides
+}
