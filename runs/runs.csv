@@ -79,3 +79,6 @@ fdb_top_7c8d45a,fdb_top,6_final,-0.0325,-0.5924,0.0031,0,0,1588.9,runs/signoff_7
 fdb_replica_7daeb84,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_7daeb84.rst,7daeb84
 fdb_central_7daeb84,fdb_central,6_final,0.0052,,0.0066,0,0,4499.6,runs/signoff_7daeb84.rst,7daeb84
 fdb_top_7daeb84_route,fdb_top,5_2_route_before_eco,-0.1298,,-0.0124,0,7,,runs/signoff_7daeb84.rst,7daeb84
+fdb_replica_ec528b9,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_ec528b9.rst,ec528b9
+fdb_central_ec528b9,fdb_central,6_final,0.0052,,0.0066,0,0,4499.6,runs/signoff_ec528b9.rst,ec528b9
+fdb_top_ec528b9_grt,fdb_top,5_1_grt,0.0267,,0.0117,0,,,runs/signoff_ec528b9.rst,ec528b9

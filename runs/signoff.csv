@@ -10,13 +10,13 @@ fdb_central,cell_area_um2,4499.62
 fdb_central,core_area_um2,21839.7
 fdb_central,die_area_um2,22567.5
 fdb_central,excepted_endpoints,0
-fdb_central,exceptions,2
+fdb_central,exceptions,1
 fdb_central,hold_slack_ns,0.006573
 fdb_central,period_ns,0.8
 fdb_central,power_mw,84.5994
 fdb_central,setup_slack_ns,0.005217
 fdb_central,synth_cells,28440
-fdb_central,timed_endpoints,20388
+fdb_central,timed_endpoints,24953
 fdb_central,wire_length_um,303245
 fdb_replica,bench_command_answer_cycles,105
 fdb_replica,bench_cycles,12608
@@ -29,13 +29,13 @@ fdb_replica,cell_area_um2,3192.35
 fdb_replica,core_area_um2,19072.8
 fdb_replica,die_area_um2,19675.2
 fdb_replica,excepted_endpoints,0
-fdb_replica,exceptions,2
+fdb_replica,exceptions,1
 fdb_replica,hold_slack_ns,0.008
 fdb_replica,period_ns,0.8
 fdb_replica,power_mw,81.7665
 fdb_replica,setup_slack_ns,0.004746
 fdb_replica,synth_cells,13181
-fdb_replica,timed_endpoints,17384
+fdb_replica,timed_endpoints,21261
 fdb_replica,wire_length_um,191822
 fdb_top,bench_command_answer_cycles,105
 fdb_top,bench_cycles,12608

@@ -17,10 +17,9 @@ runs/fdb_replica_routed_7c8d45a.png (the replica's layout is the same as at ae4f
 a712444 is runs/fdb_top_a712444_cts.png. The routed layouts of release 1.0 are in
 runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and runs/fdb_central_routed.png.
 
-A later make signoff at 7daeb84 (runs/signoff_7daeb84.rst, placed top
-runs/fdb_top_place_7daeb84.png) signed off both partitions again, and its top ran out of the flow's
-three-hour limit in the timing ECO stage, before the top's sign-off run; it is described under
-Status.
+Two later builds, make signoff at 7daeb84 (runs/signoff_7daeb84.rst, placed top
+runs/fdb_top_place_7daeb84.png) and make signoff at ec528b9 (runs/signoff_ec528b9.rst), signed off
+both partitions again on the same layouts; neither has a sign-off reading of the top (Status).
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
 doc/design_review.rst and the integration notes doc/integration.rst.
@@ -44,6 +43,8 @@ is in runs/release_1_0.rst.
 | Hold, every mode, FF, fdb_central | slack at least 0 | +6.6 ps | runs/signoff_7c8d45a.rst |
 | Setup and hold, fdb_top (sign-off, partition views) | slack at least 0 | setup -32.5 ps at SS (30 endpoints: rep1's register bus response station into the register bus master), +125.1 ps at TT, +171.9 ps at FF; hold +3.1 ps at FF | runs/signoff_7c8d45a.rst |
 | Setup and hold, flat across both levels | slack at least 0 | setup -32.5 ps at SS (the same 30 top paths), met at FF and in shift; links across partitions +59.4 ps; hold +3.1 ps at FF, +21.4 ps at SS | scripts/flat_timing.tcl, runs/signoff_7c8d45a.rst |
+| Top clock H-tree on M7, M6 only in the channels (requirements, Floorplan); update bus 0.096 um from it (specification, Clock tree) | every wire of the tree's 16 nets on M6 or M7 but the terminals' via stacks | guides of the global route: 16 nets, none off M6 and M7 (the flow's own route had put 80 of their guides on M1 to M5, the trunk on M4 and M5); routed top: not yet measured, and the 7c8d45a top had both mouth nets on M5 | scripts/htree_layers.tcl, runs/signoff_ec528b9.rst |
+| scan_en in shift, every level (requirements: full scan, setup and hold in every mode) | every SE pin timed, slack at least 0 | replica 3,877 and engine 4,565 SE pins, none untimed; setup +4,166.4 ps or more, hold +26.0 ps or more (FF); top: not yet measured | scripts/scan_enable.tcl, runs/signoff_ec528b9.rst |
 | H-tree tap arrival spread | at most 20 ps at SS and FF | 14.2 ps at SS, 4.2 ps at FF | scripts/clock_report.tcl, runs/signoff_7c8d45a.rst |
 | Insertion delay, skew across the hierarchy | at most 595 ps, 100 ps | 500.8 and 90.3 ps at SS, 64.4 ps skew at FF | scripts/clock_report.tcl, runs/signoff_7c8d45a.rst |
 | Partitions' mean insertion (architecture's clock plan) | within 15 ps | 10.8 ps apart at SS, 8.6 ps at FF | scripts/clock_report.tcl, runs/signoff_7c8d45a.rst |
@@ -97,6 +98,19 @@ signed off at any level:
 
 ## Status
 
+make signoff at ec528b9 (runs/signoff_ec528b9.rst) builds the top's H-tree on M6 and M7 alone
+(flow/fdb_top/htree_route.tcl: a global route of the tree's own, whose guides replace the flow's,
+and a non-default rule of 0.096 um spacing on those layers) and times scan_en in shift mode at
+every level with no case analysis (the shift SDCs; the window is in the integration notes, Scan).
+Both partitions built the same layouts as at 7c8d45a and read SIGNOFF PASS again, and
+scripts/scan_enable.tcl finds every SE pin of both timed, with its bad input (scan_en held at 1)
+refused. The top's global route put the tree's 16 nets on M6 and M7 with no overflow. When the
+record was written the top was still in its detailed route (started 00:03 on 2026-12-29, in its
+second optimization pass at 00:53), so this build has no sign-off reading of the top, no routed
+check of the tree's layers or the update bus's spacing, no clock report and no flat timing; the
+top's rows below still come from make signoff at 7c8d45a, whose tree the flow had left to the
+router's layers. Both points stay open until a build of the top goes through.
+
 The latest build that went through is make signoff at 7c8d45a, below. make signoff at 7daeb84
 (runs/signoff_7daeb84.rst) built the same partitions (identical DEFs) and signed both off again
 (SIGNOFF PASS), and tried the top with the register bus master held in the south channel under the
@@ -148,8 +162,9 @@ with its best figure and cause (details in the record):
 - Station trees up to 26.2 ps off their partition's mean insertion at SS (the engine's), against
   20 ps (scripts/clock_report.tcl). The tap spread (14.2 ps), the skew (90.3 ps) and the
   partitions' means (10.8 ps) now meet, because the router put both H-tree mouth nets on M5 this
-  time (at ae4f8f5 the east one went on M7); no clock change was made for it, so this balance rests
-  on a layer choice that the flow does not fix.
+  time (at ae4f8f5 the east one went on M7); that balance rested on the router's choice of layer.
+  Since ec528b9 the flow holds the tree to M6 and M7 (above); the tree so routed has not yet been
+  measured.
 
 The timing ECO stage in make signoff swaps threshold-voltage flavours only. A sizing ECO with the
 changed nets routed again (flow/fdb_top/eco_resize.tcl, outside make signoff) was tried once on this
@@ -160,6 +175,10 @@ Closed in this build, against ae4f8f5: the engine's output setup (-1.3 -> +5.2 p
 driver's share on upd_west_o, b7395cb), the lk_hold miss (220e159), the top's hold cells (11.08% ->
 9.40%, a 15 ps hold margin on the 561 scan links within one leaf net, f1c01b7), the H-tree tap
 spread, skew and partition means (above), and the half strap's flat miss (-0.1 ps).
+
+ECO scripts outside make signoff and CI: eco/example_hold runs on the frozen database of make
+signoff at bcf1c36, and flow/fdb_top/eco_resize.tcl was run on the routed top of make signoff at
+7c8d45a (runs/fdb_top_eco_resize.rst). The new layout needs neither.
 
 The scan links between partitions have a setup-only false path in functional mode, proved by
 tests/scan_links on the release build.
@@ -189,6 +208,8 @@ rumur. Nothing else is fetched.
 | `make model` | the two Murphi models of the update protocol (about ten minutes, mostly C compilation) |
 | `make cases` | the test vectors in tests/cases from the reference model |
 | `make -C tests/views` | the bad views that the hand-off checks must refuse, on copies of the last build/views/; `make -C tests/views port-timing` compares every port's slack under the hand-off SDCs with the flow's |
+| `make -f scripts/timing.mk htree-layers` | the H-tree's wires on the routed top and its guides on M6 and M7 only (M6 only in the channels), and the update bus at least 0.096 um from it (scripts/htree_layers.tcl; also in make signoff, with `htree-layers-fails`, the top held to M7 alone, which must fail) |
+| `make -f scripts/timing.mk scan-enable` | scan_en timed in shift mode at every level and at SS and FF: every SE pin, and the partitions' scan_en pins at the top, ends a setup and a hold check from the scan_en port (scripts/scan_enable.tcl; also in make signoff, with `scan-enable-fails`, each level's shift SDC with scan_en held at 1, which must fail) |
 | `make -f scripts/timing.mk ir-sinks` | where the top grid's V6 vias land on each partition's supply pins against where sign-off's IR run puts the partition's sink (also in make signoff) |
 | `make eco ECO=NAME` | an ECO on its level's frozen routed database, with its own sign-off run (eco/README.rst) |
 | `make -C flow top-route-eco` | the route ECO again on a routed top, outside the detailed route stage that already runs it |
