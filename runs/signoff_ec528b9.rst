@@ -122,7 +122,9 @@ The top when this record was written
 ------------------------------------
 
 The detailed route started at 00:03 on 2026-12-29. Its initial pass took 24 minutes and left 6,231
-violations, the first optimization pass 25 minutes and left 1,166; the second began at 00:53. At
+violations, the first optimization pass 25 minutes and left 1,166; the second began at 00:53, and
+at 01:40 the sixth began with 20 violations left. The build was stopped there, with the end of the
+work in which it ran. At
 make signoff at 7c8d45a the whole detailed route took 52 minutes, and at 7daeb84, the first build
 with the 100 um wire bound (kept here), 2 hours 27 minutes. The route ECO round, the timing ECO,
 the final layout, the top's sign-off run, flat timing, the clock report and the project's scripts

@@ -106,7 +106,7 @@ Both partitions built the same layouts as at 7c8d45a and read SIGNOFF PASS again
 scripts/scan_enable.tcl finds every SE pin of both timed, with its bad input (scan_en held at 1)
 refused. The top's global route put the tree's 16 nets on M6 and M7 with no overflow. When the
 record was written the top was still in its detailed route (started 00:03 on 2026-12-29, in its
-second optimization pass at 00:53), so this build has no sign-off reading of the top, no routed
+sixth pass with 20 violations left at 01:40, when the build was stopped), so this build has no sign-off reading of the top, no routed
 check of the tree's layers or the update bus's spacing, no clock report and no flat timing; the
 top's rows below still come from make signoff at 7c8d45a, whose tree the flow had left to the
 router's layers. Both points stay open until a build of the top goes through.
