@@ -139,3 +139,14 @@ on the top follow it, which this record does not cover. Not measured in this bui
 In the make's first run (242c977, no top layout), scripts/scan_enable.tcl said ERROR for the top
 (``missing = .../6_final.v .../6_final.spef``) and scripts/htree_layers.tcl FAIL (``no readable
 database in ODB``): neither passes a level that it cannot read.
+
+Pictures
+--------
+
+runs/fdb_top_grt_ec528b9.png is the top of this build after its global route (5_1_grt.odb, drawn by
+flow/picture.tcl and flow/picture.py): the partitions (grey, their SRAMs darker), the H-tree (green,
+as straight runs between its buffers), the held cells (orange: the stations, and since this build
+also the tree's buffers, held FIRM) and the top's other cells (blue). The top has no routed
+picture from this build. The partitions' layouts are those of make signoff at 7c8d45a (the same
+placed cells and figures), whose pictures are runs/fdb_replica_routed_7c8d45a.png and
+runs/fdb_central_routed_7c8d45a.png; no new picture of them was drawn.

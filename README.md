@@ -19,7 +19,9 @@ runs/fdb_top_routed4.png, runs/fdb_replica_routed.png and runs/fdb_central_route
 
 Two later builds, make signoff at 7daeb84 (runs/signoff_7daeb84.rst, placed top
 runs/fdb_top_place_7daeb84.png) and make signoff at ec528b9 (runs/signoff_ec528b9.rst), signed off
-both partitions again on the same layouts; neither has a sign-off reading of the top (Status).
+both partitions again on the same layouts; neither has a sign-off reading of the top (Status). The
+top of ec528b9 after its global route, with the H-tree held to M6 and M7, is
+runs/fdb_top_grt_ec528b9.png.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst, the review table
 doc/design_review.rst and the integration notes doc/integration.rst.
