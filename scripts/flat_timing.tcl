@@ -3,30 +3,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set started [clock seconds]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-# Results go to the log as key = value lines and into summary.txt.
-set summary {}
-proc record {key value} {
-  lappend ::summary $key $value
-  puts "$key = $value"
-}
-
-proc finish {verdict code} {
-  record runtime_s [expr {[clock seconds] - $::started}]
-  record verdict $verdict
-  set file [open $::out/summary.txt w]
-  foreach {key value} $::summary {
-    puts $file "$key = $value"
-  }
-  close $file
-  exit $code
-}
+source [file join $root scripts run_summary.tcl]
 
 # Corner and mode
 set corner [string tolower [setting FDB_FLAT_CORNER ss]]

@@ -16,12 +16,7 @@
 # Prints a line for each net, then "htree_layers: PASS" or "FAIL", and exits 1 on FAIL or on any
 # input that cannot be read.
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [file normalize [info script]]] run_summary.tcl]
 
 if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
   puts "htree_layers: FAIL, no readable database in ODB"

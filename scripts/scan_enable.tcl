@@ -10,12 +10,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set started [clock seconds]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $root scripts run_summary.tcl]
 
 set level [setting FDB_LEVEL fdb_top]
 set corner [string tolower [setting FDB_CORNER ss]]
@@ -24,21 +19,6 @@ if {$level ni {fdb_replica fdb_central fdb_top} || $corner ni {ss ff}} {
 }
 set out [setting FDB_SCAN_OUT $root/build/scan_enable/${level}_$corner]
 file mkdir $out
-set summary {}
-proc record {key value} {
-  lappend ::summary $key $value
-  puts "$key = $value"
-}
-proc finish {verdict} {
-  record runtime_s [expr {[clock seconds] - $::started}]
-  record verdict $verdict
-  set file [open $::out/summary.txt w]
-  foreach {key value} $::summary {
-    puts $file "$key = $value"
-  }
-  close $file
-  exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
 record level $level
 record corner $corner
 
