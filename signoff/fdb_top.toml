@@ -143,20 +143,20 @@ reason = "response words held by the core from its response request until the ac
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.rst_n", "u_core_reset_sync.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "core reset, asserted asynchronously and released through its two-register synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.rst_n", "u_ring_reset_sync.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "ring reset, asserted asynchronously and released through its two-register synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "u_ring_reset_sync.rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each domain's synchronized reset is synchronized again into the other domain (interface, Resets)"
 
 [[crossing]]
