@@ -65,11 +65,12 @@ set_input_delay {*}$core -min 1000 [get_ports scan_en]
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 1000 -add_delay [get_ports scan_en]
 # Each of the two delays times scan_en against its own clock's scan flops. Seen from the other
-# clock's flops it would be a crossing, and the crossing bounds below (800 ps into clk) would put
-# the 4 ns of tester delay against one receiving period. That pairing is cut here, and the
-# clock's own delay times those flops.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# clock's flops it is a crossing, and the crossing bounds below (800 ps into clk) would put the
+# 4 ns of tester delay against one receiving period. That pairing gets a bound of one shift
+# period instead, which outranks the crossing bounds (it names a -through point), and which the
+# clock's own delay also gives.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # clk: core reset
 # rst_n is asserted asynchronously and released through the core reset synchronizer. It keeps the
