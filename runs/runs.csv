@@ -82,3 +82,7 @@ fdb_top_7daeb84_route,fdb_top,5_2_route_before_eco,-0.1298,,-0.0124,0,7,,runs/si
 fdb_replica_ec528b9,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_ec528b9.rst,ec528b9
 fdb_central_ec528b9,fdb_central,6_final,0.0052,,0.0066,0,0,4499.6,runs/signoff_ec528b9.rst,ec528b9
 fdb_top_ec528b9_grt,fdb_top,5_1_grt,0.0267,,0.0117,0,,,runs/signoff_ec528b9.rst,ec528b9
+fdb_replica_6ba7b19,fdb_replica,6_final,0.0047,,0.0080,0,0,3192.3,runs/signoff_6ba7b19.rst,6ba7b19
+fdb_central_6ba7b19,fdb_central,6_final,0.0052,,0.0066,0,0,4499.6,runs/signoff_6ba7b19.rst,6ba7b19
+fdb_top_6ba7b19,fdb_top,6_final,-5.2605,,0.0070,0,0,1689.5,runs/signoff_6ba7b19.rst,6ba7b19
+fdb_top_0f41586,fdb_top,6_final,0.0063,,0.0070,0,0,1689.5,runs/signoff_6ba7b19.rst,0f41586

@@ -44,16 +44,16 @@ fdb_top,bench_latency_spread_cycles,0
 fdb_top,bench_lookup_rate_mlps,1210.9
 fdb_top,bench_parity_repair_slots,2819
 fdb_top,bench_refresh_repair_loaded_slots,165
-fdb_top,cell_area_um2,1588.87
+fdb_top,cell_area_um2,1689.46
 fdb_top,core_area_um2,127853
 fdb_top,die_area_um2,128641
-fdb_top,excepted_endpoints,804
-fdb_top,exceptions,24
-fdb_top,hold_slack_ns,0.003113
-fdb_top,max_delays_ns,5.8
+fdb_top,excepted_endpoints,6084
+fdb_top,exceptions,25
+fdb_top,hold_slack_ns,0.006978
+fdb_top,max_delays_ns,15.8
 fdb_top,period_ns,0.8
-fdb_top,power_mw,424.141
-fdb_top,setup_slack_ns,-0.032502
+fdb_top,power_mw,424.236
+fdb_top,setup_slack_ns,0.006334
 fdb_top,synth_cells,5174
-fdb_top,timed_endpoints,9754
-fdb_top,wire_length_um,310523
+fdb_top,timed_endpoints,11514
+fdb_top,wire_length_um,312023

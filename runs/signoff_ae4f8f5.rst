@@ -191,7 +191,6 @@ committed rows now say so (the verdict reads only the rows' names).
 Every check line of that run (build/signoff_rerun/fdb_top.log, notes left out)::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   N/A   antenna      the kit has no antenna rules
   PASS  placement    4 of 4 items passed, 26 s
