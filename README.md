@@ -129,6 +129,11 @@ Open items, each with its figure and cause (details in the record):
   partition is up to 22.5 ps from that partition's mean insertion at SS (rep2's stations; rep3's
   21.5 ps) and 22.8 ps at FF (the engine's), against 20 ps. The stations are built to their
   partition's insertion on estimated wires at the tree step and not trimmed after routing.
+- A weakness of the tap balance: flow/fdb_top/clock_balance.tcl reads each partition's clock pin at
+  the top, where the engine's pin stays 13.3 ps before the replicas' after both of its buffers were
+  swapped (it has no more of its own), while the clock report reads the first clock cell inside,
+  1.9 ps apart at SS. Only the flat report shows the balance; the stage itself stops on its own
+  reading.
 - fdb_top IR ('tool:' rows fdb_top:ir:drop/VDD and drop/VSS): sign-off's IR run draws each
   partition's current from one node per M6 supply pin at the partition's middle x and gives 3.941%
   and 3.973% against 2%, the same as at 7c8d45a and ae4f8f5; scripts/ir_sinks.py shows the sinks
