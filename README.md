@@ -115,7 +115,7 @@ reports say PASS. Flat timing across both levels meets setup and hold in both mo
 every SE pin at every level is timed in shift and meets setup and hold (scripts/scan_enable.tcl),
 and the tap spread, skew and partition means meet their limits at SS and FF (scripts/clock_report.tcl).
 
-Open items, each with its figure and cause (details in the record):
+Open items, each with its figure and cause, all from the build at 0f41586 (runs/signoff_6ba7b19.rst):
 
 - The H-tree's layers after detailed routing (signoff/pending, htree_route): every global routing
   guide of the tree's 16 nets lies on M6 or M7, but the detailed router left 138 segments of four
